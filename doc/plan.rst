@@ -185,4 +185,8 @@ attempts, at most ``7200 + 28800 / SEARCH_LANES`` cycles.
 
 .. include:: plan/infrastructure.rst
 
+.. include:: plan/clocking.rst
+
 .. include:: plan/physical.rst
+
+.. include:: plan/model.rst
