@@ -1,0 +1,12 @@
+// Forward add-compare-select over the eight states, one trellis step a cycle.
+module acs_forward (
+  input  logic        clk,
+  input  logic        load,
+  input  logic        enable,
+  input  logic [9:0]  branch_systematic,
+  input  logic [7:0]  branch_parity,
+  input  logic [10:0] branch_sum,
+  output logic [95:0] metric
+);
+
+endmodule
