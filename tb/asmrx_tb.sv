@@ -1,0 +1,626 @@
+`timescale 1ns/1ps
+
+module asmrx_tb;
+
+  // CLOCKS AND RESETS
+  real clk_period_ns;
+  real pclk_period_ns = 20.0;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  always #(clk_period_ns / 2.0) clk = ~clk;
+
+  initial begin
+    #(pclk_start_ns);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // DESIGN PORTS
+  logic [255:0] s_axis_tdata = '0;
+  logic [7:0]   s_axis_tvalid = '0;
+  logic [7:0]   s_axis_tready;
+  logic         slot_strobe = 1'b0;
+  logic [31:0]  m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready = 1'b1;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  asmrx dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .slot_strobe   (slot_strobe),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // REGISTER MAP
+  localparam logic [11:0] ID             = 12'h000;
+  localparam logic [11:0] CONTROL        = 12'h004;
+  localparam logic [11:0] THRESHOLD      = 12'h008;
+  localparam logic [11:0] ATTEMPT_LIMIT  = 12'h00C;
+  localparam logic [11:0] LOOP           = 12'h010;
+  localparam logic [11:0] IRQ_STATUS     = 12'h014;
+  localparam logic [11:0] IRQ_ENABLE     = 12'h018;
+  localparam logic [11:0] STAT_MESSAGES  = 12'h020;
+  localparam logic [11:0] STAT_ATTEMPTS  = 12'h024;
+  localparam logic [11:0] STAT_ABANDONED = 12'h028;
+  localparam logic [11:0] STAT_OVERRUNS  = 12'h02C;
+  localparam logic [11:0] STAT_BUSY      = 12'h030;
+  localparam logic [11:0] STAT_SLOTS     = 12'h034;
+
+  localparam logic [11:0] READ_ONLY [7] = '{ID, STAT_MESSAGES, STAT_ATTEMPTS, STAT_ABANDONED,
+                                            STAT_OVERRUNS, STAT_BUSY, STAT_SLOTS};
+  localparam logic [11:0] UNMAPPED [6] = '{12'h01C, 12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC};
+
+  localparam int IRQ_MESSAGE   = 0;
+  localparam int IRQ_OVERRUN   = 1;
+  localparam int IRQ_ABANDONED = 2;
+
+  // RESET LENGTHS
+  // Minimum lengths of the interface document, section Resets, in cycles
+  // of the reset's own clock.
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int APB_RESET_CYCLES  = 4;
+
+  // Cycles the crossings need to settle: a snapshot or status transfer
+  // and a toggle event take about three cycles of each clock.
+  localparam int SETTLE_PCLK_CYCLES = 12;
+
+  // RUN SETTINGS
+  string test_name;
+  int    seed;
+  real   pclk_start_ns;
+  int    ready_percent = 100;
+  int    gap_percent = 0;
+  int    search_lanes = 0;
+
+  // RESULTS
+  int passed_checks = 0;
+  int failed_checks = 0;
+
+  function automatic void check(input bit ok, input string name, input string detail = "");
+    if (ok) begin
+      passed_checks++;
+      $display("PASS %s", name);
+    end else begin
+      failed_checks++;
+      $display("FAIL %s: %s", name, detail);
+    end
+  endfunction
+
+  task automatic finish_run();
+    repeat (4) @(posedge clk);
+    check_monitors();
+    $display("checks passed %0d, failed %0d", passed_checks, failed_checks);
+    if (failed_checks == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", failed_checks);
+    end
+    $finish;
+  endtask
+
+  // CYCLE COUNT
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // SAMPLE DRIVERS
+  // One queue of beats a stream; tvalid may drop between beats when
+  // gap_percent is set, and never drops while a beat waits for tready.
+  logic [31:0] beat_queue [8][$];
+  int          beats_accepted [8];
+
+  always @(posedge clk) begin
+    for (int stream = 0; stream < 8; stream++) begin
+      logic holding;
+
+      holding = s_axis_tvalid[stream] && !s_axis_tready[stream];
+      if (s_axis_tvalid[stream] && s_axis_tready[stream]) begin
+        void'(beat_queue[stream].pop_front());
+        beats_accepted[stream]++;
+      end
+      if (!holding) begin
+        if (beat_queue[stream].size() > 0 && $urandom_range(99, 0) >= gap_percent) begin
+          s_axis_tvalid[stream] <= 1'b1;
+          s_axis_tdata[32 * stream +: 32] <= beat_queue[stream][0];
+        end else begin
+          s_axis_tvalid[stream] <= 1'b0;
+          s_axis_tdata[32 * stream +: 32] <= $urandom;
+        end
+      end
+    end
+  end
+
+  function automatic bit streams_drained();
+    for (int stream = 0; stream < 8; stream++) begin
+      if (beat_queue[stream].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic flush_streams();
+    for (int stream = 0; stream < 8; stream++) begin
+      beat_queue[stream].delete();
+    end
+  endtask
+
+  // SLOT STROBE
+  int strobes_since_core_reset = 0;
+
+  task automatic strobe();
+    @(posedge clk);
+    slot_strobe <= 1'b1;
+    @(posedge clk);
+    slot_strobe <= 1'b0;
+  endtask
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobes_since_core_reset <= 0;
+    end else if (slot_strobe) begin
+      strobes_since_core_reset <= strobes_since_core_reset + 1;
+    end
+  end
+
+  // MESSAGE SINK
+  typedef logic [159:0] message_t;
+
+  message_t received [$];
+  longint   received_cycle [$];
+  logic [31:0] beats_in_message [5];
+  int       beat_index = 0;
+  longint   header_cycle;
+  int       tlast_errors = 0;
+  int       stability_errors = 0;
+  int       beats_received = 0;
+  logic     stalled = 1'b0;
+  logic [32:0] stalled_beat;
+
+  always @(posedge clk) begin
+    if (stalled && !(m_axis_tvalid && {m_axis_tlast, m_axis_tdata} == stalled_beat)) begin
+      stability_errors++;
+    end
+    stalled <= m_axis_tvalid && !m_axis_tready;
+    stalled_beat <= {m_axis_tlast, m_axis_tdata};
+
+    if (m_axis_tvalid && m_axis_tready) begin
+      beats_received++;
+      if (beat_index == 0) begin
+        header_cycle = cycle;
+      end
+      beats_in_message[beat_index] = m_axis_tdata;
+      if (m_axis_tlast != (beat_index == 4)) begin
+        tlast_errors++;
+      end
+      if (beat_index == 4 || m_axis_tlast) begin
+        received.push_back({beats_in_message[0], beats_in_message[1], beats_in_message[2],
+                            beats_in_message[3], beats_in_message[4]});
+        received_cycle.push_back(header_cycle);
+        beat_index = 0;
+      end else begin
+        beat_index++;
+      end
+    end
+
+    if (ready_percent >= 100) begin
+      m_axis_tready <= 1'b1;
+    end else begin
+      m_axis_tready <= $urandom_range(99, 0) < ready_percent;
+    end
+  end
+
+  // PORT MONITORS
+  // While the core is in reset no sample may be accepted and no message
+  // offered; unknown values on control outputs count once reset has acted.
+  int core_reset_port_errors = 0;
+  int unknown_errors = 0;
+  bit monitors_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n && (s_axis_tready != '0 || m_axis_tvalid)) begin
+      core_reset_port_errors++;
+    end
+    if (monitors_armed && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast})) begin
+      unknown_errors++;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (monitors_armed && $isunknown({apb_pready, irq})) begin
+      unknown_errors++;
+    end
+  end
+
+  task automatic check_monitors();
+    check(core_reset_port_errors == 0, "no sample accepted or message offered in core reset",
+          $sformatf("%0d cycles", core_reset_port_errors));
+    check(stability_errors == 0, "m_axis beat held while stalled", $sformatf("%0d beats", stability_errors));
+    check(tlast_errors == 0, "m_axis_tlast on beat 4 only", $sformatf("%0d beats", tlast_errors));
+    check(unknown_errors == 0, "no unknown control output", $sformatf("%0d cycles", unknown_errors));
+  endtask
+
+  // APB MASTER
+  logic [31:0] apb_rdata;
+  logic        apb_error;
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              input bit skip_idle = 1'b0);
+    if (!skip_idle) begin
+      @(posedge pclk);
+    end
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write ? wdata : $urandom;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+    end while (!apb_pready);
+    apb_rdata = apb_prdata;
+    apb_error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    apb_transfer(1'b1, address, data);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_transfer(1'b0, address, '0);
+    data = apb_rdata;
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+
+    apb_read(address, data);
+    check(data === expected && apb_error === 1'b0, name,
+          $sformatf("read 0x%08x pslverr %b, expected 0x%08x", data, apb_error, expected));
+  endtask
+
+  // RESET SEQUENCES
+  // Each reset is asserted at a random point of its clock, held for a
+  // given number of its own cycles and released at a random point.
+  task automatic core_reset(input int cycles);
+    #($urandom_range(8000, 0) * 0.001);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #($urandom_range(8000, 100) * 0.001);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int cycles);
+    #($urandom_range(19000, 0) * 0.001);
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    #($urandom_range(19000, 100) * 0.001);
+    presetn = 1'b1;
+  endtask
+
+  task automatic settle();
+    repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (CORE_RESET_CYCLES + $urandom_range(3, 0)) @(posedge clk);
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    fork
+      begin
+        #($urandom_range(20000, 0) * 0.001);
+        rst_n = 1'b1;
+      end
+      begin
+        #($urandom_range(20000, 0) * 0.001);
+        presetn = 1'b1;
+      end
+    join
+    monitors_armed = 1'b1;
+    settle();
+  endtask
+
+  task automatic configure(input logic [15:0] threshold, input logic [7:0] attempt_limit);
+    apb_write(THRESHOLD, {16'd0, threshold});
+    apb_write(ATTEMPT_LIMIT, {24'd0, attempt_limit});
+    apb_write(CONTROL, 32'd1);
+  endtask
+
+  // TEST CASES
+  // A case file of tests/cases holds the beats of each stream and slot,
+  // the expected messages in order and the expected figures.
+  localparam int MAX_SLOTS = 8;
+
+  logic [31:0] case_beats [MAX_SLOTS][8][$];
+  message_t    case_messages [MAX_SLOTS][$];
+  int          case_attempts [MAX_SLOTS];
+  int          case_slots = 0;
+  logic [15:0] case_threshold = 16'h0800;
+  logic [7:0]  case_attempt_limit = 8'd44;
+
+  function automatic bit load_case(input string name);
+    string path;
+    int    file;
+    string keyword;
+    int    slot;
+    int    stream;
+    int    count;
+    logic [31:0] word;
+    logic [31:0] beats [5];
+
+    path = {"tests/cases/", name, ".txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      check(1'b0, {"case file ", path}, "cannot be read");
+      return 1'b0;
+    end
+    for (int index = 0; index < MAX_SLOTS; index++) begin
+      case_messages[index].delete();
+      case_attempts[index] = -1;
+      for (int lane = 0; lane < 8; lane++) begin
+        case_beats[index][lane].delete();
+      end
+    end
+    case_slots = 0;
+    while ($fscanf(file, "%s", keyword) == 1) begin
+      if (keyword == "threshold") begin
+        void'($fscanf(file, "%h", word));
+        case_threshold = word[15:0];
+      end else if (keyword == "attempt_limit") begin
+        void'($fscanf(file, "%d", count));
+        case_attempt_limit = count[7:0];
+      end else if (keyword == "beats") begin
+        void'($fscanf(file, "%d %d %d", slot, stream, count));
+        for (int index = 0; index < count; index++) begin
+          void'($fscanf(file, "%h", word));
+          case_beats[slot][stream].push_back(word);
+        end
+        if (slot + 1 > case_slots) begin
+          case_slots = slot + 1;
+        end
+      end else if (keyword == "message") begin
+        void'($fscanf(file, "%d %h %h %h %h %h", slot, beats[0], beats[1], beats[2], beats[3], beats[4]));
+        case_messages[slot].push_back({beats[0], beats[1], beats[2], beats[3], beats[4]});
+      end else if (keyword == "attempts") begin
+        void'($fscanf(file, "%d %d", slot, count));
+        case_attempts[slot] = count;
+      end else begin
+        check(1'b0, {"case file ", path}, {"unknown keyword ", keyword});
+        $fclose(file);
+        return 1'b0;
+      end
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  // MESSAGE CHECKS
+  // The header's slot number follows the bench's own strobe count, so the
+  // case file's slot field is replaced by it.
+  function automatic message_t with_slot(input message_t message, input int slot_number);
+    message_t result;
+
+    result = message;
+    result[159:152] = slot_number[7:0];
+    return result;
+  endfunction
+
+  message_t expected [$];
+
+  task automatic compare_messages(input string name);
+    int count;
+    int mismatches;
+    int first_bad;
+
+    count = received.size() < expected.size() ? received.size() : expected.size();
+    mismatches = 0;
+    first_bad = -1;
+    for (int index = 0; index < count; index++) begin
+      if (received[index] !== expected[index]) begin
+        mismatches++;
+        if (first_bad < 0) begin
+          first_bad = index;
+        end
+      end
+    end
+    check(received.size() == expected.size(), {name, ": message count"},
+          $sformatf("received %0d, expected %0d", received.size(), expected.size()));
+    check(mismatches == 0, {name, ": messages equal to the model's, in order"},
+          first_bad < 0 ? "" : $sformatf("%0d differ, first %0d: received %h expected %h",
+                                         mismatches, first_bad, received[first_bad], expected[first_bad]));
+  endtask
+
+  task automatic clear_messages();
+    received.delete();
+    received_cycle.delete();
+    expected.delete();
+  endtask
+
+  // SLOTS
+  // run_slot loads the case's beats of one slot, lets the engine work on
+  // the previous slot for the given cycles and ends both with a strobe.
+  task automatic load_slot(input int slot);
+    for (int stream = 0; stream < 8; stream++) begin
+      foreach (case_beats[slot][stream][index]) begin
+        beat_queue[stream].push_back(case_beats[slot][stream][index]);
+      end
+    end
+  endtask
+
+  task automatic expect_slot(input int slot, input int slot_number);
+    foreach (case_messages[slot][index]) begin
+      expected.push_back(with_slot(case_messages[slot][index], slot_number));
+    end
+  endtask
+
+  int slot_number_filling;
+
+  task automatic run_slot(input int slot, input int cycles);
+    if (slot >= 0) begin
+      load_slot(slot);
+    end
+    repeat (cycles) @(posedge clk);
+    check(streams_drained(), $sformatf("slot %0d beats delivered previous the strobe", slot), "queues not empty");
+    strobe();
+  endtask
+
+  // Engine cycles granted to a slot: its expected attempts at the
+  // specification's limit plus the searches of the eight streams.
+  function automatic int slot_cycles(input int slot);
+    int attempts;
+
+    attempts = case_attempts[slot] < 0 ? 8 : case_attempts[slot];
+    return 600 + 9000 * attempts + 8 * 2000;
+  endfunction
+
+  // RUNS
+  task automatic test_registers();
+    logic [31:0] data;
+
+    apb_read(ID, data);
+    search_lanes = data[7:0];
+    check(data[31:8] === 24'h4153_01 && apb_error === 1'b0, "ID reads 0x4153 and version 0x01", $sformatf("0x%08x", data));
+    check(search_lanes >= 12 && search_lanes <= 24, "ID lane count within 12 to 24", $sformatf("%0d", search_lanes));
+    apb_expect(CONTROL, 32'd0, "CONTROL resets to 0");
+    apb_expect(THRESHOLD, 32'h0000_0800, "THRESHOLD resets to 0x0800");
+    apb_expect(ATTEMPT_LIMIT, 32'd44, "ATTEMPT_LIMIT resets to 44");
+    apb_expect(LOOP, 32'h0000_0063, "LOOP resets to gains 3 and 6");
+    apb_expect(IRQ_STATUS, 32'd0, "IRQ_STATUS resets to 0");
+    apb_expect(IRQ_ENABLE, 32'd0, "IRQ_ENABLE resets to 0");
+
+    apb_write(CONTROL, 32'hFFFF_FFFF);
+    check(apb_error === 1'b0, "CONTROL write accepted", "pslverr");
+    apb_expect(CONTROL, 32'd1, "CONTROL keeps bit 0 only");
+    apb_write(CONTROL, 32'hFFFF_FFFE);
+    apb_expect(CONTROL, 32'd0, "CONTROL clears bit 0");
+    apb_write(THRESHOLD, 32'hA5A5_1234);
+    apb_expect(THRESHOLD, 32'h0000_1234, "THRESHOLD keeps bits 15:0");
+    apb_write(THRESHOLD, 32'h0000_EDCB);
+    apb_expect(THRESHOLD, 32'h0000_EDCB, "THRESHOLD takes every bit");
+    apb_write(ATTEMPT_LIMIT, 32'hFFFF_FF5A);
+    apb_expect(ATTEMPT_LIMIT, 32'h0000_005A, "ATTEMPT_LIMIT keeps bits 7:0");
+    apb_write(LOOP, 32'hFFFF_FFFF);
+    apb_expect(LOOP, 32'h0000_0077, "LOOP keeps both gain selects, reserved field reads 0");
+    apb_write(LOOP, 32'h0000_1F25);
+    apb_expect(LOOP, 32'h0000_0025, "LOOP ignores the data-symbol field");
+    apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(IRQ_ENABLE, 32'h0000_0007, "IRQ_ENABLE keeps bits 2:0");
+    apb_write(IRQ_ENABLE, 32'h0000_0002);
+    apb_expect(IRQ_ENABLE, 32'h0000_0002, "IRQ_ENABLE write");
+
+    apb_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    check(apb_error === 1'b0, "IRQ_STATUS write of ones accepted", "pslverr");
+    apb_expect(IRQ_STATUS, 32'd0, "IRQ_STATUS not set by a write");
+
+    // Read-only registers: writes are ignored with an error.
+    foreach (READ_ONLY[index]) begin
+      logic [31:0] previous;
+
+      apb_read(READ_ONLY[index], previous);
+      apb_write(READ_ONLY[index], ~previous);
+      check(apb_error === 1'b1, $sformatf("write to read-only 0x%03x gives pslverr", READ_ONLY[index]), "no pslverr");
+      apb_read(READ_ONLY[index], data);
+      check(data === previous, $sformatf("write to read-only 0x%03x ignored", READ_ONLY[index]),
+            $sformatf("0x%08x became 0x%08x", previous, data));
+    end
+
+    // Unmapped addresses: reads return 0 with an error, writes change nothing.
+    foreach (UNMAPPED[index]) begin
+      apb_write(UNMAPPED[index], 32'hFFFF_FFFF);
+      check(apb_error === 1'b1, $sformatf("write to unmapped 0x%03x gives pslverr", UNMAPPED[index]), "no pslverr");
+      apb_read(UNMAPPED[index], data);
+      check(data === 32'd0 && apb_error === 1'b1, $sformatf("read of unmapped 0x%03x gives 0 and pslverr", UNMAPPED[index]),
+            $sformatf("0x%08x pslverr %b", data, apb_error));
+    end
+    apb_expect(CONTROL, 32'd0, "CONTROL unchanged by unmapped writes");
+    apb_expect(THRESHOLD, 32'h0000_EDCB, "THRESHOLD unchanged by unmapped writes");
+    apb_expect(ATTEMPT_LIMIT, 32'h0000_005A, "ATTEMPT_LIMIT unchanged by unmapped writes");
+    apb_expect(LOOP, 32'h0000_0025, "LOOP unchanged by unmapped writes");
+    apb_expect(IRQ_ENABLE, 32'h0000_0002, "IRQ_ENABLE unchanged by unmapped writes");
+    check(irq === 1'b0, "irq low with no event", "irq high");
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 8.333;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "registers";
+    end
+    void'($urandom(seed));
+    pclk_start_ns = $urandom_range(19000, 0) * 0.001;
+    $display("test %s seed %0d clk %.3f ns", test_name, seed, clk_period_ns);
+
+    power_up();
+
+    case (test_name)
+      "registers": begin
+        test_registers();
+      end
+      default: begin
+        check(1'b0, "test name", {"no test called ", test_name});
+      end
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  longint watchdog_cycles = 4_000_000;
+
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    $display("FAIL watchdog: no verdict after %0d cycles", watchdog_cycles);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
