@@ -1,0 +1,540 @@
+// Engine schedule: streams, candidates, attempts, slot-buffer requests and counters.
+module engine_control (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // SLOT STATE
+  input  logic         strobe,
+  input  logic         process_half,
+  input  logic [7:0]   slot_number,
+  input  logic [63:0]  process_count,
+
+  // CONFIGURATION SNAPSHOT
+  input  logic         cfg_valid,
+  input  logic         cfg_enable,
+  input  logic [7:0]   cfg_attempt_limit,
+
+  // UNIT ARGUMENTS
+  output logic [2:0]   unit_stream,
+  output logic         unit_half,
+
+  // SEARCH
+  output logic         search_start,
+  output logic         search_abort,
+  output logic         search_clear_tried,
+  output logic         search_cand_pop,
+  input  logic         search_done,
+  input  logic [3:0]   search_cand_count,
+  input  logic [7:0]   search_cand_offset,
+  input  logic [15:0]  search_cand_freq,
+
+  // DEMODULATOR
+  output logic         demod_start,
+  output logic         demod_abort,
+  output logic         demod_buffer,
+  output logic [7:0]   demod_offset,
+  output logic [15:0]  demod_freq,
+  input  logic         demod_done,
+  input  logic [7:0]   demod_est_amplitude,
+  input  logic [15:0]  demod_est_phase,
+  input  logic [15:0]  demod_est_freq,
+
+  // DECODER
+  output logic         decode_start,
+  output logic         decode_abort,
+  output logic         decode_buffer,
+  input  logic         decode_done,
+  input  logic         decode_crc_pass,
+  input  logic [15:0]  decode_crc,
+
+  // CANCELLER
+  output logic         cancel_start,
+  output logic         cancel_abort,
+  output logic [7:0]   cancel_offset,
+  output logic [7:0]   cancel_amplitude,
+  output logic [15:0]  cancel_phase,
+  output logic [15:0]  cancel_freq,
+  input  logic         cancel_done,
+
+  // MESSAGE
+  output logic         msg_valid,
+  input  logic         msg_ready,
+  output logic [7:0]   msg_slot,
+  output logic [7:0]   msg_offset,
+  output logic [7:0]   msg_amplitude,
+
+  // UNIT REQUESTS
+  input  logic         search_req_valid,
+  output logic         search_req_ready,
+  input  logic [2:0]   search_req_stream,
+  input  logic         search_req_half,
+  input  logic [7:0]   search_req_word,
+  input  logic         demod_req_valid,
+  output logic         demod_req_ready,
+  input  logic [2:0]   demod_req_stream,
+  input  logic         demod_req_half,
+  input  logic [7:0]   demod_req_word,
+  input  logic         cancel_req_valid,
+  output logic         cancel_req_ready,
+  input  logic         cancel_req_write,
+  input  logic [2:0]   cancel_req_stream,
+  input  logic         cancel_req_half,
+  input  logic [7:0]   cancel_req_word,
+  input  logic [63:0]  cancel_req_wdata,
+  output logic         search_rsp_valid,
+  output logic         demod_rsp_valid,
+  output logic         cancel_rsp_valid,
+  output logic [63:0]  rsp_data,
+
+  // SLOT PORTS
+  output logic [3:0]   port_req_valid,
+  input  logic [3:0]   port_req_ready,
+  output logic         port_req_write,
+  output logic         port_req_odd,
+  output logic         port_req_half,
+  output logic [7:0]   port_req_word,
+  output logic [63:0]  port_req_wdata,
+  input  logic [255:0] port_rsp_data,
+
+  // EVENTS AND COUNTERS
+  input  logic         message_sent,
+  input  logic [7:0]   overrun,
+  output logic         abandoned,
+  output logic [31:0]  stat_messages,
+  output logic [31:0]  stat_attempts,
+  output logic [31:0]  stat_abandoned,
+  output logic [31:0]  stat_overruns,
+  output logic [31:0]  stat_busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CONFIG,
+    STREAM,
+    SEARCH,
+    DEMOD,
+    DECODE,
+    MESSAGE,
+    CANCEL
+  } state_t;
+
+  localparam logic [1:0] OWNER_SEARCH = 2'd1;
+  localparam logic [1:0] OWNER_DEMOD  = 2'd2;
+  localparam logic [1:0] OWNER_CANCEL = 2'd3;
+  localparam int         TABLE_SIZE   = 4;
+
+  state_t     state;
+  logic [7:0] slot_number_held;
+
+  // CLOCK GATE
+  logic gated_clk;
+  logic response_pending;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    ((state != IDLE) | strobe | message_sent | (|overrun) | response_pending | abandoned),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // STREAM STATUS
+  logic [7:0] stream_count;
+  logic       stream_active;
+  logic       last_stream;
+  logic [7:0] attempts;
+  logic       attempts_left;
+  logic       spare_candidate;
+  logic       spec_running;
+  logic       spec_ready;
+  logic       in_flight;
+
+  assign stream_count    = process_count[8*unit_stream +: 8];
+  assign stream_active   = (stream_count != 8'd0) & (cfg_attempt_limit != 8'd0);
+  assign last_stream     = (unit_stream == 3'd7);
+  assign attempts_left   = (attempts != cfg_attempt_limit);
+  assign spare_candidate = (search_cand_count != 4'd0);
+
+  // CANDIDATE RECORDS (one a LLR buffer)
+  logic [7:0]  record_offset    [2];
+  logic [7:0]  record_amplitude [2];
+  logic [15:0] record_phase     [2];
+  logic [15:0] record_freq      [2];
+
+  assign cancel_offset    = record_offset[decode_buffer];
+  assign cancel_amplitude = record_amplitude[decode_buffer];
+  assign cancel_phase     = record_phase[decode_buffer];
+  assign cancel_freq      = record_freq[decode_buffer];
+  assign msg_slot         = slot_number_held;
+  assign msg_offset       = record_offset[decode_buffer];
+  assign msg_amplitude    = record_amplitude[decode_buffer];
+  assign demod_buffer     = ~decode_buffer;
+
+  // REPEAT TABLE
+  // A pass is not sent again when its CRC and offset (within one sample)
+  // match one of the last four messages sent from the stream in this slot.
+  logic                  table_valid  [TABLE_SIZE];
+  logic [15:0]           table_crc    [TABLE_SIZE];
+  logic [7:0]            table_offset [TABLE_SIZE];
+  logic [1:0]            table_next;
+  logic [TABLE_SIZE-1:0] table_match;
+  logic                  repeat_pass;
+
+  for (genvar i = 0; i < TABLE_SIZE; i++) begin : g_table
+    logic [7:0] distance;
+
+    assign distance       = msg_offset - table_offset[i];
+    assign table_match[i] = table_valid[i] & (table_crc[i] == decode_crc) & ((distance == 8'd0) | (distance == 8'd1) | (distance == 8'hff));
+  end
+
+  assign repeat_pass = |table_match;
+  assign msg_valid   = (state == MESSAGE) & ~repeat_pass & ~strobe;
+
+  // SCHEDULE
+  logic       message_done;
+  logic       spec_allowed;
+  logic       spec_finished;
+
+  assign message_done  = (state == MESSAGE) & ~strobe & (repeat_pass | msg_ready);
+  assign spec_allowed  = (attempts + 8'd1 != cfg_attempt_limit) & spare_candidate;
+  assign spec_finished = spec_ready | demod_done;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state              <= IDLE;
+      unit_stream        <= 3'd0;
+      unit_half          <= 1'b0;
+      slot_number_held   <= 8'd0;
+      attempts           <= 8'd0;
+      decode_buffer      <= 1'b1;
+      spec_running       <= 1'b0;
+      spec_ready         <= 1'b0;
+      in_flight          <= 1'b0;
+      search_start       <= 1'b0;
+      search_abort       <= 1'b0;
+      search_clear_tried <= 1'b0;
+      search_cand_pop    <= 1'b0;
+      demod_start        <= 1'b0;
+      demod_abort        <= 1'b0;
+      decode_start       <= 1'b0;
+      decode_abort       <= 1'b0;
+      cancel_start       <= 1'b0;
+      cancel_abort       <= 1'b0;
+      abandoned          <= 1'b0;
+    end else begin
+      search_start    <= 1'b0;
+      search_abort    <= 1'b0;
+      search_cand_pop <= 1'b0;
+      demod_start     <= 1'b0;
+      demod_abort     <= 1'b0;
+      decode_start    <= 1'b0;
+      decode_abort    <= 1'b0;
+      cancel_start    <= 1'b0;
+      cancel_abort    <= 1'b0;
+      abandoned       <= 1'b0;
+
+      if (strobe) begin
+        // Abandon the slot at once; only the output FIFO keeps its messages.
+        state        <= CONFIG;
+        search_abort <= 1'b1;
+        demod_abort  <= 1'b1;
+        decode_abort <= 1'b1;
+        cancel_abort <= 1'b1;
+        abandoned    <= in_flight;
+        in_flight    <= 1'b0;
+        spec_running <= 1'b0;
+        spec_ready   <= 1'b0;
+      end else begin
+        case (state)
+          CONFIG: begin
+            unit_stream      <= 3'd0;
+            unit_half        <= process_half;
+            slot_number_held <= slot_number;
+            if (cfg_valid) begin
+              state <= cfg_enable ? STREAM : IDLE;
+            end
+          end
+
+          STREAM: begin
+            attempts      <= 8'd0;
+            decode_buffer <= 1'b1;
+            if (stream_active) begin
+              state              <= SEARCH;
+              search_start       <= 1'b1;
+              search_clear_tried <= 1'b1;
+            end else if (last_stream) begin
+              state <= IDLE;
+            end else begin
+              unit_stream <= unit_stream + 3'd1;
+            end
+          end
+
+          SEARCH: begin
+            if (search_done) begin
+              if (spare_candidate) begin
+                state           <= DEMOD;
+                demod_start     <= 1'b1;
+                search_cand_pop <= 1'b1;
+              end else if (last_stream) begin
+                state <= IDLE;
+              end else begin
+                state       <= STREAM;
+                unit_stream <= unit_stream + 3'd1;
+              end
+            end
+          end
+
+          DEMOD: begin
+            if (demod_done) begin
+              state           <= DECODE;
+              decode_start    <= 1'b1;
+              decode_buffer   <= ~decode_buffer;
+              attempts        <= attempts + 8'd1;
+              in_flight       <= 1'b1;
+              spec_running    <= spec_allowed;
+              demod_start     <= spec_allowed;
+              search_cand_pop <= spec_allowed;
+            end
+          end
+
+          DECODE: begin
+            if (demod_done) begin
+              spec_running <= 1'b0;
+              spec_ready   <= 1'b1;
+            end
+            if (decode_done & decode_crc_pass) begin
+              state        <= MESSAGE;
+              demod_abort  <= spec_running & ~demod_done;
+              spec_running <= 1'b0;
+              spec_ready   <= 1'b0;
+            end else if (decode_done & spec_finished) begin
+              decode_start    <= 1'b1;
+              decode_buffer   <= ~decode_buffer;
+              attempts        <= attempts + 8'd1;
+              spec_ready      <= 1'b0;
+              spec_running    <= spec_allowed;
+              demod_start     <= spec_allowed;
+              search_cand_pop <= spec_allowed;
+            end else if (decode_done & spec_running) begin
+              state     <= DEMOD;
+              in_flight <= 1'b0;
+            end else if (decode_done & ~attempts_left) begin
+              in_flight <= 1'b0;
+              if (last_stream) begin
+                state <= IDLE;
+              end else begin
+                state       <= STREAM;
+                unit_stream <= unit_stream + 3'd1;
+              end
+            end else if (decode_done) begin
+              state              <= SEARCH;
+              in_flight          <= 1'b0;
+              search_start       <= 1'b1;
+              search_clear_tried <= 1'b0;
+            end
+          end
+
+          MESSAGE: begin
+            if (message_done) begin
+              in_flight <= 1'b0;
+              if (attempts_left) begin
+                state        <= CANCEL;
+                cancel_start <= 1'b1;
+              end else if (last_stream) begin
+                state <= IDLE;
+              end else begin
+                state       <= STREAM;
+                unit_stream <= unit_stream + 3'd1;
+              end
+            end
+          end
+
+          CANCEL: begin
+            if (cancel_done) begin
+              state              <= SEARCH;
+              search_start       <= 1'b1;
+              search_clear_tried <= 1'b1;
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // CANDIDATE ARGUMENTS AND RECORDS
+  logic take_candidate;
+  logic keep_estimates;
+
+  assign take_candidate = ~strobe & (((state == SEARCH) & search_done & spare_candidate)
+                                   | ((state == DEMOD) & demod_done & spec_allowed)
+                                   | ((state == DECODE) & decode_done & ~decode_crc_pass & spec_finished & spec_allowed));
+  assign keep_estimates = ~strobe & demod_done & ((state == DEMOD) | (state == DECODE));
+
+  always_ff @(posedge gated_clk) begin
+    if (take_candidate) begin
+      demod_offset <= search_cand_offset;
+      demod_freq   <= search_cand_freq;
+    end
+    if (keep_estimates) begin
+      record_offset[~decode_buffer]    <= demod_offset;
+      record_amplitude[~decode_buffer] <= demod_est_amplitude;
+      record_phase[~decode_buffer]     <= demod_est_phase;
+      record_freq[~decode_buffer]      <= demod_est_freq;
+    end
+  end
+
+  // REPEAT TABLE UPDATE
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_next <= 2'd0;
+      for (int i = 0; i < TABLE_SIZE; i++) begin
+        table_valid[i] <= 1'b0;
+      end
+    end else if (state == STREAM) begin
+      table_next <= 2'd0;
+      for (int i = 0; i < TABLE_SIZE; i++) begin
+        table_valid[i] <= 1'b0;
+      end
+    end else if (msg_valid & msg_ready) begin
+      table_next              <= table_next + 2'd1;
+      table_valid[table_next] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (msg_valid & msg_ready) begin
+      table_crc[table_next]    <= decode_crc;
+      table_offset[table_next] <= msg_offset;
+    end
+  end
+
+  // REQUEST FABRIC
+  // Only the unit that the state selects reaches the slot ports, so an
+  // aborted unit's last request is never accepted.
+  logic       select_search;
+  logic       select_demod;
+  logic       select_cancel;
+  logic       req_valid;
+  logic [2:0] req_stream;
+  logic       req_ready;
+  logic [1:0] req_owner;
+
+  assign select_search = (state == SEARCH);
+  assign select_demod  = (state == DEMOD) | (state == DECODE);
+  assign select_cancel = (state == CANCEL);
+
+  always_comb begin
+    req_valid      = 1'b0;
+    req_stream     = 3'd0;
+    req_owner      = 2'd0;
+    port_req_write = 1'b0;
+    port_req_half  = 1'b0;
+    port_req_word  = 8'd0;
+    port_req_wdata = cancel_req_wdata;
+    if (select_search) begin
+      req_valid     = search_req_valid;
+      req_stream    = search_req_stream;
+      req_owner     = OWNER_SEARCH;
+      port_req_half = search_req_half;
+      port_req_word = search_req_word;
+    end else if (select_demod) begin
+      req_valid     = demod_req_valid;
+      req_stream    = demod_req_stream;
+      req_owner     = OWNER_DEMOD;
+      port_req_half = demod_req_half;
+      port_req_word = demod_req_word;
+    end else if (select_cancel) begin
+      req_valid      = cancel_req_valid;
+      req_stream     = cancel_req_stream;
+      req_owner      = OWNER_CANCEL;
+      port_req_write = cancel_req_write;
+      port_req_half  = cancel_req_half;
+      port_req_word  = cancel_req_word;
+    end
+  end
+
+  assign port_req_odd     = req_stream[0];
+  assign req_ready        = port_req_ready[req_stream[2:1]];
+  assign search_req_ready = select_search & req_ready;
+  assign demod_req_ready  = select_demod & req_ready;
+  assign cancel_req_ready = select_cancel & req_ready;
+
+  for (genvar b = 0; b < 4; b++) begin : g_port
+    assign port_req_valid[b] = req_valid & (req_stream[2:1] == 2'(b));
+  end
+
+  // RESPONSE ROUTING
+  // Read data returns exactly three cycles after acceptance; the owner
+  // travels alongside, and an abort clears the owner's reads in flight.
+  logic [1:0] owner_stage [3];
+  logic       read_accept;
+  logic       flush_all;
+  logic       flush_demod;
+
+  assign read_accept      = req_valid & req_ready & ~port_req_write;
+  assign flush_all        = strobe;
+  assign flush_demod      = (state == DECODE) & decode_done & decode_crc_pass;
+  assign response_pending = (owner_stage[0] != 2'd0) | (owner_stage[1] != 2'd0) | (owner_stage[2] != 2'd0);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        owner_stage[i] <= 2'd0;
+      end
+    end else begin
+      owner_stage[0] <= (read_accept & ~flush_all) ? req_owner : 2'd0;
+      for (int i = 1; i < 3; i++) begin
+        if (flush_all | (flush_demod & (owner_stage[i-1] == OWNER_DEMOD))) begin
+          owner_stage[i] <= 2'd0;
+        end else begin
+          owner_stage[i] <= owner_stage[i-1];
+        end
+      end
+    end
+  end
+
+  assign search_rsp_valid = (owner_stage[2] == OWNER_SEARCH);
+  assign demod_rsp_valid  = (owner_stage[2] == OWNER_DEMOD);
+  assign cancel_rsp_valid = (owner_stage[2] == OWNER_CANCEL);
+  assign rsp_data         = port_rsp_data[63:0] | port_rsp_data[127:64] | port_rsp_data[191:128] | port_rsp_data[255:192];
+
+  // COUNTERS
+  logic [3:0] overrun_total;
+
+  always_comb begin
+    overrun_total = 4'd0;
+    for (int s = 0; s < 8; s++) begin
+      overrun_total = overrun_total + {3'd0, overrun[s]};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_messages  <= 32'd0;
+      stat_attempts  <= 32'd0;
+      stat_abandoned <= 32'd0;
+      stat_overruns  <= 32'd0;
+      stat_busy      <= 32'd0;
+    end else begin
+      if (message_sent) begin
+        stat_messages <= stat_messages + 32'd1;
+      end
+      if (decode_start) begin
+        stat_attempts <= stat_attempts + 32'd1;
+      end
+      if (abandoned) begin
+        stat_abandoned <= stat_abandoned + 32'd1;
+      end
+      if (|overrun) begin
+        stat_overruns <= stat_overruns + {28'd0, overrun_total};
+      end
+      if ((state != IDLE) & (state != CONFIG)) begin
+        stat_busy <= stat_busy + 32'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+SMOKE_BUILD := build/infra/top_smoke
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+SMOKE_MEMORIES := \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+SMOKE_SOURCES := tests/unit/top_smoke_tb.sv $(wildcard rtl/*.sv)
+
+.PHONY: unit-top_smoke unit-top_smoke-verilator
+
+# The simulator takes the kit's own clock-gate cell.
+unit-top_smoke:
+	mkdir -p $(SMOKE_BUILD)
+	$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify --top top_smoke_tb \
+		$(SMOKE_SOURCES) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SMOKE_MEMORIES)
+
+# Verilator cannot read the kit's cell models, so a behavioural cell stands in.
+unit-top_smoke-verilator:
+	mkdir -p $(SMOKE_BUILD)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert +define+FUNCTIONAL \
+		--top-module top_smoke_tb -Mdir $(SMOKE_BUILD)/verilator \
+		$(SMOKE_SOURCES) tests/unit/sg13g2_slgcp_1.sv $(SMOKE_MEMORIES)
+	$(SMOKE_BUILD)/verilator/Vtop_smoke_tb
