@@ -1,0 +1,287 @@
+Demodulator
+~~~~~~~~~~~
+
+The demodulator takes one candidate (stream, half, offset ``o`` and search
+frequency ``f``), estimates the burst's phase and amplitude from the
+training sequence, tracks the phase over all 184 symbols with a
+decision-directed carrier loop and writes the 300 channel LLRs into the
+LLR buffer chosen by the engine. At the end it hands the amplitude, phase
+and frequency estimates to the canceller.
+
+It reads the on-time samples ``r_n = r(o + 2n)``, ``n = 0`` to ``183``,
+twice: a training pass over ``n < 32`` and a tracking pass over all 184
+symbols. Both passes use one derotator, which sits inside the carrier
+loop (``carrier_loop``).
+
+Derotator
+^^^^^^^^^
+
+The derotator turns a sample by ``-phi`` for a 16-bit phase ``phi``. It
+uses the top 9 bits ``p = phi[15:7]`` and a 64-entry octant table taken at
+the centre of each step, so the angle applied is ``(p + 0.5) 2 pi / 512``.
+
+.. math::
+
+   C[a] = \mathrm{round}(255 \cos((a + 0.5) \pi / 256)), \qquad
+   S[a] = \mathrm{round}(255 \sin((a + 0.5) \pi / 256)), \qquad a = 0 \ldots 63
+
+``round`` is to nearest; no entry lies on a half. With ``a = p[5:0]``, the
+pair ``(c, s)`` is ``(C[a], S[a])`` when ``p[6]`` is 0 and
+``(S[63 - a], C[63 - a])`` when it is 1. The quadrant ``q = p[8:7]`` is
+applied to the sample first, as an exact 9-bit turn by ``-q pi/2``:
+
+=====  ====================
+``q``  ``(I', Q')``
+=====  ====================
+0      ``(I, Q)``
+1      ``(Q, -I)``
+2      ``(-I, -Q)``
+3      ``(-Q, I)``
+=====  ====================
+
+and then ``yI = I' c + Q' s``, ``yQ = Q' c - I' s``, exact, 18-bit signed.
+A burst of amplitude ``A`` gives ``|yI|`` and ``|yQ|`` of about ``180 A``.
+
+Training pass
+^^^^^^^^^^^^^
+
+Symbol ``n < 32`` is derotated by ``theta_n = n (f + 8192) mod 65536``,
+which removes the search frequency and the pi/4 turn of each symbol. With
+the training dibit ``(b0, b1)`` of symbol ``n`` and
+``(a, b) = (1 - 2 b0, 1 - 2 b1)``, the correlation is
+
+.. math::
+
+   Z = \sum_{n=0}^{31} y_n \, (a_n - j b_n)
+
+accumulated exactly in 24-bit signed ``ZI`` and ``ZQ``. Its angle is the
+burst's phase at the middle of the training sequence, and its magnitude is
+about ``32 \cdot 255 \sqrt{2} A``.
+
+A CORDIC in vectoring mode, one iteration a cycle, gives angle and
+magnitude:
+
+* ``X = ZI >>> 6``, ``Y = ZQ >>> 6`` (18-bit signed, widened to 20 bits).
+  If ``X < 0``, both are negated and the angle starts at 32768, otherwise
+  at 0.
+* For ``i = 0`` to ``13``: if ``Y >= 0``, ``X += Y >>> i``,
+  ``Y -= X >>> i`` (both from the old values) and the angle grows by
+  ``T[i]``; otherwise the signs are swapped and the angle shrinks by
+  ``T[i]``. ``T`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
+  5, 3, 1 (``round(atan(2^-i) 32768 / pi)``). The angle is modulo 65536.
+* ``phase0`` is the final angle and ``mag`` the final ``X``.
+
+The amplitude estimate is ``A = min(255, (221 mag + 32768) >> 16)``, where
+221 / 65536 stands for ``64 / (32 \cdot 255 \sqrt{2} \cdot 1.64676)``. The
+amplitude exponent is ``k = floor(log2 A)``, or 0 when ``A`` is 0.
+
+Carrier loop
+^^^^^^^^^^^^
+
+The tracking pass starts with ``phi_0 = phase0`` and an integrator
+``w_0 = 0`` (16-bit, modulo 65536). For ``n = 0`` to ``183``:
+
+1. ``y_n`` is ``r_n`` derotated by ``phi_n``.
+2. The decision ``(b0, b1)`` is the training dibit for ``n < 32``, and
+   otherwise ``b0 = 1`` when ``yI < 0`` and ``b1 = 1`` when ``yQ < 0``.
+3. The phase error ``e = a yQ - b yI`` is taken from ``u = yQ - yI`` and
+   ``v = yQ + yI`` (19-bit signed) as ``u``, ``v``, ``~v`` or ``~u`` for
+   ``(a, b)`` = (+1, +1), (+1, -1), (-1, +1) or (-1, -1). The ones'
+   complement keeps the adder out of the loop and costs half an LSB of a
+   value near ``255 A`` a radian.
+4. ``ec = clamp(e, -2^(8+k), 2^(8+k) - 1)`` normalizes the error to the
+   burst's amplitude, so that ``ec 2^(5-k)`` is the phase error in phase
+   LSBs within a factor of 0.45 to 0.9, clamped to about 45 degrees.
+5. The proportional and integral terms are
+   ``P = floor(ec 2^(5 - k - kp))`` and ``G = floor(ec 2^(5 - k - ki))``,
+   with ``kp`` and ``ki`` the gain selects (LOOP register, reset 3 and 6).
+6. ``phi_(n+1) = phi_n + f + 8192 + w_n + P`` and ``w_(n+1) = w_n + G``,
+   both modulo 65536.
+
+The integrator value of symbol ``n`` enters the phase of symbol ``n + 1``
+and its update enters from symbol ``n + 2``, which keeps the add of
+``f + 8192 + w_n`` out of the loop's critical cycle. At the reset selects
+the loop gains are about 1/8 to 1/16 (proportional) and 1/64 to 1/128
+(integral) a radian of error, a damping of about 0.5, and the loop pulls in
+a residual frequency of a few degrees a symbol within the training
+sequence, where the known symbols are used.
+
+The later reduction of both gains after a count of data symbols changes
+only the shift amounts ``kp`` and ``ki`` in step 5.
+
+The loop closes in two cycles. The first cycle takes ``phi`` through the
+table and the two multiply-adds into the ``yI``, ``yQ`` registers; the
+second forms ``u``, ``v``, the decision, ``ec``, ``P`` and the new
+``phi``. ``phi_n + f + 8192 + w_n`` is added in the first cycle, so the
+second ends with one 16-bit add.
+
+LLRs
+^^^^
+
+Data symbol ``m = n - 32`` (``n = 32`` to ``181``) gives the LLRs of coded
+bits ``c[2m]`` and ``c[2m+1]``:
+
+.. math::
+
+   L = \mathrm{sat}_8(y \ggg (k + 3))
+
+from ``yI`` and ``yQ`` respectively (arithmetic shift, saturation to -128
+and 127). A burst of amplitude ``A`` gives LLRs of magnitude about 22 to 45.
+
+They are written into the LLR buffer word map with byte masks, at most two
+writes a symbol. The interleaver keeps the parity of its index, so the
+second parity of an even step is always punctured, and an odd word gets its
+byte 2 from the odd step ``j`` with ``pi(j)`` equal to that word.
+
+================  =========================================  ===================
+symbol            first write (word, bytes written)          second write
+================  =========================================  ===================
+``m < 144`` even  ``m``: 0 ``L(c[2m])``, 1 ``L(c[2m+1])``,   none
+                  2 zero, 3 zero
+``m < 144`` odd   ``m``: 0 ``L(c[2m])``, 1 zero, 3 zero      ``pi(m)``: 2
+                                                             ``L(c[2m+1])``
+``m = 144 + t``   ``144 + t``: 0 ``L(c[2m])``, 1             none
+(``t < 3``)       ``L(c[2m+1])``
+``m = 147 + t``   ``144 + t``: 3 ``L(c[2m])``, 2             none
+                  ``L(c[2m+1])``
+================  =========================================  ===================
+
+So every byte of words 0 to 146 that the decoder reads is written once
+per burst. ``pi`` of the odd steps follows ``pi(1) = 125`` and
+``pi(m + 2) = pi(m) + 34 mod 144``.
+
+Estimates for the canceller
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The loop's accumulated correction ``c_n`` (24-bit signed, exact, no wrap
+within a burst) follows ``c_0 = 0``, ``c_(n+1) = c_n + w_n + P_n``, so that
+``phi_n = phase0 + n (f + 8192) + c_n`` modulo 65536. Two sums over the
+last 128 symbols give a straight-line fit of the phase:
+
+.. math::
+
+   S_1 = \sum_{n=56}^{119} c_n, \qquad S_2 = \sum_{n=120}^{183} c_n
+
+=================  ==================================================================
+output             definition (modulo 65536)
+=================  ==================================================================
+``est_amplitude``  ``A``
+``est_freq``       ``f + F`` with ``F = (S_2 - S_1 + 2048) >>> 12``
+``est_phase``      ``phase0 + ((S_1 + S_2 + 64) >>> 7) - ((239 F + 1) >>> 1)``
+=================  ==================================================================
+
+``(S_1 + S_2) / 128`` is the correction at ``n = 119.5`` and ``F`` the
+residual frequency a symbol, so ``est_phase`` is the phase of sample 0 of
+the burst in the pulse and channel model. Skipping the first 56 symbols
+keeps the pull-in out of the fit.
+
+Schedule
+^^^^^^^^
+
+Cycle 0 is the ``start`` cycle. With ``req_ready`` always high:
+
+=================  ===================================================
+cycles             work
+=================  ===================================================
+1 to 4             first four word reads issued
+5 to 36            training pass, one symbol a cycle
+37                 last ``Z`` accumulation
+38                 CORDIC load
+39 to 52           CORDIC iterations 0 to 13
+53                 amplitude, ``phi_0 = phase0``
+``54 + 2n``        symbol ``n`` through the table and multipliers
+``55 + 2n``        symbol ``n`` decision and loop update, LLRs formed
+``56 + 2n``,       LLR writes of symbol ``n``
+``57 + 2n``
+422 to 424         estimates
+425                ``done``
+=================  ===================================================
+
+The latency from ``start`` to ``done`` is exactly 425 cycles, for every
+offset and frequency.
+
+Memory accesses
+^^^^^^^^^^^^^^^
+
+The demodulator only reads the slot buffers. Word ``w`` holds samples
+``4w`` to ``4w + 3``, so the on-time samples of a burst are two a word, and
+the first word of a pass holds only one when ``o mod 4`` is 2 or 3.
+The training pass reads words ``o >> 2`` to ``(o + 62) >> 2`` (16 or 17)
+and the tracking pass ``o >> 2`` to ``(o + 366) >> 2`` (92 or 93), in
+order, as one stream of 108 to 110 reads. The two on-time samples of each
+response are kept in a four-entry buffer; a read is issued only while
+fewer than four words are buffered or in flight, so no response is ever
+refused. The request outputs are registered.
+
+A cycle of ``req_ready`` low delays the reads. While the buffer has a
+sample for the next symbol the passes go on; when it runs empty the
+current pass waits with all its state held, and the results are the same
+as without stalls. The latency then grows by at most the number of stalled
+cycles. A response is taken only when a read accepted three cycles before
+belongs to the current run, so responses still in flight at an ``abort``
+are dropped.
+
+Ports
+^^^^^
+
+``demod`` has its registers behind one clock gate, enabled from ``start``
+to ``done``.
+
+=====================  =====  =================================================
+port                   dir    use
+=====================  =====  =================================================
+``clk``, ``rst_n``,    in     core clock, reset, clock-gate scan enable
+``scan_en``
+``start``, ``abort``   in     handshake with ``engine_control``
+``done``               out    one cycle, estimates valid from then on
+``stream[2:0]``,       in     slot to read
+``half``
+``llr_select``         in     LLR buffer to write (0 or 1)
+``offset[7:0]``        in     sample offset ``o`` of symbol 0
+``freq[15:0]``         in     search frequency ``f``
+``kp_select[2:0]``,    in     loop gain selects from the LOOP register snapshot
+``ki_select[2:0]``
+``req_valid``,         out    slot-buffer request, ``req_write`` always 0,
+``req_write``,                ``req_wdata`` always 0
+``req_stream[2:0]``,
+``req_half``,
+``req_word[7:0]``,
+``req_wdata[63:0]``
+``req_ready``          in
+``rsp_valid``,         in     read data, three cycles after acceptance
+``rsp_data[63:0]``
+``llr_write``,         out    one LLR word write a cycle, bit mask ``llr_wmask``
+``llr_buffer``,
+``llr_address[7:0]``,
+``llr_wdata[31:0]``,
+``llr_wmask[31:0]``
+``est_amplitude[7:0]``  out   amplitude estimate ``A``
+``est_phase[15:0]``    out    phase of sample 0
+``est_freq[15:0]``     out    frequency a symbol
+=====================  =====  =================================================
+
+``carrier_loop`` holds the derotator and the loop registers:
+
+=========================  =====  ==============================================
+port                       dir    use
+=========================  =====  ==============================================
+``clk``, ``rst_n``         in     gated clock of ``demod``, reset
+``load``                   in     ``phi = initial_phase``, ``w = 0``
+``initial_phase[15:0]``    in
+``freq[15:0]``             in     search frequency ``f``
+``track``                  in     1 in the tracking pass, 0 in the training pass
+``issue``                  in     sample enters the first cycle; in the training
+                                  pass also ``phi += f + 8192``
+``sample[15:0]``           in     ``I`` in bits 7:0, ``Q`` in bits 15:8
+``update``                 in     second cycle of a tracking symbol
+``known``, ``known_dibit`` in     use the training dibit ``[1:0] = (b0, b1)``
+``[1:0]``
+``exponent[2:0]``,         in     ``k``, ``kp``, ``ki``
+``kp_select[2:0]``,
+``ki_select[2:0]``
+``y_i[17:0]``,             out    derotated sample (registered)
+``y_q[17:0]``
+``phase[15:0]``            out    ``phi``
+``correction[16:0]``       out    ``w_n + P_n`` of the last update (registered)
+``integrator[15:0]``       out    ``w``
+=========================  =====  ==============================================
