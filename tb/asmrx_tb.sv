@@ -184,22 +184,27 @@ module asmrx_tb;
   endtask
 
   // SLOT STROBE
-  int strobes_since_core_reset = 0;
+  // The header's slot number is the strobe count since core reset, taken
+  // at the strobe that ends the slot's filling.
+  localparam int SLOT_NUMBER_OFFSET = 0;
+
+  int     strobes_since_core_reset = 0;
+  longint strobe_cycle = 0;
 
   task automatic strobe();
     @(posedge clk);
     slot_strobe <= 1'b1;
     @(posedge clk);
     slot_strobe <= 1'b0;
+    strobe_cycle = cycle;
+    if (rst_n) begin
+      strobes_since_core_reset++;
+    end
   endtask
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      strobes_since_core_reset <= 0;
-    end else if (slot_strobe) begin
-      strobes_since_core_reset <= strobes_since_core_reset + 1;
-    end
-  end
+  function automatic int slot_number();
+    return (strobes_since_core_reset + SLOT_NUMBER_OFFSET) % 256;
+  endfunction
 
   // MESSAGE SINK
   typedef logic [159:0] message_t;
@@ -327,6 +332,7 @@ module asmrx_tb;
   task automatic core_reset(input int cycles);
     #($urandom_range(8000, 0) * 0.001);
     rst_n = 1'b0;
+    strobes_since_core_reset = 0;
     repeat (cycles) @(posedge clk);
     #($urandom_range(8000, 100) * 0.001);
     rst_n = 1'b1;
@@ -516,6 +522,490 @@ module asmrx_tb;
     return 600 + 9000 * attempts + 8 * 2000;
   endfunction
 
+  // STATUS
+  typedef struct packed {
+    logic [31:0] messages;
+    logic [31:0] attempts;
+    logic [31:0] abandoned;
+    logic [31:0] overruns;
+    logic [31:0] busy;
+    logic [31:0] slots;
+  } status_t;
+
+  task automatic read_status(output status_t status);
+    apb_read(STAT_MESSAGES, status.messages);
+    apb_read(STAT_ATTEMPTS, status.attempts);
+    apb_read(STAT_ABANDONED, status.abandoned);
+    apb_read(STAT_OVERRUNS, status.overruns);
+    apb_read(STAT_BUSY, status.busy);
+    apb_read(STAT_SLOTS, status.slots);
+    $display("status: slots %0d messages %0d attempts %0d abandoned %0d overruns %0d busy %0d",
+             status.slots, status.messages, status.attempts, status.abandoned, status.overruns, status.busy);
+  endtask
+
+  // CASE RUNS
+  // Slot k of a case is filled while slot k-1 is processed. The engine
+  // gets slot_cycles for each slot, and a last strobe ends the processing
+  // of the last one.
+  function automatic int fill_cycles();
+    return 256 * 120 / (100 - gap_percent) + 64;
+  endfunction
+
+  int case_attempts_total;
+
+  task automatic run_case_slots(input int first, input int last);
+    int cycles;
+
+    for (int slot = first; slot <= last + 1; slot++) begin
+      if (slot <= last) begin
+        load_slot(slot);
+      end
+      cycles = fill_cycles();
+      if (slot > first && slot_cycles(slot - 1) > cycles) begin
+        cycles = slot_cycles(slot - 1);
+      end
+      repeat (cycles) @(posedge clk);
+      check(streams_drained(), $sformatf("slot %0d beats delivered before its strobe", slot), "queues not empty");
+      strobe();
+      if (slot <= last) begin
+        expect_slot(slot, slot_number());
+      end
+    end
+  endtask
+
+  task automatic wait_messages(input int cycles);
+    for (int count = 0; count < cycles && received.size() < expected.size(); count++) begin
+      @(posedge clk);
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic start_case(input string name);
+    void'(load_case(name));
+    case_attempts_total = 0;
+    for (int slot = 0; slot < case_slots; slot++) begin
+      if (case_attempts[slot] > 0) begin
+        case_attempts_total += case_attempts[slot];
+      end
+    end
+    configure(case_threshold, case_attempt_limit);
+    clear_messages();
+  endtask
+
+  // Messages in order, status figures and the event interrupt of one case.
+  task automatic finish_case(input string name, input bit attempts_known);
+    status_t status;
+
+    wait_messages(20000);
+    settle();
+    compare_messages(name);
+    read_status(status);
+    check(status.slots == strobes_since_core_reset, {name, ": STAT_SLOTS counts the strobes"},
+          $sformatf("%0d, bench gave %0d", status.slots, strobes_since_core_reset));
+    check(status.messages == expected.size(), {name, ": STAT_MESSAGES counts the messages"},
+          $sformatf("%0d, expected %0d", status.messages, expected.size()));
+    if (attempts_known) begin
+      check(status.attempts == case_attempts_total, {name, ": STAT_ATTEMPTS equal to the model's"},
+            $sformatf("%0d, expected %0d", status.attempts, case_attempts_total));
+    end
+    check(status.abandoned == 0, {name, ": no attempt abandoned"}, $sformatf("%0d", status.abandoned));
+    check(status.overruns == 0, {name, ": no slot overrun"}, $sformatf("%0d", status.overruns));
+    last_status = status;
+  endtask
+
+  status_t last_status;
+
+  task automatic test_case(input string name);
+    start_case(name);
+    run_case_slots(0, case_slots - 1);
+    finish_case(name, 1'b1);
+  endtask
+
+  // Message events raise IRQ_STATUS[0] and, once enabled, irq; a write of
+  // one clears both.
+  task automatic check_message_interrupt(input string name);
+    logic [31:0] data;
+
+    apb_read(IRQ_STATUS, data);
+    check(data[IRQ_MESSAGE] === 1'b1 && data[2:1] === 2'b00, {name, ": IRQ_STATUS shows message sent only"},
+          $sformatf("0x%08x", data));
+    repeat (2) @(posedge pclk);
+    check(irq === 1'b1, {name, ": irq raised by an enabled event"}, "irq low");
+    apb_write(IRQ_STATUS, 32'd1 << IRQ_MESSAGE);
+    apb_read(IRQ_STATUS, data);
+    check(data === 32'd0, {name, ": IRQ_STATUS cleared by writing one"}, $sformatf("0x%08x", data));
+    repeat (2) @(posedge pclk);
+    check(irq === 1'b0, {name, ": irq falls after the clear"}, "irq high");
+  endtask
+
+  task automatic test_workload();
+    int attempt_cycles;
+    int limit;
+    logic [31:0] data;
+
+    gap_percent = 10;
+    apb_read(ID, data);
+    search_lanes = data[7:0];
+    apb_write(IRQ_ENABLE, 32'd1 << IRQ_MESSAGE);
+    test_case("workload");
+    check(case_slots >= 2 && expected.size() > 0, "workload: at least two slots with messages",
+          $sformatf("%0d slots, %0d messages", case_slots, expected.size()));
+    attempt_cycles = last_status.attempts == 0 ? 0 : last_status.busy / last_status.attempts;
+    limit = search_lanes == 0 ? 0 : 7200 + 28800 / search_lanes;
+    $display("FIGURE attempt_cycles %0d", attempt_cycles);
+    $display("FIGURE search_lanes %0d", search_lanes);
+    check(attempt_cycles > 0 && attempt_cycles <= limit, "workload: mean attempt within 7,200 + 28,800 / lanes cycles",
+          $sformatf("%0d cycles against %0d", attempt_cycles, limit));
+    check_message_interrupt("workload");
+  endtask
+
+  task automatic test_noise_only();
+    start_case("noise_only");
+    run_case_slots(0, case_slots - 1);
+    finish_case("noise_only", 1'b1);
+    check(last_status.attempts == 0, "noise_only: no attempt on a noise-only slot", $sformatf("%0d attempts", last_status.attempts));
+    check(received.size() == 0, "noise_only: no message", $sformatf("%0d messages", received.size()));
+  endtask
+
+  task automatic test_backpressure();
+    ready_percent = 30;
+    gap_percent = 30;
+    test_case("workload");
+    check(beats_received == 5 * received.size(), "backpressure: whole messages only",
+          $sformatf("%0d beats in %0d messages", beats_received, received.size()));
+  endtask
+
+  task automatic test_repeat();
+    test_case("repeat");
+    check(received.size() == 1, "repeat: exactly one message from a strong burst and its residual",
+          $sformatf("%0d messages", received.size()));
+  endtask
+
+  // A slot half that is not refilled must not be searched again, and a
+  // stream that delivers too many words keeps its first 128.
+  task automatic test_idle_stream();
+    status_t previous;
+    status_t status;
+    logic [31:0] data;
+
+    start_case("workload");
+    apb_write(IRQ_ENABLE, 32'd1 << IRQ_OVERRUN);
+
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    expect_slot(0, slot_number());
+
+    // Half the streams refilled, stream 0 with ten beats too many
+    for (int stream = 0; stream < 4; stream++) begin
+      foreach (case_beats[0][stream][index]) begin
+        beat_queue[stream].push_back(case_beats[0][stream][index]);
+      end
+    end
+    repeat (10) begin
+      beat_queue[0].push_back($urandom);
+    end
+    repeat (slot_cycles(0)) @(posedge clk);
+    check(streams_drained(), "idle_stream: beats delivered", "queues not empty");
+    strobe();
+    foreach (case_messages[0][index]) begin
+      if (case_messages[0][index][146:144] < 3'd4) begin
+        expected.push_back(with_slot(case_messages[0][index], slot_number()));
+      end
+    end
+    settle();
+    read_status(previous);
+
+    // Nothing refilled
+    repeat (slot_cycles(0)) @(posedge clk);
+    strobe();
+    settle();
+    read_status(status);
+    check(status.attempts == previous.attempts, "idle_stream: no attempt on slots that were not refilled",
+          $sformatf("%0d attempts after %0d", status.attempts, previous.attempts));
+    check(status.overruns == 1, "idle_stream: one overrun counted", $sformatf("%0d", status.overruns));
+    apb_read(IRQ_STATUS, data);
+    check(data[IRQ_OVERRUN] === 1'b1, "idle_stream: overrun event in IRQ_STATUS", $sformatf("0x%08x", data));
+    check(irq === 1'b1, "idle_stream: irq raised by the overrun", "irq low");
+
+    repeat (slot_cycles(0)) @(posedge clk);
+    strobe();
+    wait_messages(20000);
+    settle();
+    compare_messages("idle_stream");
+    read_status(status);
+    check(status.attempts == previous.attempts, "idle_stream: still no attempt a slot later",
+          $sformatf("%0d attempts after %0d", status.attempts, previous.attempts));
+    check(status.messages == expected.size(), "idle_stream: STAT_MESSAGES", $sformatf("%0d", status.messages));
+  endtask
+
+  // CANCELLATION SWEEP
+  // Every slot carries the same burst. The strobe that ends a slot comes
+  // a little later each time, stepping through the cancellation that
+  // follows the message; the next slot must still decode to the same
+  // message, header included.
+  localparam int SWEEP_FIRST = 0;
+  localparam int SWEEP_LAST  = 200;
+
+  task automatic wait_until(input longint target);
+    while (cycle < target - 1) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_cancel_sweep();
+    longint latency;
+    int     first_missing;
+
+    start_case("cancel_sweep");
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    expect_slot(0, slot_number());
+    load_slot(0);
+    wait_messages(20000);
+    check(received.size() == 1, "cancel_sweep: first message", $sformatf("%0d messages", received.size()));
+    latency = received.size() > 0 ? received_cycle[0] - strobe_cycle : 6000;
+    $display("message header %0d cycles after the strobe", latency);
+    wait_until(strobe_cycle + slot_cycles(0));
+    strobe();
+    expect_slot(0, slot_number());
+
+    for (int delay = SWEEP_FIRST; delay <= SWEEP_LAST; delay++) begin
+      load_slot(0);
+      wait_until(strobe_cycle + latency + delay);
+      strobe();
+      expect_slot(0, slot_number());
+    end
+    load_slot(0);
+    wait_until(strobe_cycle + slot_cycles(0));
+    strobe();
+    wait_messages(20000);
+    compare_messages("cancel_sweep");
+    first_missing = -1;
+    for (int index = 0; index < expected.size() && first_missing < 0; index++) begin
+      if (index >= received.size() || received[index] !== expected[index]) begin
+        first_missing = index;
+      end
+    end
+    check(first_missing < 0, "cancel_sweep: every slot decoded after a strobe in the cancellation",
+          $sformatf("first bad message %0d, strobe %0d cycles after the header", first_missing,
+                    SWEEP_FIRST + first_missing - 2));
+  endtask
+
+  // RESETS
+  // In reset the core accepts no sample and offers no message (port
+  // monitors). A core reset alone keeps the APB registers, restarts the
+  // counters and raises no event. An APB reset alone returns the
+  // registers to their reset values, while the core keeps its snapshot
+  // until the next strobe.
+  task automatic expect_configuration(input string name, input logic [31:0] control, input logic [31:0] threshold,
+                                      input logic [31:0] attempt_limit, input logic [31:0] irq_enable);
+    apb_expect(CONTROL, control, {name, ": CONTROL"});
+    apb_expect(THRESHOLD, threshold, {name, ": THRESHOLD"});
+    apb_expect(ATTEMPT_LIMIT, attempt_limit, {name, ": ATTEMPT_LIMIT"});
+    apb_expect(LOOP, 32'h0000_0063, {name, ": LOOP"});
+    apb_expect(IRQ_ENABLE, irq_enable, {name, ": IRQ_ENABLE"});
+  endtask
+
+  task automatic expect_no_event(input string name);
+    logic [31:0] data;
+
+    settle();
+    apb_read(IRQ_STATUS, data);
+    check(data === 32'd0, {name, ": no event raised by the reset"}, $sformatf("IRQ_STATUS 0x%08x", data));
+    check(irq === 1'b0, {name, ": irq low"}, "irq high");
+  endtask
+
+  task automatic clear_events();
+    apb_write(IRQ_STATUS, 32'h7);
+  endtask
+
+  // Fill one slot with the case's slot 0, strobe, and wait for its
+  // messages and the rest of the engine's work.
+  task automatic process_slot(input bit expect_messages);
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    if (expect_messages) begin
+      expect_slot(0, slot_number());
+    end
+    wait_until(strobe_cycle + slot_cycles(0));
+  endtask
+
+  task automatic test_reset_core();
+    status_t status;
+
+    start_case("reset");
+    apb_write(IRQ_ENABLE, 32'h7);
+
+    // Odd number of events, then a core reset in mid-filling; the next
+    // slot's first beat is offered in the first cycle after the reset.
+    process_slot(1'b1);
+    strobe();
+    wait_messages(100);
+    check(received.size() == expected.size(), "reset_core: messages before the reset", "missing");
+    clear_events();
+    load_slot(0);
+    repeat (64) @(posedge clk);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        @(negedge rst_n);
+        flush_streams();
+        load_slot(0);
+      end
+    join
+    expect_no_event("reset_core after odd events");
+    expect_configuration("reset_core after odd events", 32'd1, {16'd0, case_threshold}, {24'd0, case_attempt_limit}, 32'h7);
+    wait_until(cycle + fill_cycles());
+    strobe();
+    expect_slot(0, slot_number());
+    wait_until(strobe_cycle + slot_cycles(0));
+    check(received.size() == expected.size(), "reset_core: slot filled from the first cycle after reset decodes", "missing");
+
+    // Even number of events
+    process_slot(1'b1);
+    strobe();
+    wait_messages(100);
+    clear_events();
+    core_reset(CORE_RESET_CYCLES);
+    expect_no_event("reset_core after even events");
+    expect_configuration("reset_core after even events", 32'd1, {16'd0, case_threshold}, {24'd0, case_attempt_limit}, 32'h7);
+
+    // Counters restart
+    process_slot(1'b1);
+    strobe();
+    wait_messages(20000);
+    settle();
+    read_status(status);
+    check(status.slots == 2, "reset_core: STAT_SLOTS counts from the reset", $sformatf("%0d", status.slots));
+    check(status.messages == case_messages[0].size(), "reset_core: STAT_MESSAGES counts from the reset",
+          $sformatf("%0d", status.messages));
+    compare_messages("reset_core");
+  endtask
+
+  task automatic test_reset_apb();
+    status_t status;
+    logic [31:0] data;
+
+    start_case("reset");
+    apb_write(IRQ_ENABLE, 32'h7);
+
+    // Odd number of events, then an APB reset alone
+    process_slot(1'b1);
+    check(received.size() == expected.size(), "reset_apb: messages before the reset", "missing");
+    apb_reset(APB_RESET_CYCLES);
+    apb_write(IRQ_ENABLE, 32'h7);
+    expect_no_event("reset_apb after odd events");
+    expect_configuration("reset_apb after odd events", 32'd0, 32'h0000_0800, 32'd44, 32'h7);
+
+    // An APB reset in mid-slot leaves the core's snapshot alone
+    configure(case_threshold, case_attempt_limit);
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    expect_slot(0, slot_number());
+    repeat (200) @(posedge clk);
+    apb_reset(APB_RESET_CYCLES);
+    wait_until(strobe_cycle + slot_cycles(0));
+    check(received.size() == expected.size(), "reset_apb: slot in process keeps its configuration", "messages missing");
+
+    // Even number of events
+    apb_write(IRQ_ENABLE, 32'h7);
+    clear_events();
+    apb_reset(APB_RESET_CYCLES);
+    apb_write(IRQ_ENABLE, 32'h7);
+    expect_no_event("reset_apb after even events");
+
+    // The reset values reach the core at the next strobe: not enabled
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    wait_until(strobe_cycle + slot_cycles(0));
+    check(received.size() == expected.size(), "reset_apb: reset configuration taken at the strobe", "message sent while disabled");
+
+    // A strobe during an APB reset; the snapshot is taken once it ends
+    fork
+      apb_reset(APB_RESET_CYCLES + 8);
+      begin
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        load_slot(0);
+        strobe();
+      end
+    join
+    configure(case_threshold, case_attempt_limit);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    expect_slot(0, slot_number());
+    wait_until(strobe_cycle + slot_cycles(0));
+    strobe();
+    wait_messages(20000);
+    settle();
+    compare_messages("reset_apb");
+    read_status(status);
+    check(status.slots == strobes_since_core_reset, "reset_apb: status transfers continue", $sformatf("%0d", status.slots));
+    apb_read(IRQ_STATUS, data);
+    check(data[IRQ_MESSAGE] === 1'b1, "reset_apb: message events after the resets", $sformatf("0x%08x", data));
+  endtask
+
+  // A reset in each cycle of the configuration snapshot and of the status
+  // transfer that follow a strobe: core alone, APB alone, both together.
+  // Each time the next slot must decode with the configuration that the
+  // registers hold.
+  localparam int TRANSFER_CYCLES = 16;
+
+  task automatic test_reset_transfer();
+    int kind;
+    int failures [3];
+    logic [31:0] data;
+
+    start_case("reset");
+    failures = '{0, 0, 0};
+    for (int delay = 0; delay < TRANSFER_CYCLES; delay++) begin
+      for (kind = 0; kind < 3; kind++) begin
+        load_slot(0);
+        repeat (fill_cycles()) @(posedge clk);
+        strobe();
+        repeat (delay) @(posedge clk);
+        fork
+          if (kind != 1) begin
+            core_reset(CORE_RESET_CYCLES);
+          end
+          if (kind != 0) begin
+            apb_reset(APB_RESET_CYCLES);
+          end
+        join
+        settle();
+        if (kind != 0) begin
+          configure(case_threshold, case_attempt_limit);
+        end
+        apb_read(IRQ_STATUS, data);
+        if (kind == 0 && data !== 32'd0) begin
+          failures[kind]++;
+          $display("reset_transfer: core reset %0d cycles after the strobe raised IRQ_STATUS 0x%08x", delay, data);
+        end
+        clear_events();
+        flush_streams();
+        process_slot(1'b1);
+        strobe();
+        wait_messages(20000);
+        if (received.size() != expected.size()) begin
+          failures[kind]++;
+          $display("reset_transfer: kind %0d, %0d cycles after the strobe: %0d messages, expected %0d",
+                   kind, delay, received.size(), expected.size());
+          while (received.size() < expected.size()) begin
+            void'(expected.pop_back());
+          end
+        end
+      end
+    end
+    check(failures[0] == 0, "reset_transfer: core reset in each cycle of a transfer", $sformatf("%0d failures", failures[0]));
+    check(failures[1] == 0, "reset_transfer: APB reset in each cycle of a transfer", $sformatf("%0d failures", failures[1]));
+    check(failures[2] == 0, "reset_transfer: both resets in each cycle of a transfer", $sformatf("%0d failures", failures[2]));
+    compare_messages("reset_transfer");
+  endtask
+
   // RUNS
   task automatic test_registers();
     logic [31:0] data;
@@ -603,6 +1093,33 @@ module asmrx_tb;
     case (test_name)
       "registers": begin
         test_registers();
+      end
+      "workload": begin
+        test_workload();
+      end
+      "collision_r3", "edge_offset", "repeat": begin
+        test_case(test_name);
+      end
+      "noise_only": begin
+        test_noise_only();
+      end
+      "backpressure": begin
+        test_backpressure();
+      end
+      "idle_stream": begin
+        test_idle_stream();
+      end
+      "cancel_sweep": begin
+        test_cancel_sweep();
+      end
+      "reset_core": begin
+        test_reset_core();
+      end
+      "reset_apb": begin
+        test_reset_apb();
+      end
+      "reset_transfer": begin
+        test_reset_transfer();
       end
       default: begin
         check(1'b0, "test name", {"no test called ", test_name});
