@@ -13,6 +13,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import code
 
+THRESHOLD = 0xC000                  # normalized metric 0.75
+
 TRAINING = code.training_symbols()
 TRAINING_PRODUCTS = TRAINING[1:] * np.conj(TRAINING[:-1])
 
@@ -51,23 +53,33 @@ def fit(values):
 def demodulate(samples, offset, frequency):
     """Returns (llrs of the 300 coded bits, amplitude, phase, frequency).
 
-    Data-aided fit on the training, then one decision-directed fit over the
-    whole burst in place of a carrier loop.
+    A frequency grid around the search's estimate, scored by decision-directed
+    correlation over the whole burst, then one decision-directed fit, in place
+    of a carrier loop.
     """
     n = np.arange(code.SYMBOLS)
+    head = n[:code.TRAINING_SYMBOLS]
     on_time = samples[offset:offset + code.SAMPLES:2].astype(complex)
-    training = on_time[:code.TRAINING_SYMBOLS] * np.conj(TRAINING) * np.exp(-1j * frequency * n[:code.TRAINING_SYMBOLS])
-    phase, slope = fit(training)
-    frequency += slope
-    amplitude = float(np.abs(np.mean(training * np.exp(-1j * slope * n[:code.TRAINING_SYMBOLS]))))
+    known = TRAINING * np.exp(-1j * head * np.pi / 4)
+
+    best = None
+    for trial in frequency + np.linspace(-0.1, 0.1, 201):
+        plain = on_time * np.exp(-1j * (trial * n + n * np.pi / 4))
+        phase = np.angle(np.sum(plain[:code.TRAINING_SYMBOLS] * np.conj(known)))
+        plain = plain * np.exp(-1j * phase)
+        score = np.sum(np.abs(plain.real) + np.abs(plain.imag))
+        if best is None or score > best[0]:
+            best = (score, trial, phase)
+    _, frequency, phase = best
 
     plain = on_time * np.exp(-1j * (frequency * n + n * np.pi / 4 + phase))
     decisions = (np.sign(plain.real) + 1j * np.sign(plain.imag)) / np.sqrt(2)
-    decisions[:code.TRAINING_SYMBOLS] = TRAINING * np.exp(-1j * n[:code.TRAINING_SYMBOLS] * np.pi / 4)
+    decisions[:code.TRAINING_SYMBOLS] = known
     correction, slope = fit(plain * np.conj(decisions))
     phase += correction
     frequency += slope
     plain = on_time * np.exp(-1j * (frequency * n + n * np.pi / 4 + phase))
+    amplitude = float(np.abs(np.mean(plain * np.conj(decisions))))
 
     data = plain[code.TRAINING_SYMBOLS:code.TRAINING_SYMBOLS + code.DATA_SYMBOLS]
     llrs = np.empty(code.CODED_BITS)
@@ -106,7 +118,10 @@ def constituent(systematic, parity, apriori):
 
 def decode(llrs, iterations=8):
     """Turbo decode of 300 channel LLRs (positive for bit 0); returns 144 hard decisions."""
-    words = code.llr_words([int(np.clip(np.round(v), -127, 127)) for v in llrs])
+    return decode_words(code.llr_words([int(np.clip(np.round(v), -127, 127)) for v in llrs]), iterations)
+
+
+def decode_words(words, iterations=8):
     inputs = [[code.step_inputs(words, c, k) for k in range(code.STEPS)] for c in range(2)]
     systematic = [np.array([s for s, _ in inputs[c]], dtype=float) for c in range(2)]
     parity = [np.array([p for _, p in inputs[c]], dtype=float) for c in range(2)]
@@ -163,3 +178,34 @@ def receive(samples, attempt_limit=44, threshold=0.5):
         if not passed and len(candidates) < 8:
             break
     return messages, attempts
+
+
+class ReferenceUnits:
+    """This receiver behind the top-level model's Units interface, with the planned cycle counts."""
+
+    SEARCH_CYCLES = 1800
+    DEMOD_CYCLES = 420
+    DECODE_CYCLES = 16 * 230 + 20
+    CANCEL_CYCLES = 220
+
+    def search(self, samples, tried, threshold):
+        found = []
+        for offset, frequency, metric in search(samples, tried):
+            metric = min(int(metric * 65536), 0xFFFF)
+            if metric >= threshold:
+                found.append((offset, code.radians_to_frequency(frequency), metric))
+        return found, self.SEARCH_CYCLES
+
+    def demodulate(self, samples, offset, frequency, config):
+        llrs, amplitude, phase, estimate = demodulate(samples, offset, code.frequency_to_radians(frequency))
+        words = code.llr_words([int(np.clip(np.round(v), -127, 127)) for v in llrs])
+        estimates = (int(round(amplitude)), phase, estimate)
+        return words, estimates, self.DEMOD_CYCLES
+
+    def decode(self, words):
+        info = decode_words(words)
+        return info, code.crc_ok(info), self.DECODE_CYCLES
+
+    def cancel(self, samples, offset, estimates, info):
+        amplitude, phase, frequency = estimates
+        return cancel(samples, offset, amplitude, phase, frequency, info), self.CANCEL_CYCLES
