@@ -43,8 +43,8 @@ magnitude                  ``max + (min >> 2) + (min >> 3)`` of         19-bit u
 metric                     magnitude, saturated to 65535                16-bit unsigned
 =========================  ===========================================  ======================
 
-``P w_n`` is taken from ``s`` and ``d`` by the sign of ``b_n`` and then
-negated by the sign of ``a_n``:
+``P w_n`` is ``(d, s)`` when ``a_n = b_n`` and ``(s, -d)`` otherwise, and
+is negated when ``a_n = -1``:
 
 ==========  ==========  ==============  ================
 ``a_n``     ``b_n``     real term       imaginary term
@@ -71,15 +71,17 @@ word:
 The bounds hold for any sample values, so no stage saturates before the
 metric. A burst of amplitude ``A`` (sample LSBs) without noise gives a
 metric of about ``5.5 A^2``, so the reset threshold of 0x0800 is met from
-an amplitude of about 19. Noise of rms ``sigma`` on I and on Q alone gives
-a metric of about ``sigma^2``.
+an amplitude of about 19. Noise alone, of rms 4 on I and on Q, gives a
+largest metric in a slot of about 80.
 
-Against random data the training gives a clean differential correlation.
-With the same fixed point and 2,000 random slots each of an amplitude 40
-burst at a random offset plus noise of rms 4, the aligned metric averages
-31 times the metric of one differential product, and the largest metric at
-any other offset stays under a third of the aligned one (the model's
-self-test states the figures it measures).
+The training itself has clean differential sidelobes: its aperiodic
+differential autocorrelation peaks at 31 against at most 8.1 elsewhere.
+Against the burst's own data the sidelobes are those of any 31-symbol
+sequence. Over 1,000 model slots of one burst of amplitude 40 with noise
+of rms 4, the largest metric more than one sample from the burst's offset
+averages 0.36 of the peak and reached 0.62. The metric is not normalized
+by the signal power, so a strong burst's sidelobes can pass a threshold
+set for weak bursts, and those offsets cost attempts.
 
 Frequency
 ^^^^^^^^^
@@ -148,26 +150,37 @@ cycles from the ``start`` cycle to the ``done`` cycle are
 
 .. math::
 
-   T = 16 + N_p (L + 62) + 15 C
+   T = 15 + N_p (L + 62) + 15 C
 
 with ``C`` the number of entries at the end of the search (0 to 8). That
-is 917 cycles at 16 lanes and a full list, 1,099 at 12 and 739 at 24. A
-cycle with ``req_ready`` low adds one cycle to ``T`` for each sample that
-the stall delays, so ``T`` only ever grows. The model's cycle count
-assumes ``req_ready`` always high.
+is 915 cycles at 16 lanes and a full list, 1,097 at 12 and 737 at 24. A
+stall of ``req_ready`` delays the sample stream only when the FIFO runs
+empty, and ``T`` then grows by the cycles that the stream pauses. The
+model takes the ``req_ready`` sequence and gives the exact count, and
+always high is its default.
 
-====================  ===========================================
-stage                 cycles after the sample's request is accepted
-====================  ===========================================
-read data, FIFO       3, 4
-sample register       5 or later, one sample a cycle
-product, ``x y``,     +1, +2, +3
-``s d``
-lane accumulator      +4
-readout, abs,         +5 to +9
-max min, metric,
-list
-====================  ===========================================
+The pipeline below counts from the cycle ``e`` in which a sample is in the
+sample register. The first sample is there in cycle 6 when ``req_ready``
+is high.
+
+======================================  ===============
+register                                cycle
+======================================  ===============
+sample and its lane-0 tap               ``e``
+four products                           ``e + 1``
+``x``, ``y``                            ``e + 2``
+``s``, ``d`` and tap to the lanes       ``e + 3``
+lane accumulator and ``finished``       ``e + 4``
+readout                                 ``e + 5``
+absolute values, tried lookup           ``e + 6``
+larger and smaller part                 ``e + 7``
+metric                                  ``e + 8``
+list entry                              ``e + 9``
+======================================  ===============
+
+After the last offset of the last pass reaches the list, the CORDIC takes
+15 cycles an entry (one load with the prerotation, 14 iterations), and
+``done`` follows one cycle after the last entry.
 
 Memory accesses
 ^^^^^^^^^^^^^^^
@@ -178,7 +191,7 @@ Every accepted request gets its response exactly 3 cycles later. Responses
 that arrive after an ``abort`` for requests accepted before it are ignored,
 so a search can start again in the cycle after an abort. Each pass reads
 ``floor((pL + L + 61) / 4) - floor(pL / 4) + 1`` words, 20 or 21 at 16
-lanes, 205 words in all.
+lanes, 200 words in all.
 
 Ports
 ^^^^^
@@ -232,6 +245,7 @@ result_real       out   19       ``Re D``
 result_imag       out   19       ``Im D``
 ================  ====  =======  ===============================================
 
-A tap is ``{last, first, swap, negate, active}``: ``active`` when the
-beat carries a term of this lane, ``negate`` for ``a_n = -1``, ``swap`` for
-``b_n = -1``, ``first`` for ``n = 1`` and ``last`` for ``n = 31``.
+A tap is ``{last, first, swap, negate, active}``. ``active`` is set when
+the beat carries a term of this lane, ``negate`` for ``a_n = -1``,
+``swap`` for ``a_n != b_n``, ``first`` for ``n = 1`` and ``last`` for
+``n = 31``.
