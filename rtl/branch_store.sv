@@ -9,4 +9,19 @@ module branch_store (
   output logic [17:0] read_data
 );
 
+  logic [17:0] entry [64];
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry[write_address] <= write_data;
+    end
+  end
+
+  // A read in the cycle of a write to the same entry returns the old value
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_data <= entry[read_address];
+    end
+  end
+
 endmodule
