@@ -596,8 +596,12 @@ module apb_regs_tb;
     int count_before;
     string name;
 
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int parity = 0; parity < 2; parity++) begin
+    for (int round = 0; round < 48; round++) begin
+      int kind;
+      int parity;
+      kind = round % 3;
+      parity = (round / 3) % 2;
+      begin
         name = $sformatf("reset %0d after %s toggles", kind, parity ? "odd" : "even");
         write_random_config();
         for (int i = 0; i < 2 - parity; i++) begin
@@ -696,15 +700,17 @@ module apb_regs_tb;
   task automatic test_reset_sweep();
     int count_before;
     int allowed;
+    int events;
 
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset < 48; offset++) begin
         write_random_config();
         count_before = cfg_valid_count;
+        events = $urandom_range(0, 2);
         fork
           pulse_strobe();
           begin
-            repeat ($urandom_range(0, 3)) begin
+            repeat (events) begin
               pulse_events(3'($urandom()));
             end
           end
@@ -721,6 +727,9 @@ module apb_regs_tb;
               $sformatf("reset %0d at %0d: %0d snapshots", kind, offset, cfg_valid_count - count_before));
         if (kind != 1) begin
           check(cfg_bus === model_config(), $sformatf("reset %0d at %0d: configuration not reloaded", kind, offset));
+        end
+        if (events == 0) begin
+          expect_register(IRQ_STATUS, 32'd0);
         end
         expect_snapshot_at_strobe();
         write_register(IRQ_STATUS, 32'd7);

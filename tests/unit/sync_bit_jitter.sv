@@ -7,8 +7,10 @@ module sync_bit (
   output logic q
 );
 
-  // Changes within this time before an edge may settle to the old value
-  localparam realtime APERTURE = 1000;
+  // A change within this time before an edge may be taken one edge late.
+  // It covers metastability and the spread of crossing path delays, which
+  // the constraints bound to one clk period.
+  localparam realtime APERTURE = 8333;
 
   logic    meta;
   logic    sync;
