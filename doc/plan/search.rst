@@ -193,6 +193,27 @@ so a search can start again in the cycle after an abort. Each pass reads
 ``floor((pL + L + 61) / 4) - floor(pL / 4) + 1`` words, 20 or 21 at 16
 lanes, 200 words in all.
 
+Size and timing
+^^^^^^^^^^^^^^^
+
+Synthesis of the unit alone at the slow corner (8.333 ns, 250 ps
+uncertainty, 5% late derate, no port delays) gives the figures below. They
+are estimates before layout.
+
+=======  =======  =========  ==============
+lanes    cells    registers  slack (ns)
+=======  =======  =========  ==============
+12       14,009   2,020      0.00
+16       15,788   2,189      0.01
+24       19,625   2,547      0.03
+=======  =======  =========  ==============
+
+A lane costs about 470 cells. The remaining 8,400 cells are the word FIFO,
+the product front end, the metric stages, the candidate list, the tried
+marks and the CORDIC, and do not depend on the lane count. The longest
+paths run from one lane's tap register into the next lane's accumulator
+and through one CORDIC iteration.
+
 Ports
 ^^^^^
 
