@@ -341,10 +341,22 @@ module apb_regs_tb;
 
   // A strobe must bring the configuration registers to the core, and the
   // counters of that strobe to the status registers.
+  // Snapshot latency from the strobe cycle to the cfg_valid cycle, in clk cycles
+  int latency_min = 1000;
+  int latency_max = 0;
+
   task automatic expect_snapshot_at_strobe();
     int count_before;
+    int latency;
     count_before = cfg_valid_count;
     pulse_strobe();
+    latency = 0;
+    while (cfg_valid_count == count_before && latency < 60) begin
+      @(posedge clk);
+      latency++;
+    end
+    latency_min = (latency < latency_min) ? latency : latency_min;
+    latency_max = (latency > latency_max) ? latency : latency_max;
     settle();
     check(cfg_valid_count == count_before + 1,
           $sformatf("%0d snapshots after a strobe, expected 1", cfg_valid_count - count_before));
@@ -789,6 +801,7 @@ module apb_regs_tb;
     test_reset_sweep();
     test_random_resets(40);
     check(irq_collisions > 0, "no event met a clearing write");
+    $display("apb_regs_tb: snapshot %0d to %0d clk cycles after the strobe", latency_min, latency_max);
     $display("apb_regs_tb: %0d checks, %0d errors, %0d event and clear collisions", checks, errors, irq_collisions);
     if (errors == 0) begin
       $display("PASS");
