@@ -1,6 +1,7 @@
 // Branch inputs of one window, 64 entries of 18 bits with a registered read.
 module branch_store (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [5:0]  write_address,
   input  logic [17:0] write_data,
@@ -11,12 +12,25 @@ module branch_store (
 
   logic [17:0] entry [64];
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_address] <= write_data;
+  // ENTRIES
+  // Each entry has its own clock gate, which costs one cell where a hold
+  // multiplexer would cost one cell a bit.
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (write && write_address == i),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= write_data;
     end
   end
 
+  // READ
   // A read in the cycle of a write to the same entry returns the old value
   always_ff @(posedge clk) begin
     if (read) begin

@@ -2,6 +2,7 @@
 module siso (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        abort,
 
@@ -109,6 +110,7 @@ module siso (
 
   branch_store u_branch_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write         (step_valid),
     .write_address (step[6] ? ~step[5:0] : step[5:0]),
     .write_data    ({step_systematic, step_parity}),
@@ -187,9 +189,20 @@ module siso (
   // BOUNDARY METRICS
   logic [63:0] boundary [2][2];
 
-  always_ff @(posedge clk) begin
-    if (store_capture) begin
-      boundary[constituent][store_slot] <= distance;
+  for (genvar c = 0; c < 2; c++) begin : g_constituent
+    for (genvar b = 0; b < 2; b++) begin : g_slot
+      logic boundary_clk;
+
+      clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (store_capture && constituent == c[0] && store_slot == b[0]),
+        .scan_en   (scan_en),
+        .gated_clk (boundary_clk)
+      );
+
+      always_ff @(posedge boundary_clk) begin
+        boundary[c][b] <= distance;
+      end
     end
   end
 

@@ -168,6 +168,7 @@ module turbo_control (
   siso u_siso (
     .clk               (gated_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .test_mode         (test_mode),
     .abort             (abort),
     .constituent       (constituent),

@@ -237,6 +237,7 @@ port                  dir    description
 port                     dir    description
 =======================  =====  ============================================
 ``clk``, ``rst_n``       in     gated clock and core reset
+``scan_en``              in     to the clock gates of the register arrays
 ``test_mode``            in     to the window memories
 ``abort``                in     clears the valid bits
 ``constituent``          in     0 natural order, 1 interleaved order
@@ -267,10 +268,12 @@ state ``s`` in bits ``12 s + 11`` to ``12 s``. ``load`` sets ``A_0``.
 ``acs_backward`` uses ``initial_metric`` instead of its register on the
 first step of a window and shows the metric it used on ``source_metric``.
 
-``branch_store`` (``clk``, ``write``, ``write_address[5:0]``,
+``branch_store`` (``clk``, ``scan_en``, ``write``, ``write_address[5:0]``,
 ``write_data[17:0]``, ``read``, ``read_address[5:0]``, ``read_data[17:0]``)
 holds ``lu`` in bits 17:8 and ``lp`` in bits 7:0. Read data is registered
-and valid in the cycle after ``read``.
+and valid in the cycle after ``read``. Each entry, and each of the four
+boundary registers in ``siso``, is loaded through a clock gate of its own
+instead of a hold multiplexer on every bit.
 
 ``interleaver`` (``clk``, ``rst_n``, ``start``, ``advance``, ``index[7:0]``,
 ``permuted[7:0]``) sets ``index`` and ``permuted`` to 0 on ``start`` and
