@@ -67,6 +67,9 @@ def main():
     summary = []
     for name, words, traced, abort in cases:
         info, crc_pass, _, trace = decoder.decode_trace(words)
+        # The 12-bit metrics must decide exactly as unbounded ones would
+        exact = decoder.decode_trace(words, modulus=None)
+        assert (exact[0], exact[3]) == (info, trace), name
         llr_lines += [f"{w:08x}" for w in words]
         expected_lines.append(f"{int(crc_pass):01x}{decoder.info_register(info):036x}")
         control_lines.append(f"{int(traced):01x}{abort:04x}")
