@@ -346,6 +346,25 @@ module asmrx_tb;
     presetn = 1'b1;
   endtask
 
+  // An APB transfer whose setup phase falls in the first pclk cycle after
+  // presetn rises. The logic behind the port may still be in reset then,
+  // so the write must either take effect without an error or be refused
+  // with PSLVERR and leave the register unchanged.
+  task automatic apb_first_access(input string name);
+    logic [31:0] data;
+    logic        refused;
+
+    @(posedge presetn);
+    @(posedge pclk);
+    apb_transfer(1'b1, THRESHOLD, 32'h0000_3C5A, 1'b1);
+    refused = apb_error;
+    settle();
+    apb_read(THRESHOLD, data);
+    check(refused === 1'b0 && data === 32'h0000_3C5A || refused === 1'b1 && data === 32'h0000_0800,
+          {name, ": write in the first cycle after the APB reset taken or refused"},
+          $sformatf("pslverr %b, THRESHOLD 0x%08x", refused, data));
+  endtask
+
   task automatic settle();
     repeat (SETTLE_PCLK_CYCLES) @(posedge pclk);
   endtask
@@ -376,70 +395,100 @@ module asmrx_tb;
   endtask
 
   // TEST CASES
-  // A case file of tests/cases holds the beats of each stream and slot,
-  // the expected messages in order and the expected figures.
-  localparam int MAX_SLOTS = 8;
+  // Each case of tests/cases has three files of 32-bit words: the beats
+  // (slot, stream, 256 beats each), the expected message beats in order,
+  // and the figures (totals, then six words a slot).
+  localparam int MAX_SLOTS = 4;
+  localparam int SLOT_FIGURES = 9;
 
   logic [31:0] case_beats [MAX_SLOTS][8][$];
   message_t    case_messages [MAX_SLOTS][$];
   int          case_attempts [MAX_SLOTS];
+  int          case_busy [MAX_SLOTS];
+  int          case_cancel_start [MAX_SLOTS];
+  int          case_cancel_cycles [MAX_SLOTS];
   int          case_slots = 0;
+  logic [31:0] case_control = 32'd1;
   logic [15:0] case_threshold = 16'h0800;
   logic [7:0]  case_attempt_limit = 8'd44;
+  logic [31:0] case_loop = 32'h63;
+  int          case_attempts_total = 0;
+  int          case_busy_total = 0;
 
-  function automatic bit load_case(input string name);
-    string path;
+  function automatic bit read_words(input string path, ref logic [31:0] words [$]);
     int    file;
-    string keyword;
-    int    slot;
-    int    stream;
-    int    count;
+    string line;
     logic [31:0] word;
-    logic [31:0] beats [5];
 
-    path = {"tests/cases/", name, ".txt"};
+    words.delete();
     file = $fopen(path, "r");
     if (file == 0) begin
       check(1'b0, {"case file ", path}, "cannot be read");
       return 1'b0;
     end
-    for (int index = 0; index < MAX_SLOTS; index++) begin
-      case_messages[index].delete();
-      case_attempts[index] = -1;
-      for (int lane = 0; lane < 8; lane++) begin
-        case_beats[index][lane].delete();
-      end
-    end
-    case_slots = 0;
-    while ($fscanf(file, "%s", keyword) == 1) begin
-      if (keyword == "threshold") begin
-        void'($fscanf(file, "%h", word));
-        case_threshold = word[15:0];
-      end else if (keyword == "attempt_limit") begin
-        void'($fscanf(file, "%d", count));
-        case_attempt_limit = count[7:0];
-      end else if (keyword == "beats") begin
-        void'($fscanf(file, "%d %d %d", slot, stream, count));
-        for (int index = 0; index < count; index++) begin
-          void'($fscanf(file, "%h", word));
-          case_beats[slot][stream].push_back(word);
-        end
-        if (slot + 1 > case_slots) begin
-          case_slots = slot + 1;
-        end
-      end else if (keyword == "message") begin
-        void'($fscanf(file, "%d %h %h %h %h %h", slot, beats[0], beats[1], beats[2], beats[3], beats[4]));
-        case_messages[slot].push_back({beats[0], beats[1], beats[2], beats[3], beats[4]});
-      end else if (keyword == "attempts") begin
-        void'($fscanf(file, "%d %d", slot, count));
-        case_attempts[slot] = count;
-      end else begin
-        check(1'b0, {"case file ", path}, {"unknown keyword ", keyword});
-        $fclose(file);
-        return 1'b0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() >= 8 && line.substr(0, 1) != "//" && $sscanf(line, "%h", word) == 1) begin
+        words.push_back(word);
       end
     end
     $fclose(file);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_case(input string name);
+    logic [31:0] beats [$];
+    logic [31:0] messages [$];
+    logic [31:0] figures [$];
+    int          next_message;
+    int          count;
+
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      case_messages[slot].delete();
+      for (int stream = 0; stream < 8; stream++) begin
+        case_beats[slot][stream].delete();
+      end
+    end
+    case_slots = 0;
+    if (!read_words({"tests/cases/", name, ".beats.hex"}, beats)
+        || !read_words({"tests/cases/", name, ".messages.hex"}, messages)
+        || !read_words({"tests/cases/", name, ".figures.hex"}, figures)) begin
+      return 1'b0;
+    end
+
+    case_slots = figures[0];
+    if (case_slots < 1 || case_slots > MAX_SLOTS || figures.size() != SLOT_FIGURES + 6 * case_slots
+        || beats.size() != case_slots * 8 * 256 || messages.size() != 5 * figures[5]) begin
+      check(1'b0, {"case ", name, " readable"}, $sformatf("%0d slots, %0d figures, %0d beats, %0d message words",
+                                                        case_slots, figures.size(), beats.size(), messages.size()));
+      case_slots = 0;
+      return 1'b0;
+    end
+    case_control = figures[1];
+    case_threshold = figures[2][15:0];
+    case_attempt_limit = figures[3][7:0];
+    case_loop = figures[4];
+    case_attempts_total = figures[6];
+    case_busy_total = figures[7];
+
+    next_message = 0;
+    for (int slot = 0; slot < case_slots; slot++) begin
+      for (int stream = 0; stream < 8; stream++) begin
+        for (int index = 0; index < 256; index++) begin
+          case_beats[slot][stream].push_back(beats[(slot * 8 + stream) * 256 + index]);
+        end
+      end
+      count = figures[SLOT_FIGURES + 6 * slot + 1];
+      for (int index = 0; index < count; index++) begin
+        case_messages[slot].push_back({messages[5 * next_message], messages[5 * next_message + 1],
+                                       messages[5 * next_message + 2], messages[5 * next_message + 3],
+                                       messages[5 * next_message + 4]});
+        next_message++;
+      end
+      case_attempts[slot] = figures[SLOT_FIGURES + 6 * slot + 2];
+      case_busy[slot] = figures[SLOT_FIGURES + 6 * slot + 3];
+      case_cancel_start[slot] = figures[SLOT_FIGURES + 6 * slot + 4];
+      case_cancel_cycles[slot] = figures[SLOT_FIGURES + 6 * slot + 5];
+    end
     return 1'b1;
   endfunction
 
@@ -513,13 +562,11 @@ module asmrx_tb;
     strobe();
   endtask
 
-  // Engine cycles granted to a slot: its expected attempts at the
-  // specification's limit plus the searches of the eight streams.
+  // Cycles granted to the engine for a slot: the model's busy cycles with
+  // a margin, so that a slow design shows in STAT_BUSY before it loses
+  // messages.
   function automatic int slot_cycles(input int slot);
-    int attempts;
-
-    attempts = case_attempts[slot] < 0 ? 8 : case_attempts[slot];
-    return 600 + 9000 * attempts + 8 * 2000;
+    return case_busy[slot] + case_busy[slot] / 16 + 400;
   endfunction
 
   // STATUS
@@ -551,8 +598,6 @@ module asmrx_tb;
     return 256 * 120 / (100 - gap_percent) + 64;
   endfunction
 
-  int case_attempts_total;
-
   task automatic run_case_slots(input int first, input int last);
     int cycles;
 
@@ -582,12 +627,7 @@ module asmrx_tb;
 
   task automatic start_case(input string name);
     void'(load_case(name));
-    case_attempts_total = 0;
-    for (int slot = 0; slot < case_slots; slot++) begin
-      if (case_attempts[slot] > 0) begin
-        case_attempts_total += case_attempts[slot];
-      end
-    end
+    apb_write(LOOP, case_loop);
     configure(case_threshold, case_attempt_limit);
     clear_messages();
   endtask
@@ -607,6 +647,8 @@ module asmrx_tb;
     if (attempts_known) begin
       check(status.attempts == case_attempts_total, {name, ": STAT_ATTEMPTS equal to the model's"},
             $sformatf("%0d, expected %0d", status.attempts, case_attempts_total));
+      check(status.busy == case_busy_total, {name, ": STAT_BUSY equal to the model's"},
+            $sformatf("%0d, expected %0d", status.busy, case_busy_total));
     end
     check(status.abandoned == 0, {name, ": no attempt abandoned"}, $sformatf("%0d", status.abandoned));
     check(status.overruns == 0, {name, ": no slot overrun"}, $sformatf("%0d", status.overruns));
@@ -740,12 +782,11 @@ module asmrx_tb;
   endtask
 
   // CANCELLATION SWEEP
-  // Every slot carries the same burst. The strobe that ends a slot comes
-  // a little later each time, stepping through the cancellation that
-  // follows the message; the next slot must still decode to the same
-  // message, header included.
-  localparam int SWEEP_FIRST = 0;
-  localparam int SWEEP_LAST  = 200;
+  // The case's two slots alternate, and each strobe comes one cycle later
+  // in the cancellation of the slot in process than the one before, so
+  // that the sweep covers every cycle of a cancellation. The slot filled
+  // meanwhile must decode to the model's message, header included.
+  localparam int SWEEP_MARGIN = 4;
 
   task automatic wait_until(input longint target);
     while (cycle < target - 1) begin
@@ -754,43 +795,39 @@ module asmrx_tb;
   endtask
 
   task automatic test_cancel_sweep();
-    longint latency;
-    int     first_missing;
+    int current;
+    int next;
+    int first_bad;
+    int sweep_cycles;
 
     start_case("cancel_sweep");
     load_slot(0);
     repeat (fill_cycles()) @(posedge clk);
     strobe();
     expect_slot(0, slot_number());
-    load_slot(0);
-    wait_messages(20000);
-    check(received.size() == 1, "cancel_sweep: first message", $sformatf("%0d messages", received.size()));
-    latency = received.size() > 0 ? received_cycle[0] - strobe_cycle : 6000;
-    $display("message header %0d cycles after the strobe", latency);
-    wait_until(strobe_cycle + slot_cycles(0));
-    strobe();
-    expect_slot(0, slot_number());
-
-    for (int delay = SWEEP_FIRST; delay <= SWEEP_LAST; delay++) begin
-      load_slot(0);
-      wait_until(strobe_cycle + latency + delay);
+    current = 0;
+    sweep_cycles = case_slots == 2 ? case_cancel_cycles[0] + 2 * SWEEP_MARGIN : 0;
+    for (int delay = -SWEEP_MARGIN; delay < sweep_cycles - SWEEP_MARGIN; delay++) begin
+      next = 1 - current;
+      load_slot(next);
+      wait_until(strobe_cycle + case_cancel_start[current] + delay);
       strobe();
-      expect_slot(0, slot_number());
+      expect_slot(next, slot_number());
+      current = next;
     end
-    load_slot(0);
-    wait_until(strobe_cycle + slot_cycles(0));
+    wait_until(strobe_cycle + slot_cycles(current));
     strobe();
     wait_messages(20000);
     compare_messages("cancel_sweep");
-    first_missing = -1;
-    for (int index = 0; index < expected.size() && first_missing < 0; index++) begin
+    first_bad = -1;
+    for (int index = 0; index < expected.size() && first_bad < 0; index++) begin
       if (index >= received.size() || received[index] !== expected[index]) begin
-        first_missing = index;
+        first_bad = index;
       end
     end
-    check(first_missing < 0, "cancel_sweep: every slot decoded after a strobe in the cancellation",
-          $sformatf("first bad message %0d, strobe %0d cycles after the header", first_missing,
-                    SWEEP_FIRST + first_missing - 2));
+    check(sweep_cycles > 0 && first_bad < 0, "cancel_sweep: the slot after a strobe in each cycle of a cancellation decodes",
+          $sformatf("first bad message %0d, after a strobe %0d cycles into the cancellation", first_bad,
+                    first_bad - 1 - SWEEP_MARGIN));
   endtask
 
   // RESETS
@@ -821,17 +858,45 @@ module asmrx_tb;
     apb_write(IRQ_STATUS, 32'h7);
   endtask
 
-  // Fill one slot with the case's slot 0, strobe, and wait for its
-  // messages and the rest of the engine's work.
-  task automatic process_slot(input bit expect_messages);
-    load_slot(0);
+  function automatic logic [2:0] message_stream(input message_t message);
+    return message[146:144];
+  endfunction
+
+  task automatic load_streams(input int slot, input logic [7:0] streams);
+    for (int stream = 0; stream < 8; stream++) begin
+      if (streams[stream]) begin
+        foreach (case_beats[slot][stream][index]) begin
+          beat_queue[stream].push_back(case_beats[slot][stream][index]);
+        end
+      end
+    end
+  endtask
+
+  task automatic expect_streams(input int slot, input logic [7:0] streams);
+    foreach (case_messages[slot][index]) begin
+      if (streams[message_stream(case_messages[slot][index])]) begin
+        expected.push_back(with_slot(case_messages[slot][index], slot_number()));
+      end
+    end
+  endtask
+
+  // Fills the given streams with the case's slot, strobes, and waits for
+  // the messages of those streams and the search that follows the last.
+  localparam int AFTER_MESSAGE_CYCLES = 3000;
+
+  task automatic process_streams(input int slot, input logic [7:0] streams);
+    load_streams(slot, streams);
     repeat (fill_cycles()) @(posedge clk);
     strobe();
-    if (expect_messages) begin
-      expect_slot(0, slot_number());
+    expect_streams(slot, streams);
+    for (int count = 0; count < slot_cycles(slot) && received.size() < expected.size(); count++) begin
+      @(posedge clk);
     end
-    wait_until(strobe_cycle + slot_cycles(0));
+    repeat (AFTER_MESSAGE_CYCLES) @(posedge clk);
   endtask
+
+  localparam logic [7:0] ONE_STREAM = 8'b0000_0010;
+  localparam logic [7:0] ALL_STREAMS = 8'hFF;
 
   task automatic test_reset_core();
     status_t status;
@@ -839,132 +904,156 @@ module asmrx_tb;
     start_case("reset");
     apb_write(IRQ_ENABLE, 32'h7);
 
-    // Odd number of events, then a core reset in mid-filling; the next
-    // slot's first beat is offered in the first cycle after the reset.
-    process_slot(1'b1);
-    strobe();
-    wait_messages(100);
-    check(received.size() == expected.size(), "reset_core: messages before the reset", "missing");
+    // Core reset alone after an odd number of events
+    process_streams(0, ONE_STREAM);
+    check(received.size() == 1, "reset_core: one message before the reset", $sformatf("%0d", received.size()));
     clear_events();
-    load_slot(0);
-    repeat (64) @(posedge clk);
+    core_reset(CORE_RESET_CYCLES);
+    repeat (8) @(posedge clk);
+    expect_no_event("reset_core after one event");
+    expect_configuration("reset_core after one event", case_control, {16'd0, case_threshold},
+                         {24'd0, case_attempt_limit}, 32'h7);
+
+    // After an even number
+    process_streams(0, ONE_STREAM);
+    process_streams(0, ONE_STREAM);
+    check(received.size() == 3, "reset_core: two messages after the reset", $sformatf("%0d", received.size() - 1));
+    clear_events();
+    core_reset(CORE_RESET_CYCLES);
+    repeat (8) @(posedge clk);
+    expect_no_event("reset_core after two events");
+
+    // In mid-traffic: the engine works on one slot and the next fills.
+    // The slot after the reset is offered from the first cycle after it.
+    load_streams(0, ALL_STREAMS);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    load_streams(1, ALL_STREAMS);
+    repeat (100 + $urandom_range(100, 0)) @(posedge clk);
     fork
       core_reset(CORE_RESET_CYCLES);
       begin
         @(negedge rst_n);
         flush_streams();
-        load_slot(0);
+        load_streams(0, ALL_STREAMS);
       end
     join
-    expect_no_event("reset_core after odd events");
-    expect_configuration("reset_core after odd events", 32'd1, {16'd0, case_threshold}, {24'd0, case_attempt_limit}, 32'h7);
-    wait_until(cycle + fill_cycles());
-    strobe();
-    expect_slot(0, slot_number());
-    wait_until(strobe_cycle + slot_cycles(0));
-    check(received.size() == expected.size(), "reset_core: slot filled from the first cycle after reset decodes", "missing");
-
-    // Even number of events
-    process_slot(1'b1);
-    strobe();
-    wait_messages(100);
     clear_events();
-    core_reset(CORE_RESET_CYCLES);
-    expect_no_event("reset_core after even events");
-    expect_configuration("reset_core after even events", 32'd1, {16'd0, case_threshold}, {24'd0, case_attempt_limit}, 32'h7);
-
-    // Counters restart
-    process_slot(1'b1);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    expect_streams(0, ALL_STREAMS);
+    wait_until(strobe_cycle + slot_cycles(0));
     strobe();
     wait_messages(20000);
     settle();
+    compare_messages("reset_core");
     read_status(status);
     check(status.slots == 2, "reset_core: STAT_SLOTS counts from the reset", $sformatf("%0d", status.slots));
     check(status.messages == case_messages[0].size(), "reset_core: STAT_MESSAGES counts from the reset",
           $sformatf("%0d", status.messages));
-    compare_messages("reset_core");
+    check(status.attempts == case_attempts[0], "reset_core: STAT_ATTEMPTS counts from the reset",
+          $sformatf("%0d, expected %0d", status.attempts, case_attempts[0]));
   endtask
 
   task automatic test_reset_apb();
     status_t status;
     logic [31:0] data;
+    int count;
 
     start_case("reset");
     apb_write(IRQ_ENABLE, 32'h7);
 
-    // Odd number of events, then an APB reset alone
-    process_slot(1'b1);
-    check(received.size() == expected.size(), "reset_apb: messages before the reset", "missing");
-    apb_reset(APB_RESET_CYCLES);
+    // APB reset alone after an odd number of events
+    process_streams(0, ONE_STREAM);
+    check(received.size() == 1, "reset_apb: one message before the reset", $sformatf("%0d", received.size()));
+    fork
+      apb_reset(APB_RESET_CYCLES);
+      apb_first_access("reset_apb");
+    join
+    apb_write(THRESHOLD, 32'h0000_0800);
+    expect_configuration("reset_apb after one event", 32'd0, 32'h0000_0800, 32'd44, 32'd0);
     apb_write(IRQ_ENABLE, 32'h7);
-    expect_no_event("reset_apb after odd events");
-    expect_configuration("reset_apb after odd events", 32'd0, 32'h0000_0800, 32'd44, 32'h7);
+    expect_no_event("reset_apb after one event");
 
-    // An APB reset in mid-slot leaves the core's snapshot alone
+    // After an even number, with the reset in mid-slot: the slot in
+    // process keeps its snapshot and sends its message.
     configure(case_threshold, case_attempt_limit);
-    load_slot(0);
+    load_streams(0, ONE_STREAM);
     repeat (fill_cycles()) @(posedge clk);
     strobe();
-    expect_slot(0, slot_number());
+    expect_streams(0, ONE_STREAM);
     repeat (200) @(posedge clk);
     apb_reset(APB_RESET_CYCLES);
-    wait_until(strobe_cycle + slot_cycles(0));
-    check(received.size() == expected.size(), "reset_apb: slot in process keeps its configuration", "messages missing");
-
-    // Even number of events
+    settle();
+    for (count = 0; count < slot_cycles(0) && received.size() < expected.size(); count++) begin
+      @(posedge clk);
+    end
+    check(received.size() == expected.size(), "reset_apb: slot in process keeps its configuration", "message missing");
+    repeat (AFTER_MESSAGE_CYCLES) @(posedge clk);
     apb_write(IRQ_ENABLE, 32'h7);
     clear_events();
     apb_reset(APB_RESET_CYCLES);
+    settle();
     apb_write(IRQ_ENABLE, 32'h7);
-    expect_no_event("reset_apb after even events");
+    expect_no_event("reset_apb after two events");
 
-    // The reset values reach the core at the next strobe: not enabled
-    load_slot(0);
+    // The reset values reach the core at the next strobe, so the next
+    // slot is not processed.
+    count = received.size();
+    load_streams(0, ALL_STREAMS);
     repeat (fill_cycles()) @(posedge clk);
     strobe();
     wait_until(strobe_cycle + slot_cycles(0));
-    check(received.size() == expected.size(), "reset_apb: reset configuration taken at the strobe", "message sent while disabled");
+    check(received.size() == count, "reset_apb: reset configuration taken at the strobe", "message sent while disabled");
 
-    // A strobe during an APB reset; the snapshot is taken once it ends
+    // A strobe during an APB reset: the snapshot is taken once the reset
+    // ends, so with the reset values the slot is not processed.
+    load_streams(0, ALL_STREAMS);
+    repeat (fill_cycles()) @(posedge clk);
     fork
       apb_reset(APB_RESET_CYCLES + 8);
       begin
         repeat (APB_RESET_CYCLES) @(posedge pclk);
-        load_slot(0);
         strobe();
       end
     join
+    settle();
+    wait_until(strobe_cycle + slot_cycles(0));
+    check(received.size() == count, "reset_apb: strobe in an APB reset takes the reset configuration", "message sent while disabled");
     configure(case_threshold, case_attempt_limit);
+    load_streams(0, ALL_STREAMS);
     repeat (fill_cycles()) @(posedge clk);
     strobe();
-    expect_slot(0, slot_number());
+    expect_streams(0, ALL_STREAMS);
     wait_until(strobe_cycle + slot_cycles(0));
     strobe();
     wait_messages(20000);
     settle();
     compare_messages("reset_apb");
     read_status(status);
-    check(status.slots == strobes_since_core_reset, "reset_apb: status transfers continue", $sformatf("%0d", status.slots));
+    check(status.slots == strobes_since_core_reset, "reset_apb: status transfers continue after the resets",
+          $sformatf("STAT_SLOTS %0d, strobes %0d", status.slots, strobes_since_core_reset));
     apb_read(IRQ_STATUS, data);
-    check(data[IRQ_MESSAGE] === 1'b1, "reset_apb: message events after the resets", $sformatf("0x%08x", data));
+    check(data === 32'd1 << IRQ_MESSAGE, "reset_apb: message events only after the resets", $sformatf("0x%08x", data));
   endtask
 
-  // A reset in each cycle of the configuration snapshot and of the status
-  // transfer that follow a strobe: core alone, APB alone, both together.
-  // Each time the next slot must decode with the configuration that the
-  // registers hold.
+  // A reset in each cycle of the configuration snapshot and the status
+  // transfer that follow a strobe: core alone, APB alone, both together,
+  // each from a random point of its clock. Every time, the next slot must
+  // decode with the configuration that the registers hold.
   localparam int TRANSFER_CYCLES = 16;
 
   task automatic test_reset_transfer();
-    int kind;
     int failures [3];
     logic [31:0] data;
+    string kinds [3];
 
-    start_case("reset");
+    kinds = '{"core reset", "APB reset", "both resets"};
     failures = '{0, 0, 0};
+    start_case("reset");
     for (int delay = 0; delay < TRANSFER_CYCLES; delay++) begin
-      for (kind = 0; kind < 3; kind++) begin
-        load_slot(0);
+      for (int kind = 0; kind < 3; kind++) begin
+        load_streams(0, ONE_STREAM);
         repeat (fill_cycles()) @(posedge clk);
         strobe();
         repeat (delay) @(posedge clk);
@@ -977,32 +1066,31 @@ module asmrx_tb;
           end
         join
         settle();
+        apb_read(IRQ_STATUS, data);
+        if (data !== 32'd0) begin
+          failures[kind]++;
+          $display("reset_transfer: %s %0d cycles after a strobe raised IRQ_STATUS 0x%08x", kinds[kind], delay, data);
+        end
         if (kind != 0) begin
           configure(case_threshold, case_attempt_limit);
         end
-        apb_read(IRQ_STATUS, data);
-        if (kind == 0 && data !== 32'd0) begin
-          failures[kind]++;
-          $display("reset_transfer: core reset %0d cycles after the strobe raised IRQ_STATUS 0x%08x", delay, data);
-        end
-        clear_events();
         flush_streams();
-        process_slot(1'b1);
-        strobe();
-        wait_messages(20000);
+        process_streams(0, ONE_STREAM);
         if (received.size() != expected.size()) begin
           failures[kind]++;
-          $display("reset_transfer: kind %0d, %0d cycles after the strobe: %0d messages, expected %0d",
-                   kind, delay, received.size(), expected.size());
+          $display("reset_transfer: %s %0d cycles after a strobe: %0d messages, expected %0d",
+                   kinds[kind], delay, received.size(), expected.size());
           while (received.size() < expected.size()) begin
             void'(expected.pop_back());
           end
         end
+        clear_events();
       end
     end
-    check(failures[0] == 0, "reset_transfer: core reset in each cycle of a transfer", $sformatf("%0d failures", failures[0]));
-    check(failures[1] == 0, "reset_transfer: APB reset in each cycle of a transfer", $sformatf("%0d failures", failures[1]));
-    check(failures[2] == 0, "reset_transfer: both resets in each cycle of a transfer", $sformatf("%0d failures", failures[2]));
+    for (int kind = 0; kind < 3; kind++) begin
+      check(failures[kind] == 0, {"reset_transfer: ", kinds[kind], " in each cycle of a transfer"},
+            $sformatf("%0d failures", failures[kind]));
+    end
     compare_messages("reset_transfer");
   endtask
 
