@@ -1,0 +1,107 @@
+include tools/tools.mk
+-include tests/unit/*.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export THREADS ?= 4
+
+# DESIGN
+# The RTL list follows the bench's design description where it exists.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+FUNC_SDC  := constraints/asmrx_func.sdc
+SHIFT_SDC := constraints/asmrx_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/asmrx_io.sdc
+SIGNOFF   := signoff/asmrx.toml
+
+FLOW      := build/flow
+SYNTH_OUT := $(FLOW)/synth
+export FLOW_OUT     := $(FLOW)
+export FLOW_SDC     := $(FUNC_SDC)
+export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
+
+.PHONY: lint unit bench synth floorplan place cts route final views signoff ci-flow \
+        check-floorplan check-floorplan-bad equivalence early picture clean-flow FORCE
+
+# STAGE INPUTS
+# A stage reruns only when the content of its inputs changes: each stage
+# hashes its inputs into a file that is rewritten only on a difference.
+define inputs_rule
+$(FLOW)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(FLOW)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# Each layout stage runs one script of flow/ on the checkpoint before it.
+# A stage fails on an SDC object that matches nothing.
+define layout_stage
+$(eval $(call inputs_rule,$(1),flow/load.tcl flow/$(2).tcl $(SDC_FILES) $(3)))
+$(FLOW)/$(1).odb: $(FLOW)/$(1).inputs
+	$(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
+	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(FLOW)/$(1).log
+endef
+
+# LINT, UNIT TESTS, BENCH
+lint:
+	mkdir -p build/lint
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module asmrx \
+	  $(RTL_FILES) tests/unit/sg13g2_slgcp_1.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_c2_bm_bist.v
+
+# Each fragment in tests/unit defines unit-NAME for its own unit.
+unit: $(patsubst tests/unit/%.mk,unit-%,$(wildcard tests/unit/*.mk))
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+# SYNTHESIS
+$(eval $(call inputs_rule,synth,$(RTL_FILES) $(FUNC_SDC) constraints/asmrx_io.sdc $(SYNTH_SCRIPT)))
+$(SYNTH_OUT)/asmrx.v: $(FLOW)/synth.inputs
+	mkdir -p $(SYNTH_OUT)
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OUT) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_OUT)/synth.log
+
+synth: $(SYNTH_OUT)/asmrx.v
+
+# FLOORPLAN: outline and macros, scan flops, pins, power grid
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_OUT)/asmrx.v))
+$(eval $(call layout_stage,2_2_scan,scan,$(FLOW)/2_1_floorplan.odb))
+$(eval $(call layout_stage,2_3_pins,pins,$(FLOW)/2_2_scan.odb))
+$(eval $(call layout_stage,2_4_grid,grid,$(FLOW)/2_3_pins.odb))
+floorplan: $(FLOW)/2_4_grid.odb
+
+# PLACEMENT: global placement, scan stitching by location, repair
+$(eval $(call layout_stage,3_1_global_place,gpl,$(FLOW)/2_4_grid.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_3_place,place,$(FLOW)/3_2_scan_stitch.odb))
+place: $(FLOW)/3_3_place.odb
+
+# LATER STAGES
+cts route final views:
+	@echo "the $@ stage has no script yet"; exit 1
+
+# CHECKS ON THE PLACED DESIGN
+check-floorplan: $(FLOW)/3_3_place.odb
+	CHECK_DATABASE=$(FLOW)/3_3_place.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+
+# The check must fail on a spoiled copy of the placed design.
+check-floorplan-bad: $(FLOW)/3_3_place.odb
+	CHECK_DATABASE=$(FLOW)/3_3_place.odb SPOILED_DATABASE=$(FLOW)/spoiled.odb $(PNR) $(PNR_FLAGS) flow/spoil_floorplan.tcl > $(FLOW)/spoiled.log 2>&1
+	! CHECK_DATABASE=$(FLOW)/spoiled.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_bad.log 2>&1
+	grep -E '^FAIL  (macro|keepout.cells|pins)' $(FLOW)/check_floorplan_bad.log
+
+equivalence: $(FLOW)/3_3_place.odb $(SYNTH_OUT)/asmrx.v
+	$(EQUIVALENCE) $(FLOW)/equivalence $(FLOW)/3_3_place.v $(SYNTH_OUT)/stages $(RTL_FILES)
+
+early: $(FLOW)/3_3_place.odb
+	signoff run $(SIGNOFF) --early $(FLOW)/3_3_place.def
+
+picture: $(FLOW)/3_3_place.odb
+	PICTURE_DEF=$(FLOW)/3_3_place.def PICTURE_PNG=$(abspath $(FLOW))/3_3_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+ci-flow: place check-floorplan check-floorplan-bad equivalence early
+
+signoff:
+	signoff run $(SIGNOFF)
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage $::env(FLOW_OUT)/2_3_pins.odb
+
+# SUPPLY CONNECTIONS
+# The memories' array supply joins the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails feed the cells and are stacked straight up to the TopMetal1
+# straps, which are the block's supply pins. Metal5 straps run east-west
+# over everything, memories included, and tie the TopMetal1 straps to the
+# memories' Metal4 supply pins. TopMetal2 is left to the chip.
+# The Metal5 straps run parallel to the rails and would cut the rails'
+# via stacks to TopMetal1, so each strap is centred on a rail of its own net:
+# rails alternate every 3.78 um row (VSS on even row boundaries), the pitch
+# is 14 rows and the VSS strap lies 7 rows above the VDD strap.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+set strap_width 2.2
+add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$first_vdd_strap - 11.34 - $strap_width / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 10.0 -pitch 75.6 -offset 4.0 -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# MEMORY GRID
+# No straps of its own: vias join the memories' Metal4 pins to the core
+# grid's Metal5 straps where they cross.
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+
+pdngen
+
+# CHECKS
+# Every supply pin of every instance must be on its net, and each net must
+# form one grid that reaches the block pins.
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_4_grid

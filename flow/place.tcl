@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage $::env(FLOW_OUT)/3_2_scan_stitch.odb
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+              sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+# CONSTRAINT CHECKS
+# Every endpoint must be constrained, every clock must reach its
+# registers, and no combinational loop may be cut by the timer.
+with_output_to_variable problems {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+if {[string trim $problems] ne ""} {
+  puts $problems
+  error "constraint check failed"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/place_hold.rpt
+report_worst_slack -max -digits 3 > $reports/place_summary.rpt
+report_tns -digits 3 >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+save_stage 3_3_place
+write_verilog $::env(FLOW_OUT)/3_3_place.v

@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage $::env(FLOW_OUT)/3_1_global_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [$block findNet scan_en]
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that its clock pin leads back to,
+# through clock gates and buffers.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input ""
+    foreach pin {CLK A} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set input $iterm; break }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set domain [clock_source [[$inst findITerm CLK] getNet]]
+  if {$domain ni {clk pclk}} { error "[$inst getName] is clocked from '$domain'" }
+  dict set domain_of $inst $domain
+  lappend flops $inst
+}
+
+# SYNCHRONIZER FIRST STAGES
+# A chain must not end on a flop whose data comes from the other domain or
+# on the first stage of a reset synchronizer, because its output would then
+# reach the scan output without a second stage.
+set first_stage {}
+foreach inst $flops {
+  set data [[$inst findITerm D] getNet]
+  set source [expr {$data eq "NULL" ? "" : [driver_of $data]}]
+  if {$source ne "" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $inst]} {
+    dict set first_stage $inst 1
+  }
+  if {[string match *.meta* [$inst getName]]} { dict set first_stage $inst 1 }
+}
+
+# ORDER BY LOCATION
+# Flops are taken in 60 um bands from north to south, west to east in one
+# band and east to west in the next, then cut into equal chains: 0 to 6 on
+# clk, 7 on pclk.
+proc serpentine {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int((1440000 - $y) / 60000)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+set core_flops [serpentine [lmap inst $flops { expr {[dict get $domain_of $inst] eq "clk" ? $inst : [continue]} }]]
+set apb_flops [serpentine [lmap inst $flops { expr {[dict get $domain_of $inst] eq "pclk" ? $inst : [continue]} }]]
+set chains {}
+set core_chains 7
+set count [llength $core_flops]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [lrange $core_flops $first $last]
+}
+lappend chains $apb_flops
+
+# STITCH
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+set report [open $::env(FLOW_OUT)/scan_chains.txt w]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set members [lindex $chains $chain]
+  if {![llength $members]} { error "scan chain $chain is empty" }
+
+  # Move a synchronizer first stage off the end of the chain.
+  set end [expr {[llength $members] - 1}]
+  while {$end > 0 && [dict exists $first_stage [lindex $members end]]} {
+    set members [linsert [lrange $members 0 end-1] $end-1 [lindex $members end]]
+    incr end -1
+  }
+  if {[dict exists $first_stage [lindex $members end]]} { error "scan chain $chain ends on a synchronizer" }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach inst $members {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $net
+    set net [output_net $inst]
+  }
+
+  # The scan output is gated by the scan enable so that it stays low, and
+  # constant for timing, in functional mode. The gate sits at the pin.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  $scan_out disconnect
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  $scan_out connect $gated
+  set pin_box [$scan_out getBBox]
+  $gate setLocation [expr {[$pin_box xMin] / 480 * 480 + 10080 % 480}] [expr {[$pin_box yMin] - 20000}]
+  $gate setPlacementStatus PLACED
+  puts $report "chain $chain [dict get $domain_of [lindex $members 0]] [llength $members] [lmap inst $members { $inst getName }]"
+}
+close $report
+
+# Tie cells that drove the scan outputs are left without loads.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] == 1)} {
+      set net [$iterm getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+      break
+    }
+  }
+}
+puts "scan: [llength $flops] flops in 8 chains of [lmap members $chains { llength $members }]"
+
+save_stage 3_2_scan_stitch

@@ -1,0 +1,34 @@
+# Writes a copy of the placed design with floorplan faults that the check
+# must catch: a memory turned MY, a cell in the keep-out and a sample pin
+# moved to the north edge.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+                RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_db $::env(CHECK_DATABASE)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[string match u_slot_buffer_1.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_inv_1"} {
+    $inst setLocation 2000000 1300000
+    break
+  }
+}
+
+set pin [lindex [[$block findBTerm {s_axis_tdata[0]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 500000 1439000 500200 1440000
+
+write_db $::env(SPOILED_DATABASE)
