@@ -120,30 +120,30 @@ Ports
 ``canceller`` has its registers behind one clock gate, enabled from
 ``start`` to ``done``.
 
-=====================  =====  =================================================
-port                   dir    use
-=====================  =====  =================================================
-``clk``, ``rst_n``,    in     core clock, reset, clock-gate scan enable
+=======================  =====  =================================================
+port                     dir    use
+=======================  =====  =================================================
+``clk``, ``rst_n``,      in     core clock, reset, clock-gate scan enable
 ``scan_en``
-``start``, ``abort``   in     handshake with ``engine_control``
-``done``               out    one cycle after the last write
-``stream[2:0]``,       in     slot to modify
+``start``, ``abort``     in     handshake with ``engine_control``
+``done``                 out    one cycle after the last write
+``stream[2:0]``,         in     slot to modify
 ``half``
-``offset[7:0]``        in     ``o``
-``amplitude[7:0]``     in     ``A`` from the demodulator
-``phase[15:0]``        in     ``phi0`` from the demodulator
-``freq[15:0]``         in     ``f`` from the demodulator
-``info_bits[143:0]``   in     decoded bits, ``u[k]`` in bit ``143 - k``
-``req_valid``,         out    slot-buffer request (reads and writes)
+``offset[7:0]``          in     ``o``
+``amplitude[7:0]``       in     ``A`` from the demodulator
+``phase[15:0]``          in     ``phi0`` from the demodulator
+``freq[15:0]``           in     ``f`` from the demodulator
+``info_bits[143:0]``     in     decoded bits, ``u[k]`` in bit ``143 - k``
+``req_valid``,           out    slot-buffer request (reads and writes)
 ``req_write``,
 ``req_stream[2:0]``,
 ``req_half``,
 ``req_word[7:0]``,
 ``req_wdata[63:0]``
-``req_ready``          in
-``rsp_valid``,         in     read data, three cycles after acceptance
+``req_ready``            in
+``rsp_valid``,           in     read data, three cycles after acceptance
 ``rsp_data[63:0]``
-=====================  =====  =================================================
+=======================  =====  =================================================
 
 ``turbo_encoder`` (``clk``, ``rst_n``, ``start``, ``advance``,
 ``info_bits[143:0]``, ``dibit[1:0]``) restarts at ``m = 0`` on ``start``

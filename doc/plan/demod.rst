@@ -156,16 +156,18 @@ Estimates for the canceller
 The loop's accumulated correction ``c_n`` (24-bit signed, exact, no wrap
 within a burst) follows ``c_0 = 0``, ``c_(n+1) = c_n + w_n + P_n``, so that
 ``phi_n = phase0 + n (f + 8192) + c_n`` modulo 65536. Two sums over the
-last 128 symbols give a straight-line fit of the phase:
+last 128 symbols give a straight-line fit of the phase, and the derotated
+magnitudes over the same symbols give the amplitude:
 
 .. math::
 
-   S_1 = \sum_{n=56}^{119} c_n, \qquad S_2 = \sum_{n=120}^{183} c_n
+   S_1 = \sum_{n=56}^{119} c_n, \qquad S_2 = \sum_{n=120}^{183} c_n, \qquad
+   R = \sum_{n=56}^{183} (|yI_n| + |yQ_n|)
 
 =================  ==================================================================
-output             definition (modulo 65536)
+output             definition (phase and frequency modulo 65536)
 =================  ==================================================================
-``est_amplitude``  ``A``
+``est_amplitude``  ``min(255, (91 R + 2^21) >> 22)``
 ``est_freq``       ``f + F`` with ``F = (S_2 - S_1 + 2048) >>> 12``
 ``est_phase``      ``phase0 + ((S_1 + S_2 + 64) >>> 7) - ((239 F + 1) >>> 1)``
 =================  ==================================================================
@@ -173,7 +175,16 @@ output             definition (modulo 65536)
 ``(S_1 + S_2) / 128`` is the correction at ``n = 119.5`` and ``F`` the
 residual frequency a symbol, so ``est_phase`` is the phase of sample 0 of
 the burst in the pulse and channel model. Skipping the first 56 symbols
-keeps the pull-in out of the fit.
+keeps the pull-in out of the fit. ``91 / 2^22`` stands for
+``1 / (128 \cdot 255 \sqrt{2})``. The training amplitude ``A`` is used
+only for ``k``, because a residual frequency of a few degrees a symbol
+lowers ``|Z|`` by several percent, while ``R`` is taken after the loop
+has removed it.
+
+With the model, 20 bursts of amplitude 20 to 60 at noise of rms 3 and a
+search frequency error of rms 0.03 radian a symbol leave a replica error
+of -35 to -45 dB of the burst power, and the phase and frequency errors
+are about 0.6 degree and 0.005 degree a symbol rms.
 
 Schedule
 ^^^^^^^^
@@ -227,40 +238,41 @@ Ports
 ``demod`` has its registers behind one clock gate, enabled from ``start``
 to ``done``.
 
-=====================  =====  =================================================
-port                   dir    use
-=====================  =====  =================================================
-``clk``, ``rst_n``,    in     core clock, reset, clock-gate scan enable
+=======================  =====  =================================================
+port                     dir    use
+=======================  =====  =================================================
+``clk``, ``rst_n``,      in     core clock, reset, clock-gate scan enable
 ``scan_en``
-``start``, ``abort``   in     handshake with ``engine_control``
-``done``               out    one cycle, estimates valid from then on
-``stream[2:0]``,       in     slot to read
+``start``, ``abort``     in     handshake with ``engine_control``
+``done``                 out    one cycle, estimates valid from then on
+``stream[2:0]``,         in     slot to read
 ``half``
-``llr_select``         in     LLR buffer to write (0 or 1)
-``offset[7:0]``        in     sample offset ``o`` of symbol 0
-``freq[15:0]``         in     search frequency ``f``
-``kp_select[2:0]``,    in     loop gain selects from the LOOP register snapshot
+``llr_select``           in     LLR buffer to write (0 or 1)
+``offset[7:0]``          in     sample offset ``o`` of symbol 0
+``freq[15:0]``           in     search frequency ``f``
+``kp_select[2:0]``,      in     loop gain selects from the LOOP register snapshot
 ``ki_select[2:0]``
-``req_valid``,         out    slot-buffer request, ``req_write`` always 0,
-``req_write``,                ``req_wdata`` always 0
+``req_valid``,           out    slot-buffer request, ``req_write`` always 0,
+``req_write``,                   ``req_wdata`` always 0
 ``req_stream[2:0]``,
 ``req_half``,
 ``req_word[7:0]``,
 ``req_wdata[63:0]``
-``req_ready``          in
-``rsp_valid``,         in     read data, three cycles after acceptance
+``req_ready``            in
+``rsp_valid``,           in     read data, three cycles after acceptance
 ``rsp_data[63:0]``
-``llr_write``,         out    one LLR word write a cycle, bit mask ``llr_wmask``
+``llr_write``,           out    one LLR word write a cycle, bit mask ``llr_wmask``
 ``llr_buffer``,
 ``llr_address[7:0]``,
 ``llr_wdata[31:0]``,
 ``llr_wmask[31:0]``
-``est_amplitude[7:0]``  out   amplitude estimate ``A``
-``est_phase[15:0]``    out    phase of sample 0
-``est_freq[15:0]``     out    frequency a symbol
-=====================  =====  =================================================
+``est_amplitude[7:0]``   out    amplitude estimate
+``est_phase[15:0]``      out    phase of sample 0
+``est_freq[15:0]``       out    frequency a symbol
+=======================  =====  =================================================
 
-``carrier_loop`` holds the derotator and the loop registers:
+``carrier_loop`` holds the derotator and the loop registers, and
+``octant_table`` holds ``C`` and ``S``:
 
 =========================  =====  ==============================================
 port                       dir    use
@@ -274,14 +286,12 @@ port                       dir    use
                                   pass also ``phi += f + 8192``
 ``sample[15:0]``           in     ``I`` in bits 7:0, ``Q`` in bits 15:8
 ``update``                 in     second cycle of a tracking symbol
-``known``, ``known_dibit`` in     use the training dibit ``[1:0] = (b0, b1)``
-``[1:0]``
+``known``,                  in     use the training dibit ``[1:0] = (b0, b1)``
+``known_dibit[1:0]``
 ``exponent[2:0]``,         in     ``k``, ``kp``, ``ki``
 ``kp_select[2:0]``,
 ``ki_select[2:0]``
 ``y_i[17:0]``,             out    derotated sample (registered)
 ``y_q[17:0]``
-``phase[15:0]``            out    ``phi``
 ``correction[16:0]``       out    ``w_n + P_n`` of the last update (registered)
-``integrator[15:0]``       out    ``w``
 =========================  =====  ==============================================
