@@ -189,6 +189,17 @@ The boundary metrics ``B_64`` and ``B_128`` are normalized by the forward
 recursion's normalizer at ``t = 197`` and 216, after the forward recursion
 has ended.
 
+LLR buffer reads
+^^^^^^^^^^^^^^^^
+
+The read port has no handshake. The top routes ``llr_read`` and
+``llr_address`` to the LLR buffer that ``engine_control`` selected for the
+decode and returns that buffer's read data, which must arrive exactly two
+cycles after the read. Every half-iteration reads words 0 to 146 once,
+in natural order for the first constituent and at ``pi(k)`` (words 144 to
+146 for the tail) for the second. The buffer is read in every half-iteration,
+so it must not be written until ``done`` or ``abort``.
+
 Extrinsic memory ports
 ^^^^^^^^^^^^^^^^^^^^^^
 

@@ -47,6 +47,7 @@ module decoder_tb;
   logic [23:0]  trace [MAX_TRACED * WRITES];
 
   int case_count;
+  int control_faults = 0;
   int latency;
   int current;
   int failures;
@@ -210,6 +211,10 @@ module decoder_tb;
       repeat ($urandom_range(0, 4)) @(negedge clk);
     end
 
+    if (control_faults != 0) begin
+      $display("%0d cycles with an unknown control output", control_faults);
+      failures++;
+    end
     $display("%0d passed, %0d failed", passes, failures);
     if (failures != 0 || passes == 0) begin
       $fatal(1, "decoder unit test failed");
@@ -217,10 +222,19 @@ module decoder_tb;
     $finish;
   end
 
-  // The LLR address must stay inside the buffer
-  always_ff @(posedge clk) begin
-    if (llr_read && llr_address >= WORDS) begin
-      $display("LLR read outside the buffer: %0d", llr_address);
+  // CONTROL OUTPUTS
+  // Known from reset on, and the LLR address stays inside the buffer
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      if ($isunknown({done, crc_pass, llr_read}) || (llr_read === 1'b1 && $isunknown(llr_address))) begin
+        if (control_faults < 5) begin
+          $display("unknown control output at %0t", $time);
+        end
+        control_faults++;
+      end
+      if (llr_read === 1'b1 && llr_address >= WORDS) begin
+        $display("LLR read outside the buffer: %0d", llr_address);
+      end
     end
   end
 
