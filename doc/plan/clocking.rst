@@ -202,9 +202,11 @@ interrupt after a core reset). It still passed with ``presetn`` at 2
 Crossing constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-Every path below gets ``set_max_delay -datapath_only 8.333`` in both modes,
-from the start register's clock pin to the end register's data pin. Names
-are the RTL hierarchy below the top. Each ``sync_bit`` instance has two
+Every path below is bounded by ``set_max_delay -ignore_clock_latency
+8.333`` with ``set_false_path -hold`` in both modes, from the start
+register's clock pin to the end register's data pin. Clock groups or full
+false paths between ``clk`` and ``pclk`` must not be used, because they
+would remove the bound. Names are the RTL hierarchy below the top. Each ``sync_bit`` instance has two
 flops, ``meta`` (the end point) and ``sync``. Note that the end points must
 never be the last flop of a scan chain.
 
@@ -224,7 +226,10 @@ start register                                          end register
 ``u_apb_regs/cfg_holding[*]``                           ``u_apb_regs/u_core_side/cfg_snapshot[*]``
 ======================================================  ===============================================================
 
-The two data buses need no synchronizer. ``status_holding`` is still from
+For the crossing check, the first nine are synchronizers and the two
+buses are qualified: ``cfg_snapshot`` loads only at an edge detected behind
+``u_sync_cfg_acknowledge``, and ``statistics`` only at one detected behind
+``u_sync_status_request``. The two data buses need no synchronizer. ``status_holding`` is still from
 the request toggle until the acknowledge returns, and ``cfg_holding`` from
 the copy until the next request, each for far longer than the bound. The
 reset pins of the two ``reset_sync`` instances are asynchronous inputs and
