@@ -68,6 +68,7 @@ module apb_regs #(
   logic [191:0] status_holding;
   logic [2:0]   event_toggle;
   logic [30:0]  cfg_snapshot;
+  logic         core_running;
 
   assign apb_pready = 1'b1;
 
@@ -82,6 +83,7 @@ module apb_regs #(
     .counters           ({count_slots, count_busy, count_overruns, count_abandoned, count_attempts, count_messages}),
     .cfg_valid          (cfg_valid),
     .cfg_snapshot       (cfg_snapshot),
+    .core_running       (core_running),
     .cfg_request        (cfg_request),
     .cfg_acknowledge    (cfg_acknowledge),
     .cfg_holding        (cfg_holding),
@@ -108,7 +110,7 @@ module apb_regs #(
 
   sync_bit u_sync_core_reset (
     .clk (pclk),
-    .d   (rst_n),
+    .d   (core_running),
     .q   (core_reset_released)
   );
 

@@ -10,6 +10,7 @@ module apb_regs_core (
   output logic         cfg_valid,
   output logic [30:0]  cfg_snapshot,
 
+  output logic         core_running,         // core out of reset, crossed to pclk
   output logic         cfg_request,
   input  logic         cfg_acknowledge,
   input  logic [30:0]  cfg_holding,
@@ -58,6 +59,17 @@ module apb_regs_core (
 
   assign apb_in_reset = ~apb_reset_released;
   assign acknowledge_edge = (acknowledge_delayed ^ acknowledge_reference) & {2{apb_reset_released}};
+
+  // CORE RESET STATE
+  // A flop of its own, on the free clock, so that the reset net itself
+  // feeds no synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
 
   // CLOCK GATE
   logic       unit_enable;

@@ -74,7 +74,7 @@ signal                         direction         use
                                                  request
 ``event_toggle[2:0]``          clk to pclk       message sent, slot overrun, attempt
                                                  abandoned
-synchronized ``rst_n``         clk to pclk       core reset state
+``core_running``               clk to pclk       core reset state
 synchronized ``presetn``       pclk to clk       APB reset state
 =============================  ================  =========================================
 
@@ -218,7 +218,7 @@ start register                                          end register
 ``u_apb_regs/u_core_side/event_toggle[0]``              ``u_apb_regs/u_sync_event_message/meta``
 ``u_apb_regs/u_core_side/event_toggle[1]``              ``u_apb_regs/u_sync_event_overrun/meta``
 ``u_apb_regs/u_core_side/event_toggle[2]``              ``u_apb_regs/u_sync_event_abandoned/meta``
-``u_reset_sync_core/sync``                              ``u_apb_regs/u_sync_core_reset/meta``
+``u_apb_regs/u_core_side/core_running``                 ``u_apb_regs/u_sync_core_reset/meta``
 ``u_apb_regs/u_core_side/status_holding[*]``            ``u_apb_regs/statistics[*]``
 ``u_apb_regs/cfg_acknowledge``                          ``u_apb_regs/u_core_side/u_sync_cfg_acknowledge/meta``
 ``u_apb_regs/status_acknowledge``                       ``u_apb_regs/u_core_side/u_sync_status_acknowledge/meta``

@@ -17,7 +17,7 @@ unit-apb_regs:
 	for seed in $(APB_REGS_SEEDS); do \
 		for synchronizer in rtl/sync_bit.sv tests/unit/sync_bit_jitter.sv; do \
 			echo "apb_regs seed $$seed with $$synchronizer"; \
-			$(SIM) $(SIM_FLAGS) -nospecify --timescale 1ps/1ps --seed $$seed --top apb_regs_tb \
+			$(SIM) $(SIM_FLAGS) -nospecify --timescale 1ps/1ps --seed $$seed $(SIM_TOP) apb_regs_tb \
 				tests/unit/apb_regs_tb.sv $(APB_REGS_RTL) $$synchronizer \
 				$(APB_REGS_CELL_MODELS)/sg13g2_udp.v $(APB_REGS_CELL_MODELS)/sg13g2_stdcell.v || exit 1; \
 		done; \
