@@ -465,7 +465,7 @@ module asmrx #(
     .abort         (demod_abort),
     .stream        (unit_stream),
     .half          (unit_half),
-    .buffer        (demod_buffer),
+    .llr_select    (demod_buffer),
     .offset        (demod_offset),
     .freq          (demod_freq),
     .kp_select     (cfg_kp_select),

@@ -148,6 +148,7 @@ module engine_control (
   logic       spec_running;
   logic       spec_ready;
   logic       in_flight;
+  logic       list_full;
 
   assign stream_count    = process_count[8*unit_stream +: 8];
   assign stream_active   = (stream_count != 8'd0) & (cfg_attempt_limit != 8'd0);
@@ -210,6 +211,7 @@ module engine_control (
       spec_running       <= 1'b0;
       spec_ready         <= 1'b0;
       in_flight          <= 1'b0;
+      list_full          <= 1'b0;
       search_start       <= 1'b0;
       search_abort       <= 1'b0;
       search_clear_tried <= 1'b0;
@@ -271,6 +273,7 @@ module engine_control (
 
           SEARCH: begin
             if (search_done) begin
+              list_full <= (search_cand_count == 4'd8);
               if (spare_candidate) begin
                 state           <= DEMOD;
                 demod_start     <= 1'b1;
@@ -318,7 +321,13 @@ module engine_control (
             end else if (decode_done & spec_running) begin
               state     <= DEMOD;
               in_flight <= 1'b0;
-            end else if (decode_done & ~attempts_left) begin
+            end else if (decode_done & attempts_left & list_full) begin
+              // Offsets past the eighth may still be above the threshold.
+              state              <= SEARCH;
+              in_flight          <= 1'b0;
+              search_start       <= 1'b1;
+              search_clear_tried <= 1'b0;
+            end else if (decode_done) begin
               in_flight <= 1'b0;
               if (last_stream) begin
                 state <= IDLE;
@@ -326,11 +335,6 @@ module engine_control (
                 state       <= STREAM;
                 unit_stream <= unit_stream + 3'd1;
               end
-            end else if (decode_done) begin
-              state              <= SEARCH;
-              in_flight          <= 1'b0;
-              search_start       <= 1'b1;
-              search_clear_tried <= 1'b0;
             end
           end
 
