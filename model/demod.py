@@ -24,7 +24,7 @@ import math
 
 from model import code
 
-LATENCY = 425
+LATENCY = 426
 TRAINING_START = 5
 TRACKING_START = 54
 

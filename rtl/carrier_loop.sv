@@ -97,52 +97,66 @@ module carrier_loop (
   end
 
   // SECOND CYCLE: DECISION AND PHASE ERROR
-  logic signed [18:0] difference;
-  logic signed [18:0] sum;
+  // e = a yQ - b yI as one add of selected operands. A negated operand is
+  // its ones' complement and the carry in is 1 when b is +1, which gives
+  // u, v, ~v or ~u exactly as the loop is specified.
   logic [1:0]         dibit;
+  logic signed [18:0] operand_q;
+  logic signed [18:0] operand_i;
   logic signed [18:0] error;
 
-  assign difference = $signed({y_q[17], y_q}) - $signed({y_i[17], y_i});
-  assign sum        = $signed({y_q[17], y_q}) + $signed({y_i[17], y_i});
-  assign dibit      = known ? known_dibit : {y_i[17], y_q[17]};
+  assign dibit     = known ? known_dibit : {y_i[17], y_q[17]};
+  assign operand_q = {19{dibit[1]}} ^ {y_q[17], y_q};
+  assign operand_i = {19{!dibit[0]}} ^ {y_i[17], y_i};
+  assign error     = operand_q + operand_i + {18'd0, !dibit[0]};
 
-  // Ones' complement negation keeps an incrementer out of the loop
-  always_comb begin
-    case (dibit)
-      2'd0:    error = difference;
-      2'd1:    error = sum;
-      2'd2:    error = ~sum;
-      default: error = ~difference;
-    endcase
-  end
-
-  // CLAMP TO THE AMPLITUDE RANGE
+  // GAINS AND CLAMP
+  // The shift runs on the unclamped error while the clamp is detected, and
+  // a clamped error takes the shifted limits, to keep the clamp mux out of
+  // the path into phi.
   logic [9:0]         keep_mask;
   logic               overflow;
-  logic signed [16:0] limit;
-  logic signed [16:0] clamped;
-
-  assign keep_mask = ~((10'd1 << exponent) - 10'd1);
-  assign overflow  = |((error[17:8] ^ {10{error[18]}}) & keep_mask);
-  assign limit     = error[18] ? -(17'sd256 <<< exponent) : (17'sd256 <<< exponent) - 17'sd1;
-  assign clamped   = overflow ? limit : error[16:0];
-
-  // GAINS
   logic [3:0]         proportional_shift;
   logic [3:0]         integral_shift;
-  logic signed [21:0] scaled;
-  logic signed [21:0] proportional_full;
-  logic signed [21:0] integral_full;
+  logic signed [23:0] scaled;
+  logic signed [23:0] proportional_full;
+  logic signed [23:0] integral_full;
+  logic signed [21:0] high_limit;
+  logic signed [21:0] low_limit;
+  logic signed [21:0] proportional_high;
+  logic signed [21:0] proportional_low;
+  logic signed [21:0] integral_high;
+  logic signed [21:0] integral_low;
   logic [15:0]        proportional;
   logic [15:0]        integral;
 
+  assign keep_mask          = ~((10'd1 << exponent) - 10'd1);
+  assign overflow           = |((error[17:8] ^ {10{error[18]}}) & keep_mask);
   assign proportional_shift = {1'b0, exponent} + {1'b0, kp_select};
   assign integral_shift     = {1'b0, exponent} + {1'b0, ki_select};
-  assign scaled             = {clamped, 5'd0};
+  assign scaled             = {error, 5'd0};
   assign proportional_full  = scaled >>> proportional_shift;
   assign integral_full      = scaled >>> integral_shift;
-  assign proportional       = proportional_full[15:0];
-  assign integral           = integral_full[15:0];
+
+  assign high_limit        = ((22'sd256 <<< exponent) - 22'sd1) <<< 5;
+  assign low_limit         = -(22'sd256 <<< exponent) <<< 5;
+  assign proportional_high = high_limit >>> proportional_shift;
+  assign proportional_low  = low_limit >>> proportional_shift;
+  assign integral_high     = high_limit >>> integral_shift;
+  assign integral_low      = low_limit >>> integral_shift;
+
+  always_comb begin
+    if (!overflow) begin
+      proportional = proportional_full[15:0];
+      integral     = integral_full[15:0];
+    end else if (error[18]) begin
+      proportional = proportional_low[15:0];
+      integral     = integral_low[15:0];
+    end else begin
+      proportional = proportional_high[15:0];
+      integral     = integral_high[15:0];
+    end
+  end
 
   // PHASE AND INTEGRATOR
   always_ff @(posedge clk or negedge rst_n) begin

@@ -243,7 +243,7 @@ module demod (
           end
         end
         default: begin
-          if (finish_step == 2'd2) begin
+          if (finish_step == 2'd3) begin
             state <= IDLE;
           end
         end
@@ -370,11 +370,13 @@ module demod (
   logic signed [19:0] start_x;
   logic signed [19:0] start_y;
   logic [15:0]        arctan;
+  logic               turn_back;
 
   assign start_x   = {{2{z_i[23]}}, z_i[23:6]};
   assign start_y   = {{2{z_q[23]}}, z_q[23:6]};
   assign shifted_x = cordic_x >>> iteration;
   assign shifted_y = cordic_y >>> iteration;
+  assign turn_back = cordic_y[19];
 
   always_comb begin
     case (iteration)
@@ -408,16 +410,10 @@ module demod (
         cordic_angle <= 16'd0;
       end
     end else if (state == CORDIC) begin
-      iteration <= iteration + 4'd1;
-      if (!cordic_y[19]) begin
-        cordic_x     <= cordic_x + shifted_y;
-        cordic_y     <= cordic_y - shifted_x;
-        cordic_angle <= cordic_angle + arctan;
-      end else begin
-        cordic_x     <= cordic_x - shifted_y;
-        cordic_y     <= cordic_y + shifted_x;
-        cordic_angle <= cordic_angle - arctan;
-      end
+      iteration    <= iteration + 4'd1;
+      cordic_x     <= cordic_x + (shifted_y ^ {20{turn_back}}) + {19'd0, turn_back};
+      cordic_y     <= cordic_y + (shifted_x ^ {20{!turn_back}}) + {19'd0, !turn_back};
+      cordic_angle <= cordic_angle + (arctan ^ {16{turn_back}}) + {15'd0, turn_back};
     end
   end
 
@@ -452,10 +448,14 @@ module demod (
   end
 
   // PHASE FIT AND SIGNAL STRENGTH
-  logic               correction_pending;
+  // Each sum takes its term one cycle after the update, from registers.
+  logic               fit_pending;
+  logic               first_half;
+  logic               second_half;
   logic signed [23:0] accumulated;
   logic signed [30:0] sum_first;
   logic signed [30:0] sum_second;
+  logic [18:0]        magnitude;
   logic [25:0]        strength;
   logic [17:0]        magnitude_i;
   logic [17:0]        magnitude_q;
@@ -465,24 +465,31 @@ module demod (
 
   always_ff @(posedge gated_clk) begin
     if (state == AMPLITUDE) begin
-      correction_pending <= 1'b0;
-      accumulated        <= 24'sd0;
-      sum_first          <= 31'sd0;
-      sum_second         <= 31'sd0;
-      strength           <= 26'd0;
+      fit_pending <= 1'b0;
+      first_half  <= 1'b0;
+      second_half <= 1'b0;
+      accumulated <= 24'sd0;
+      sum_first   <= 31'sd0;
+      sum_second  <= 31'sd0;
+      strength    <= 26'd0;
     end else begin
-      correction_pending <= update;
-      if (correction_pending) begin
+      fit_pending <= update;
+      if (update) begin
+        first_half  <= (symbol >= 8'd56) && (symbol < 8'd120);
+        second_half <= (symbol >= 8'd120);
+        magnitude   <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
+      end
+      if (fit_pending) begin
         accumulated <= accumulated + {{7{correction[16]}}, correction};
       end
-      if (update && (symbol >= 8'd56) && (symbol < 8'd120)) begin
+      if (fit_pending && first_half) begin
         sum_first <= sum_first + {{7{accumulated[23]}}, accumulated};
       end
-      if (update && (symbol >= 8'd120)) begin
+      if (fit_pending && second_half) begin
         sum_second <= sum_second + {{7{accumulated[23]}}, accumulated};
       end
-      if (update && (symbol >= 8'd56)) begin
-        strength <= strength + {8'd0, magnitude_i} + {8'd0, magnitude_q};
+      if (fit_pending && (first_half || second_half)) begin
+        strength <= strength + {7'd0, magnitude};
       end
     end
   end
@@ -592,16 +599,16 @@ module demod (
   assign strength_scaled = ({7'd0, strength} * 33'd91) + 33'd2097152;
 
   always_ff @(posedge gated_clk) begin
-    if ((state == FINISH) && (finish_step == 2'd0)) begin
+    if ((state == FINISH) && (finish_step == 2'd1)) begin
       residual      <= fit_slope[27:12];
       centre        <= fit_centre[22:7];
       est_amplitude <= (strength_scaled[32:22] > 11'd255) ? 8'd255 : strength_scaled[29:22];
     end
-    if ((state == FINISH) && (finish_step == 2'd1)) begin
+    if ((state == FINISH) && (finish_step == 2'd2)) begin
       est_freq        <= search_freq + residual;
       residual_scaled <= {residual[15], residual} * 17'd239 + 17'd1;
     end
-    if ((state == FINISH) && (finish_step == 2'd2)) begin
+    if ((state == FINISH) && (finish_step == 2'd3)) begin
       est_phase <= cordic_angle + centre - residual_scaled[16:1];
     end
   end
@@ -611,7 +618,7 @@ module demod (
       finish_step <= 2'd0;
       done        <= 1'b0;
     end else begin
-      done <= (state == FINISH) && (finish_step == 2'd2) && !abort;
+      done <= (state == FINISH) && (finish_step == 2'd3) && !abort;
       if (state == FINISH) begin
         finish_step <= finish_step + 2'd1;
       end else begin

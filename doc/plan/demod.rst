@@ -84,11 +84,13 @@ The tracking pass starts with ``phi_0 = phase0`` and an integrator
 1. ``y_n`` is ``r_n`` derotated by ``phi_n``.
 2. The decision ``(b0, b1)`` is the training dibit for ``n < 32``, and
    otherwise ``b0 = 1`` when ``yI < 0`` and ``b1 = 1`` when ``yQ < 0``.
-3. The phase error ``e = a yQ - b yI`` is taken from ``u = yQ - yI`` and
-   ``v = yQ + yI`` (19-bit signed) as ``u``, ``v``, ``~v`` or ``~u`` for
-   ``(a, b)`` = (+1, +1), (+1, -1), (-1, +1) or (-1, -1). The ones'
-   complement keeps the adder out of the loop and costs half an LSB of a
-   value near ``255 A`` a radian.
+3. The phase error ``e = a yQ - b yI`` is, with ``u = yQ - yI`` and
+   ``v = yQ + yI`` (19-bit signed), ``u``, ``v``, ``~v`` or ``~u`` for
+   ``(a, b)`` = (+1, +1), (+1, -1), (-1, +1) or (-1, -1). It is built as
+   one add of the operands ``yQ`` or ``~yQ`` and ``~yI`` or ``yI`` with a
+   carry in of 1 when ``b = +1``. The ones' complement keeps an incrementer
+   out of the loop and costs half an LSB of a value near ``255 A`` a
+   radian.
 4. ``ec = clamp(e, -2^(8+k), 2^(8+k) - 1)`` normalizes the error to the
    burst's amplitude, so that ``ec 2^(5-k)`` is the phase error in phase
    LSBs within a factor of 0.45 to 0.9, clamped to about 45 degrees.
@@ -202,13 +204,13 @@ cycles             work
 53                 amplitude, ``phi_0 = phase0``
 ``54 + 2n``        symbol ``n`` through the table and multipliers
 ``55 + 2n``        symbol ``n`` decision and loop update, LLRs formed
-``56 + 2n``,       LLR writes of symbol ``n``
-``57 + 2n``
-422 to 424         estimates
-425                ``done``
+``56 + 2n``        LLR write of symbol ``n``, fit and strength sums
+``57 + 2n``        second LLR write of symbol ``n`` (odd ``m < 144``)
+423 to 425         estimates
+426                ``done``
 =================  ===================================================
 
-The latency from ``start`` to ``done`` is exactly 425 cycles, for every
+The latency from ``start`` to ``done`` is exactly 426 cycles, for every
 offset and frequency.
 
 Memory accesses
