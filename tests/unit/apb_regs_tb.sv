@@ -708,6 +708,37 @@ module apb_regs_tb;
       end
     end
     write_register(IRQ_STATUS, 32'd7);
+
+    // Both resets: the APB side and the core side each take a transfer in their first cycle
+    for (int i = 0; i < 8; i++) begin
+      write_random_config();
+      value = $urandom();
+      #($urandom_range(0, 20000));
+      fork
+        both_reset();
+        begin
+          @(posedge presetn);
+          apb_from_edge(1'b1, THRESHOLD, value, data, error);
+          check(error === 1'b0, "write in the first cycle after both resets refused");
+        end
+        begin
+          @(posedge rst_n);
+          #2;
+          event_pulse = 3'd7;
+          @(posedge clk);
+          #2;
+          event_pulse = 3'd0;
+        end
+      join
+      model_reset();
+      model_write(THRESHOLD, value);
+      settle();
+      expect_all_registers();
+      check(cfg_bus === model_config(), "configuration after both resets");
+      expect_register(IRQ_STATUS, 32'd7);
+      write_register(IRQ_STATUS, 32'd7);
+      expect_snapshot_at_strobe();
+    end
   endtask
 
   task automatic test_reset_sweep();
