@@ -2,6 +2,8 @@
 module acs_forward (
   input  logic        clk,
   input  logic        load,
+  input  logic        capture,
+  input  logic [95:0] capture_metric,
   input  logic        enable,
   input  logic [9:0]  branch_systematic,
   input  logic [7:0]  branch_parity,
@@ -39,6 +41,8 @@ module acs_forward (
     always_ff @(posedge clk) begin
       if (load) begin
         metric[12 * s +: 12] <= (s == 0) ? 12'd0 : -12'd255;
+      end else if (capture) begin
+        metric[12 * s +: 12] <= capture_metric[12 * s +: 12];
       end else if (enable) begin
         metric[12 * s +: 12] <= difference[11] ? candidate1 : candidate0;
       end

@@ -92,11 +92,20 @@ module siso (
   end
 
   // FORWARD RECURSION
+  // The boundary metrics of the backward recursion pass through the forward
+  // metric register, which is idle then, so the normalizer has one input.
   logic [95:0] alpha;
+  logic [95:0] beta;
+  logic        capture_load;
+  logic        capture_normalize;
+  logic        capture_slot;
+  logic        normalize_slot;
 
   acs_forward u_acs_forward (
     .clk               (clk),
     .load              (data_valid && data_step == 8'd0),
+    .capture           (capture_load),
+    .capture_metric    (beta),
     .enable            (step_valid),
     .branch_systematic (step_systematic),
     .branch_parity     (step_parity),
@@ -120,23 +129,14 @@ module siso (
   );
 
   // NORMALIZER
-  logic [95:0] beta;
-
-  // Shared by the forward metrics and the two boundary captures, which come
-  // after the forward recursion has finished.
-  logic        capture;
-  logic        capture_slot;
-  logic [95:0] normalize_input;
+  // Two levels of the maximum before the register and the last one after it
   logic [11:0] level1 [4];
   logic [11:0] level2 [2];
-  logic [11:0] best;
-
-  assign normalize_input = step_valid ? alpha : beta;
 
   for (genvar i = 0; i < 4; i++) begin : g_level1
     logic [11:0] difference;
-    assign difference = normalize_input[24 * i +: 12] - normalize_input[24 * i + 12 +: 12];
-    assign level1[i]  = difference[11] ? normalize_input[24 * i + 12 +: 12] : normalize_input[24 * i +: 12];
+    assign difference = alpha[24 * i +: 12] - alpha[24 * i + 12 +: 12];
+    assign level1[i]  = difference[11] ? alpha[24 * i + 12 +: 12] : alpha[24 * i +: 12];
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_level2
@@ -145,16 +145,11 @@ module siso (
     assign level2[i]  = difference[11] ? level1[2 * i + 1] : level1[2 * i];
   end
 
-  logic [11:0] best_difference;
-
-  assign best_difference = level2[0] - level2[1];
-  assign best            = best_difference[11] ? level2[1] : level2[0];
-
   logic        store_valid;
   logic [7:0]  store_step;
   logic        store_capture;
   logic        store_slot;
-  logic [11:0] store_best;
+  logic [11:0] store_level [2];
   logic [95:0] store_metric;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,23 +161,29 @@ module siso (
       store_capture <= 1'b0;
     end else begin
       store_valid   <= step_valid;
-      store_capture <= capture;
+      store_capture <= capture_normalize;
     end
   end
 
   always_ff @(posedge clk) begin
     store_step   <= step;
-    store_slot   <= capture_slot;
-    store_best   <= best;
-    store_metric <= normalize_input;
+    store_slot   <= normalize_slot;
+    store_level  <= level2;
+    store_metric <= alpha;
   end
+
+  logic [11:0] best_difference;
+  logic [11:0] best;
+
+  assign best_difference = store_level[0] - store_level[1];
+  assign best            = best_difference[11] ? store_level[1] : store_level[0];
 
   // Distance below the best state, saturated to 8 bits
   logic [63:0] distance;
 
   for (genvar s = 0; s < 8; s++) begin : g_distance
     logic [11:0] difference;
-    assign difference           = store_best - store_metric[12 * s +: 12];
+    assign difference           = best - store_metric[12 * s +: 12];
     assign distance[8 * s +: 8] = (difference[11:8] != 4'd0) ? 8'd255 : difference[7:0];
   end
 
@@ -212,9 +213,8 @@ module siso (
   logic        window_first;
   logic [7:0]  window_index;
   logic [63:0] window_rdata [2];
-
-  logic [1:0] window_write_select;
-  logic [1:0] window_read_select;
+  logic [1:0]  window_write_select;
+  logic [1:0]  window_read_select;
 
   assign window_write_select = {store_valid & store_step[6], store_valid & ~store_step[6]};
   assign window_read_select  = {window_read & window_step[6], window_read & ~window_step[6]};
@@ -271,6 +271,21 @@ module siso (
   assign read_systematic = branch_read_data[17:8];
   assign read_parity     = branch_read_data[7:0];
 
+  // Window 2 starts in state 0, windows 0 and 1 from the saved boundary
+  logic [95:0] window_initial;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (window_step[7]) begin
+        window_initial[12 * s +: 12] = (s == 0) ? 12'd0 : -12'd255;
+      end else if (first_iteration) begin
+        window_initial[12 * s +: 12] = 12'd0;
+      end else begin
+        window_initial[12 * s +: 12] = -{4'd0, boundary[constituent][window_step[6]][8 * s +: 8]};
+      end
+    end
+  end
+
   logic        acs_valid;
   logic [7:0]  acs_step;
   logic        acs_first;
@@ -278,6 +293,7 @@ module siso (
   logic [9:0]  acs_systematic;
   logic [7:0]  acs_parity;
   logic [10:0] acs_sum;
+  logic [95:0] acs_initial;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,29 +312,17 @@ module siso (
     acs_systematic <= read_systematic;
     acs_parity     <= read_parity;
     acs_sum        <= {read_systematic[9], read_systematic} + {{3{read_parity[7]}}, read_parity};
+    acs_initial    <= window_initial;
   end
 
   // BACKWARD RECURSION
-  logic [95:0] initial_metric;
   logic [95:0] source_metric;
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      if (acs_step[7]) begin
-        initial_metric[12 * s +: 12] = (s == 0) ? 12'd0 : -12'd255;
-      end else if (first_iteration) begin
-        initial_metric[12 * s +: 12] = 12'd0;
-      end else begin
-        initial_metric[12 * s +: 12] = -{4'd0, boundary[constituent][acs_step[6]][8 * s +: 8]};
-      end
-    end
-  end
 
   acs_backward u_acs_backward (
     .clk               (clk),
     .enable            (acs_valid),
     .window_first      (acs_first),
-    .initial_metric    (initial_metric),
+    .initial_metric    (acs_initial),
     .branch_systematic (acs_systematic),
     .branch_parity     (acs_parity),
     .branch_sum        (acs_sum),
@@ -329,21 +333,26 @@ module siso (
   // Steps 64 and 128 end windows 1 and 2; their metrics start windows 0 and 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture <= 1'b0;
+      capture_load      <= 1'b0;
+      capture_normalize <= 1'b0;
     end else if (abort) begin
-      capture <= 1'b0;
+      capture_load      <= 1'b0;
+      capture_normalize <= 1'b0;
     end else begin
-      capture <= acs_valid && (acs_step == 8'd64 || acs_step == 8'd128);
+      capture_load      <= acs_valid && (acs_step == 8'd64 || acs_step == 8'd128);
+      capture_normalize <= capture_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    capture_slot <= acs_step[7];
+    capture_slot   <= acs_step[7];
+    normalize_slot <= capture_slot;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(capture && step_valid));
+      assert (!(capture_load && (step_valid || data_valid)));
+      assert (!(capture_normalize && step_valid));
     end
   end
 
@@ -353,8 +362,8 @@ module siso (
   logic        sum_memory;
   logic [7:0]  sum_index;
   logic [9:0]  sum_systematic;
-  logic [7:0]  sum_parity;
   logic [95:0] sum_beta;
+  logic [95:0] sum_beta_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,20 +375,21 @@ module siso (
     end
   end
 
+  // The parity term is added to every next-state metric ahead of the sums
   always_ff @(posedge clk) begin
     sum_tail       <= acs_step >= 8'd144;
     sum_memory     <= acs_step[6];
     sum_index      <= acs_index;
     sum_systematic <= acs_systematic;
-    sum_parity     <= acs_parity;
     sum_beta       <= source_metric;
+    for (int s = 0; s < 8; s++) begin
+      sum_beta_parity[12 * s +: 12] <= source_metric[12 * s +: 12] + {{4{acs_parity[7]}}, acs_parity};
+    end
   end
 
   logic [63:0] stored_alpha;
-  logic [11:0] parity_term;
 
   assign stored_alpha = window_rdata[sum_memory];
-  assign parity_term  = {{4{sum_parity[7]}}, sum_parity};
 
   // Per input bit, the best of each pair of states (0 1, 2 3, 4 5, 6 7)
   logic [11:0] transition_metric [2][8];
@@ -394,14 +404,10 @@ module siso (
       localparam int TO = (FEEDBACK << 2) | (A1 << 1) | A2;
       localparam int PARITY = FEEDBACK ^ A1 ^ A3;
 
-      logic [11:0] difference;
-
-      assign difference = sum_beta[12 * TO +: 12] - {4'd0, stored_alpha[8 * s +: 8]};
-
       if (PARITY == 0) begin : g_parity
-        assign transition_metric[u][s] = difference + parity_term;
+        assign transition_metric[u][s] = sum_beta_parity[12 * TO +: 12] - {4'd0, stored_alpha[8 * s +: 8]};
       end else begin : g_plain
-        assign transition_metric[u][s] = difference;
+        assign transition_metric[u][s] = sum_beta[12 * TO +: 12] - {4'd0, stored_alpha[8 * s +: 8]};
       end
     end
 
@@ -435,7 +441,7 @@ module siso (
     pair_metric     <= pair_best;
   end
 
-  // EXTRINSIC VALUE
+  // BEST TRANSITION OF EACH BIT
   logic [11:0] bit_best [2];
 
   for (genvar u = 0; u < 2; u++) begin : g_best
@@ -453,6 +459,30 @@ module siso (
     assign bit_best[u] = difference2[11] ? upper : lower;
   end
 
+  logic        best_valid;
+  logic        best_tail;
+  logic [7:0]  best_index;
+  logic [9:0]  best_systematic;
+  logic [11:0] best_metric [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+    end else if (abort) begin
+      best_valid <= 1'b0;
+    end else begin
+      best_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    best_tail       <= pair_tail;
+    best_index      <= pair_index;
+    best_systematic <= pair_systematic;
+    best_metric     <= bit_best;
+  end
+
+  // EXTRINSIC VALUE
   logic        value_valid;
   logic        value_tail;
   logic [7:0]  value_index;
@@ -465,15 +495,15 @@ module siso (
     end else if (abort) begin
       value_valid <= 1'b0;
     end else begin
-      value_valid <= pair_valid;
+      value_valid <= best_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    value_tail       <= pair_tail;
-    value_index      <= pair_index;
-    value_systematic <= pair_systematic;
-    value            <= bit_best[0] - bit_best[1];
+    value_tail       <= best_tail;
+    value_index      <= best_index;
+    value_systematic <= best_systematic;
+    value            <= best_metric[0] - best_metric[1];
   end
 
   // SCALING AND DECISION

@@ -16,7 +16,7 @@ module turbo_control (
   input  logic [31:0]  llr_rdata
 );
 
-  localparam logic [7:0] LAST_CYCLE = 8'd219;
+  localparam logic [7:0] LAST_CYCLE = 8'd220;
 
   // CLOCK GATE
   logic busy;

@@ -143,9 +143,9 @@ reads the branch inputs of its ``i``-th step at ``t = r``:
 =========  =================  ====================  ================
 window     steps              ``r``                 extrinsic write
 =========  =================  ====================  ================
-0          63 down to 0       67 to 130             73 to 136
-1          127 down to 64     131 to 194            137 to 200
-2          146 down to 128    195 to 213            204 to 219
+0          63 down to 0       67 to 130             74 to 137
+1          127 down to 64     131 to 194            138 to 201
+2          146 down to 128    195 to 213            205 to 220
 =========  =================  ====================  ================
 
 Every stage of a step, with ``t = k`` for the forward stages and ``t = r``
@@ -156,27 +156,29 @@ cycle           work
 ==============  ==========================================================
 ``k``           LLR word and a-priori value read
 ``k + 2``       read data in, branch inputs formed
-``k + 3``       forward ACS of step ``k``, ``branch_store`` written, maximum
-                of ``A_k``
-``k + 4``       ``d_k`` written to window ``k[6]`` at address ``k[5:0]``
+``k + 3``       forward ACS of step ``k``, ``branch_store`` written, first two
+                levels of the maximum of ``A_k``
+``k + 4``       last level of the maximum, ``d_k`` written to window ``k[6]``
+                at address ``k[5:0]``
 ``r``           ``branch_store`` read
 ``r + 1``       branch sum formed, ``d_k`` read from the window memory
-``r + 2``       backward ACS of step ``k``
+``r + 2``       backward ACS of step ``k``, ``lp`` added to every ``B_{k+1}``
 ``r + 3``       16 transition metrics, first level of maxima
-``r + 4``       last two levels of maxima, ``e``
-``r + 5``       scaling and saturation, decision
-``r + 6``       extrinsic word and decision written
+``r + 4``       second and third level of maxima
+``r + 5``       ``e``
+``r + 6``       scaling and saturation, decision
+``r + 7``       extrinsic word and decision written
 ==============  ==========================================================
 
-A half-iteration takes ``P = 220`` cycles: its last extrinsic write is at
-``t = 219``, and the next half-iteration reads at ``t = 0`` one cycle later.
+A half-iteration takes ``P = 221`` cycles: its last extrinsic write is at
+``t = 220``, and the next half-iteration reads at ``t = 0`` one cycle later.
 With ``start`` in cycle 0, half-iteration ``h`` (0 to 15) begins at cycle
-``1 + 220 h``, the CRC starts at cycle 3521 and takes 16 cycles, and
+``1 + 221 h``, the CRC starts at cycle 3537 and takes 16 cycles, and
 ``done`` is high in cycle
 
 .. math::
 
-   L = 1 + 16 P + 16 = 3537
+   L = 1 + 16 P + 16 = 3553
 
 ``branch_store`` entry ``k[5:0]`` holds step ``k`` in windows 0 and 2 and
 entry ``63 - k[5:0]`` in window 1. The backward recursion on window ``w``
@@ -185,9 +187,11 @@ window ``w + 1`` overwrites it, so the read sees the old value. Window
 memory 0 is read by the backward recursion on window 0 up to ``t = 131`` and
 written by the forward recursion on window 2 from ``t = 132``.
 
-The boundary metrics ``B_64`` and ``B_128`` are normalized by the forward
-recursion's normalizer at ``t = 197`` and 216, after the forward recursion
-has ended.
+The boundary metrics ``B_64`` and ``B_128`` leave the backward register at
+``t = 197`` and 216 and are loaded into the forward register, which is idle
+after ``t = 149``. The normalizer then treats them like forward metrics at
+``t = 198`` and 217, and the boundary registers take them at the end of
+``t = 199`` and 218.
 
 LLR buffer reads
 ^^^^^^^^^^^^^^^^
@@ -271,11 +275,12 @@ port                     dir    description
 ``decision_bit``         out    decided bit
 =======================  =====  ============================================
 
-``acs_forward`` (``clk``, ``load``, ``enable``, ``branch_systematic[9:0]``,
+``acs_forward`` (``clk``, ``load``, ``capture``, ``capture_metric[95:0]``,
+``enable``, ``branch_systematic[9:0]``,
 ``branch_parity[7:0]``, ``branch_sum[10:0]``, ``metric[95:0]``) and
 ``acs_backward`` (the same branch inputs, ``enable``, ``window_first``,
 ``initial_metric[95:0]``, ``source_metric[95:0]``, ``metric[95:0]``) hold
-state ``s`` in bits ``12 s + 11`` to ``12 s``. ``load`` sets ``A_0``.
+state ``s`` in bits ``12 s + 11`` to ``12 s``. ``load`` sets ``A_0`` and ``capture`` loads ``capture_metric``.
 ``acs_backward`` uses ``initial_metric`` instead of its register on the
 first step of a window and shows the metric it used on ``source_metric``.
 
