@@ -38,4 +38,27 @@ accepted read comes back exactly three cycles later with ``rsp_valid``, in
 order. A request is dropped, and a read returns zero, when its half is no
 longer the one in process, when ``word`` is 128 or more, or when ``word`` is
 at or beyond the count of words written to that stream and half in its
-slot.
+slot. A dropped read still returns ``rsp_valid``.
+
+``req_ready`` depends on slot-port registers only, never on ``req_valid``.
+A unit that the engine has not selected sees it low, and ``rsp_valid``
+reaches only the unit that issued the read. Reads in flight when a unit is
+aborted get no response.
+
+Handshake timing
+~~~~~~~~~~~~~~~~
+
+* ``start``, ``abort`` and ``cand_pop`` are registered pulses, and every
+  argument is a register that holds from the ``start`` cycle to ``done``.
+* The engine reacts to ``done`` in the ``done`` cycle, so the next
+  ``start`` comes one cycle later at the earliest.
+* ``cand_pop`` comes in the cycle after the search's ``done``, together
+  with the first demodulation's ``start``, and again with each speculative
+  demodulation's ``start``. ``cand_count``, ``cand_offset`` and
+  ``cand_freq`` must be valid in the ``done`` cycle and hold until the next
+  pop or start.
+* The engine reads ``crc_pass`` and ``info_bits`` in the decoder's ``done``
+  cycle, and the canceller and the message output use ``info_bits`` after
+  it, so they hold until the next ``start``.
+* The demodulator's estimates are read in its ``done`` cycle only. The
+  engine keeps a copy for each LLR buffer.

@@ -192,8 +192,16 @@ module top_smoke_tb;
     #1;
     rst_n   <= 1'b1;
     presetn <= 1'b1;
+    @(posedge clk);
+    #1;
+    check("tready one edge after reset", {24'd0, s_axis_tready}, 32'd0);
+    @(posedge clk);
+    #1;
+    check("tready two edges after reset", {24'd0, s_axis_tready}, 32'd0);
+    @(posedge clk);
+    #1;
+    check("tready three edges after reset", {24'd0, s_axis_tready}, 32'hff);
     repeat (10) @(posedge clk);
-    check("tready after reset", {24'd0, s_axis_tready}, 32'hff);
 
     apb_read(ID, value);
     check("ID", value, {16'h4153, 8'h01, 8'(SEARCH_LANES)});
