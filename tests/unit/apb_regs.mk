@@ -10,17 +10,20 @@ APB_REGS_RTL := \
 
 .PHONY: unit-apb_regs unit-apb_regs-verilator
 
-# Every seed runs twice: with the real synchronizer, and with the model that
-# takes a change near a clock edge one edge late.
+# Every seed runs three times: with the real synchronizer from unknown
+# flops, with the model that takes a change near a clock edge one edge late,
+# and with every flop of the unit started at random.
+APB_REGS_RUN = $(SIM) $(SIM_FLAGS) -nospecify --timescale 1ps/1ps $(SIM_TOP) apb_regs_tb \
+	tests/unit/apb_regs_tb.sv $(APB_REGS_RTL) \
+	$(APB_REGS_CELL_MODELS)/sg13g2_udp.v $(APB_REGS_CELL_MODELS)/sg13g2_stdcell.v
+
 unit-apb_regs:
 	mkdir -p $(APB_REGS_BUILD)
 	for seed in $(APB_REGS_SEEDS); do \
-		for synchronizer in rtl/sync_bit.sv tests/unit/sync_bit_jitter.sv; do \
-			echo "apb_regs seed $$seed with $$synchronizer"; \
-			$(SIM) $(SIM_FLAGS) -nospecify --timescale 1ps/1ps --seed $$seed $(SIM_TOP) apb_regs_tb \
-				tests/unit/apb_regs_tb.sv $(APB_REGS_RTL) $$synchronizer \
-				$(APB_REGS_CELL_MODELS)/sg13g2_udp.v $(APB_REGS_CELL_MODELS)/sg13g2_stdcell.v || exit 1; \
-		done; \
+		echo "apb_regs seed $$seed"; \
+		$(APB_REGS_RUN) --seed $$seed rtl/sync_bit.sv || exit 1; \
+		$(APB_REGS_RUN) --seed $$seed tests/unit/sync_bit_jitter.sv || exit 1; \
+		$(APB_REGS_RUN) --seed $$seed --two-state=random:$$seed --two-state-module apb_regs rtl/sync_bit.sv || exit 1; \
 	done
 
 # Verilator cannot read the kit's cell models, so a behavioural cell stands in.

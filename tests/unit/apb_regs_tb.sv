@@ -38,8 +38,16 @@ module apb_regs_tb;
   end
 
   // RESETS
-  logic rst_pin_n = 1'b0;
-  logic presetn_pin = 1'b0;
+  // Both pins fall after a few clock cycles, so that flops started at random
+  // see the edge of their asynchronous reset.
+  logic rst_pin_n = 1'b1;
+  logic presetn_pin = 1'b1;
+
+  initial begin
+    #(200000);
+    rst_pin_n = 1'b0;
+    presetn_pin = 1'b0;
+  end
   logic rst_n;
   logic presetn;
 
@@ -280,8 +288,20 @@ module apb_regs_tb;
   logic [30:0] cfg_previous;
   logic rst_n_previous = 1'b0;
 
+  // Monitors start with the first reset of their domain
+  bit core_reset_seen = 1'b0;
+  bit apb_reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    core_reset_seen = 1'b1;
+  end
+
+  always @(negedge presetn) begin
+    apb_reset_seen = 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && rst_n_previous === 1'b1) begin
+    if (core_reset_seen && rst_n === 1'b1 && rst_n_previous === 1'b1) begin
       check(!$isunknown(cfg_valid), "cfg_valid unknown");
       if (cfg_bus !== cfg_previous) begin
         check(cfg_valid === 1'b1, $sformatf("configuration changed to 0x%08h without cfg_valid", cfg_bus));
@@ -291,7 +311,7 @@ module apb_regs_tb;
         check(config_history.exists(cfg_bus), $sformatf("torn configuration 0x%08h", cfg_bus));
       end
     end
-    if (rst_n !== 1'b1) begin
+    if (rst_n === 1'b0) begin
       check(cfg_valid !== 1'b1, "cfg_valid in core reset");
     end
     cfg_previous = cfg_bus;
@@ -302,7 +322,7 @@ module apb_regs_tb;
   bit apb_outputs_known = 1'b0;
 
   always @(posedge pclk) begin
-    if (presetn === 1'b1) begin
+    if (apb_reset_seen && presetn === 1'b1) begin
       apb_outputs_known = 1'b1;
     end
     if (apb_outputs_known) begin
@@ -314,7 +334,7 @@ module apb_regs_tb;
   int irq_collisions = 0;
 
   always @(posedge pclk) begin
-    if (presetn === 1'b1) begin
+    if (apb_outputs_known) begin
       for (int i = 0; i < 3; i++) begin
         if (dut.toggle_edge[2 + i] === 1'b1 && dut.irq_clear[i] === 1'b1) begin
           irq_collisions++;
@@ -424,6 +444,7 @@ module apb_regs_tb;
     int gap;
     order = $urandom_range(0, 2);
     gap = $urandom_range(0, 2000);
+    wait (rst_pin_n === 1'b0);
     fork
       begin
         #(core_reset_cycles * 2 * clk_half);
