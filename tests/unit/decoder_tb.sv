@@ -83,15 +83,46 @@ module decoder_tb;
   assign llr_rdata = read_valid[1] ? read_data[1] : $urandom;
 
   // EXTRINSIC WRITE MONITOR
+  // Every write is checked for its value and for its cycle in the schedule
   logic tracing;
   int   trace_base;
   int   write_count;
   int   write_errors;
+  int   decode_cycle;
+
+  always @(posedge clk) begin
+    if (start) begin
+      decode_cycle <= 1;
+    end else begin
+      decode_cycle <= decode_cycle + 1;
+    end
+  end
+
+  function automatic int write_cycle(int n);
+    int half_cycles;
+    int step;
+    int offset;
+    half_cycles = (latency - 17) / 16;
+    step = n % 144;
+    if (step < 64) begin
+      offset = 74 + step;
+    end else if (step < 128) begin
+      offset = 138 + step - 64;
+    end else begin
+      offset = 205 + step - 128;
+    end
+    return 1 + half_cycles * (n / 144) + offset;
+  endfunction
 
   always @(posedge clk) begin
     if (u_dut.u_extrinsic.write_select === 1'b1) begin
       if (tracing && write_count < WRITES) begin
-        if ({u_dut.u_extrinsic.write_address, u_dut.u_extrinsic.wdata} !== trace[trace_base + write_count]) begin
+        if (decode_cycle != write_cycle(write_count)) begin
+          if (write_errors < 5) begin
+            $display("  extrinsic write %0d in cycle %0d, expected %0d", write_count, decode_cycle, write_cycle(write_count));
+          end
+          write_errors <= write_errors + 1;
+        end else if ({u_dut.u_extrinsic.write_address, u_dut.u_extrinsic.wdata} !== trace[trace_base + write_count]) begin
           if (write_errors < 5) begin
             $display("  extrinsic write %0d (half %0d): got %02x %04x, expected %06x", write_count, write_count / 144,
                      u_dut.u_extrinsic.write_address, u_dut.u_extrinsic.wdata, trace[trace_base + write_count]);
