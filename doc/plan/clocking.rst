@@ -13,9 +13,10 @@ clock      func                shift            domain
 ``pclk``   50 MHz (20 ns)      25 MHz (40 ns)   ``apb_regs`` and ``irq``
 =========  ==================  ===============  ==================================
 
-Each domain's registers sit behind a ``clock_gate``. The synchronizers and
-the stage behind each of them are the exception: they stay on the free
-clock, because they must follow the other side in every cycle.
+Each domain's registers sit behind a ``clock_gate``. The synchronizers, the
+two stages behind each of them and the core's reset-state flop are the
+exception: they stay on the free clock, because they must follow the other
+side in every cycle.
 
 Modes
 ~~~~~
