@@ -152,7 +152,12 @@ symbol ``m``, as a combinational function of its registers.
 
 ``remodulator`` (``clk``, ``rst_n``, ``load``, ``advance``,
 ``phase[15:0]``, ``freq[15:0]``, ``amplitude[7:0]``, ``offset[7:0]``,
-``dibit_take``, ``dibit[1:0]``, ``replica_valid``, ``replica[71:0]``) builds
-the replica of two samples a cycle, word by word from word ``o >> 2``. It
-pulls one dibit a cycle (``dibit_take``), and ``replica`` holds one word,
-sample ``j`` as ``xI`` in bits ``18j + 8`` to ``18j`` and ``xQ`` above it.
+``dibit_take``, ``dibit[1:0]``, ``replica_take``, ``replica_valid``,
+``replica[71:0]``) builds the replica of two samples a cycle, word by word
+from word ``o >> 2``, in three register stages (phases, table phasors,
+scaled samples). It takes the training dibits itself and pulls the
+encoder's dibit of each data symbol with ``dibit_take``. ``replica`` holds
+one word, sample ``j`` as ``xI`` in bits ``18j + 8`` to ``18j`` and ``xQ``
+above it, while ``replica_valid`` is high; the stages wait while a full
+word is not taken (``replica_take``). Both use the ``octant_table`` of the
+demodulator.
