@@ -18,20 +18,20 @@ engine-cases:
 # The stand-in units replace the real ones, so only the engine schedule,
 # the slot ports, the LLR buffer muxes and the message output are measured.
 unit-engine:
-	@for run in $(ENGINE_RUNS); do \
+	@status=0; for run in $(ENGINE_RUNS); do \
 		echo "engine bench $$run"; \
 		$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify --top engine_tb $(ENGINE_SOURCES) \
 			$(ENGINE_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 			$(ENGINE_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-			$(ENGINE_MEMORIES) $$run || exit 1; \
-	done
+			$(ENGINE_MEMORIES) $$run || status=1; \
+	done; exit $$status
 
 unit-engine-verilator:
 	mkdir -p $(ENGINE_BUILD)
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert +define+FUNCTIONAL \
 		--top-module engine_tb -Mdir $(ENGINE_BUILD)/verilator \
 		$(ENGINE_SOURCES) tests/unit/sg13g2_slgcp_1.sv $(ENGINE_MEMORIES)
-	@for run in $(ENGINE_RUNS); do \
+	@status=0; for run in $(ENGINE_RUNS); do \
 		echo "engine bench $$run"; \
-		$(ENGINE_BUILD)/verilator/Vengine_tb $$run || exit 1; \
-	done
+		$(ENGINE_BUILD)/verilator/Vengine_tb $$run || status=1; \
+	done; exit $$status

@@ -11,14 +11,17 @@ SMOKE_MEMORIES := \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 SMOKE_SOURCES := tests/unit/top_smoke_tb.sv $(wildcard rtl/*.sv)
+SMOKE_RUNS    := +case=none +case=edge_offset +case=repeat
 
 .PHONY: unit-top_smoke unit-top_smoke-verilator
 
 # The simulator takes the kit's own clock-gate cell.
 unit-top_smoke:
-	mkdir -p $(SMOKE_BUILD)
-	$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify --top top_smoke_tb \
-		$(SMOKE_SOURCES) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SMOKE_MEMORIES)
+	@status=0; for run in $(SMOKE_RUNS); do \
+		echo "smoke test $$run"; \
+		$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify --top top_smoke_tb $$run \
+			$(SMOKE_SOURCES) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SMOKE_MEMORIES) || status=1; \
+	done; exit $$status
 
 # Verilator cannot read the kit's cell models, so a behavioural cell stands in.
 unit-top_smoke-verilator:
@@ -26,4 +29,7 @@ unit-top_smoke-verilator:
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert +define+FUNCTIONAL \
 		--top-module top_smoke_tb -Mdir $(SMOKE_BUILD)/verilator \
 		$(SMOKE_SOURCES) tests/unit/sg13g2_slgcp_1.sv $(SMOKE_MEMORIES)
-	$(SMOKE_BUILD)/verilator/Vtop_smoke_tb
+	@status=0; for run in $(SMOKE_RUNS); do \
+		echo "smoke test $$run"; \
+		$(SMOKE_BUILD)/verilator/Vtop_smoke_tb $$run || status=1; \
+	done; exit $$status

@@ -9,6 +9,10 @@ module top_smoke_tb;
 
   localparam logic [11:0] ID             = 12'h000;
   localparam logic [11:0] CONTROL        = 12'h004;
+  localparam logic [11:0] THRESHOLD      = 12'h008;
+  localparam logic [11:0] ATTEMPT_LIMIT  = 12'h00C;
+  localparam logic [11:0] LOOP           = 12'h010;
+  localparam logic [11:0] STAT_ATTEMPTS  = 12'h024;
   localparam logic [11:0] STAT_MESSAGES  = 12'h020;
   localparam logic [11:0] STAT_OVERRUNS  = 12'h02C;
   localparam logic [11:0] STAT_BUSY      = 12'h030;
@@ -129,16 +133,25 @@ module top_smoke_tb;
   endtask
 
   // SAMPLES
-  // A counting pattern stands in for samples until a case is given.
+  // A counting pattern stands in for samples unless a case is named; a case
+  // gives the first slot's beats, the register settings and the messages.
   logic [31:0] beats [8*256];
-  string       beat_file;
+  logic [31:0] figures [16];
+  logic [31:0] expected [$];
+  logic [31:0] message_file [64];
+  string       case_name;
+  bit          use_case;
 
   initial begin
     for (int i = 0; i < 8 * 256; i++) begin
       beats[i] = {16'(2 * i + 1), 16'(2 * i)};
     end
-    if ($value$plusargs("beats=%s", beat_file)) begin
-      $readmemh(beat_file, beats);
+    use_case = $value$plusargs("case=%s", case_name) && (case_name != "none");
+    if (use_case) begin
+      $readmemh({"tests/cases/", case_name, ".beats.hex"}, beats);
+      $readmemh({"tests/cases/", case_name, ".figures.hex"}, figures);
+      $readmemh({"tests/cases/", case_name, ".messages.hex"}, message_file);
+      for (int i = 0; i < 5 * int'(figures[5]); i++) expected.push_back(message_file[i]);
     end
   end
 
@@ -168,11 +181,11 @@ module top_smoke_tb;
   endtask
 
   // MESSAGES
-  int message_beats = 0;
+  logic [31:0] received [$];
 
   always @(posedge clk) begin
     if (m_axis_tvalid & m_axis_tready) begin
-      message_beats <= message_beats + 1;
+      received.push_back(m_axis_tdata);
       $display("message beat %08h%s", m_axis_tdata, m_axis_tlast ? " last" : "");
     end
   end
@@ -205,20 +218,47 @@ module top_smoke_tb;
 
     apb_read(ID, value);
     check("ID", value, {16'h4153, 8'h01, 8'(SEARCH_LANES)});
-    apb_write(CONTROL, 32'd1);
 
-    // first slot with an overrun on stream 7
-    strobe();
-    send_slot(1'b1);
-    strobe();
-    repeat (wait_cycles) @(posedge clk);
-    strobe();
-    repeat (100) @(posedge clk);
+    if (!use_case) begin
+      // one slot with an overrun on stream 7
+      apb_write(CONTROL, 32'd1);
+      strobe();
+      send_slot(1'b1);
+      strobe();
+      repeat (wait_cycles) @(posedge clk);
+      strobe();
+      repeat (100) @(posedge clk);
+      apb_read(STAT_SLOTS, value);
+      check("STAT_SLOTS", value, 32'd2);
+      apb_read(STAT_OVERRUNS, value);
+      check("STAT_OVERRUNS", value, 32'd1);
+    end else begin
+      // the case's first slot, ended by the first strobe
+      apb_write(CONTROL, figures[1]);
+      if ($value$plusargs("threshold=%h", value)) begin
+        figures[2] = value;
+      end
+      apb_write(THRESHOLD, figures[2]);
+      apb_write(ATTEMPT_LIMIT, figures[3]);
+      apb_write(LOOP, figures[4]);
+      send_slot(1'b0);
+      strobe();
+      repeat (int'(figures[12]) + 500) @(posedge clk);
+      strobe();
+      repeat (100) @(posedge clk);
+      apb_read(STAT_ATTEMPTS, value);
+      $display("STAT_ATTEMPTS %0d, case %0d", value, figures[11]);
+      check("message beats", received.size(), expected.size());
+      for (int i = 0; i < received.size() && i < expected.size(); i++) begin
+        // The case's amplitude comes from a floating-point receiver.
+        if (i % 5 == 0) begin
+          check($sformatf("header %0d", i / 5), {received[i][31:8], 8'd0}, {expected[i][31:8], 8'd0});
+        end else begin
+          check($sformatf("beat %0d", i), received[i], expected[i]);
+        end
+      end
+    end
 
-    apb_read(STAT_SLOTS, value);
-    check("STAT_SLOTS", value, 32'd2);
-    apb_read(STAT_OVERRUNS, value);
-    check("STAT_OVERRUNS", value, 32'd1);
     apb_read(STAT_BUSY, value);
     $display("STAT_BUSY %0d", value);
     apb_read(STAT_MESSAGES, value);
@@ -235,7 +275,7 @@ module top_smoke_tb;
 
   // WATCHDOG
   initial begin
-    #5ms;
+    #20ms;
     $display("BENCH FAIL");
     $fatal(1, "watchdog");
   end
