@@ -330,7 +330,7 @@ module siso (
     .metric            (beta)
   );
 
-  // Steps 64 and 128 end windows 1 and 2; their metrics start windows 0 and 1
+  // Steps 64 and 128 end windows 1 and 2, and their metrics start windows 0 and 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_load      <= 1'b0;
