@@ -1,14 +1,14 @@
 SMOKE_BUILD := build/infra/top_smoke
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SMOKE_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SMOKE_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 SMOKE_MEMORIES := \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+	$(SMOKE_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SMOKE_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SMOKE_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(SMOKE_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SMOKE_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SMOKE_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 SMOKE_SOURCES := tests/unit/top_smoke_tb.sv $(wildcard rtl/*.sv)
 SMOKE_RUNS    := +case=none +case=edge_offset +case=repeat
@@ -19,8 +19,8 @@ SMOKE_RUNS    := +case=none +case=edge_offset +case=repeat
 unit-top_smoke:
 	@status=0; for run in $(SMOKE_RUNS); do \
 		echo "smoke test $$run"; \
-		$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify --top top_smoke_tb $$run \
-			$(SMOKE_SOURCES) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SMOKE_MEMORIES) || status=1; \
+		$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify $(SIM_TOP) top_smoke_tb $$run \
+			$(SMOKE_SOURCES) $(SMOKE_CELL_MODELS)/sg13g2_udp.v $(SMOKE_CELL_MODELS)/sg13g2_stdcell.v $(SMOKE_MEMORIES) || status=1; \
 	done; exit $$status
 
 # Verilator cannot read the kit's cell models, so a behavioural cell stands in.
