@@ -61,6 +61,8 @@ module remodulator (
   logic [16:0]        freq_wide;
   logic [16:0]        offset_freq;
   logic [16:0]        theta_start;
+  logic [16:0]        second_freq;
+  logic [16:0]        second_start;
   logic signed [9:0]  index_start;
   logic signed [9:0]  symbol_start;
   logic [16:0]        near_product;
@@ -70,6 +72,8 @@ module remodulator (
   assign freq_wide    = {freq[15], freq};
   assign offset_freq  = (offset_low[1] ? {freq_wide[15:0], 1'b0} : 17'd0) + (offset_low[0] ? freq_wide : 17'd0);
   assign theta_start  = {phase, 1'b0} - offset_freq;
+  assign second_freq  = offset_low[1] ? (offset_low[0] ? {freq_wide[15:0], 1'b0} : freq_wide) : (offset_low[0] ? 17'd0 : -freq_wide);
+  assign second_start = {phase, 1'b0} - second_freq;
   assign index_start  = -$signed({8'd0, offset_low});
   assign symbol_start = index_start >>> 1;
   assign near_product = {9'd0, amplitude} * 17'd473 + 17'd256;
@@ -96,7 +100,7 @@ module remodulator (
   always_ff @(posedge clk) begin
     if (load) begin
       theta_first    <= theta_start;
-      theta_second   <= theta_start + freq_wide;
+      theta_second   <= second_start;
       theta_step     <= {freq, 1'b0};
       sample_index   <= index_start;
       next_symbol    <= symbol_start + 10'sd2;

@@ -114,6 +114,18 @@ output word is not yet used, so the written words are the same as without
 stalls and the latency grows by at most the stalled cycles. Responses of
 reads accepted before an ``abort`` are dropped.
 
+Size and timing
+^^^^^^^^^^^^^^^
+
+Synthesis of ``canceller`` alone, under the same conditions as the
+demodulator, gives 5,646 cells with 614 registers, and meets the clock by
+0.09 ns on the synthesis estimate of the layout. The latest path is the
+load of the phase accumulators from the ``phase``, ``freq`` and ``offset``
+arguments in the ``start`` cycle (two adds). These are estimates before
+layout. The request outputs, the read data buffer and the replica word
+are all registers, so the read-modify-write path has a register at each
+end of the wires to the slot buffers.
+
 Ports
 ^^^^^
 

@@ -234,6 +234,20 @@ cycles. A response is taken only when a read accepted three cycles before
 belongs to the current run, so responses still in flight at an ``abort``
 are dropped.
 
+Size and timing
+^^^^^^^^^^^^^^^
+
+Synthesis of ``demod`` alone at the slow corner (8.333 ns, 250 ps
+uncertainty, 2 ns port delays, kept registers) gives 9,039 cells with 734
+registers, and meets the clock by 0.15 ns on the synthesis estimate of the
+layout. Timed with ideal clocks and fan-out wires alone, before repair,
+the worst paths are the 31-bit fit sums (-0.92 ns) and both cycles of the
+carrier loop (about -0.65 ns each, table and multipliers into ``yI`` and
+``yQ``, then error, gain shift and phase add into ``phi``). These are
+estimates before layout. About a third of the area is registers, most of
+them in the four-entry sample buffer, the correlation, the CORDIC and the
+fit sums.
+
 Ports
 ^^^^^
 
