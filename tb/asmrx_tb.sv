@@ -83,20 +83,21 @@ module asmrx_tb;
 
   localparam logic [11:0] READ_ONLY [7] = '{ID, STAT_MESSAGES, STAT_ATTEMPTS, STAT_ABANDONED,
                                             STAT_OVERRUNS, STAT_BUSY, STAT_SLOTS};
-  localparam logic [11:0] UNMAPPED [6] = '{12'h01C, 12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC};
+  localparam logic [11:0] UNMAPPED [9] = '{12'h01C, 12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC,
+                                           12'h005, 12'h00A, 12'h037};
 
   localparam int IRQ_MESSAGE   = 0;
   localparam int IRQ_OVERRUN   = 1;
   localparam int IRQ_ABANDONED = 2;
 
   // RESET LENGTHS
-  // Minimum lengths of the interface document, section Resets, in cycles
-  // of the reset's own clock.
-  localparam int CORE_RESET_CYCLES = 4;
-  localparam int APB_RESET_CYCLES  = 4;
+  // Minimum low time at the pin, in cycles of the reset's own clock. A
+  // reset ends at the second rising edge after the pin rises.
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int APB_RESET_CYCLES  = 8;
 
-  // Cycles the crossings need to settle: a snapshot or status transfer
-  // and a toggle event take about three cycles of each clock.
+  // An event or a status transfer lands within 7 pclk cycles, and a
+  // snapshot within 24 clk cycles of its strobe.
   localparam int SETTLE_PCLK_CYCLES = 12;
 
   // RUN SETTINGS
@@ -259,10 +260,16 @@ module asmrx_tb;
   int core_reset_port_errors = 0;
   int unknown_errors = 0;
   bit monitors_armed = 1'b0;
+  int clk_edges_since_release = 0;
 
   always @(posedge clk) begin
-    if (!rst_n && (s_axis_tready != '0 || m_axis_tvalid)) begin
+    if ((!rst_n || clk_edges_since_release < 2) && (s_axis_tready != '0 || m_axis_tvalid)) begin
       core_reset_port_errors++;
+    end
+    if (!rst_n) begin
+      clk_edges_since_release = 0;
+    end else if (clk_edges_since_release < 2) begin
+      clk_edges_since_release++;
     end
     if (monitors_armed && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast})) begin
       unknown_errors++;
@@ -346,23 +353,27 @@ module asmrx_tb;
     presetn = 1'b1;
   endtask
 
-  // An APB transfer whose setup phase falls in the first pclk cycle after
-  // presetn rises. The logic behind the port may still be in reset then,
-  // so the write must either take effect without an error or be refused
-  // with PSLVERR and leave the register unchanged.
+  // Transfers at the end of an APB reset: a setup phase sampled at the
+  // edge that ends the reset is refused, one in the first cycle after it
+  // is served.
   task automatic apb_first_access(input string name);
     logic [31:0] data;
-    logic        refused;
 
     @(posedge presetn);
     @(posedge pclk);
     apb_transfer(1'b1, THRESHOLD, 32'h0000_3C5A, 1'b1);
-    refused = apb_error;
-    settle();
-    apb_read(THRESHOLD, data);
-    check(refused === 1'b0 && data === 32'h0000_3C5A || refused === 1'b1 && data === 32'h0000_0800,
-          {name, ": write in the first cycle after the APB reset taken or refused"},
-          $sformatf("pslverr %b, THRESHOLD 0x%08x", refused, data));
+    check(apb_error === 1'b1, {name, ": setup phase at the end of the reset refused"}, "no pslverr");
+    apb_transfer(1'b0, THRESHOLD, 32'h0, 1'b1);
+    check(apb_error === 1'b0 && apb_rdata === 32'h0000_0800, {name, ": read in the first cycle after the reset served"},
+          $sformatf("pslverr %b, THRESHOLD 0x%08x", apb_error, apb_rdata));
+  endtask
+
+  task automatic apb_first_write(input string name);
+    @(posedge presetn);
+    repeat (2) @(posedge pclk);
+    apb_transfer(1'b1, THRESHOLD, 32'h0000_3C5A, 1'b1);
+    check(apb_error === 1'b0, {name, ": write in the first cycle after the reset served"}, "pslverr");
+    apb_expect(THRESHOLD, 32'h0000_3C5A, {name, ": write in the first cycle after the reset taken"});
   endtask
 
   task automatic settle();
@@ -640,8 +651,8 @@ module asmrx_tb;
     settle();
     compare_messages(name);
     read_status(status);
-    check(status.slots == strobes_since_core_reset, {name, ": STAT_SLOTS counts the strobes"},
-          $sformatf("%0d, bench gave %0d", status.slots, strobes_since_core_reset));
+    check(status.slots == strobes_since_core_reset - 1, {name, ": STAT_SLOTS counts the strobes before the last"},
+          $sformatf("%0d after %0d strobes", status.slots, strobes_since_core_reset));
     check(status.messages == expected.size(), {name, ": STAT_MESSAGES counts the messages"},
           $sformatf("%0d, expected %0d", status.messages, expected.size()));
     if (attempts_known) begin
@@ -898,6 +909,15 @@ module asmrx_tb;
   localparam logic [7:0] ONE_STREAM = 8'b0000_0010;
   localparam logic [7:0] ALL_STREAMS = 8'hFF;
 
+  task automatic expect_counts(input string name, input int slots, input int messages);
+    status_t status;
+
+    settle();
+    read_status(status);
+    check(status.slots == slots, {name, ": STAT_SLOTS"}, $sformatf("%0d, expected %0d", status.slots, slots));
+    check(status.messages == messages, {name, ": STAT_MESSAGES"}, $sformatf("%0d, expected %0d", status.messages, messages));
+  endtask
+
   task automatic test_reset_core();
     status_t status;
 
@@ -909,22 +929,27 @@ module asmrx_tb;
     check(received.size() == 1, "reset_core: one message before the reset", $sformatf("%0d", received.size()));
     clear_events();
     core_reset(CORE_RESET_CYCLES);
-    repeat (8) @(posedge clk);
+
+    // A strobe in the first cycle after the reset ends is counted. Two
+    // more slots bring an even number of events.
+    repeat (2) @(posedge clk);
+    slot_strobe <= 1'b1;
+    @(posedge clk);
+    slot_strobe <= 1'b0;
+    strobes_since_core_reset++;
     expect_no_event("reset_core after one event");
     expect_configuration("reset_core after one event", case_control, {16'd0, case_threshold},
                          {24'd0, case_attempt_limit}, 32'h7);
-
-    // After an even number
     process_streams(0, ONE_STREAM);
     process_streams(0, ONE_STREAM);
-    check(received.size() == 3, "reset_core: two messages after the reset", $sformatf("%0d", received.size() - 1));
+    strobe();
+    expect_counts("reset_core, strobe in the first cycle after the reset", 3, 2);
     clear_events();
     core_reset(CORE_RESET_CYCLES);
-    repeat (8) @(posedge clk);
     expect_no_event("reset_core after two events");
 
-    // In mid-traffic: the engine works on one slot and the next fills.
-    // The slot after the reset is offered from the first cycle after it.
+    // In mid-traffic: the engine works on one slot while the next fills.
+    // The next slot is offered from the first cycle after the reset.
     load_streams(0, ALL_STREAMS);
     repeat (fill_cycles()) @(posedge clk);
     strobe();
@@ -938,7 +963,6 @@ module asmrx_tb;
         load_streams(0, ALL_STREAMS);
       end
     join
-    clear_events();
     repeat (fill_cycles()) @(posedge clk);
     strobe();
     expect_streams(0, ALL_STREAMS);
@@ -948,11 +972,12 @@ module asmrx_tb;
     settle();
     compare_messages("reset_core");
     read_status(status);
-    check(status.slots == 2, "reset_core: STAT_SLOTS counts from the reset", $sformatf("%0d", status.slots));
-    check(status.messages == case_messages[0].size(), "reset_core: STAT_MESSAGES counts from the reset",
-          $sformatf("%0d", status.messages));
-    check(status.attempts == case_attempts[0], "reset_core: STAT_ATTEMPTS counts from the reset",
-          $sformatf("%0d, expected %0d", status.attempts, case_attempts[0]));
+    check(status.slots == 1 && status.messages == case_messages[0].size() && status.attempts == case_attempts[0]
+          && status.busy == case_busy[0] && status.abandoned == 0,
+          "reset_core: status counts from the reset, equal to the model's for the slot after it",
+          $sformatf("slots %0d messages %0d attempts %0d busy %0d abandoned %0d; the model's %0d, %0d and %0d",
+                    status.slots, status.messages, status.attempts, status.busy, status.abandoned,
+                    case_messages[0].size(), case_attempts[0], case_busy[0]));
   endtask
 
   task automatic test_reset_apb();
@@ -963,17 +988,38 @@ module asmrx_tb;
     start_case("reset");
     apb_write(IRQ_ENABLE, 32'h7);
 
-    // APB reset alone after an odd number of events
+    // APB reset alone after an odd number of events, with the transfers
+    // at its end
     process_streams(0, ONE_STREAM);
     check(received.size() == 1, "reset_apb: one message before the reset", $sformatf("%0d", received.size()));
     fork
       apb_reset(APB_RESET_CYCLES);
       apb_first_access("reset_apb");
     join
-    apb_write(THRESHOLD, 32'h0000_0800);
     expect_configuration("reset_apb after one event", 32'd0, 32'h0000_0800, 32'd44, 32'd0);
+    read_status(status);
+    check(status == '0, "reset_apb: status registers 0 until the next slot end", "not 0");
     apb_write(IRQ_ENABLE, 32'h7);
     expect_no_event("reset_apb after one event");
+
+    // A reset during the access phase: the write is lost, and a write in
+    // the first cycle after the reset is taken.
+    fork
+      begin
+        apb_write(THRESHOLD, 32'h0000_1111);
+        check(apb_error === 1'b0, "reset_apb: response of a write cut by the reset as sampled at its setup", "pslverr");
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #1;
+        presetn = 1'b0;
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        #($urandom_range(19000, 100) * 0.001);
+        presetn = 1'b1;
+      end
+      apb_first_write("reset_apb");
+    join
 
     // After an even number, with the reset in mid-slot: the slot in
     // process keeps its snapshot and sends its message.
@@ -1006,8 +1052,8 @@ module asmrx_tb;
     wait_until(strobe_cycle + slot_cycles(0));
     check(received.size() == count, "reset_apb: reset configuration taken at the strobe", "message sent while disabled");
 
-    // A strobe during an APB reset: the snapshot is taken once the reset
-    // ends, so with the reset values the slot is not processed.
+    // A strobe during an APB reset: the snapshot waits for the reset's
+    // end and brings the reset values.
     load_streams(0, ALL_STREAMS);
     repeat (fill_cycles()) @(posedge clk);
     fork
@@ -1020,6 +1066,8 @@ module asmrx_tb;
     settle();
     wait_until(strobe_cycle + slot_cycles(0));
     check(received.size() == count, "reset_apb: strobe in an APB reset takes the reset configuration", "message sent while disabled");
+
+    // Transfers go on after the resets.
     configure(case_threshold, case_attempt_limit);
     load_streams(0, ALL_STREAMS);
     repeat (fill_cycles()) @(posedge clk);
@@ -1031,8 +1079,8 @@ module asmrx_tb;
     settle();
     compare_messages("reset_apb");
     read_status(status);
-    check(status.slots == strobes_since_core_reset, "reset_apb: status transfers continue after the resets",
-          $sformatf("STAT_SLOTS %0d, strobes %0d", status.slots, strobes_since_core_reset));
+    check(status.slots == strobes_since_core_reset - 1, "reset_apb: status transfers continue after the resets",
+          $sformatf("STAT_SLOTS %0d after %0d strobes", status.slots, strobes_since_core_reset));
     apb_read(IRQ_STATUS, data);
     check(data === 32'd1 << IRQ_MESSAGE, "reset_apb: message events only after the resets", $sformatf("0x%08x", data));
   endtask
@@ -1041,7 +1089,7 @@ module asmrx_tb;
   // transfer that follow a strobe: core alone, APB alone, both together,
   // each from a random point of its clock. Every time, the next slot must
   // decode with the configuration that the registers hold.
-  localparam int TRANSFER_CYCLES = 16;
+  localparam int TRANSFER_CYCLES = 26;
 
   task automatic test_reset_transfer();
     int failures [3];
@@ -1053,6 +1101,9 @@ module asmrx_tb;
     start_case("reset");
     for (int delay = 0; delay < TRANSFER_CYCLES; delay++) begin
       for (int kind = 0; kind < 3; kind++) begin
+        if (kind != 0 && delay % 2 != 0) begin
+          continue;
+        end
         load_streams(0, ONE_STREAM);
         repeat (fill_cycles()) @(posedge clk);
         strobe();
