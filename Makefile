@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/config.mk
 -include tests/unit/*.mk
 
 SHELL := /bin/bash
@@ -10,7 +11,7 @@ export THREADS ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FUNC_SDC  := constraints/asmrx_func.sdc
 SHIFT_SDC := constraints/asmrx_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/asmrx_io.sdc
+SDC_FILES := $(FLOW_SDC_FILES)
 SIGNOFF   := signoff/asmrx.toml
 
 FLOW      := build/flow
@@ -54,7 +55,7 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
 # SYNTHESIS
-$(eval $(call inputs_rule,synth,$(RTL_FILES) $(FUNC_SDC) constraints/asmrx_io.sdc $(SYNTH_SCRIPT)))
+$(eval $(call inputs_rule,synth,$(RTL_FILES) $(FUNC_SDC) constraints/asmrx_common.sdc $(SYNTH_SCRIPT)))
 $(SYNTH_OUT)/asmrx.v: $(FLOW)/synth.inputs
 	mkdir -p $(SYNTH_OUT)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OUT) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }

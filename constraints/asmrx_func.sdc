@@ -13,4 +13,30 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source [file join [file dirname [info script]] asmrx_io.sdc]
+source [file join [file dirname [info script]] asmrx_common.sdc]
+
+# SAMPLE STREAMS
+set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid[*]}]
+set_input_delay {*}$core_clock -max 3.3 $sample_inputs
+set_input_delay {*}$core_clock -min 0.0 $sample_inputs
+set_output_delay {*}$core_clock -max 3.3 [get_ports {s_axis_tready[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {s_axis_tready[*]}]
+
+# SLOT STROBE
+set_input_delay {*}$core_clock -max 4.5 [get_ports slot_strobe]
+set_input_delay {*}$core_clock -min 0.0 [get_ports slot_strobe]
+
+# MESSAGES
+set message_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_clock -max 4.2 $message_outputs
+set_output_delay {*}$core_clock -min 0.0 $message_outputs
+set_input_delay {*}$core_clock -max 4.2 [get_ports m_axis_tready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports m_axis_tready]
+
+# APB
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$apb_clock -max 9.0 $apb_inputs
+set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay {*}$apb_clock -max 9.0 $apb_outputs
+set_output_delay {*}$apb_clock -min 0.0 $apb_outputs

@@ -13,4 +13,30 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-source [file join [file dirname [info script]] asmrx_io.sdc]
+source [file join [file dirname [info script]] asmrx_common.sdc]
+
+# SCAN CHAINS
+# Chains 0 to 6 shift on clk and chain 7 on pclk. Functional ports carry no
+# budget here: their inputs reach only data pins that the scan enable turns
+# away, and the tester does not sample their outputs while shifting.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 10.0 $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max 10.0 $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$apb_clock -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# FUNCTIONAL PORTS
+# The tester holds the functional inputs still and ignores the functional
+# outputs while shifting. Both keep only the crossing bound, so that no
+# path from or to them is left untimed.
+set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid[*] slot_strobe m_axis_tready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set functional_outputs [get_ports {s_axis_tready[*] m_axis_tdata[*] m_axis_tvalid m_axis_tlast apb_prdata[*] apb_pready apb_pslverr irq}]
+set_max_delay -ignore_clock_latency 8.333 -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay -ignore_clock_latency 8.333 -to $functional_outputs
+set_false_path -hold -to $functional_outputs

@@ -1,23 +1,11 @@
 # LIBRARIES
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set memory_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-                    RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master $memory_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
-}
+source [file join [file dirname [info script]] views.tcl]
+foreach file $lef_files { read_lef $file }
 
 # Setup is repaired at the slow corner and hold at the fast one.
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $memory_masters {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-}
+foreach file $slow_libraries { read_liberty -corner slow $file }
+foreach file $fast_libraries { read_liberty -corner fast $file }
 
 # METAL5 STRAPS
 # Shared by the floorplan, which lines the memories up with them, and the

@@ -1,10 +1,5 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-                RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
-}
+source [file join [file dirname [info script]] views.tcl]
+foreach file $lef_files { read_lef $file }
 read_def $::env(PICTURE_DEF)
 
 # PLACEMENT

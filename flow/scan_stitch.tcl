@@ -96,6 +96,21 @@ proc output_net {inst} {
   return $net
 }
 
+# An AND gate of the scan enable and a net, placed 20 um inside the die
+# from the pin; it drives a new net, which it returns.
+proc scan_gate {port name net} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [$block findNet scan_en]
+  set gated [odb::dbNet_create $block "${name}_net"]
+  [$gate findITerm X] connect $gated
+  set pin [$port getBBox]
+  $gate setLocation [$pin xMin] [expr {[$pin yMin] - 20000}]
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 set report [open $::env(FLOW_OUT)/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
   set members [lindex $chains $chain]
@@ -109,12 +124,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   if {[dict exists $first_stage [lindex $members end]]} { error "scan chain $chain ends on a synchronizer" }
 
+  # Each scan port passes an AND gate with the scan enable at its pin, so
+  # that functional mode sees a constant at the first scan data pin and at
+  # the scan output.
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+  set net [scan_gate $scan_in "scan_in_gate_$chain" $net]
   foreach inst $members {
     set scd [$inst findITerm SCD]
     $scd disconnect
@@ -122,19 +141,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set net [output_net $inst]
   }
 
-  # The scan output is gated by the scan enable so that it stays low, and
-  # constant for timing, in functional mode. The gate sits at the pin.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   $scan_out disconnect
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
-  [$gate findITerm A] connect $net
-  [$gate findITerm B] connect $scan_enable
-  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
-  [$gate findITerm X] connect $gated
+  set gated [scan_gate $scan_out "scan_out_gate_$chain" $net]
   $scan_out connect $gated
-  set pin_box [$scan_out getBBox]
-  $gate setLocation [expr {[$pin_box xMin] / 480 * 480 + 10080 % 480}] [expr {[$pin_box yMin] - 20000}]
-  $gate setPlacementStatus PLACED
   puts $report "chain $chain [dict get $domain_of [lindex $members 0]] [llength $members] [lmap inst $members { $inst getName }]"
 }
 close $report

@@ -2,13 +2,8 @@
 set database $::env(CHECK_DATABASE)
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-                RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
-}
+source flow/views.tcl
+foreach file $lef_files { read_lef $file }
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -231,7 +226,7 @@ proc scan_sinks {net chain} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set pass [expr {[regexp {^sg13g2_(buf|dlygate)} $master] || [string match scan_out_gate_* [$inst getName]]}]
+      set pass [expr {[regexp {^sg13g2_(buf|dlygate)} $master] || [string match scan_*_gate_* [$inst getName]]}]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend sinks $inst
       } elseif {$pass && [[$inst findITerm X] getNet] ne "NULL"} {

@@ -1,0 +1,34 @@
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets count from the mean clock arrival at the registers once the
+# tree is built, and from the clock edge before that.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival pclk]
+
+# RESETS
+# Both resets are asserted asynchronously and released through a
+# synchronizer in their own domain, so the pin only needs a bound on its
+# spread to the synchronizer flops, and to every flop through the test
+# bypass.
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# Configuration, status and events cross between clk and pclk through
+# toggle synchronizers and held registers. Each path is bounded to one core
+# period so that held data settles before the synchronized toggle enables
+# its capture. Hold does not apply between asynchronous clocks.
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

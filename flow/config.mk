@@ -1,0 +1,3 @@
+DESIGN_NAME := asmrx
+PLATFORM    := ihp-sg13g2
+FLOW_SDC_FILES := constraints/asmrx_func.sdc constraints/asmrx_shift.sdc constraints/asmrx_common.sdc

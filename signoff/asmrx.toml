@@ -1,0 +1,68 @@
+include = "signoff/asmrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/asmrx.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/asmrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asmrx_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement, with each scan output gated by scan_en"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode hands each reset pin straight to every flop of its domain while the tester holds the pin inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core_side.cfg_request", "u_apb_regs.u_core_side.status_request", "u_apb_regs.u_core_side.event_toggle", "u_reset_sync_core.sync"]
+reason = "snapshot and status requests and the three event lines cross to pclk as toggles, the core reset state as a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_acknowledge", "u_apb_regs.status_acknowledge", "u_reset_sync_apb.sync"]
+reason = "snapshot and status acknowledges cross to clk as toggles, the APB reset state as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_holding", "u_apb_regs.u_core_side.status_holding"]
+reason = "held while the request is outstanding and captured at the synchronized acknowledge or request edge"
+
+# POWER
+[power]
+workload = "test=workload,seed=1"
