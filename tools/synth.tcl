@@ -6,18 +6,11 @@ file mkdir $out
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # LIBRARIES
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-            RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-  read_lef -library $kit/sg13g2_sram/lef/$macro.lef
-}
+# The slow corner's Liberty, memories last; the LEF views give the wires.
+source flow/views.tcl
+foreach file $slow_libraries { read_liberty $file }
+read_lef -tech [lindex $lef_files 0]
+foreach file [lrange $lef_files 1 end] { read_lef -library $file }
 
 # CELL CHOICE
 # Scan flops, clock gates and latches are placed by the flow or the RTL
