@@ -128,12 +128,13 @@ module engine_control (
   logic [7:0] slot_number_held;
 
   // CLOCK GATE
-  logic gated_clk;
-  logic response_pending;
+  logic       gated_clk;
+  logic       response_pending;
+  logic [3:0] overrun_total;
 
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    ((state != IDLE) | strobe | message_sent | (|overrun) | response_pending | abandoned),
+    .enable    ((state != IDLE) | strobe | message_sent | (|overrun) | (overrun_total != 4'd0) | response_pending | abandoned),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -506,12 +507,22 @@ module engine_control (
   assign rsp_data         = port_rsp_data[63:0] | port_rsp_data[127:64] | port_rsp_data[191:128] | port_rsp_data[255:192];
 
   // COUNTERS
-  logic [3:0] overrun_total;
+  // The overrun events of one cycle are added up a cycle before they are
+  // counted, to keep the adder out of the counter's carry path.
+  logic [3:0] overrun_sum;
 
   always_comb begin
-    overrun_total = 4'd0;
+    overrun_sum = 4'd0;
     for (int s = 0; s < 8; s++) begin
-      overrun_total = overrun_total + {3'd0, overrun[s]};
+      overrun_sum = overrun_sum + {3'd0, overrun[s]};
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_total <= 4'd0;
+    end else begin
+      overrun_total <= overrun_sum;
     end
   end
 
@@ -532,7 +543,7 @@ module engine_control (
       if (abandoned) begin
         stat_abandoned <= stat_abandoned + 32'd1;
       end
-      if (|overrun) begin
+      if (overrun_total != 4'd0) begin
         stat_overruns <= stat_overruns + {28'd0, overrun_total};
       end
       if ((state != IDLE) & (state != CONFIG)) begin

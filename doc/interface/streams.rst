@@ -81,9 +81,10 @@ messages of that stream and slot) is not sent again.
 * ``m_axis_tvalid`` is low while the core is in reset.
 * While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat
   holds. A beat is never dropped or repeated.
-* The output holds two messages, the one being sent included. When it is
-  full, the engine waits with its next message, and the wait counts as
-  busy time.
+* The output holds one message until its last beat is on the port. A
+  message that passes before then waits in the engine, and the wait counts
+  as busy time. Passes are at least a cancellation and a search apart, so
+  a sink that takes a beat every cycle never makes the engine wait.
 * A message counts as sent (``STAT_MESSAGES``, ``IRQ_STATUS[0]``) in the
   cycle its fifth beat is taken.
 

@@ -195,9 +195,13 @@ the status sampled at the strobe after.
 Message output
 ^^^^^^^^^^^^^^
 
-``message_out`` holds up to two messages and sends each as five beats.
-Its output registers load the next beat whenever ``m_axis_tvalid`` is low
-or ``m_axis_tready`` is high. ``m_axis_tready`` drives that enable
+``message_out`` holds one message, from its handshake until the last of
+its five beats has moved to the output registers, and ``msg_ready`` is low
+while it is held. One is enough, because two passes are at least a
+cancellation and a search apart (about 1,000 cycles), while a message
+leaves in five cycles when the sink is ready. The output registers load
+the next beat whenever ``m_axis_tvalid`` is low or ``m_axis_tready`` is
+high. ``m_axis_tready`` drives that enable
 directly, with no register, so a beat is never lost or repeated under
 back-pressure. A message counts as sent (``STAT_MESSAGES``, and the
 message event ``IRQ_STATUS[0]``) when its last beat is taken.
@@ -233,7 +237,8 @@ module              gate enabled while
 ``slot_port``       a writer word or an engine request is present, or an
                     access or read is in its pipeline
 ``engine_control``  not idle, or a strobe, event or read is in flight
-``message_out``     a message is offered or held, or a beat is on the port
+``message_out``     a message is offered or held, a beat is on the port,
+                    or the sent event is present
 ==================  =====================================================
 
 The pin registers of the samples, the strobe and ``s_axis_tready`` run on
