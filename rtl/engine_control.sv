@@ -130,11 +130,11 @@ module engine_control (
   // CLOCK GATE
   logic       gated_clk;
   logic       response_pending;
-  logic [3:0] overrun_total;
+  logic [7:0] overrun_pending;
 
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    ((state != IDLE) | strobe | message_sent | (|overrun) | (overrun_total != 4'd0) | response_pending | abandoned),
+    .enable    ((state != IDLE) | strobe | message_sent | (|overrun) | (overrun_pending != 8'd0) | response_pending | abandoned),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -189,8 +189,17 @@ module engine_control (
     assign table_match[i] = table_valid[i] & (table_crc[i] == decode_crc) & ((distance == 8'd0) | (distance == 8'd1) | (distance == 8'hff));
   end
 
-  assign repeat_pass = |table_match;
-  assign msg_valid   = (state == MESSAGE) & ~repeat_pass & ~strobe;
+  // The comparison is registered, and is ready in the message cycle because
+  // the decoder's bits and the table are stable from its done cycle on.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_pass <= 1'b0;
+    end else begin
+      repeat_pass <= |table_match;
+    end
+  end
+
+  assign msg_valid = (state == MESSAGE) & ~repeat_pass & ~strobe;
 
   // SCHEDULE
   logic       message_done;
@@ -507,49 +516,54 @@ module engine_control (
   assign rsp_data         = port_rsp_data[63:0] | port_rsp_data[127:64] | port_rsp_data[191:128] | port_rsp_data[255:192];
 
   // COUNTERS
-  // The overrun events of one cycle are added up a cycle before they are
-  // counted, to keep the adder out of the counter's carry path.
-  logic [3:0] overrun_sum;
+  // Overrun events wait in a vector and are counted one a cycle, so every
+  // counter steps by one.
+  logic [7:0] overrun_next;
+  logic       overrun_count;
 
-  always_comb begin
-    overrun_sum = 4'd0;
-    for (int s = 0; s < 8; s++) begin
-      overrun_sum = overrun_sum + {3'd0, overrun[s]};
-    end
-  end
+  assign overrun_next  = overrun_pending & (overrun_pending - 8'd1);
+  assign overrun_count = (overrun_pending != 8'd0);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      overrun_total <= 4'd0;
+      overrun_pending <= 8'd0;
     end else begin
-      overrun_total <= overrun_sum;
+      overrun_pending <= overrun_next | overrun;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stat_messages  <= 32'd0;
-      stat_attempts  <= 32'd0;
-      stat_abandoned <= 32'd0;
-      stat_overruns  <= 32'd0;
-      stat_busy      <= 32'd0;
-    end else begin
-      if (message_sent) begin
-        stat_messages <= stat_messages + 32'd1;
-      end
-      if (decode_start) begin
-        stat_attempts <= stat_attempts + 32'd1;
-      end
-      if (abandoned) begin
-        stat_abandoned <= stat_abandoned + 32'd1;
-      end
-      if (overrun_total != 4'd0) begin
-        stat_overruns <= stat_overruns + {28'd0, overrun_total};
-      end
-      if ((state != IDLE) & (state != CONFIG)) begin
-        stat_busy <= stat_busy + 32'd1;
+  // Each counter is two 16-bit halves. A flag remembers that the low half
+  // is all ones, so the carry into the high half comes from a register and
+  // the two incrementers work side by side.
+  localparam int COUNTERS = 5;
+
+  logic [COUNTERS-1:0] count_step;
+  logic [15:0]         count_low  [COUNTERS];
+  logic [15:0]         count_high [COUNTERS];
+  logic                low_full   [COUNTERS];
+
+  assign count_step = {(state != IDLE) & (state != CONFIG), overrun_count, abandoned, decode_start, message_sent};
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count_low[i]  <= 16'd0;
+        count_high[i] <= 16'd0;
+        low_full[i]   <= 1'b0;
+      end else if (count_step[i]) begin
+        count_low[i] <= count_low[i] + 16'd1;
+        low_full[i]  <= (count_low[i] == 16'hfffe);
+        if (low_full[i]) begin
+          count_high[i] <= count_high[i] + 16'd1;
+        end
       end
     end
   end
+
+  assign stat_messages  = {count_high[0], count_low[0]};
+  assign stat_attempts  = {count_high[1], count_low[1]};
+  assign stat_abandoned = {count_high[2], count_low[2]};
+  assign stat_overruns  = {count_high[3], count_low[3]};
+  assign stat_busy      = {count_high[4], count_low[4]};
 
 endmodule

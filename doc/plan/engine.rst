@@ -17,8 +17,9 @@ search             in: stream, half, ``clear_tried``; out: candidate list
                    ``cand_pop`` removes the head and marks its offset tried.
 demod              in: stream, half, LLR buffer, offset, frequency; out:
                    amplitude, phase and frequency estimates for the canceller
-turbo_control      in: LLR buffer; out: ``done`` after the last
-                   half-iteration, hard decisions to ``crc_check``
+turbo_control      in: none, the top selects the LLR buffer of the
+                   decode; out: ``done`` after the CRC, ``crc_pass``,
+                   ``info_bits``
 crc_check          out: ``crc_done``, ``crc_pass``, ``info_bits[143:0]``
 canceller          in: stream, half, offset, amplitude, phase, frequency,
                    ``info_bits``; out: ``done``
