@@ -98,7 +98,9 @@ class TeamUnits:
         return self.decoder_model.decode(words)
 
     def cancel(self, samples, offset, estimates, info):
-        raise NotImplementedError("canceller adapter")
+        amplitude, phase, frequency = estimates
+        result = self.canceller_model.cancel(channel.stream_words(samples), offset, amplitude, phase, frequency, list(info))
+        return channel.words_samples(result.words), result.cycles
 
 
 UNIT_MODULES = ["search", "demod", "decoder", "canceller"]

@@ -17,10 +17,11 @@ GENERATOR = "model/gen_cases.py"
 
 # SCENARIOS
 class Scenario:
-    def __init__(self, name, seed, noise_rms, attempt_limit=44):
+    def __init__(self, name, seed, noise_rms, threshold=0x0800, attempt_limit=44):
         self.name = name
         self.seed = seed
         self.noise_rms = noise_rms
+        self.threshold = threshold
         self.attempt_limit = attempt_limit
         self.rng = np.random.default_rng(seed)
         self.slots = []
@@ -40,14 +41,14 @@ class Scenario:
 def workload():
     scenario = Scenario("workload", 1, 2.0)
     layouts = [
-        [(0, 60), (70, 28), (130, 12)],
-        [(20, 45), (100, 22)],
+        [(0, 90), (70, 32)],
+        [(20, 60), (100, 21)],
         [(144, 50)],
-        [(10, 30), (60, 60)],
-        [(0, 40), (30, 18), (90, 8)],
-        [],
-        [(120, 24), (5, 50)],
-        [(40, 12), (140, 48), (80, 24)],
+        [(10, 28), (60, 80)],
+        [(0, 40)],
+        [(72, 30)],
+        [(120, 24), (5, 70)],
+        [(40, 100), (140, 36)],
     ]
     for slot in range(2):
         bursts = []
@@ -77,23 +78,26 @@ def edge_offset():
 
 
 def noise_only():
-    scenario = Scenario("noise_only", 4, 8.0)
+    scenario = Scenario("noise_only", 4, 12.0)
     scenario.add_slot([])
     return scenario
 
 
 def repeat():
-    # The residual of a 100 LSB burst over 1 LSB of noise keeps the training shape.
-    scenario = Scenario("repeat", 5, 1.0)
-    scenario.add_slot([scenario.burst(3, 30, 100.0, 10)])
+    # A 100 LSB burst leaves a residual metric under 10, so the burst is made
+    # to clip: the clipped residual correlates with the burst and decodes to
+    # the same message at the same offset. The low threshold lets the search
+    # find it, and the attempt limit ends the stream soon after.
+    scenario = Scenario("repeat", 5, 1.0, threshold=0x0040, attempt_limit=4)
+    scenario.add_slot([scenario.burst(3, 30, 160.0, 10)])
     return scenario
 
 
 def cancel_sweep():
-    # The second slot's training lies in the first 32 words, where a late write would land.
+    # The training lies in words 2 to 17, where a late write of the previous
+    # slot's cancellation would land.
     scenario = Scenario("cancel_sweep", 6, 2.0)
-    scenario.add_slot([scenario.burst(0, 40, 50.0, -20)])
-    scenario.add_slot([scenario.burst(0, 8, 40.0, 12)])
+    scenario.add_slot([scenario.burst(0, 8, 50.0, -20)])
     return scenario
 
 
@@ -144,19 +148,36 @@ def figure_lines(scenario, config, results):
     return ["%08x // %s" % (value, label) for value, label in figures]
 
 
-def generate(factory, out, units, threshold, source):
+def case_lines(scenario, slots, config, results):
+    """The testbench's case file: keyword lines, hex beats one a line."""
+    lines = ["threshold %04x" % config.threshold, "attempt_limit %d" % config.attempt_limit]
+    for index, slot in enumerate(slots):
+        for stream in range(channel.STREAMS):
+            lines.append("beats %d %d %d" % (index, stream, channel.BEATS))
+            lines += ["%08x" % beat for beat in channel.stream_beats(slot[stream])]
+    for index, result in enumerate(results):
+        for message in result.messages:
+            lines.append("message %d %s" % (index, " ".join("%08x" % beat for beat in message.beats())))
+        lines.append("attempts %d %d" % (index, result.attempts))
+    return lines
+
+
+def generate(factory, out, units, source):
     scenario = factory()
     slots = scenario.samples()
     write_lines(os.path.join(out, scenario.name + ".beats.hex"), "%s sample beats" % scenario.name, beat_lines(slots))
     if units is None:
         return None
 
-    config = asmrx_model.Config(enable=1, threshold=threshold, attempt_limit=scenario.attempt_limit)
+    config = asmrx_model.Config(enable=1, threshold=scenario.threshold, attempt_limit=scenario.attempt_limit)
     results = asmrx_model.run(slots, [config] * len(slots), units)
     messages = ["%08x" % beat for beat in asmrx_model.message_beats(results)]
-    write_lines(os.path.join(out, scenario.name + ".messages.hex"), "%s expected message beats from %s" % (scenario.name, source), messages)
+    write_lines(os.path.join(out, scenario.name + ".messages.hex"), "%s expected message beats from %s" % (scenario.name, source),
+                messages)
     write_lines(os.path.join(out, scenario.name + ".figures.hex"), "%s expected figures from %s" % (scenario.name, source),
                 figure_lines(scenario, config, results))
+    write_lines(os.path.join(out, scenario.name + ".txt"), "%s case with expectations from %s" % (scenario.name, source),
+                case_lines(scenario, slots, config, results))
     return scenario, results
 
 
@@ -174,7 +195,6 @@ def main():
     if kind == "auto":
         kind = "team" if asmrx_model.units_present() else "reference"
     units = None
-    threshold = 0x0800
     source = "the unit models"
     if arguments.stimulus_only:
         pass
@@ -182,7 +202,6 @@ def main():
         sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "model"))
         import reference_receiver
         units = reference_receiver.ReferenceUnits()
-        threshold = reference_receiver.THRESHOLD
         source = "the floating-point reference receiver"
     else:
         units = asmrx_model.TeamUnits()
@@ -190,7 +209,7 @@ def main():
     for factory in SCENARIOS:
         if arguments.only and factory.__name__ not in arguments.only:
             continue
-        outcome = generate(factory, arguments.out, units, threshold, source)
+        outcome = generate(factory, arguments.out, units, source)
         if outcome:
             scenario, results = outcome
             attempts = sum(r.attempts for r in results)

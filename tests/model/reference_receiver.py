@@ -13,8 +13,6 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import code
 
-THRESHOLD = 0xC000                  # normalized metric 0.75
-
 TRAINING = code.training_symbols()
 TRAINING_PRODUCTS = TRAINING[1:] * np.conj(TRAINING[:-1])
 
@@ -36,8 +34,8 @@ def search(samples, tried=(), count=8):
         on_time = samples[offset:offset + 2 * code.TRAINING_SYMBOLS:2]
         products = on_time[1:] * np.conj(on_time[:-1])
         correlation = np.sum(products * np.conj(TRAINING_PRODUCTS))
-        power = np.sum(np.abs(products)) + 1e-9
-        results.append((offset, float(np.angle(correlation)), float(np.abs(correlation) / power)))
+        # same scale as the search unit's metric: about 5.5 A^2 for amplitude A
+        results.append((offset, float(np.angle(correlation)), float(np.abs(correlation) * np.sqrt(2) / 8)))
     results.sort(key=lambda entry: (-entry[2], entry[0]))
     return results[:count]
 
@@ -151,7 +149,7 @@ def cancel(samples, offset, amplitude, phase, frequency, info):
     return result
 
 
-def receive(samples, attempt_limit=44, threshold=0.5):
+def receive(samples, attempt_limit=44, threshold=0x0800):
     """Sequential attempts on one stream; returns the decoded messages in order and the attempt count."""
     samples = samples.astype(complex).copy()
     tried = set()
@@ -191,7 +189,7 @@ class ReferenceUnits:
     def search(self, samples, tried, threshold):
         found = []
         for offset, frequency, metric in search(samples, tried):
-            metric = min(int(metric * 65536), 0xFFFF)
+            metric = min(int(metric), 0xFFFF)
             if metric >= threshold:
                 found.append((offset, code.radians_to_frequency(frequency), metric))
         return found, self.SEARCH_CYCLES

@@ -33,7 +33,7 @@ def test_receive_collision():
     strong = channel.Burst(0, 64, 48.0, rng.uniform(0, 6), 0.01, channel.random_message(rng))
     weak = channel.Burst(0, 0, 30.0, rng.uniform(0, 6), -0.02, channel.random_message(rng))
     slot = channel.build_slot([strong, weak], 2.0, 14)
-    messages, _ = reference_receiver.receive(slot[0], threshold=0.7)
+    messages, _ = reference_receiver.receive(slot[0])
     offsets = [offset for offset, _ in messages]
     assert 64 in offsets and 0 in offsets
     assert dict(messages)[64] == strong.message

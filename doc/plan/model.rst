@@ -1,0 +1,155 @@
+Reference model and test cases
+------------------------------
+
+The reference model is plain Python with NumPy. Each unit has a bit-exact
+and cycle-exact model beside its RTL, and a top-level model runs them
+under the engine schedule, so the testbench can compare every message,
+in order, and the attempt count with the RTL. The modules import each
+other as ``model.<name>`` with the repository root on the path.
+
+===========================  ==============================================
+module                       contents
+===========================  ==============================================
+``model/code.py``            training sequence, symbol mapping, CRC,
+                             interleaver, constituent and turbo encoders,
+                             modulation and the pulse and channel model,
+                             phase and frequency codes, LLR word map
+``model/channel.py``         slot builder and sample, beat and word packing
+``model/search.py``          search unit
+``model/demod.py``           demodulator and carrier loop
+``model/decoder.py``         turbo decoder and CRC check
+``model/canceller.py``       re-encoder, remodulator and read-modify-write
+``model/engine.py``          engine schedule, busy cycles
+``model/asmrx_model.py``     top level: unit interface, configuration,
+                             message beats, slots in turn
+``model/gen_cases.py``       bench scenarios and their expected results
+===========================  ==============================================
+
+Top level
+~~~~~~~~~
+
+``asmrx_model.run(slots, configs)`` takes one array of 8 x 512 samples a
+slot and the register snapshot that the slot is processed with, and
+returns for each slot the messages in output order, the attempts, the busy
+cycles and the start and length of every cancellation. The units are
+reached through a small interface (search, demodulate, decode, cancel, each
+returning its cycle count), which ``TeamUnits`` maps onto the unit models.
+When ``model/engine.py`` is present it sets the order and the cycles;
+``asmrx_model`` holds only a sequential driver for the case that it is not.
+
+The model numbers the k-th slot of a case ``k + 1``, the strobe count
+once the strobe that ends its filling is counted. The testbench puts its
+own strobe count into the header before it compares, so this choice does
+not reach the RTL comparison.
+
+Channel
+~~~~~~~
+
+A burst is given by stream, offset, amplitude in sample LSBs, phase at
+sample 0 and frequency a symbol (both in radians) and its 128 message
+bits. ``channel.build_slot`` adds the bursts of all eight streams to
+Gaussian noise of the given rms on I and on Q each, rounds to nearest
+with halves up and saturates to 8 bits. The noise is drawn from
+``numpy.random.default_rng(seed)`` for every stream whatever the bursts,
+so one seed always gives the same noise.
+
+A floating-point receiver in ``tests/model/reference_receiver.py``
+(data-aided fit in place of the carrier loop, float max-log-MAP decoder)
+checks that a burst built by ``model.code`` decodes. It is not bit-exact
+and only stands in for the unit models where they are missing.
+
+Case files
+~~~~~~~~~~
+
+``python3 model/gen_cases.py --out tests/cases`` writes four files a
+scenario and regenerates them byte for byte. Each starts with a comment
+line that names the generator and the models behind the expectations.
+
+======================  ======================================================
+file                    content
+======================  ======================================================
+``NAME.txt``            the testbench's case file: ``threshold`` (hex),
+                        ``attempt_limit`` (decimal), then ``beats SLOT STREAM
+                        256`` followed by 256 hex beats, for each slot and
+                        stream, then ``message SLOT`` with the five hex beats
+                        of each message in output order, and ``attempts SLOT
+                        COUNT`` for each slot
+``NAME.beats.hex``      the same beats for ``$readmemh``: slot, then stream,
+                        then beat, 2,048 lines a slot
+``NAME.messages.hex``   expected message beats in output order, five lines a
+                        message
+``NAME.figures.hex``    register settings and expected figures, one value a
+                        line with its name in a comment: slots, CONTROL,
+                        THRESHOLD, ATTEMPT_LIMIT, LOOP, messages, attempts,
+                        busy cycles, abandoned, then for each slot its
+                        number, messages, attempts, busy cycles and the
+                        start and length of its first cancellation (cycles
+                        from the slot's first busy cycle)
+======================  ======================================================
+
+Slot ``k`` of a case is filled while slot ``k - 1`` is processed, and a
+strobe after the last slot starts its processing. The figures assume that
+every slot is processed to the end before the next strobe and that
+``m_axis_tready`` and ``req_ready`` stay high.
+
+Scenarios
+~~~~~~~~~
+
+Noise is in LSB rms on I and on Q and amplitudes are in LSBs. Every burst
+is at least 21 LSB, above the reach of the reset threshold (about 19 LSB).
+
+================  =====  =====  ==========  ================================================
+scenario          slots  noise  settings    bursts
+================  =====  =====  ==========  ================================================
+``workload``      2      2      reset       26 on all eight streams, colliding pairs
+                                            about 9 dB apart (amplitudes 21 to 100), offsets
+                                            0 to 144, frequencies within 80 codes;
+                                            the second slot mirrors the first's offsets
+``collision_r3``  1      2      reset       stream 0: 30 LSB at offset 0 with clean
+                                            training, 48 LSB (4 dB stronger) at 64
+``edge_offset``   1      2      reset       40 LSB at offset 144 on stream 5
+``noise_only``    1      12     reset       none
+``repeat``        1      1      threshold   160 LSB at offset 30 on stream 3, clipped, so
+                                0x0040,     its residual decodes again to the same message
+                                limit 4
+``cancel_sweep``  1      2      reset       50 LSB at offset 8 on stream 0, training in
+                                            words 2 to 17
+``reset``         2      2      reset       two a slot, on streams 1 and 6, then 2 and 7
+================  =====  =====  ==========  ================================================
+
+``repeat`` is not the 100 LSB burst first planned: the canceller leaves
+a residual metric under 10 from a 100 LSB burst, so the residual is never
+listed. A clipped burst leaves a residual that still correlates with it.
+
+Expected figures, 16 search lanes, with the unit models:
+
+================  ========  ========  ===========
+scenario          messages  attempts  busy cycles
+================  ========  ========  ===========
+``workload``      26        26        143,927
+``collision_r3``  0         44        170,014
+``edge_offset``   1         1         11,419
+``noise_only``    0         0         6,376
+``repeat``        1         4         24,211
+``cancel_sweep``  1         1         11,464
+``reset``         4         4         33,001
+================  ========  ========  ===========
+
+The workload's mean attempt is 5,536 cycles against the limit of 9,000.
+
+Self-tests
+~~~~~~~~~~
+
+``tests/model`` holds plain-assert tests that also run under pytest:
+``test_code.py`` and ``test_channel.py`` for the shared basics,
+``test_reference.py`` for the floating-point receiver, ``test_scenarios.py``
+for the purpose of each scenario (every message is a burst that was sent,
+most workload bursts decode, both bursts of ``collision_r3``, one message
+from ``repeat`` after at least two cancellations) and ``test_cases.py``,
+which regenerates the case files and compares them byte for byte.
+
+``collision_r3`` fails at present: the demodulator decodes the 48 LSB
+burst under the 30 LSB one in about one phase draw of twenty, so the unit
+models give no message and run to the attempt limit. The case files keep
+the model's result, so the RTL comparison passes while the scenario's own
+check fails.

@@ -1,0 +1,101 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+
+from model import asmrx_model, code, gen_cases
+
+RESULTS = {}
+
+
+def run(factory):
+    if factory.__name__ not in RESULTS:
+        scenario = factory()
+        config = asmrx_model.Config(enable=1, threshold=scenario.threshold, attempt_limit=scenario.attempt_limit)
+        slots = scenario.samples()
+        RESULTS[factory.__name__] = (scenario, asmrx_model.run(slots, [config] * len(slots), asmrx_model.TeamUnits()))
+    return RESULTS[factory.__name__]
+
+
+def decoded(scenario, results):
+    """Bursts whose own message came out, and messages that match no burst."""
+    found = []
+    unknown = []
+    for bursts, result in zip(scenario.slots, results):
+        for message in result.messages:
+            match = [b for b in bursts if b.stream == message.stream and abs(b.offset - message.offset) <= 1
+                     and code.message_words(b.message) == message.words]
+            (found if match else unknown).append(message)
+    return found, unknown
+
+
+def test_messages_are_sent_bursts():
+    for factory in gen_cases.SCENARIOS:
+        scenario, results = run(factory)
+        _, unknown = decoded(scenario, results)
+        assert not unknown, (scenario.name, [(m.stream, m.offset) for m in unknown])
+
+
+def test_workload():
+    scenario, results = run(gen_cases.workload)
+    bursts = sum(len(slot) for slot in scenario.slots)
+    found, _ = decoded(scenario, results)
+    assert len(results) >= 2
+    assert len(found) >= 0.8 * bursts, (len(found), bursts)
+    assert any(len({b.stream for b in slot}) == 8 for slot in scenario.slots)
+    attempts = sum(r.attempts for r in results)
+    busy = sum(r.busy_cycles for r in results)
+    assert busy / attempts <= 7200 + 28800 / 16, busy / attempts
+
+
+def test_collision_r3():
+    # both bursts of the design-review case, the weaker one after the stronger is cancelled
+    scenario, results = run(gen_cases.collision_r3)
+    offsets = sorted(m.offset for m in decoded(scenario, results)[0])
+    assert offsets == [0, 64], offsets
+
+
+def test_edge_offset():
+    scenario, results = run(gen_cases.edge_offset)
+    assert [m.offset for m in decoded(scenario, results)[0]] == [code.MAX_OFFSET]
+
+
+def test_noise_only():
+    _, results = run(gen_cases.noise_only)
+    assert results[0].attempts == 0 and not results[0].messages
+
+
+def test_repeat():
+    # the residual passes again and is cancelled, but only one message is sent
+    scenario, results = run(gen_cases.repeat)
+    assert len(decoded(scenario, results)[0]) == 1
+    assert len(results[0].messages) == 1
+    assert len(results[0].cancellations) >= 2
+
+
+def test_cancel_sweep():
+    scenario, results = run(gen_cases.cancel_sweep)
+    assert len(decoded(scenario, results)[0]) == 1
+    burst = scenario.slots[0][0]
+    assert (burst.offset + 2 * code.TRAINING_SYMBOLS) // 4 < 32
+    assert len(results[0].cancellations) == 1
+
+
+def test_reset():
+    scenario, results = run(gen_cases.reset)
+    assert len(decoded(scenario, results)[0]) == sum(len(slot) for slot in scenario.slots)
+    streams = {b.stream for b in scenario.slots[0]}
+    assert min(streams) < 4 <= max(streams)
+
+
+if __name__ == "__main__":
+    failed = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print("pass", name)
+            except AssertionError as error:
+                failed += 1
+                print("FAIL", name, error)
+    sys.exit(1 if failed else 0)
