@@ -224,6 +224,39 @@ are harmless: the first half-iteration reads no a-priori values, the first
 iteration uses no saved boundary metrics, and every window word, branch
 entry and decision is written before it is read.
 
+Verification
+^^^^^^^^^^^^
+
+The decoder model (``model/decoder.py``) computes the same fixed point
+step by step, and the vector generator checks every case once more with
+unbounded metrics, which must give the same decisions and extrinsic values.
+The unit test runs 28 cases from the model: clean, moderate, weak and
+saturated bursts, random bytes, constant words and three aborted decodes.
+It compares ``crc_pass``, ``info_bits`` and the cycle of ``done`` in every
+case, and the value and cycle of all 2,304 extrinsic writes in 6 of them.
+It passes in both simulators.
+
+Against a floating-point max-log-MAP decoder without the 3/4 scale, on the
+same 8-bit inputs (BPSK with noise, LLR scales of 20 and 45, 80 frames a
+point), the fixed-point decoder made no more frame errors at any point:
+
+==========  =============  ===========  ==============
+Eb/N0 (dB)  LLR scale      fixed point  floating point
+==========  =============  ===========  ==============
+1.0         20 / 45        57 / 65      61 / 70
+1.5         20 / 45        35 / 37      45 / 45
+2.0         20 / 45        18 / 11      20 / 14
+2.5         20 / 45        7 / 5        8 / 9
+==========  =============  ===========  ==============
+
+Synthesis of ``turbo_control`` alone at the slow corner gives 11,344 cells
+(2,755 flops and 69 clock gates) besides the three memories. The clock is
+met by the synthesis estimate of the layout, and the estimate puts about
+2.6 ns of slack within reach of a build for speed. The latest paths are the
+backward ACS with its window-start multiplexer, the normalizer and the
+first level of the extrinsic maxima. These are estimates from synthesis
+alone, before placement.
+
 Ports
 ^^^^^
 
