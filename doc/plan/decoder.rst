@@ -227,7 +227,7 @@ entry and decision is written before it is read.
 Verification
 ^^^^^^^^^^^^
 
-The decoder model (``model/decoder.py``) computes the same fixed point
+The decoder model computes the same fixed point
 step by step, and the vector generator checks every case once more with
 unbounded metrics, which must give the same decisions and extrinsic values.
 The unit test runs 28 cases from the model: clean, moderate, weak and
