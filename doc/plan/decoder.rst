@@ -227,13 +227,13 @@ entry and decision is written before it is read.
 Verification
 ^^^^^^^^^^^^
 
-The decoder model computes the same fixed point
-step by step, and the vector generator checks every case once more with
-unbounded metrics, which must give the same decisions and extrinsic values.
-The unit test runs 28 cases from the model: clean, moderate, weak and
-saturated bursts, random bytes, constant words and three aborted decodes.
+The decoder model computes the same fixed point step by step, and the
+vector generator checks every case once more with unbounded metrics, which
+must give the same decisions and extrinsic values. The unit test runs 29
+cases from the model: clean, moderate, weak and saturated bursts, random
+bytes, constant words, three aborted decodes and one reset in mid-decode.
 It compares ``crc_pass``, ``info_bits`` and the cycle of ``done`` in every
-case, and the value and cycle of all 2,304 extrinsic writes in 6 of them.
+case, and the value and cycle of all 2,304 extrinsic writes in 7 of them.
 It passes in both simulators.
 
 Against a floating-point max-log-MAP decoder without the 3/4 scale, on the

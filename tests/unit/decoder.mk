@@ -20,11 +20,17 @@ DECODER_MEMORIES := \
 	$(DECODER_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(DECODER_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: unit-decoder unit-decoder-verilator unit-decoder-vectors
+.PHONY: unit-decoder unit-decoder-verilator unit-decoder-vectors unit-decoder-vectors-check
 
-# Vectors are committed; this target rebuilds them from the model.
+# Vectors are committed. The first target rebuilds them from the model, the
+# second fails when the committed ones no longer match it.
 unit-decoder-vectors:
 	python3 tests/unit/gen_decoder.py
+
+unit-decoder-vectors-check:
+	rm -rf $(DECODER_BUILD)/vectors
+	python3 tests/unit/gen_decoder.py $(DECODER_BUILD)/vectors
+	diff -r tests/cases/unit_decoder $(DECODER_BUILD)/vectors
 
 # The simulator takes the kit's own clock-gate cell.
 unit-decoder:

@@ -168,20 +168,26 @@ module decoder_tb;
       current = n;
       case_ok = 1'b1;
 
-      // Aborted decode first, then the real one
+      // Aborted or reset decode first, then the real one
       if (setting[15:0] != 16'd0) begin
         pulse_start();
         repeat (int'(setting[15:0]) - 1) @(negedge clk);
-        abort = 1'b1;
-        @(negedge clk);
-        abort = 1'b0;
+        if (setting[17]) begin
+          rst_n = 1'b0;
+          repeat (2) @(negedge clk);
+          rst_n = 1'b1;
+        end else begin
+          abort = 1'b1;
+          @(negedge clk);
+          abort = 1'b0;
+        end
         done_count = 0;
         repeat (20) begin
           @(negedge clk);
           if (done) done_count++;
         end
         if (done_count != 0 || u_dut.busy !== 1'b0) begin
-          $display("case %0d: not idle after abort", n);
+          $display("case %0d: not idle after abort or reset", n);
           case_ok = 1'b0;
         end
       end

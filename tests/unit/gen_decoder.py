@@ -33,7 +33,7 @@ def constant_words(value):
 
 
 def build_cases(rng):
-    """(name, words, traced, abort cycle or 0)."""
+    """(name, words, traced, cycle of the abort or reset or 0, reset instead of abort)."""
     cases = []
     for n in range(3):
         cases.append((f"clean {n}", noisy_words(rng, 4.0, 40), n == 0, 0))
@@ -52,27 +52,29 @@ def build_cases(rng):
     cases.append(("abort in half 3", noisy_words(rng, 2.0, 24), False, 700))
     cases.append(("abort in the CRC", noisy_words(rng, 4.0, 40), False, decoder.LATENCY - 6))
     cases.append(("abort after start", noisy_words(rng, 2.5, 24), False, 1))
-    return cases
+    cases.append(("reset in half 9", noisy_words(rng, 4.0, 40), True, 2000, True))
+    return [case if len(case) == 5 else case + (False,) for case in cases]
 
 
 def main():
+    output = sys.argv[1] if len(sys.argv) > 1 else OUTPUT
     rng = np.random.default_rng(SEED)
     cases = build_cases(rng)
-    os.makedirs(OUTPUT, exist_ok=True)
+    os.makedirs(output, exist_ok=True)
 
     llr_lines = []
     expected_lines = []
     control_lines = [f"{len(cases):05x}", f"{decoder.LATENCY:05x}"]
     trace_lines = []
     summary = []
-    for name, words, traced, abort in cases:
+    for name, words, traced, abort, reset in cases:
         info, crc_pass, _, trace = decoder.decode_trace(words)
         # The 12-bit metrics must decide exactly as unbounded ones would
         exact = decoder.decode_trace(words, modulus=None)
         assert (exact[0], exact[3]) == (info, trace), name
         llr_lines += [f"{w:08x}" for w in words]
         expected_lines.append(f"{int(crc_pass):01x}{decoder.info_register(info):036x}")
-        control_lines.append(f"{int(traced):01x}{abort:04x}")
+        control_lines.append(f"{int(traced) + 2 * int(reset):01x}{abort:04x}")
         if traced:
             for writes in trace:
                 assert len(writes) == code.INFO_BITS
@@ -86,7 +88,7 @@ def main():
         "extrinsic.hex": trace_lines,
     }
     for file_name, lines in files.items():
-        with open(os.path.join(OUTPUT, file_name), "w") as handle:
+        with open(os.path.join(output, file_name), "w") as handle:
             handle.write(HEADER)
             if file_name == "expected.hex":
                 handle.write("\n".join(summary) + "\n")
