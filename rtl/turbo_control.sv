@@ -78,21 +78,23 @@ module turbo_control (
   assign constituent = half[0];
 
   // FORWARD ADDRESSES
+  // The interleaver's index runs with the cycle count through the forward reads
   logic       forward_valid;
   logic       forward_info;
+  logic [7:0] forward_step;
   logic [7:0] forward_permuted;
   logic [7:0] forward_index;
 
   assign forward_valid = running && cycle <= 8'd146;
-  assign forward_info  = cycle < 8'd144;
-  assign forward_index = (constituent & forward_info) ? forward_permuted : cycle;
+  assign forward_info  = forward_step < 8'd144;
+  assign forward_index = (constituent & forward_info) ? forward_permuted : forward_step;
 
   interleaver u_interleaver (
     .clk      (gated_clk),
     .rst_n    (rst_n),
     .start    (start | half_end),
     .advance  (forward_valid),
-    .index    (),
+    .index    (forward_step),
     .permuted (forward_permuted)
   );
 
@@ -176,7 +178,7 @@ module turbo_control (
     .first_iteration   (half[3:1] == 3'd0),
     .decision_enable   (half == 4'd15),
     .forward_valid     (forward_valid),
-    .forward_step      (cycle),
+    .forward_step      (forward_step),
     .llr_rdata         (llr_rdata),
     .apriori_rdata     (apriori_rdata),
     .backward_valid    (backward_valid),
