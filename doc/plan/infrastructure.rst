@@ -256,6 +256,9 @@ candidate, so the stand-ins check every word they read. Its runs are:
 * three attempt limits (44, 5 and 1), each over an empty, a full and a
   partial slot with one stream silent: attempts, busy cycles and every
   message beat must equal the engine model's;
+* a sweep of the strobe over every cycle of one cancellation that rewrites
+  words 0 to 3: the next slot must read back as written, and no attempt may
+  count as abandoned;
 * three random runs with strobes at any time, overruns, short slots and a
   stalling message sink: no stand-in check may fail, every message must be
   whole and name a passing candidate, and ``STAT_MESSAGES`` must equal the

@@ -8,7 +8,7 @@ ENGINE_MEMORIES := \
 	$(ENGINE_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(ENGINE_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(ENGINE_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-ENGINE_RUNS    := +limit=44 +limit=5 +limit=1 "+stress +seed=1" "+stress +seed=2" "+stress +seed=3"
+ENGINE_RUNS    := +limit=44 +limit=5 +limit=1 +sweep "+stress +seed=1" "+stress +seed=2" "+stress +seed=3"
 
 .PHONY: unit-engine unit-engine-verilator engine-cases
 

@@ -132,6 +132,7 @@ module engine_tb;
   // Beat b of a slot carries {stream, slot tag, b, b}. A beat at the pins in
   // the cycle of slot_strobe is beat 0 of the new slot.
   bit          stress;
+  bit          sweep;
   int          beat_limit [8];
   int          beat_count [8];
   int          valid_percent = 100;
@@ -224,6 +225,7 @@ module engine_tb;
     if (!$value$plusargs("limit=%d", limit)) limit = 44;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     stress = $test$plusargs("stress");
+    sweep  = $test$plusargs("sweep");
     void'($urandom(seed));
     fill(0, 0, 0);
 
@@ -235,7 +237,30 @@ module engine_tb;
     apb_write(ATTEMPT_LIMIT, limit);
     apb_write(CONTROL, 32'd1);
 
-    if (!stress) begin
+    if (sweep) begin
+      // A strobe in each cycle of stream 3's first cancellation, which
+      // rewrites words 0 to 3: the next slot must read back intact, and a
+      // cut cancellation abandons no attempt.
+      for (int k = 0; k < CANCEL_CYCLES + 4; k++) begin
+        fill(256, 0, 256);
+        repeat (300) @(posedge clk);
+        fill(0, 0, 0);
+        strobe();
+        wait (dut.cancel_start && dut.unit_stream == 3'd3);
+        repeat (k) @(posedge clk);
+        #1;
+        fill(256, 0, 256);
+        strobe();
+        repeat (300) @(posedge clk);
+        fill(0, 0, 0);
+        strobe();
+        wait (dut.search_done && dut.unit_stream == 3'd4);
+      end
+      strobe();
+      repeat (200) @(posedge clk);
+      apb_read(STAT_ABANDONED, value);
+      check("STAT_ABANDONED after the sweep", value, 0);
+    end else if (!stress) begin
       // Two slots, each processed with no stream writes and no back-pressure.
       case_file = $sformatf("tests/cases/unit_engine/limit_%0d.hex", limit);
       $readmemh(case_file, file_words);
