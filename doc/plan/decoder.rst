@@ -130,8 +130,9 @@ message words 0 to 3 as they leave on the message port, and bits 15 to 0
 are the received CRC with its most significant bit in bit 15. Once the last
 half-iteration has written its decisions, ``crc_check`` runs the CRC over
 bits 143 to 16, eight bits a cycle with the most significant bit first, and
-compares the result with bits 15 to 0. ``info_bits`` and ``crc_pass`` hold
-until the next ``start``.
+compares the result with bits 15 to 0. ``crc_pass`` holds until the next
+``start`` and ``info_bits`` until the last half-iteration of the next
+decode.
 
 Schedule
 ^^^^^^^^
@@ -215,14 +216,16 @@ both one-to-one, so the two ports never address one word in one cycle. The
 next half-iteration reads only after the last write of the current one. An
 assertion in ``turbo_control`` checks this in simulation.
 
-Abort
-^^^^^
+Abort and reset
+^^^^^^^^^^^^^^^
 
 ``abort`` clears the schedule, every valid bit of the pipeline and the CRC
 sequence in the next cycle, and no ``done`` follows. Stale memory contents
 are harmless: the first half-iteration reads no a-priori values, the first
 iteration uses no saved boundary metrics, and every window word, branch
-entry and decision is written before it is read.
+entry and decision is written before it is read. A core reset has the same effect at
+once and also clears ``crc_pass``. The datapath registers, the memories and
+``info_bits`` are not reset.
 
 Verification
 ^^^^^^^^^^^^
