@@ -181,12 +181,15 @@ module decoder_tb;
           @(negedge clk);
           abort = 1'b0;
         end
+        // Idle from the next cycle on, with no read, write or done
         done_count = 0;
         repeat (20) begin
+          if (done !== 1'b0 || llr_read !== 1'b0 || u_dut.busy !== 1'b0 || u_dut.u_extrinsic.write_select !== 1'b0) begin
+            done_count++;
+          end
           @(negedge clk);
-          if (done) done_count++;
         end
-        if (done_count != 0 || u_dut.busy !== 1'b0) begin
+        if (done_count != 0) begin
           $display("case %0d: not idle after abort or reset", n);
           case_ok = 1'b0;
         end
