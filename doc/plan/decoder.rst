@@ -232,12 +232,13 @@ Verification
 
 The decoder model computes the same fixed point step by step, and the
 vector generator checks every case once more with unbounded metrics, which
-must give the same decisions and extrinsic values. The unit test runs 29
+must give the same decisions and extrinsic values. The unit test runs 30
 cases from the model: clean, moderate, weak and saturated bursts, random
-bytes, constant words, three aborted decodes and one reset in mid-decode.
-It compares ``crc_pass``, ``info_bits`` and the cycle of ``done`` in every
-case, and the value and cycle of all 2,304 extrinsic writes in 7 of them.
-It passes in both simulators.
+bytes, constant words, four aborted decodes and one reset in mid-decode,
+each followed by a full decode. It compares ``crc_pass``, ``info_bits`` and
+the cycle of ``done`` in every case, and the value and cycle of all 2,304
+extrinsic writes in 11 of them. After an abort or reset it checks that the
+decoder is idle from the next cycle. It passes in both simulators.
 
 Against a floating-point max-log-MAP decoder without the 3/4 scale, on the
 same 8-bit inputs (BPSK with noise, LLR scales of 20 and 45, 80 frames a

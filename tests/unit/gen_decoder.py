@@ -49,10 +49,11 @@ def build_cases(rng):
     cases.append(("all -128", constant_words(-128), True, 0))
     cases.append(("all 127", constant_words(127), False, 0))
     cases.append(("all zero", constant_words(0), False, 0))
-    cases.append(("abort in half 3", noisy_words(rng, 2.0, 24), False, 700))
-    cases.append(("abort in the CRC", noisy_words(rng, 4.0, 40), False, decoder.LATENCY - 6))
-    cases.append(("abort after start", noisy_words(rng, 2.5, 24), False, 1))
-    cases.append(("reset in half 9", noisy_words(rng, 4.0, 40), True, 2000, True))
+    cases.append(("abort in half 3", noisy_words(rng, 2.0, 24), True, 700))
+    cases.append(("abort in the CRC", noisy_words(rng, 4.0, 40), True, decoder.LATENCY - 6))
+    cases.append(("abort after start", noisy_words(rng, 2.5, 24), True, 1))
+    cases.append(("abort during extrinsic writes", noisy_words(rng, 2.0, 24), True, 1 + 4 * decoder.HALF_ITERATION_CYCLES + 140))
+    cases.append(("reset during extrinsic writes", noisy_words(rng, 4.0, 40), True, 1 + 9 * decoder.HALF_ITERATION_CYCLES + 150, True))
     return [case if len(case) == 5 else case + (False,) for case in cases]
 
 
