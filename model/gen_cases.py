@@ -148,20 +148,6 @@ def figure_lines(scenario, config, results):
     return ["%08x // %s" % (value, label) for value, label in figures]
 
 
-def case_lines(scenario, slots, config, results):
-    """The testbench's case file: keyword lines, hex beats one a line."""
-    lines = ["threshold %04x" % config.threshold, "attempt_limit %d" % config.attempt_limit]
-    for index, slot in enumerate(slots):
-        for stream in range(channel.STREAMS):
-            lines.append("beats %d %d %d" % (index, stream, channel.BEATS))
-            lines += ["%08x" % beat for beat in channel.stream_beats(slot[stream])]
-    for index, result in enumerate(results):
-        for message in result.messages:
-            lines.append("message %d %s" % (index, " ".join("%08x" % beat for beat in message.beats())))
-        lines.append("attempts %d %d" % (index, result.attempts))
-    return lines
-
-
 def generate(factory, out, units, source):
     scenario = factory()
     slots = scenario.samples()
@@ -176,8 +162,6 @@ def generate(factory, out, units, source):
                 messages)
     write_lines(os.path.join(out, scenario.name + ".figures.hex"), "%s expected figures from %s" % (scenario.name, source),
                 figure_lines(scenario, config, results))
-    write_lines(os.path.join(out, scenario.name + ".txt"), "%s case with expectations from %s" % (scenario.name, source),
-                case_lines(scenario, slots, config, results))
     return scenario, results
 
 

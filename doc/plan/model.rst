@@ -61,21 +61,16 @@ and only stands in for the unit models where they are missing.
 Case files
 ~~~~~~~~~~
 
-``python3 model/gen_cases.py --out tests/cases`` writes four files a
-scenario and regenerates them byte for byte. Each starts with a comment
-line that names the generator and the models behind the expectations.
+``python3 model/gen_cases.py --out tests/cases`` writes three files a
+scenario, which the testbench reads with ``$readmemh``, and regenerates
+them byte for byte. Each starts with a comment line that names the
+generator and the models behind the expectations.
 
 ======================  ======================================================
 file                    content
 ======================  ======================================================
-``NAME.txt``            the testbench's case file: ``threshold`` (hex),
-                        ``attempt_limit`` (decimal), then ``beats SLOT STREAM
-                        256`` followed by 256 hex beats, for each slot and
-                        stream, then ``message SLOT`` with the five hex beats
-                        of each message in output order, and ``attempts SLOT
-                        COUNT`` for each slot
-``NAME.beats.hex``      the same beats for ``$readmemh``: slot, then stream,
-                        then beat, 2,048 lines a slot
+``NAME.beats.hex``      AXI4-Stream beats of every stream and slot: slot,
+                        then stream, then beat, 2,048 lines a slot
 ``NAME.messages.hex``   expected message beats in output order, five lines a
                         message
 ``NAME.figures.hex``    register settings and expected figures, one value a
