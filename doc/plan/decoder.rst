@@ -253,13 +253,16 @@ Eb/N0 (dB)  LLR scale      fixed point  floating point
 2.5         20 / 45        7 / 5        8 / 9
 ==========  =============  ===========  ==============
 
-Synthesis of ``turbo_control`` alone at the slow corner gives 11,344 cells
-(2,755 flops and 69 clock gates) besides the three memories. The clock is
-met by the synthesis estimate of the layout, and the estimate puts about
-2.6 ns of slack within reach of a build for speed. The latest paths are the
-backward ACS with its window-start multiplexer, the normalizer and the
-first level of the extrinsic maxima. These are estimates from synthesis
-alone, before placement.
+Synthesis of ``turbo_control`` alone at the slow corner gives 11,381 cells
+(2,762 flops and 69 clock gates) besides the three memories. The clock is
+met by the synthesis estimate of the layout, which puts about 2.6 ns of
+slack within reach of a build for speed. The latest paths are the backward
+ACS with its window-start multiplexer, the normalizer and the levels of the
+extrinsic maxima. A timing report on the unplaced netlist, without the
+buffers that synthesis leaves to layout, shows the normalizer's last stage
+into the clock-gated boundary registers 0.5 ns short and the backward ACS
+0.05 ns short. All of these figures come from synthesis alone, before
+placement.
 
 Ports
 ^^^^^
