@@ -157,19 +157,18 @@ module engine_control (
   assign attempts_left   = (attempts != cfg_attempt_limit);
   assign spare_candidate = (search_cand_count != 4'd0);
 
-  // CANDIDATE RECORDS (one a LLR buffer)
-  logic [7:0]  record_offset    [2];
-  logic [7:0]  record_amplitude [2];
-  logic [15:0] record_phase     [2];
-  logic [15:0] record_freq      [2];
+  // CANDIDATE RECORDS
+  // The decoding candidate's offset and estimates sit in registers of
+  // their own, which drive the canceller and the header without a
+  // multiplexer; the speculative candidate's wait beside them.
+  logic [7:0]  spare_offset;
+  logic [7:0]  spare_amplitude;
+  logic [15:0] spare_phase;
+  logic [15:0] spare_freq;
 
-  assign cancel_offset    = record_offset[decode_buffer];
-  assign cancel_amplitude = record_amplitude[decode_buffer];
-  assign cancel_phase     = record_phase[decode_buffer];
-  assign cancel_freq      = record_freq[decode_buffer];
-  assign msg_slot         = slot_number_held;
-  assign msg_offset       = record_offset[decode_buffer];
-  assign msg_amplitude    = record_amplitude[decode_buffer];
+  assign msg_slot      = slot_number_held;
+  assign msg_offset    = cancel_offset;
+  assign msg_amplitude = cancel_amplitude;
   assign demod_buffer     = ~decode_buffer;
 
   // REPEAT TABLE
@@ -380,23 +379,39 @@ module engine_control (
 
   // CANDIDATE ARGUMENTS AND RECORDS
   logic take_candidate;
-  logic keep_estimates;
+  logic first_estimates;
+  logic spare_estimates;
+  logic spare_decode;
 
-  assign take_candidate = ~strobe & (((state == SEARCH) & search_done & spare_candidate)
-                                   | ((state == DEMOD) & demod_done & spec_allowed)
-                                   | ((state == DECODE) & decode_done & ~decode_crc_pass & spec_finished & spec_allowed));
-  assign keep_estimates = ~strobe & demod_done & ((state == DEMOD) | (state == DECODE));
+  assign take_candidate  = ~strobe & (((state == SEARCH) & search_done & spare_candidate)
+                                    | ((state == DEMOD) & demod_done & spec_allowed)
+                                    | ((state == DECODE) & decode_done & ~decode_crc_pass & spec_finished & spec_allowed));
+  assign first_estimates = ~strobe & (state == DEMOD) & demod_done;
+  assign spare_estimates = ~strobe & (state == DECODE) & demod_done;
+  assign spare_decode    = ~strobe & (state == DECODE) & decode_done & ~decode_crc_pass & spec_finished;
 
   always_ff @(posedge gated_clk) begin
     if (take_candidate) begin
       demod_offset <= search_cand_offset;
       demod_freq   <= search_cand_freq;
     end
-    if (keep_estimates) begin
-      record_offset[~decode_buffer]    <= demod_offset;
-      record_amplitude[~decode_buffer] <= demod_est_amplitude;
-      record_phase[~decode_buffer]     <= demod_est_phase;
-      record_freq[~decode_buffer]      <= demod_est_freq;
+    if (spare_estimates) begin
+      spare_offset    <= demod_offset;
+      spare_amplitude <= demod_est_amplitude;
+      spare_phase     <= demod_est_phase;
+      spare_freq      <= demod_est_freq;
+    end
+    // A speculative demodulation that ends with the decode goes straight in
+    if (first_estimates | (spare_decode & demod_done)) begin
+      cancel_offset    <= demod_offset;
+      cancel_amplitude <= demod_est_amplitude;
+      cancel_phase     <= demod_est_phase;
+      cancel_freq      <= demod_est_freq;
+    end else if (spare_decode) begin
+      cancel_offset    <= spare_offset;
+      cancel_amplitude <= spare_amplitude;
+      cancel_phase     <= spare_phase;
+      cancel_freq      <= spare_freq;
     end
   end
 
