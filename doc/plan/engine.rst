@@ -62,4 +62,5 @@ Handshake timing
   cycle, and the canceller and the message output use ``info_bits`` after
   it, so they hold until the next ``start``.
 * The demodulator's estimates are read in its ``done`` cycle only. The
-  engine keeps a copy for each LLR buffer.
+  engine keeps a copy for the candidate being decoded and one for the
+  speculative candidate.

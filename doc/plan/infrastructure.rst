@@ -152,8 +152,9 @@ against it cycle for cycle.
 A demodulation writes the LLR buffer that the last decode did not read,
 and a decode reads the buffer of its candidate, so the demodulator and the
 decoder never use one buffer in the same cycle (an assertion in the top
-checks this). The engine keeps each buffer's offset and estimates, which
-the header and the canceller take.
+checks this). The engine keeps the offset and estimates of the candidate
+being decoded, which the header and the canceller take straight from
+registers, and those of the speculative candidate beside them.
 
 Slot-buffer traffic
 ^^^^^^^^^^^^^^^^^^^
