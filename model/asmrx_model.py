@@ -1,8 +1,7 @@
 """Top-level ASMRX model: slots of eight streams in, message beats and engine figures out.
 
-The engine model (model.engine) runs each slot when it is present.
-Otherwise a sequential driver calls the unit models through the Units
-interface below, with the processing rules of the specification.
+The engine model (model.engine) runs each slot and calls the units through
+the interface below. TeamUnits maps it onto the unit models.
 
 Units interface (each call also returns the unit's cycle count):
 
@@ -19,15 +18,9 @@ candidate list is at most 8 entries, highest metric first.
 """
 
 import importlib
-import os
 from dataclasses import dataclass, field
 
-import numpy as np
-
 from model import channel, code
-
-STREAMS = 8
-CANDIDATES = 8
 
 
 @dataclass
@@ -67,13 +60,6 @@ class SlotResult:
 
 
 # UNIT MODELS
-class MissingUnits:
-    def __getattr__(self, name):
-        def missing(*arguments, **keywords):
-            raise NotImplementedError("unit model for %s is not available" % name)
-        return missing
-
-
 class TeamUnits:
     """Adapters from the Units interface to model.search, model.demod, model.decoder and model.canceller."""
 
@@ -103,99 +89,15 @@ class TeamUnits:
         return channel.words_samples(result.words), result.cycles
 
 
-UNIT_MODULES = ["search", "demod", "decoder", "canceller"]
-
-
-def units_present():
-    folder = os.path.dirname(os.path.abspath(__file__))
-    return all(os.path.exists(os.path.join(folder, name + ".py")) for name in UNIT_MODULES)
-
-
-def load_units():
-    """The team's unit models behind the Units interface, or stubs that raise."""
-    try:
-        return TeamUnits()
-    except ImportError:
-        return MissingUnits()
-
-
-# SEQUENTIAL DRIVER
-def process_stream(samples, stream, slot, config, units, result):
-    samples = np.array(samples, dtype=complex)
-    tried = set()
-    passes = []
-    attempts = 0
-    cycles = 0
-
-    while attempts < config.attempt_limit:
-        candidates, search_cycles = units.search(samples, tried, config.threshold)
-        cycles += search_cycles
-        candidates = candidates[:CANDIDATES]
-        if not candidates:
-            break
-
-        passed = False
-        first = True
-        for offset, frequency, _ in candidates:
-            if attempts >= config.attempt_limit:
-                break
-            tried.add(offset)
-            words, estimates, demod_cycles = units.demodulate(samples, offset, frequency, config)
-            # Only the first demodulation after a search is exposed; later ones run under the decode.
-            if first:
-                cycles += demod_cycles
-                first = False
-            info, crc_pass, decode_cycles = units.decode(words)
-            cycles += decode_cycles
-            attempts += 1
-            if not crc_pass:
-                continue
-
-            crc = info[code.MESSAGE_BITS:code.INFO_BITS]
-            repeat = any(crc == earlier_crc and abs(offset - earlier_offset) <= 1 for earlier_offset, earlier_crc in passes)
-            passes.append((offset, crc))
-            if not repeat:
-                words_out = code.message_words(info[:code.MESSAGE_BITS])
-                result.messages.append(Message(slot, stream, offset, estimates[0], words_out))
-            samples, cancel_cycles = units.cancel(samples, offset, estimates, info)
-            result.cancellations.append((result.busy_cycles + cycles, cancel_cycles))
-            cycles += cancel_cycles
-            tried.clear()
-            passed = True
-            break
-
-        if not passed and len(candidates) < CANDIDATES:
-            break
-
-    result.attempts += attempts
-    result.busy_cycles += cycles
-    return samples
-
-
-def process_slot(slot_samples, config, slot, units):
-    result = SlotResult(slot)
-    if not config.enable:
-        return result
-    for stream in range(STREAMS):
-        process_stream(slot_samples[stream], stream, slot, config, units, result)
-    return result
-
-
 def run(slots, configs, units=None, first_slot_number=1):
     """Process every slot in turn; slot k is numbered first_slot_number + k (mod 256)."""
-    try:
-        engine = importlib.import_module("model.engine")
-    except ImportError:
-        engine = None
+    # imported here because the engine model takes Message and SlotResult from this module
+    engine = importlib.import_module("model.engine")
     if units is None:
-        units = load_units()
+        units = TeamUnits()
     results = []
     for index, (slot_samples, config) in enumerate(zip(slots, configs)):
-        number = (first_slot_number + index) & 0xFF
-        if engine is not None and hasattr(engine, "process_slot") and not isinstance(units, MissingUnits):
-            results.append(engine.process_slot(slot_samples, config, number, units))
-        else:
-            results.append(process_slot(slot_samples, config, number, units))
+        results.append(engine.process_slot(slot_samples, config, (first_slot_number + index) & 0xFF, units))
     return results
 
 

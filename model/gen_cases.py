@@ -169,15 +169,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--stimulus-only", action="store_true", help="write the sample beats only")
-    parser.add_argument("--units", choices=["auto", "team", "reference"], default="auto",
-                        help="unit models for the expected files; auto takes the unit models once all are present")
+    parser.add_argument("--units", choices=["team", "reference"], default="team",
+                        help="unit models for the expected files, or the floating-point reference receiver")
     parser.add_argument("--only", nargs="*", help="scenario names")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
     kind = arguments.units
-    if kind == "auto":
-        kind = "team" if asmrx_model.units_present() else "reference"
     units = None
     source = "the unit models"
     if arguments.stimulus_only:

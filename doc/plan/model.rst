@@ -33,9 +33,8 @@ slot and the register snapshot that the slot is processed with, and
 returns for each slot the messages in output order, the attempts, the busy
 cycles and the start and length of every cancellation. The units are
 reached through a small interface (search, demodulate, decode, cancel, each
-returning its cycle count), which ``TeamUnits`` maps onto the unit models.
-When ``model/engine.py`` is present it sets the order and the cycles;
-``asmrx_model`` holds only a sequential driver for the case that it is not.
+returning its cycle count), which ``TeamUnits`` maps onto the unit models,
+and ``model/engine.py`` sets the order of the calls and counts the cycles.
 
 The model numbers the k-th slot of a case ``k + 1``, the strobe count
 once the strobe that ends its filling is counted. The testbench puts its
@@ -55,8 +54,9 @@ so one seed always gives the same noise.
 
 A floating-point receiver in ``tests/model/reference_receiver.py``
 (data-aided fit in place of the carrier loop, float max-log-MAP decoder)
-checks that a burst built by ``model.code`` decodes. It is not bit-exact
-and only stands in for the unit models where they are missing.
+checks that a burst built by ``model.code`` decodes. It is not bit-exact.
+``gen_cases.py --units reference`` runs the scenarios through it in place
+of the unit models, which shows whether a scenario is decodable at all.
 
 Case files
 ~~~~~~~~~~
@@ -142,6 +142,8 @@ for the purpose of each scenario (every message is a burst that was sent,
 most workload bursts decode, both bursts of ``collision_r3``, one message
 from ``repeat`` after at least two cancellations) and ``test_cases.py``,
 which regenerates the case files and compares them byte for byte.
+``tests/model/model.mk`` has the targets ``model-test`` (every self-test)
+and ``model-cases`` (regenerate the case files).
 
 ``collision_r3`` fails at present: the demodulator decodes the 48 LSB
 burst under the 30 LSB one in about one phase draw of twenty, so the unit
