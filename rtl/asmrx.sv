@@ -77,6 +77,7 @@ module asmrx #(
 
   // SAMPLE WRITERS
   logic        write_valid [8];
+  logic        write_next  [8];
   logic        write_half  [8];
   logic [6:0]  write_word  [8];
   logic [63:0] write_data  [8];
@@ -94,6 +95,7 @@ module asmrx #(
       .strobe        (strobe),
       .fill_half     (fill_half),
       .write_valid   (write_valid[s]),
+      .write_next    (write_next[s]),
       .write_half    (write_half[s]),
       .write_word    (write_word[s]),
       .write_data    (write_data[s]),
@@ -108,6 +110,7 @@ module asmrx #(
   // SLOT PORTS AND SLOT BUFFERS
   logic [3:0]   port_req_valid;
   logic [3:0]   port_req_ready;
+  logic [3:0]   port_ready_next;
   logic         port_req_write;
   logic         port_req_odd;
   logic         port_req_half;
@@ -128,17 +131,20 @@ module asmrx #(
       .rst_n        (core_rst_n),
       .scan_en      (scan_en),
       .even_valid   (write_valid[2*b]),
+      .even_next    (write_next[2*b]),
       .even_half    (write_half[2*b]),
       .even_word    (write_word[2*b]),
       .even_data    (write_data[2*b]),
       .even_grant   (write_grant[2*b]),
       .odd_valid    (write_valid[2*b+1]),
+      .odd_next     (write_next[2*b+1]),
       .odd_half     (write_half[2*b+1]),
       .odd_word     (write_word[2*b+1]),
       .odd_data     (write_data[2*b+1]),
       .odd_grant    (write_grant[2*b+1]),
       .req_valid    (port_req_valid[b]),
       .req_ready    (port_req_ready[b]),
+      .ready_next   (port_ready_next[b]),
       .req_write    (port_req_write),
       .req_odd      (port_req_odd),
       .req_half     (port_req_half),
@@ -401,6 +407,7 @@ module asmrx #(
     .rsp_data            (rsp_data),
     .port_req_valid      (port_req_valid),
     .port_req_ready      (port_req_ready),
+    .port_ready_next     (port_ready_next),
     .port_req_write      (port_req_write),
     .port_req_odd        (port_req_odd),
     .port_req_half       (port_req_half),

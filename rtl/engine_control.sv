@@ -90,6 +90,7 @@ module engine_control (
   // SLOT PORTS
   output logic [3:0]   port_req_valid,
   input  logic [3:0]   port_req_ready,
+  input  logic [3:0]   port_ready_next,
   output logic         port_req_write,
   output logic         port_req_odd,
   output logic         port_req_half,
@@ -485,8 +486,23 @@ module engine_control (
     end
   end
 
+  // The slot ports' ready is rebuilt here one cycle ahead, so the units
+  // take it from a register beside them rather than across the floorplan.
+  // It follows the writers in every cycle, so it runs on the free clock.
+  logic [3:0] port_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_ready <= 4'hf;
+    end else begin
+      port_ready <= port_ready_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) port_ready == port_req_ready);
+
   assign port_req_odd     = req_stream[0];
-  assign req_ready        = port_req_ready[req_stream[2:1]];
+  assign req_ready        = port_ready[req_stream[2:1]];
   assign search_req_ready = select_search & req_ready;
   assign demod_req_ready  = select_demod & req_ready;
   assign cancel_req_ready = select_cancel & req_ready;

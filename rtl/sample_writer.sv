@@ -12,6 +12,7 @@ module sample_writer (
   input  logic        fill_half,
 
   output logic        write_valid,
+  output logic        write_next,      // write_valid of the next cycle
   output logic        write_half,
   output logic [6:0]  write_word,
   output logic [63:0] write_data,
@@ -103,11 +104,13 @@ module sample_writer (
   end
 
   // WORD REGISTER
+  assign write_next = complete | (write_valid & ~write_grant);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= complete | (write_valid & ~write_grant);
+      write_valid <= write_next;
     end
   end
 

@@ -6,11 +6,13 @@ module slot_port (
 
   // STREAM WRITERS (streams 2b and 2b+1)
   input  logic        even_valid,
+  input  logic        even_next,
   input  logic        even_half,
   input  logic [6:0]  even_word,
   input  logic [63:0] even_data,
   output logic        even_grant,
   input  logic        odd_valid,
+  input  logic        odd_next,
   input  logic        odd_half,
   input  logic [6:0]  odd_word,
   input  logic [63:0] odd_data,
@@ -19,6 +21,7 @@ module slot_port (
   // ENGINE REQUESTS
   input  logic        req_valid,
   output logic        req_ready,
+  output logic        ready_next,       // req_ready of the next cycle
   input  logic        req_write,
   input  logic        req_odd,          // stream bit 0
   input  logic        req_half,
@@ -47,6 +50,7 @@ module slot_port (
   assign even_grant    = even_valid;
   assign odd_grant     = odd_valid & ~even_valid;
   assign req_ready     = ~even_valid & ~odd_valid;
+  assign ready_next    = ~even_next & ~odd_next;
   assign engine_accept = req_valid & req_ready;
 
   // CLOCK GATE
