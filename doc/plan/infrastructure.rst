@@ -82,7 +82,12 @@ odd stream word                    written, an engine request waits
 engine request, no stream word     accepted (``req_ready`` high)
 =================================  =========================================
 
-``req_ready`` depends only on the writers' word registers. In the cycle
+``req_ready`` depends only on the writers' word registers. The engine
+rebuilds it one cycle ahead from the writers' next state in a register of
+its own, so the units take it from beside them rather than from the slot
+ports across the floorplan, and an assertion checks that the two agree in
+every cycle. That register runs on the free clock, because it must follow
+the writers whether or not the engine has work. In the cycle
 after acceptance the engine access is checked against the slot state of
 that cycle, and dropped when
 
