@@ -136,17 +136,33 @@ Self-tests
 ~~~~~~~~~~
 
 ``tests/model`` holds plain-assert tests that also run under pytest:
-``test_code.py`` and ``test_channel.py`` for the shared basics,
-``test_reference.py`` for the floating-point receiver, ``test_scenarios.py``
-for the purpose of each scenario (every message is a burst that was sent,
-most workload bursts decode, both bursts of ``collision_r3``, one message
-from ``repeat`` after at least two cancellations) and ``test_cases.py``,
-which regenerates the case files and compares them byte for byte.
+
+* ``test_code.py`` and ``test_channel.py`` for the shared basics
+* ``test_reference.py`` for the floating-point receiver
+* ``test_agreement.py`` for the unit models against the shared basics
+  (search on a clean burst, LLR signs and places from the demodulator,
+  decoder on encoder output, canceller residual)
+* ``test_scenarios.py`` for the purpose of each scenario (every message
+  is a burst that was sent, most workload bursts decode, both bursts of
+  ``collision_r3``, one message from ``repeat`` after at least two
+  cancellations)
+* ``test_cases.py``, which regenerates the case files and compares them
+  byte for byte
+
 ``tests/model/model.mk`` has the targets ``model-test`` (every self-test)
 and ``model-cases`` (regenerate the case files).
 
-``collision_r3`` fails at present: the demodulator decodes the 48 LSB
-burst under the 30 LSB one in about one phase draw of twenty, so the unit
-models give no message and run to the attempt limit. The case files keep
-the model's result, so the RTL comparison passes while the scenario's own
-check fails.
+Two checks fail at present. In ``test_agreement.py`` the demodulator's
+first write of an odd data symbol has the byte mask 0xFFFF00FF, which
+clears byte 2 where an earlier symbol has already put its second parity,
+so about a quarter of the second parities read as zero. The table in the
+demodulator section asks for 0xFF00FFFF. The RTL has the same mask, so
+the bench comparison passes, and the case files will change once both are
+corrected.
+
+In ``test_scenarios.py`` the demodulator decodes the 48 LSB burst of
+``collision_r3`` under the 30 LSB one in about one phase draw of twenty,
+so the unit models give no message and run to the attempt limit. The
+floating-point receiver decodes both bursts of the same samples. The case
+files keep the unit models' result, so the RTL comparison passes while the
+scenario's own check fails.
