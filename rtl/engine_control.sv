@@ -161,7 +161,7 @@ module engine_control (
   // CANDIDATE RECORDS
   // The decoding candidate's offset and estimates sit in registers of
   // their own, which drive the canceller and the header without a
-  // multiplexer; the speculative candidate's wait beside them.
+  // multiplexer. Those of the speculative candidate wait beside them.
   logic [7:0]  spare_offset;
   logic [7:0]  spare_amplitude;
   logic [15:0] spare_phase;
@@ -170,7 +170,7 @@ module engine_control (
   assign msg_slot      = slot_number_held;
   assign msg_offset    = cancel_offset;
   assign msg_amplitude = cancel_amplitude;
-  assign demod_buffer     = ~decode_buffer;
+  assign demod_buffer  = ~decode_buffer;
 
   // REPEAT TABLE
   // A pass is not sent again when its CRC and offset (within one sample)
@@ -246,7 +246,7 @@ module engine_control (
       abandoned       <= 1'b0;
 
       if (strobe) begin
-        // Abandon the slot at once; only the output FIFO keeps its messages.
+        // Abandon the slot at once; a message already in the output is sent.
         state        <= CONFIG;
         search_abort <= 1'b1;
         demod_abort  <= 1'b1;
