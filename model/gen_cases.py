@@ -123,7 +123,7 @@ def beat_lines(slots):
     return ["%08x" % beat for slot in slots for stream in range(channel.STREAMS) for beat in channel.stream_beats(slot[stream])]
 
 
-def figure_lines(scenario, config, results):
+def figure_lines(config, results):
     figures = [
         (len(results), "slots"),
         (config.enable, "CONTROL"),
@@ -152,8 +152,6 @@ def generate(factory, out, units, source):
     scenario = factory()
     slots = scenario.samples()
     write_lines(os.path.join(out, scenario.name + ".beats.hex"), "%s sample beats" % scenario.name, beat_lines(slots))
-    if units is None:
-        return None
 
     config = asmrx_model.Config(enable=1, threshold=scenario.threshold, attempt_limit=scenario.attempt_limit)
     results = asmrx_model.run(slots, [config] * len(slots), units)
@@ -161,43 +159,35 @@ def generate(factory, out, units, source):
     write_lines(os.path.join(out, scenario.name + ".messages.hex"), "%s expected message beats from %s" % (scenario.name, source),
                 messages)
     write_lines(os.path.join(out, scenario.name + ".figures.hex"), "%s expected figures from %s" % (scenario.name, source),
-                figure_lines(scenario, config, results))
+                figure_lines(config, results))
     return scenario, results
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--stimulus-only", action="store_true", help="write the sample beats only")
     parser.add_argument("--units", choices=["team", "reference"], default="team",
                         help="unit models for the expected files, or the floating-point reference receiver")
     parser.add_argument("--only", nargs="*", help="scenario names")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
-    kind = arguments.units
-    units = None
-    source = "the unit models"
-    if arguments.stimulus_only:
-        pass
-    elif kind == "reference":
+    if arguments.units == "reference":
         sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "model"))
         import reference_receiver
         units = reference_receiver.ReferenceUnits()
         source = "the floating-point reference receiver"
     else:
         units = asmrx_model.TeamUnits()
+        source = "the unit models"
 
     for factory in SCENARIOS:
         if arguments.only and factory.__name__ not in arguments.only:
             continue
-        outcome = generate(factory, arguments.out, units, source)
-        if outcome:
-            scenario, results = outcome
-            attempts = sum(r.attempts for r in results)
-            busy = sum(r.busy_cycles for r in results)
-            print("%-13s slots %d messages %3d attempts %4d busy cycles %8d" % (
-                scenario.name, len(results), sum(len(r.messages) for r in results), attempts, busy))
+        scenario, results = generate(factory, arguments.out, units, source)
+        print("%-13s slots %d messages %3d attempts %4d busy cycles %8d" % (
+            scenario.name, len(results), sum(len(r.messages) for r in results),
+            sum(r.attempts for r in results), sum(r.busy_cycles for r in results)))
 
 
 if __name__ == "__main__":
