@@ -85,7 +85,9 @@ file                    content
 Slot ``k`` of a case is filled while slot ``k - 1`` is processed, and a
 strobe after the last slot starts its processing. The figures assume that
 every slot is processed to the end before the next strobe and that
-``m_axis_tready`` and ``req_ready`` stay high.
+``m_axis_tready`` and ``req_ready`` stay high. Sample writes take the slot
+buffers ahead of the engine, so a slot processed while the next one fills
+can take a few more busy cycles than the model gives.
 
 Scenarios
 ~~~~~~~~~
