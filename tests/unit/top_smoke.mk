@@ -11,7 +11,8 @@ SMOKE_MEMORIES := \
 	$(SMOKE_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 SMOKE_SOURCES := tests/unit/top_smoke_tb.sv $(wildcard rtl/*.sv)
-SMOKE_RUNS    := +case=none +case=edge_offset +case=repeat
+SMOKE_RUNS    := +case=none +case=edge_offset +case=repeat +case=workload +case=collision_r3 \
+                 +case=noise_only +case=cancel_sweep +case=reset
 
 .PHONY: unit-top_smoke unit-top_smoke-verilator
 

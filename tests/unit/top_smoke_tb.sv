@@ -134,11 +134,12 @@ module top_smoke_tb;
 
   // SAMPLES
   // A counting pattern stands in for samples unless a case is named; a case
-  // gives the first slot's beats, the register settings and the messages.
-  logic [31:0] beats [8*256];
-  logic [31:0] figures [16];
+  // gives the first slot's beats, the register settings, its messages and
+  // its attempts and busy cycles.
+  logic [31:0] beats [16*8*256];        // up to 16 slots of a case
+  logic [31:0] figures [64];
   logic [31:0] expected [$];
-  logic [31:0] message_file [64];
+  logic [31:0] message_file [4096];
   string       case_name;
   bit          use_case;
 
@@ -151,7 +152,7 @@ module top_smoke_tb;
       $readmemh({"tests/cases/", case_name, ".beats.hex"}, beats);
       $readmemh({"tests/cases/", case_name, ".figures.hex"}, figures);
       $readmemh({"tests/cases/", case_name, ".messages.hex"}, message_file);
-      for (int i = 0; i < 5 * int'(figures[5]); i++) expected.push_back(message_file[i]);
+      for (int i = 0; i < 5 * int'(figures[10]); i++) expected.push_back(message_file[i]);
     end
   end
 
@@ -247,7 +248,9 @@ module top_smoke_tb;
       strobe();
       repeat (100) @(posedge clk);
       apb_read(STAT_ATTEMPTS, value);
-      $display("STAT_ATTEMPTS %0d, case %0d", value, figures[11]);
+      check("STAT_ATTEMPTS", value, figures[11]);
+      apb_read(STAT_BUSY, value);
+      check("STAT_BUSY", value, figures[12]);
       check("message beats", received.size(), expected.size());
       for (int i = 0; i < received.size() && i < expected.size(); i++) begin
         // The case's amplitude comes from a floating-point receiver.
