@@ -271,5 +271,8 @@ candidate, so the stand-ins check every word they read. Its runs are:
   messages seen.
 
 The top-level smoke test (``tests/unit/top_smoke_tb.sv``) builds the top
-with the real units and checks resets, the identity register, one slot
-with an overrun and the status counters.
+with the real units. One run checks resets, the identity register, a slot
+with an overrun and the status counters. The others feed the first slot of
+each scenario in ``tests/cases`` and compare the messages, the attempts and
+the busy cycles with the figures that the model (with ``model/engine.py``)
+gives for that slot.
