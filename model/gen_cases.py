@@ -168,6 +168,7 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--units", choices=["team", "reference"], default="team",
                         help="unit models for the expected files, or the floating-point reference receiver")
+    parser.add_argument("--lanes", type=int, default=16, help="SEARCH_LANES of the unit models")
     parser.add_argument("--only", nargs="*", help="scenario names")
     arguments = parser.parse_args()
 
@@ -178,8 +179,8 @@ def main():
         units = reference_receiver.ReferenceUnits()
         source = "the floating-point reference receiver"
     else:
-        units = asmrx_model.TeamUnits()
-        source = "the unit models"
+        units = asmrx_model.TeamUnits(arguments.lanes)
+        source = "the unit models with %d search lanes" % arguments.lanes
 
     for factory in SCENARIOS:
         if arguments.only and factory.__name__ not in arguments.only:

@@ -64,7 +64,9 @@ Case files
 ``python3 model/gen_cases.py --out tests/cases`` writes three files a
 scenario, which the testbench reads with ``$readmemh``, and regenerates
 them byte for byte. Each starts with a comment line that names the
-generator and the models behind the expectations.
+generator, the models behind the expectations and the lane count. The busy
+cycles follow ``SEARCH_LANES``, so the files must be regenerated with
+``--lanes`` when it changes from 16.
 
 ======================  ======================================================
 file                    content
