@@ -146,6 +146,7 @@ Self-tests
 * ``test_agreement.py`` for the unit models against the shared basics
   (search on a clean burst, LLR signs and places from the demodulator,
   decoder on encoder output, canceller residual)
+* ``test_engine.py`` for the engine schedule with scripted units
 * ``test_scenarios.py`` for the purpose of each scenario (every message
   is a burst that was sent, most workload bursts decode, both bursts of
   ``collision_r3``, one message from ``repeat`` after at least two
