@@ -116,7 +116,7 @@ def llr_writes(m, first, second):
         return [(m, byte[0] | (byte[1] << 8), 0x0000FFFF)]
     if m % 2 == 0:
         return [(m, byte[0] | (byte[1] << 8), 0xFFFFFFFF)]
-    return [(m, byte[0], 0xFFFF00FF), (code.PERMUTATION[m], byte[1] << 16, 0x00FF0000)]
+    return [(m, byte[0], 0xFF00FFFF), (code.PERMUTATION[m], byte[1] << 16, 0x00FF0000)]
 
 
 class Demodulation:

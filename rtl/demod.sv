@@ -577,7 +577,7 @@ module demod (
       end else begin
         llr_address <= data_symbol;
         llr_wdata   <= {24'd0, llr_i};
-        llr_wmask   <= 32'hFFFF00FF;
+        llr_wmask   <= 32'hFF00FFFF;
       end
     end else if (second_write) begin
       llr_address <= second_address;
