@@ -1,0 +1,77 @@
+GATE_BUILD     := build/gate
+GATE_SYNTH     ?= build/flow/synth/asmrx.v
+GATE_STITCHED  ?= build/flow/3_3_place.v
+GATE_CHAINS    ?= build/flow/scan_chains.txt
+GATE_RUN       := python3 tests/gate/run_check.py
+GATE_TIMEOUT   ?= 300
+
+GATE_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+GATE_MODELS := \
+	$(GATE_CELL_MODELS)/sg13g2_udp.v \
+	$(GATE_CELL_MODELS)/sg13g2_stdcell.v \
+	$(GATE_SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(GATE_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(GATE_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(GATE_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(GATE_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(GATE_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# The simulator's settings for netlists (cell models without their timing,
+# SRAM models in their functional view) come from the tools' make include.
+# Without them the checks cannot run, and so fail.
+ifdef SIM_GATE_FLAGS
+GATE_SIM = $(SIM) $(SIM_FLAGS) $(SIM_GATE_FLAGS) $(SIM_TOP)
+else
+GATE_SIM = false SIM_GATE_FLAGS is not defined
+endif
+
+.PHONY: gate gate-scan gate-xcheck gate-bad
+
+gate: gate-scan gate-xcheck
+
+# SCAN SHIFT
+# $(1) result folder, $(2) stitched netlist, $(3) chain description
+gate_scan = rm -rf $(1) && mkdir -p $(1) && \
+	$(GATE_RUN) run --name "chain description" --result $(1)/chains.result --require $(2) --require $(3) -- \
+		python3 tests/gate/scan_chains.py $(3) $(2) $(1)/scan_chain_map.sv && \
+	$(GATE_RUN) run --name "scan shift" --result $(1)/shift.result --timeout $(GATE_TIMEOUT) \
+		--require $(2) --require $(1)/scan_chain_map.sv -- \
+		$(GATE_SIM) scan_shift_tb $(1)/scan_chain_map.sv tests/gate/scan_shift_tb.sv $(2) $(GATE_MODELS) && \
+	$(GATE_RUN) total $(1)/chains.result $(1)/shift.result
+
+gate-scan:
+	$(call gate_scan,$(GATE_BUILD)/scan,$(GATE_STITCHED),$(GATE_CHAINS))
+
+# FOUR-STATE RESET
+# $(1) result file, $(2) netlist, $(3) name
+gate_xcheck = $(GATE_RUN) run --name "$(3)" --result $(1) --timeout $(GATE_TIMEOUT) --require $(2) -- \
+	$(GATE_SIM) xcheck_tb tests/gate/xcheck_tb.sv $(2) $(GATE_MODELS)
+
+gate-xcheck:
+	rm -rf $(GATE_BUILD)/xcheck && mkdir -p $(GATE_BUILD)/xcheck
+	$(call gate_xcheck,$(GATE_BUILD)/xcheck/synth.result,$(GATE_SYNTH),synthesized netlist)
+	$(call gate_xcheck,$(GATE_BUILD)/xcheck/stitched.result,$(GATE_STITCHED),stitched netlist)
+	$(GATE_RUN) total $(GATE_BUILD)/xcheck/synth.result $(GATE_BUILD)/xcheck/stitched.result
+
+# SPOILED INPUTS
+# Each check must fail, and for the planted reason, on a copy with one
+# fault: two links of chain 3 exchanged in the netlist, two neighbouring
+# flops of chain 5 exchanged in the description only, and the reset of the
+# m_axis_tvalid flop tied off.
+GATE_BAD := $(GATE_BUILD)/bad
+
+# $(1) output file, $(2) command, $(3) expected failure
+gate_must_fail = { $(2) ; } > $(1) 2>&1; status=$$?; cat $(1); \
+	test $$status -ne 0 && grep -q -E '$(3)' $(1)
+
+gate-bad:
+	test -n "$(SIM_GATE_FLAGS)"
+	rm -rf $(GATE_BAD) && mkdir -p $(GATE_BAD)
+	python3 tests/gate/spoil.py $(GATE_STITCHED) $(GATE_BAD)/links.v --chains $(GATE_CHAINS) --swap-links 3 100 700
+	python3 tests/gate/spoil.py $(GATE_CHAINS) $(GATE_BAD)/listed.txt --swap-listed 5 200 201
+	python3 tests/gate/spoil.py $(GATE_SYNTH) $(GATE_BAD)/reset.v --cut-reset m_axis_tvalid
+	$(call gate_must_fail,$(GATE_BAD)/links.out,$(call gate_scan,$(GATE_BAD)/links,$(GATE_BAD)/links.v,$(GATE_CHAINS)),FAIL chain 3: [0-9]+ wrong bits at scan_out)
+	$(call gate_must_fail,$(GATE_BAD)/listed.out,$(call gate_scan,$(GATE_BAD)/listed,$(GATE_STITCHED),$(GATE_BAD)/listed.txt),FAIL chain 5: flops out of order)
+	$(call gate_must_fail,$(GATE_BAD)/reset.out,$(call gate_xcheck,$(GATE_BAD)/reset.result,$(GATE_BAD)/reset.v,netlist with a reset cut) && $(GATE_RUN) total $(GATE_BAD)/reset.result,FAIL m_axis_tvalid unknown)
+	@echo "every spoiled input failed for its planted fault"

@@ -1,0 +1,198 @@
+// Four-state reset check of a gate-level netlist: control outputs known after reset.
+`timescale 1ns/1ps
+
+module xcheck_tb;
+
+  // CLOCKS
+  localparam real CLK_PERIOD_NS  = 8.333;
+  localparam real PCLK_PERIOD_NS = 20.0;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+  always #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+
+  // RESETS AT THEIR MINIMUM LENGTH
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int APB_RESET_CYCLES  = 8;
+
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // DESIGN PORTS
+  logic [255:0] s_axis_tdata = '0;
+  logic [7:0]   s_axis_tvalid = '0;
+  logic [7:0]   s_axis_tready;
+  logic         slot_strobe = 1'b0;
+  logic [31:0]  m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready = 1'b1;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  asmrx dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .slot_strobe   (slot_strobe),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // CONTROL OUTPUTS
+  localparam int CONTROLS = 21;
+
+  logic [CONTROLS-1:0] control;
+  string               control_name [CONTROLS];
+  int                  unknown_count [CONTROLS];
+  logic                watching = 1'b0;
+
+  assign control = {scan_out, irq, apb_pslverr, apb_pready, m_axis_tlast, m_axis_tvalid, s_axis_tready};
+
+  initial begin
+    for (int i = 0; i < 8; i++) begin
+      control_name[i] = $sformatf("s_axis_tready[%0d]", i);
+      control_name[13 + i] = $sformatf("scan_out[%0d]", i);
+    end
+    control_name[8]  = "m_axis_tvalid";
+    control_name[9]  = "m_axis_tlast";
+    control_name[10] = "apb_pready";
+    control_name[11] = "apb_pslverr";
+    control_name[12] = "irq";
+  end
+
+  // Outputs are sampled on the falling edge of either clock, away from the
+  // rising edges that launch them.
+  always @(negedge clk or negedge pclk) begin
+    if (watching) begin
+      for (int i = 0; i < CONTROLS; i++) begin
+        if ($isunknown(control[i])) begin
+          if (unknown_count[i] == 0) begin
+            $display("%t: %s is %b", $realtime, control_name[i], control[i]);
+          end
+          unknown_count[i]++;
+        end
+      end
+    end
+  end
+
+  // CHECK RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("FAIL %s", what);
+    end
+  endtask
+
+  // APB READ
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    @(posedge pclk);
+    apb_paddr <= address;
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    @(posedge pclk);
+    data = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // SEQUENCE
+  localparam logic [11:0] MAPPED [12] = '{
+    12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
+    12'h018, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030
+  };
+
+  logic [31:0] data;
+  logic        error;
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+
+    // Both resets are asserted at time 0, when every register and latch is
+    // still unknown, and each is released after exactly its minimum length.
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #1 rst_n = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        #1 presetn = 1'b1;
+      end
+    join
+
+    // A reset ends at the second rising edge of its clock after the pin rises.
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge pclk);
+    watching = 1'b1;
+    $display("%t: both resets ended", $realtime);
+
+    // Idle, then a read of every mapped register
+    repeat (64) @(posedge clk);
+    foreach (MAPPED[i]) begin
+      apb_read(MAPPED[i], data, error);
+      check(!$isunknown(data) && error === 1'b0, $sformatf("read of 0x%03h gives data %h, error %b", MAPPED[i], data, error));
+    end
+    apb_read(12'h000, data, error);
+    check(data[31:8] === 24'h415301, $sformatf("ID reads %h", data));
+    $display("%t: ID reads %h", $realtime, data);
+
+    // A slot strobe with the engine disabled starts both transfers between
+    // the clocks, and the status registers are read once they have crossed.
+    @(posedge clk);
+    slot_strobe <= 1'b1;
+    @(posedge clk);
+    slot_strobe <= 1'b0;
+    repeat (96) @(posedge clk);
+    foreach (MAPPED[i]) begin
+      apb_read(MAPPED[i], data, error);
+      check(!$isunknown(data) && error === 1'b0, $sformatf("read of 0x%03h after a strobe gives data %h, error %b", MAPPED[i], data, error));
+    end
+    repeat (32) @(posedge clk);
+
+    watching = 1'b0;
+    for (int i = 0; i < CONTROLS; i++) begin
+      check(unknown_count[i] == 0, $sformatf("%s unknown in %0d samples after reset", control_name[i], unknown_count[i]));
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
