@@ -250,6 +250,30 @@ module              gate enabled while
 The pin registers of the samples, the strobe and ``s_axis_tready`` run on
 the free clock, since their only enable would be the pin itself.
 
+Size and timing
+^^^^^^^^^^^^^^^
+
+Synthesis of each module alone at the slow corner (1.08 V, 125 C) with a
+clock of 8.333 ns and ideal wires gives the figures below. They are
+estimates before placement.
+
+==================  =========  ======  =========  =============================
+module              instances  cells   registers  worst slack (ns)
+==================  =========  ======  =========  =============================
+``sample_writer``   8          446     150        5.37
+``slot_control``    1          786     162        1.50 (strobe counter)
+``slot_port``       4          558     81         5.06
+``engine_control``  1          2,177   445        3.33 (repeat comparison)
+``message_out``     1          769     194        6.04
+==================  =========  ======  =========  =============================
+
+That is about 9,500 cells for the data path. In synthesis of the whole top
+with wires estimated from the area, the worst path that ends in these
+modules has 1.19 ns to spare: ``m_axis_tready``, with its 4.2 ns input
+budget, to the enables of the output registers. The longest path that
+starts in them ends in the canceller, from the engine's argument registers
+into the remodulator's phase arithmetic.
+
 Verification
 ^^^^^^^^^^^^
 
