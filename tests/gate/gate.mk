@@ -41,18 +41,26 @@ gate_scan = rm -rf $(1) && mkdir -p $(1) && \
 	$(GATE_RUN) total $(1)/chains.result $(1)/shift.result
 
 gate-scan:
-	$(call gate_scan,$(GATE_BUILD)/scan,$(GATE_STITCHED),$(GATE_CHAINS))
+	@$(call gate_scan,$(GATE_BUILD)/scan,$(GATE_STITCHED),$(GATE_CHAINS))
 
 # FOUR-STATE RESET
-# $(1) result file, $(2) netlist, $(3) name
+# Each netlist runs with both resets asserted at time 0, and with either one
+# asserted 100 ns later so that it is released after the other.
+GATE_RESET_ORDERS := together apb_later core_later
+gate_reset_together  :=
+gate_reset_apb_later := +apb_reset_delay_ns=100
+gate_reset_core_later := +core_reset_delay_ns=100
+
+# $(1) result file, $(2) netlist, $(3) name, $(4) plusargs
 gate_xcheck = $(GATE_RUN) run --name "$(3)" --result $(1) --timeout $(GATE_TIMEOUT) --require $(2) -- \
-	$(GATE_SIM) xcheck_tb tests/gate/xcheck_tb.sv $(2) $(GATE_MODELS)
+	$(GATE_SIM) xcheck_tb $(4) tests/gate/xcheck_tb.sv $(2) $(GATE_MODELS)
 
 gate-xcheck:
 	rm -rf $(GATE_BUILD)/xcheck && mkdir -p $(GATE_BUILD)/xcheck
-	$(call gate_xcheck,$(GATE_BUILD)/xcheck/synth.result,$(GATE_SYNTH),synthesized netlist)
-	$(call gate_xcheck,$(GATE_BUILD)/xcheck/stitched.result,$(GATE_STITCHED),stitched netlist)
-	$(GATE_RUN) total $(GATE_BUILD)/xcheck/synth.result $(GATE_BUILD)/xcheck/stitched.result
+	@$(foreach order,$(GATE_RESET_ORDERS),\
+	  $(call gate_xcheck,$(GATE_BUILD)/xcheck/synth_$(order).result,$(GATE_SYNTH),synthesized netlist ($(order)),$(gate_reset_$(order))) && \
+	  $(call gate_xcheck,$(GATE_BUILD)/xcheck/stitched_$(order).result,$(GATE_STITCHED),stitched netlist ($(order)),$(gate_reset_$(order))) && ) true
+	@$(GATE_RUN) total $(foreach order,$(GATE_RESET_ORDERS),$(GATE_BUILD)/xcheck/synth_$(order).result $(GATE_BUILD)/xcheck/stitched_$(order).result)
 
 # SPOILED INPUTS
 # Each check must fail, and for the planted reason, on a copy with one
@@ -66,12 +74,11 @@ gate_must_fail = { $(2) ; } > $(1) 2>&1; status=$$?; cat $(1); \
 	test $$status -ne 0 && grep -q -E '$(3)' $(1)
 
 gate-bad:
-	test -n "$(SIM_GATE_FLAGS)"
 	rm -rf $(GATE_BAD) && mkdir -p $(GATE_BAD)
 	python3 tests/gate/spoil.py $(GATE_STITCHED) $(GATE_BAD)/links.v --chains $(GATE_CHAINS) --swap-links 3 100 700
 	python3 tests/gate/spoil.py $(GATE_CHAINS) $(GATE_BAD)/listed.txt --swap-listed 5 200 201
 	python3 tests/gate/spoil.py $(GATE_SYNTH) $(GATE_BAD)/reset.v --cut-reset m_axis_tvalid
-	$(call gate_must_fail,$(GATE_BAD)/links.out,$(call gate_scan,$(GATE_BAD)/links,$(GATE_BAD)/links.v,$(GATE_CHAINS)),FAIL chain 3: [0-9]+ wrong bits at scan_out)
-	$(call gate_must_fail,$(GATE_BAD)/listed.out,$(call gate_scan,$(GATE_BAD)/listed,$(GATE_STITCHED),$(GATE_BAD)/listed.txt),FAIL chain 5: flops out of order)
-	$(call gate_must_fail,$(GATE_BAD)/reset.out,$(call gate_xcheck,$(GATE_BAD)/reset.result,$(GATE_BAD)/reset.v,netlist with a reset cut) && $(GATE_RUN) total $(GATE_BAD)/reset.result,FAIL m_axis_tvalid unknown)
+	@$(call gate_must_fail,$(GATE_BAD)/links.out,$(call gate_scan,$(GATE_BAD)/links,$(GATE_BAD)/links.v,$(GATE_CHAINS)),FAIL chain 3: [0-9]+ wrong bits at scan_out)
+	@$(call gate_must_fail,$(GATE_BAD)/listed.out,$(call gate_scan,$(GATE_BAD)/listed,$(GATE_STITCHED),$(GATE_BAD)/listed.txt),FAIL chain 5: flops out of order)
+	@$(call gate_must_fail,$(GATE_BAD)/reset.out,$(call gate_xcheck,$(GATE_BAD)/reset.result,$(GATE_BAD)/reset.v,netlist with a reset cut) && $(GATE_RUN) total $(GATE_BAD)/reset.result,FAIL m_axis_tvalid unknown)
 	@echo "every spoiled input failed for its planted fault"

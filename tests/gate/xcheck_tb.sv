@@ -17,8 +17,13 @@ module xcheck_tb;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int APB_RESET_CYCLES  = 8;
 
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  // Each reset pin may be asserted later than time 0 (plusargs
+  // core_reset_delay_ns and apb_reset_delay_ns), so that either domain can
+  // leave reset while the other still holds unknown state.
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  int   core_reset_delay_ns = 0;
+  int   apb_reset_delay_ns = 0;
 
   // DESIGN PORTS
   logic [255:0] s_axis_tdata = '0;
@@ -145,16 +150,19 @@ module xcheck_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
 
-    // Both resets are asserted at time 0, when every register and latch is
-    // still unknown, and each is released after exactly its minimum length.
+    // Every register and latch starts unknown. Each reset is held for
+    // exactly its minimum length.
+    void'($value$plusargs("core_reset_delay_ns=%d", core_reset_delay_ns));
+    void'($value$plusargs("apb_reset_delay_ns=%d", apb_reset_delay_ns));
+    $display("core reset from %0d ns, APB reset from %0d ns", core_reset_delay_ns, apb_reset_delay_ns);
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        #1 rst_n = 1'b1;
+        #(core_reset_delay_ns) rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * CLK_PERIOD_NS) rst_n = 1'b1;
       end
       begin
-        repeat (APB_RESET_CYCLES) @(posedge pclk);
-        #1 presetn = 1'b1;
+        #(apb_reset_delay_ns) presetn = 1'b0;
+        #(APB_RESET_CYCLES * PCLK_PERIOD_NS) presetn = 1'b1;
       end
     join
 
