@@ -96,6 +96,26 @@ proc output_net {inst} {
   return $net
 }
 
+# The constant that synthesis drove to a scan output, through port buffers
+# and a tie cell, goes once nothing reads it.
+proc remove_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs { remove_unread $input }
+}
+
 # An AND gate of the scan enable and a net, placed 20 um inside the die
 # from the pin; it drives a new net, which it returns.
 proc scan_gate {port name net} {
@@ -142,25 +162,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set constant [$scan_out getNet]
   $scan_out disconnect
+  remove_unread $constant
   set gated [scan_gate $scan_out "scan_out_gate_$chain" $net]
   $scan_out connect $gated
   puts $report "chain $chain [dict get $domain_of [lindex $members 0]] [llength $members] [lmap inst $members { $inst getName }]"
 }
 close $report
 
-# Tie cells that drove the scan outputs are left without loads.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] == 1)} {
-      set net [$iterm getNet]
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} { odb::dbNet_destroy $net }
-      break
-    }
-  }
-}
 puts "scan: [llength $flops] flops in 8 chains of [lmap members $chains { llength $members }]"
 
 save_stage 3_2_scan_stitch

@@ -1,0 +1,194 @@
+Physical design
+---------------
+
+The block is one flat layout in IHP SG13G2: a 2,160 x 1,440 um rectangle
+with nine SRAMs, standard cells on Metal1 to Metal5 and a power grid on
+Metal1, Metal5 and TopMetal1. The flow is our own Tcl, one script a stage
+under ``flow/``, each stage saving a database and a DEF. The stages are
+synthesis, floorplan, scan flop swap, pins, power grid, global placement,
+scan stitching and placement repair. Clock tree, routing and finishing
+follow the same pattern.
+
+Outline
+~~~~~~~
+
+The outline follows from the utilization target, counted as standard cells
+and macros over the core less the keep-out:
+
+* Macros: 4 x 150,102 + 2 x 49,488 + 57,521 + 2 x 50,489 = 857,888 um2.
+* Cells: 0.65 mm2 planned after scan, clock tree and repair.
+* Core less keep-out: (0.858 + 0.65) / 0.53 = 2.85 mm2.
+* The keep-out is a quarter of the width by a third of the height, a
+  twelfth of the outline, so the outline is 2.85 x 12 / 11 = 3.1 mm2.
+* At 1.5:1 that is 2,160 x 1,440 um. The core sits 10 um inside the die on
+  the site grid (10.08 um west and east, 11.34 um south and north).
+
+The keep-out covers x >= 1,620 um and y >= 960 um of the die. It holds the
+chip's process and temperature monitor, so it has no rows, no cells, no
+pins and no grid, and every layer from Metal1 to TopMetal2 carries a
+blockage over it.
+
+The first placement of the full RTL measured 980,000 um2 of cells before
+the clock tree, against the 0.65 mm2 planned, which gives 66% utilization.
+The RTL then had 48,000 cells before the search lane count was set. The
+outline will be derived again from the placed area once the lane count is
+fixed, and frozen with the RTL.
+
+Macros
+~~~~~~
+
+Every SRAM has all its signal pins on Metal2 along the bottom edge of the
+master, and obstructions on Metal1 to Metal4. The macros therefore stand in
+facing pairs, R0 or MX only, with their pin edges on a shared channel of
+standard cells that holds the logic reading them.
+
+=====================  ======  =====================  ====================
+instance               orient  lower-left (um)        faces
+=====================  ======  =====================  ====================
+``u_slot_buffer_0``    MX      60.0, 49.1             channel A
+``u_slot_buffer_1``    R0      60.0, 385.6            channel A
+``u_slot_buffer_2``    MX      60.0, 582.1            channel B
+``u_slot_buffer_3``    R0      60.0, 914.8            channel B
+``u_state_metric_0``   MX      914.9, 124.7           channel C
+``u_extrinsic``        MX      1,729.9, 52.9          channel C
+``u_state_metric_1``   R0      914.9, 332.6           channel C
+``u_llr_buffer_0``     MX      1,733.3, 442.3         LLR channel
+``u_llr_buffer_1``     R0      1,733.3, 703.1         LLR channel
+=====================  ======  =====================  ====================
+
+The floorplan script finds each SRAM by its master and the end of its
+instance path, so the decoder's memories are found wherever the decoder's
+hierarchy puts them. The placement follows the data flow:
+
+* The west column holds the slot buffers. Samples enter on the west edge,
+  and the sample writers, slot ports and the canceller's read-modify-write
+  sit in channels A and B (145 and 141 um between pin edges). A 48 um strip
+  between the west edge and the column holds the input registers.
+* The SISO cluster sits in the south-east. Window 0 and the extrinsic
+  memory share a pin edge at y = 189 um, and window 1 faces them across
+  channel C (143 um), which holds both recursions, the branch store, the
+  interleaver and the CRC.
+* The LLR buffers sit flush with the east core edge above the cluster and
+  face the LLR channel (142 um), which opens west towards the demodulator.
+* The centre, x 850 to 1,720 um, holds the search lanes beside the mouths
+  of channels A and B, and the demodulator beside the LLR channel.
+* The north-west strip above the column holds the APB registers,
+  synchronizers, reset and test control under the north pins.
+
+Each channel is nominal 140 to 150 um and comes out a few rows wider,
+because each macro is moved by whole rows until the Metal5 straps cross its
+supply pins (see Power grid). A channel is never narrower than 130 um. The
+east macros are flush with the core edge, and rows narrower than 30 um are
+removed, so no sliver of rows is left without a strap of each net.
+
+Pins
+~~~~
+
+===========================  ======  ===========================================
+ports                        edge    place
+===========================  ======  ===========================================
+``s_axis_*`` streams 0 to 3  west    beside slot buffers 0 and 1, 128 um a stream
+``s_axis_*`` streams 4 to 7  west    beside slot buffers 2 and 3
+``m_axis_*``                 south   between slot buffer 0 and window 0
+APB, ``pclk``, ``presetn``,  north   x 60 to 760 um, over the APB registers
+``irq``
+``clk``, ``rst_n``,          north   x 800 to 1,560 um, west of the keep-out
+``slot_strobe``, scan
+===========================  ======  ===========================================
+
+Each stream's valid, ready and 32 data pins lie together, data bits in
+order. Pins are on Metal3 on the west edge and Metal2 on the north and south
+edges, at least two tracks apart.
+
+Power grid
+~~~~~~~~~~
+
+==================  ==========  ===========  =========  ==================
+layer               direction   width (um)   pitch      use
+==================  ==========  ===========  =========  ==================
+Metal1              east-west   0.44         3.78 row   cell rails
+Metal5              east-west   2.2          52.92      straps over all
+TopMetal1           north-south 5.0          75.6       straps, block pins
+==================  ==========  ===========  =========  ==================
+
+The rails are stacked straight up to TopMetal1, and Metal5 ties TopMetal1 to
+the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal1
+straps are the block's supply pins, so the chip joins them from TopMetal2,
+which carries nothing of the block. There is no ring.
+
+Metal5 runs parallel to the rails, so a strap over a rail of the other net
+would cut that rail's via stacks. Each strap is therefore centred on a rail
+of its own net: VSS rails lie on even row boundaries, the VDD strap three
+rows above the core edge, the pitch is 14 rows and the VSS strap lies 7
+rows above the VDD strap. An SRAM's ``VDD!`` pins cover the lower 38.8 um
+of the master and ``VDDARRAY!`` starts at 45.5 um (53.4 um on the two-port
+memory), so a 64 um window can miss a strap. The floorplan moves each macro
+by whole rows until a VDD strap crosses the master 6 to 10 um above its pin
+edge, and the next VDD strap then crosses ``VDDARRAY!``.
+
+We size the grid for the 3% static drop per rail (36 mV at 1.2 V) with
+100 mW of total power, 83 mA, of which about 60% flows through the cells:
+
+* Rails: 0.307 ohm/um, about 0.11 uA/um of load, fed from both ends every
+  75.6 um: I R L^2 / 8 = 0.02 mV.
+* Rail via stacks: about 8 uA each through 0.8 ohm: under 0.01 mV.
+* TopMetal1: 0.0042 ohm/um, 28 straps a net carrying 3 mA each over
+  1,414 um. Fed from one end only, I R L^2 / 2 = 9 mV (0.7%); fed by the
+  chip's straps along their length it is well under 1 mV.
+* SRAMs: about 5 mA each, shared by ten or more Metal4 to Metal5 crossings,
+  each at most 38 um from a TopMetal1 strap of its net: about 0.5 mV.
+
+The sum stays under 1% even when each strap is fed from one end. The Metal5
+straps take 8% of Metal5, which leaves the rest to signals over the macros,
+and TopMetal1 takes 13% of its layer.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The core clock is 8.333 ns at the slow corner (1.08 V, 125 C) with 250 ps
+of setup uncertainty and 5% derate on cells and nets, early and late. Hold
+is checked at the fast corner with 50 ps.
+
+==========================  ========  =========  ==============================
+interface                   budget    clock      left inside the block
+==========================  ========  =========  ==============================
+samples in                  3.3 ns    clk        4.6 ns to the pin register
+``s_axis_tready`` out       3.3 ns    clk        4.6 ns from the register
+slot strobe in              4.5 ns    clk        3.4 ns
+messages out, ready in      4.2 ns    clk        3.7 ns
+APB in and out, ``irq``     9 ns      pclk       10.6 ns of a 20 ns period
+scan in and out (shift)     10 ns     both       29.6 ns of a 40 ns period
+==========================  ========  =========  ==============================
+
+Budgets count from the mean clock arrival at the registers, so the port
+registers must sit within 300 ps of the mean arrival. The SRAM read paths
+bind: the 512x64 clock-to-output is 6.42 to 6.59 ns at the slow corner,
+which with the derate and uncertainty leaves about 1 ns, so every read bus
+goes straight into a register at the macro pins. The crossings between
+``clk`` and ``pclk`` are bounded to 8.333 ns with ``set_max_delay
+-ignore_clock_latency`` and have no hold check. The reset pins have the
+same bound.
+
+Clock tree
+~~~~~~~~~~
+
+The Liberty fanout limit of 8 holds on clocks too, so leaves take clusters
+of 8 at most. About 8,600 flops give five levels of buffers under the clock
+gates, and a latency near 1 ns at the slow corner. The SRAM clock pins may
+lead the register tree by up to 0.5 ns, because their address and write
+paths have several nanoseconds to spare while the read path has about 1 ns.
+The tree builder's skew is bounded explicitly, because it otherwise spends
+skew on timing.
+
+Scan
+~~~~
+
+Every flop is swapped to its scan twin (``sg13g2_sdfrbpq_1`` and the
+others) after the floorplan, with ``SCE`` on ``scan_en``. After global
+placement the flops are stitched by location into 8 chains: chains 0 to 6
+on ``clk`` (about 1,180 flops each at the first placement) and chain 7 on
+``pclk`` (about 330). Each chain takes a run of a serpentine order in 60 um
+bands, and a chain that would end on a synchronizer's first stage has that
+flop moved one place earlier. Each scan input and output passes an AND gate
+with ``scan_en`` at its pin, so functional mode sees constants at both ends
+of every chain.
