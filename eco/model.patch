@@ -1,7 +1,7 @@
 diff --git a/model/asmrx_model.py b/model/asmrx_model.py
 --- a/model/asmrx_model.py
 +++ b/model/asmrx_model.py
-@@ -37,9 +37,10 @@ class Config:
+@@ -30,9 +30,10 @@ class Config:
      attempt_limit: int = 44
      proportional: int = 3
      integral: int = 6
@@ -13,7 +13,7 @@ diff --git a/model/asmrx_model.py b/model/asmrx_model.py
  
  
  @dataclass
-@@ -91,7 +92,7 @@ class TeamUnits:
+@@ -77,7 +78,7 @@ class TeamUnits:
  
      def demodulate(self, samples, offset, frequency, config):
          result = self.demod_model.demodulate(channel.stream_words(samples), offset, frequency,

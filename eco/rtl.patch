@@ -105,7 +105,7 @@ diff --git a/rtl/apb_regs_core.sv b/rtl/apb_regs_core.sv
 diff --git a/rtl/asmrx.sv b/rtl/asmrx.sv
 --- a/rtl/asmrx.sv
 +++ b/rtl/asmrx.sv
-@@ -209,6 +209,7 @@ module asmrx #(
+@@ -215,6 +215,7 @@ module asmrx #(
    logic [7:0]  cfg_attempt_limit;
    logic [2:0]  cfg_kp_select;
    logic [2:0]  cfg_ki_select;
@@ -113,7 +113,7 @@ diff --git a/rtl/asmrx.sv b/rtl/asmrx.sv
    logic        message_sent;
    logic        abandoned;
    logic [31:0] stat_messages;
-@@ -241,6 +242,7 @@ module asmrx #(
+@@ -247,6 +248,7 @@ module asmrx #(
      .cfg_attempt_limit (cfg_attempt_limit),
      .cfg_kp_select     (cfg_kp_select),
      .cfg_ki_select     (cfg_ki_select),
@@ -121,7 +121,7 @@ diff --git a/rtl/asmrx.sv b/rtl/asmrx.sv
      .event_message     (message_sent),
      .event_overrun     (|overrun),
      .event_abandoned   (abandoned),
-@@ -470,6 +472,7 @@ module asmrx #(
+@@ -477,6 +479,7 @@ module asmrx #(
      .freq          (demod_freq),
      .kp_select     (cfg_kp_select),
      .ki_select     (cfg_ki_select),

@@ -1,0 +1,271 @@
+// Top-level test of the gain drop: LOOP count through the snapshot to the carrier loop, and the slot's messages.
+`timescale 1ns/1ps
+
+module gain_drop_top_tb;
+
+  localparam int  SEARCH_LANES = 16;
+  localparam real CLK_PERIOD   = 8.333;
+  localparam real PCLK_PERIOD  = 20.0;
+
+  localparam logic [11:0] CONTROL        = 12'h004;
+  localparam logic [11:0] THRESHOLD      = 12'h008;
+  localparam logic [11:0] ATTEMPT_LIMIT  = 12'h00C;
+  localparam logic [11:0] LOOP           = 12'h010;
+  localparam logic [11:0] STAT_MESSAGES  = 12'h020;
+  localparam logic [11:0] STAT_ATTEMPTS  = 12'h024;
+  localparam logic [11:0] STAT_BUSY      = 12'h030;
+
+  // CLOCKS
+  logic clk  = 1'b0;
+  logic pclk = 1'b0;
+
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+
+  initial begin
+    #3.1;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // DESIGN
+  logic         rst_n         = 1'b0;
+  logic         presetn       = 1'b0;
+  logic [255:0] s_axis_tdata  = '0;
+  logic [7:0]   s_axis_tvalid = '0;
+  logic [7:0]   s_axis_tready;
+  logic         slot_strobe   = 1'b0;
+  logic [31:0]  m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic [11:0]  apb_paddr     = '0;
+  logic         apb_psel      = 1'b0;
+  logic         apb_penable   = 1'b0;
+  logic         apb_pwrite    = 1'b0;
+  logic [31:0]  apb_pwdata    = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  asmrx #(
+    .SEARCH_LANES (SEARCH_LANES)
+  ) dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .slot_strobe   (slot_strobe),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (1'b1),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // CHECKS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen === expected) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("MISS %s: seen %08h, expected %08h", what, seen, expected);
+    end
+  endtask
+
+  // APB
+  // Inputs change 1 ns after the edge, so that no gated register sees them
+  // at the edge itself.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    @(posedge pclk);
+    #1;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    apb_pwrite  <= write;
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    @(posedge pclk);
+    #1;
+    apb_penable <= 1'b1;
+    @(posedge pclk);
+    #1;
+    read_data = apb_prdata;
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    apb_transfer(1'b1, address, data, unused);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_transfer(1'b0, address, 32'd0, data);
+  endtask
+
+  // CASE FILES
+  logic [31:0] beats [8*256];
+  logic [31:0] figures [64];
+  logic [31:0] message_file [1024];
+  logic [31:0] expected [$];
+  string       case_name;
+  int          drop_count;
+
+  // GAIN-DROP MONITOR
+  // At every update of the tracking pass the drop must follow the count
+  // that the core took with the snapshot; a demodulation that ends with
+  // done must have dropped exactly from symbol 32 + count on.
+  bit monitoring = 1'b0;
+  int updates;
+  int dropped;
+  int finished_runs = 0;
+  int dropped_runs = 0;
+  bit expected_drop;
+
+  always @(posedge clk) begin
+    if (monitoring) begin
+      if (dut.u_demod.start) begin
+        updates = 0;
+        dropped = 0;
+      end
+      if (dut.u_demod.update) begin
+        expected_drop = (drop_count != 0) && (int'(dut.u_demod.symbol) >= 32 + drop_count);
+        updates++;
+        dropped += int'(dut.u_demod.u_carrier_loop.gain_drop);
+        if (dut.u_demod.drop_count !== 5'(drop_count)) begin
+          check("count at the demodulator", {27'd0, dut.u_demod.drop_count}, drop_count);
+        end
+        if (dut.u_demod.u_carrier_loop.gain_drop !== expected_drop) begin
+          check($sformatf("gain drop at symbol %0d", dut.u_demod.symbol), {31'd0, dut.u_demod.u_carrier_loop.gain_drop},
+                {31'd0, expected_drop});
+        end
+      end
+      if (dut.u_demod.done) begin
+        finished_runs++;
+        check("tracking updates of a demodulation", updates, 184);
+        check("dropped updates of a demodulation", dropped, (drop_count == 0) ? 0 : 152 - drop_count);
+        dropped_runs += (dropped != 0);
+      end
+    end
+  end
+
+  // MESSAGES
+  logic [31:0] received [$];
+
+  always @(posedge clk) begin
+    if (m_axis_tvalid) begin
+      received.push_back(m_axis_tdata);
+    end
+  end
+
+  // SEQUENCE
+  logic [31:0] value;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      $display("BENCH FAIL");
+      $fatal(1, "no +case given");
+    end
+    $readmemh({"tests/cases/", case_name, ".beats.hex"}, beats);
+    $readmemh({"tests/cases/", case_name, ".figures.hex"}, figures);
+    $readmemh({"tests/cases/", case_name, ".messages.hex"}, message_file);
+    for (int i = 0; i < 5 * int'(figures[10]); i++) begin
+      expected.push_back(message_file[i]);
+    end
+    drop_count = int'(figures[4][12:8]);
+
+    repeat (20) @(posedge clk);
+    #1;
+    rst_n   <= 1'b1;
+    presetn <= 1'b1;
+    repeat (20) @(posedge clk);
+
+    apb_write(CONTROL, figures[1]);
+    apb_write(THRESHOLD, figures[2]);
+    apb_write(ATTEMPT_LIMIT, figures[3]);
+    apb_write(LOOP, figures[4]);
+    apb_read(LOOP, value);
+    check("LOOP read back", value, figures[4]);
+
+    for (int b = 0; b < 256; b++) begin
+      @(posedge clk);
+      #1;
+      for (int s = 0; s < 8; s++) begin
+        s_axis_tvalid[s]         <= 1'b1;
+        s_axis_tdata[32*s +: 32] <= beats[256*s + b];
+      end
+    end
+    @(posedge clk);
+    #1;
+    s_axis_tvalid <= '0;
+
+    // This strobe ends the filling, and its snapshot brings the count.
+    monitoring = 1'b1;
+    @(posedge clk);
+    #1;
+    slot_strobe <= 1'b1;
+    @(posedge clk);
+    #1;
+    slot_strobe <= 1'b0;
+    repeat (50) @(posedge clk);
+    check("count in the core snapshot", {27'd0, dut.u_apb_regs.cfg_drop_count}, drop_count);
+    repeat (int'(figures[12]) + 450) @(posedge clk);
+    monitoring = 1'b0;
+    @(posedge clk);
+    #1;
+    slot_strobe <= 1'b1;
+    @(posedge clk);
+    #1;
+    slot_strobe <= 1'b0;
+    repeat (100) @(posedge clk);
+
+    apb_read(STAT_ATTEMPTS, value);
+    check("STAT_ATTEMPTS", value, figures[11]);
+    apb_read(STAT_BUSY, value);
+    check("STAT_BUSY", value, figures[12]);
+    apb_read(STAT_MESSAGES, value);
+    check("STAT_MESSAGES", value, figures[10]);
+    check("message beats", received.size(), expected.size());
+    for (int i = 0; i < received.size() && i < expected.size(); i++) begin
+      check($sformatf("message %0d beat %0d", i / 5, i % 5), received[i], expected[i]);
+    end
+    check("demodulations ending with done", finished_runs > 0, 1);
+    check("demodulations with a drop", dropped_runs, (drop_count == 0) ? 0 : finished_runs);
+
+    $display("%s: count %0d, %0d demodulations, %0d messages, %0d passed, %0d failed",
+             case_name, drop_count, finished_runs, received.size() / 5, passed, failed);
+    if (failed != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "gain-drop test failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #20ms;
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+endmodule
