@@ -1,0 +1,189 @@
+Gate-level checks
+=================
+
+ASMRX is one flat block with 9,525 flops, all of them scan flops after the
+floorplan, in eight chains: chains 0 to 6 on ``clk`` and chain 7 on
+``pclk``. The sign-off command runs the testbench on the synthesized and
+the final netlist from two-state random and all-ones starts, proves the
+netlists equal, and times every mode. It does not shift the chains, and it
+never starts a netlist from unknown state. We cover both with our own
+simulations of the netlists, under ``tests/gate``.
+
+Both checks run the netlists with the kit's cell models, without their
+timing, and the SRAM models in their functional view. The simulator is
+four-state, so a flop that no reset or shift reaches stays unknown and
+shows as such at the outputs.
+
+=================  ==============================  ===================================
+make target        netlist                         passes when
+=================  ==============================  ===================================
+``gate-scan``      stitched netlist and its chain  every chain shifts whole, in the
+                   description                     described order, on its own clock
+``gate-xcheck``    synthesized netlist and         no one-bit output is unknown after
+                   stitched netlist                both resets, and every register
+                                                   reads back known
+``gate-bad``       spoiled copies of both          each check fails on its planted
+                                                   fault
+=================  ==============================  ===================================
+
+Each target prints a ``N passed, N failed`` line and exits non-zero on a
+failure. A missing netlist or chain description, a simulator that does not
+start, a run without a result line or a run past 300 s counts as a
+failure. The simulator's settings for netlists come from the tools' make
+include, and the checks fail while those settings are missing.
+
+The stitched netlist is the one that placement writes after stitching and
+repair (``build/flow/3_3_place.v``). The stitching step writes no netlist
+of its own, and the repaired one is what the later stages start from. Once
+the flow writes a routed netlist, ``GATE_STITCHED`` should point at it.
+
+Scan shift
+----------
+
+The chain description lists each chain's flops from ``scan_in`` to
+``scan_out``. A script first holds it against the netlist:
+
+* there are eight chains, 0 to 6 on ``clk`` and 7 on ``pclk``;
+* each chain lists as many flops as it states;
+* every flop of the netlist is a scan flop and sits in exactly one chain.
+
+It then writes a map from each chain position to the flop's output, which
+the testbench reads. The testbench holds ``scan_en`` and ``test_mode`` at
+1 and both reset pins inactive, so every flop starts unknown and only the
+shift can set it. It shifts at 25 MHz with one clock running at a time:
+``pclk`` first, for chain 7, then ``clk`` for chains 0 to 6.
+
+Each chain gets its own phase of one maximal-length sequence of degree 12
+(period 4,095), twice the longest chain plus 12 bits long. Every run of 12
+bits occurs once in a period, so 12 consecutive comparisons tell apart any
+two positions. We check:
+
+* ``scan_out`` on every edge from the chain's length on, against the bit
+  shifted in that many edges earlier;
+* every flop of the chain after each of the last 12 edges, against the bit
+  shifted in as many edges earlier as its position;
+* chain 7 once more after ``clk`` has shifted, since it must hold while the
+  other clock runs.
+
+A chain that is short, long, broken, on the wrong clock or out of order
+against its description fails at least one of these. The clock gates are
+opened by ``scan_en`` alone, and ``test_mode`` hands the reset pins to the
+flops, so both are exercised as well.
+
+Four-state reset
+----------------
+
+The testbench starts the netlist in functional mode with every register,
+latch and memory word unknown. Each reset pin is held low for exactly its
+minimum length, 24 ``clk`` periods for ``rst_n`` and 8 ``pclk`` periods for
+``presetn`` (ASMRX interface, section Resets), then released. Clocks run at
+120 and 50 MHz throughout, inputs are idle and ``m_axis_tready`` is 1.
+
+Each netlist runs three times:
+
+=============  ===============================================
+run            reset pins
+=============  ===============================================
+together       both asserted at time 0, APB reset ends first
+apb_later      ``presetn`` asserted at 100 ns, so it ends last
+core_later     ``rst_n`` asserted at 100 ns, so it ends last
+=============  ===============================================
+
+In the two later runs one domain leaves reset while the other still holds
+unknown state, which is the case the crossings must tolerate.
+
+From the end of the later reset, every one-bit output (``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast``, ``apb_pready``, ``apb_pslverr``,
+``irq`` and ``scan_out``) is sampled on each falling edge of either clock,
+and must never be unknown. The testbench also reads every mapped register,
+sends one slot strobe so that a snapshot and a status transfer cross
+between the clocks, and reads them all again. Every read must complete
+without error and with no unknown bit, and ID must read ``0x415301xx``.
+
+Planted faults
+--------------
+
+``gate-bad`` writes three spoiled inputs into the build folder and requires
+each check to fail with the expected message.
+
+===================================================  ===========================  ===========================================
+fault                                                check                        failure seen
+===================================================  ===========================  ===========================================
+scan inputs of flops 100 and 700 of chain 3          scan shift                   chain 3: 640 wrong bits at ``scan_out``,
+exchanged in the netlist                                                          flops out of order
+flops 200 and 201 of chain 5 exchanged in the        scan shift                   chain 5: flops out of order (8 wrong
+description only                                                                  states)
+reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset             ``m_axis_tvalid`` unknown in 524 samples
+===================================================  ===========================  ===========================================
+
+An earlier form of the order check compared the flops after the last edge
+only, with a plain random pattern, and passed the second fault because the
+two exchanged flops happened to hold equal bits. The window of 12 edges
+closed that gap.
+
+Results
+-------
+
+Results on the first placed database (55,751 cells after synthesis):
+
+=======================================  ======  ======  =======
+check                                    passed  failed  time
+=======================================  ======  ======  =======
+chain description                        21      0       < 1 s
+scan shift                               17      0       6 s
+four-state reset, synthesized, 3 runs    138     0       2 s
+four-state reset, stitched, 3 runs       138     0       2 s
+planted faults                           3       0       12 s
+=======================================  ======  ======  =======
+
+Clock skew at the port registers
+--------------------------------
+
+Clock arrival at the port registers is judged by the sign-off command once
+a clock tree exists. We will add a report of insertion delay and skew at
+the registers of each interface, against the mean arrival of their clock,
+to guide the tree builder's settings. The flow has no clock tree yet, so
+this report does not exist and nothing about it has been measured.
+
+Targets outside the sign-off command
+------------------------------------
+
+The sign-off command measures timing in both modes, port budgets, clock
+arrival at port registers, electrical limits, IR drop, DRC, LVS,
+equivalence, the bench and the throughput goal. The remaining targets are
+covered by the project's own checks.
+
+=============================================  =====================================  =====================
+target                                         check                                  entry
+=============================================  =====================================  =====================
+full scan, eight chains of one domain each,    chain description and scan shift       ``make gate-scan``
+whole and in order
+no control output unknown after reset          four-state reset simulation            ``make gate-xcheck``
+utilization, keep-out, pin sides, macro        floorplan check of the placed design   ``make check-floorplan``
+orientation, chains, routing layers
+ECO: at most 150 added cells                   cell comparison of the two syntheses   ``make eco-synth``
+ECO: at most 400 instances moved or resized    none yet, needs the routed ECO         open
+                                               database
+flat timing across a hierarchy                 does not apply                         none
+IR drop shared between levels                  does not apply                         none
+=============================================  =====================================  =====================
+
+Flat timing across a hierarchy and the sharing of the IR-drop limit apply
+only where blocks are hardened separately and timed together. ASMRX is
+closed as one flat level, so its own timing is the whole path from pin to
+pin, and its static drop takes the full 3% of each rail.
+
+Weaknesses
+----------
+
+* The reset check runs idle ports, register reads and one strobe. It sends
+  no samples and no message, so control outputs that only move with traffic
+  are covered by the sign-off command's two-state gate-level runs alone.
+* Zero-delay cell models show neither glitches nor hold problems, which
+  are left to static timing.
+* The scan check proves shift only. Capture, and any test coverage figure,
+  need pattern generation, which the flow does not run.
+* Chains 0 to 6 are not seen to hold while ``pclk`` shifts, because they
+  are still unknown at that point.
+* The planted faults name fixed chain positions, so they assume chains 3
+  and 5 keep at least 701 flops.
