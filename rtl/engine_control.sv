@@ -155,7 +155,7 @@ module engine_control (
   assign stream_count    = process_count[8*unit_stream +: 8];
   assign stream_active   = (stream_count != 8'd0) & (cfg_attempt_limit != 8'd0);
   assign last_stream     = (unit_stream == 3'd7);
-  assign attempts_left   = (attempts != cfg_attempt_limit);
+  assign attempts_left   = (attempts < cfg_attempt_limit);
   assign spare_candidate = (search_cand_count != 4'd0);
 
   // CANDIDATE RECORDS
@@ -207,7 +207,7 @@ module engine_control (
   logic       spec_finished;
 
   assign message_done  = (state == MESSAGE) & ~strobe & (repeat_pass | msg_ready);
-  assign spec_allowed  = (attempts + 8'd1 != cfg_attempt_limit) & spare_candidate;
+  assign spec_allowed  = ({1'b0, attempts} + 9'd1 < {1'b0, cfg_attempt_limit}) & spare_candidate;
   assign spec_finished = spec_ready | demod_done;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
