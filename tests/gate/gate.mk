@@ -26,7 +26,7 @@ else
 GATE_SIM = false SIM_GATE_FLAGS is not defined
 endif
 
-.PHONY: gate gate-scan gate-xcheck gate-bad
+.PHONY: gate gate-scan gate-xcheck gate-bad gate-skew
 
 gate: gate-scan gate-xcheck
 
@@ -61,6 +61,21 @@ gate-xcheck:
 	  $(call gate_xcheck,$(GATE_BUILD)/xcheck/synth_$(order).result,$(GATE_SYNTH),synthesized netlist ($(order)),$(gate_reset_$(order))) && \
 	  $(call gate_xcheck,$(GATE_BUILD)/xcheck/stitched_$(order).result,$(GATE_STITCHED),stitched netlist ($(order)),$(gate_reset_$(order))) && ) true
 	@$(GATE_RUN) total $(foreach order,$(GATE_RESET_ORDERS),$(GATE_BUILD)/xcheck/synth_$(order).result $(GATE_BUILD)/xcheck/stitched_$(order).result)
+
+# CLOCK ARRIVAL AT PORT REGISTERS
+# A report for tuning the clock tree, which fails until a tree exists. It
+# joins the gate target once the flow has a clock tree stage.
+GATE_TREE_DATABASE ?= build/flow/4_1_cts.odb
+GATE_FUNC_SDC      ?= constraints/asmrx_func.sdc
+
+gate-skew:
+	rm -rf $(GATE_BUILD)/skew && mkdir -p $(GATE_BUILD)/skew
+	@$(GATE_RUN) run --name "clock arrival at port registers" --result $(GATE_BUILD)/skew/skew.result \
+		--timeout $(GATE_TIMEOUT) --require $(GATE_TREE_DATABASE) -- \
+		env CHECK_DATABASE=$(GATE_TREE_DATABASE) FLOW_SDC=$(GATE_FUNC_SDC) SKEW_REPORT=$(GATE_BUILD)/skew/report.txt \
+		$(PNR) $(PNR_FLAGS) tests/gate/port_clock_skew.tcl
+	@cat $(GATE_BUILD)/skew/report.txt 2>/dev/null || true
+	@$(GATE_RUN) total $(GATE_BUILD)/skew/skew.result
 
 # SPOILED INPUTS
 # Each check must fail, and for the planted reason, on a copy with one
