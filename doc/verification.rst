@@ -1,7 +1,7 @@
 Gate-level checks
 =================
 
-ASMRX is one flat block with 9,525 flops, all of them scan flops after the
+ASMRX is one flat block with about 9,500 flops, all of them scan flops after the
 floorplan, in eight chains: chains 0 to 6 on ``clk`` and chain 7 on
 ``pclk``. The sign-off command runs the testbench on the synthesized and
 the final netlist from two-state random and all-ones starts, proves the
@@ -124,7 +124,8 @@ closed that gap.
 Results
 -------
 
-Results on the first placed database (55,751 cells after synthesis):
+Results on the current placed database, whose 9,546 flops form seven
+chains of 1,317 on ``clk`` and one of 327 on ``pclk``:
 
 =======================================  ======  ======  =======
 check                                    passed  failed  time
@@ -136,14 +137,31 @@ four-state reset, stitched, 3 runs       138     0       2 s
 planted faults                           3       0       12 s
 =======================================  ======  ======  =======
 
-Clock skew at the port registers
---------------------------------
+Clock arrival at the port registers
+-----------------------------------
 
-Clock arrival at the port registers is judged by the sign-off command once
-a clock tree exists. We will add a report of insertion delay and skew at
-the registers of each interface, against the mean arrival of their clock,
-to guide the tree builder's settings. The flow has no clock tree yet, so
-this report does not exist and nothing about it has been measured.
+The sign-off command judges how far the registers on port paths lie from
+their clock's mean arrival. To steer the tree builder before that, ``make
+gate-skew`` reports the figures from the clock tree stage's database, with
+placement estimates for the wires:
+
+* the buffers, inverters and clock gates between each clock port and its
+  flops;
+* per clock and corner, the earliest, mean and latest rising-edge arrival
+  at the flops, the memories left out because their clock pins may lead the
+  tree;
+* per interface (samples, strobe, messages, APB) and corner, the registers
+  that an input reaches first or that drive an output, their earliest and
+  latest arrival, and the largest offset from the clock's mean in
+  nanoseconds and in percent of the period.
+
+The report fails while a clock has no buffer or inverter in its network,
+or an interface has no register. The flow has no clock tree stage yet, so
+the target fails on a missing database and is not part of ``make gate``.
+A dry run on the placed database found the 272 sample, 1 strobe, 39
+message and 77 APB port registers, and failed as it should on both clocks
+for want of a tree. Its arrival figures (up to 55 ns on the unbuffered
+``clk`` nets) have no meaning before the tree.
 
 Targets outside the sign-off command
 ------------------------------------
