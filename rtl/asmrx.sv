@@ -1,6 +1,6 @@
 // ASMRX top: VDES ASM burst receiver with collision cancellation.
 module asmrx #(
-  parameter int SEARCH_LANES = 16
+  parameter int SEARCH_LANES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
