@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Usage: compare_cells.py BASE_SYNTH_DIR ECO_SYNTH_DIR
 
-Compares two synthesis results of the top: cells by type, registers by
-name, and the totals and slack of the synthesis summary. Fails when the
-ECO revision adds more than 150 cells or loses a register of the base.
+Compares two synthesis results of the top and fails when a register of
+the base revision is missing from the ECO revision. The cell change is
+printed only: two syntheses of the whole top differ by up to a few hundred
+cells for a change of a few dozen, so the layout ECO measures the budget.
 """
 
 import re
 import sys
 
-CELL_LIMIT = 150
 REGISTER_CELL = re.compile(r"^\s*(sg13g2_\w+)\s+\\?(\S+?)\$_\w+\s*\(", re.M)
 
 
@@ -76,9 +76,8 @@ def main():
     for name in lost:
         print("  " + name)
 
-    added_cells = eco_summary[0] - base_summary[0]
-    if lost or added_cells > CELL_LIMIT:
-        sys.exit("FAIL %d cells added (limit %d), %d base registers missing" % (added_cells, CELL_LIMIT, len(lost)))
+    if lost:
+        sys.exit("FAIL %d registers of the base revision missing" % len(lost))
 
 
 if __name__ == "__main__":
