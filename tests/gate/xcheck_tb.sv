@@ -78,8 +78,14 @@ module xcheck_tb;
 
   logic [CONTROLS-1:0] control;
   string               control_name [CONTROLS];
+  bit                  apb_side [CONTROLS];           // output of the pclk domain
   int                  unknown_count [CONTROLS];
+  int                  unknown_in_reset [CONTROLS];
   logic                watching = 1'b0;
+  logic                core_in_reset = 1'b0;
+  logic                apb_in_reset = 1'b0;
+  int                  core_reset_samples = 0;
+  int                  apb_reset_samples = 0;
 
   assign control = {scan_out, irq, apb_pslverr, apb_pready, m_axis_tlast, m_axis_tvalid, s_axis_tready};
 
@@ -93,22 +99,49 @@ module xcheck_tb;
     control_name[10] = "apb_pready";
     control_name[11] = "apb_pslverr";
     control_name[12] = "irq";
+    apb_side[10] = 1'b1;
+    apb_side[11] = 1'b1;
+    apb_side[12] = 1'b1;
   end
 
   // Outputs are sampled on the falling edge of either clock, away from the
-  // rising edges that launch them.
+  // rising edges that launch them. While a domain is in reset its own
+  // outputs are watched from its second clock edge on, since the APB
+  // registers clear synchronously.
   always @(negedge clk or negedge pclk) begin
-    if (watching) begin
-      for (int i = 0; i < CONTROLS; i++) begin
-        if ($isunknown(control[i])) begin
+    core_reset_samples += int'(core_in_reset);
+    apb_reset_samples += int'(apb_in_reset);
+    for (int i = 0; i < CONTROLS; i++) begin
+      if ($isunknown(control[i])) begin
+        if (watching) begin
           if (unknown_count[i] == 0) begin
             $display("%t: %s is %b", $realtime, control_name[i], control[i]);
           end
           unknown_count[i]++;
         end
+        if (apb_side[i] ? apb_in_reset : core_in_reset) begin
+          if (unknown_in_reset[i] == 0) begin
+            $display("%t: %s is %b in reset", $realtime, control_name[i], control[i]);
+          end
+          unknown_in_reset[i]++;
+        end
       end
     end
   end
+
+  always @(negedge rst_n) begin
+    repeat (2) @(posedge clk);
+    core_in_reset = !rst_n;
+  end
+
+  always @(posedge rst_n) core_in_reset = 1'b0;
+
+  always @(negedge presetn) begin
+    repeat (2) @(posedge pclk);
+    apb_in_reset = !presetn;
+  end
+
+  always @(posedge presetn) apb_in_reset = 1'b0;
 
   // CHECK RESULTS
   int passed = 0;
@@ -196,8 +229,12 @@ module xcheck_tb;
     repeat (32) @(posedge clk);
 
     watching = 1'b0;
+    check(core_reset_samples > 0 && apb_reset_samples > 0,
+          $sformatf("outputs sampled %0d times in the core reset and %0d in the APB reset", core_reset_samples, apb_reset_samples));
+    $display("outputs sampled %0d times in the core reset and %0d in the APB reset", core_reset_samples, apb_reset_samples);
     for (int i = 0; i < CONTROLS; i++) begin
       check(unknown_count[i] == 0, $sformatf("%s unknown in %0d samples after reset", control_name[i], unknown_count[i]));
+      check(unknown_in_reset[i] == 0, $sformatf("%s unknown in %0d samples in reset", control_name[i], unknown_in_reset[i]));
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
