@@ -171,11 +171,63 @@ module xcheck_tb;
     apb_penable <= 1'b0;
   endtask
 
+  // APB WRITE
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value, output logic error);
+    @(posedge pclk);
+    apb_paddr <= address;
+    apb_pwdata <= value;
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b1;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    @(posedge pclk);
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  // SLOT STROBE
+  task automatic strobe();
+    @(posedge clk);
+    slot_strobe <= 1'b1;
+    @(posedge clk);
+    slot_strobe <= 1'b0;
+  endtask
+
+  // ONE SLOT OF SAMPLES
+  // Every stream gets 256 beats of small random samples, far below the
+  // detection threshold, so the engine searches every stream and finds
+  // nothing. Writing all eight streams leaves no slot word unknown.
+  localparam int SLOT_BEATS = 256;
+
+  task automatic fill_slot();
+    int sent [8];
+    foreach (sent[stream]) sent[stream] = 0;
+    while (sent.sum() < 8 * SLOT_BEATS) begin
+      for (int stream = 0; stream < 8; stream++) begin
+        s_axis_tvalid[stream] <= sent[stream] < SLOT_BEATS;
+        for (int part = 0; part < 4; part++) begin
+          s_axis_tdata[32 * stream + 8 * part +: 8] <= 8'($signed($urandom_range(7)) - 4);
+        end
+      end
+      @(posedge clk);
+      for (int stream = 0; stream < 8; stream++) begin
+        if (s_axis_tvalid[stream] && s_axis_tready[stream] === 1'b1) begin
+          sent[stream]++;
+        end
+      end
+    end
+    s_axis_tvalid <= '0;
+  endtask
+
   // SEQUENCE
   localparam logic [11:0] MAPPED [12] = '{
     12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
     12'h018, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030
   };
+
+  localparam int ENGINE_CYCLES = 12000;  // about 8,000 busy cycles for eight searches
 
   logic [31:0] data;
   logic        error;
@@ -217,14 +269,29 @@ module xcheck_tb;
 
     // A slot strobe with the engine disabled starts both transfers between
     // the clocks, and the status registers are read once they have crossed.
-    @(posedge clk);
-    slot_strobe <= 1'b1;
-    @(posedge clk);
-    slot_strobe <= 1'b0;
+    strobe();
     repeat (96) @(posedge clk);
     foreach (MAPPED[i]) begin
       apb_read(MAPPED[i], data, error);
       check(!$isunknown(data) && error === 1'b0, $sformatf("read of 0x%03h after a strobe gives data %h, error %b", MAPPED[i], data, error));
+    end
+
+    // The engine is enabled and searches one slot of every stream. The
+    // next strobe brings its busy count to the status registers.
+    apb_write(12'h004, 32'd1, error);
+    check(error === 1'b0, "write of CONTROL");
+    fill_slot();
+    strobe();
+    repeat (ENGINE_CYCLES) @(posedge clk);
+    strobe();
+    repeat (96) @(posedge clk);
+    foreach (MAPPED[i]) begin
+      apb_read(MAPPED[i], data, error);
+      check(!$isunknown(data) && error === 1'b0, $sformatf("read of 0x%03h after a searched slot gives data %h, error %b", MAPPED[i], data, error));
+      if (MAPPED[i] == 12'h030) begin
+        check(data > 0, "STAT_BUSY counts no busy cycle after a searched slot");
+        $display("%t: STAT_BUSY reads %0d", $realtime, data);
+      end
     end
     repeat (32) @(posedge clk);
 
