@@ -1,8 +1,8 @@
 Gate-level checks
 =================
 
-ASMRX is one flat block with about 9,500 flops, all of them scan flops after the
-floorplan, in eight chains: chains 0 to 6 on ``clk`` and chain 7 on
+ASMRX is one flat block of about 9,500 flops, every one a scan flop after
+the floorplan, in eight chains: chains 0 to 6 on ``clk`` and chain 7 on
 ``pclk``. The sign-off command runs the testbench on the synthesized and
 the final netlist from two-state random and all-ones starts, proves the
 netlists equal, and times every mode. It does not shift the chains, and it
@@ -92,13 +92,28 @@ core_later     ``rst_n`` asserted at 100 ns, so it ends last
 In the two later runs one domain leaves reset while the other still holds
 unknown state, which is the case the crossings must tolerate.
 
-From the end of the later reset, every one-bit output (``s_axis_tready``,
-``m_axis_tvalid``, ``m_axis_tlast``, ``apb_pready``, ``apb_pslverr``,
-``irq`` and ``scan_out``) is sampled on each falling edge of either clock,
-and must never be unknown. The testbench also reads every mapped register,
-sends one slot strobe so that a snapshot and a status transfer cross
-between the clocks, and reads them all again. Every read must complete
-without error and with no unknown bit, and ID must read ``0x415301xx``.
+Every one-bit output (``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast``, ``apb_pready``, ``apb_pslverr``, ``irq`` and
+``scan_out``) is sampled on each falling edge of either clock. It must
+never be unknown from the end of the later reset on. While a reset is held,
+the outputs of its own domain must be known from its second clock edge on,
+since the APB registers clear synchronously, and the run fails if that
+window never opens.
+
+After the resets the testbench drives the block through a short sequence:
+
+1. 64 idle cycles, then a read of every mapped register;
+2. one slot strobe with the engine disabled, so that a snapshot and a
+   status transfer cross between the clocks, and the reads again;
+3. a write of 1 to CONTROL, one slot of small random samples on all eight
+   streams, a strobe, 12,000 cycles in which the engine searches every
+   stream and finds nothing above the threshold, and a last strobe;
+4. the reads once more.
+
+Every read must complete without error and with no unknown bit, ID must
+read ``0x415301xx``, and STAT_BUSY must be above zero after the searched
+slot. Writing all eight streams leaves no slot-buffer word unknown, so the
+search runs on known data.
 
 Planted faults
 --------------
@@ -109,11 +124,12 @@ each check to fail with the expected message.
 ===================================================  ===========================  ===========================================
 fault                                                check                        failure seen
 ===================================================  ===========================  ===========================================
-scan inputs of flops 100 and 700 of chain 3          scan shift                   chain 3: 640 wrong bits at ``scan_out``,
-exchanged in the netlist                                                          flops out of order
-flops 200 and 201 of chain 5 exchanged in the        scan shift                   chain 5: flops out of order (8 wrong
-description only                                                                  states)
-reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset             ``m_axis_tvalid`` unknown in 524 samples
+scan inputs of flops 100 and 700 of chain 3          scan shift                   chain 3: several hundred wrong bits at
+exchanged in the netlist                                                          ``scan_out``, flops out of order
+flops 200 and 201 of chain 5 exchanged in the        scan shift                   chain 5: flops out of order
+description only
+reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset             ``m_axis_tvalid`` unknown in reset and in
+                                                                                  every sample after it
 ===================================================  ===========================  ===========================================
 
 An earlier form of the order check compared the flops after the last edge
@@ -132,8 +148,8 @@ check                                    passed  failed  time
 =======================================  ======  ======  =======
 chain description                        21      0       < 1 s
 scan shift                               17      0       6 s
-four-state reset, synthesized, 3 runs    138     0       2 s
-four-state reset, stitched, 3 runs       138     0       2 s
+four-state reset, synthesized, 3 runs    246     0       6 s
+four-state reset, stitched, 3 runs       246     0       6 s
 planted faults                           3       0       12 s
 =======================================  ======  ======  =======
 
@@ -194,9 +210,9 @@ pin, and its static drop takes the full 3% of each rail.
 Weaknesses
 ----------
 
-* The reset check runs idle ports, register reads and one strobe. It sends
-  no samples and no message, so control outputs that only move with traffic
-  are covered by the sign-off command's two-state gate-level runs alone.
+* The reset check sends samples but no burst, so nothing is demodulated,
+  decoded or sent. Control outputs that only move with a message are
+  covered by the sign-off command's two-state gate-level runs alone.
 * Zero-delay cell models show neither glitches nor hold problems, which
   are left to static timing.
 * The scan check proves shift only. Capture, and any test coverage figure,
