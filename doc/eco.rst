@@ -170,20 +170,20 @@ clock leaves:
 
 Synthesis of the whole top with the project's script gives 16 registers
 more and no base register lost, but its cell total moves by more than the
-patch itself, because the whole design is mapped again:
+patch itself, because the whole design is mapped again. Three runs, each
+on the base revision of its day, gave:
 
 =============================  ==========  ==========  ==========
 run                            base        ECO         change
 =============================  ==========  ==========  ==========
-first run, cells               56,176      56,221      +45
-second run, cells              56,121      56,344      +223
-second run, registers          9,546       9,562       +16
-second run, slack estimate     0.24 ns     0.17 ns     -0.07 ns
+first, cells                   56,176      56,221      +45
+second, cells                  56,121      56,344      +223
+third, cells                   54,443      54,461      +18
+third, registers               9,370       9,386       +16
+third, slack estimate          0.27 ns     0.24 ns     -0.03 ns
 =============================  ==========  ==========  ==========
 
-The base changed between the two runs (the LLR mask of odd data symbols),
-which alone moved the ECO's difference by almost 180 cells. The budget is
-therefore measured on the layout ECO, not on these figures.
+The budget is therefore measured on the layout ECO, not on these figures.
 
 The changed registers ``phi``, ``integrator`` and ``correction`` of the
 carrier loop have fan-in cones of 771, 664 and 635 cells in the base
