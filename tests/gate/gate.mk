@@ -85,7 +85,7 @@ gate-skew:
 GATE_BAD := $(GATE_BUILD)/bad
 
 # $(1) output file, $(2) command, $(3) expected failure
-gate_must_fail = { $(2) ; } > $(1) 2>&1; status=$$?; cat $(1); \
+gate_must_fail = status=0; { $(2) ; } > $(1) 2>&1 || status=$$?; cat $(1); \
 	test $$status -ne 0 && grep -q -E '$(3)' $(1)
 
 gate-bad:
