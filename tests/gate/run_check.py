@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Runs one gate-level check and keeps its counts, or adds up the counts of several.
-
 import argparse
 import re
 import subprocess

@@ -1,4 +1,3 @@
-// Scan shift test of the stitched netlist: every chain shifts whole and in order.
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -60,15 +59,17 @@ module scan_shift_tb;
   );
 
   // PATTERNS
-  // Every chain gets a shifted copy of one maximal-length sequence of
-  // degree 12 (x^12 + x^6 + x^4 + x + 1, period 4095). Each run of 12
-  // bits occurs once in a period, so a chain that is short, long or out of
-  // order shows a wrong bit within 12 consecutive comparisons, whatever the
-  // flops it exchanges.
+  // Every chain gets its own phase of one maximal-length sequence of
+  // degree 12 (period 4095). Each run of 12 bits occurs once in a period,
+  // so a chain that is short, long or out of order shows a wrong bit within
+  // 12 consecutive comparisons, whatever flops it exchanges. The patterns
+  // must stay shorter than the period.
   localparam int WINDOW = 12;
   localparam int SHIFTS = 2 * LONGEST + WINDOW;
 
   bit pattern [CHAINS][SHIFTS];
+
+  initial assert (SHIFTS < 4095);
 
   initial begin
     logic [11:0] lfsr;
@@ -155,8 +156,8 @@ module scan_shift_tb;
       $display("chain %0d: %0d flops", chain, LENGTH[chain]);
     end
 
-    // The APB chain shifts first, then the core chains, so that each
-    // domain is also seen to hold its chains while the other one shifts.
+    // The APB chain shifts first, then the core chains, so that the APB
+    // chain is also seen to hold while clk runs.
     shift(1'b1);
     check(output_errors[APB_CHAIN] == 0, $sformatf("chain %0d: %0d wrong bits at scan_out", APB_CHAIN, output_errors[APB_CHAIN]));
     check(order_errors[APB_CHAIN] == 0, $sformatf("chain %0d: flops out of order, %0d wrong states", APB_CHAIN, order_errors[APB_CHAIN]));

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Writes spoiled copies of a netlist or a chain description, on which the gate-level checks must fail.
-
 import argparse
 import re
 import sys

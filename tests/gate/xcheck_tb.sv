@@ -1,4 +1,3 @@
-// Four-state reset check of a gate-level netlist: control outputs known after reset.
 `timescale 1ns/1ps
 
 module xcheck_tb;
