@@ -8,9 +8,14 @@ from pathlib import Path
 CHAINS = 8
 CHAIN_DOMAIN = ["clk"] * 7 + ["pclk"]
 
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
+STATEMENT = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 FLOP = re.compile(r"sg13g2_s?df\w+|sg13g2_dl\w+")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+PASSING = re.compile(r"sg13g2_(buf|dly)\w+")
+GATE = re.compile(r"sg13g2_and2_\d+")
+OUTPUT_PINS = ("Q", "X", "Y")
 
 
 def tcl_words(text):
@@ -58,14 +63,44 @@ def read_chains(path):
     return chains
 
 
-def read_flops(path):
-    flops = {}
-    with open(path) as netlist:
-        for line in netlist:
-            match = INSTANCE.match(line)
-            if match and FLOP.fullmatch(match.group(1)):
-                flops[plain(match.group(2))] = match.group(1)
-    return flops
+def net_name(text):
+    return text[1:] if text.startswith("\\") else text
+
+
+class Netlist:
+    """Cells, pins and drivers of a flat netlist."""
+
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.cells = {}
+        self.driver = {}
+        for match in STATEMENT.finditer(text):
+            cell, name, body = match.groups()
+            pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
+            self.cells[plain(name)] = (cell, pins)
+            for pin in OUTPUT_PINS:
+                if pin in pins:
+                    self.driver[pins[pin]] = plain(name)
+        self.alias = {net_name(port): net_name(net) for port, net in ASSIGN.findall(text)}
+
+    def flops(self):
+        return {name: cell for name, (cell, _) in self.cells.items() if FLOP.fullmatch(cell)}
+
+    def sources(self, net):
+        """Flops and ports that reach a net through buffers and the scan gates."""
+        net = self.alias.get(net, net)
+        for _ in range(64):
+            if net not in self.driver:
+                return {("port", net)}
+            cell, pins = self.cells[self.driver[net]]
+            if FLOP.fullmatch(cell):
+                return {("flop", self.driver[net])}
+            if GATE.fullmatch(cell):
+                return self.sources(pins["A"]) | self.sources(pins["B"])
+            if not PASSING.fullmatch(cell):
+                return {("cell", self.driver[net])}
+            net = pins["A"]
+        return {("loop", net)}
 
 
 class Checks:
@@ -119,7 +154,8 @@ def main():
             return 1
 
     chains = read_chains(arguments.description)
-    flops = read_flops(arguments.netlist)
+    netlist = Netlist(arguments.netlist)
+    flops = netlist.flops()
 
     # CHAIN COUNT AND DOMAINS
     checks.check(sorted(chains) == list(range(CHAINS)), f"chains {sorted(chains)} in the description, expected 0 to {CHAINS - 1}")
@@ -141,6 +177,28 @@ def main():
     checks.check(not plain_flops, f"{len(plain_flops)} flops without scan, first {plain_flops[:3]}")
     unchained = sorted(set(flops) - set(listed))
     checks.check(not unchained, f"{len(unchained)} flops in no chain, first {unchained[:3]}")
+
+    # LINKS
+    # Each chain, traced in the netlist from its scan input through the scan
+    # data pins to its scan output, must hold the listed flops in the listed
+    # order. Scan ports pass an AND gate with scan_en at the pin.
+    for number in range(CHAINS):
+        chain = chains.get(number)
+        if chain is None or not chain["flops"] or missing:
+            continue
+        members = chain["flops"]
+        wrong = []
+        first = netlist.sources(netlist.cells[members[0]][1].get("SCD", ""))
+        if first != {("port", f"scan_in[{number}]"), ("port", "scan_en")}:
+            wrong.append(f"{members[0]} takes {sorted(first)}")
+        for before, flop in zip(members, members[1:]):
+            found = netlist.sources(netlist.cells[flop][1].get("SCD", ""))
+            if found != {("flop", before)}:
+                wrong.append(f"{flop} takes {sorted(found)}")
+        last = netlist.sources(f"scan_out[{number}]")
+        if last != {("flop", members[-1]), ("port", "scan_en")}:
+            wrong.append(f"scan_out[{number}] takes {sorted(last)}")
+        checks.check(not wrong, f"chain {number}: {len(wrong)} links differ from the netlist, first {wrong[:2]}")
 
     print(f"description: {len(chains)} chains of {[len(chains[n]['flops']) for n in sorted(chains)]}, "
           f"netlist: {len(flops)} flops")
