@@ -1,9 +1,9 @@
 Gate-level checks
 =================
 
-ASMRX is one flat block of about 9,500 flops, every one a scan flop after
-the floorplan, in eight chains: chains 0 to 6 on ``clk`` and chain 7 on
-``pclk``. The sign-off command runs the testbench on the synthesized and
+ASMRX is one flat block, and every one of its flops becomes a scan flop
+after the floorplan, in eight chains: chains 0 to 6 on ``clk`` and chain 7
+on ``pclk``. The sign-off command runs the testbench on the synthesized and
 the final netlist from two-state random and all-ones starts, proves the
 netlists equal, and times every mode. It does not shift the chains, and it
 never starts a netlist from unknown state. We cover both with our own
@@ -45,7 +45,13 @@ The chain description lists each chain's flops from ``scan_in`` to
 
 * there are eight chains, 0 to 6 on ``clk`` and 7 on ``pclk``;
 * each chain lists as many flops as it states;
-* every flop of the netlist is a scan flop and sits in exactly one chain.
+* every flop of the netlist is a scan flop and sits in exactly one chain;
+* each chain, traced in the netlist from ``scan_in`` through the scan data
+  pins (and any buffers that repair added) to ``scan_out``, passes exactly
+  the listed flops in the listed order, with the gate at each scan port.
+
+The last item also catches a description left over from an earlier
+stitching run, which can happen while the flow is rewriting its outputs.
 
 It then writes a map from each chain position to the flop's output, which
 the testbench reads. The testbench holds ``scan_en`` and ``test_mode`` at
@@ -124,29 +130,32 @@ each check to fail with the expected message.
 ===================================================  ===========================  ===========================================
 fault                                                check                        failure seen
 ===================================================  ===========================  ===========================================
-scan inputs of flops 100 and 700 of chain 3          scan shift                   chain 3: several hundred wrong bits at
-exchanged in the netlist                                                          ``scan_out``, flops out of order
-flops 200 and 201 of chain 5 exchanged in the        scan shift                   chain 5: flops out of order
-description only
+scan inputs of flops 100 and 700 of chain 3          chain description, scan      chain 3: 2 links differ from the netlist,
+exchanged in the netlist                             shift                        several hundred wrong bits at
+                                                                                  ``scan_out``, flops out of order
+flops 200 and 201 of chain 5 exchanged in the        chain description, scan      chain 5: 3 links differ from the netlist,
+description only                                     shift                        flops out of order
 reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset             ``m_axis_tvalid`` unknown in reset and in
                                                                                   every sample after it
 ===================================================  ===========================  ===========================================
 
-An earlier form of the order check compared the flops after the last edge
-only, with a plain random pattern, and passed the second fault because the
-two exchanged flops happened to hold equal bits. The window of 12 edges
-closed that gap.
+``gate-bad`` requires the simulation's message in each case, so the shift
+is seen to fail on its own and not only through the description check.
+Before the link trace existed, the order check compared the flops after
+the last edge only, with a plain random pattern, and passed the second
+fault because the two exchanged flops happened to hold equal bits. The
+window of 12 edges closed that gap.
 
 Results
 -------
 
-Results on the current placed database, whose 9,546 flops form seven
-chains of 1,317 on ``clk`` and one of 327 on ``pclk``:
+Results on the placed database with 12 search lanes, whose 9,370 flops form
+seven chains of 1,291 or 1,292 on ``clk`` and one of 327 on ``pclk``:
 
 =======================================  ======  ======  =======
 check                                    passed  failed  time
 =======================================  ======  ======  =======
-chain description                        21      0       < 1 s
+chain description                        29      0       1 s
 scan shift                               17      0       6 s
 four-state reset, synthesized, 3 runs    246     0       6 s
 four-state reset, stitched, 3 runs       246     0       6 s
