@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each row
+below is a fault that was shown with a concrete case, the fix that went
+into the specification (ASMRX specification) and the test or run that
+covers it. Test names are runs of the top-level testbench
+(``tb/asmrx_tb.sv``, selected by ``+test=``) or unit tests under
+``tests/unit``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the forward recursion on window w+1 overlapping the backward
+       recursion on window w, each trellis step needs two LLR words from a
+       single-port buffer and two reads plus a write on the two-port
+       extrinsic memory. Taking turns stretches a half-iteration to about
+       395 cycles and the worst attempt to about 8,900 of 9,000.
+     - high
+     - The forward recursion writes its branch inputs (systematic plus
+       a-priori, and parity) to ``branch_store``, a 64-entry register array
+       that the backward recursion reads in reverse. The backward recursion
+       starts from boundary metrics saved in the previous iteration.
+     - Decoder unit test (one trellis step a cycle in both recursions,
+       half-iteration cycle count and every extrinsic value against the
+       model); attempt cycles of the ``workload`` run.
+   * - R2
+     - The second constituent at step k needs the systematic LLR of bit
+       pi(k) and its own parity of step k, two words of a one-port memory a
+       step, so a half-iteration takes about 770 cycles serially.
+     - high
+     - The demodulator writes the second parity of step j into word pi(j)
+       through the byte mask (ASMRX specification, section LLR buffer word
+       map), so every half-iteration reads one word a step.
+     - Demodulator unit test (whole LLR buffer image against the model);
+       decoder unit test cycle count.
+   * - R3
+     - Burst B with clean training at offset 0 under burst A at offset 64,
+       4 dB stronger. B ranks first and fails, A passes and is cancelled,
+       but B's offsets stay marked tried and B is never decoded.
+     - high
+     - A pass clears the stream's tried offsets before the search reruns.
+       The attempt limit still bounds the work.
+     - ``collision_r3``: both messages, in the model's order.
+   * - R4
+     - Searching all 512 offsets let the demodulator and canceller reach up
+       to 59 words past the slot, and with no threshold every stream decoded
+       8 noise candidates, so a CRC false pass could corrupt another slot.
+     - medium
+     - 184-symbol bursts with a 72-symbol guard, 145 offsets searched, a
+       detection threshold register, and ``slot_port`` drops every engine
+       address outside the slot.
+     - ``edge_offset`` (burst at offset 144) and ``noise_only`` (no
+       attempts); assertion in ``slot_port``.
+   * - R5
+     - After an odd number of event toggles an APB reset alone cleared the
+       receiving synchronizer and raised a phantom event 40 ns after
+       release, and a falling acknowledge made the core capture reset
+       values mid-slot.
+     - medium
+     - Receiving stages and edge references follow the incoming toggle
+       while their own domain is in reset. A requester accepts an
+       acknowledge only while its request is outstanding.
+     - Reset runs with odd and even event counts, each reset alone; APB
+       register unit test.
+   * - R6
+     - A strobe during a cancellation flipped the slot half while two or
+       three read-modify-write words were in flight, so their writes landed
+       in the slot just filled.
+     - medium
+     - Every engine request carries stream and half, and ``slot_port``
+       drops a request whose half is no longer in process.
+     - ``cancel_sweep``: a strobe in each cycle of one cancellation.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A strong burst (100 LSB over 1 LSB rms noise) is cancelled with a
+       few percent of amplitude or phase error. The residual is still far
+       above noise, the cleared tried offsets let the search find it again,
+       and its message is sent a second time.
+     - medium
+     - The engine keeps the offset and CRC of every pass of the stream and
+       slot. A repeat (same CRC, offset within one sample) is cancelled
+       again but not sent.
+     - ``repeat``: exactly one message.
+   * - S2
+     - A snapshot request made while the APB side is in reset is lost,
+       because the receiving stages follow the toggle, and the requester
+       then waits for ever. The same happens at power-up when ``rst_n`` is
+       released first, and for the status transfer during a core reset.
+     - medium
+     - Each domain's reset state is synchronized into the other. A
+       requester withdraws its outstanding request while the other side is
+       in reset and issues a new one when that reset ends.
+     - Reset runs with a strobe during an APB reset; APB register unit
+       test.
+   * - S3
+     - A slot half that was not refilled (stream stopped, or a core reset
+       in mid-slot) still held an old burst, which was searched and sent
+       again as if from the later slot.
+     - medium
+     - A count of words written is kept for every stream and half, cleared
+       when filling starts and by reset. Engine reads at or beyond the count
+       return zero, and an empty half is skipped.
+     - Bench run with a stream idle for a whole slot.
+   * - S4
+     - ``presetn`` falling while the core captures the holding register
+       loads a mixture of old and reset values, some possibly metastable.
+     - medium
+     - The holding register has no reset. The configuration registers and
+       the acknowledge logic are cleared synchronously from the
+       synchronized ``presetn``, and copying is blocked while it is low.
+     - APB register unit test with a reset in each cycle of the transfer.
+   * - S5
+     - With a register on ``m_axis_tready``, the output registers cannot
+       choose their next value in time, so a word is either duplicated or
+       lost under back-pressure.
+     - medium
+     - ``m_axis_tready`` is exempt from the pin-register rule and drives the
+       enables of the output registers directly (about 3.9 ns available
+       after the 4.2 ns input delay).
+     - Back-pressure run with random ``m_axis_tready``.
