@@ -1,50 +1,90 @@
 #!/bin/sh
-# Usage: tools/equivalence.sh WORK_FOLDER NETLIST STAGES_FOLDER SOURCES...
+# Usage: tools/equivalence.sh WORK_FOLDER SYNTH_NETLIST STAGES_FOLDER LAYOUT_NETLIST SOURCES...
+# Two proofs that chain: the RTL against the synthesized netlist, guided by
+# the synthesis stages, then the synthesized netlist against the layout's,
+# register by register, in functional mode (scan enable and test mode 0).
 set -eu
 work=$1
-netlist=$2
+synth=$2
 stages=$3
-shift 3
+layout=$4
+shift 4
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
+memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+lib=$platform/sg13g2_stdcell_slow_1p08V_125C.lib
+memory_libs=""
+liberty="'$lib'"
+for master in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+              RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
+  memory_libs="$memory_libs --lib $memories/${master}_slow_1p08V_125C.lib"
+  liberty="$liberty, '$memories/${master}_slow_1p08V_125C.lib'"
+done
+
 rm -rf "$work"
 mkdir -p "$work/in"
 work=$(cd "$work" && pwd -P)
 
-# The reference drops the scan outputs, which the flow rewires, and the
-# netlist copy drops them too. Memories are compared at their pins.
-gatesyn ref --top asmrx --lib "$lib" \
-  --blackbox RM_IHPSG13_1P_512x64_c2_bm_bist --blackbox RM_IHPSG13_1P_256x32_c2_bm_bist \
-  --blackbox RM_IHPSG13_2P_256x16_c2_bm_bist --blackbox RM_IHPSG13_1P_64x64_c2_bm_bist \
-  --ignore-assertions --findings "$work/in/findings.txt" \
-  --remove-port 'scan_out' -o "$work/in/reference.v" "$@"
-python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+# The scan outputs are rewired by the flow, so both sides drop them.
+drop_scan_outputs() {
+  python3 - "$1" "$2" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"\n\s*output\s+(\[[^]]*\]\s*)?scan_out\s*;", "\n", text)
 text = re.sub(r"(module\s+asmrx\s*\()([^;]*)\);", lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");", text, count=1)
 text = re.sub(r"\n\s*assign\s+scan_out\s*\[[^;]*;", "\n", text)
-text = re.sub(r"\.X\(scan_out\[(\d)\]\)", r".X(scan_out_gated_\1)", text)
+text = re.sub(r"\.(\w+)\(scan_out\[(\d)\]\)", r".\1(scan_out_dropped_\2)", text)
+dropped = sorted(set(re.findall(r"scan_out_dropped_\d", text)))
+text = re.sub(r"(module\s+asmrx\s*\([^;]*\);)", lambda m: m.group(1) + "".join("\n  wire %s;" % name for name in dropped), text, count=1)
 open(sys.argv[2], "w").write(text)
 PY
+}
+
+gatesyn ref --top asmrx --lib "$lib" $memory_libs --ignore-assertions \
+  --findings "$work/in/findings.txt" --remove-port scan_out -o "$work/in/reference.v" "$@"
+drop_scan_outputs "$synth" "$work/in/synth.v"
+drop_scan_outputs "$layout" "$work/in/layout.v"
 cp -r "$stages" "$work/in/stages"
 
-cat > "$work/job.yaml" <<JOB
+golden_x=free
+if grep -q '^x ' "$work/in/findings.txt"; then golden_x=dont_care; fi
+
+cat > "$work/rtl.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+  - ['in/synth.v', 'in/reference.v.boxes']
 verilog_design1_top: 'asmrx'
 verilog_design2_top: 'asmrx'
-liberty_files: ['$lib']
+liberty_files: [$liberty]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
-budget_wall_s: 1200
+threads: 4
+budget_wall_s: 900
 JOB
+
+cat > "$work/layout.yaml" <<JOB
+input_paths:
+  - ['in/synth.v']
+  - ['in/layout.v']
+verilog_design1_top: 'asmrx'
+verilog_design2_top: 'asmrx'
+liberty_files: [$liberty]
+registers: paired
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+threads: 4
+budget_wall_s: 900
+JOB
+
 cd "$work"
-eqcheck --config job.yaml
+eqcheck --config rtl.yaml > rtl.log 2>&1 || { tail -12 rtl.log; echo "equivalence: RTL against synthesis FAILED"; exit 1; }
+tail -2 rtl.log
+eqcheck --config layout.yaml > layout.log 2>&1 || { tail -12 layout.log; echo "equivalence: synthesis against layout FAILED"; exit 1; }
+tail -2 layout.log
+echo "equivalence: RTL, synthesis and layout netlists proved equal"
