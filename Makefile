@@ -14,7 +14,7 @@ SHIFT_SDC := constraints/asmrx_shift.sdc
 SDC_FILES := $(FLOW_SDC_FILES)
 SIGNOFF   := signoff/asmrx.toml
 
-FLOW      := build/flow
+FLOW      ?= build/flow
 SYNTH_OUT := $(FLOW)/synth
 export FLOW_OUT     := $(FLOW)
 export FLOW_SDC     := $(FUNC_SDC)
@@ -32,6 +32,12 @@ $(FLOW)/$(1).inputs: $(2) FORCE
 	@sha256sum $(2) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
+
+# Settings that reach the scripts through the environment count as inputs.
+$(FLOW)/settings.txt: FORCE
+	@mkdir -p $(FLOW)
+	@echo "DIE_WIDTH=$(DIE_WIDTH)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Each layout stage runs one script of flow/ on the checkpoint before it.
 # A stage fails on an SDC object that matches nothing.
@@ -64,7 +70,7 @@ $(SYNTH_OUT)/asmrx.v: $(FLOW)/synth.inputs
 synth: $(SYNTH_OUT)/asmrx.v
 
 # FLOORPLAN: outline and macros, scan flops, pins, power grid
-$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_OUT)/asmrx.v))
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_OUT)/asmrx.v $(FLOW)/settings.txt))
 $(eval $(call layout_stage,2_2_scan,scan,$(FLOW)/2_1_floorplan.odb))
 $(eval $(call layout_stage,2_3_pins,pins,$(FLOW)/2_2_scan.odb))
 $(eval $(call layout_stage,2_4_grid,grid,$(FLOW)/2_3_pins.odb))
@@ -76,8 +82,16 @@ $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_global_place.
 $(eval $(call layout_stage,3_3_place,place,$(FLOW)/3_2_scan_stitch.odb))
 place: $(FLOW)/3_3_place.odb
 
+# CLOCK TREE
+$(eval $(call layout_stage,4_cts,cts,$(FLOW)/3_3_place.odb))
+cts: $(FLOW)/4_cts.odb
+
+# ROUTING
+$(eval $(call layout_stage,5_route,route,$(FLOW)/4_cts.odb))
+route: $(FLOW)/5_route.odb
+
 # LATER STAGES
-cts route final views:
+final views:
 	@echo "the $@ stage has no script yet"; exit 1
 
 # CHECKS ON THE PLACED DESIGN
@@ -91,7 +105,7 @@ check-floorplan-bad: $(FLOW)/3_3_place.odb
 	grep -E '^FAIL  (macro|keepout.cells|pins)' $(FLOW)/check_floorplan_bad.log
 
 equivalence: $(FLOW)/3_3_place.odb $(SYNTH_OUT)/asmrx.v
-	$(EQUIVALENCE) $(FLOW)/equivalence $(FLOW)/3_3_place.v $(SYNTH_OUT)/stages $(RTL_FILES)
+	$(EQUIVALENCE) $(FLOW)/equivalence $(SYNTH_OUT)/asmrx.v $(SYNTH_OUT)/stages $(FLOW)/3_3_place.v $(RTL_FILES)
 
 early: $(FLOW)/3_3_place.odb
 	signoff run $(SIGNOFF) --early $(FLOW)/3_3_place.def

@@ -9,9 +9,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Functional mode holds the scan enable and test mode low, which closes
-# every scan multiplexer and the reset bypass.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# every scan multiplexer and the reset bypass. The layout flow sets
+# scan_free to leave both free, so that its repairs also see the hold of
+# the shift paths.
+if {!([info exists ::scan_free] && $::scan_free)} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 source [file join [file dirname [info script]] asmrx_common.sdc]
 

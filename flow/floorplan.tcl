@@ -6,14 +6,15 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 # OUTLINE
-# A 1.5:1 die with a 10 um margin to the rows. The north-east corner is kept
-# free for the chip's process and temperature monitor.
-set die_width 2160.0
-set die_height 1440.0
+# A 1.5:1 die, its width from the flow settings, with a 10 um margin to the
+# rows. The north-east corner is kept free for the chip's process and
+# temperature monitor.
+set die_width $::env(DIE_WIDTH)
+set die_height [expr {$die_width / 1.5}]
 set keepout [list [expr {$die_width * 0.75}] [expr {$die_height * 2.0 / 3.0}] $die_width $die_height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 10.08 11.34 [expr {$die_width - 10.08}] [expr {$die_height - 11.34}]]
+  -core_area [list 10.08 11.34 [expr {$die_width - 10.08}] [expr {11.34 + 3.78 * floor(($die_height - 22.68) / 3.78)}]]
 source $platform/make_tracks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,7 +75,7 @@ proc place_memory {pattern master x y orientation {lowest 11.34}} {
 # narrower than 130 um.
 set west_x 60.0
 set channel_ab 140.0
-lassign [place_memory *u_slot_buffer_0* RM_IHPSG13_1P_512x64_c2_bm_bist $west_x 20.0 MX 15.0] - top
+lassign [place_memory *u_slot_buffer_0* RM_IHPSG13_1P_512x64_c2_bm_bist $west_x 15.0 MX 15.0] - top
 lassign [place_memory *u_slot_buffer_1* RM_IHPSG13_1P_512x64_c2_bm_bist $west_x [expr {$top + $channel_ab}] R0 [expr {$top + 130.0}]] - top
 lassign [place_memory *u_slot_buffer_2* RM_IHPSG13_1P_512x64_c2_bm_bist $west_x [expr {$top + 4.0}] MX [expr {$top + 4.0}]] - top
 lassign [place_memory *u_slot_buffer_3* RM_IHPSG13_1P_512x64_c2_bm_bist $west_x [expr {$top + $channel_ab}] R0 [expr {$top + 130.0}]] - top
@@ -85,10 +86,16 @@ set east_edge [expr {double([$core xMax]) / $dbu}]
 
 # South-east SISO cluster: window 0 and the extrinsic memory face channel C
 # from below, window 1 from above.
+# The windows start 70 um east of the slot column, which leaves the gap for
+# the message output and its pins.
 set channel_c 150.0
-lassign [place_memory *u_extrinsic* RM_IHPSG13_2P_256x16_c2_bm_bist [expr {$east_edge - 419.95}] 20.0 MX 15.0] - extrinsic_top
-lassign [place_memory *u_state_metric_0* RM_IHPSG13_1P_64x64_c2_bm_bist 915.0 [expr {$extrinsic_top - 64.36}] MX 15.0] - top
-lassign [place_memory *u_state_metric_1* RM_IHPSG13_1P_64x64_c2_bm_bist 915.0 [expr {$top + $channel_c}] R0 [expr {$top + 140.0}]] - siso_top
+set siso_x [expr {$west_x + 784.48 + 70.0}]
+# Both lower memories sit on the south edge, so no cells are trapped under
+# them.
+lassign [place_memory *u_extrinsic* RM_IHPSG13_2P_256x16_c2_bm_bist [expr {$east_edge - 419.95}] 15.0 MX 15.0] - extrinsic_top
+lassign [place_memory *u_state_metric_0* RM_IHPSG13_1P_64x64_c2_bm_bist $siso_x 15.0 MX 15.0] - window_top
+set top [expr {max($extrinsic_top, $window_top)}]
+lassign [place_memory *u_state_metric_1* RM_IHPSG13_1P_64x64_c2_bm_bist $siso_x [expr {$top + $channel_c}] R0 [expr {$top + 140.0}]] - siso_top
 
 # East LLR pair facing the LLR channel, which opens west to the demodulator.
 set llr_channel 100.0
@@ -106,21 +113,46 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 }
 
 # Rows are cut around the macros with a halo that leaves the power rails
-# clear of the memory edges. The placement blockage alone does not cut rows,
-# so rows that reach into the keep-out are shortened here.
+# clear of the memory edges. cut_rows ignores placement blockages, so rows
+# are cut out of the keep-out and the pockets here, keeping pieces of at
+# least 30 um.
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 30.0
 
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} continue
-  set site [$row getSite]
-  set sites [expr {($keepout_x0 - [$box xMin]) / [$site getWidth]}]
-  lassign [$row getOrigin] row_x row_y
-  set name [$row getName]
-  set orientation [$row getOrient]
-  odb::dbRow_destroy $row
-  if {$sites > 0} {
-    odb::dbRow_create $block $name $site $row_x $row_y $orientation HORIZONTAL $sites [$site getWidth]
+proc cut_rows_in {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left [expr {($x0 - $row_x) / $step}]
+    if {$left * $step >= 30000} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orientation HORIZONTAL $left $step
+    }
+    set start [expr {$row_x + (($x1 - $row_x + $step - 1) / $step) * $step}]
+    set right [expr {($row_end - $start) / $step}]
+    if {$right * $step >= 30000} {
+      odb::dbRow_create $block ${name}_e $site $start $row_y $orientation HORIZONTAL $right $step
+    }
+  }
+}
+
+cut_rows_in $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+
+# POCKETS
+# Cells between a memory and the south core edge could reach the rest only
+# around the memory's ends, so such strips up to 60 um high get no cells.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [$core yMin] && [$box yMin] - [$core yMin] < 60 * $dbu} {
+    odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]
+    cut_rows_in [$box xMin] [$core yMin] [$box xMax] [$box yMin]
   }
 }
 

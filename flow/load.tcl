@@ -9,15 +9,19 @@ foreach file $fast_libraries { read_liberty -corner fast $file }
 
 # METAL5 STRAPS
 # Shared by the floorplan, which lines the memories up with them, and the
-# grid. A VDD strap centre lies 3 rows above the core edge and every 14 rows.
+# grid. A VDD strap centre lies 7 rows above the core edge and every 14
+# rows, which lines the straps up with slot buffer 0 one row above the
+# core's south edge.
 set row_height 3.78
 set strap_pitch [expr {14 * $row_height}]
-set first_vdd_strap [expr {11.34 + 3 * $row_height}]
+set first_vdd_strap [expr {11.34 + 7 * $row_height}]
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Signals and clocks route on Metal2 to Metal5; Metal1 holds the cells'
-# pins and TopMetal1 and TopMetal2 carry no signal.
+# pins and TopMetal1 and TopMetal2 carry no signal. A stage that sets
+# ::clock_tree_built or ::scan_free before this reads the constraints
+# accordingly.
 proc load_stage {checkpoint} {
   read_db $checkpoint
   read_sdc $::env(FLOW_SDC)
