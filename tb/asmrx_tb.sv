@@ -38,24 +38,51 @@ module asmrx_tb;
   logic         irq;
   logic [7:0]   scan_out;
 
+  // INPUT SKEW
+  // Inputs reach the pins 1 ns after the edge at which the bench drives
+  // them. The design's gated clocks rise a few scheduling steps after the
+  // free clocks, and some builds (coverage, netlists) then let a register
+  // behind a clock gate take the value driven at its own edge.
+  localparam real INPUT_SKEW_NS = 1.0;
+
+  logic [255:0] s_axis_tdata_pin;
+  logic [7:0]   s_axis_tvalid_pin;
+  logic         slot_strobe_pin;
+  logic         m_axis_tready_pin;
+  logic [11:0]  apb_paddr_pin;
+  logic         apb_psel_pin;
+  logic         apb_penable_pin;
+  logic         apb_pwrite_pin;
+  logic [31:0]  apb_pwdata_pin;
+
+  assign #(INPUT_SKEW_NS) s_axis_tdata_pin = s_axis_tdata;
+  assign #(INPUT_SKEW_NS) s_axis_tvalid_pin = s_axis_tvalid;
+  assign #(INPUT_SKEW_NS) slot_strobe_pin = slot_strobe;
+  assign #(INPUT_SKEW_NS) m_axis_tready_pin = m_axis_tready;
+  assign #(INPUT_SKEW_NS) apb_paddr_pin = apb_paddr;
+  assign #(INPUT_SKEW_NS) apb_psel_pin = apb_psel;
+  assign #(INPUT_SKEW_NS) apb_penable_pin = apb_penable;
+  assign #(INPUT_SKEW_NS) apb_pwrite_pin = apb_pwrite;
+  assign #(INPUT_SKEW_NS) apb_pwdata_pin = apb_pwdata;
+
   asmrx dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
     .presetn       (presetn),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tdata  (s_axis_tdata_pin),
+    .s_axis_tvalid (s_axis_tvalid_pin),
     .s_axis_tready (s_axis_tready),
-    .slot_strobe   (slot_strobe),
+    .slot_strobe   (slot_strobe_pin),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (m_axis_tready),
-    .apb_paddr     (apb_paddr),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_pwdata    (apb_pwdata),
+    .m_axis_tready (m_axis_tready_pin),
+    .apb_paddr     (apb_paddr_pin),
+    .apb_psel      (apb_psel_pin),
+    .apb_penable   (apb_penable_pin),
+    .apb_pwrite    (apb_pwrite_pin),
+    .apb_pwdata    (apb_pwdata_pin),
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
