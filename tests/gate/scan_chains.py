@@ -7,6 +7,7 @@ from pathlib import Path
 
 CHAINS = 8
 CHAIN_DOMAIN = ["clk"] * 7 + ["pclk"]
+MEMORIES = 9
 
 STATEMENT = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
@@ -116,7 +117,7 @@ class Checks:
             print(f"FAIL {what}")
 
 
-def write_map(chains, path):
+def write_map(chains, memory_enables, path):
     longest = max(len(chain["flops"]) for chain in chains.values())
     lengths = ", ".join(str(len(chains[number]["flops"])) for number in range(CHAINS))
     lines = [
@@ -125,13 +126,17 @@ def write_map(chains, path):
         "package scan_chain_shape;",
         f"  localparam int LONGEST = {longest};",
         f"  localparam int LENGTH [{CHAINS}] = '{{{lengths}}};",
+        f"  localparam int MEMORY_ENABLES = {len(memory_enables)};",
         "endpackage",
         "",
         "module scan_chain_map (",
-        f"  output wire [{longest - 1}:0] state [{CHAINS}]",
+        f"  output wire [{longest - 1}:0] state [{CHAINS}],",
+        f"  output wire [{len(memory_enables) - 1}:0] memory_enable",
         ");",
         "",
     ]
+    for index, (memory, pin) in enumerate(memory_enables):
+        lines.append(f"  assign memory_enable[{index}] = scan_shift_tb.dut.\\{memory} .{pin};")
     for number in range(CHAINS):
         for position, flop in enumerate(chains[number]["flops"]):
             lines.append(f"  assign state[{number}][{position}] = scan_shift_tb.dut.\\{flop} .Q;")
@@ -200,10 +205,17 @@ def main():
             wrong.append(f"scan_out[{number}] takes {sorted(last)}")
         checks.check(not wrong, f"chain {number}: {len(wrong)} links differ from the netlist, first {wrong[:2]}")
 
+    # MEMORY ENABLES
+    # The testbench watches every memory port's enable during the shift.
+    memory_enables = [(name, pin) for name, (cell, pins) in sorted(netlist.cells.items())
+                      if cell.startswith("RM_") for pin in sorted(pins) if pin.endswith("_MEN") and "BIST" not in pin]
+    memories = {name for name, _ in memory_enables}
+    checks.check(len(memories) == MEMORIES, f"{len(memories)} memories in the netlist, expected {MEMORIES}")
+
     print(f"description: {len(chains)} chains of {[len(chains[n]['flops']) for n in sorted(chains)]}, "
           f"netlist: {len(flops)} flops")
-    if sorted(chains) == list(range(CHAINS)) and not missing and all(chains[n]["flops"] for n in chains):
-        write_map(chains, arguments.map)
+    if sorted(chains) == list(range(CHAINS)) and not missing and all(chains[n]["flops"] for n in chains) and memories:
+        write_map(chains, memory_enables, arguments.map)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 0 if checks.failed == 0 else 1
 

@@ -52,10 +52,12 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  wire [LONGEST-1:0] state [CHAINS];
+  wire [LONGEST-1:0]        state [CHAINS];
+  wire [MEMORY_ENABLES-1:0] memory_enable;
 
   scan_chain_map u_map (
-    .state (state)
+    .state         (state),
+    .memory_enable (memory_enable)
   );
 
   // PATTERNS
@@ -102,6 +104,7 @@ module scan_shift_tb;
   // every flop of the chain after each of the last WINDOW edges.
   int output_errors [CHAINS];
   int order_errors [CHAINS];
+  int memory_enabled = 0;                  // edges with a memory port enabled
 
   // Flop p of a chain holds the bit shifted in p edges before the last one.
   function automatic int misplaced(input int chain, input int last_edge);
@@ -132,6 +135,12 @@ module scan_shift_tb;
       #(HALF_PERIOD_NS);
       if (apb_clock) pclk = 1'b0; else clk = 1'b0;
       #(HALF_PERIOD_NS / 2.0);
+      if (memory_enable !== '0) begin
+        if (memory_enabled == 0) begin
+          $display("memory enables %b after edge %0d", memory_enable, edge_count);
+        end
+        memory_enabled++;
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if ((chain == APB_CHAIN) == apb_clock) begin
           if (edge_count >= LENGTH[chain] - 1 && scan_out[chain] !== pattern[chain][edge_count - LENGTH[chain] + 1]) begin
@@ -170,6 +179,10 @@ module scan_shift_tb;
       end
     end
     check(misplaced(APB_CHAIN, SHIFTS - 1) == 0, $sformatf("chain %0d: flops changed while clk shifted", APB_CHAIN));
+
+    // test_mode must hold every memory port disabled, so that the shift
+    // cannot write the memories.
+    check(memory_enabled == 0, $sformatf("a memory enable is not low after %0d of %0d edges", memory_enabled, 2 * SHIFTS));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

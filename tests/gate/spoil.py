@@ -8,7 +8,7 @@ from scan_chains import read_chains
 
 
 def instance_span(text, name):
-    header = re.compile(r"^\s*sg13g2_\w+\s+" + re.escape("\\" + name) + r"\s+\(", re.MULTILINE)
+    header = re.compile(r"^\s*(sg13g2|RM)_\w+\s+" + re.escape("\\" + name) + r"\s+\(", re.MULTILINE)
     match = header.search(text)
     if not match:
         sys.exit(f"instance {name} not found")
@@ -48,6 +48,8 @@ def main():
                         help="chain description: exchange two flops of a chain")
     parser.add_argument("--cut-reset", metavar="PORT",
                         help="netlist: tie inactive the reset pin of the flop that drives a port")
+    parser.add_argument("--tie-high", nargs=2, metavar=("INSTANCE", "PIN"),
+                        help="netlist: tie a pin of an instance to 1")
     arguments = parser.parse_args()
 
     text = Path(arguments.source).read_text()
@@ -69,6 +71,11 @@ def main():
 
     if arguments.cut_reset:
         start, end = pin_span(text, driver_span(text, arguments.cut_reset), "RESET_B")
+        text = text[:start] + "1'b1" + text[end:]
+
+    if arguments.tie_high:
+        instance, pin = arguments.tie_high
+        start, end = pin_span(text, instance_span(text, instance), pin)
         text = text[:start] + "1'b1" + text[end:]
 
     Path(arguments.spoiled).write_text(text)
