@@ -45,7 +45,8 @@ The chain description lists each chain's flops from ``scan_in`` to
 
 * there are eight chains, 0 to 6 on ``clk`` and 7 on ``pclk``;
 * each chain lists as many flops as it states;
-* every flop of the netlist is a scan flop and sits in exactly one chain;
+* every flop of the netlist is a scan flop and sits in exactly one chain,
+  and the netlist holds the nine SRAMs;
 * each chain, traced in the netlist from ``scan_in`` through the scan data
   pins (and any buffers that repair added) to ``scan_out``, passes exactly
   the listed flops in the listed order, with the gate at each scan port.
@@ -69,7 +70,9 @@ two positions. We check:
 * every flop of the chain after each of the last 12 edges, against the bit
   shifted in as many edges earlier as its position;
 * chain 7 once more after ``clk`` has shifted, since it must hold while the
-  other clock runs.
+  other clock runs;
+* the enable of every memory port (ten on the nine SRAMs) on every edge,
+  which ``test_mode`` must hold low so that the shift writes no memory.
 
 A chain that is short, long, broken, on the wrong clock or out of order
 against its description fails at least one of these. The clock gates are
@@ -124,7 +127,7 @@ search runs on known data.
 Planted faults
 --------------
 
-``gate-bad`` writes three spoiled inputs into the build folder and requires
+``gate-bad`` writes four spoiled inputs into the build folder and requires
 each check to fail with the expected message.
 
 ===================================================  ===========================  ===========================================
@@ -135,6 +138,7 @@ exchanged in the netlist                             shift                      
                                                                                   ``scan_out``, flops out of order
 flops 200 and 201 of chain 5 exchanged in the        chain description, scan      chain 5: 3 links differ from the netlist,
 description only                                     shift                        flops out of order
+``A_MEN`` of slot buffer 0 tied high                 scan shift                   a memory enable is not low on any edge
 reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset             ``m_axis_tvalid`` unknown in reset and in
                                                                                   every sample after it
 ===================================================  ===========================  ===========================================
@@ -155,11 +159,11 @@ seven chains of 1,291 or 1,292 on ``clk`` and one of 327 on ``pclk``:
 =======================================  ======  ======  =======
 check                                    passed  failed  time
 =======================================  ======  ======  =======
-chain description                        29      0       1 s
-scan shift                               17      0       6 s
+chain description                        30      0       1 s
+scan shift                               18      0       6 s
 four-state reset, synthesized, 3 runs    246     0       6 s
 four-state reset, stitched, 3 runs       246     0       6 s
-planted faults                           3       0       12 s
+planted faults                           4       0       18 s
 =======================================  ======  ======  =======
 
 Clock arrival at the port registers
