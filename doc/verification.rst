@@ -86,7 +86,8 @@ The testbench starts the netlist in functional mode with every register,
 latch and memory word unknown. Each reset pin is held low for exactly its
 minimum length, 24 ``clk`` periods for ``rst_n`` and 8 ``pclk`` periods for
 ``presetn`` (ASMRX interface, section Resets), then released. Clocks run at
-120 and 50 MHz throughout, inputs are idle and ``m_axis_tready`` is 1.
+120 and 50 MHz throughout, ``m_axis_tready`` is 1, and the other inputs
+are idle until the sequence below drives them.
 
 Each netlist runs three times:
 
@@ -208,9 +209,8 @@ whole and in order
 no control output unknown after reset          four-state reset simulation            ``make gate-xcheck``
 utilization, keep-out, pin sides, macro        floorplan check of the placed design   ``make check-floorplan``
 orientation, chains, routing layers
-ECO: at most 150 added cells                   cell comparison of the two syntheses   ``make eco-synth``
-ECO: at most 400 instances moved or resized    none yet, needs the routed ECO         open
-                                               database
+ECO: at most 150 added cells and 400          none yet, needs the routed ECO         open
+instances moved or resized                     database
 flat timing across a hierarchy                 does not apply                         none
 IR drop shared between levels                  does not apply                         none
 =============================================  =====================================  =====================
@@ -234,3 +234,10 @@ Weaknesses
   are still unknown at that point.
 * The planted faults name fixed chain positions, so they assume chains 3
   and 5 keep at least 701 flops.
+* The checks read the flow's outputs in place. A run made while the flow
+  rewrites them can fail on a mismatched pair, which the link trace names,
+  and must then be repeated.
+* The ECO's disturbance limits have no check of their own yet, because
+  the ECO has no routed database. The synthesis comparison of the two
+  revisions only reports their cell difference, since a whole resynthesis
+  moves the total by more than the patch.
