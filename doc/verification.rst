@@ -209,7 +209,7 @@ whole and in order
 no control output unknown after reset          four-state reset simulation            ``make gate-xcheck``
 utilization, keep-out, pin sides, macro        floorplan check of the placed design   ``make check-floorplan``
 orientation, chains, routing layers
-ECO: at most 150 added cells and 400          none yet, needs the routed ECO         open
+ECO: at most 150 added cells and 400           none yet, needs the routed ECO         open
 instances moved or resized                     database
 flat timing across a hierarchy                 does not apply                         none
 IR drop shared between levels                  does not apply                         none
