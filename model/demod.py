@@ -14,6 +14,8 @@ Entry points:
     * ``llr``: the 147 LLR words that the writes leave in a buffer of zeros
     * ``cycles``: ``LATENCY``, the cycle of ``done`` counted from ``start``
       with ``req_ready`` always high
+    * ``loop_freq``: the search frequency corrected by the training, as
+      used by the tracking pass
     * ``trace``: per symbol ``(phi, y_i, y_q, w)`` of the tracking pass
 
 ``derotate(sample_i, sample_q, phi)`` and ``phasor(phi)`` are shared with
@@ -24,9 +26,9 @@ import math
 
 from model import code
 
-LATENCY = 426
+LATENCY = 442
 TRAINING_START = 5
-TRACKING_START = 54
+TRACKING_START = 70
 
 TABLE_COS = [int(math.floor(255 * math.cos((a + 0.5) * math.pi / 256) + 0.5)) for a in range(64)]
 TABLE_SIN = [int(math.floor(255 * math.sin((a + 0.5) * math.pi / 256) + 0.5)) for a in range(64)]
@@ -97,9 +99,9 @@ def phase_error(y_i, y_q, dibit):
 
 
 def loop_terms(error, k, kp_select, ki_select):
-    limit = 1 << (8 + k)
+    limit = 1 << (10 + k)
     clamped = max(-limit, min(limit - 1, error))
-    return (clamped << 5) >> (k + kp_select), (clamped << 5) >> (k + ki_select)
+    return (clamped << 3) >> (k + kp_select), (clamped << 1) >> (k + ki_select)
 
 
 # LLR PLACEMENT
@@ -138,19 +140,24 @@ def demodulate(words, offset, freq, kp_select=3, ki_select=6):
     step = (freq + 8192) & 0xFFFF
 
     # TRAINING PASS
-    z_i = 0
-    z_q = 0
+    halves = [[0, 0], [0, 0]]
     theta = 0
     for n in range(code.TRAINING_SYMBOLS):
         y_i, y_q = derotate(*samples[n], theta)
         b0, b1 = TRAINING_DIBITS[n]
         a = 1 - 2 * b0
         b = 1 - 2 * b1
-        z_i += a * y_i + b * y_q
-        z_q += a * y_q - b * y_i
+        half = halves[n >> 4]
+        half[0] += a * y_i + b * y_q
+        half[1] += a * y_q - b * y_i
         theta = (theta + step) & 0xFFFF
-    phase0, magnitude = cordic(z_i, z_q)
-    amplitude = min(255, (221 * magnitude + 32768) >> 16)
+    angle_first, magnitude_first = cordic(*halves[0])
+    angle_second, magnitude_second = cordic(*halves[1])
+    delta = signed(angle_second - angle_first, 16)
+    phase0 = (angle_first - ((15 * delta + 16) >> 5)) & 0xFFFF
+    freq = (freq + ((delta + 8) >> 4)) & 0xFFFF
+    step = (freq + 8192) & 0xFFFF
+    amplitude = min(255, (221 * (magnitude_first + magnitude_second) + 32768) >> 16)
     k = exponent(amplitude)
 
     # TRACKING PASS
@@ -198,7 +205,8 @@ def demodulate(words, offset, freq, kp_select=3, ki_select=6):
     result.trace = trace
     result.exponent = k
     result.phase0 = phase0
-    result.correlation = (z_i, z_q)
+    result.loop_freq = freq
+    result.correlation = tuple(halves)
     llr = [0] * code.LLR_WORDS
     for _, address, wdata, wmask in writes:
         llr[address] = (llr[address] & ~wmask) | (wdata & wmask)

@@ -114,36 +114,38 @@ module carrier_loop (
   // The shift runs on the unclamped error while the clamp is detected, and
   // a clamped error takes the shifted limits, to keep the clamp mux out of
   // the path into phi.
-  logic [9:0]         keep_mask;
+  logic [7:0]         keep_mask;
   logic               overflow;
   logic [3:0]         proportional_shift;
   logic [3:0]         integral_shift;
-  logic signed [23:0] scaled;
+  logic signed [23:0] proportional_scaled;
+  logic signed [23:0] integral_scaled;
   logic signed [23:0] proportional_full;
   logic signed [23:0] integral_full;
-  logic signed [21:0] high_limit;
-  logic signed [21:0] low_limit;
-  logic signed [21:0] proportional_high;
-  logic signed [21:0] proportional_low;
-  logic signed [21:0] integral_high;
-  logic signed [21:0] integral_low;
+  logic signed [23:0] high_limit;
+  logic signed [23:0] low_limit;
+  logic signed [23:0] proportional_high;
+  logic signed [23:0] proportional_low;
+  logic signed [23:0] integral_high;
+  logic signed [23:0] integral_low;
   logic [15:0]        proportional;
   logic [15:0]        integral;
 
-  assign keep_mask          = ~((10'd1 << exponent) - 10'd1);
-  assign overflow           = |((error[17:8] ^ {10{error[18]}}) & keep_mask);
-  assign proportional_shift = {1'b0, exponent} + {1'b0, kp_select};
-  assign integral_shift     = {1'b0, exponent} + {1'b0, ki_select};
-  assign scaled             = {error, 5'd0};
-  assign proportional_full  = scaled >>> proportional_shift;
-  assign integral_full      = scaled >>> integral_shift;
+  assign keep_mask           = ~((8'd1 << exponent) - 8'd1);
+  assign overflow            = |((error[17:10] ^ {8{error[18]}}) & keep_mask);
+  assign proportional_shift  = {1'b0, exponent} + {1'b0, kp_select};
+  assign integral_shift      = {1'b0, exponent} + {1'b0, ki_select};
+  assign proportional_scaled = {{2{error[18]}}, error, 3'd0};
+  assign integral_scaled     = {{4{error[18]}}, error, 1'd0};
+  assign proportional_full   = proportional_scaled >>> proportional_shift;
+  assign integral_full       = integral_scaled >>> integral_shift;
 
-  assign high_limit        = ((22'sd256 <<< exponent) - 22'sd1) <<< 5;
-  assign low_limit         = -(22'sd256 <<< exponent) <<< 5;
-  assign proportional_high = high_limit >>> proportional_shift;
-  assign proportional_low  = low_limit >>> proportional_shift;
-  assign integral_high     = high_limit >>> integral_shift;
-  assign integral_low      = low_limit >>> integral_shift;
+  assign high_limit        = (24'sd1024 <<< exponent) - 24'sd1;
+  assign low_limit         = -(24'sd1024 <<< exponent);
+  assign proportional_high = (high_limit <<< 3) >>> proportional_shift;
+  assign proportional_low  = (low_limit <<< 3) >>> proportional_shift;
+  assign integral_high     = (high_limit <<< 1) >>> integral_shift;
+  assign integral_low      = (low_limit <<< 1) >>> integral_shift;
 
   always_comb begin
     if (!overflow) begin

@@ -38,12 +38,13 @@ module demod (
 
   localparam logic [63:0] TRAINING = 64'hE2A539C46D1BF087;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     TRAIN,
     TRAIN_END,
     CORDIC_LOAD,
     CORDIC,
+    COMBINE,
     AMPLITUDE,
     TRACK,
     FINISH
@@ -69,13 +70,26 @@ module demod (
   logic [8:0]  training_end;
   logic [8:0]  tracking_end;
 
+  logic [15:0] training_residual;
+  logic [15:0] training_phase;
+  logic        cordic_second;
+
   always_ff @(posedge gated_clk) begin
     if (start) begin
       req_stream   <= stream;
       req_half     <= half;
       llr_buffer   <= llr_select;
       burst_offset <= offset;
-      search_freq  <= freq;
+    end
+  end
+
+  // The tracking pass runs at the search frequency plus the training's own
+  // residual, so the search's estimate only needs to be within 2048 codes.
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      search_freq <= freq;
+    end else if (state == AMPLITUDE) begin
+      search_freq <= search_freq + training_residual;
     end
   end
 
@@ -231,8 +245,11 @@ module demod (
         end
         CORDIC: begin
           if (iteration == 4'd13) begin
-            state <= AMPLITUDE;
+            state <= cordic_second ? COMBINE : CORDIC_LOAD;
           end
+        end
+        COMBINE: begin
+          state <= AMPLITUDE;
         end
         AMPLITUDE: begin
           state <= TRACK;
@@ -287,7 +304,7 @@ module demod (
     .clk           (gated_clk),
     .rst_n         (rst_n),
     .load          (start || (state == AMPLITUDE)),
-    .initial_phase (start ? 16'd0 : cordic_angle),
+    .initial_phase (start ? 16'd0 : training_phase),
     .freq          (search_freq),
     .track         (state == TRACK),
     .issue         (issue),
@@ -305,6 +322,7 @@ module demod (
 
   // TRAINING CORRELATION
   logic               accumulate;
+  logic               accumulate_half_end;
   logic [1:0]         accumulate_dibit;
   logic signed [23:0] z_i;
   logic signed [23:0] z_q;
@@ -323,7 +341,8 @@ module demod (
 
   always_ff @(posedge gated_clk) begin
     if (issue) begin
-      accumulate_dibit <= known_dibit;
+      accumulate_dibit    <= known_dibit;
+      accumulate_half_end <= (symbol == 8'd15);
     end
   end
 
@@ -352,13 +371,27 @@ module demod (
     endcase
   end
 
+  // z holds the sum of the current half; the first half moves to first_z
+  logic signed [23:0] sum_i;
+  logic signed [23:0] sum_q;
+  logic signed [17:0] first_z_i;
+  logic signed [17:0] first_z_q;
+
+  assign sum_i = z_i + term_i;
+  assign sum_q = z_q + term_q;
+
   always_ff @(posedge gated_clk) begin
     if (start) begin
       z_i <= 24'sd0;
       z_q <= 24'sd0;
+    end else if (accumulate && accumulate_half_end) begin
+      z_i       <= 24'sd0;
+      z_q       <= 24'sd0;
+      first_z_i <= sum_i[23:6];
+      first_z_q <= sum_q[23:6];
     end else if (accumulate) begin
-      z_i <= z_i + term_i;
-      z_q <= z_q + term_q;
+      z_i <= sum_i;
+      z_q <= sum_q;
     end
   end
 
@@ -371,9 +404,11 @@ module demod (
   logic signed [19:0] start_y;
   logic [15:0]        arctan;
   logic               turn_back;
+  logic [15:0]        angle_first;
+  logic [19:0]        magnitude_first;
 
-  assign start_x   = {{2{z_i[23]}}, z_i[23:6]};
-  assign start_y   = {{2{z_q[23]}}, z_q[23:6]};
+  assign start_x   = cordic_second ? {{2{z_i[23]}}, z_i[23:6]} : {{2{first_z_i[17]}}, first_z_i};
+  assign start_y   = cordic_second ? {{2{z_q[23]}}, z_q[23:6]} : {{2{first_z_q[17]}}, first_z_q};
   assign shifted_x = cordic_x >>> iteration;
   assign shifted_y = cordic_y >>> iteration;
   assign turn_back = cordic_y[19];
@@ -397,6 +432,22 @@ module demod (
     endcase
   end
 
+  // The first run takes the first half, the second run the second half.
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      cordic_second <= 1'b0;
+    end else if ((state == CORDIC) && (iteration == 4'd13)) begin
+      cordic_second <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if ((state == CORDIC_LOAD) && cordic_second) begin
+      angle_first     <= cordic_angle;
+      magnitude_first <= cordic_x;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (state == CORDIC_LOAD) begin
       iteration <= 4'd0;
@@ -417,17 +468,39 @@ module demod (
     end
   end
 
-  // TRAINING AMPLITUDE
-  logic [27:0] magnitude_scaled;
-  logic [11:0] training_amplitude;
+  // TRAINING PHASE, FREQUENCY AND AMPLITUDE
+  logic signed [15:0] angle_delta;
+  logic [20:0]        magnitude_total;
+  logic signed [20:0] delta_scaled;
+  logic [15:0]        phase_start;
+  logic [28:0]        magnitude_scaled;
+  logic [12:0]        training_amplitude;
 
-  // 221 / 65536 stands for 64 / (32 * 255 * sqrt(2) * CORDIC gain)
-  assign magnitude_scaled   = ({8'd0, cordic_x} * 28'd221) + 28'd32768;
-  assign training_amplitude = magnitude_scaled[27:16];
+  always_ff @(posedge gated_clk) begin
+    if (state == COMBINE) begin
+      angle_delta     <= cordic_angle - angle_first;
+      magnitude_total <= {1'b0, magnitude_first} + {1'b0, cordic_x};
+    end
+  end
+
+  // phase at symbol 0: first-half angle less 7.5 symbols of the residual
+  assign delta_scaled      = {angle_delta[15], angle_delta, 4'd0} - {{5{angle_delta[15]}}, angle_delta} + 21'sd16;
+  assign training_phase    = angle_first - delta_scaled[20:5];
+  assign training_residual = {{4{angle_delta[15]}}, angle_delta[15:4]} + {15'd0, angle_delta[3]};
 
   always_ff @(posedge gated_clk) begin
     if (state == AMPLITUDE) begin
-      if (training_amplitude[11:7] != 5'd0) begin
+      phase_start <= training_phase;
+    end
+  end
+
+  // 221 / 65536 stands for 64 / (32 * 255 * sqrt(2) * CORDIC gain)
+  assign magnitude_scaled   = ({8'd0, magnitude_total} * 29'd221) + 29'd32768;
+  assign training_amplitude = magnitude_scaled[28:16];
+
+  always_ff @(posedge gated_clk) begin
+    if (state == AMPLITUDE) begin
+      if (training_amplitude[12:7] != 6'd0) begin
         amplitude_exponent <= 3'd7;
       end else if (training_amplitude[6]) begin
         amplitude_exponent <= 3'd6;
@@ -609,7 +682,7 @@ module demod (
       residual_scaled <= {residual[15], residual} * 17'd239 + 17'd1;
     end
     if ((state == FINISH) && (finish_step == 2'd3)) begin
-      est_phase <= cordic_angle + centre - residual_scaled[16:1];
+      est_phase <= phase_start + centre - residual_scaled[16:1];
     end
   end
 
