@@ -51,9 +51,13 @@ gate_reset_together  :=
 gate_reset_apb_later := +apb_reset_delay_ns=100
 gate_reset_core_later := +core_reset_delay_ns=100
 
+# Every run ends with one burst of a testbench case decoded and sent.
+GATE_MESSAGE_CASE ?= edge_offset
+
 # $(1) result file, $(2) netlist, $(3) name, $(4) plusargs
-gate_xcheck = $(GATE_RUN) run --name "$(3)" --result $(1) --timeout $(GATE_TIMEOUT) --require $(2) -- \
-	$(GATE_SIM) xcheck_tb $(4) tests/gate/xcheck_tb.sv $(2) $(GATE_MODELS)
+gate_xcheck = $(GATE_RUN) run --name "$(3)" --result $(1) --timeout $(GATE_TIMEOUT) --require $(2) \
+	--require tests/cases/$(GATE_MESSAGE_CASE).beats.hex -- \
+	$(GATE_SIM) xcheck_tb +message_case=$(GATE_MESSAGE_CASE) $(4) tests/gate/xcheck_tb.sv $(2) $(GATE_MODELS)
 
 gate-xcheck:
 	rm -rf $(GATE_BUILD)/xcheck && mkdir -p $(GATE_BUILD)/xcheck

@@ -220,6 +220,41 @@ module xcheck_tb;
     s_axis_tvalid <= '0;
   endtask
 
+  // MESSAGES
+  // A case of the testbench's scenarios (plusarg message_case) gives one
+  // slot of beats with a burst in it, its figures and its message beats.
+  logic [31:0] case_beats [8 * SLOT_BEATS];
+  logic [31:0] case_figures [16];
+  logic [31:0] case_messages [64];
+  string       case_name;
+  logic [31:0] received [$];
+  int          unknown_beats = 0;
+
+  always @(posedge clk) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      received.push_back(m_axis_tdata);
+      if ($isunknown(m_axis_tdata)) begin
+        unknown_beats++;
+      end
+      $display("%t: message beat %h%s", $realtime, m_axis_tdata, m_axis_tlast ? " last" : "");
+    end
+  end
+
+  // The writers take a beat every cycle, so a stall is an error here.
+  task automatic send_case_slot();
+    int stalls = 0;
+    for (int beat = 0; beat < SLOT_BEATS; beat++) begin
+      for (int stream = 0; stream < 8; stream++) begin
+        s_axis_tvalid[stream] <= 1'b1;
+        s_axis_tdata[32 * stream +: 32] <= case_beats[SLOT_BEATS * stream + beat];
+      end
+      @(posedge clk);
+      stalls += int'(s_axis_tready !== 8'hFF);
+    end
+    s_axis_tvalid <= '0;
+    check(stalls == 0, $sformatf("s_axis_tready low in %0d cycles of the case slot", stalls));
+  endtask
+
   // SEQUENCE
   localparam logic [11:0] MAPPED [12] = '{
     12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
@@ -290,6 +325,40 @@ module xcheck_tb;
       if (MAPPED[i] == 12'h030) begin
         check(data > 0, "STAT_BUSY counts no busy cycle after a searched slot");
         $display("%t: STAT_BUSY reads %0d", $realtime, data);
+      end
+    end
+    check(received.size() == 0, $sformatf("%0d message beats from a slot without a burst", received.size()));
+
+    // One burst is decoded and its message sent. The header's slot number
+    // depends on the strobes sent so far, and its amplitude on the
+    // case's floating-point receiver, so only stream and offset are compared.
+    if ($value$plusargs("message_case=%s", case_name)) begin
+      $readmemh({"tests/cases/", case_name, ".beats.hex"}, case_beats);
+      $readmemh({"tests/cases/", case_name, ".figures.hex"}, case_figures);
+      $readmemh({"tests/cases/", case_name, ".messages.hex"}, case_messages);
+      check(!$isunknown(case_figures[12]) && !$isunknown(case_beats[8 * SLOT_BEATS - 1]), $sformatf("case %s read", case_name));
+    end
+    if (!$isunknown(case_figures[12])) begin
+      apb_write(12'h008, case_figures[2], error);
+      apb_write(12'h00C, case_figures[3], error);
+      apb_write(12'h010, case_figures[4], error);
+      send_case_slot();
+      strobe();
+      repeat (int'(case_figures[12]) + 1000) @(posedge clk);
+      strobe();
+      repeat (96) @(posedge clk);
+      check(received.size() == 5 * int'(case_figures[10]), $sformatf("%0d message beats, expected %0d", received.size(), 5 * case_figures[10]));
+      check(unknown_beats == 0, $sformatf("%0d message beats with unknown bits", unknown_beats));
+      for (int i = 0; i < received.size() && i < 5 * int'(case_figures[10]); i++) begin
+        if (i % 5 == 0) begin
+          check(received[i][23:8] === case_messages[i][23:8], $sformatf("header %h, expected %h", received[i], case_messages[i]));
+        end else begin
+          check(received[i] === case_messages[i], $sformatf("message beat %h, expected %h", received[i], case_messages[i]));
+        end
+      end
+      foreach (MAPPED[i]) begin
+        apb_read(MAPPED[i], data, error);
+        check(!$isunknown(data) && error === 1'b0, $sformatf("read of 0x%03h after a message gives data %h, error %b", MAPPED[i], data, error));
       end
     end
     repeat (32) @(posedge clk);
