@@ -20,8 +20,9 @@ make target        netlist                         passes when
 ``gate-scan``      stitched netlist and its chain  every chain shifts whole, in the
                    description                     described order, on its own clock
 ``gate-xcheck``    synthesized netlist and         no one-bit output is unknown after
-                   stitched netlist                both resets, and every register
-                                                   reads back known
+                   stitched netlist                both resets, every register reads
+                                                   back known, and one burst decodes
+                                                   to the expected message
 ``gate-bad``       spoiled copies of both          each check fails on its planted
                                                    fault
 =================  ==============================  ===================================
@@ -118,12 +119,19 @@ After the resets the testbench drives the block through a short sequence:
 3. a write of 1 to CONTROL, one slot of small random samples on all eight
    streams, a strobe, 12,000 cycles in which the engine searches every
    stream and finds nothing above the threshold, and a last strobe;
-4. the reads once more.
+4. the reads once more;
+5. one slot of the testbench's edge-offset case (one burst at the last
+   valid offset, decoded and cancelled), with the case's register settings, a strobe, the case's
+   busy cycles and 1,000 more, a last strobe and the reads again.
 
 Every read must complete without error and with no unknown bit, ID must
 read ``0x415301xx``, and STAT_BUSY must be above zero after the searched
-slot. Writing all eight streams leaves no slot-buffer word unknown, so the
-search runs on known data.
+slot. No message may leave before step 5. In step 5 the writers must take
+a beat every cycle, and the message must come out as five known beats
+equal to the case's, except for the header's slot number, which counts
+the strobes of this sequence, and its amplitude, which the case takes from
+a floating-point receiver. Writing all eight streams before each search
+leaves no slot-buffer word unknown, so the engine runs on known data.
 
 Planted faults
 --------------
@@ -162,8 +170,8 @@ check                                    passed  failed  time
 =======================================  ======  ======  =======
 chain description                        30      0       1 s
 scan shift                               18      0       6 s
-four-state reset, synthesized, 3 runs    246     0       6 s
-four-state reset, stitched, 3 runs       246     0       6 s
+four-state reset, synthesized, 3 runs    312     0       8 s
+four-state reset, stitched, 3 runs       312     0       8 s
 planted faults                           4       0       18 s
 =======================================  ======  ======  =======
 
@@ -223,9 +231,10 @@ pin, and its static drop takes the full 3% of each rail.
 Weaknesses
 ----------
 
-* The reset check sends samples but no burst, so nothing is demodulated,
-  decoded or sent. Control outputs that only move with a message are
-  covered by the sign-off command's two-state gate-level runs alone.
+* The reset check decodes one clean burst, which passes on its first
+  attempt and is cancelled. Failed attempts, abandoned attempts and
+  back-pressure on ``m_axis`` are covered by the sign-off command's
+  two-state gate-level runs alone.
 * Zero-delay cell models show neither glitches nor hold problems, which
   are left to static timing.
 * The scan check proves shift only. Capture, and any test coverage figure,
