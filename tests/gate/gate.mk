@@ -23,7 +23,7 @@ GATE_MODELS := \
 ifdef SIM_GATE_FLAGS
 GATE_SIM = $(SIM) $(SIM_FLAGS) $(SIM_GATE_FLAGS) $(SIM_TOP)
 else
-GATE_SIM = false SIM_GATE_FLAGS is not defined
+GATE_SIM = sh -c 'echo "FAIL the tools include defines no SIM_GATE_FLAGS"; exit 1'
 endif
 
 .PHONY: gate gate-scan gate-xcheck gate-bad gate-skew
@@ -47,8 +47,8 @@ gate-scan:
 # Each netlist runs with both resets asserted at time 0, and with either one
 # asserted 100 ns later so that it is released after the other.
 GATE_RESET_ORDERS := together apb_later core_later
-gate_reset_together  :=
-gate_reset_apb_later := +apb_reset_delay_ns=100
+gate_reset_together   :=
+gate_reset_apb_later  := +apb_reset_delay_ns=100
 gate_reset_core_later := +core_reset_delay_ns=100
 
 # Every run ends with one burst of a testbench case decoded and sent.
