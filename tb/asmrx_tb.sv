@@ -598,7 +598,7 @@ module asmrx_tb;
       load_slot(slot);
     end
     repeat (cycles) @(posedge clk);
-    check(streams_drained(), $sformatf("slot %0d beats delivered previous the strobe", slot), "queues not empty");
+    check(streams_drained(), $sformatf("slot %0d beats delivered before the strobe", slot), "queues not empty");
     strobe();
   endtask
 
@@ -695,6 +695,12 @@ module asmrx_tb;
       check(status.busy >= case_busy_total && status.busy <= case_busy_total + STALL_CYCLES * case_slots,
             {name, ": STAT_BUSY within the model's and its write stalls"},
             $sformatf("%0d, the model's %0d", status.busy, case_busy_total));
+
+      // A single slot is processed with no sample writes, so no stalls
+      if (case_slots == 1) begin
+        check(status.busy == case_busy_total, {name, ": STAT_BUSY equal to the model's for a slot processed alone"},
+              $sformatf("%0d, the model's %0d", status.busy, case_busy_total));
+      end
     end
     check(status.abandoned == 0, {name, ": no attempt abandoned"}, $sformatf("%0d", status.abandoned));
     check(status.overruns == 0, {name, ": no slot overrun"}, $sformatf("%0d", status.overruns));
@@ -828,6 +834,73 @@ module asmrx_tb;
     check(status.attempts == previous.attempts, "idle_stream: still no attempt a slot later",
           $sformatf("%0d attempts after %0d", status.attempts, previous.attempts));
     check(status.messages == expected.size(), "idle_stream: STAT_MESSAGES", $sformatf("%0d", status.messages));
+  endtask
+
+  // ABANDONED DECODE
+  // The case's slot is processed once to find its header cycle. A second
+  // copy gets its strobe in the middle of the decode: that attempt counts,
+  // is abandoned without a message, and raises IRQ_STATUS[2]. A third copy
+  // must then decode as the first did.
+  localparam int DECODE_MARGIN_CYCLES = 1800;
+
+  task automatic test_abandon();
+    status_t earlier;
+    status_t status;
+    logic [31:0] data;
+    longint header_delay;
+    int count;
+
+    clear_messages();
+    apb_write(IRQ_ENABLE, 32'd1 << IRQ_ABANDONED);
+    read_status(earlier);
+
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    expect_slot(0, slot_number());
+    wait_messages(slot_cycles(0));
+    header_delay = received.size() > 0 ? received_cycle[0] - strobe_cycle : 0;
+    check(received.size() == 1 && header_delay > DECODE_MARGIN_CYCLES, "abandon: header of the undisturbed slot",
+          $sformatf("%0d messages, header %0d cycles after the strobe", received.size(), header_delay));
+    wait_until(strobe_cycle + slot_cycles(0));
+    clear_events();
+
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    count = received.size();
+    wait_until(strobe_cycle + header_delay - DECODE_MARGIN_CYCLES);
+    strobe();
+    repeat (DECODE_MARGIN_CYCLES + 200) @(posedge clk);
+    check(received.size() == count, "abandon: no message from the abandoned decode",
+          $sformatf("%0d messages after %0d", received.size(), count));
+    settle();
+    apb_read(IRQ_STATUS, data);
+    check(data === 32'd1 << IRQ_ABANDONED, "abandon: IRQ_STATUS shows the abandoned attempt only", $sformatf("0x%08x", data));
+    check(irq === 1'b1, "abandon: irq raised by the enabled abandon event", "irq low");
+    apb_write(IRQ_STATUS, 32'd1 << IRQ_ABANDONED);
+    repeat (2) @(posedge pclk);
+    check(irq === 1'b0, "abandon: irq falls after the clear", "irq high");
+
+    // The abandoned attempt shows in the status of the strobe after it.
+    strobe();
+    settle();
+    read_status(status);
+    check(status.abandoned == earlier.abandoned + 1, "abandon: STAT_ABANDONED counts the decode cut by the strobe",
+          $sformatf("%0d after %0d", status.abandoned, earlier.abandoned));
+    check(status.attempts == earlier.attempts + case_attempts_total + 1, "abandon: STAT_ATTEMPTS counts the abandoned decode",
+          $sformatf("%0d after %0d", status.attempts, earlier.attempts));
+    check(status.messages == earlier.messages + 1, "abandon: STAT_MESSAGES counts the undisturbed slot only",
+          $sformatf("%0d after %0d", status.messages, earlier.messages));
+
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    expect_slot(0, slot_number());
+    wait_until(strobe_cycle + slot_cycles(0));
+    strobe();
+    wait_messages(20000);
+    compare_messages("abandon");
   endtask
 
   // CANCELLATION SWEEP
@@ -1286,8 +1359,15 @@ module asmrx_tb;
       "workload": begin
         test_workload();
       end
-      "collision_r3", "edge_offset", "repeat": begin
+      "collision_r3": begin
         test_case(test_name);
+      end
+      "edge_offset": begin
+        test_case(test_name);
+        test_abandon();
+      end
+      "repeat": begin
+        test_repeat();
       end
       "noise_only": begin
         test_noise_only();
