@@ -441,10 +441,13 @@ module demod (
     end
   end
 
+  // angle_first becomes the phase at symbol 0 once the loop is loaded
   always_ff @(posedge gated_clk) begin
     if ((state == CORDIC_LOAD) && cordic_second) begin
       angle_first     <= cordic_angle;
       magnitude_first <= cordic_x;
+    end else if (state == AMPLITUDE) begin
+      angle_first <= training_phase;
     end
   end
 
@@ -470,16 +473,13 @@ module demod (
 
   // TRAINING PHASE, FREQUENCY AND AMPLITUDE
   logic signed [15:0] angle_delta;
-  logic [20:0]        magnitude_total;
   logic signed [20:0] delta_scaled;
-  logic [15:0]        phase_start;
   logic [28:0]        magnitude_scaled;
   logic [12:0]        training_amplitude;
 
   always_ff @(posedge gated_clk) begin
     if (state == COMBINE) begin
-      angle_delta     <= cordic_angle - angle_first;
-      magnitude_total <= {1'b0, magnitude_first} + {1'b0, cordic_x};
+      angle_delta <= cordic_angle - angle_first;
     end
   end
 
@@ -488,14 +488,8 @@ module demod (
   assign training_phase    = angle_first - delta_scaled[20:5];
   assign training_residual = {{4{angle_delta[15]}}, angle_delta[15:4]} + {15'd0, angle_delta[3]};
 
-  always_ff @(posedge gated_clk) begin
-    if (state == AMPLITUDE) begin
-      phase_start <= training_phase;
-    end
-  end
-
   // 221 / 65536 stands for 64 / (32 * 255 * sqrt(2) * CORDIC gain)
-  assign magnitude_scaled   = ({8'd0, magnitude_total} * 29'd221) + 29'd32768;
+  assign magnitude_scaled   = ({9'd0, magnitude_first} + {9'd0, cordic_x}) * 29'd221 + 29'd32768;
   assign training_amplitude = magnitude_scaled[28:16];
 
   always_ff @(posedge gated_clk) begin
@@ -682,7 +676,7 @@ module demod (
       residual_scaled <= {residual[15], residual} * 17'd239 + 17'd1;
     end
     if ((state == FINISH) && (finish_step == 2'd3)) begin
-      est_phase <= phase_start + centre - residual_scaled[16:1];
+      est_phase <= angle_first + centre - residual_scaled[16:1];
     end
   end
 

@@ -48,18 +48,28 @@ Training pass
 Symbol ``n < 32`` is derotated by ``theta_n = n (f + 8192) mod 65536``,
 which removes the search frequency and the pi/4 turn of each symbol. With
 the training dibit ``(b0, b1)`` of symbol ``n`` and
-``(a, b) = (1 - 2 b0, 1 - 2 b1)``, the correlation is
+``(a, b) = (1 - 2 b0, 1 - 2 b1)``, the two half correlations are
 
 .. math::
 
-   Z = \sum_{n=0}^{31} y_n \, (a_n - j b_n)
+   Z_1 = \sum_{n=0}^{15} y_n \, (a_n - j b_n), \qquad
+   Z_2 = \sum_{n=16}^{31} y_n \, (a_n - j b_n)
 
-accumulated exactly in 24-bit signed ``ZI`` and ``ZQ``. Its angle is the
-burst's phase at the middle of the training sequence, and its magnitude is
-about ``32 \cdot 255 \sqrt{2} A``.
+each accumulated exactly in 24-bit signed real and imaginary parts. The
+angle of ``Z_1`` is the burst's phase at ``n = 7.5`` and that of ``Z_2``
+the phase at ``n = 23.5``, both relative to the search frequency. Each
+magnitude is about ``16 \cdot 255 \sqrt{2} A``.
+
+We do not trust the search frequency. For the stronger burst of the
+collision case below its error is about 550 codes rms, which turns the phase by 48
+degrees over half the training sequence and is far outside the carrier
+loop's pull-in. The difference of the two half angles measures that error
+directly from the known symbols, so the tracking pass starts with the
+residual removed. It also gives the phase at symbol 0 rather than at the
+middle of the training, which the loop needs as its start value.
 
 A CORDIC in vectoring mode, one iteration a cycle, gives angle and
-magnitude:
+magnitude, first of ``Z_1`` and then of ``Z_2``:
 
 * ``X = ZI >>> 6``, ``Y = ZQ >>> 6`` (18-bit signed, widened to 20 bits).
   If ``X < 0``, both are negated and the angle starts at 32768, otherwise
@@ -69,17 +79,33 @@ magnitude:
   ``T[i]``; otherwise the signs are swapped and the angle shrinks by
   ``T[i]``. ``T`` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
   5, 3, 1 (``round(atan(2^-i) 32768 / pi)``). The angle is modulo 65536.
-* ``phase0`` is the final angle and ``mag`` the final ``X``.
+* The final angle and ``X`` are ``alpha_1`` and ``mag_1`` for ``Z_1``,
+  and ``alpha_2`` and ``mag_2`` for ``Z_2``.
 
-The amplitude estimate is ``A = min(255, (221 mag + 32768) >> 16)``, where
-221 / 65536 stands for ``64 / (32 \cdot 255 \sqrt{2} \cdot 1.64676)``. The
-amplitude exponent is ``k = floor(log2 A)``, or 0 when ``A`` is 0.
+The training results are then, with 16-bit wrap-around where noted:
+
+===============  ===========================================================
+result           definition
+===============  ===========================================================
+``delta``        ``alpha_2 - alpha_1``, as a 16-bit signed value
+``f'``           ``f + ((delta + 8) >>> 4)``, modulo 65536, the loop frequency
+``phase0``       ``alpha_1 - ((15 delta + 16) >>> 5)``, modulo 65536
+``A``            ``min(255, (221 (mag_1 + mag_2) + 32768) >> 16)``
+``k``            ``floor(log2 A)``, or 0 when ``A`` is 0
+===============  ===========================================================
+
+``delta / 16`` is the residual frequency a symbol and ``phase0`` the phase
+at symbol 0, 7.5 symbols before the centre of ``Z_1``. The residual is
+unambiguous for a search error of less than 2048 codes (11 degrees a
+symbol). 221 / 65536 stands for
+``64 / (32 \cdot 255 \sqrt{2} \cdot 1.64676)``.
 
 Carrier loop
 ^^^^^^^^^^^^
 
 The tracking pass starts with ``phi_0 = phase0`` and an integrator
-``w_0 = 0`` (16-bit, modulo 65536). For ``n = 0`` to ``183``:
+``w_0 = 0`` (16-bit, modulo 65536), at the loop frequency ``f'``. For
+``n = 0`` to ``183``:
 
 1. ``y_n`` is ``r_n`` derotated by ``phi_n``.
 2. The decision ``(b0, b1)`` is the training dibit for ``n < 32``, and
@@ -91,22 +117,31 @@ The tracking pass starts with ``phi_0 = phase0`` and an integrator
    carry in of 1 when ``b = +1``. The ones' complement keeps an incrementer
    out of the loop and costs half an LSB of a value near ``255 A`` a
    radian.
-4. ``ec = clamp(e, -2^(8+k), 2^(8+k) - 1)`` normalizes the error to the
-   burst's amplitude, so that ``ec 2^(5-k)`` is the phase error in phase
-   LSBs within a factor of 0.45 to 0.9, clamped to about 45 degrees.
+4. ``ec = clamp(e, -2^(10+k), 2^(10+k) - 1)``. For a phase error of
+   ``delta`` radians, ``e`` is about ``360 A sin(delta)``, so the clamp
+   only acts on errors beyond about 1.4 to 2.8 times the amplitude.
 5. The proportional and integral terms are
-   ``P = floor(ec 2^(5 - k - kp))`` and ``G = floor(ec 2^(5 - k - ki))``,
+   ``P = floor(ec 2^(3 - k - kp))`` and ``G = floor(ec 2^(1 - k - ki))``,
    with ``kp`` and ``ki`` the gain selects (LOOP register, reset 3 and 6).
-6. ``phi_(n+1) = phi_n + f + 8192 + w_n + P`` and ``w_(n+1) = w_n + G``,
+6. ``phi_(n+1) = phi_n + f' + 8192 + w_n + P`` and ``w_(n+1) = w_n + G``,
    both modulo 65536.
 
 The integrator value of symbol ``n`` enters the phase of symbol ``n + 1``
 and its update enters from symbol ``n + 2``, which keeps the add of
-``f + 8192 + w_n`` out of the loop's critical cycle. At the reset selects
-the loop gains are about 1/8 to 1/16 (proportional) and 1/64 to 1/128
-(integral) a radian of error, a damping of about 0.5, and the loop pulls in
-a residual frequency of a few degrees a symbol within the training
-sequence, where the known symbols are used.
+``f' + 8192 + w_n`` out of the loop's critical cycle. Because ``A / 2^k``
+lies between 1 and 2, the loop gains a phase LSB of error at the reset
+selects are 0.035 to 0.069 (proportional) and 0.0011 to 0.0022
+(integral). That is a natural frequency of 0.033 to 0.047 radian a symbol
+and a damping of 0.5 to 0.7. The loop is narrow on purpose. The training
+leaves a residual frequency of about 100 codes rms under a burst 4 dB
+weaker, and the loop pulls that in over the first 40 to 60 symbols, while
+it averages the other burst's symbols, which move its error by about 0.4
+radian rms a symbol. The old error clamp at ``2^(8+k)`` cut the error at
+20 to 40 degrees, so under that interference the wrong decisions of a few
+symbols outweighed the correct ones and the integrator ran away.
+
+Both selects remain free. The same selects with shifts 2 and 4 smaller
+(the earlier scaling) decode the collision case below in 2 of 40 draws.
 
 The later reduction of both gains after a count of data symbols changes
 only the shift amounts ``kp`` and ``ki`` in step 5.
@@ -170,7 +205,7 @@ magnitudes over the same symbols give the amplitude:
 output             definition (phase and frequency modulo 65536)
 =================  ==================================================================
 ``est_amplitude``  ``min(255, (91 R + 2^21) >> 22)``
-``est_freq``       ``f + F`` with ``F = (S_2 - S_1 + 2048) >>> 12``
+``est_freq``       ``f' + F`` with ``F = (S_2 - S_1 + 2048) >>> 12``
 ``est_phase``      ``phase0 + ((S_1 + S_2 + 64) >>> 7) - ((239 F + 1) >>> 1)``
 =================  ==================================================================
 
@@ -188,6 +223,51 @@ search frequency error of rms 0.03 radian a symbol leave a replica error
 of -35 to -45 dB of the burst power, and the phase and frequency errors
 are about 0.6 degree and 0.005 degree a symbol rms.
 
+Decode rates
+^^^^^^^^^^^^
+
+The collision case of the specification has burst B (30 LSB, frequency
+-24 codes) at offset 0, whose training is clear, under burst A (48 LSB,
+16 codes) at offset 64, 4 dB stronger, with noise of 2 LSB rms. We
+demodulate A with this model and decode it with the decoder's model, over
+40 draws of both phases and messages. The floating-point reference
+receiver of the model tests, whose frequency search spans the whole burst,
+is given for comparison.
+
+=====================================  ============  ============  =========
+case (A decoded, of 40)                before        now           reference
+=====================================  ============  ============  =========
+4 dB, search frequency                 2             23            17
+4 dB, A's true frequency               0             25            17
+6 dB (A = 60), search frequency        17            38            40
+6 dB, A's true frequency               18            37            40
+A alone, search frequency              40            40
+=====================================  ============  ============  =========
+
+"Before" is the demodulator with the full-training correlation, the clamp
+at ``2^(8+k)`` and the earlier gain shifts, after the LLR byte-mask
+correction. Clean single bursts at low SNR also gain (40 draws each,
+random offset and frequency, search error 0.03 radian a symbol rms):
+
+========================  ======  =====
+burst                     before  now
+========================  ======  =====
+A = 8, noise 3 LSB rms    21      36
+A = 6, noise 3 LSB rms    9       25
+A = 20, noise 8 LSB rms   13      35
+========================  ======  =====
+
+At a search error of 0.2 radian a symbol rms (2,090 codes) the split
+training aliases now and then, and 28 of 40 such bursts decode against 30
+before.
+
+In the whole chain (search, demodulation, decoder, canceller and engine,
+12 search lanes) the collision case gives both messages, A first, for 13
+of 20 scenario seeds (50 of 80 over seeds 0 to 79), against none before.
+B fails after A in 5 of the 20, because the residual frequency error of
+A's estimates (about 100 codes rms) leaves some of A in the residual. At 6
+dB the chain gives both messages for 19 of 20 seeds, against 6 before.
+
 Schedule
 ^^^^^^^^
 
@@ -198,19 +278,23 @@ cycles             work
 =================  ===================================================
 1 to 4             first four word reads issued
 5 to 36            training pass, one symbol a cycle
-37                 last ``Z`` accumulation
-38                 CORDIC load
-39 to 52           CORDIC iterations 0 to 13
-53                 amplitude, ``phi_0 = phase0``
-``54 + 2n``        symbol ``n`` through the table and multipliers
-``55 + 2n``        symbol ``n`` decision and loop update, LLRs formed
-``56 + 2n``        LLR write of symbol ``n``, fit and strength sums
-``57 + 2n``        second LLR write of symbol ``n`` (odd ``m < 144``)
-423 to 425         estimates
-426                ``done``
+21                 last ``Z_1`` accumulation
+37                 last ``Z_2`` accumulation
+38                 CORDIC load of ``Z_1``
+39 to 52           CORDIC iterations 0 to 13 of ``Z_1``
+53                 CORDIC load of ``Z_2``, ``alpha_1`` and ``mag_1`` kept
+54 to 67           CORDIC iterations 0 to 13 of ``Z_2``
+68                 ``delta``, ``mag_1 + mag_2``
+69                 ``k``, ``phi_0 = phase0``, loop frequency ``f'``
+``70 + 2n``        symbol ``n`` through the table and multipliers
+``71 + 2n``        symbol ``n`` decision and loop update, LLRs formed
+``72 + 2n``        LLR write of symbol ``n``, fit and strength sums
+``73 + 2n``        second LLR write of symbol ``n`` (odd ``m < 144``)
+439 to 441         estimates
+442                ``done``
 =================  ===================================================
 
-The latency from ``start`` to ``done`` is exactly 426 cycles, for every
+The latency from ``start`` to ``done`` is exactly 442 cycles, for every
 offset and frequency.
 
 Memory accesses
@@ -238,15 +322,17 @@ Size and timing
 ^^^^^^^^^^^^^^^
 
 Synthesis of ``demod`` alone at the slow corner (8.333 ns, 250 ps
-uncertainty, 2 ns port delays, kept registers) gives 9,039 cells with 734
-registers, and meets the clock by 0.15 ns on the synthesis estimate of the
-layout. Timed with ideal clocks and fan-out wires alone, before repair,
-the worst paths are the 31-bit fit sums (-0.92 ns) and both cycles of the
-carrier loop (about -0.65 ns each, table and multipliers into ``yI`` and
-``yQ``, then error, gain shift and phase add into ``phi``). These are
-estimates before layout. About a third of the area is registers, most of
-them in the four-entry sample buffer, the correlation, the CORDIC and the
-fit sums.
+uncertainty, 2 ns port delays, kept registers) gives 9,815 cells with 825
+registers, and meets the clock by 0.10 ns on the synthesis estimate of the
+layout. The split training adds about 780 cells and 91 registers (the
+first-half correlation, the first angle and magnitude, ``delta`` and the
+CORDIC's second run). Timed with ideal clocks and fan-out wires alone,
+before repair, the worst paths are the first cycle of the carrier loop
+(table and multipliers into ``yI`` and ``yQ``, -0.78 ns), its second cycle
+(error, gain shift and add into the integrator, -0.74 ns), the CORDIC
+(-0.73 ns) and the training accumulators (-0.65 ns). These are estimates
+before layout. About a third of the area is registers, most of them in the
+four-entry sample buffer, the correlation, the CORDIC and the fit sums.
 
 Ports
 ^^^^^
