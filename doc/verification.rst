@@ -162,8 +162,10 @@ window of 12 edges closed that gap.
 Results
 -------
 
-Results on the placed database with 12 search lanes, whose 9,370 flops form
-seven chains of 1,291 or 1,292 on ``clk`` and one of 327 on ``pclk``:
+Results on the placed database with 12 search lanes, whose 9,461 flops form
+seven chains of 1,304 or 1,305 on ``clk`` and one of 327 on ``pclk``. The
+flop count moves with each synthesis, and the checks take it from the
+chain description.
 
 =======================================  ======  ======  =======
 check                                    passed  failed  time
@@ -172,7 +174,7 @@ chain description                        30      0       1 s
 scan shift                               18      0       6 s
 four-state reset, synthesized, 3 runs    312     0       8 s
 four-state reset, stitched, 3 runs       312     0       8 s
-planted faults                           4       0       18 s
+planted faults                           4       0       40 s
 =======================================  ======  ======  =======
 
 Clock arrival at the port registers
