@@ -15,7 +15,16 @@ set keepout [list [expr {$die_width * 0.75}] [expr {$die_height * 2.0 / 3.0}] $d
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 10.08 11.34 [expr {$die_width - 10.08}] [expr {11.34 + 3.78 * floor(($die_height - 22.68) / 3.78)}]]
-source $platform/make_tracks.tcl
+
+# TRACKS
+# Routing tracks on the cells' grid: vertical layers every site (0.48 um),
+# horizontal layers every ninth of a row (0.42 um). The platform's tracks
+# are the other way round and miss the cell pins.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -73,7 +82,7 @@ proc place_memory {pattern master x y orientation {lowest 11.34}} {
 # West column: slot buffers in two facing pairs around channels A and B.
 # Each channel may come out up to a few rows wider than planned, never
 # narrower than 130 um.
-set west_x 60.0
+set west_x 100.0
 set channel_ab 140.0
 lassign [place_memory *u_slot_buffer_0* RM_IHPSG13_1P_512x64_c2_bm_bist $west_x 15.0 MX 15.0] - top
 lassign [place_memory *u_slot_buffer_1* RM_IHPSG13_1P_512x64_c2_bm_bist $west_x [expr {$top + $channel_ab}] R0 [expr {$top + 130.0}]] - top
@@ -89,7 +98,7 @@ set east_edge [expr {double([$core xMax]) / $dbu}]
 # The windows start 70 um east of the slot column, which leaves the gap for
 # the message output and its pins.
 set channel_c 150.0
-set siso_x [expr {$west_x + 784.48 + 70.0}]
+set siso_x [expr {$west_x + 784.48 + 150.0}]
 # Both lower memories sit on the south edge, so no cells are trapped under
 # them.
 lassign [place_memory *u_extrinsic* RM_IHPSG13_2P_256x16_c2_bm_bist [expr {$east_edge - 419.95}] 15.0 MX 15.0] - extrinsic_top

@@ -19,14 +19,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The Metal5 straps run parallel to the rails and would cut the rails'
 # via stacks to TopMetal1, so each strap is centred on a rail of its own net:
 # rails alternate every 3.78 um row (VSS on even row boundaries), the pitch
-# is 14 rows and the VSS strap lies 7 rows above the VDD strap.
+# is 14 rows and the VSS strap lies 7 rows above the VDD strap. The rail
+# under a strap is joined to it by short vias only, because a via along the
+# whole rail would block every Metal2 and Metal4 track across it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 set strap_width 2.2
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch \
   -offset [expr {$first_vdd_strap - 11.34 - $strap_width / 2}] -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 10.0 -pitch 75.6 -offset 4.0 -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
