@@ -220,8 +220,16 @@ has removed it.
 
 With the model, 20 bursts of amplitude 20 to 60 at noise of rms 3 and a
 search frequency error of rms 0.03 radian a symbol leave a replica error
-of -35 to -45 dB of the burst power, and the phase and frequency errors
-are about 0.6 degree and 0.005 degree a symbol rms.
+of -24 to -36 dB of the burst power (median -29 dB), and the phase and
+frequency errors are 3.0 degrees and 0.019 degree a symbol rms. The
+earlier, faster loop gave -28 to -49 dB and 1.7 degrees on the same
+bursts. Most of the difference is a standing phase error of about -2.5
+degrees. ``G`` is truncated toward minus infinity, so with noise it loses
+half an LSB a symbol on average, and at the lower integral gain the loop
+holds an error of about ``2^(k + ki - 2) / (360 A)`` radian to make up
+for it. Rounding ``G`` to nearest in the model brings the phase error to
+2.3 degrees and the replica error to -24 to -45 dB, and leaves the decode
+rates as they are. It is not yet in the RTL.
 
 Decode rates
 ^^^^^^^^^^^^
