@@ -767,6 +767,54 @@ module asmrx_tb;
     test_case("workload");
     check(beats_received == 5 * received.size(), "backpressure: whole messages only",
           $sformatf("%0d beats in %0d messages", beats_received, received.size()));
+    test_message_wait();
+  endtask
+
+  // A sink that stops keeps the first message of a slot on the port and
+  // makes the engine wait with the next pass. A strobe during that wait
+  // abandons the waiting attempt, and the held message is still sent.
+  localparam int MESSAGE_WAIT_CYCLES = 30000;
+
+  task automatic test_message_wait();
+    status_t earlier;
+    status_t status;
+    logic [31:0] data;
+
+    clear_messages();
+    gap_percent = 0;
+    ready_percent = 0;
+    settle();
+    read_status(earlier);
+    clear_events();
+    apb_write(IRQ_ENABLE, 32'd1 << IRQ_ABANDONED);
+
+    load_slot(0);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+    if (case_messages[0].size() > 0) begin
+      expected.push_back(with_slot(case_messages[0][0], slot_number()));
+    end
+    for (int count = 0; count < slot_cycles(0) && !m_axis_tvalid; count++) begin
+      @(posedge clk);
+    end
+    check(m_axis_tvalid === 1'b1, "message_wait: first message offered to a stopped sink", "m_axis_tvalid low");
+    repeat (MESSAGE_WAIT_CYCLES) @(posedge clk);
+    strobe();
+    repeat (200) @(posedge clk);
+    ready_percent = 100;
+    wait_messages(2000);
+    compare_messages("message_wait");
+    settle();
+    apb_read(IRQ_STATUS, data);
+    check(data[IRQ_ABANDONED] === 1'b1, "message_wait: the waiting pass is abandoned by the strobe", $sformatf("IRQ_STATUS 0x%08x", data));
+
+    strobe();
+    settle();
+    read_status(status);
+    check(status.abandoned == earlier.abandoned + 1, "message_wait: STAT_ABANDONED counts the waiting pass",
+          $sformatf("%0d after %0d", status.abandoned, earlier.abandoned));
+    check(status.messages == earlier.messages + 1, "message_wait: STAT_MESSAGES counts the held message only",
+          $sformatf("%0d after %0d", status.messages, earlier.messages));
   endtask
 
   task automatic test_repeat();
