@@ -773,7 +773,7 @@ module asmrx_tb;
   // A sink that stops keeps the first message of a slot on the port and
   // makes the engine wait with the next pass. A strobe during that wait
   // abandons the waiting attempt, and the held message is still sent.
-  localparam int MESSAGE_WAIT_CYCLES = 30000;
+  localparam int MESSAGE_WAIT_CYCLES = 15000;
 
   task automatic test_message_wait();
     status_t earlier;
