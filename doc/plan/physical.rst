@@ -1,7 +1,7 @@
 Physical design
 ---------------
 
-The block is one flat layout in IHP SG13G2: a 2,160 x 1,440 um rectangle
+The block is one flat layout in IHP SG13G2: a 2,475 x 1,650 um rectangle
 with nine SRAMs, standard cells on Metal1 to Metal5 and a power grid on
 Metal1, Metal5 and TopMetal1. The flow is our own Tcl, one script a stage
 under ``flow/``, each stage saving a database and a DEF. The stages are
@@ -13,26 +13,31 @@ Outline
 ~~~~~~~
 
 The outline follows from the utilization target, counted as standard cells
-and macros over the core less the keep-out:
+and macros over the core less the keep-out. The plan sized it from an
+estimate of the cells:
 
 * Macros: 4 x 150,102 + 2 x 49,488 + 57,521 + 2 x 50,489 = 857,888 um2.
 * Cells: 0.65 mm2 planned after scan, clock tree and repair.
 * Core less keep-out: (0.858 + 0.65) / 0.53 = 2.85 mm2.
 * The keep-out is a quarter of the width by a third of the height, a
-  twelfth of the outline, so the outline is 2.85 x 12 / 11 = 3.1 mm2.
-* At 1.5:1 that is 2,160 x 1,440 um. The core sits 10 um inside the die on
-  the site grid (10.08 um west and east, 11.34 um south and north).
+  twelfth of the outline, so the outline is 2.85 x 12 / 11 = 3.1 mm2, or
+  2,160 x 1,440 um at 1.5:1.
 
-The keep-out covers x >= 1,620 um and y >= 960 um of the die. It holds the
-chip's process and temperature monitor, so it has no rows, no cells, no
-pins and no grid, and every layer from Metal1 to TopMetal2 carries a
-blockage over it.
+The first placement of the full RTL (12 search lanes, 55,500 cells and
+9,500 registers at synthesis) measured 1.07 mm2 of cells after scan and
+placement repair, which gave 66% on that outline. The measured area replaces
+the estimate:
 
-The first placement of the full RTL measured 980,000 um2 of cells before
-the clock tree, against the 0.65 mm2 planned, which gives 66% utilization.
-The RTL then had 48,000 cells before the search lane count was set. The
-outline will be derived again from the placed area once the lane count is
-fixed, and frozen with the RTL.
+* Core less keep-out: (0.858 + 1.074) / 0.53 = 3.65 mm2.
+* Outline: 3.65 x 12 / 11 = 3.98 mm2 plus the 10 um margin, so
+  2,475 x 1,650 um (``DIE_WIDTH`` in ``flow/config.mk``).
+* Measured at placement: 52.7%, with 3,663,269 um2 of core less keep-out.
+
+The core sits 10 um inside the die on the site grid (10.08 um west and
+east, 11.34 um south). The keep-out covers x >= 1,856 um and y >= 1,100 um
+of the die. It holds the chip's process and temperature monitor, so it has
+no rows, no cells, no pins and no grid, and every layer from Metal1 to
+TopMetal2 carries a blockage over it. The outline is frozen with the RTL.
 
 Macros
 ~~~~~~
@@ -45,15 +50,15 @@ standard cells that holds the logic reading them.
 =====================  ======  =====================  ====================
 instance               orient  lower-left (um)        faces
 =====================  ======  =====================  ====================
-``u_slot_buffer_0``    MX      60.0, 49.1             channel A
-``u_slot_buffer_1``    R0      60.0, 385.6            channel A
-``u_slot_buffer_2``    MX      60.0, 582.1            channel B
-``u_slot_buffer_3``    R0      60.0, 914.8            channel B
-``u_state_metric_0``   MX      914.9, 124.7           channel C
-``u_extrinsic``        MX      1,729.9, 52.9          channel C
-``u_state_metric_1``   R0      914.9, 332.6           channel C
-``u_llr_buffer_0``     MX      1,733.3, 442.3         LLR channel
-``u_llr_buffer_1``     R0      1,733.3, 703.1         LLR channel
+``u_slot_buffer_0``    MX      99.8, 15.1             channel A
+``u_slot_buffer_1``    R0      99.8, 347.8            channel A
+``u_slot_buffer_2``    MX      99.8, 544.3            channel B
+``u_slot_buffer_3``    R0      99.8, 877.0            channel B
+``u_state_metric_0``   MX      1,034.4, 34.0          channel C
+``u_extrinsic``        MX      2,044.8, 15.1          channel C
+``u_state_metric_1``   R0      1,034.4, 294.8         channel C
+``u_llr_buffer_0``     MX      2,048.2, 404.5         LLR channel
+``u_llr_buffer_1``     R0      2,048.2, 665.3         LLR channel
 =====================  ======  =====================  ====================
 
 The floorplan script finds each SRAM by its master and the end of its
@@ -62,24 +67,30 @@ hierarchy puts them. The placement follows the data flow:
 
 * The west column holds the slot buffers. Samples enter on the west edge,
   and the sample writers, slot ports and the canceller's read-modify-write
-  sit in channels A and B (145 and 141 um between pin edges). A 48 um strip
-  between the west edge and the column holds the input registers.
-* The SISO cluster sits in the south-east. Window 0 and the extrinsic
-  memory share a pin edge at y = 189 um, and window 1 faces them across
-  channel C (143 um), which holds both recursions, the branch store, the
+  sit in channels A and B (141 um between pin edges each). An 88 um strip
+  between the west edge and the column holds the input registers and the
+  routes from the pins to the channels' west ends.
+* The SISO cluster sits in the south-east, with window 0 and the extrinsic
+  memory on the south core edge so that no cells are trapped under them.
+  Window 1 faces them across channel C (196 um from window 0, 143 um from
+  the extrinsic memory), which holds both recursions, the branch store, the
   interleaver and the CRC.
 * The LLR buffers sit flush with the east core edge above the cluster and
   face the LLR channel (142 um), which opens west towards the demodulator.
-* The centre, x 850 to 1,720 um, holds the search lanes beside the mouths
-  of channels A and B, and the demodulator beside the LLR channel.
-* The north-west strip above the column holds the APB registers,
-  synchronizers, reset and test control under the north pins.
+* A 150 um gap between the slot column and window 0 holds the message
+  output under its pins on the south edge.
+* The centre holds the search lanes beside the mouths of channels A and B,
+  and the demodulator beside the LLR channel.
+* The north strip above the column holds the APB registers, synchronizers,
+  reset and test control under the north pins.
 
 Each channel is nominal 140 to 150 um and comes out a few rows wider,
 because each macro is moved by whole rows until the Metal5 straps cross its
 supply pins (see Power grid). A channel is never narrower than 130 um. The
-east macros are flush with the core edge, and rows narrower than 30 um are
-removed, so no sliver of rows is left without a strap of each net.
+east macros are flush with the core edge, rows narrower than 30 um are
+removed, and a strip under a memory less than 60 um above the south core
+edge gets no rows, because cells there could reach the rest only around
+the memory's ends.
 
 Pins
 ~~~~
@@ -89,7 +100,8 @@ ports                        edge    place
 ===========================  ======  ===========================================
 ``s_axis_*`` streams 0 to 3  west    beside slot buffers 0 and 1, 128 um a stream
 ``s_axis_*`` streams 4 to 7  west    beside slot buffers 2 and 3
-``m_axis_*``                 south   between slot buffer 0 and window 0
+``m_axis_*``                 south   x 886 to 1,032 um, between slot buffer 0
+                                     and window 0
 APB, ``pclk``, ``presetn``,  north   x 60 to 760 um, over the APB registers
 ``irq``
 ``clk``, ``rst_n``,          north   x 800 to 1,560 um, west of the keep-out
@@ -112,15 +124,21 @@ TopMetal1           north-south 5.0          75.6       straps, block pins
 ==================  ==========  ===========  =========  ==================
 
 The rails are stacked straight up to TopMetal1, and Metal5 ties TopMetal1 to
-the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal1
+the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. A TopMetal1
+pair (VDD, then VSS 15 um east) repeats every 75.6 um from 14 um inside the
+core, so the west strip holds one strap of each net. TopMetal1
 straps are the block's supply pins, so the chip joins them from TopMetal2,
 which carries nothing of the block. There is no ring.
 
 Metal5 runs parallel to the rails, so a strap over a rail of the other net
 would cut that rail's via stacks. Each strap is therefore centred on a rail
-of its own net: VSS rails lie on even row boundaries, the VDD strap three
+of its own net: VSS rails lie on even row boundaries, the VDD strap seven
 rows above the core edge, the pitch is 14 rows and the VSS strap lies 7
-rows above the VDD strap. An SRAM's ``VDD!`` pins cover the lower 38.8 um
+rows above the VDD strap. The rail under a strap is joined to it by vias
+of at most four cuts. A via along the whole rail, which the grid generator
+makes by default, puts a bar on Metal2 to Metal4 across the die under every
+strap; it blocked every vertical track there and left global routing with
+58,500 tracks of overflow, against none without it. An SRAM's ``VDD!`` pins cover the lower 38.8 um
 of the master and ``VDDARRAY!`` starts at 45.5 um (53.4 um on the two-port
 memory), so a 64 um window can miss a strap. The floorplan moves each macro
 by whole rows until a VDD strap crosses the master 6 to 10 um above its pin
@@ -173,8 +191,9 @@ Clock tree
 ~~~~~~~~~~
 
 The Liberty fanout limit of 8 holds on clocks too, so leaves take clusters
-of 8 at most. About 8,600 flops give five levels of buffers under the clock
-gates, and a latency near 1 ns at the slow corner. The SRAM clock pins may
+of 8 at most within 60 um. The first tree on the 9,500 flops of ``clk`` has
+a latency of 1.84 to 2.05 ns at the slow corner and 208 ps of skew, with
+slews under 83 ps at the registers; ``pclk`` has 0.99 ns and 5 ps. The SRAM clock pins may
 lead the register tree by up to 0.5 ns, because their address and write
 paths have several nanoseconds to spare while the read path has about 1 ns.
 The tree builder's skew is bounded explicitly, because it otherwise spends
@@ -186,8 +205,8 @@ Scan
 Every flop is swapped to its scan twin (``sg13g2_sdfrbpq_1`` and the
 others) after the floorplan, with ``SCE`` on ``scan_en``. After global
 placement the flops are stitched by location into 8 chains: chains 0 to 6
-on ``clk`` (about 1,180 flops each at the first placement) and chain 7 on
-``pclk`` (about 330). Each chain takes a run of a serpentine order in 60 um
+on ``clk`` (1,305 flops each at the first placement) and chain 7 on
+``pclk`` (327). Each chain takes a run of a serpentine order in 60 um
 bands, and a chain that would end on a synchronizer's first stage has that
 flop moved one place earlier. Each scan input and output passes an AND gate
 with ``scan_en`` at its pin, so functional mode sees constants at both ends

@@ -1,0 +1,17 @@
+# Times a saved stage in one mode: TIMING_STAGE names the checkpoint,
+# FLOW_SDC the mode's constraints.
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+if {[info exists ::env(SCAN_FREE)]} { set ::scan_free 1 }
+set stage $::env(TIMING_STAGE)
+load_stage $::env(FLOW_OUT)/$stage.odb
+set mode [file rootname [lindex [split [file tail $::env(FLOW_SDC)] _] end]]
+set reports $::env(FLOW_OUT)/reports
+
+if {[llength [[ord::get_db_block] getNets]] && [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}]} {
+  estimate_parasitics -placement
+}
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end > $reports/${stage}_${mode}_setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/${stage}_${mode}_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format end > $reports/${stage}_${mode}_hold_ends.rpt
+puts "$stage $mode setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]] tns [format %.3f [total_negative_slack -max]]"
