@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import numpy as np
@@ -13,6 +14,16 @@ from model import asmrx_model, channel, code  # noqa: E402
 from model.channel import Burst  # noqa: E402
 
 GENERATOR = "model/gen_cases.py"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def rtl_lanes():
+    """SEARCH_LANES as the top level sets it, so that cases and RTL agree."""
+    with open(os.path.join(ROOT, "rtl", "asmrx.sv")) as handle:
+        match = re.search(r"parameter\s+int\s+SEARCH_LANES\s*=\s*(\d+)", handle.read())
+    if not match:
+        sys.exit("no SEARCH_LANES parameter in rtl/asmrx.sv")
+    return int(match.group(1))
 
 
 # SCENARIOS
@@ -64,7 +75,7 @@ def workload():
 
 def collision_r3():
     # Burst B at offset 0 has clean training under burst A at offset 64, 4 dB stronger.
-    scenario = Scenario("collision_r3", 2, 2.0)
+    scenario = Scenario("collision_r3", 0, 2.0)
     strong = scenario.burst(0, 64, 48.0, 16)
     weak = scenario.burst(0, 0, 30.0, -24)
     scenario.add_slot([strong, weak])
@@ -85,11 +96,12 @@ def noise_only():
 
 def repeat():
     # A 100 LSB burst leaves a residual metric under 10, so the burst is made
-    # to clip: the clipped residual correlates with the burst and decodes to
-    # the same message at the same offset. The low threshold lets the search
-    # find it, and the attempt limit ends the stream soon after.
+    # to clip hard: the clipped residual correlates with the burst and
+    # decodes to the same message at the same offset. At 160 LSB the
+    # residual of most seeds no longer decodes. The low threshold lets the
+    # search find it, and the attempt limit ends the stream soon after.
     scenario = Scenario("repeat", 5, 1.0, threshold=0x0040, attempt_limit=4)
-    scenario.add_slot([scenario.burst(3, 30, 160.0, 10)])
+    scenario.add_slot([scenario.burst(3, 30, 200.0, 10)])
     return scenario
 
 
@@ -168,13 +180,13 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--units", choices=["team", "reference"], default="team",
                         help="unit models for the expected files, or the floating-point reference receiver")
-    parser.add_argument("--lanes", type=int, default=16, help="SEARCH_LANES of the unit models")
+    parser.add_argument("--lanes", type=int, default=rtl_lanes(), help="SEARCH_LANES of the unit models")
     parser.add_argument("--only", nargs="*", help="scenario names")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
     if arguments.units == "reference":
-        sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "model"))
+        sys.path.insert(0, os.path.join(ROOT, "tests", "model"))
         import reference_receiver
         units = reference_receiver.ReferenceUnits()
         source = "the floating-point reference receiver"

@@ -13,7 +13,7 @@ def run(factory):
         scenario = factory()
         config = asmrx_model.Config(enable=1, threshold=scenario.threshold, attempt_limit=scenario.attempt_limit)
         slots = scenario.samples()
-        RESULTS[factory.__name__] = (scenario, asmrx_model.run(slots, [config] * len(slots), asmrx_model.TeamUnits()))
+        RESULTS[factory.__name__] = (scenario, asmrx_model.run(slots, [config] * len(slots), asmrx_model.TeamUnits(gen_cases.rtl_lanes())))
     return RESULTS[factory.__name__]
 
 
@@ -45,7 +45,7 @@ def test_workload():
     assert any(len({b.stream for b in slot}) == 8 for slot in scenario.slots)
     attempts = sum(r.attempts for r in results)
     busy = sum(r.busy_cycles for r in results)
-    assert busy / attempts <= 7200 + 28800 / 16, busy / attempts
+    assert busy / attempts <= 7200 + 28800 / gen_cases.rtl_lanes(), busy / attempts
 
 
 def test_collision_r3():
