@@ -101,7 +101,9 @@ def phase_error(y_i, y_q, dibit):
 def loop_terms(error, k, kp_select, ki_select):
     limit = 1 << (10 + k)
     clamped = max(-limit, min(limit - 1, error))
-    return (clamped << 3) >> (k + kp_select), (clamped << 1) >> (k + ki_select)
+    proportional = (clamped << 3) >> (k + kp_select)
+    integral = (((clamped << 2) >> (k + ki_select)) + 1) >> 1
+    return proportional, integral
 
 
 # LLR PLACEMENT

@@ -136,7 +136,7 @@ module carrier_loop (
   assign proportional_shift  = {1'b0, exponent} + {1'b0, kp_select};
   assign integral_shift      = {1'b0, exponent} + {1'b0, ki_select};
   assign proportional_scaled = {{2{error[18]}}, error, 3'd0};
-  assign integral_scaled     = {{4{error[18]}}, error, 1'd0};
+  assign integral_scaled     = {{3{error[18]}}, error, 2'd0};
   assign proportional_full   = proportional_scaled >>> proportional_shift;
   assign integral_full       = integral_scaled >>> integral_shift;
 
@@ -144,8 +144,8 @@ module carrier_loop (
   assign low_limit         = -(24'sd1024 <<< exponent);
   assign proportional_high = (high_limit <<< 3) >>> proportional_shift;
   assign proportional_low  = (low_limit <<< 3) >>> proportional_shift;
-  assign integral_high     = (high_limit <<< 1) >>> integral_shift;
-  assign integral_low      = (low_limit <<< 1) >>> integral_shift;
+  assign integral_high     = (high_limit <<< 2) >>> integral_shift;
+  assign integral_low      = (low_limit <<< 2) >>> integral_shift;
 
   always_comb begin
     if (!overflow) begin
@@ -161,6 +161,13 @@ module carrier_loop (
   end
 
   // PHASE AND INTEGRATOR
+  // integral holds the integral term with one more fraction bit. The
+  // integrator takes it halved with that bit as carry in, which rounds the
+  // term to nearest without an incrementer in the loop.
+  logic [15:0] integral_half;
+
+  assign integral_half = {integral[15], integral[15:1]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phi        <= 16'd0;
@@ -170,7 +177,7 @@ module carrier_loop (
       integrator <= 16'd0;
     end else if (update) begin
       phi        <= phi_ahead + proportional;
-      integrator <= integrator + integral;
+      integrator <= integrator + integral_half + {15'd0, integral[0]};
     end else if (issue && !track) begin
       phi        <= phi + step;
     end

@@ -121,8 +121,11 @@ The tracking pass starts with ``phi_0 = phase0`` and an integrator
    ``delta`` radians, ``e`` is about ``360 A sin(delta)``, so the clamp
    only acts on errors beyond about 1.4 to 2.8 times the amplitude.
 5. The proportional and integral terms are
-   ``P = floor(ec 2^(3 - k - kp))`` and ``G = floor(ec 2^(1 - k - ki))``,
-   with ``kp`` and ``ki`` the gain selects (LOOP register, reset 3 and 6).
+   ``P = floor(ec 2^(3 - k - kp))`` and
+   ``G = floor(ec 2^(1 - k - ki) + 1/2)``, with ``kp`` and ``ki`` the gain
+   selects (LOOP register, reset 3 and 6). ``G`` is rounded to nearest,
+   halves up. It equals ``(H + 1) >>> 1`` with
+   ``H = floor(ec 2^(2 - k - ki))``.
 6. ``phi_(n+1) = phi_n + f' + 8192 + w_n + P`` and ``w_(n+1) = w_n + G``,
    both modulo 65536.
 
@@ -220,16 +223,14 @@ has removed it.
 
 With the model, 20 bursts of amplitude 20 to 60 at noise of rms 3 and a
 search frequency error of rms 0.03 radian a symbol leave a replica error
-of -24 to -36 dB of the burst power (median -29 dB), and the phase and
-frequency errors are 3.0 degrees and 0.019 degree a symbol rms. The
-earlier, faster loop gave -28 to -49 dB and 1.7 degrees on the same
-bursts. Most of the difference is a standing phase error of about -2.5
-degrees. ``G`` is truncated toward minus infinity, so with noise it loses
-half an LSB a symbol on average, and at the lower integral gain the loop
-holds an error of about ``2^(k + ki - 2) / (360 A)`` radian to make up
-for it. Rounding ``G`` to nearest in the model brings the phase error to
-2.3 degrees and the replica error to -24 to -45 dB, and leaves the decode
-rates as they are. It is not yet in the RTL.
+of -24 to -45 dB of the burst power (median -34 dB), and the phase and
+frequency errors are 2.3 degrees and 0.019 degree a symbol rms.
+
+``G`` is rounded because a truncated ``G`` loses half an LSB a symbol on
+average with noise. At the low integral gain the loop then holds a
+standing phase error of about ``2^(k + ki - 2) / (360 A)`` radian, about
+-2.5 degrees, to make up for it. With ``G`` truncated the same 20 bursts
+give 3.0 degrees rms and a median replica error of -29 dB.
 
 Decode rates
 ^^^^^^^^^^^^
@@ -237,44 +238,43 @@ Decode rates
 The collision case of the specification has burst B (30 LSB, frequency
 -24 codes) at offset 0, whose training is clear, under burst A (48 LSB,
 16 codes) at offset 64, 4 dB stronger, with noise of 2 LSB rms. We
-demodulate A with this model and decode it with the decoder's model, over
-40 draws of both phases and messages. The floating-point reference
-receiver of the model tests, whose frequency search spans the whole burst,
-is given for comparison.
+demodulate A with this model at the frequency that the search model gives
+for offset 64, or at A's true frequency, and decode it with the decoder's
+model, over 40 draws of both phases and messages. Clean single bursts are
+drawn with a random offset, a frequency within 0.3 radian a symbol and a
+search error of 0.03 radian a symbol rms. The floating-point reference
+receiver of the model tests, whose frequency search spans the whole
+burst, is given for comparison. Every column uses the same draws.
 
-=====================================  ============  ============  =========
-case (A decoded, of 40)                before        now           reference
-=====================================  ============  ============  =========
-4 dB, search frequency                 2             23            17
-4 dB, A's true frequency               0             25            17
-6 dB (A = 60), search frequency        17            38            40
-6 dB, A's true frequency               18            37            40
-A alone, search frequency              40            40
-=====================================  ============  ============  =========
+=====================================  ===========  =========  =========
+case (decoded, of 40)                  G truncated  G rounded  reference
+=====================================  ===========  =========  =========
+4 dB, search frequency                 29           30         17
+4 dB, A's true frequency               32           31         19
+6 dB (A = 60), search frequency        39           39         40
+6 dB, A's true frequency               39           39         40
+A alone, search frequency              40           40         40
+A = 8, noise 3 LSB rms                 35           35         39
+A = 6, noise 3 LSB rms                 23           25         31
+A = 20, noise 8 LSB rms                34           35         39
+=====================================  ===========  =========  =========
 
-"Before" is the demodulator with the full-training correlation, the clamp
-at ``2^(8+k)`` and the earlier gain shifts, after the LLR byte-mask
-correction. Clean single bursts at low SNR also gain (40 draws each,
-random offset and frequency, search error 0.03 radian a symbol rms):
-
-========================  ======  =====
-burst                     before  now
-========================  ======  =====
-A = 8, noise 3 LSB rms    21      36
-A = 6, noise 3 LSB rms    9       25
-A = 20, noise 8 LSB rms   13      35
-========================  ======  =====
-
+Over 200 draws of the 4 dB case, rounding decodes 142 and 143 against 135
+and 140 with truncation, so the one draw lost at A's true frequency above
+is noise. The earlier loop, with one correlation over the whole training,
+the clamp at ``2^(8+k)`` and the smaller gain shifts, decoded the 4 dB
+case in about 2 of 40 draws and the three clean cases in 21, 9 and 13.
 At a search error of 0.2 radian a symbol rms (2,090 codes) the split
 training aliases now and then, and 28 of 40 such bursts decode against 30
-before.
+with the earlier loop.
 
 In the whole chain (search, demodulation, decoder, canceller and engine,
-12 search lanes) the collision case gives both messages, A first, for 13
-of 20 scenario seeds (50 of 80 over seeds 0 to 79), against none before.
-B fails after A in 5 of the 20, because the residual frequency error of
-A's estimates (about 100 codes rms) leaves some of A in the residual. At 6
-dB the chain gives both messages for 19 of 20 seeds, against 6 before.
+12 search lanes) the collision case gives both messages, A first, for 14
+of 20 scenario seeds (13 with ``G`` truncated), against none with the
+earlier loop. B fails after A in 4 of the 20, because the residual
+frequency error of A's estimates (about 100 codes rms) leaves some of A
+in the residual, and neither decodes in 2. At 6 dB the chain gave both messages for 19 of 20 seeds
+with ``G`` truncated, against 6 with the earlier loop.
 
 Schedule
 ^^^^^^^^
