@@ -8,7 +8,7 @@ load_stage $::env(FLOW_OUT)/$stage.odb
 set mode [file rootname [lindex [split [file tail $::env(FLOW_SDC)] _] end]]
 set reports $::env(FLOW_OUT)/reports
 
-if {[llength [[ord::get_db_block] getNets]] && [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules}]} {
+if {[llength [[ord::get_db_block] getNets]] && [catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules}]} {
   estimate_parasitics -placement
 }
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end > $reports/${stage}_${mode}_setup_ends.rpt

@@ -35,7 +35,7 @@ global_connect
 check_placement
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports/route_hold.rpt
 report_worst_slack -max -digits 3
