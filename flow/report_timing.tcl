@@ -1,9 +1,11 @@
 # Times a saved stage in one mode: TIMING_STAGE names the checkpoint,
 # FLOW_SDC the mode's constraints.
 source [file join [file dirname [info script]] load.tcl]
-set ::clock_tree_built 1
-if {[info exists ::env(SCAN_FREE)]} { set ::scan_free 1 }
+# Stages from the clock tree on (4_ and up) are timed with propagated
+# clocks, earlier ones with ideal clocks.
 set stage $::env(TIMING_STAGE)
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+if {[info exists ::env(SCAN_FREE)]} { set ::scan_free 1 }
 load_stage $::env(FLOW_OUT)/$stage.odb
 set mode [file rootname [lindex [split [file tail $::env(FLOW_SDC)] _] end]]
 set reports $::env(FLOW_OUT)/reports

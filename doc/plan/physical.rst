@@ -187,6 +187,21 @@ goes straight into a register at the macro pins. The crossings between
 -ignore_clock_latency`` and have no hold check. The reset pins have the
 same bound.
 
+Measured at the first full layout, by the flow's own timing (slow and fast
+corners, 5% derate, extraction after routing):
+
+==========  =====================  ==========  =========  ==========
+stage       clocks                 func setup  func hold  shift hold
+==========  =====================  ==========  =========  ==========
+placement   ideal                  +0.66 ns    n/a        n/a
+routing     propagated, extracted  +0.63 ns    +0.07 ns   +0.09 ns
+==========  =====================  ==========  =========  ==========
+
+The worst setup paths are the slot buffers' reads: 6.74 ns of
+clock-to-output, then the enable multiplexer of the read-data register.
+Detailed routing ends with no violations on the router's own count. These
+figures are the flow's, not sign-off's.
+
 Clock tree
 ~~~~~~~~~~
 
