@@ -13,8 +13,8 @@ module carrier_loop (
   input  logic        known,
   input  logic [1:0]  known_dibit,
   input  logic [2:0]  exponent,
-  input  logic [2:0]  kp_select,
-  input  logic [2:0]  ki_select,
+  input  logic [3:0]  proportional_select,
+  input  logic [3:0]  integral_select,
 
   output logic [17:0] y_i,
   output logic [17:0] y_q,
@@ -116,8 +116,8 @@ module carrier_loop (
   // the path into phi.
   logic [7:0]         keep_mask;
   logic               overflow;
-  logic [3:0]         proportional_shift;
-  logic [3:0]         integral_shift;
+  logic [4:0]         proportional_shift;
+  logic [4:0]         integral_shift;
   logic signed [23:0] proportional_scaled;
   logic signed [23:0] integral_scaled;
   logic signed [23:0] proportional_full;
@@ -133,8 +133,8 @@ module carrier_loop (
 
   assign keep_mask           = ~((8'd1 << exponent) - 8'd1);
   assign overflow            = |((error[17:10] ^ {8{error[18]}}) & keep_mask);
-  assign proportional_shift  = {1'b0, exponent} + {1'b0, kp_select};
-  assign integral_shift      = {1'b0, exponent} + {1'b0, ki_select};
+  assign proportional_shift  = {2'd0, exponent} + {1'b0, proportional_select};
+  assign integral_shift      = {2'd0, exponent} + {1'b0, integral_select};
   assign proportional_scaled = {{2{error[18]}}, error, 3'd0};
   assign integral_scaled     = {{3{error[18]}}, error, 2'd0};
   assign proportional_full   = proportional_scaled >>> proportional_shift;

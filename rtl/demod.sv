@@ -288,6 +288,21 @@ module demod (
     end
   end
 
+  // GAIN SELECTS
+  // The loop takes its gain selects only from these two registers. They
+  // and the loop's shifters are wide enough for selects up to 9, so that a
+  // change of gain within a burst needs new next-state logic here and
+  // nothing in the loop.
+  logic [3:0] proportional_select;
+  logic [3:0] integral_select;
+
+  always_ff @(posedge gated_clk) begin
+    if (start) begin
+      proportional_select <= {1'b0, kp_select};
+      integral_select     <= {1'b0, ki_select};
+    end
+  end
+
   // CARRIER LOOP
   logic        known;
   logic [1:0]  known_dibit;
@@ -301,23 +316,23 @@ module demod (
   assign known_dibit  = {TRAINING[6'd63 - {symbol[4:0], 1'b0}], TRAINING[6'd62 - {symbol[4:0], 1'b0}]};
 
   carrier_loop u_carrier_loop (
-    .clk           (gated_clk),
-    .rst_n         (rst_n),
-    .load          (start || (state == AMPLITUDE)),
-    .initial_phase (start ? 16'd0 : training_phase),
-    .freq          (search_freq),
-    .track         (state == TRACK),
-    .issue         (issue),
-    .sample        (sample),
-    .update        (update),
-    .known         (known),
-    .known_dibit   (known_dibit),
-    .exponent      (amplitude_exponent),
-    .kp_select     (kp_select),
-    .ki_select     (ki_select),
-    .y_i           (y_i),
-    .y_q           (y_q),
-    .correction    (correction)
+    .clk                 (gated_clk),
+    .rst_n               (rst_n),
+    .load                (start || (state == AMPLITUDE)),
+    .initial_phase       (start ? 16'd0 : training_phase),
+    .freq                (search_freq),
+    .track               (state == TRACK),
+    .issue               (issue),
+    .sample              (sample),
+    .update              (update),
+    .known               (known),
+    .known_dibit         (known_dibit),
+    .exponent            (amplitude_exponent),
+    .proportional_select (proportional_select),
+    .integral_select     (integral_select),
+    .y_i                 (y_i),
+    .y_q                 (y_q),
+    .correction          (correction)
   );
 
   // TRAINING CORRELATION

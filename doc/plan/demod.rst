@@ -155,6 +155,16 @@ second forms ``u``, ``v``, the decision, ``ec``, ``P`` and the new
 ``phi``. ``phi_n + f + 8192 + w_n`` is added in the first cycle, so the
 second ends with one 16-bit add.
 
+The gain selects are copied at ``start`` into two 4-bit registers,
+``proportional_select`` and ``integral_select``, and the loop reads them
+only from there. The copy keeps the configuration path out of the loop's
+second cycle, and a change of the LOOP snapshot during a demodulation has
+no effect on it. The shifters take selects up to 15 (shifts up to 22
+places) and are exact for all of them, although the LOOP register gives
+only 0 to 7. A later change of the gains within a burst then only needs
+new next-state logic for the two registers, which is how the gain-drop ECO
+is built (ASMRX gain-drop ECO).
+
 LLRs
 ^^^^
 
@@ -330,15 +340,18 @@ Size and timing
 ^^^^^^^^^^^^^^^
 
 Synthesis of ``demod`` alone at the slow corner (8.333 ns, 250 ps
-uncertainty, 2 ns port delays, kept registers) gives 9,815 cells with 825
-registers, and meets the clock by 0.10 ns on the synthesis estimate of the
+uncertainty, 2 ns port delays, kept registers) gives 9,886 cells with 833
+registers, and meets the clock by 0.07 ns on the synthesis estimate of the
 layout. The split training adds about 780 cells and 91 registers (the
 first-half correlation, the first angle and magnitude, ``delta`` and the
-CORDIC's second run). Timed with ideal clocks and fan-out wires alone,
-before repair, the worst paths are the first cycle of the carrier loop
-(table and multipliers into ``yI`` and ``yQ``, -0.78 ns), its second cycle
-(error, gain shift and add into the integrator, -0.74 ns), the CORDIC
-(-0.73 ns) and the training accumulators (-0.65 ns). These are estimates
+CORDIC's second run). The rounded integral term adds 42 cells, and the
+select registers with the shifters for selects up to 15 add 29 cells and
+8 registers. Timed with ideal clocks and fan-out wires alone, before
+repair, the worst paths are the amplitude exponent after the CORDIC
+(-0.93 ns), the CORDIC (-0.85 ns), the first cycle of the carrier loop
+(table and multipliers into ``yI`` and ``yQ``, -0.81 ns) and its second
+cycle (decision, error, gain shift and add into ``phi``, -0.74 ns, and
+into the integrator, -0.66 ns). These are estimates
 before layout. About a third of the area is registers, most of them in the
 four-entry sample buffer, the correlation, the CORDIC and the fit sums.
 
@@ -360,8 +373,8 @@ port                     dir    use
 ``llr_select``           in     LLR buffer to write (0 or 1)
 ``offset[7:0]``          in     sample offset ``o`` of symbol 0
 ``freq[15:0]``           in     search frequency ``f``
-``kp_select[2:0]``,      in     loop gain selects from the LOOP register snapshot
-``ki_select[2:0]``
+``kp_select[2:0]``,      in     loop gain selects from the LOOP register snapshot,
+``ki_select[2:0]``              taken at ``start``
 ``req_valid``,           out    slot-buffer request, ``req_write`` always 0,
 ``req_write``,                   ``req_wdata`` always 0
 ``req_stream[2:0]``,
@@ -398,9 +411,9 @@ port                       dir    use
 ``update``                 in     second cycle of a tracking symbol
 ``known``,                  in     use the training dibit ``[1:0] = (b0, b1)``
 ``known_dibit[1:0]``
-``exponent[2:0]``,         in     ``k``, ``kp``, ``ki``
-``kp_select[2:0]``,
-``ki_select[2:0]``
+``exponent[2:0]``          in     ``k``
+``proportional_select``    in     ``kp`` and ``ki``, 0 to 15, from the select
+and ``integral_select``           registers of ``demod`` (4 bits each)
 ``y_i[17:0]``,             out    derotated sample (registered)
 ``y_q[17:0]``
 ``correction[16:0]``       out    ``w_n + P_n`` of the last update (registered)
