@@ -14,22 +14,22 @@ set spare_groups {
   loop {
     {u_demod.u_carrier_loop.phi* u_demod.u_carrier_loop.integrator*}
     4
-    {mux2 12 nand2 3 nor2 3 inv 3 xor2 2 xnor2 5 and2 3 or2 3 a21oi 2 o21ai 2}
+    {mux2 12 xnor2 6 and2 8 or2 5 nor2 4 inv 2 nand2 1 xor2 1 a21oi 1 o21ai 1}
   }
   snapshot {
     {u_apb_regs.u_core_side.cfg_snapshot*}
     8
-    {mux2 6 nand2 1 nor2 1 inv 1 and2 1 or2 1 a21oi 1 o21ai 1}
+    {mux2 6 nor2 1 inv 1}
   }
   registers {
     {u_apb_regs.kp_select* u_apb_regs.ki_select*}
     8
-    {mux2 6 and2 3 a21o 3 nand2 1 nor2 1 inv 1 o21ai 1}
+    {mux2 6 and2 7 a21o 6 nor2 3 nand2 2}
   }
   holding {
     {u_apb_regs.cfg_holding*}
     8
-    {mux2 6 nand2 1 inv 1}
+    {mux2 6 inv 1}
   }
 }
 
