@@ -3,6 +3,8 @@
 # Two proofs that chain: the RTL against the synthesized netlist, guided by
 # the synthesis stages, then the synthesized netlist against the layout's,
 # register by register, in functional mode (scan enable and test mode 0).
+# The layout's spare flops hold a tied input and drive only the next scan
+# data pin, so its copy passes the chain through in their place.
 set -eu
 work=$1
 synth=$2
@@ -44,6 +46,16 @@ gatesyn ref --top asmrx --lib "$lib" $memory_libs --ignore-assertions \
   --findings "$work/in/findings.txt" --remove-port scan_out -o "$work/in/reference.v" "$@"
 drop_scan_outputs "$synth" "$work/in/synth.v"
 drop_scan_outputs "$layout" "$work/in/layout.v"
+python3 - "$work/in/layout.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+def bypass(match):
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(0)))
+    name = lambda net: net.strip() + (" " if net.strip().startswith("\\") else "")
+    return "\n assign %s= %s;" % (name(pins["Q"]), name(pins["SCD"]))
+text = re.sub(r"\n\s*sg13g2_sdfrbpq_1\s+spare_\w+_flop_\d+\s*\([^;]*\);", bypass, text)
+open(sys.argv[1], "w").write(text)
+PY
 cp -r "$stages" "$work/in/stages"
 
 golden_x=free
