@@ -78,7 +78,7 @@ floorplan: $(FLOW)/2_4_grid.odb
 
 # PLACEMENT: global placement, scan stitching by location, repair
 $(eval $(call layout_stage,3_1_global_place,gpl,$(FLOW)/2_4_grid.odb))
-$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_global_place.odb flow/spares.tcl))
 $(eval $(call layout_stage,3_3_place,place,$(FLOW)/3_2_scan_stitch.odb))
 place: $(FLOW)/3_3_place.odb
 

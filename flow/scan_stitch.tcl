@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_enable [$block findNet scan_en]
 
+# SPARE CELLS
+# Placed before the stitch so that the spare flops join the chains.
+source [file join [file dirname [info script]] spares.tcl]
+
 # CLOCK DOMAINS
 # A flop belongs to the clock port that its clock pin leads back to,
 # through clock gates and buffers.
