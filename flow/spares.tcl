@@ -12,9 +12,9 @@ set spare_dbu [$spare_block getDbUnitsPerMicron]
 # group: register patterns, flops, then gates by master
 set spare_groups {
   loop {
-    {u_demod.u_carrier_loop.phi* u_demod.u_carrier_loop.integrator*}
+    {u_demod.proportional_select* u_demod.integral_select* u_demod.u_carrier_loop.phi* u_demod.u_carrier_loop.integrator*}
     4
-    {mux2 12 xnor2 6 and2 8 or2 5 nor2 4 inv 2 nand2 1 xor2 1 a21oi 1 o21ai 1}
+    {and2 12 xor2 7 xnor2 6 or2 5 nor2 5 mux2 1 nand2 2 inv 1 a21oi 1 o21ai 1}
   }
   snapshot {
     {u_apb_regs.u_core_side.cfg_snapshot*}
