@@ -22,23 +22,24 @@ count from the LOOP register, the loop's step 5 becomes
 
 .. math::
 
-   P_n = \lfloor ec_n \, 2^{5 - k - kp - 2 d_n} \rfloor, \qquad
-   G_n = \lfloor ec_n \, 2^{5 - k - ki - 2 d_n} \rfloor, \qquad
+   P_n = \lfloor ec_n \, 2^{3 - k - kp - 2 d_n} \rfloor, \qquad
+   G_n = \lfloor ec_n \, 2^{1 - k - ki - 2 d_n} + 1/2 \rfloor, \qquad
    d_n = \begin{cases} 1 & N \ne 0 \text{ and } n \ge 32 + N \\ 0 & \text{otherwise} \end{cases}
 
-so each gain select shifts two more places. The first ``N`` data symbols
-use the normal gains, and the update of data symbol ``N`` is the first
-with the dropped ones (``N = 1`` drops from symbol 33 on, ``N = 31`` from
-symbol 63 on). Symbols 182 and 183 are decided like data symbols and keep
-the drop. Everything else in the loop, including the clamp of the error,
-the integrator's one-symbol delay and the fit and strength sums, is
-unchanged.
+so each gain select is two larger. The first ``N`` data symbols use the
+normal gains, and the update of data symbol ``N`` is the first with the
+dropped ones (``N = 1`` drops from symbol 33 on, ``N = 31`` from symbol 63
+on). Symbols 182 and 183 are decided like data symbols and keep the drop.
+Everything else in the loop, including the clamp of the error at
+``2^(10+k)``, the rounding of ``G``, the integrator's one-symbol delay and
+the fit and strength sums, is unchanged.
 
-Because ``|ec| <= 2^(8+k)``, both terms lie within 14 bits for every
-``k``, ``kp`` and ``ki``. The RTL therefore shifts the selected 16-bit
-terms two more places (``{{2{P[15]}}, P[15:2]}``), which is exact since
-``floor(floor(x) / 4) = floor(x / 4)``. The largest shift, 16 places, occurs
-at ``k = 7`` with a select of 7.
+The base revision already takes both selects from two 4-bit registers of
+the demodulator, ``proportional_select`` and ``integral_select``, loaded
+at ``start``, and its shifters are exact for selects up to 15. The ECO
+adds 2 to both registers once, at the symbol of the drop, so the largest
+select is 9 and the largest shift 16 places (``k = 7``, select 7). The
+carrier loop itself is not changed.
 
 Register field
 --------------
@@ -78,58 +79,59 @@ Reset behaviour
   next strobe, as for the other fields.
 * A core reset sets the core's copy to 0 and the core reloads the APB
   value when it leaves reset, as for the other fields.
-* The demodulator clears its drop flag (``gain_drop``) in the cycle before
-  every tracking pass, so neither an abort nor a reset carries a drop into
-  the next burst.
+* The demodulator reloads both selects and clears its drop flag
+  (``gain_drop``) at every ``start``, so neither an abort nor a reset
+  carries a drop into the next burst.
 
 Effect on the carrier loop
 --------------------------
 
-The demodulator's schedule is unchanged and its latency stays 426 cycles.
+The demodulator's schedule is unchanged and its latency stays 442 cycles.
 Cycle 0 is the ``start`` cycle, with ``req_ready`` always high (a stall
 moves every entry by the stalled cycles).
 
 ==================  ====================================================
 cycle               event with count ``N`` from 1 to 31
 ==================  ====================================================
-``53``              ``gain_drop`` cleared at the end of the AMPLITUDE
-                    cycle
-``118 + 2N``        symbol counter holds ``32 + N``, ``gain_drop`` set
-                    at the end of the cycle
-``119 + 2N``        update of symbol ``32 + N``: first dropped
-                    ``P`` and ``G`` into ``phi``, the integrator and
-                    the correction
-``120 + 2N``        symbol ``33 + N`` enters the derotator with the
-                    first changed phase
-``122 + 2N``        first LLR write that can differ (data symbol
+``0``               ``start``: both selects loaded from LOOP,
+                    ``gain_drop`` cleared at the end of the cycle
+``134 + 2N``        symbol counter first holds ``32 + N`` (issue of that
+                    symbol): both selects grow by 2 and ``gain_drop`` is
+                    set at the end of the cycle
+``135 + 2N``        update of symbol ``32 + N``: first dropped ``P`` and
+                    ``G`` into ``phi``, the integrator and the correction
+``136 + 2N``        symbol ``33 + N`` enters the derotator with the first
+                    changed phase
+``138 + 2N``        first LLR write that can differ (data symbol
                     ``N + 1``), and symbol ``34 + N`` enters the
-                    derotator with the first phase that holds a
-                    dropped integrator step
-``426``             ``done``
+                    derotator with the first phase that holds a dropped
+                    integrator step
+``442``             ``done``
 ==================  ====================================================
 
-``gain_drop`` is set in the issue cycle of symbol ``32 + N`` (or in a
-stalled cycle before it) and is already high in that symbol's update
-cycle. With ``N = 0`` the flag never rises.
+The selects change in the first cycle in which the counter holds
+``32 + N``, also when that cycle waits for a sample, and ``gain_drop``
+keeps them from growing again. With ``N = 0`` neither changes.
 
 RTL change
 ----------
 
 ====================  ======================================================  ===========================
-module                change                                                  registers added
+module                change                                                  registers added or changed
 ====================  ======================================================  ===========================
-``apb_regs``          field ``drop_count``, written with LOOP, read in        ``drop_count[4:0]``,
+``apb_regs``          field ``drop_count``, written with LOOP, read in        added ``drop_count[4:0]``,
                       LOOP[12:8]; ``cfg_holding`` widened to 36 bits;         ``cfg_holding[35:31]``
-                      port ``cfg_drop_count``                                 (``pclk``)
-``apb_regs_core``     ``cfg_snapshot`` widened to 36 bits, count reset 0      ``cfg_snapshot[35:31]``
+                      port ``cfg_drop_count``                                 (``pclk``); changed
+                                                                              ``apb_prdata[12:8]``
+``apb_regs_core``     ``cfg_snapshot`` widened to 36 bits, count reset 0      added ``cfg_snapshot[35:31]``
                                                                               (``clk``)
 ``asmrx``             ``cfg_drop_count`` from ``apb_regs`` to ``demod``       none
-``demod``             input ``drop_count``; flag ``gain_drop`` cleared at     ``gain_drop`` (``clk``)
-                      AMPLITUDE, set while ``symbol == 32 + drop_count``
-                      and the count is not 0
-``carrier_loop``      input ``gain_drop``; selected terms shifted two more    none
-                      places before the phase, integrator and correction
-                      adders
+``demod``             input ``drop_count``; ``drop_now`` while the counter    added ``gain_drop``;
+                      holds ``32 + drop_count``, the count is not 0 and       changed
+                      ``gain_drop`` is low; both selects plus 2 and           ``proportional_select[3:0]``,
+                      ``gain_drop`` set on ``drop_now``                       ``integral_select[3:0]``
+                                                                              (``clk``)
+``carrier_loop``      none                                                    none
 ====================  ======================================================  ===========================
 
 No register of the base revision is renamed or restructured. The widened
@@ -150,16 +152,17 @@ count the new logic by group, at the sizes the base synthesis uses:
 =========================================  ======  ===========
 group                                      flops   gates (est.)
 =========================================  ======  ===========
-LOOP count, write enable and read path     5       15
+LOOP count with its write enable           5       10
+LOOP[12:8] read terms and address match    0       11
 snapshot holding and core copy             10      10
-drop flag and symbol compare               1       15
-two-place shift of ``P`` and ``G``         0       28
-total                                      16      about 70
+symbol compare and drop flag               1       16
+select increments and their multiplexers   0       14
+total                                      16      about 61
 =========================================  ======  ===========
 
-That is about 86 cells, with room for the buffers that the repair adds.
+That is about 77 cells, with room for the buffers that the repair adds.
 The 16 flops take the spare scan flops placed beside ``apb_regs``, beside
-its configuration copy in the core and beside the carrier loop, on these
+its configuration copy in the core and beside the demodulator, on these
 clock leaves:
 
 * ``pclk``, gate of ``apb_regs``: ``drop_count[4:0]`` and
@@ -168,60 +171,106 @@ clock leaves:
   (5 flops, a ``clk`` chain).
 * ``clk``, gate of ``demod``: ``gain_drop`` (1 flop, a ``clk`` chain).
 
+The changed registers have small fan-in cones in the synthesized base
+netlist, so the layout ECO can rebuild their next state in place. The
+figures below count the combinational cells up to other registers and
+ports (``tests/eco/cone_sizes.py``):
+
+=============================================  =========  ==========
+registers                                      registers  cone cells
+=============================================  =========  ==========
+``u_demod.proportional_select``                4          16
+``u_demod.integral_select``                    4          17
+both selects together                          8          26
+``u_apb_regs.apb_prdata[12:8]``                5          116
+``u_apb_regs.cfg_holding[30]`` (pattern)       1          14
+``u_core_side.cfg_snapshot[30]`` (pattern)     1          9
+=============================================  =========  ==========
+
+The loop registers ``phi``, ``integrator`` and ``correction`` (997, 676
+and 715 cells) are not touched. The selects' next state is a multiplexer
+between the LOOP selects at ``start`` and the held value, so the ECO only
+puts a 3-bit increment and a multiplexer in front of bits 3:1 of each (bit
+0 does not change when 2 is added). The read-data registers of LOOP[12:8]
+keep their cones, and each gets one new term at its data input, the AND
+of the setup phase, ``presetn``, the LOOP address match and its bit of
+``drop_count``. The term is active only in the setup phase of a LOOP read,
+when that input carries ``read_data`` and the bit is 0 in the base
+revision, so an OR there is exact.
+
+The layout ECO connects to these registers and nets of the base netlist,
+found by name:
+
+=======================================  ==========================================
+register or net                          use
+=======================================  ==========================================
+``u_demod.symbol[7:0]`` (Q)              symbol compare
+``u_demod.proportional_select[3:1]``,    Q into the increments, new multiplexer
+``u_demod.integral_select[3:1]``         in front of D
+``demod_start`` (Q)                      keeps ``start`` ahead of the drop
+``u_apb_regs.write_select[3]`` (Q)       LOOP write strobe, with ``apb_psel``,
+                                         ``apb_penable`` and ``presetn``
+``apb_paddr[11:0]``, ``apb_psel``,       LOOP read match and setup phase
+``apb_penable``, ``apb_pwdata[12:8]``
+``u_apb_regs.apb_prdata[12:8]`` (D)      read terms
+enable of ``u_apb_regs.cfg_holding``     load of ``cfg_holding[35:31]``
+enable of ``u_core_side.cfg_snapshot``   load of ``cfg_snapshot[35:31]``
+gated clocks of ``apb_regs``, its core   clock leaves of the new flops
+side and ``demod``
+=======================================  ==========================================
+
+The two enables have no name in the netlist. They are the select inputs of
+the multiplexers in front of ``cfg_holding[30]`` and ``cfg_snapshot[30]``.
+
 Synthesis of the whole top with the project's script gives 16 registers
 more and no base register lost, but its cell total moves by more than the
-patch itself, because the whole design is mapped again. Three runs, each
-on the base revision of its day, gave:
+patch itself, because the whole design is mapped again. The run on the
+present base revision gave:
 
 =============================  ==========  ==========  ==========
-run                            base        ECO         change
+figure                         base        ECO         change
 =============================  ==========  ==========  ==========
-first, cells                   56,176      56,221      +45
-second, cells                  56,121      56,344      +223
-third, cells                   54,443      54,461      +18
-third, registers               9,370       9,386       +16
-third, slack estimate          0.27 ns     0.24 ns     -0.03 ns
+cells                          55,142      55,306      +164
+registers                      9,469       9,485       +16
+area (um2)                     1,750,419   1,750,859   +440
+slack estimate                 0.21 ns     0.17 ns     -0.04 ns
 =============================  ==========  ==========  ==========
 
-The budget is therefore measured on the layout ECO, not on these figures.
-
-The changed registers ``phi``, ``integrator`` and ``correction`` of the
-carrier loop have fan-in cones of 771, 664 and 635 cells in the base
-netlist (1,253 together), and the five read-data registers of LOOP[12:8]
-have 122. The layout ECO must not copy these cones whole, which would
-take about nine times the budget. The new multiplexers belong between the
-clamp selects (``proportional`` and ``integral``) and the three adders,
-and the read path needs only the new term of each of the five bits. The
-synthesized netlist keeps no name for the clamp-select outputs, so the
-layout ECO has to find those 32 nets by their function.
+The area grows by about as much as 60 to 80 small cells, in line with the
+estimate. The fan-in cones of the changed and added registers of the
+demodulator grow from 26 to 73 cells in that synthesis. The budget is
+therefore measured on the layout ECO, not on these figures.
 
 Timing
 ------
 
-The shift adds one 2:1 multiplexer to the second cycle of the carrier
-loop, between the clamp select and the 16-bit adders. Its select comes
-from the ``gain_drop`` register. Static timing of the two syntheses at
-the slow corner, without wires, gives the worst slack into ``phi`` as
-2.26 ns in the base revision and 2.24 ns in the ECO revision (integrator
-2.35 and 2.26 ns). These are estimates before layout. The symbol compare
-that sets ``gain_drop`` ends at a register and is not on the loop's path.
+The ECO adds nothing to the carrier loop's paths, because the selects
+already come from registers in the base revision. The new logic ends at
+the two select registers and ``gain_drop`` (symbol compare, increment
+and multiplexer, about 8 levels) and at the new LOOP registers. Synthesis
+of ``demod`` alone at the slow corner gives 9,886 cells and 0.07 ns of
+spare on the layout estimate for the base and 9,949 cells and 0.09 ns for
+the ECO revision, and the worst slacks into ``phi`` (-0.74 ns) and the
+integrator (-0.66 and -0.68 ns) before repair are those of the base.
+These are estimates before layout.
 
 Verification
 ------------
 
 We check the ECO revision at three levels, each against the patched
-model. ``model/demod.py`` implements the rule as written above (the shift
-grows by two), not as the RTL builds it.
+model. ``model/demod.py`` implements the rule as written above (the
+selects grow by two), not as the RTL builds it.
 
 ==========================  =========================================================
 test                        what it checks
 ==========================  =========================================================
 demodulator unit test       30 cases: the 18 base cases with count 0 and 12 cases
                             with counts 1, 2, 7, 12, 13, 16, 30 and 31, including
-                            ``k = 7`` with both selects 7 and full-scale random
-                            samples. Every LLR write with its cycle, the estimates
-                            and the latency, each case with and without random
-                            request stalls, some after an abort.
+                            ``k = 7`` with both selects 7 (shift 16 after the
+                            drop) and full-scale random samples. Every LLR write
+                            with its cycle, the estimates and the latency, each
+                            case with and without random request stalls, some
+                            after an abort.
 base case comparison        the patched generator's count-0 cases equal the base
                             revision's committed cases line for line
 register unit test          LOOP[12:8] resets to 0, reads back, reaches the core
@@ -229,10 +278,10 @@ register unit test          LOOP[12:8] resets to 0, reads back, reaches the core
                             every snapshot, reset and crossing test
 top-level test              one slot with a collision, a burst at offset 144 and
                             two more bursts, for counts 0, 1, 13 and 31: the count
-                            at the demodulator, ``gain_drop`` at every update,
-                            152 - N dropped updates in every finished
-                            demodulation, and messages, attempts and busy cycles
-                            equal to the patched model
+                            at the demodulator, ``gain_drop`` and both selects at
+                            every update, 152 - N dropped updates in every
+                            finished demodulation, and messages, attempts and busy
+                            cycles equal to the patched model
 top-level bench             the register run expects the count in LOOP
 ==========================  =========================================================
 
@@ -245,25 +294,25 @@ demodulator unit test       30 cases, 60,279 checks passed, 0 failed
 base case comparison        18 cases compared, 0 differ
 register unit test          5 seeds x 3 runs, about 197,000 checks each,
                             0 errors, and one run in Verilator
-top-level test              counts 0, 1, 13 and 31 pass: 49, 49, 9 and 10
-                            demodulations, 3, 3, 5 and 5 messages
-top-level bench             11 of 12 runs pass on the ECO tree in
-                            Verilator; ``reset_core`` fails in the same
-                            way on the base tree
+top-level test              counts 0, 1, 13 and 31 pass: 8, 8, 8 and 9
+                            demodulations, 5 messages each, 49, 49, 49 and
+                            51 checks
+top-level bench             all 16 items pass on the ECO tree
 ==========================  ===============================================
 
-The count changes the outcome of the top-level scenario (3 messages in 47
-attempts with count 0, 5 messages in 5 attempts with count 13), so a count
-that does not reach the loop fails the top-level test on its messages as
-well as on its monitor.
+The count changes the amplitude estimates in the message headers (three
+of the 25 beats differ for counts 1 and 13) and, for count 31, the busy
+cycles, so a count that does not reach the loop fails the top-level test
+on its messages as well as on its monitor.
 
 Each test was seen to fail on a wrong patch, kept in ``tests/eco``:
 
 ==================================  ================  ==============================
 wrong patch                         test              result
 ==================================  ================  ==============================
-drop by two instead of four         demodulator       3,380 of 60,279 checks fail
-drop one symbol late                demodulator       2,056 of 60,279 checks fail
+count 0 drops at symbol 32          demodulator       6,624 of 60,279 checks fail
+drop by two instead of four         demodulator       3,000 of 60,279 checks fail
+drop one symbol late                demodulator       1,156 of 60,279 checks fail
 count left out of the snapshot      register          torn configuration reported
 count not wired to the demodulator  top-level         count and drop checks fail
 ==================================  ================  ==============================
@@ -287,6 +336,8 @@ target              work
                     simulators
 ``eco-unit-bad``    applies each wrong patch on top and requires its test to
                     fail on a check
-``eco-synth``       synthesizes an unpatched copy and the tree, and compares
-                    cells and registers
+``eco-synth``       synthesizes an unpatched copy and the tree, compares cells
+                    and registers, and runs ``eco-cones``
+``eco-cones``       requires the fan-in cones of the demodulator's select
+                    registers in the base netlist to stay within 40 cells
 ==================  ============================================================

@@ -12,7 +12,7 @@ ECO_PATCHES   := eco/rtl.patch eco/model.patch eco/test.patch eco/bench.patch
 ECO_SOURCES   := Makefile design.json constraints flow model rtl scripts signoff tb tests tools
 ECO_CASES     := tests/cases/unit_demod/cases.txt
 
-.PHONY: eco-tree eco-unit eco-top eco-unit-bad eco-synth
+.PHONY: eco-tree eco-unit eco-top eco-unit-bad eco-synth eco-cones
 
 # PATCHED TREE
 # Built afresh on every call from the checkout and the patches, so that it
@@ -93,3 +93,13 @@ eco-synth: eco-tree
 	$(MAKE) -C $(ECO_BASE_TREE) synth
 	$(MAKE) -C $(ECO_TREE) synth
 	python3 tests/eco/compare_cells.py $(ECO_BASE_TREE)/build/flow/synth $(ECO_TREE)/build/flow/synth
+	$(MAKE) -f $(ECO_MAKEFILE) eco-cones
+
+# The layout ECO rebuilds the next state of the changed loop registers by
+# hand, so their fan-in cones in the base netlist must stay small.
+ECO_CONE_LIMIT     := 40
+ECO_CONE_NETLIST   := $(ECO_BASE_TREE)/build/flow/synth/asmrx.v
+ECO_CONE_REGISTERS := 'u_demod\.proportional_select\[' 'u_demod\.integral_select\['
+
+eco-cones:
+	python3 tests/eco/cone_sizes.py $(ECO_CONE_NETLIST) $(ECO_CONE_LIMIT) $(ECO_CONE_REGISTERS)

@@ -42,7 +42,7 @@ diff --git a/model/demod.py b/model/demod.py
  
      * ``amplitude``, ``phase``, ``freq``: the estimates at ``done``
      * ``writes``: the LLR writes in order, as ``(cycle, address, wdata, wmask)``
-@@ -132,7 +135,7 @@ def on_time_samples(words, offset):
+@@ -136,7 +139,7 @@ def on_time_samples(words, offset):
      return samples
  
  
@@ -51,7 +51,7 @@ diff --git a/model/demod.py b/model/demod.py
      freq &= 0xFFFF
      samples = on_time_samples(words, offset)
      step = (freq + 8192) & 0xFFFF
-@@ -175,7 +178,8 @@ def demodulate(words, offset, freq, kp_select=3, ki_select=6):
+@@ -184,7 +187,8 @@ def demodulate(words, offset, freq, kp_select=3, ki_select=6):
              dibit = TRAINING_DIBITS[n]
          else:
              dibit = (int(y_i < 0), int(y_q < 0))

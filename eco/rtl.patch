@@ -129,53 +129,6 @@ diff --git a/rtl/asmrx.sv b/rtl/asmrx.sv
      .done          (demod_done),
      .est_amplitude (demod_est_amplitude),
      .est_phase     (demod_est_phase),
-diff --git a/rtl/carrier_loop.sv b/rtl/carrier_loop.sv
---- a/rtl/carrier_loop.sv
-+++ b/rtl/carrier_loop.sv
-@@ -15,6 +15,7 @@ module carrier_loop (
-   input  logic [2:0]  exponent,
-   input  logic [2:0]  kp_select,
-   input  logic [2:0]  ki_select,
-+  input  logic        gain_drop,
- 
-   output logic [17:0] y_i,
-   output logic [17:0] y_q,
-@@ -158,6 +159,15 @@ module carrier_loop (
-     end
-   end
- 
-+  // GAIN DROP
-+  // Both terms lie within 14 bits, so two more places of arithmetic shift on
-+  // the 16-bit terms equal a shift amount two larger.
-+  logic [15:0] proportional_applied;
-+  logic [15:0] integral_applied;
-+
-+  assign proportional_applied = gain_drop ? {{2{proportional[15]}}, proportional[15:2]} : proportional;
-+  assign integral_applied     = gain_drop ? {{2{integral[15]}}, integral[15:2]} : integral;
-+
-   // PHASE AND INTEGRATOR
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -167,8 +177,8 @@ module carrier_loop (
-       phi        <= initial_phase;
-       integrator <= 16'd0;
-     end else if (update) begin
--      phi        <= phi_ahead + proportional;
--      integrator <= integrator + integral;
-+      phi        <= phi_ahead + proportional_applied;
-+      integrator <= integrator + integral_applied;
-     end else if (issue && !track) begin
-       phi        <= phi + step;
-     end
-@@ -176,7 +186,7 @@ module carrier_loop (
- 
-   always_ff @(posedge clk) begin
-     if (update) begin
--      correction <= {integrator[15], integrator} + {proportional[15], proportional};
-+      correction <= {integrator[15], integrator} + {proportional_applied[15], proportional_applied};
-     end
-   end
- 
 diff --git a/rtl/demod.sv b/rtl/demod.sv
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
@@ -187,31 +140,27 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
  
    output logic        req_valid,
    input  logic        req_ready,
-@@ -271,6 +272,19 @@ module demod (
+@@ -295,11 +296,23 @@ module demod (
+   // nothing in the loop.
+   logic [3:0] proportional_select;
+   logic [3:0] integral_select;
++  logic       gain_drop;
++  logic       drop_now;
++
++  // Both selects grow by two once, in the first cycle in which the symbol
++  // counter holds 32 + drop_count. That symbol's update is then the first
++  // with the lower gains, also after stalled cycles.
++  assign drop_now = (drop_count != 5'd0) && (symbol == {3'b001, drop_count}) && !gain_drop;
+ 
+   always_ff @(posedge gated_clk) begin
+     if (start) begin
+       proportional_select <= {1'b0, kp_select};
+       integral_select     <= {1'b0, ki_select};
++      gain_drop           <= 1'b0;
++    end else if (drop_now) begin
++      proportional_select <= proportional_select + 4'd2;
++      integral_select     <= integral_select + 4'd2;
++      gain_drop           <= 1'b1;
      end
    end
  
-+  // GAIN DROP
-+  // Set while the symbol counter holds 32 + drop_count, one cycle or more
-+  // before that symbol's update, so the drop takes effect from that symbol on.
-+  logic gain_drop;
-+
-+  always_ff @(posedge gated_clk) begin
-+    if (state == AMPLITUDE) begin
-+      gain_drop <= 1'b0;
-+    end else if ((drop_count != 5'd0) && (symbol == {3'b001, drop_count})) begin
-+      gain_drop <= 1'b1;
-+    end
-+  end
-+
-   // CARRIER LOOP
-   logic        known;
-   logic [1:0]  known_dibit;
-@@ -298,6 +312,7 @@ module demod (
-     .exponent      (amplitude_exponent),
-     .kp_select     (kp_select),
-     .ki_select     (ki_select),
-+    .gain_drop     (gain_drop),
-     .y_i           (y_i),
-     .y_q           (y_q),
-     .correction    (correction)

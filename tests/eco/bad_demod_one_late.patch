@@ -1,11 +1,11 @@
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
-@@ -280,7 +280,7 @@
+@@ -302,7 +302,7 @@
+   // Both selects grow by two once, in the first cycle in which the symbol
+   // counter holds 32 + drop_count. That symbol's update is then the first
+   // with the lower gains, also after stalled cycles.
+-  assign drop_now = (drop_count != 5'd0) && (symbol == {3'b001, drop_count}) && !gain_drop;
++  assign drop_now = (drop_count != 5'd0) && (symbol == {3'b001, drop_count} + 8'd1) && !gain_drop;
+ 
    always_ff @(posedge gated_clk) begin
-     if (state == AMPLITUDE) begin
-       gain_drop <= 1'b0;
--    end else if ((drop_count != 5'd0) && (symbol == {3'b001, drop_count})) begin
-+    end else if ((drop_count != 5'd0) && (symbol == {3'b001, drop_count} + 8'd1)) begin
-       gain_drop <= 1'b1;
-     end
-   end
+     if (start) begin

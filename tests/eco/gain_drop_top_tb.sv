@@ -129,11 +129,14 @@ module gain_drop_top_tb;
   logic [31:0] expected [$];
   string       case_name;
   int          drop_count;
+  int          loop_kp;
+  int          loop_ki;
 
   // GAIN-DROP MONITOR
   // At every update of the tracking pass the drop must follow the count
-  // that the core took with the snapshot; a demodulation that ends with
-  // done must have dropped exactly from symbol 32 + count on.
+  // that the core took with the snapshot, and the loop's selects must be
+  // the LOOP selects, two larger once dropped. A demodulation that ends
+  // with done must have dropped exactly from symbol 32 + count on.
   bit monitoring = 1'b0;
   int updates;
   int dropped;
@@ -150,13 +153,21 @@ module gain_drop_top_tb;
       if (dut.u_demod.update) begin
         expected_drop = (drop_count != 0) && (int'(dut.u_demod.symbol) >= 32 + drop_count);
         updates++;
-        dropped += int'(dut.u_demod.u_carrier_loop.gain_drop);
+        dropped += int'(dut.u_demod.gain_drop);
         if (dut.u_demod.drop_count !== 5'(drop_count)) begin
           check("count at the demodulator", {27'd0, dut.u_demod.drop_count}, drop_count);
         end
-        if (dut.u_demod.u_carrier_loop.gain_drop !== expected_drop) begin
-          check($sformatf("gain drop at symbol %0d", dut.u_demod.symbol), {31'd0, dut.u_demod.u_carrier_loop.gain_drop},
+        if (dut.u_demod.gain_drop !== expected_drop) begin
+          check($sformatf("gain drop at symbol %0d", dut.u_demod.symbol), {31'd0, dut.u_demod.gain_drop},
                 {31'd0, expected_drop});
+        end
+        if (dut.u_demod.proportional_select !== 4'(loop_kp + (expected_drop ? 2 : 0))) begin
+          check($sformatf("proportional select at symbol %0d", dut.u_demod.symbol),
+                {28'd0, dut.u_demod.proportional_select}, loop_kp + (expected_drop ? 2 : 0));
+        end
+        if (dut.u_demod.integral_select !== 4'(loop_ki + (expected_drop ? 2 : 0))) begin
+          check($sformatf("integral select at symbol %0d", dut.u_demod.symbol),
+                {28'd0, dut.u_demod.integral_select}, loop_ki + (expected_drop ? 2 : 0));
         end
       end
       if (dut.u_demod.done) begin
@@ -192,6 +203,8 @@ module gain_drop_top_tb;
       expected.push_back(message_file[i]);
     end
     drop_count = int'(figures[4][12:8]);
+    loop_kp = int'(figures[4][2:0]);
+    loop_ki = int'(figures[4][6:4]);
 
     repeat (20) @(posedge clk);
     #1;
