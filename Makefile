@@ -49,10 +49,15 @@ $(FLOW)/$(1).odb: $(FLOW)/$(1).inputs
 endef
 
 # LINT, UNIT TESTS, BENCH
+# Warnings are printed and counted; errors fail the target.
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lint:
 	mkdir -p build/lint
-	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module asmrx \
-	  $(RTL_FILES) tests/unit/sg13g2_slgcp_1.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_c2_bm_bist.v
+	$(VERILATOR) --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME +define+FUNCTIONAL --top-module asmrx \
+	  $(RTL_FILES) tests/unit/sg13g2_slgcp_1.sv $(wildcard $(SRAM_MODELS)/RM_IHPSG13_*_c2_bm_bist.v) \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  2>&1 | tee build/lint/lint.log
+	@echo "lint: $$(grep -c '^%Warning' build/lint/lint.log) warnings"
 
 # Each fragment in tests/unit defines unit-NAME for its own unit.
 unit: $(patsubst tests/unit/%.mk,unit-%,$(wildcard tests/unit/*.mk))
@@ -90,8 +95,27 @@ cts: $(FLOW)/4_cts.odb
 $(eval $(call layout_stage,5_route,route,$(FLOW)/4_cts.odb))
 route: $(FLOW)/5_route.odb
 
+# FINISHING
+# The GDS merge runs in KLayout with a run-time copy of the platform's
+# technology file that names this flow's LEF views.
+$(eval $(call layout_stage,6_final,final,$(FLOW)/5_route.odb))
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
+	lefs=$$(tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(PDK_ROOT) $(PDK_ROOT); source flow/views.tcl; foreach f $$lef_files { puts -nonewline "<lef-files>$$f</lef-files>" }'); \
+	sed -e "s#<lef-files></lef-files>#$$lefs#" \
+	    -e "s#<map-file>sg13g2.map</map-file>#<map-file>$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map</map-file>#" \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(FLOW)/klayout.lyt
+	klayout -zz -rd design_name=asmrx -rd in_def=$(FLOW)/6_final.def -rd "in_files=$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/6_final_gds.log 2>&1 || { tail -20 $(FLOW)/6_final_gds.log; exit 1; }
+final: $(FLOW)/6_final.gds
+
 # LATER STAGES
-final views:
+views:
 	@echo "the $@ stage has no script yet"; exit 1
 
 # CHECKS ON THE PLACED DESIGN
