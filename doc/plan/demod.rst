@@ -162,8 +162,7 @@ second cycle, and a change of the LOOP snapshot during a demodulation has
 no effect on it. The shifters take selects up to 15 (shifts up to 22
 places) and are exact for all of them, although the LOOP register gives
 only 0 to 7. A later change of the gains within a burst then only needs
-new next-state logic for the two registers, which is how the gain-drop ECO
-is built (ASMRX gain-drop ECO).
+new next-state logic for the two registers (see Gain-drop ECO).
 
 LLRs
 ^^^^
