@@ -6,8 +6,9 @@ with nine SRAMs, standard cells on Metal1 to Metal5 and a power grid on
 Metal1, Metal5 and TopMetal1. The flow is our own Tcl, one script a stage
 under ``flow/``, each stage saving a database and a DEF. The stages are
 synthesis, floorplan, scan flop swap, pins, power grid, global placement,
-scan stitching and placement repair. Clock tree, routing and finishing
-follow the same pattern.
+spare cells with scan stitching, placement repair, clock tree, routing and
+finishing, which writes the final database, DEF, netlist and GDS. The
+hand-off views (LEF, Liberty, SPEF) are not written yet.
 
 Outline
 ~~~~~~~
