@@ -1,8 +1,8 @@
 # GAIN-DROP PATCH
-# The logic of the gain-drop change, built by hand from spare cells and a
-# few new ones. Synthesis names no net between registers, so the nets that
-# the patch reads or cuts come from eco_net and eco_cut, which the net
-# finder writes from the base netlist by function.
+# The logic of the gain-drop change, built by hand from spare cells, with
+# new cells only where a group runs out. Synthesis names no net between
+# registers, so the nets that the patch reads come from eco_net, which the
+# net finder writes from the base netlist by function.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,7 +12,7 @@ set eco_new_cells {}
 
 source $::env(ECO_FOUND)
 
-# Spare flops by group, listed before any of them is renamed.
+# Spare flops by group
 set spare_flops [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\w+)_flop_\d+$} [$inst getName] -> group]} { dict lappend spare_flops $group $inst }
@@ -93,16 +93,17 @@ proc gate {cell group name pins {near ""}} {
   return [touch $output]
 }
 
-# A spare flop of the group becomes the named register. Its clock, scan
-# input and scan enable stay as the spares stage and the stitch left them.
-proc flop {group register cell_suffix} {
+# A spare flop of the group becomes the named register. The cell keeps its
+# name, so that the frozen placement and clock tree still find it, and its
+# output net takes the register's name. Its clock, scan input and scan
+# enable stay as the spares stage and the stitch left them.
+proc flop {group register} {
   set inst ""
   foreach candidate [dict get $::spare_flops $group] {
     if {![dict exists $::eco_used $candidate]} { set inst $candidate; break }
   }
   if {$inst eq ""} { error "patch: no spare flop left in $group for $register" }
   dict set ::eco_used $inst 1
-  $inst rename "[escaped $register]\$$cell_suffix"
   [[$inst findITerm Q] getNet] rename [escaped $register]
   touch [[$inst findITerm Q] getNet]
   return $inst
@@ -126,13 +127,12 @@ proc found_net {key polarity {group registers}} {
 }
 
 # NEW REGISTERS
-# Register names follow synthesis, so that equivalence pairs them.
 for {set bit 0} {$bit < 5} {incr bit} {
-  set count($bit) [flop registers "u_apb_regs.drop_count\[$bit\]" _DFFE_PP_]
-  set holding($bit) [flop holding "u_apb_regs.cfg_holding\[[expr {31 + $bit}]\]" _DFFE_PP_]
-  set snapshot($bit) [flop snapshot "u_apb_regs.u_core_side.cfg_snapshot\[[expr {31 + $bit}]\]" _DFFE_PP0P_]
+  set count($bit) [flop registers "u_apb_regs.drop_count\[$bit\]"]
+  set holding($bit) [flop holding "u_apb_regs.cfg_holding\[[expr {31 + $bit}]\]"]
+  set snapshot($bit) [flop snapshot "u_apb_regs.u_core_side.cfg_snapshot\[[expr {31 + $bit}]\]"]
 }
-set drop [flop loop u_demod.gain_drop _DFFE_PP_]
+set drop [flop loop u_demod.gain_drop]
 
 # LOOP REGISTER FIELD
 # drop_count is written with LOOP and cleared while the APB side is in
@@ -171,9 +171,11 @@ for {set bit 0} {$bit < 5} {incr bit} {
   drive $snapshot($bit) RESET_B $core_reset
 }
 
-# DROP FLAG
-# Set while the symbol counter holds 32 + count with a count other than 0,
-# cleared in the AMPLITUDE state ahead of every tracking pass.
+# DROP FLAG AND GAIN STEP
+# The flag is set in the first cycle in which the symbol counter holds
+# 32 + count with a count other than 0, and cleared with the load of the
+# gain selects at start. In the cycle that sets it, both selects step up
+# by 2, which shifts each loop term two more places from then on.
 for {set bit 0} {$bit < 8} {incr bit} {
   set symbol($bit) [output_of [register_cell "u_demod.symbol\[$bit\]"]]
 }
@@ -193,40 +195,23 @@ set match_low [gate and2_1 loop match_low [list A $equal_low B $equal_middle]]
 set match_high [gate and2_1 loop match_high [list A $equal_high B $count_set]]
 set match [gate and2_1 loop match [list A $match_low B $match_high]]
 set drop_held [gate nor2_1 loop drop_held [list A $match B [output_of $drop]]]
-drive $drop D [gate nor2_1 loop drop_next [list A [found_net amplitude_state 1 loop] B $drop_held]]
+set load [found_net select_load 1 loop]
+drive $drop D [gate nor2_1 loop drop_next [list A $load B $drop_held]]
 
-# GAIN SHIFT
-# Each cut bit of the proportional and integral terms passes a
-# multiplexer that takes the bit two places up while the drop flag is set,
-# in the polarity that the base carries. The cut nets' loads are listed
-# before any new pin joins them.
-set cut_loads [dict create]
-foreach key [array names eco_cut] {
-  set net [base_net [lindex $eco_cut($key) 0]]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
+# The load at start takes precedence over the step. Each select's D gains
+# the carries of an add of 2 on bits 3:1.
+set step_free [gate nor2_1 loop step_free [list A [output_of $drop] B $load]]
+set step [gate and2_1 loop step [list A $match B $step_free]]
+foreach select {proportional_select integral_select} {
+  for {set bit 1} {$bit < 4} {incr bit} {
+    set cell($bit) [register_cell "u_demod.$select\[$bit\]"]
   }
-  dict set cut_loads $key $loads
-}
-
-set select_index 0
-foreach term {proportional integral} {
-  for {set bit 0} {$bit < 16} {incr bit} {
-    if {![info exists eco_cut($term,$bit)]} continue
-    lassign $eco_cut($term,$bit) name polarity
-    set net [base_net $name]
-    if {$select_index % 8 == 0} {
-      set select [gate buf_2 loop drop_select_[expr {$select_index / 8}] [list A [output_of $drop]] $net]
-    }
-    incr select_index
-    set upper_bit [found_net $term,[expr {min($bit + 2, 15)}] $polarity loop]
-    set applied [gate mux2_1 loop ${term}_applied_$bit [list A0 $net A1 $upper_bit S $select] $net]
-    foreach iterm [dict get $cut_loads $term,$bit] {
-      $iterm disconnect
-      $iterm connect $applied
-    }
-    touch $net
+  set carry(1) $step
+  set carry(2) [gate and2_1 loop ${select}_carry_2 [list A $step B [output_of $cell(1)]]]
+  set carry(3) [gate and2_1 loop ${select}_carry_3 [list A $carry(2) B [output_of $cell(2)]]]
+  for {set bit 1} {$bit < 4} {incr bit} {
+    set base_data [[$cell($bit) findITerm D] getNet]
+    drive $cell($bit) D [gate xor2_1 loop ${select}_next_$bit [list A $base_data B $carry($bit)]]
   }
 }
 

@@ -3,7 +3,7 @@
 # Makefile after eco/eco.mk, whose patched tree gives the reference for the
 # equivalence check.
 
-ECO_BASE_DB  ?= $(FLOW)/5_route.odb
+ECO_BASE_DB  ?= $(FLOW)/6_final.odb
 ECO_LAYOUT   ?= build/eco/layout
 ECO_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_STAGE     = ECO_BASE=$(ECO_BASE_DB) ECO_FOUND=$(ECO_LAYOUT)/found.tcl FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC)
@@ -15,8 +15,8 @@ $(ECO_LAYOUT)/eco_0_base.v: $(ECO_BASE_DB) eco/layout/netlist.tcl flow/load.tcl
 	mkdir -p $(ECO_LAYOUT)
 	$(ECO_STAGE) $(PNR) $(PNR_FLAGS) eco/layout/netlist.tcl > $(ECO_LAYOUT)/eco_0_base.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_0_base.log; exit 1; }
 
-$(ECO_LAYOUT)/found.tcl: $(ECO_LAYOUT)/eco_0_base.v eco/layout/find_nets.py eco/layout/netlist.py rtl/apb_regs.sv rtl/demod.sv rtl/carrier_loop.sv
-	python3 eco/layout/find_nets.py $< $(ECO_LIBERTY) rtl/apb_regs.sv rtl/demod.sv rtl/carrier_loop.sv $@
+$(ECO_LAYOUT)/found.tcl: $(ECO_LAYOUT)/eco_0_base.v eco/layout/find_nets.py eco/layout/netlist.py rtl/apb_regs.sv
+	python3 eco/layout/find_nets.py $< $(ECO_LIBERTY) rtl/apb_regs.sv $@
 
 # PATCH, INCREMENTAL GLOBAL ROUTE
 $(ECO_LAYOUT)/eco_1_patch.odb: $(ECO_LAYOUT)/found.tcl eco/layout/patch.tcl eco/layout/gain_drop.tcl
@@ -28,7 +28,15 @@ $(ECO_LAYOUT)/eco_1_patch.odb: $(ECO_LAYOUT)/found.tcl eco/layout/patch.tcl eco/
 $(ECO_LAYOUT)/eco_2_route.odb: $(ECO_LAYOUT)/eco_1_patch.odb eco/layout/route.tcl
 	$(ECO_STAGE) $(PNR) $(PNR_FLAGS) eco/layout/route.tcl > $(ECO_LAYOUT)/eco_2_route.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_2_route.log; exit 1; }
 
-eco-layout: $(ECO_LAYOUT)/eco_2_route.odb
+# GDS
+# The merge of the base revision's finishing stage, with its technology
+# file, on the ECO's DEF.
+$(ECO_LAYOUT)/eco_2_route.gds: $(ECO_LAYOUT)/eco_2_route.odb $(FLOW)/6_final.gds
+	klayout -zz -rd design_name=asmrx -rd in_def=$(ECO_LAYOUT)/eco_2_route.def -rd "in_files=$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/eco_2_route_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_2_route_gds.log; exit 1; }
+
+eco-layout: $(ECO_LAYOUT)/eco_2_route.gds
 
 # EQUIVALENCE
 # The ECO netlist against the patched RTL, through the patched tree's own
@@ -43,15 +51,15 @@ $(ECO_REFERENCE)/asmrx.v:
 eco-equivalence: $(ECO_LAYOUT)/eco_2_route.odb $(ECO_REFERENCE)/asmrx.v
 	$(EQUIVALENCE) $(ECO_LAYOUT)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES)
 
-# The check must fail on a patch whose one multiplexer takes the shifted
-# bit in the wrong polarity, as a wrong find would give it.
+# The check must fail on a patch that takes the gain selects' load in the
+# wrong polarity, as a wrong find would give it.
 ECO_BAD := $(ECO_LAYOUT)/bad
 
 eco-equivalence-bad: $(ECO_LAYOUT)/found.tcl $(ECO_REFERENCE)/asmrx.v
 	mkdir -p $(ECO_BAD)
-	sed -E 's/^(set eco_cut\(proportional,4\) \{[^ ]+) 1\}/\1 0}/; t; s/^(set eco_cut\(proportional,4\) \{[^ ]+) 0\}/\1 1}/' $< > $(ECO_BAD)/found.tcl
+	sed -E 's/^set eco_net\(select_load\) \{\{([^ ]+) 1\}.*$$/set eco_net(select_load) {{\1 0}}/' $< > $(ECO_BAD)/found.tcl
 	! cmp -s $< $(ECO_BAD)/found.tcl
 	$(ECO_STAGE) ECO_FOUND=$(ECO_BAD)/found.tcl FLOW_OUT=$(ECO_BAD) $(PNR) $(PNR_FLAGS) eco/layout/patch.tcl > $(ECO_BAD)/eco_1_patch.log 2>&1
 	$(ECO_STAGE) FLOW_OUT=$(ECO_BAD) ECO_BASE=$(ECO_BAD)/eco_1_patch.odb $(PNR) $(PNR_FLAGS) eco/layout/netlist.tcl > $(ECO_BAD)/netlist.log 2>&1
 	! $(EQUIVALENCE) $(ECO_BAD)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_BAD)/eco_0_base.v $(ECO_RTL_FILES) > $(ECO_BAD)/equivalence.log 2>&1
-	grep -E 'NOT EQUIVALENT|Verdict' $(ECO_BAD)/equivalence/layout.log | tail -1
+	grep -h -E 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $(ECO_BAD)/equivalence/layout.log

@@ -165,28 +165,6 @@ class Netlist:
                         stack.append((input_net, False))
         return order, leaves
 
-    def fanout(self, net, limit=100000):
-        """Instances reached forward from a net through combinational cells, and the sequential pins it ends on."""
-        seen = set()
-        ends = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            for instance, pin in self.loads.get(current, []):
-                if self.combinational(instance):
-                    if instance in seen:
-                        continue
-                    seen.add(instance)
-                    master, connections = self.instances[instance]
-                    for output in self.output_pins(master):
-                        if output in connections:
-                            stack.append(connections[output])
-                else:
-                    ends.add((instance, pin))
-            if len(seen) > limit:
-                break
-        return seen, ends
-
     def simulate(self, order, values, words):
         zero = np.zeros(words, dtype=np.uint64)
         for instance in order:

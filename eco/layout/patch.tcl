@@ -5,18 +5,15 @@ load_stage $::env(ECO_BASE)
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# FILL OUT
-# The fill goes so that new cells can take free sites; it is placed again
-# after routing.
-remove_fillers
-
 # NETLIST CHANGE
 global_route -start_incremental
 source [file join [file dirname [info script]] gain_drop.tcl]
 
 # PLACEMENT OF NEW CELLS
-# Every other cell is locked, so that only the new cells move to legal
-# sites and the base placement stays as it was.
+# Only where the spares ran out: the fill goes so that the new cells can
+# take free sites, and every other cell is locked, so that only the new
+# cells move. The routing stage fills again.
+if {[llength $eco_new_cells]} { remove_fillers }
 set unlocked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_new_cells $inst] < 0} {

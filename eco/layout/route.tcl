@@ -18,7 +18,8 @@ check_placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports/eco_hold.rpt
-report_checks -path_delay max -through [get_pins u_demod.gain_drop*/Q] -fields {slew cap fanout} > $reports/eco_drop_path.rpt
+set patched {spare_*_flop_* u_apb_regs.apb_prdata* u_demod.proportional_select* u_demod.integral_select*}
+report_checks -path_delay min_max -to [get_cells $patched] -group_path_count 5 -fields {slew cap fanout} > $reports/eco_patched_paths.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
