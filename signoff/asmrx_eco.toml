@@ -1,0 +1,93 @@
+include = "signoff/asmrx.limits.toml"
+design = "$eco/tree/design.json"
+
+# The base layout comes from the flow's folder and the ECO's from its own;
+# both can be pointed elsewhere with -D.
+[vars]
+flow = "build/flow"
+eco = "build/eco"
+
+[files]
+synth = "$eco/tree/build/flow/synth/asmrx.v"
+def = "$eco/layout/eco_2_route.def"
+gds = "$eco/layout/eco_2_route.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/asmrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asmrx_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement, with each scan output gated by scan_en; the ECO's registers are spare flops already in those chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode hands each reset pin straight to every flop of its domain while the tester holds the pin inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core_side.cfg_request", "u_apb_regs.u_core_side.status_request", "u_apb_regs.u_core_side.event_toggle", "u_reset_sync_core.sync"]
+reason = "snapshot and status requests and the three event lines cross to pclk as toggles, the core reset state as a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_acknowledge", "u_apb_regs.status_acknowledge", "u_reset_sync_apb.sync"]
+reason = "snapshot and status acknowledges cross to clk as toggles, the APB reset state as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_holding", "u_apb_regs.u_core_side.status_holding"]
+reason = "held while the request is outstanding and captured at the synchronized acknowledge or request edge; the gain-drop count travels in cfg_holding[35:31]"
+
+# POWER
+[power]
+workload = "test=workload,seed=1"
+
+# FROZEN BASE
+# The patch rewires spare cells and nets alone: no base cell moves, the
+# clock tree and its sinks stay, and the fill is the base's where no new
+# cell was needed.
+[frozen]
+start = "$flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO runs on the routed base database with floorplan, macros, pins, grid and clock tree frozen"
+
+# DISTURBANCE
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "eco_cells_disturbed"
+value = "cells_moved + cells_resized"
+max = 400
