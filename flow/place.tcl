@@ -5,6 +5,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
+# PORT BUFFERS
+# Every switching port meets a buffer, so that its load and drive are the
+# buffer's alone. Constant test pins and clocks are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
