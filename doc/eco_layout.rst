@@ -1,0 +1,188 @@
+Layout ECO
+==========
+
+The gain-drop change (Gain-drop ECO, section RTL change) is made on the
+routed base database by rewiring spare cells that the base revision
+already carries. Floorplan, macros, pins, power grid and clock tree stay
+as they are, no base cell moves or changes size, and the new registers are
+spare scan flops that sit on the clock leaves and in the scan chains of the
+base. The patch is a hand-made netlist of 76 spare cells joined to seven
+nets of the base, which are found in the base netlist by their function.
+
+Spare cells
+-----------
+
+The spares are created by the scan stitch stage right after the first
+global placement, so that the stitch puts the spare flops into the chains
+and the clock tree builder puts them on leaves like any other sink. Each
+group is placed at the centre of the registers that the change touches,
+found by name, and its flops are clocked from the net that clocks most of
+those registers (the output of the unit's clock gate before the tree is
+built).
+
+=========  ==========================================  ========  =====  =====
+group      placed beside                               clock     flops  gates
+=========  ==========================================  ========  =====  =====
+loop       gain selects and carrier loop registers     ``clk``   4      41
+           of ``u_demod``
+snapshot   ``u_apb_regs.u_core_side.cfg_snapshot``     ``clk``   8      8
+registers  ``u_apb_regs.kp_select``, ``ki_select``     ``pclk``  8      24
+holding    ``u_apb_regs.cfg_holding``                  ``pclk``  8      7
+=========  ==========================================  ========  =====  =====
+
+The gates are ``and2``, ``xor2``, ``xnor2``, ``or2``, ``nor2``, ``mux2``,
+``nand2``, ``inv``, ``a21oi``, ``o21ai`` and ``a21o``, all of drive 1,
+in the mix that the patch below needs plus a few of each kind. Every input
+is tied low, a flop's reset high, through tie cells that serve at most
+eight pins each (the library's fanout limit). That gives 140 cells in all,
+32 of them ties.
+
+The spare gates carry ``dont_touch`` so that repair leaves them alone. The
+spare flops must not carry it, because the tree builder refuses a sink with
+``dont_touch`` (ODB-0370).
+
+After the tree is built, the spare flops of each group lie on the leaves of
+their unit's clock gate. The registers that the patch extends are spread
+over several leaves of the same gate, and the spare flops share some of
+them (for example ``clknet_leaf_3`` and ``clknet_leaf_17`` of the core
+side's gate with ``cfg_snapshot``).
+
+Patch
+-----
+
+The change needs 16 flops and 60 gates.
+
+==============================  ==============  =====  =====================================
+registers                       spares          gates  next state
+==============================  ==============  =====  =====================================
+``drop_count[4:0]``             registers       10     ``pwdata[12:8]`` on a LOOP write,
+                                                       0 while the APB side is in reset
+``apb_prdata[12:8]`` (base)     registers       9      an and-or term for an aligned LOOP
+                                                       read in the setup phase
+``cfg_holding[35:31]``          holding         5      ``drop_count`` at the copy edge
+``cfg_snapshot[35:31]``         snapshot        5      ``cfg_holding[35:31]`` at the
+                                                       accepted acknowledge, core reset 0
+``gain_drop``                   loop            18     set in the first cycle in which
+                                                       ``symbol`` is 32 + count and the count
+                                                       is not 0, cleared at ``start``
+``proportional_select[3:1]``,   loop            13     plus 2 in the cycle that sets
+``integral_select[3:1]`` (base)                        ``gain_drop``, unless ``start``
+                                                       loads them
+==============================  ==============  =====  =====================================
+
+The step of the gain selects adds the carries of an add of 2 to bits 3:1
+of each select with three ``xor2`` and two ``and2``, in front of the D
+pins that the base drives. Because the selects are registers of the
+demodulator, the carrier loop's two-cycle path is not touched. A spare
+flop keeps its cell name, so that the frozen placement and clock tree
+still find it, and its output net takes the register's name.
+
+Where a group runs out of a kind of spare, the patch adds a new cell next
+to the driver of the net it serves, removes the fill, and legalizes the new
+cells with every other cell locked. The present patch needs none.
+
+Nets found by function
+----------------------
+
+Synthesis keeps register names but not the names of the logic between
+registers. The net finder therefore simulates the logic between named
+registers and ports on 32,768 random patterns, and takes a net whose
+response equals the function that the RTL gives it, in either polarity. A
+found net of the wrong polarity costs an inverter. Among several, one of the
+true polarity with the fewest loads is used.
+
+===================  =================================================  ============
+name                 function                                           found in
+===================  =================================================  ============
+``select_load``      ``start`` of the demodulator                       D of
+                                                                        ``proportional_select[3]``
+``apb_reset_n``      APB reset inside ``apb_regs``                      read and write decode
+``loop_word``        ``paddr[11:2]`` is LOOP's word                     read and write decode
+``setup_phase``      ``psel`` and not ``penable``                       read and write decode
+``loop_write``       access phase of a LOOP write (``write_select``)    D of ``ki_select``
+``cfg_copy``         copy edge of the holding register                  D of ``cfg_holding[0]``
+``cfg_accept``       accepted acknowledge of the core side              D of ``cfg_snapshot[0]``
+===================  =================================================  ============
+
+An enable is the register's D with Q at 0 and the data at 1, and not D
+with Q at 1 and the data at 0. A register that resets to 1 is held in
+complement by a resetting flop, and gets the complement in the simulation.
+
+Stages
+------
+
+================  ======================  ==========================================
+output            script                  work
+================  ======================  ==========================================
+``eco_0_base.v``  ``netlist.tcl``         base netlist from the finished base
+``found.tcl``     ``find_nets.py``        the seven nets, or a failure naming the
+                                          one that is missing
+``eco_1_patch``   ``patch.tcl``,          rewiring, placement of new cells,
+                  ``gain_drop.tcl``       removal of the wires of every changed
+                                          net, incremental global route
+``eco_2_route``   ``route.tcl``           detailed route, fill, extraction,
+                                          reports, DEF and netlist
+``eco_2_route``   base merge              GDS from the ECO's DEF with the base's
+.gds                                      technology file
+================  ======================  ==========================================
+
+The make targets are ``eco-layout``, ``eco-equivalence``, which proves the
+ECO netlist equal to the patched RTL through the patched tree's own
+synthesis, and ``eco-equivalence-bad``. The sign-off configuration
+``asmrx_eco`` adds the frozen comparison against the base's final DEF and
+the disturbance goals.
+
+Results
+-------
+
+The figures come from a copy of the flow run from this checkout through
+the finishing stage, with the spares in place, and the ECO stages on it.
+
+==========================  ================  ================
+figure                      base              ECO
+==========================  ================  ================
+cells added                                   0 (limit 150)
+cells moved or resized                        0 (limit 400)
+nets rerouted                                 163
+setup WNS, both corners     0.702 ns          0.702 ns
+hold WNS, both corners      -0.420 ns         -0.420 ns
+router DRC                  0                 0
+==========================  ================  ================
+
+Into the registers that the patch changes, the worst setup slack is
+5.30 ns (a recovery path into ``cfg_snapshot[31]``) and the worst hold
+slack 0.10 ns at the fast corner. The hold miss of -0.420 ns is the base's
+own, at the memory inputs at the slow corner (``u_extrinsic`` ``B_ADDR``),
+and is unchanged by the ECO. The patch and route stages take about 20 s
+together.
+
+The frozen comparison passes for ports, pins, pin order, outline, clock
+tree and placement, with no change in any. The ECO netlist is proved equal
+to the patched RTL in two chained proofs, the RTL against the patched
+tree's synthesis and that synthesis against the ECO netlist with free
+registers, because the unused spare flops have no partner.
+
+Checks seen to fail
+-------------------
+
+* A found net of the wrong polarity (``select_load`` complemented, so that
+  the selects load whenever ``start`` is low) makes the second proof end
+  without a proof (INCONCLUSIVE, exit 2), where the right patch is proved
+  equal. ``eco-equivalence-bad`` runs this case.
+* An ECO layout with three ``phi`` flops of the carrier loop moved by one
+  site fails the frozen placement item, with the three cells named.
+* Against the final DEF of another run of the base flow, both disturbance
+  goals fail (3,428 cells added, 61,500 moved or resized).
+
+Not run or open
+---------------
+
+* The GDS of the ECO: the base revision's merge stops on a memory cell of
+  the LEF that has no GDS, and the ECO's merge is the same.
+* A whole sign-off run of ``asmrx_eco``, with timing, antennas, DRC, LVS and
+  gate-level simulation of the ECO netlist.
+* The patched RTL of the select step is still in work. The patch follows
+  its present form, and the equivalence proof is what holds the two
+  together.
+* The figures rest on a copy of the base, not on the flow's own finished
+  database.
