@@ -97,7 +97,8 @@ route: $(FLOW)/5_route.odb
 
 # FINISHING
 # The GDS merge runs in KLayout with a run-time copy of the platform's
-# technology file that names this flow's LEF views.
+# technology file that names this flow's LEF views. The memories' bit-cell
+# placeholders are empty in the kit's GDS and are allowed to stay so.
 $(eval $(call layout_stage,6_final,final,$(FLOW)/5_route.odb))
 KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
            $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
@@ -111,6 +112,7 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(FLOW)/klayout.lyt
 	klayout -zz -rd design_name=asmrx -rd in_def=$(FLOW)/6_final.def -rd "in_files=$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW)/klayout.lyt -rd out_file=$@ \
+	  -rd "allow_empty=RM_IHPSG13_[12]P_BITKIT_16x2_.*" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/6_final_gds.log 2>&1 || { tail -20 $(FLOW)/6_final_gds.log; exit 1; }
 final: $(FLOW)/6_final.gds
 

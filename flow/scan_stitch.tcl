@@ -170,7 +170,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   $scan_out disconnect
   remove_unread $constant
   set gated [scan_gate $scan_out "scan_out_gate_$chain" $net]
-  $scan_out connect $gated
+
+  # A buffer drives the pin itself, as at every other output.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  set driven [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+  [$buffer findITerm X] connect $driven
+  set pin [$scan_out getBBox]
+  $buffer setLocation [$pin xMin] [expr {[$pin yMin] - 30000}]
+  $buffer setPlacementStatus PLACED
+  $scan_out connect $driven
   puts $report "chain $chain [dict get $domain_of [lindex $members 0]] [llength $members] [lmap inst $members { $inst getName }]"
 }
 close $report

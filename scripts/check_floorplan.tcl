@@ -226,7 +226,7 @@ proc scan_sinks {net chain} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      set pass [expr {[regexp {^sg13g2_(buf|dlygate)} $master] || [string match scan_*_gate_* [$inst getName]]}]
+      set pass [expr {[regexp {^sg13g2_(buf|dlygate)} $master] || [regexp {^scan_(in|out)_(gate|buffer)_} [$inst getName]]}]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend sinks $inst
       } elseif {$pass && [[$inst findITerm X] getNet] ne "NULL"} {

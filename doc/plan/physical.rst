@@ -1,7 +1,7 @@
 Physical design
 ---------------
 
-The block is one flat layout in IHP SG13G2: a 2,475 x 1,650 um rectangle
+The block is one flat layout in IHP SG13G2: a 2,490 x 1,660 um rectangle
 with nine SRAMs, standard cells on Metal1 to Metal5 and a power grid on
 Metal1, Metal5 and TopMetal1. The flow is our own Tcl, one script a stage
 under ``flow/``, each stage saving a database and a DEF. The stages are
@@ -25,17 +25,17 @@ estimate of the cells:
   2,160 x 1,440 um at 1.5:1.
 
 The first placement of the full RTL (12 search lanes, 55,500 cells and
-9,500 registers at synthesis) measured 1.07 mm2 of cells after scan and
-placement repair, which gave 66% on that outline. The measured area replaces
-the estimate:
+9,500 registers at synthesis) measured 1.08 mm2 of cells after scan, port
+buffers and placement repair, which gave 66% on that outline. The measured
+area replaces the estimate:
 
-* Core less keep-out: (0.858 + 1.074) / 0.53 = 3.65 mm2.
-* Outline: 3.65 x 12 / 11 = 3.98 mm2 plus the 10 um margin, so
-  2,475 x 1,650 um (``DIE_WIDTH`` in ``flow/config.mk``).
-* Measured at placement: 52.7%, with 3,663,269 um2 of core less keep-out.
+* Core less keep-out: (0.858 + 1.083) / 0.53 = 3.66 mm2.
+* Outline: 3.66 x 12 / 11 = 4.0 mm2 plus the 10 um margin and a little
+  room, so 2,490 x 1,660 um (``DIE_WIDTH`` in ``flow/config.mk``).
+* Measured at placement: 52.3%, with 3,710,650 um2 of core less keep-out.
 
 The core sits 10 um inside the die on the site grid (10.08 um west and
-east, 11.34 um south). The keep-out covers x >= 1,856 um and y >= 1,100 um
+east, 11.34 um south). The keep-out covers x >= 1,867.5 um and y >= 1,106.7 um
 of the die. It holds the chip's process and temperature monitor, so it has
 no rows, no cells, no pins and no grid, and every layer from Metal1 to
 TopMetal2 carries a blockage over it. The outline is frozen with the RTL.
@@ -56,10 +56,10 @@ instance               orient  lower-left (um)        faces
 ``u_slot_buffer_2``    MX      99.8, 544.3            channel B
 ``u_slot_buffer_3``    R0      99.8, 877.0            channel B
 ``u_state_metric_0``   MX      1,034.4, 34.0          channel C
-``u_extrinsic``        MX      2,044.8, 15.1          channel C
+``u_extrinsic``        MX      2,059.7, 15.1          channel C
 ``u_state_metric_1``   R0      1,034.4, 294.8         channel C
-``u_llr_buffer_0``     MX      2,048.2, 404.5         LLR channel
-``u_llr_buffer_1``     R0      2,048.2, 665.3         LLR channel
+``u_llr_buffer_0``     MX      2,063.0, 404.5         LLR channel
+``u_llr_buffer_1``     R0      2,063.0, 665.3         LLR channel
 =====================  ======  =====================  ====================
 
 The floorplan script finds each SRAM by its master and the end of its
@@ -208,8 +208,8 @@ Clock tree
 
 The Liberty fanout limit of 8 holds on clocks too, so leaves take clusters
 of 8 at most within 60 um. The first tree on the 9,500 flops of ``clk`` has
-a latency of 1.84 to 2.05 ns at the slow corner and 208 ps of skew, with
-slews under 83 ps at the registers; ``pclk`` has 0.99 ns and 5 ps. The SRAM clock pins may
+a latency of 1.87 to 2.09 ns at the slow corner and 225 ps of skew, with
+slews under 84 ps at the registers; ``pclk`` has 1.07 ns and 10 ps. The SRAM clock pins may
 lead the register tree by up to 0.5 ns, because their address and write
 paths have several nanoseconds to spare while the read path has about 1 ns.
 The tree builder's skew is bounded explicitly, because it otherwise spends
@@ -221,9 +221,9 @@ Scan
 Every flop is swapped to its scan twin (``sg13g2_sdfrbpq_1`` and the
 others) after the floorplan, with ``SCE`` on ``scan_en``. After global
 placement the flops are stitched by location into 8 chains: chains 0 to 6
-on ``clk`` (1,305 flops each at the first placement) and chain 7 on
-``pclk`` (327). Each chain takes a run of a serpentine order in 60 um
+on ``clk`` (1,308 flops each at the first placement, spares included) and
+chain 7 on ``pclk`` (343). Each chain takes a run of a serpentine order in 60 um
 bands, and a chain that would end on a synchronizer's first stage has that
 flop moved one place earlier. Each scan input and output passes an AND gate
 with ``scan_en`` at its pin, so functional mode sees constants at both ends
-of every chain.
+of every chain, and a buffer drives each scan output pin.
