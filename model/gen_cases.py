@@ -120,7 +120,17 @@ def reset():
     return scenario
 
 
-SCENARIOS = [workload, collision_r3, edge_offset, noise_only, repeat, cancel_sweep, reset]
+def deep_list():
+    # Two bursts of equal amplitude collide, so neither decodes, and their
+    # training sidelobes put 17 offsets above the threshold. The list fills,
+    # takes new entries at every position, and the engine searches again
+    # after the eighth failed attempt.
+    scenario = Scenario("deep_list", 20, 2.0, threshold=0x1000)
+    scenario.add_slot([scenario.burst(0, 0, 40.0, 10), scenario.burst(0, 40, 40.0, -20)])
+    return scenario
+
+
+SCENARIOS = [workload, collision_r3, edge_offset, noise_only, repeat, cancel_sweep, reset, deep_list]
 
 
 # FILES

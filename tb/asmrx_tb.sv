@@ -761,6 +761,21 @@ module asmrx_tb;
     check(received.size() == 0, "noise_only: no message", $sformatf("%0d messages", received.size()));
   endtask
 
+  // A further case in the same run starts from a core reset, so that the
+  // status counts from zero again.
+  task automatic next_case(input string name);
+    core_reset(CORE_RESET_CYCLES);
+    test_case(name);
+  endtask
+
+  // Failing candidates past the eighth: every offset above the threshold
+  // is tried once, in the model's order, and none decodes.
+  task automatic test_deep_list();
+    next_case("deep_list");
+    check(received.size() == 0 && last_status.attempts > 8, "deep_list: more than eight attempts, no message",
+          $sformatf("%0d attempts, %0d messages", last_status.attempts, received.size()));
+  endtask
+
   task automatic test_backpressure();
     ready_percent = 30;
     gap_percent = 30;
@@ -972,6 +987,8 @@ module asmrx_tb;
     int sweep_cycles;
     int headers;
     int missing;
+    status_t swept;
+    status_t status;
 
     start_case("cancel_sweep");
     load_slot(0);
@@ -997,10 +1014,27 @@ module asmrx_tb;
       expect_slot(next, slot_number());
       current = next;
     end
+
+    // Every swept slot made one attempt. The last slot runs to its end
+    // with no sample writes, so its figures are the model's exactly, but
+    // for one busy cycle: the strobe that cut the slot before it was a busy
+    // cycle and is counted after the capture.
+    settle();
+    read_status(swept);
     wait_until(strobe_cycle + slot_cycles(current));
     strobe();
     wait_messages(20000);
     compare_messages("cancel_sweep");
+    settle();
+    read_status(status);
+    check(swept.attempts == sweep_cycles && swept.messages == sweep_cycles && swept.abandoned == 0,
+          "cancel_sweep: one attempt and one message in each swept slot, none abandoned",
+          $sformatf("%0d attempts, %0d messages, %0d abandoned in %0d slots", swept.attempts, swept.messages,
+                    swept.abandoned, sweep_cycles));
+    check(status.attempts - swept.attempts == case_attempts[current] && status.busy - swept.busy == case_busy[current] + 1,
+          "cancel_sweep: the slot after the sweep takes the model's attempts and busy cycles",
+          $sformatf("%0d attempts and %0d cycles, the model's %0d and %0d", status.attempts - swept.attempts,
+                    status.busy - swept.busy, case_attempts[current], case_busy[current] + 1));
     first_bad = -1;
     for (int index = 0; index < expected.size() && first_bad < 0; index++) begin
       if (index >= received.size() || received[index] !== expected[index]) begin
@@ -1419,6 +1453,7 @@ module asmrx_tb;
       end
       "noise_only": begin
         test_noise_only();
+        test_deep_list();
       end
       "backpressure": begin
         test_backpressure();

@@ -88,6 +88,13 @@ def test_reset():
     assert min(streams) < 4 <= max(streams)
 
 
+def test_deep_list():
+    # every offset above the threshold fails, more than a list of them, within the limit
+    scenario, results = run(gen_cases.deep_list)
+    assert not results[0].messages
+    assert 8 < results[0].attempts < scenario.attempt_limit, results[0].attempts
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):
