@@ -130,7 +130,17 @@ def deep_list():
     return scenario
 
 
-SCENARIOS = [workload, collision_r3, edge_offset, noise_only, repeat, cancel_sweep, reset, deep_list]
+def residual_count():
+    # Four clean bursts at low noise and a threshold just above the residual
+    # that an exact cancellation leaves, so that each burst takes one attempt
+    # and a replica off by a few LSBs lists offsets of its residual.
+    scenario = Scenario("residual_count", 44, 1.0, threshold=0x000C)
+    scenario.add_slot([scenario.burst(stream, 10 + 30 * stream, 100.0, int(scenario.rng.integers(-80, 81)))
+                       for stream in range(4)])
+    return scenario
+
+
+SCENARIOS = [workload, collision_r3, edge_offset, noise_only, repeat, cancel_sweep, reset, deep_list, residual_count]
 
 
 # FILES

@@ -838,6 +838,14 @@ module asmrx_tb;
           $sformatf("%0d messages", received.size()));
   endtask
 
+  // The threshold lies just above the residual of an exact cancellation,
+  // so any error in the replica shows as attempts on the residual.
+  task automatic test_residual_count();
+    next_case("residual_count");
+    check(last_status.attempts == received.size(), "residual_count: one attempt a burst, none on the residuals",
+          $sformatf("%0d attempts, %0d messages", last_status.attempts, received.size()));
+  endtask
+
   // A slot half that is not refilled must not be searched again, and a
   // stream that delivers too many words keeps its first 128.
   task automatic test_idle_stream();
@@ -1450,6 +1458,7 @@ module asmrx_tb;
       end
       "repeat": begin
         test_repeat();
+        test_residual_count();
       end
       "noise_only": begin
         test_noise_only();

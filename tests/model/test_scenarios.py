@@ -95,6 +95,14 @@ def test_deep_list():
     assert 8 < results[0].attempts < scenario.attempt_limit, results[0].attempts
 
 
+def test_residual_count():
+    # each burst decodes at its first attempt and no residual reaches the threshold
+    scenario, results = run(gen_cases.residual_count)
+    assert len(decoded(scenario, results)[0]) == len(scenario.slots[0])
+    assert results[0].attempts == len(scenario.slots[0])
+    assert len(results[0].cancellations) == len(scenario.slots[0])
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):
