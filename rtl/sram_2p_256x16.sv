@@ -11,7 +11,6 @@ module sram_2p_256x16 (
 );
 
   logic [15:0] macro_dout;
-  logic        read_pending;
 
   RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -50,15 +49,11 @@ module sram_2p_256x16 (
     .B_BIST_BM   (16'd0)
   );
 
+  // Read data register, placed at the macro pins. It loads every cycle,
+  // so no logic stands in front of it, and it still holds the last read
+  // because the macro keeps its output until the next read.
   always_ff @(posedge clk) begin
-    read_pending <= read_select;
-  end
-
-  // Read data register, placed at the macro pins
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+    rdata <= macro_dout;
   end
 
 endmodule

@@ -11,7 +11,6 @@ module sram_512x64 (
 );
 
   logic [63:0] macro_dout;
-  logic        read_pending;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -33,15 +32,11 @@ module sram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // Read data register, placed at the macro pins. It loads every cycle,
+  // so no logic stands in front of it, and it still holds the last read
+  // because the macro keeps its output until the next read.
   always_ff @(posedge clk) begin
-    read_pending <= select & ~write;
-  end
-
-  // Read data register, placed at the macro pins
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+    rdata <= macro_dout;
   end
 
 endmodule
