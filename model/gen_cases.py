@@ -36,17 +36,32 @@ class Scenario:
         self.attempt_limit = attempt_limit
         self.rng = np.random.default_rng(seed)
         self.slots = []
+        self.pulses = []
 
     def burst(self, stream, offset, amplitude, frequency):
         """A burst with a random message and phase; frequency in 16-bit codes."""
         phase = self.rng.uniform(0, 2 * np.pi)
         return Burst(stream, offset, amplitude, phase, code.frequency_to_radians(frequency), channel.random_message(self.rng))
 
-    def add_slot(self, bursts):
+    def pulse(self, stream, start, symbols, amplitude):
+        """A short interferer of random QPSK symbols, not a burst, from sample start."""
+        values = np.exp(1j * (np.pi / 4 + np.pi / 2 * self.rng.integers(0, 4, symbols)))
+        padded = np.concatenate([values, np.zeros(code.SYMBOLS - symbols)])
+        phase = self.rng.uniform(0, 2 * np.pi)
+        return stream, start, code.burst_samples(amplitude, phase, 0.0, padded)[:2 * symbols]
+
+    def add_slot(self, bursts, pulses=()):
         self.slots.append(bursts)
+        self.pulses.append(list(pulses))
 
     def samples(self):
-        return [channel.build_slot(bursts, self.noise_rms, self.seed * 100 + index) for index, bursts in enumerate(self.slots)]
+        slots = [channel.build_slot(bursts, self.noise_rms, self.seed * 100 + index) for index, bursts in enumerate(self.slots)]
+        for slot, pulses in zip(slots, self.pulses):
+            for stream, start, values in pulses:
+                total = slot[stream].copy()
+                total[start:start + len(values)] += values
+                slot[stream] = channel.quantize(total)
+        return slots
 
 
 def workload():
@@ -140,7 +155,23 @@ def residual_count():
     return scenario
 
 
-SCENARIOS = [workload, collision_r3, edge_offset, noise_only, repeat, cancel_sweep, reset, deep_list, residual_count]
+def loop_clamp():
+    # A strong pulse of 16 symbols over each burst's data drives the carrier
+    # loop's error into its clamp on both sides, and these bursts decode
+    # only when the loop recovers as specified.
+    scenario = Scenario("loop_clamp", 313, 2.0)
+    bursts = []
+    pulses = []
+    for stream in range(4):
+        offset = 8 + 36 * stream
+        bursts.append(scenario.burst(stream, offset, 22.0, int(scenario.rng.integers(-80, 81))))
+        pulses.append(scenario.pulse(stream, offset + 200, 16, 70.0))
+    scenario.add_slot(bursts, pulses)
+    return scenario
+
+
+SCENARIOS = [workload, collision_r3, edge_offset, noise_only, repeat, cancel_sweep, reset, deep_list, residual_count,
+             loop_clamp]
 
 
 # FILES

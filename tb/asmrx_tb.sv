@@ -1451,6 +1451,7 @@ module asmrx_tb;
       end
       "collision_r3": begin
         test_case(test_name);
+        next_case("loop_clamp");
       end
       "edge_offset": begin
         test_case(test_name);

@@ -103,6 +103,14 @@ def test_residual_count():
     assert len(results[0].cancellations) == len(scenario.slots[0])
 
 
+def test_loop_clamp():
+    # the pulses leave the bursts at the edge of decoding: some, not all, decode
+    scenario, results = run(gen_cases.loop_clamp)
+    found = decoded(scenario, results)[0]
+    assert 1 <= len(found) < len(scenario.slots[0]), len(found)
+    assert all(len(slot) == len(pulses) for slot, pulses in zip(scenario.slots, scenario.pulses))
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):
