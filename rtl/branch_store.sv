@@ -10,11 +10,13 @@ module branch_store (
   output logic [17:0] read_data
 );
 
-  logic [17:0] entry [64];
+  logic [64 * 18 - 1:0] entries;  // entry i in bits 18i+17:18i
 
   // ENTRIES
   // Each entry has its own clock gate, which costs one cell where a hold
-  // multiplexer would cost one cell a bit.
+  // multiplexer would cost one cell a bit. The entries are one packed
+  // vector rather than an array, so that no tool takes them for a memory
+  // with 64 write clocks.
   for (genvar i = 0; i < 64; i++) begin : g_entry
     logic entry_clk;
 
@@ -26,7 +28,7 @@ module branch_store (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= write_data;
+      entries[18 * i +: 18] <= write_data;
     end
   end
 
@@ -34,7 +36,7 @@ module branch_store (
   // A read in the cycle of a write to the same entry returns the old value
   always_ff @(posedge clk) begin
     if (read) begin
-      read_data <= entry[read_address];
+      read_data <= entries[18 * read_address +: 18];
     end
   end
 

@@ -188,7 +188,7 @@ module siso (
   end
 
   // BOUNDARY METRICS
-  logic [63:0] boundary [2][2];
+  logic [4 * 64 - 1:0] boundary;  // constituent c, slot b in bits 64(2c+b)+63:64(2c+b)
 
   for (genvar c = 0; c < 2; c++) begin : g_constituent
     for (genvar b = 0; b < 2; b++) begin : g_slot
@@ -202,7 +202,7 @@ module siso (
       );
 
       always_ff @(posedge boundary_clk) begin
-        boundary[c][b] <= distance;
+        boundary[64 * (2 * c + b) +: 64] <= distance;
       end
     end
   end
@@ -281,7 +281,7 @@ module siso (
       end else if (first_iteration) begin
         window_initial[12 * s +: 12] = 12'd0;
       end else begin
-        window_initial[12 * s +: 12] = -{4'd0, boundary[constituent][window_step[6]][8 * s +: 8]};
+        window_initial[12 * s +: 12] = -{4'd0, boundary[64 * {constituent, window_step[6]} + 8 * s +: 8]};
       end
     end
   end
