@@ -155,23 +155,34 @@ def residual_count():
     return scenario
 
 
-def loop_clamp():
-    # A strong pulse of 16 symbols over each burst's data drives the carrier
-    # loop's error into its clamp on both sides, and these bursts decode
-    # only when the loop recovers as specified.
-    scenario = Scenario("loop_clamp", 313, 2.0)
+def pulsed_bursts(name, seed, symbols, amplitude):
+    """Four 22 LSB bursts, each with a pulse over data symbols 100 on."""
+    scenario = Scenario(name, seed, 2.0)
     bursts = []
     pulses = []
     for stream in range(4):
         offset = 8 + 36 * stream
         bursts.append(scenario.burst(stream, offset, 22.0, int(scenario.rng.integers(-80, 81))))
-        pulses.append(scenario.pulse(stream, offset + 200, 16, 70.0))
+        pulses.append(scenario.pulse(stream, offset + 200, symbols, amplitude))
     scenario.add_slot(bursts, pulses)
     return scenario
 
 
+def loop_clamp():
+    # A pulse of 16 symbols 10 dB above the burst drives the carrier loop's
+    # error into its clamp on both sides, and a burst decodes only when the
+    # loop recovers from it as specified.
+    return pulsed_bursts("loop_clamp", 313, 16, 70.0)
+
+
+def weak_decode():
+    # A weaker, shorter pulse leaves the bursts at the edge of decoding, so
+    # that the outcome rests on every metric bit of the decoder.
+    return pulsed_bursts("weak_decode", 327, 12, 60.0)
+
+
 SCENARIOS = [workload, collision_r3, edge_offset, noise_only, repeat, cancel_sweep, reset, deep_list, residual_count,
-             loop_clamp]
+             loop_clamp, weak_decode]
 
 
 # FILES

@@ -1452,6 +1452,7 @@ module asmrx_tb;
       "collision_r3": begin
         test_case(test_name);
         next_case("loop_clamp");
+        next_case("weak_decode");
       end
       "edge_offset": begin
         test_case(test_name);

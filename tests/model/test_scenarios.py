@@ -111,6 +111,13 @@ def test_loop_clamp():
     assert all(len(slot) == len(pulses) for slot, pulses in zip(scenario.slots, scenario.pulses))
 
 
+def test_weak_decode():
+    # each burst is tried once, and the pulses keep some from decoding
+    scenario, results = run(gen_cases.weak_decode)
+    assert results[0].attempts == len(scenario.slots[0])
+    assert len(decoded(scenario, results)[0]) < len(scenario.slots[0])
+
+
 if __name__ == "__main__":
     failed = 0
     for name, function in sorted(globals().items()):
