@@ -156,7 +156,7 @@ def residual_count():
 
 
 def pulsed_bursts(name, seed, symbols, amplitude):
-    """Four 22 LSB bursts, each with a pulse over data symbols 100 on."""
+    """Four 22 LSB bursts, each with a pulse from its symbol 100 on."""
     scenario = Scenario(name, seed, 2.0)
     bursts = []
     pulses = []

@@ -52,6 +52,10 @@ with halves up and saturates to 8 bits. The noise is drawn from
 ``numpy.random.default_rng(seed)`` for every stream whatever the bursts,
 so one seed always gives the same noise.
 
+A scenario can also add short pulses of random QPSK symbols at a given
+sample, which stand for an impulsive interferer and carry no training. They
+are added to the slot after it is built and saturated to 8 bits again.
+
 A floating-point receiver in ``tests/model/reference_receiver.py``
 (data-aided fit in place of the carrier loop, float max-log-MAP decoder)
 checks that a burst built by ``model.code`` decodes. It is not bit-exact.
@@ -62,11 +66,12 @@ Case files
 ~~~~~~~~~~
 
 ``python3 model/gen_cases.py --out tests/cases`` writes three files a
-scenario, which the testbench reads with ``$readmemh``, and regenerates
-them byte for byte. Each starts with a comment line that names the
-generator, the models behind the expectations and the lane count. The busy
-cycles follow ``SEARCH_LANES``, so the files must be regenerated with
-``--lanes`` when it changes from 16.
+scenario, which the testbench reads line by line, and regenerates them
+byte for byte. Each starts with a comment line that names the generator,
+the models behind the expectations and the lane count. The busy cycles
+follow ``SEARCH_LANES``, which the generator reads from the parameter of
+the top level (``rtl/asmrx.sv``) unless ``--lanes`` is given, so the
+files must be regenerated whenever the parameter changes.
 
 ======================  ======================================================
 file                    content
@@ -94,47 +99,84 @@ can take a few more busy cycles than the model gives.
 Scenarios
 ~~~~~~~~~
 
-Noise is in LSB rms on I and on Q and amplitudes are in LSBs. Every burst
-is at least 21 LSB, above the reach of the reset threshold (about 19 LSB).
+Noise is in LSB rms on I and on Q and amplitudes are in LSBs. Settings
+other than the reset values are given as threshold and attempt limit.
 
-================  =====  =====  ==========  ================================================
-scenario          slots  noise  settings    bursts
-================  =====  =====  ==========  ================================================
-``workload``      2      2      reset       26 on all eight streams, colliding pairs
-                                            about 9 dB apart (amplitudes 21 to 100), offsets
-                                            0 to 144, frequencies within 80 codes;
-                                            the second slot mirrors the first's offsets
-``collision_r3``  1      2      reset       stream 0: 30 LSB at offset 0 with clean
-                                            training, 48 LSB (4 dB stronger) at 64
-``edge_offset``   1      2      reset       40 LSB at offset 144 on stream 5
-``noise_only``    1      12     reset       none
-``repeat``        1      1      threshold   160 LSB at offset 30 on stream 3, clipped, so
-                                0x0040,     its residual decodes again to the same message
-                                limit 4
-``cancel_sweep``  1      2      reset       50 LSB at offset 8 on stream 0, training in
-                                            words 2 to 17
-``reset``         2      2      reset       two a slot, on streams 1 and 6, then 2 and 7
-================  =====  =====  ==========  ================================================
+==================  =====  =====  ===========  ================================================
+scenario            slots  noise  settings     bursts
+==================  =====  =====  ===========  ================================================
+``workload``        2      2      reset        26 on all eight streams, colliding pairs
+                                               about 9 dB apart (amplitudes 21 to 100), offsets
+                                               0 to 144, frequencies within 80 codes;
+                                               the second slot mirrors the first's offsets
+``collision_r3``    1      2      reset        stream 0: 30 LSB at offset 0 with clean
+                                               training, 48 LSB (4 dB stronger) at 64
+``edge_offset``     1      2      reset        40 LSB at offset 144 on stream 5
+``noise_only``      1      12     reset        none
+``repeat``          1      1      0x0040, 4    200 LSB at offset 30 on stream 3, clipped, so
+                                               its residual decodes again to the same message
+``cancel_sweep``    1      2      reset        50 LSB at offset 8 on stream 0, training in
+                                               words 2 to 17
+``reset``           2      2      reset        two a slot, on streams 1 and 6, then 2 and 7
+``deep_list``       1      2      0x1000, 44   stream 0: two 40 LSB bursts at offsets 0 and 40
+                                               that collide, so neither decodes
+``residual_count``  1      1      0x000C, 44   100 LSB on streams 0 to 3, offsets 10 to 100
+``loop_clamp``      1      2      reset        22 LSB on streams 0 to 3, offsets 8 to 116, each
+                                               with a 70 LSB pulse of 16 symbols from its
+                                               symbol 100
+``weak_decode``     1      2      reset        as ``loop_clamp``, with 60 LSB pulses of 12
+                                               symbols
+==================  =====  =====  ===========  ================================================
 
-``repeat`` is not the 100 LSB burst first planned: the canceller leaves
-a residual metric under 10 from a 100 LSB burst, so the residual is never
-listed. A clipped burst leaves a residual that still correlates with it.
+Every burst is at least 21 LSB, above the reach of the reset threshold
+(about 19 LSB). The later cases each aim at an error that the first seven
+cannot carry to a port:
 
-Expected figures, 16 search lanes, with the unit models:
+* ``deep_list`` puts 17 offsets above its threshold, from the two trainings
+  and their sidelobes. The list fills, takes new entries at every position
+  and drops some, and after the eighth failed attempt the engine searches
+  again. A wrong entry or a lost second search changes the attempt count.
+* ``residual_count`` has its threshold just above what an exact
+  cancellation leaves of a 100 LSB burst, so each burst takes exactly one
+  attempt. A replica a few LSBs off, or a biased correlation, lists
+  offsets of the residual.
+* ``loop_clamp`` drives the carrier loop's error into its clamp on both
+  sides while the pulse lasts. One of its four bursts decodes, and only
+  with the clamped terms exact.
+* ``weak_decode`` leaves its bursts at the edge of decoding. None decodes
+  with the unit models, and a small error in a decoder metric can make one
+  pass.
 
-================  ========  ========  ===========
-scenario          messages  attempts  busy cycles
-================  ========  ========  ===========
-``workload``      26        26        143,927
-``collision_r3``  0         44        170,014
-``edge_offset``   1         1         11,419
-``noise_only``    0         0         6,376
-``repeat``        1         4         24,211
-``cancel_sweep``  1         1         11,464
-``reset``         4         4         33,001
-================  ========  ========  ===========
+``repeat`` is not the 100 LSB burst first planned, because the canceller
+leaves a residual metric under 10 from a 100 LSB burst, so the residual is
+never listed. A clipped burst leaves a residual that still correlates with
+it, and at 160 LSB the residual of most seeds no longer decodes.
 
-The workload's mean attempt is 5,536 cycles against the limit of 9,000.
+Expected figures, 12 search lanes, with the unit models:
+
+==================  ========  ========  ===========
+scenario            messages  attempts  busy cycles
+==================  ========  ========  ===========
+``workload``        26        26        151,987
+``collision_r3``    2         2         18,299
+``edge_offset``     1         1         13,073
+``noise_only``      0         0         7,832
+``repeat``          1         4         26,079
+``cancel_sweep``    1         1         13,118
+``reset``           4         4         36,705
+``deep_list``       0         17        71,790
+``residual_count``  4         4         28,980
+``loop_clamp``      1         4         25,049
+``weak_decode``     0         4         23,880
+==================  ========  ========  ===========
+
+The workload's mean attempt is 5,845 cycles against the limit of 9,600.
+
+The testbench has one run for each of the first seven cases and a few
+more for stimulus of its own. The later four follow a case in an existing
+run after a core reset, which restarts the status counters: ``deep_list``
+in the noise-only run, ``residual_count`` in the repeat run, and
+``loop_clamp`` and ``weak_decode`` in the collision run.
 
 Self-tests
 ~~~~~~~~~~
@@ -150,24 +192,13 @@ Self-tests
 * ``test_scenarios.py`` for the purpose of each scenario (every message
   is a burst that was sent, most workload bursts decode, both bursts of
   ``collision_r3``, one message from ``repeat`` after at least two
-  cancellations)
+  cancellations, more than eight attempts within the limit for
+  ``deep_list``, one attempt a burst for ``residual_count`` and
+  ``weak_decode``, some but not all ``loop_clamp`` bursts decoded)
 * ``test_cases.py``, which regenerates the case files and compares them
   byte for byte
 
 ``tests/model/model.mk`` has the targets ``model-test`` (every self-test)
 and ``model-cases`` (regenerate the case files).
 
-Two checks fail at present. In ``test_agreement.py`` the demodulator's
-first write of an odd data symbol has the byte mask 0xFFFF00FF, which
-clears byte 2 where an earlier symbol has already put its second parity,
-so about a quarter of the second parities read as zero. The table in the
-demodulator section asks for 0xFF00FFFF. The RTL has the same mask, so
-the bench comparison passes, and the case files will change once both are
-corrected.
-
-In ``test_scenarios.py`` the demodulator decodes the 48 LSB burst of
-``collision_r3`` under the 30 LSB one in about one phase draw of twenty,
-so the unit models give no message and run to the attempt limit. The
-floating-point receiver decodes both bursts of the same samples. The case
-files keep the unit models' result, so the RTL comparison passes while the
-scenario's own check fails.
+All of them pass.
