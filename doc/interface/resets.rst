@@ -50,7 +50,9 @@ APB transfers and the APB reset
 
 The slave accepts no transfer while its registers are in reset. Because
 ``apb_pready`` is always 1, a refused transfer still completes in two
-cycles, with an error.
+cycles, with an error. Outside a transfer, ``apb_prdata`` and
+``apb_pslverr`` are 0 from the first ``pclk`` edge of the reset until the
+next setup phase.
 
 ==================================================  ==================================================
 transfer                                            outcome
