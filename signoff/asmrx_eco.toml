@@ -69,6 +69,17 @@ scheme = "qualified"
 from = ["u_apb_regs.cfg_holding", "u_apb_regs.u_core_side.status_holding"]
 reason = "held while the request is outstanding and captured at the synchronized acknowledge or request edge; the gain-drop count travels in cfg_holding[35:31]"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the APB registers never insert wait states, so PREADY is tied to 1 (ASMRX interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 15"
+
 # POWER
 [power]
 workload = "test=workload,seed=1"

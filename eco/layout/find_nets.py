@@ -143,6 +143,18 @@ emit('loop_word', matches(values, order, pack((address >> 2) == loop_word)))
 emit('setup_phase', matches(values, order, pack(select & (1 - enable))))
 emit('loop_write', matches(values, order, pack(select & enable & written)))
 
+# The core reset of the configuration copy, in the same form, on the reset
+# pins of the core side's registers.
+stimulus = Stimulus()
+reset_pin, synchronized = random_values(1), random_values(1)
+stimulus.net('test_mode', test_mode)
+stimulus.net('rst_n', reset_pin)
+stimulus.register('u_reset_sync_core.sync', synchronized)
+targets = [connections['RESET_B'] for name, (master, connections) in design.instances.items()
+           if name.startswith('u_apb_regs.u_core_side.') and 'RESET_B' in connections]
+values, order = stimulus.run(targets)
+emit('core_reset_n', matches(values, order, pack(np.where(test_mode == 1, reset_pin, synchronized))))
+
 
 # CAPTURE ENABLES
 # The enable of a register with D = enable ? data : Q (and a synchronous

@@ -35,6 +35,19 @@ proc base_net {name} {
   return $net
 }
 
+# An input port reaches logic only through the base's port buffer, so the
+# patch reads the buffer's output.
+proc port_net {name} {
+  set best ""
+  foreach iterm [[base_net $name] getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[[$iterm getInst] findITerm X] getNet]
+    if {$best eq "" || [load_count $output] < [load_count $best]} { set best $output }
+  }
+  if {$best eq ""} { error "patch: port $name has no buffer" }
+  return $best
+}
+
 proc register_cell {register} {
   set prefix [escaped $register]\$
   foreach inst [$::block getInsts] {
@@ -113,14 +126,27 @@ proc output_of {inst} {
   return [[$inst findITerm Q] getNet]
 }
 
-# A found net in the wanted polarity; an inverter makes it where the base
-# has only the other one.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
+# A found net in the wanted polarity, the one with the fewest loads at the
+# time of the call, so that the patch's loads spread over the base's
+# copies. An inverter makes it where the base has only the other polarity.
 proc found_net {key polarity {group registers}} {
   if {[info exists ::eco_inverse($key,$polarity)]} { return $::eco_inverse($key,$polarity) }
+  set best ""
   foreach candidate $::eco_net($key) {
     lassign $candidate name level
-    if {$level == $polarity} { return [base_net $name] }
+    if {$level != $polarity} continue
+    set net [base_net $name]
+    if {$best eq "" || [load_count $net] < [load_count $best]} { set best $net }
   }
+  if {$best ne ""} { return $best }
   set source [base_net [lindex $::eco_net($key) 0 0]]
   set ::eco_inverse($key,$polarity) [gate inv_1 $group invert_[string map {, _} $key] [list A $source] $source]
   return $::eco_inverse($key,$polarity)
@@ -137,20 +163,18 @@ set drop [flop loop u_demod.gain_drop]
 # LOOP REGISTER FIELD
 # drop_count is written with LOOP and cleared while the APB side is in
 # reset, as kp_select and ki_select are.
-set apb_reset [found_net apb_reset_n 1]
-set loop_write [found_net loop_write 1]
 for {set bit 0} {$bit < 5} {incr bit} {
-  set data [base_net "apb_pwdata\[[expr {$bit + 8}]\]"]
-  set written [gate mux2_1 registers count_write_$bit [list A0 [output_of $count($bit)] A1 $data S $loop_write]]
-  drive $count($bit) D [gate and2_1 registers count_clear_$bit [list A $written B $apb_reset]]
+  set data [port_net "apb_pwdata\[[expr {$bit + 8}]\]"]
+  set written [gate mux2_1 registers count_write_$bit [list A0 [output_of $count($bit)] A1 $data S [found_net loop_write 1]]]
+  drive $count($bit) D [gate and2_1 registers count_clear_$bit [list A $written B [found_net apb_reset_n 1]]]
 }
 
 # LOOP READ PATH
 # Read data is registered in the setup phase of an aligned LOOP access;
 # an and-or gate in front of each read-data register adds the field.
-set aligned [gate nor2_1 registers loop_aligned [list A [base_net "apb_paddr\[0\]"] B [base_net "apb_paddr\[1\]"]]]
+set aligned [gate nor2_1 registers loop_aligned [list A [port_net "apb_paddr\[0\]"] B [port_net "apb_paddr\[1\]"]]]
 set loop_address [gate and2_1 registers loop_address [list A [found_net loop_word 1] B $aligned]]
-set loop_idle [gate nand2_1 registers loop_idle [list A $loop_address B $apb_reset]]
+set loop_idle [gate nand2_1 registers loop_idle [list A $loop_address B [found_net apb_reset_n 1]]]
 set loop_read [gate nor2_1 registers loop_read [list A $loop_idle B [found_net setup_phase 0]]]
 for {set bit 0} {$bit < 5} {incr bit} {
   set read_register [register_cell "u_apb_regs.apb_prdata\[[expr {$bit + 8}]\]"]
@@ -162,13 +186,12 @@ for {set bit 0} {$bit < 5} {incr bit} {
 # The holding register copies the count with the other fields, and the
 # core's copy takes it at the accepted acknowledge, cleared by the core
 # reset like the snapshot's other bits.
-set copy [found_net cfg_copy 1 holding]
-set accept [found_net cfg_accept 1 snapshot]
-set core_reset [[[register_cell "u_apb_regs.u_core_side.cfg_snapshot\[0\]"] findITerm RESET_B] getNet]
 for {set bit 0} {$bit < 5} {incr bit} {
+  set copy [found_net cfg_copy 1 holding]
   drive $holding($bit) D [gate mux2_1 holding hold_count_$bit [list A0 [output_of $holding($bit)] A1 [output_of $count($bit)] S $copy]]
+  set accept [found_net cfg_accept 1 snapshot]
   drive $snapshot($bit) D [gate mux2_1 snapshot take_count_$bit [list A0 [output_of $snapshot($bit)] A1 [output_of $holding($bit)] S $accept]]
-  drive $snapshot($bit) RESET_B $core_reset
+  drive $snapshot($bit) RESET_B [found_net core_reset_n 1 snapshot]
 }
 
 # DROP FLAG AND GAIN STEP
@@ -195,12 +218,11 @@ set match_low [gate and2_1 loop match_low [list A $equal_low B $equal_middle]]
 set match_high [gate and2_1 loop match_high [list A $equal_high B $count_set]]
 set match [gate and2_1 loop match [list A $match_low B $match_high]]
 set drop_held [gate nor2_1 loop drop_held [list A $match B [output_of $drop]]]
-set load [found_net select_load 1 loop]
-drive $drop D [gate nor2_1 loop drop_next [list A $load B $drop_held]]
+drive $drop D [gate nor2_1 loop drop_next [list A [found_net select_load 1 loop] B $drop_held]]
 
 # The load at start takes precedence over the step. Each select's D gains
 # the carries of an add of 2 on bits 3:1.
-set step_free [gate nor2_1 loop step_free [list A [output_of $drop] B $load]]
+set step_free [gate nor2_1 loop step_free [list A [output_of $drop] B [found_net select_load 1 loop]]]
 set step [gate and2_1 loop step [list A $match B $step_free]]
 foreach select {proportional_select integral_select} {
   for {set bit 1} {$bit < 4} {incr bit} {
@@ -212,6 +234,41 @@ foreach select {proportional_select integral_select} {
   for {set bit 1} {$bit < 4} {incr bit} {
     set base_data [[$cell($bit) findITerm D] getNet]
     drive $cell($bit) D [gate xor2_1 loop ${select}_next_$bit [list A $base_data B $carry($bit)]]
+  }
+}
+
+# FANOUT
+# A net that the patch takes past the library's fanout limit of 8 gets a
+# new buffer, which takes the patch's loads and then the base loads with
+# the most setup slack until the net is within the limit.
+estimate_parasitics -placement
+set relieved 0
+foreach net [dict values $eco_touched] {
+  if {[load_count $net] <= 8} continue
+  set patch_loads {}
+  set base_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $eco_used $inst] || [lsearch -exact $eco_new_cells $inst] >= 0} {
+      lappend patch_loads $iterm
+    } else {
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {![string is double -strict $slack]} { set slack 1e9 }
+      lappend base_loads [list $slack $iterm]
+    }
+  }
+  set moved $patch_loads
+  set excess [expr {[load_count $net] + 1 - 8 - [llength $patch_loads]}]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $base_loads] 0 [expr {$excess - 1}]] {
+    lappend moved [lindex $entry 1]
+  }
+  set group registers
+  foreach iterm $patch_loads { regexp {^spare_([a-z]+)_} [[$iterm getInst] getName] -> group }
+  set buffered [gate buf_1 $group fanout_[incr relieved] [list A $net] $net]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $buffered
   }
 }
 

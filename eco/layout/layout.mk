@@ -44,9 +44,9 @@ eco-layout: $(ECO_LAYOUT)/eco_2_route.gds
 ECO_REFERENCE = $(ECO_TREE)/build/flow/synth
 ECO_RTL_FILES = $$(cd $(ECO_TREE) && python3 -c 'import json; print(" ".join("$(ECO_TREE)/" + name for name in json.load(open("design.json"))["files"]))')
 
-$(ECO_REFERENCE)/asmrx.v:
+$(ECO_REFERENCE)/asmrx.v: $(RTL_FILES) $(ECO_PATCHES)
 	$(MAKE) -f $(ECO_MAKEFILE) eco-tree
-	$(MAKE) -C $(ECO_TREE) synth
+	$(MAKE) -C $(ECO_TREE) synth FLOW=build/flow
 
 eco-equivalence: $(ECO_LAYOUT)/eco_2_route.odb $(ECO_REFERENCE)/asmrx.v
 	$(EQUIVALENCE) $(ECO_LAYOUT)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES)

@@ -10,10 +10,19 @@ global_route -start_incremental
 source [file join [file dirname [info script]] gain_drop.tcl]
 
 # PLACEMENT OF NEW CELLS
-# Only where the spares ran out: the fill goes so that the new cells can
-# take free sites, and every other cell is locked, so that only the new
-# cells move. The routing stage fills again.
-if {[llength $eco_new_cells]} { remove_fillers }
+# Only where the spares ran out. The fill goes from a window around each
+# new cell, so that it can take a free site there, and every other cell is
+# locked while the new ones are legalized. The routing stage fills the
+# gaps again.
+set window [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach new_cell $eco_new_cells {
+  lassign [$new_cell getLocation] x y
+  foreach inst [$block getInsts] {
+    if {![string match FILLER_* [$inst getName]]} continue
+    lassign [$inst getLocation] fill_x fill_y
+    if {abs($fill_x - $x) < $window && abs($fill_y - $y) < $window} { odb::dbInst_destroy $inst }
+  }
+}
 set unlocked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_new_cells $inst] < 0} {
@@ -21,7 +30,7 @@ foreach inst [$block getInsts] {
     lappend unlocked $inst
   }
 }
-detailed_placement
+if {[llength $eco_new_cells]} { detailed_placement }
 foreach inst $unlocked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
