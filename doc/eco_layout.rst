@@ -6,7 +6,7 @@ routed base database by rewiring spare cells that the base revision
 already carries. Floorplan, macros, pins, power grid and clock tree stay
 as they are, no base cell moves or changes size, and the new registers are
 spare scan flops that sit on the clock leaves and in the scan chains of the
-base. The patch is a hand-made netlist of 76 spare cells joined to seven
+base. The patch is a hand-made netlist of 79 spare cells joined to a few
 nets of the base, which are found in the base netlist by their function.
 
 Spare cells
@@ -23,34 +23,31 @@ built).
 =========  ==========================================  ========  =====  =====
 group      placed beside                               clock     flops  gates
 =========  ==========================================  ========  =====  =====
-loop       gain selects and carrier loop registers     ``clk``   4      41
+loop       gain selects and carrier loop registers     ``clk``   4      42
            of ``u_demod``
-snapshot   ``u_apb_regs.u_core_side.cfg_snapshot``     ``clk``   8      8
-registers  ``u_apb_regs.kp_select``, ``ki_select``     ``pclk``  8      24
-holding    ``u_apb_regs.cfg_holding``                  ``pclk``  8      7
+snapshot   ``u_apb_regs.u_core_side.cfg_snapshot``     ``clk``   8      9
+registers  ``u_apb_regs.kp_select``, ``ki_select``     ``pclk``  8      25
+holding    ``u_apb_regs.cfg_holding``                  ``pclk``  8      8
 =========  ==========================================  ========  =====  =====
 
 The gates are ``and2``, ``xor2``, ``xnor2``, ``or2``, ``nor2``, ``mux2``,
-``nand2``, ``inv``, ``a21oi``, ``o21ai`` and ``a21o``, all of drive 1,
-in the mix that the patch below needs plus a few of each kind. Every input
-is tied low, a flop's reset high, through tie cells that serve at most
-eight pins each (the library's fanout limit). That gives 140 cells in all,
-32 of them ties.
+``nand2``, ``inv``, ``buf``, ``a21oi``, ``o21ai`` and ``a21o``, all of
+drive 1, in the mix that the patch below needs plus a few of each kind.
+Every input is tied low, and a flop's reset high, through tie cells that
+serve at most eight pins each (the library's fanout limit). That gives 144
+cells in all, 32 of them ties.
 
 The spare gates carry ``dont_touch`` so that repair leaves them alone. The
 spare flops must not carry it, because the tree builder refuses a sink with
 ``dont_touch`` (ODB-0370).
 
-After the tree is built, the spare flops of each group lie on the leaves of
+After the tree is built, the spare flops of each group lie on leaves of
 their unit's clock gate. The registers that the patch extends are spread
 over several leaves of the same gate, and the spare flops share some of
-them (for example ``clknet_leaf_3`` and ``clknet_leaf_17`` of the core
-side's gate with ``cfg_snapshot``).
+them.
 
 Patch
 -----
-
-The change needs 16 flops and 60 gates.
 
 ==============================  ==============  =====  =====================================
 registers                       spares          gates  next state
@@ -73,13 +70,21 @@ registers                       spares          gates  next state
 The step of the gain selects adds the carries of an add of 2 to bits 3:1
 of each select with three ``xor2`` and two ``and2``, in front of the D
 pins that the base drives. Because the selects are registers of the
-demodulator, the carrier loop's two-cycle path is not touched. A spare
-flop keeps its cell name, so that the frozen placement and clock tree
-still find it, and its output net takes the register's name.
+demodulator, the carrier loop's two-cycle path is not touched.
+
+A spare flop keeps its cell name, so that the frozen placement and clock
+tree still find it, and its output net takes the register's name. Inputs
+from ports are taken behind the base's port buffers. The patch spreads its
+loads over the base's copies of each found net. A net that it would still
+take past eight loads gets a spare buffer, which takes the patch's loads
+and then the base loads with the most setup slack (three nets on the base
+that the figures below come from).
 
 Where a group runs out of a kind of spare, the patch adds a new cell next
-to the driver of the net it serves, removes the fill, and legalizes the new
-cells with every other cell locked. The present patch needs none.
+to the driver of the net it serves, removes the fill within 10 um of it,
+and legalizes the new cells with every other cell locked. The frozen
+placement then needs the removed fill cells listed as exceptions. The
+present patch needs no new cell.
 
 Nets found by function
 ----------------------
@@ -88,21 +93,20 @@ Synthesis keeps register names but not the names of the logic between
 registers. The net finder therefore simulates the logic between named
 registers and ports on 32,768 random patterns, and takes a net whose
 response equals the function that the RTL gives it, in either polarity. A
-found net of the wrong polarity costs an inverter. Among several, one of the
-true polarity with the fewest loads is used.
+found net of the wrong polarity costs an inverter.
 
-===================  =================================================  ============
+===================  =================================================  ==========================
 name                 function                                           found in
-===================  =================================================  ============
-``select_load``      ``start`` of the demodulator                       D of
-                                                                        ``proportional_select[3]``
+===================  =================================================  ==========================
+``select_load``      ``start`` of the demodulator                       D of ``proportional_select[3]``
 ``apb_reset_n``      APB reset inside ``apb_regs``                      read and write decode
+``core_reset_n``     core reset of the configuration copy               reset tree of the core side
 ``loop_word``        ``paddr[11:2]`` is LOOP's word                     read and write decode
 ``setup_phase``      ``psel`` and not ``penable``                       read and write decode
 ``loop_write``       access phase of a LOOP write (``write_select``)    D of ``ki_select``
 ``cfg_copy``         copy edge of the holding register                  D of ``cfg_holding[0]``
 ``cfg_accept``       accepted acknowledge of the core side              D of ``cfg_snapshot[0]``
-===================  =================================================  ============
+===================  =================================================  ==========================
 
 An enable is the register's D with Q at 0 and the data at 1, and not D
 with Q at 1 and the data at 0. A register that resets to 1 is held in
@@ -111,56 +115,62 @@ complement by a resetting flop, and gets the complement in the simulation.
 Stages
 ------
 
-================  ======================  ==========================================
-output            script                  work
-================  ======================  ==========================================
-``eco_0_base.v``  ``netlist.tcl``         base netlist from the finished base
-``found.tcl``     ``find_nets.py``        the seven nets, or a failure naming the
-                                          one that is missing
-``eco_1_patch``   ``patch.tcl``,          rewiring, placement of new cells,
-                  ``gain_drop.tcl``       removal of the wires of every changed
-                                          net, incremental global route
-``eco_2_route``   ``route.tcl``           detailed route, fill, extraction,
-                                          reports, DEF and netlist
-``eco_2_route``   base merge              GDS from the ECO's DEF with the base's
-.gds                                      technology file
-================  ======================  ==========================================
+=====================  ======================  ==========================================
+output                 script                  work
+=====================  ======================  ==========================================
+``eco_0_base.v``       ``netlist.tcl``         base netlist from the finished base
+``found.tcl``          ``find_nets.py``        the found nets, or a failure naming the
+                                               one that is missing
+``eco_1_patch``        ``patch.tcl``,          rewiring, placement of new cells,
+                       ``gain_drop.tcl``       removal of the wires of every changed
+                                               net, incremental global route
+``eco_2_route``        ``route.tcl``           detailed route, fill, extraction,
+                                               reports, DEF and netlist
+``eco_2_route.gds``    base merge              GDS from the ECO's DEF with the base's
+                                               technology file
+``design.json``        ``tree_design.py``      the patched tree's design description
+                                               with paths into the tree, for sign-off
+=====================  ======================  ==========================================
 
-The make targets are ``eco-layout``, ``eco-equivalence``, which proves the
-ECO netlist equal to the patched RTL through the patched tree's own
-synthesis, and ``eco-equivalence-bad``. The sign-off configuration
-``asmrx_eco`` adds the frozen comparison against the base's final DEF and
-the disturbance goals.
+The make targets are ``eco-layout``, ``eco-design``, ``eco-equivalence``,
+which proves the ECO netlist equal to the patched RTL through the patched
+tree's own synthesis, and ``eco-equivalence-bad``. The sign-off
+configuration ``asmrx_eco`` adds the frozen comparison against the base's
+final DEF and the disturbance goals.
 
 Results
 -------
 
 The figures come from a copy of the flow run from this checkout through
 the finishing stage, with the spares in place, and the ECO stages on it.
+The setup and hold figures are the sign-off slack check's, in mode
+``func``.
 
 ==========================  ================  ================
 figure                      base              ECO
 ==========================  ================  ================
 cells added                                   0 (limit 150)
 cells moved or resized                        0 (limit 400)
-nets rerouted                                 163
-setup WNS, both corners     0.702 ns          0.702 ns
-hold WNS, both corners      -0.420 ns         -0.420 ns
-router DRC                  0                 0
+nets rerouted                                 175
+setup slack, slow corner                      0.707 ns
+hold slack, fast corner                       0.054 ns
+router DRC                  32                32
 ==========================  ================  ================
 
-Into the registers that the patch changes, the worst setup slack is
-5.30 ns (a recovery path into ``cfg_snapshot[31]``) and the worst hold
-slack 0.10 ns at the fast corner. The hold miss of -0.420 ns is the base's
-own, at the memory inputs at the slow corner (``u_extrinsic`` ``B_ADDR``),
-and is unchanged by the ECO. The patch and route stages take about 20 s
-together.
+The 32 router violations are off-grid points of the base's TopMetal1
+straps, the same in both. A standalone timing session of the router reads
+0.801 ns of setup slack on both databases. The patch and route stages take
+about 30 s together.
 
-The frozen comparison passes for ports, pins, pin order, outline, clock
-tree and placement, with no change in any. The ECO netlist is proved equal
-to the patched RTL in two chained proofs, the RTL against the patched
-tree's synthesis and that synthesis against the ECO netlist with free
-registers, because the unused spare flops have no partner.
+Into the registers that the patch changes, the worst setup slack is
+5.63 ns and the worst hold slack 0.10 ns (into ``proportional_select[2]``
+at the fast corner).
+
+On this copy, sign-off passes the structure, frozen, electrical and slack
+checks of ``asmrx_eco``. The ECO netlist is proved equal to the patched
+RTL in two chained proofs, the RTL against the patched tree's synthesis and
+that synthesis against the ECO netlist with free registers, because the
+unused spare flops have no partner.
 
 Checks seen to fail
 -------------------
@@ -173,16 +183,16 @@ Checks seen to fail
   site fails the frozen placement item, with the three cells named.
 * Against the final DEF of another run of the base flow, both disturbance
   goals fail (3,428 cells added, 61,500 moved or resized).
+* Before the patch read ports behind their buffers and spread its loads,
+  sign-off's electrical check failed on seven unbuffered ports and four
+  nets over the fanout limit.
 
 Not run or open
 ---------------
 
 * The GDS of the ECO: the base revision's merge stops on a memory cell of
   the LEF that has no GDS, and the ECO's merge is the same.
-* A whole sign-off run of ``asmrx_eco``, with timing, antennas, DRC, LVS and
-  gate-level simulation of the ECO netlist.
-* The patched RTL of the select step is still in work. The patch follows
-  its present form, and the equivalence proof is what holds the two
-  together.
+* A whole sign-off run of ``asmrx_eco``, with the bench, gate-level
+  simulation, antennas, DRC and LVS of the ECO.
 * The figures rest on a copy of the base, not on the flow's own finished
   database.

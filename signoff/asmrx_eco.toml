@@ -1,5 +1,5 @@
 include = "signoff/asmrx.limits.toml"
-design = "$eco/tree/design.json"
+design = "$eco/design.json"
 
 # The base layout comes from the flow's folder and the ECO's from its own;
 # both can be pointed elsewhere with -D.

@@ -8,7 +8,7 @@ ECO_LAYOUT   ?= build/eco/layout
 ECO_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_STAGE     = ECO_BASE=$(ECO_BASE_DB) ECO_FOUND=$(ECO_LAYOUT)/found.tcl FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC)
 
-.PHONY: eco-layout eco-equivalence eco-equivalence-bad
+.PHONY: eco-layout eco-design eco-equivalence eco-equivalence-bad
 
 # BASE NETLIST AND FOUND NETS
 $(ECO_LAYOUT)/eco_0_base.v: $(ECO_BASE_DB) eco/layout/netlist.tcl flow/load.tcl
@@ -47,6 +47,14 @@ ECO_RTL_FILES = $$(cd $(ECO_TREE) && python3 -c 'import json; print(" ".join("$(
 $(ECO_REFERENCE)/asmrx.v: $(RTL_FILES) $(ECO_PATCHES)
 	$(MAKE) -f $(ECO_MAKEFILE) eco-tree
 	$(MAKE) -C $(ECO_TREE) synth FLOW=build/flow
+
+# Sign-off reads the patched tree through a design description of its own.
+ECO_DESIGN = $(dir $(ECO_TREE))design.json
+
+$(ECO_DESIGN): $(ECO_REFERENCE)/asmrx.v eco/layout/tree_design.py
+	python3 eco/layout/tree_design.py $(ECO_TREE) $@
+
+eco-design: $(ECO_DESIGN)
 
 eco-equivalence: $(ECO_LAYOUT)/eco_2_route.odb $(ECO_REFERENCE)/asmrx.v
 	$(EQUIVALENCE) $(ECO_LAYOUT)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES)
