@@ -126,8 +126,8 @@ output                 script                  work
                                                net, incremental global route
 ``eco_2_route``        ``route.tcl``           detailed route, fill, extraction,
                                                reports, DEF and netlist
-``eco_2_route.gds``    base merge              GDS from the ECO's DEF with the base's
-                                               technology file
+``eco_2_route.gds``    KLayout merge           GDS from the ECO's DEF, as for the base
+                                               revision
 ``design.json``        ``tree_design.py``      the patched tree's design description
                                                with paths into the tree, for sign-off
 =====================  ======================  ==========================================
@@ -190,9 +190,8 @@ Checks seen to fail
 Not run or open
 ---------------
 
-* The GDS of the ECO: the base revision's merge stops on a memory cell of
-  the LEF that has no GDS, and the ECO's merge is the same.
 * A whole sign-off run of ``asmrx_eco``, with the bench, gate-level
-  simulation, antennas, DRC and LVS of the ECO.
+  simulation, antennas, DRC and LVS of the ECO. The GDS is written (104 MB)
+  but no deck has read it.
 * The figures rest on a copy of the base, not on the flow's own finished
   database.

@@ -29,11 +29,17 @@ $(ECO_LAYOUT)/eco_2_route.odb: $(ECO_LAYOUT)/eco_1_patch.odb eco/layout/route.tc
 	$(ECO_STAGE) $(PNR) $(PNR_FLAGS) eco/layout/route.tcl > $(ECO_LAYOUT)/eco_2_route.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_2_route.log; exit 1; }
 
 # GDS
-# The merge of the base revision's finishing stage, with its technology
-# file, on the ECO's DEF.
-$(ECO_LAYOUT)/eco_2_route.gds: $(ECO_LAYOUT)/eco_2_route.odb $(FLOW)/6_final.gds
-	klayout -zz -rd design_name=asmrx -rd in_def=$(ECO_LAYOUT)/eco_2_route.def -rd "in_files=$(KIT_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW)/klayout.lyt -rd out_file=$@ \
+# The base revision's merge, with a run-time copy of the platform's
+# technology file that names the flow's LEF views. The memories' bit-cell
+# placeholders are empty in the kit's GDS, which the merge script allows
+# through its environment.
+$(ECO_LAYOUT)/eco_2_route.gds: $(ECO_LAYOUT)/eco_2_route.odb
+	lefs=$$(tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(PDK_ROOT) $(PDK_ROOT); source flow/views.tcl; foreach f $$lef_files { puts -nonewline "<lef-files>$$f</lef-files>" }'); \
+	sed -e "s#<lef-files></lef-files>#$$lefs#" \
+	    -e "s#<map-file>sg13g2.map</map-file>#<map-file>$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map</map-file>#" \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(ECO_LAYOUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=asmrx -rd in_def=$(ECO_LAYOUT)/eco_2_route.def \
+	  -rd "in_files=$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_LAYOUT)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/eco_2_route_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_2_route_gds.log; exit 1; }
 
 eco-layout: $(ECO_LAYOUT)/eco_2_route.gds

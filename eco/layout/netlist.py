@@ -25,7 +25,6 @@ def read_liberty(path):
         body = text[match.end():group_end(text, match.end())]
         sequential = bool(re.search(r'\b(ff|latch|statetable)\s*\(', body))
         outputs = {}
-        inputs = []
         for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
             pin_body = body[pin.end():group_end(body, pin.end())]
             direction = re.search(r'direction\s*:\s*"?(\w+)', pin_body)
@@ -34,9 +33,7 @@ def read_liberty(path):
             if direction.group(1) == 'output':
                 function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
                 outputs[pin.group(1)] = function.group(1) if function else None
-            elif direction.group(1) == 'input':
-                inputs.append(pin.group(1))
-        cells[match.group(1)] = {'sequential': sequential, 'outputs': outputs, 'inputs': inputs}
+        cells[match.group(1)] = {'sequential': sequential, 'outputs': outputs}
     return cells
 
 

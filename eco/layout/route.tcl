@@ -18,7 +18,12 @@ check_placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports/eco_hold.rpt
-set patched {spare_*_flop_* u_apb_regs.apb_prdata* u_demod.proportional_select* u_demod.integral_select*}
+set patched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(spare_[a-z]+_flop_[0-9]+|u_demod\.(proportional|integral)_select.*|u_apb_regs\.apb_prdata\\\[([89]|1[012])\\\].*)$} [$inst getName]]} {
+    lappend patched [$inst getName]
+  }
+}
 report_checks -path_delay min_max -to [get_cells $patched] -group_path_count 5 -fields {slew cap fanout} > $reports/eco_patched_paths.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
