@@ -163,7 +163,7 @@ straps, the same in both. A standalone timing session of the router reads
 about 30 s together.
 
 Into the registers that the patch changes, the worst setup slack is
-5.63 ns and the worst hold slack 0.10 ns (into ``proportional_select[2]``
+5.70 ns and the worst hold slack 0.10 ns (into ``proportional_select[2]``
 at the fast corner).
 
 On this copy, sign-off passes the structure, frozen, electrical and slack
