@@ -52,7 +52,7 @@ eco-top: eco-tree
 		$(ECO_TOP_FILES) tests/unit/sg13g2_slgcp_1.sv $(ECO_MEMORIES) > build/eco_top/verilator.log 2>&1 \
 		|| { tail -20 build/eco_top/verilator.log; exit 1; }
 	cd $(ECO_TREE) && status=0; for count in $(ECO_TOP_COUNTS); do \
-		$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify $(SIM_TOP) gain_drop_top_tb +case=gain_drop_$$count \
+		$(SIM) $(SIM_FLAGS) $(SIM_CELL_FLAGS) $(SIM_TOP) gain_drop_top_tb +case=gain_drop_$$count \
 			$(ECO_TOP_FILES) $(ECO_KIT_CELLS)/sg13g2_udp.v $(ECO_KIT_CELLS)/sg13g2_stdcell.v $(ECO_MEMORIES) \
 			> build/eco_top/sim_$$count.log 2>&1 || status=1; \
 		build/eco_top/verilator/Vgain_drop_top_tb +case=gain_drop_$$count > build/eco_top/verilator_$$count.log 2>&1 || status=1; \

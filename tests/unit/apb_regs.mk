@@ -13,7 +13,7 @@ APB_REGS_RTL := \
 # Every seed runs three times: with the real synchronizer from unknown
 # flops, with the model that takes a change near a clock edge one edge late,
 # and with every flop of the unit started at random.
-APB_REGS_RUN = $(SIM) $(SIM_FLAGS) -nospecify --timescale 1ps/1ps $(SIM_TOP) apb_regs_tb \
+APB_REGS_RUN = $(SIM) $(SIM_FLAGS) $(SIM_CELL_FLAGS) $(SIM_TIMESCALE) $(SIM_TOP) apb_regs_tb \
 	tests/unit/apb_regs_tb.sv $(APB_REGS_RTL) \
 	$(APB_REGS_CELL_MODELS)/sg13g2_udp.v $(APB_REGS_CELL_MODELS)/sg13g2_stdcell.v
 
@@ -21,9 +21,9 @@ unit-apb_regs:
 	mkdir -p $(APB_REGS_BUILD)
 	for seed in $(APB_REGS_SEEDS); do \
 		echo "apb_regs seed $$seed"; \
-		$(APB_REGS_RUN) --seed $$seed rtl/sync_bit.sv || exit 1; \
-		$(APB_REGS_RUN) --seed $$seed tests/unit/sync_bit_jitter.sv || exit 1; \
-		$(APB_REGS_RUN) --seed $$seed --two-state=random:$$seed --two-state-module apb_regs rtl/sync_bit.sv || exit 1; \
+		$(APB_REGS_RUN) $(SIM_SEED) $$seed rtl/sync_bit.sv || exit 1; \
+		$(APB_REGS_RUN) $(SIM_SEED) $$seed tests/unit/sync_bit_jitter.sv || exit 1; \
+		$(APB_REGS_RUN) $(SIM_SEED) $$seed $(call SIM_RANDOM_START,$$seed,apb_regs) rtl/sync_bit.sv || exit 1; \
 	done
 
 # Verilator cannot read the kit's cell models, so a behavioural cell stands in.

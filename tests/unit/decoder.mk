@@ -35,7 +35,7 @@ unit-decoder-vectors-check:
 # The simulator takes the kit's own clock-gate cell.
 unit-decoder:
 	mkdir -p $(DECODER_BUILD)
-	$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify --top decoder_tb \
+	$(SIM) $(SIM_FLAGS) $(SIM_CELL_FLAGS) $(SIM_TOP) decoder_tb \
 		tests/unit/decoder_tb.sv $(DECODER_RTL) \
 		$(DECODER_CELL_MODELS)/sg13g2_udp.v $(DECODER_CELL_MODELS)/sg13g2_stdcell.v $(DECODER_MEMORIES)
 

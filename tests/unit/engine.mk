@@ -20,7 +20,7 @@ engine-cases:
 unit-engine:
 	@status=0; for run in $(ENGINE_RUNS); do \
 		echo "engine bench $$run"; \
-		$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify $(SIM_TOP) engine_tb $(ENGINE_SOURCES) \
+		$(SIM) $(SIM_FLAGS) $(SIM_CELL_FLAGS) $(SIM_TOP) engine_tb $(ENGINE_SOURCES) \
 			$(ENGINE_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 			$(ENGINE_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 			$(ENGINE_MEMORIES) $$run || status=1; \

@@ -20,7 +20,7 @@ SMOKE_RUNS    := +case=none +case=edge_offset +case=repeat +case=workload +case=
 unit-top_smoke:
 	@status=0; for run in $(SMOKE_RUNS); do \
 		echo "smoke test $$run"; \
-		$(SIM) $(SIM_FLAGS) +define+FUNCTIONAL -nospecify $(SIM_TOP) top_smoke_tb $$run \
+		$(SIM) $(SIM_FLAGS) $(SIM_CELL_FLAGS) $(SIM_TOP) top_smoke_tb $$run \
 			$(SMOKE_SOURCES) $(SMOKE_CELL_MODELS)/sg13g2_udp.v $(SMOKE_CELL_MODELS)/sg13g2_stdcell.v $(SMOKE_MEMORIES) || status=1; \
 	done; exit $$status
 
