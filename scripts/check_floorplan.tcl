@@ -1,4 +1,3 @@
-# Run from the project root as: CHECK_DATABASE=FILE.odb laypnr -exit scripts/check_floorplan.tcl
 set database $::env(CHECK_DATABASE)
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 
