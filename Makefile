@@ -20,7 +20,7 @@ export FLOW_OUT     := $(FLOW)
 export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
-.PHONY: lint unit bench synth floorplan place cts route final views signoff ci-flow \
+.PHONY: lint unit bench synth floorplan place cts route final views signoff ci ci-model ci-bench \
         check-floorplan check-floorplan-bad equivalence early picture clean-flow FORCE
 
 # STAGE INPUTS
@@ -42,7 +42,7 @@ $(FLOW)/settings.txt: FORCE
 # Each layout stage runs one script of flow/ on the checkpoint before it.
 # A stage fails on an SDC object that matches nothing.
 define layout_stage
-$(eval $(call inputs_rule,$(1),flow/load.tcl flow/$(2).tcl $(SDC_FILES) $(3)))
+$(eval $(call inputs_rule,$(1),flow/load.tcl flow/views.tcl flow/$(2).tcl $(SDC_FILES) $(3)))
 $(FLOW)/$(1).odb: $(FLOW)/$(1).inputs
 	$(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
 	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(FLOW)/$(1).log
@@ -66,11 +66,11 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
 # SYNTHESIS
-$(eval $(call inputs_rule,synth,$(RTL_FILES) $(FUNC_SDC) constraints/asmrx_common.sdc $(SYNTH_SCRIPT)))
+$(eval $(call inputs_rule,synth,$(RTL_FILES) $(FUNC_SDC) constraints/asmrx_common.sdc $(SYNTH_SCRIPT) flow/views.tcl))
 $(SYNTH_OUT)/asmrx.v: $(FLOW)/synth.inputs
 	mkdir -p $(SYNTH_OUT)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OUT) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(SYNTH_OUT)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_OUT)/synth.log
 
 synth: $(SYNTH_OUT)/asmrx.v
 
@@ -98,8 +98,11 @@ route: $(FLOW)/5_route.odb
 # FINISHING
 # The GDS merge runs in KLayout with a run-time copy of the platform's
 # technology file that names this flow's LEF views. The memories' bit-cell
-# placeholders are empty in the kit's GDS and are allowed to stay so.
+# placeholders are empty in the kit's GDS and are allowed to stay so. The
+# merge script reads that pattern from the environment only, and the ECO's
+# merge takes it from here too.
 $(eval $(call layout_stage,6_final,final,$(FLOW)/5_route.odb))
+export GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_.*
 KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
            $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
            $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
@@ -112,13 +115,44 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(FLOW)/klayout.lyt
 	klayout -zz -rd design_name=asmrx -rd in_def=$(FLOW)/6_final.def -rd "in_files=$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW)/klayout.lyt -rd out_file=$@ \
-	  -rd "allow_empty=RM_IHPSG13_[12]P_BITKIT_16x2_.*" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/6_final_gds.log 2>&1 || { tail -20 $(FLOW)/6_final_gds.log; exit 1; }
 final: $(FLOW)/6_final.gds
 
-# LATER STAGES
-views:
-	@echo "the $@ stage has no script yet"; exit 1
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, pin order and one SPEF a corner from the final
+# database; the SDC of each mode as the timer reads it; and one Liberty
+# model a corner, each written in a session of its own.
+VIEWS        := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES   := $(addprefix $(VIEWS)/,asmrx.gds asmrx.lef asmrx.v asmrx.pins \
+                  asmrx_func.sdc asmrx_shift.sdc $(foreach corner,$(VIEW_CORNERS),asmrx_$(corner).spef asmrx_$(corner).lib))
+
+$(VIEWS)/asmrx.gds: $(FLOW)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/asmrx.lef $(VIEWS)/asmrx.v $(VIEWS)/asmrx.pins $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/asmrx_$(corner).spef) &: \
+  $(FLOW)/6_final.odb flow/handoff.tcl flow/load.tcl flow/views.tcl
+	mkdir -p $(VIEWS)
+	VIEWS_OUT=$(VIEWS) $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(VIEWS)/handoff.log 2>&1 || { tail -20 $(VIEWS)/handoff.log; exit 1; }
+
+$(VIEWS)/asmrx_func.sdc $(VIEWS)/asmrx_shift.sdc: $(VIEWS)/asmrx_%.sdc: $(FLOW)/6_final.odb flow/mode_sdc.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	FLOW_SDC=constraints/asmrx_$*.sdc VIEW_SDC=$@ $(PNR) $(PNR_FLAGS) flow/mode_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(VIEWS)/sdc_$*.log
+
+$(VIEWS)/asmrx_model.sdc: $(FUNC_SDC) constraints/asmrx_common.sdc flow/model_sdc.tcl
+	mkdir -p $(VIEWS)
+	tclsh flow/model_sdc.tcl $(FUNC_SDC) $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/asmrx_%.lib: $(VIEWS)/asmrx_%.spef $(VIEWS)/asmrx_model.sdc flow/timing_model.tcl flow/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/asmrx_model.sdc VIEW_SPEF=$< VIEW_LIBERTY=$@ \
+	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
+	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(VIEWS)/liberty_$*.log
+	grep -q 'cell *( *"\?asmrx"\? *)' $@
+
+views: $(VIEW_FILES)
 
 # CHECKS ON THE PLACED DESIGN
 check-floorplan: $(FLOW)/3_3_place.odb
@@ -139,10 +173,77 @@ early: $(FLOW)/3_3_place.odb
 picture: $(FLOW)/3_3_place.odb
 	PICTURE_DEF=$(FLOW)/3_3_place.def PICTURE_PNG=$(abspath $(FLOW))/3_3_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
-ci-flow: place check-floorplan check-floorplan-bad equivalence early
+# STEPS
+# Runs each target of $(1) in its own make call and goes on past a failure,
+# so that one run reports every step. It prints the failed steps, closes on
+# a line of counts named $(2), and fails if any step failed. $(3) are
+# settings for every step.
+run_steps = passed=0; failed=0; failures=""; \
+	for step in $(1); do \
+	  echo "=== $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step $(3); then \
+	    echo "--- $$step passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "--- $$step FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$(2): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
-signoff:
+# CONTINUOUS INTEGRATION
+# What .ci/run runs once the packages are installed: the model tests, the
+# bench with its mutants, the flow through placement with its checks, and
+# the gate-level checks on the placed netlist and the clock tree.
+CI_STEPS := ci-model ci-bench place check-floorplan check-floorplan-bad equivalence early gate gate-bad
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-bench:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+
+ci:
+	@mkdir -p build
+	@$(call run_steps,$(CI_STEPS),ci,GATE_STITCHED=$(FLOW)/3_3_place.v)
+
+# SIGN-OFF
+# The whole level from an empty build: layout and views, sign-off of the
+# base, the ECO's tests, layout and sign-off, and the project's own checks.
+# The ECO's tests come first because each rebuilds the patched tree, which
+# the ECO's synthesis then keeps. The cone check reads the base synthesis,
+# which is this checkout's.
+SIGNOFF_ECO   := signoff/asmrx_eco.toml
+SIGNOFF_STEPS := signoff-base check-floorplan gate-scan gate-xcheck gate-skew \
+                 eco-unit eco-top eco-cones eco-layout eco-equivalence signoff-eco
+
+signoff-base:
 	signoff run $(SIGNOFF)
 
+signoff-eco: $(ECO_REFERENCE)/asmrx.v eco-layout
+	signoff run $(SIGNOFF_ECO)
+
+signoff:
+	rm -rf $(FLOW) $(VIEWS) build/eco build/gate
+	$(MAKE) --no-print-directory final views
+	@$(call run_steps,$(SIGNOFF_STEPS),signoff,ECO_CONE_NETLIST=$(SYNTH_OUT)/asmrx.v)
+
 clean-flow:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(VIEWS)
+
+# GATE-LEVEL CHECKS
+# The stitched netlist is the final one, and the clock arrival check reads
+# the clock tree stage, which the check itself never builds.
+GATE_STITCHED      ?= $(FLOW)/6_final.v
+GATE_TREE_DATABASE := $(FLOW)/4_cts.odb
+include tests/gate/gate.mk
+gate: gate-skew
+gate-skew: $(GATE_TREE_DATABASE)
+
+include tests/model/model.mk
+
+# ECO
+# The patched tree holds no eco/ folder, so its copy of this file reads the
+# ECO's make files only where they exist.
+-include eco/eco.mk
+-include eco/layout/layout.mk

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+load_stage $::env(FLOW_OUT)/6_final.odb
+set views $::env(VIEWS_OUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ABSTRACT
+# Every layer that the block uses is blocked over the whole die, so the
+# chip routes over it on TopMetal2 alone and reaches the supply straps on
+# TopMetal1 from above.
+write_abstract_lef -bloat_occupied_layers $views/asmrx.lef
+
+# NETLIST
+# Fill cells carry no logic and are left out.
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/asmrx.v
+
+# PIN ORDER
+# Each signal port with its edge, its place along the edge (west and east
+# from south to north, north and south from west to east), layer and
+# centre in microns.
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set boxes {}
+  foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+  if {[llength $boxes] != 1} { error "port [$bterm getName] has [llength $boxes] pin shapes" }
+  set box [lindex $boxes 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] == [$die xMin]} {
+    set edge west; set along $y
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east; set along $y
+  } elseif {[$box yMin] == [$die yMin]} {
+    set edge south; set along $x
+  } elseif {[$box yMax] == [$die yMax]} {
+    set edge north; set along $x
+  } else {
+    error "port [$bterm getName] is not on the die edge"
+  }
+  lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
+}
+set handle [open $views/asmrx.pins w]
+puts $handle "edge order port layer x_um y_um"
+foreach edge {west north east south} {
+  set order 0
+  foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+    lassign $pin - - name layer x y
+    puts $handle [format "%s %d %s %s %.3f %.3f" $edge [incr order] $name $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+close $handle
+puts "views: [llength $pins] signal ports in the pin order"
+
+# PARASITICS
+# The platform's rules are nominal. The slow and fast files scale every
+# capacitance by +12% and -12%, the spread of the kit's other rule sets,
+# as the sign-off extraction does.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/asmrx_typ.spef
+set handle [open $views/asmrx_typ.spef]
+set spef [read $handle]
+close $handle
+if {[string first "*C_UNIT 1 PF" $spef] < 0} { error "the SPEF has no capacitance unit of 1 PF" }
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set handle [open $views/asmrx_$corner.spef w]
+  puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+  close $handle
+}

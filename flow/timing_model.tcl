@@ -1,0 +1,16 @@
+# One corner a session: with several corners loaded, every view would take
+# the slow corner's clock-to-output.
+source [file join [file dirname [info script]] views.tcl]
+set corner $::env(VIEW_CORNER)
+set libraries [dict get [list slow $slow_libraries typ $typical_libraries fast $fast_libraries] $corner]
+
+foreach file $lef_files { read_lef $file }
+foreach file $libraries { read_liberty $file }
+read_db $::env(FLOW_OUT)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -library_name asmrx_$corner -cell_name asmrx $::env(VIEW_LIBERTY)
