@@ -8,10 +8,14 @@ source $platform/setRC.tcl
 # OUTLINE
 # A 1.5:1 die, its width from the flow settings, with a 10 um margin to the
 # rows. The north-east corner is kept free for the chip's process and
-# temperature monitor.
+# temperature monitor. Its corner is moved down to the 5 nm manufacturing
+# grid, because the grid's straps stop a fixed distance short of it and
+# would otherwise end off the grid.
 set die_width $::env(DIE_WIDTH)
 set die_height [expr {$die_width / 1.5}]
-set keepout [list [expr {$die_width * 0.75}] [expr {$die_height * 2.0 / 3.0}] $die_width $die_height]
+set manufacturing_grid 0.005
+set keepout [list [expr {$manufacturing_grid * floor($die_width * 0.75 / $manufacturing_grid + 1e-6)}] \
+                  [expr {$manufacturing_grid * floor($die_height * 2.0 / 3.0 / $manufacturing_grid + 1e-6)}] $die_width $die_height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 10.08 11.34 [expr {$die_width - 10.08}] [expr {11.34 + 3.78 * floor(($die_height - 22.68) / 3.78)}]]
