@@ -50,7 +50,7 @@ reason = "test_mode hands each reset pin straight to every flop of its domain wh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.u_core_side.cfg_request", "u_apb_regs.u_core_side.status_request", "u_apb_regs.u_core_side.event_toggle", "u_reset_sync_core.sync"]
+from = ["u_apb_regs.u_core_side.cfg_request", "u_apb_regs.u_core_side.status_request", "u_apb_regs.u_core_side.event_toggle", "u_apb_regs.u_core_side.core_running"]
 reason = "snapshot and status requests and the three event lines cross to pclk as toggles, the core reset state as a level"
 
 [[crossing]]
@@ -62,6 +62,18 @@ reason = "snapshot and status acknowledges cross to clk as toggles, the APB rese
 scheme = "qualified"
 from = ["u_apb_regs.cfg_holding", "u_apb_regs.u_core_side.status_holding"]
 reason = "held while the request is outstanding and captured at the synchronized acknowledge or request edge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "PREADY is tied high by the register map: every APB transfer completes in its access phase"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+         "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register of the register map has a bit above 15"
 
 # POWER
 [power]
