@@ -6,10 +6,39 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ABSTRACT
-# Every layer that the block uses is blocked over the whole die, so the
-# chip routes over it on TopMetal2 alone and reaches the supply straps on
-# TopMetal1 from above.
+# Every layer that the block uses is blocked over the die, so the chip
+# routes over it on TopMetal2 alone and reaches the supply straps on
+# TopMetal1 from above. The obstructions are then redrawn around the
+# keep-out, which the chip's monitor fills and reaches on any layer, and
+# TopMetal2, which the block leaves free, loses its obstruction.
 write_abstract_lef -bloat_occupied_layers $views/asmrx.lef
+
+set die [$block getDieArea]
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { set keepout $box }
+}
+if {$keepout eq ""} { error "no keep-out blockage in the north-east corner" }
+lassign [lmap value [list [$die xMax] [$die yMax] [$keepout xMin] [$keepout yMin]] { expr {$value / double($dbu)} }] width height keepout_x keepout_y
+
+set handle [open $views/asmrx.lef]
+set lef [read $handle]
+close $handle
+if {![regexp {\n  OBS\n(.*?)\n  END\n} $lef - obstructions]} { error "the abstract has no obstructions" }
+set layers [regexp -all -inline {LAYER \S+} $obstructions]
+set redrawn "\n  OBS\n"
+foreach layer $layers {
+  if {$layer eq "LAYER TopMetal2"} continue
+  append redrawn "    $layer ;\n"
+  append redrawn [format "     RECT 0 0 %.3f %.3f ;\n" $width $keepout_y]
+  append redrawn [format "     RECT 0 %.3f %.3f %.3f ;\n" $keepout_y $keepout_x $height]
+}
+append redrawn "  END\n"
+regsub {\n  OBS\n.*?\n  END\n} $lef $redrawn lef
+set handle [open $views/asmrx.lef w]
+puts -nonewline $handle $lef
+close $handle
 
 # NETLIST
 # Fill cells carry no logic and are left out.
@@ -19,7 +48,6 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/asmrx.v
 # Each signal port with its edge, its place along the edge (west and east
 # from south to north, north and south from west to east), layer and
 # centre in microns.
-set die [$block getDieArea]
 set pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
