@@ -14,22 +14,22 @@ set spare_groups {
   loop {
     {u_demod.proportional_select* u_demod.integral_select* u_demod.u_carrier_loop.phi* u_demod.u_carrier_loop.integrator*}
     4
-    {and2 12 xor2 7 xnor2 6 or2 5 nor2 5 buf 2 mux2 1 nand2 1 inv 1 a21oi 1 o21ai 1}
+    {and2 12 xor2 7 xnor2 6 or2 5 nor2 5 buf 4 mux2 1 nand2 1 inv 1 a21oi 1 o21ai 1}
   }
   snapshot {
     {u_apb_regs.u_core_side.cfg_snapshot*}
     8
-    {mux2 6 buf 1 nor2 1 inv 1}
+    {mux2 6 buf 2 nor2 1 inv 1}
   }
   registers {
     {u_apb_regs.kp_select* u_apb_regs.ki_select*}
     8
-    {mux2 6 and2 7 a21o 6 nor2 3 nand2 2 buf 1}
+    {mux2 6 and2 7 a21o 6 nor2 3 nand2 2 buf 2}
   }
   holding {
     {u_apb_regs.cfg_holding*}
     8
-    {mux2 6 buf 1 inv 1}
+    {mux2 6 buf 2 inv 1}
   }
 }
 
