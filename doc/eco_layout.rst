@@ -81,7 +81,7 @@ and then the base loads with the most setup slack (three nets on the base
 that the figures below come from).
 
 Where a group runs out of a kind of spare, the patch adds a new cell next
-to the driver of the net it serves, removes the fill within 10 um of it,
+to the driver of the net it serves, removes the fill within 20 um of it,
 and legalizes the new cells with every other cell locked. The frozen
 placement then needs the removed fill cells listed as exceptions. The
 present patch needs no new cell.
@@ -128,15 +128,26 @@ output                 script                  work
                                                reports, DEF and netlist
 ``eco_2_route.gds``    KLayout merge           GDS from the ECO's DEF, as for the base
                                                revision
+``eco_synth.v``        ``synth_patch.tcl``,    the same patch on the base's synthesized
+                       ``gain_drop.tcl``       netlist, with new cells in place of
+                                               spares, for sign-off
 ``design.json``        ``tree_design.py``      the patched tree's design description
                                                with paths into the tree, for sign-off
 =====================  ======================  ==========================================
 
 The make targets are ``eco-layout``, ``eco-design``, ``eco-equivalence``,
-which proves the ECO netlist equal to the patched RTL through the patched
-tree's own synthesis, and ``eco-equivalence-bad``. The sign-off
-configuration ``asmrx_eco`` adds the frozen comparison against the base's
-final DEF and the disturbance goals.
+which proves the ECO netlist and the patched synthesized netlist equal to
+the patched RTL through the patched tree's own synthesis, and
+``eco-equivalence-bad``. The sign-off configuration ``asmrx_eco`` adds the
+frozen comparison against the base's final DEF and the disturbance goals.
+
+Sign-off's own equivalence check compares the final netlist with the
+synthesized one. Against a fresh synthesis of the patched RTL it left 26
+register inputs undecided, all in the derotation products of the carrier
+loop (``y_i`` and ``y_q``), which the ECO does not touch. The reference is
+therefore the base's synthesized netlist with the same patch, found and
+built by the same scripts, so that both netlists come from one synthesis
+as for the base revision.
 
 Results
 -------

@@ -7,8 +7,11 @@ design = "$eco/design.json"
 flow = "build/flow"
 eco = "build/eco"
 
+# The synthesized netlist is the base's with the same patch, because a
+# fresh synthesis of the patched RTL leaves the equivalence check undecided
+# on the demodulator's derotation products.
 [files]
-synth = "$eco/tree/build/flow/synth/asmrx.v"
+synth = "$eco/layout/eco_synth.v"
 def = "$eco/layout/eco_2_route.def"
 gds = "$eco/layout/eco_2_route.gds"
 

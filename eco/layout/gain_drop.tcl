@@ -2,7 +2,9 @@
 # The logic of the gain-drop change, built by hand from spare cells, with
 # new cells only where a group runs out. Synthesis names no net between
 # registers, so the nets that the patch reads come from eco_net, which the
-# net finder writes from the base netlist by function.
+# net finder writes from the base netlist by function. On the synthesized
+# netlist, which has no spares and no placement, every cell is new; that
+# copy is the reference of the sign-off equivalence check.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,10 +14,18 @@ set eco_new_cells {}
 
 source $::env(ECO_FOUND)
 
-# Spare flops by group
-set spare_flops [dict create]
+# Spare flops by group, and the register of each group whose clock and
+# reset a new flop copies
+set spare_flops [dict create loop {} snapshot {} registers {} holding {}]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\w+)_flop_\d+$} [$inst getName] -> group]} { dict lappend spare_flops $group $inst }
+}
+set placed [expr {[llength [dict get $spare_flops loop]] > 0}]
+set flop_anchor {
+  loop      u_demod.proportional_select[0]
+  snapshot  u_apb_regs.u_core_side.cfg_snapshot[0]
+  registers u_apb_regs.kp_select[0]
+  holding   u_apb_regs.cfg_holding[0]
 }
 
 proc touch {net} {
@@ -36,7 +46,7 @@ proc base_net {name} {
 }
 
 # An input port reaches logic only through the base's port buffer, so the
-# patch reads the buffer's output.
+# patch reads the buffer's output. The synthesized netlist has none yet.
 proc port_net {name} {
   set best ""
   foreach iterm [[base_net $name] getITerms] {
@@ -44,7 +54,7 @@ proc port_net {name} {
     set output [[[$iterm getInst] findITerm X] getNet]
     if {$best eq "" || [load_count $output] < [load_count $best]} { set best $output }
   }
-  if {$best eq ""} { error "patch: port $name has no buffer" }
+  if {$best eq ""} { return [base_net $name] }
   return $best
 }
 
@@ -89,9 +99,11 @@ proc gate {cell group name pins {near ""}} {
   if {$inst eq ""} {
     set inst [odb::dbInst_create $::block $master eco_$name]
     set anchor [expr {$near eq "" ? "" : [driver_of $near]}]
-    if {$anchor eq ""} { set anchor [lindex [dict get $::spare_flops $group] 0] }
-    $inst setLocation {*}[$anchor getLocation]
-    $inst setPlacementStatus PLACED
+    if {$anchor eq ""} { set anchor [register_cell [dict get $::flop_anchor $group]] }
+    if {$::placed} {
+      $inst setLocation {*}[$anchor getLocation]
+      $inst setPlacementStatus PLACED
+    }
     lappend ::eco_new_cells $inst
   }
   dict set ::eco_used $inst 1
@@ -109,15 +121,31 @@ proc gate {cell group name pins {near ""}} {
 # A spare flop of the group becomes the named register. The cell keeps its
 # name, so that the frozen placement and clock tree still find it, and its
 # output net takes the register's name. Its clock, scan input and scan
-# enable stay as the spares stage and the stitch left them.
+# enable stay as the spares stage and the stitch left them. Without a
+# spare, a new flop copies the clock, reset and scan pins of the group's
+# anchor register.
 proc flop {group register} {
   set inst ""
   foreach candidate [dict get $::spare_flops $group] {
     if {![dict exists $::eco_used $candidate]} { set inst $candidate; break }
   }
-  if {$inst eq ""} { error "patch: no spare flop left in $group for $register" }
+  if {$inst eq ""} {
+    set anchor [register_cell [dict get $::flop_anchor $group]]
+    set inst [odb::dbInst_create $::block [$anchor getMaster] "[escaped $register]\$_DFFE_PP_"]
+    foreach pin {CLK RESET_B SCE SCD} {
+      set iterm [$anchor findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { [$inst findITerm $pin] connect [$iterm getNet] }
+    }
+    [$inst findITerm Q] connect [odb::dbNet_create $::block [escaped $register]]
+    if {$::placed} {
+      $inst setLocation {*}[$anchor getLocation]
+      $inst setPlacementStatus PLACED
+    }
+    lappend ::eco_new_cells $inst
+  } else {
+    [[$inst findITerm Q] getNet] rename [escaped $register]
+  }
   dict set ::eco_used $inst 1
-  [[$inst findITerm Q] getNet] rename [escaped $register]
   touch [[$inst findITerm Q] getNet]
   return $inst
 }
@@ -241,10 +269,10 @@ foreach select {proportional_select integral_select} {
 # A net that the patch takes past the library's fanout limit of 8 gets a
 # new buffer, which takes the patch's loads and then the base loads with
 # the most setup slack until the net is within the limit.
-estimate_parasitics -placement
+if {$placed} { estimate_parasitics -placement }
 set relieved 0
 foreach net [dict values $eco_touched] {
-  if {[load_count $net] <= 8} continue
+  if {!$placed || [load_count $net] <= 8} continue
   set patch_loads {}
   set base_loads {}
   foreach iterm [$net getITerms] {

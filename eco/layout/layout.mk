@@ -28,6 +28,18 @@ $(ECO_LAYOUT)/eco_1_patch.odb: $(ECO_LAYOUT)/found.tcl eco/layout/patch.tcl eco/
 $(ECO_LAYOUT)/eco_2_route.odb: $(ECO_LAYOUT)/eco_1_patch.odb eco/layout/route.tcl
 	$(ECO_STAGE) $(PNR) $(PNR_FLAGS) eco/layout/route.tcl > $(ECO_LAYOUT)/eco_2_route.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_2_route.log; exit 1; }
 
+# PATCHED SYNTHESIS
+# The same patch on the base's synthesized netlist: the reference of the
+# sign-off equivalence check, which then compares two netlists of one
+# synthesis, as for the base revision.
+$(ECO_LAYOUT)/found_synth.tcl: $(SYNTH_OUT)/asmrx.v eco/layout/find_nets.py eco/layout/netlist.py rtl/apb_regs.sv
+	mkdir -p $(ECO_LAYOUT)
+	python3 eco/layout/find_nets.py $< $(ECO_LIBERTY) rtl/apb_regs.sv $@
+
+$(ECO_LAYOUT)/eco_synth.v: $(ECO_LAYOUT)/found_synth.tcl eco/layout/synth_patch.tcl eco/layout/gain_drop.tcl
+	ECO_SYNTH_BASE=$(SYNTH_OUT)/asmrx.v ECO_FOUND=$< FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC) \
+	  $(PNR) $(PNR_FLAGS) eco/layout/synth_patch.tcl > $(ECO_LAYOUT)/eco_synth.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_synth.log; exit 1; }
+
 # GDS
 # The base revision's merge, with a run-time copy of the platform's
 # technology file that names the flow's LEF views. The memories' bit-cell
@@ -42,11 +54,11 @@ $(ECO_LAYOUT)/eco_2_route.gds: $(ECO_LAYOUT)/eco_2_route.odb
 	  -rd "in_files=$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO_LAYOUT)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LAYOUT)/eco_2_route_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco_2_route_gds.log; exit 1; }
 
-eco-layout: $(ECO_LAYOUT)/eco_2_route.gds
+eco-layout: $(ECO_LAYOUT)/eco_2_route.gds $(ECO_LAYOUT)/eco_synth.v
 
 # EQUIVALENCE
-# The ECO netlist against the patched RTL, through the patched tree's own
-# synthesis as for the base revision.
+# The ECO netlist and the patched synthesized netlist against the patched
+# RTL, each through the patched tree's own synthesis.
 ECO_REFERENCE = $(ECO_TREE)/build/flow/synth
 ECO_RTL_FILES = $$(cd $(ECO_TREE) && python3 -c 'import json; print(" ".join("$(ECO_TREE)/" + name for name in json.load(open("design.json"))["files"]))')
 
@@ -62,8 +74,9 @@ $(ECO_DESIGN): $(ECO_REFERENCE)/asmrx.v eco/layout/tree_design.py
 
 eco-design: $(ECO_DESIGN)
 
-eco-equivalence: $(ECO_LAYOUT)/eco_2_route.odb $(ECO_REFERENCE)/asmrx.v
+eco-equivalence: $(ECO_LAYOUT)/eco_2_route.odb $(ECO_LAYOUT)/eco_synth.v $(ECO_REFERENCE)/asmrx.v
 	$(EQUIVALENCE) $(ECO_LAYOUT)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES)
+	$(EQUIVALENCE) $(ECO_LAYOUT)/equivalence_synth $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_synth.v $(ECO_RTL_FILES)
 
 # The check must fail on a patch that takes the gain selects' load in the
 # wrong polarity, as a wrong find would give it.

@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] gain_drop.tcl]
 # new cell, so that it can take a free site there, and every other cell is
 # locked while the new ones are legalized. The routing stage fills the
 # gaps again.
-set window [expr {10 * [$block getDbUnitsPerMicron]}]
+set window [expr {20 * [$block getDbUnitsPerMicron]}]
 foreach new_cell $eco_new_cells {
   lassign [$new_cell getLocation] x y
   foreach inst [$block getInsts] {
