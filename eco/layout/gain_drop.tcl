@@ -97,7 +97,7 @@ proc gate {cell group name pins {near ""}} {
     }
   }
   if {$inst eq ""} {
-    set inst [odb::dbInst_create $::block $master eco_$name]
+    set inst [odb::dbInst_create $::block $master eco_cell_$name]
     set anchor [expr {$near eq "" ? "" : [driver_of $near]}]
     if {$anchor eq ""} { set anchor [register_cell [dict get $::flop_anchor $group]] }
     if {$::placed} {
