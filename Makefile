@@ -220,9 +220,6 @@ SIGNOFF_STEPS := signoff-base check-floorplan gate-scan gate-xcheck gate-skew \
 signoff-base:
 	signoff run $(SIGNOFF)
 
-signoff-eco: $(ECO_REFERENCE)/asmrx.v eco-layout
-	signoff run $(SIGNOFF_ECO)
-
 signoff:
 	rm -rf $(FLOW) $(VIEWS) build/eco build/gate
 	$(MAKE) --no-print-directory final views
@@ -247,3 +244,8 @@ include tests/model/model.mk
 # ECO's make files only where they exist.
 -include eco/eco.mk
 -include eco/layout/layout.mk
+
+# The ECO's sign-off reads the patched tree's design description and
+# synthesis, and the ECO layout.
+signoff-eco: eco-design eco-layout
+	signoff run $(SIGNOFF_ECO)
