@@ -23,19 +23,21 @@ built).
 =========  ==========================================  ========  =====  =====
 group      placed beside                               clock     flops  gates
 =========  ==========================================  ========  =====  =====
-loop       gain selects and carrier loop registers     ``clk``   4      42
+loop       gain selects and carrier loop registers     ``clk``   4      44
            of ``u_demod``
-snapshot   ``u_apb_regs.u_core_side.cfg_snapshot``     ``clk``   8      9
-registers  ``u_apb_regs.kp_select``, ``ki_select``     ``pclk``  8      25
-holding    ``u_apb_regs.cfg_holding``                  ``pclk``  8      8
+snapshot   ``u_apb_regs.u_core_side.cfg_snapshot``     ``clk``   8      10
+registers  ``u_apb_regs.kp_select``, ``ki_select``     ``pclk``  8      26
+holding    ``u_apb_regs.cfg_holding``                  ``pclk``  8      9
 =========  ==========================================  ========  =====  =====
 
 The gates are ``and2``, ``xor2``, ``xnor2``, ``or2``, ``nor2``, ``mux2``,
 ``nand2``, ``inv``, ``buf``, ``a21oi``, ``o21ai`` and ``a21o``, all of
 drive 1, in the mix that the patch below needs plus a few of each kind.
 Every input is tied low, and a flop's reset high, through tie cells that
-serve at most eight pins each (the library's fanout limit). That gives 144
-cells in all, 32 of them ties.
+serve at most eight pins each (the library's fanout limit). That gives 150
+cells in all, 33 of them ties. The ten buffers are there for nets that the
+patch would take past the fanout limit, whose number depends on the base's
+own buffering.
 
 The spare gates carry ``dont_touch`` so that repair leaves them alone. The
 spare flops must not carry it, because the tree builder refuses a sink with
@@ -162,26 +164,26 @@ figure                      base              ECO
 ==========================  ================  ================
 cells added                                   0 (limit 150)
 cells moved or resized                        0 (limit 400)
-nets rerouted                                 175
-setup slack, slow corner                      0.707 ns
-hold slack, fast corner                       0.054 ns
-router DRC                  32                32
+nets rerouted                                 169
+setup slack, slow corner                      0.638 ns
+hold slack, fast corner                       0.057 ns
+router DRC                  0                 0
 ==========================  ================  ================
 
-The 32 router violations are off-grid points of the base's TopMetal1
-straps, the same in both. A standalone timing session of the router reads
-0.801 ns of setup slack on both databases. The patch and route stages take
+A standalone timing session of the router reads the same worst paths on
+both databases (0.974 ns of setup slack). The patch and route stages take
 about 30 s together.
 
 Into the registers that the patch changes, the worst setup slack is
-5.70 ns and the worst hold slack 0.10 ns (into ``proportional_select[2]``
-at the fast corner).
+5.59 ns (from ``demod_start`` into ``integral_select[1]``) and the worst
+hold slack 0.10 ns at the fast corner.
 
-On this copy, sign-off passes the structure, frozen, electrical and slack
-checks of ``asmrx_eco``. The ECO netlist is proved equal to the patched
+On this copy, sign-off passes the design, structure, equivalence, frozen,
+electrical and slack checks of ``asmrx_eco``, and both disturbance goals. The ECO netlist is proved equal to the patched
 RTL in two chained proofs, the RTL against the patched tree's synthesis and
 that synthesis against the ECO netlist with free registers, because the
-unused spare flops have no partner.
+unused spare flops have no partner. The patched synthesized netlist passes
+the same two proofs.
 
 Checks seen to fail
 -------------------
@@ -201,8 +203,15 @@ Checks seen to fail
 Not run or open
 ---------------
 
-* A whole sign-off run of ``asmrx_eco``, with the bench, gate-level
-  simulation, antennas, DRC and LVS of the ECO. The GDS is written (104 MB)
-  but no deck has read it.
+* A whole sign-off run of ``asmrx_eco``, with the bench and its throughput
+  goals, the RTL check, crossings, gate-level simulation, antennas, the
+  grid, DRC and LVS of the ECO. The GDS is written (104 MB) but no deck has
+  read it.
+* The scan shift and four-state checks on the ECO netlist. The spare flops
+  were stitched with the base, so the chain order is the base's.
+* Where spares run out, the new cells and the fill around them are placed
+  and routed cleanly (one trial with a buffer short), but the frozen
+  placement then fails on the removed fill cells until they are listed as
+  exceptions.
 * The figures rest on a copy of the base, not on the flow's own finished
   database.
