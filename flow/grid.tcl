@@ -40,6 +40,61 @@ add_pdn_connect -grid memories -layers {Metal4 Metal5}
 
 pdngen
 
+# RAIL TO STRAP VIAS
+# A rail under a Metal5 strap of its own net gets a single via stack from
+# the grid generator, in the middle of the overlap, and no stack to
+# TopMetal1, because the strap covers it. Such a rail runs up to 2.5 mm
+# and carried the whole row's current to that one stack: the static drop
+# reached 2.1% on VSS. The stack is repeated under every TopMetal1 strap of
+# the same net along the overlap, at least 4 um from any macro.
+set block [ord::get_db_block]
+set margin [expr {4 * [$block getDbUnitsPerMicron]}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc near_macro {x y} {
+  foreach box $::macro_boxes {
+    if {$x > [$box xMin] - $::margin && $x < [$box xMax] + $::margin && $y > [$box yMin] - $::margin && $y < [$box yMax] + $::margin} { return 1 }
+  }
+  return 0
+}
+
+set added 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set top_straps {}
+  set stacks {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {![$box isVia]} {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} { lappend top_straps $x }
+        continue
+      }
+      # The generator names a via by its overlap: under a TopMetal1 strap
+      # it is as wide as the strap, on a rail under a Metal5 strap as long
+      # as the overlap.
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [regexp {^via([1-4])_[2-5]_(\d+)_} [$via getName] - level overlap] && $overlap > 10000} {
+        dict lappend stacks [list $swire $x $y $overlap] $via
+      }
+    }
+  }
+  set top_straps [lsort -unique -integer $top_straps]
+  dict for {stack vias} $stacks {
+    lassign $stack swire x y overlap
+    if {[llength $vias] != 4} { error "$net_name rail stack at $x $y has [llength $vias] vias, 4 expected" }
+    foreach strap_x $top_straps {
+      if {abs($strap_x - $x) > $overlap / 2 - $margin || abs($strap_x - $x) < $margin || [near_macro $strap_x $y]} continue
+      foreach via $vias { odb::dbSBox_create $swire $via $strap_x $y STRIPE }
+      incr added
+    }
+  }
+}
+puts "grid: $added rail-to-strap via stacks added"
+
 # CHECKS
 # Every supply pin of every instance must be on its net, and each net must
 # form one grid that reaches the block pins.
