@@ -7,8 +7,9 @@ Metal1, Metal5 and TopMetal1. The flow is our own Tcl, one script a stage
 under ``flow/``, each stage saving a database and a DEF. The stages are
 synthesis, floorplan, scan flop swap, pins, power grid, global placement,
 spare cells with scan stitching, placement repair, clock tree, routing and
-finishing, which writes the final database, DEF, netlist and GDS. The
-hand-off views (LEF, Liberty, SPEF) are not written yet.
+finishing, which writes the final database, DEF, netlist and GDS. A views
+stage then writes the hand-off views, which the chip integration notes
+describe.
 
 Outline
 ~~~~~~~
@@ -35,10 +36,19 @@ area replaces the estimate:
 * Measured at placement: 52.3%, with 3,710,650 um2 of core less keep-out.
 
 The core sits 10 um inside the die on the site grid (10.08 um west and
-east, 11.34 um south). The keep-out covers x >= 1,867.5 um and y >= 1,106.7 um
-of the die. It holds the chip's process and temperature monitor, so it has
-no rows, no cells, no pins and no grid, and every layer from Metal1 to
-TopMetal2 carries a blockage over it. The outline is frozen with the RTL.
+east, 11.34 um south). The keep-out covers x >= 1,867.5 um and
+y >= 1,106.665 um of the die. It holds the chip's process and temperature
+monitor, so it has no rows, no cells, no pins and no grid, and every layer
+from Metal1 to TopMetal2 carries a blockage over it. The outline is frozen
+with the RTL.
+
+The keep-out's corner is rounded down to the 5 nm manufacturing grid. The
+grid generator stops each strap 1.64 um short of the blockage, so with the
+corner at a third of the height (1,106.667 um) the eight TopMetal1 pairs
+under it ended at 1,105.027 um, off the grid. The router reported them as
+32 off-grid markers on TopMetal1, which sign-off's routing check does not
+look for. They are real, because every shape must lie on the manufacturing
+grid, and the rounded corner removes them.
 
 Macros
 ~~~~~~
@@ -145,7 +155,7 @@ memory), so a 64 um window can miss a strap. The floorplan moves each macro
 by whole rows until a VDD strap crosses the master 6 to 10 um above its pin
 edge, and the next VDD strap then crosses ``VDDARRAY!``.
 
-We size the grid for the 3% static drop per rail (36 mV at 1.2 V) with
+We sized the grid for the 3% static drop per rail (36 mV at 1.2 V) with
 100 mW of total power, 83 mA, of which about 60% flows through the cells:
 
 * Rails: 0.307 ohm/um, about 0.11 uA/um of load, fed from both ends every
@@ -157,9 +167,36 @@ We size the grid for the 3% static drop per rail (36 mV at 1.2 V) with
 * SRAMs: about 5 mA each, shared by ten or more Metal4 to Metal5 crossings,
   each at most 38 um from a TopMetal1 strap of its net: about 0.5 mV.
 
-The sum stays under 1% even when each strap is fed from one end. The Metal5
-straps take 8% of Metal5, which leaves the rest to signals over the macros,
-and TopMetal1 takes 13% of its layer.
+The Metal5 straps take 8% of Metal5, which leaves the rest to signals over
+the macros, and TopMetal1 takes 13% of its layer.
+
+The first sign-off run measured more than this estimate, with the straps
+held at the supply along their length and 33.7 mW of workload power: 1.44%
+on VDD and 2.07% on VSS. The drop sat on one rail in every 14 rows, the
+rail under each Metal5 strap of its own net. The grid generator joins such
+a rail to its strap with one via stack in the middle of their overlap, and
+gives it no stack to TopMetal1 because the strap covers it, so a rail of up
+to 2.5 mm carried its whole row's current (up to 0.35 mA) to that one
+stack. The estimate above had assumed a stack at every TopMetal1 strap.
+
+The grid stage now repeats that rail's stack under every TopMetal1 strap of
+the same net along the overlap, at least 4 um from a macro, which adds
+about 1,400 stacks of four cuts. Each blocks about 1.6 um of Metal2 to
+Metal4 tracks, against the full rail length that a via along the whole
+overlap would block. Moving the Metal5 straps half a row off the rails
+instead made it worse: the rail beside each strap was then still fed at a
+single point.
+
+======================================  ========  ========
+grid                                    VDD       VSS
+======================================  ========  ========
+one stack a rail under a strap          1.44%     2.07%
+straps half a row off the rails         1.31%     2.43%
+stacks under every TopMetal1 strap      0.05%     0.05%
+======================================  ========  ========
+
+The block's own drop is therefore 0.6 mV a rail, which leaves almost the
+whole 3% to the chip's grid down to the TopMetal1 straps.
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -188,20 +225,23 @@ goes straight into a register at the macro pins. The crossings between
 -ignore_clock_latency`` and have no hold check. The reset pins have the
 same bound.
 
-Measured at the first full layout, by the flow's own timing (slow and fast
-corners, 5% derate, extraction after routing):
+Measured by the flow's own timing (slow and fast corners, 5% derate,
+extraction after routing), before and after the memory clock lead that
+the next section describes:
 
-==========  =====================  ==========  =========  ==========
-stage       clocks                 func setup  func hold  shift hold
-==========  =====================  ==========  =========  ==========
-placement   ideal                  +0.66 ns    n/a        n/a
-routing     propagated, extracted  +0.63 ns    +0.07 ns   +0.09 ns
-==========  =====================  ==========  =========  ==========
+==========  =====================  ===========  ==========  =========  ==========
+layout      clocks                 func setup   func hold   shift      shift hold
+                                                            setup
+==========  =====================  ===========  ==========  =========  ==========
+no lead     propagated, extracted  +0.85 ns     +0.05 ns    n/a        n/a
+lead        propagated, extracted  +1.14 ns     +0.06 ns    +2.95 ns   +0.10 ns
+==========  =====================  ===========  ==========  =========  ==========
 
-The worst setup paths are the slot buffers' reads: 6.74 ns of
-clock-to-output, then the enable multiplexer of the read-data register.
-Detailed routing ends with no violations on the router's own count. These
-figures are the flow's, not sign-off's.
+Without the lead the worst setup paths are the slot buffers' reads: 6.77 ns
+of clock-to-output, then the read-data register. With it, they keep 1.18 ns
+and the worst path is a search datapath register (1.09 to 1.14 ns). Detailed
+routing ends with no violations on the router's own count. These figures
+are the flow's, not sign-off's.
 
 Clock tree
 ~~~~~~~~~~
@@ -209,11 +249,23 @@ Clock tree
 The Liberty fanout limit of 8 holds on clocks too, so leaves take clusters
 of 8 at most within 60 um. The first tree on the 9,500 flops of ``clk`` has
 a latency of 1.87 to 2.09 ns at the slow corner and 225 ps of skew, with
-slews under 84 ps at the registers; ``pclk`` has 1.07 ns and 10 ps. The SRAM clock pins may
-lead the register tree by up to 0.5 ns, because their address and write
-paths have several nanoseconds to spare while the read path has about 1 ns.
-The tree builder's skew is bounded explicitly, because it otherwise spends
+slews under 84 ps at the registers; ``pclk`` has 1.07 ns and 10 ps. The
+tree builder's skew is bounded explicitly, because it otherwise spends
 skew on timing.
+
+The SRAM clock pins may lead the register tree by up to 0.5 ns, because
+their address and write paths have several nanoseconds to spare while the
+read path has about 1 ns. The tree builder gives each memory a leaf buffer
+of its own on the register tree, so after the tree is built that buffer's
+input is moved up the tree to the net nearest the root that arrives at
+most 0.3 ns earlier. The move passes buffers only, never a clock gate, so
+the decoder's memories stay behind the decoder's gate, and it takes no net
+that already has 8 loads. Each memory then leads by 0.13 to 0.29 ns at
+the slow corner. We keep the target at 0.3 ns and not at the full 0.5 ns
+because past about 0.25 ns the read paths are no longer the worst, so a
+larger lead buys nothing and only takes time from the write paths. Hold
+into the memories gains the same amount, and the tree stage's hold repair
+needs 514 buffers instead of 817.
 
 Scan
 ~~~~
