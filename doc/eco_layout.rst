@@ -189,9 +189,10 @@ Checks seen to fail
 -------------------
 
 * A found net of the wrong polarity (``select_load`` complemented, so that
-  the selects load whenever ``start`` is low) makes the second proof end
-  without a proof (INCONCLUSIVE, exit 2), where the right patch is proved
-  equal. ``eco-equivalence-bad`` runs this case.
+  the selects load whenever ``start`` is low) makes the second proof fail
+  (exit 2), where the right patch is proved equal. With registers paired,
+  the proof names the seven next states that differ and the inverter on
+  ``select_load`` as the suspect. ``eco-equivalence-bad`` runs this case.
 * An ECO layout with three ``phi`` flops of the carrier loop moved by one
   site fails the frozen placement item, with the three cells named.
 * Against the final DEF of another run of the base flow, both disturbance
@@ -213,5 +214,11 @@ Not run or open
   and routed cleanly (one trial with a buffer short), but the frozen
   placement then fails on the removed fill cells until they are listed as
   exceptions.
+* The equivalence script passes every spare flop through to the next scan
+  data pin before the register-by-register proof, the patch's own spare
+  flops too, so that proof fails on the ECO with unmatched registers until
+  the script passes through only spares whose D is still tied. With that
+  condition both netlists of the ECO are proved equal register by
+  register; the figures above used it.
 * The figures rest on a copy of the base, not on the flow's own finished
   database.
