@@ -12,11 +12,15 @@ MEMORIES = 9
 STATEMENT = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
-FLOP = re.compile(r"sg13g2_s?df\w+|sg13g2_dl\w+")
+# Latches are dlh and dll only, because the hold repair delay cells also
+# begin with dl.
+FLOP = re.compile(r"sg13g2_s?df\w+|sg13g2_dl[hl]\w+")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
-PASSING = re.compile(r"sg13g2_(buf|dly)\w+")
+PASSING = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)")
+INVERTING = re.compile(r"sg13g2_inv_\d+")
 GATE = re.compile(r"sg13g2_and2_\d+")
-OUTPUT_PINS = ("Q", "X", "Y")
+OUTPUT_PINS = {"Q": False, "Q_N": True, "X": False, "Y": False}
+HOPS = 1000
 
 
 def tcl_words(text):
@@ -79,29 +83,41 @@ class Netlist:
             cell, name, body = match.groups()
             pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
             self.cells[plain(name)] = (cell, pins)
-            for pin in OUTPUT_PINS:
+            for pin, inverted in OUTPUT_PINS.items():
                 if pin in pins:
-                    self.driver[pins[pin]] = plain(name)
+                    self.driver[pins[pin]] = (plain(name), inverted)
         self.alias = {net_name(port): net_name(net) for port, net in ASSIGN.findall(text)}
 
     def flops(self):
         return {name: cell for name, (cell, _) in self.cells.items() if FLOP.fullmatch(cell)}
 
     def sources(self, net):
-        """Flops and ports that reach a net through buffers and the scan gates."""
-        net = self.alias.get(net, net)
-        for _ in range(64):
+        """Flops and ports that reach a net through buffers, delay cells,
+        inverters and the scan port gates, each with its polarity."""
+        inverted = False
+        for _ in range(HOPS):
+            if net in self.alias:
+                net = self.alias[net]
+                continue
             if net not in self.driver:
-                return {("port", net)}
-            cell, pins = self.cells[self.driver[net]]
+                return {("port", net, inverted)}
+            name, output_inverted = self.driver[net]
+            cell, pins = self.cells[name]
+            inverted ^= output_inverted
             if FLOP.fullmatch(cell):
-                return {("flop", self.driver[net])}
-            if GATE.fullmatch(cell):
+                return {("flop", name, inverted)}
+            if GATE.fullmatch(cell) and not inverted:
                 return self.sources(pins["A"]) | self.sources(pins["B"])
-            if not PASSING.fullmatch(cell):
-                return {("cell", self.driver[net])}
+            if INVERTING.fullmatch(cell):
+                inverted = not inverted
+            elif not PASSING.fullmatch(cell):
+                return {("cell", name, inverted)}
             net = pins["A"]
-        return {("loop", net)}
+        return {("loop", net, inverted)}
+
+
+def described(sources):
+    return ", ".join(f"{kind} {name}{' inverted' if inverted else ''}" for kind, name, inverted in sorted(sources))
 
 
 class Checks:
@@ -186,7 +202,10 @@ def main():
     # LINKS
     # Each chain, traced in the netlist from its scan input through the scan
     # data pins to its scan output, must hold the listed flops in the listed
-    # order. Scan ports pass an AND gate with scan_en at the pin.
+    # order. Scan ports pass an AND gate with scan_en at the pin. Clock tree,
+    # hold repair and routing add buffers, delay cells and inverter pairs on
+    # these paths, and every link must arrive with an even count of
+    # inversions, because the description carries no polarity.
     for number in range(CHAINS):
         chain = chains.get(number)
         if chain is None or not chain["flops"] or missing:
@@ -194,15 +213,15 @@ def main():
         members = chain["flops"]
         wrong = []
         first = netlist.sources(netlist.cells[members[0]][1].get("SCD", ""))
-        if first != {("port", f"scan_in[{number}]"), ("port", "scan_en")}:
-            wrong.append(f"{members[0]} takes {sorted(first)}")
+        if first != {("port", f"scan_in[{number}]", False), ("port", "scan_en", False)}:
+            wrong.append(f"{members[0]} takes {described(first)}")
         for before, flop in zip(members, members[1:]):
             found = netlist.sources(netlist.cells[flop][1].get("SCD", ""))
-            if found != {("flop", before)}:
-                wrong.append(f"{flop} takes {sorted(found)}")
+            if found != {("flop", before, False)}:
+                wrong.append(f"{flop} takes {described(found)}")
         last = netlist.sources(f"scan_out[{number}]")
-        if last != {("flop", members[-1]), ("port", "scan_en")}:
-            wrong.append(f"scan_out[{number}] takes {sorted(last)}")
+        if last != {("flop", members[-1], False), ("port", "scan_en", False)}:
+            wrong.append(f"scan_out[{number}] takes {described(last)}")
         checks.check(not wrong, f"chain {number}: {len(wrong)} links differ from the netlist, first {wrong[:2]}")
 
     # MEMORY ENABLES
