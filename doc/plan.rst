@@ -173,6 +173,16 @@ An attempt is one decode of one candidate. For one stream:
 The figure of merit is the mean attempt: busy cycles of the engine over
 attempts, at most ``7200 + 28800 / SEARCH_LANES`` cycles.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``50799a6`` with 12 search lanes, and so is the
+outline: a die of 2,490 x 1,660 um (4,133,400 um2) with the keep-out at the
+north-east corner (ASMRX specification, section Physical design). From the
+freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and the gain-drop change is made only as the ECO (ECO
+specification) on a copy of the frozen tree.
+
 .. include:: plan/engine.rst
 
 .. include:: plan/search.rst
