@@ -1,0 +1,72 @@
+# ASMRX
+
+ASMRX is a VDES ASM burst receiver with collision cancellation for a
+maritime satellite payload. It takes eight channelized sample streams,
+finds pi/4-QPSK bursts in each 26.67 ms slot with a 12-lane differential
+training search, demodulates them with a decision-directed carrier loop,
+decodes them with a max-log-MAP turbo decoder (eight iterations), and on a
+CRC pass subtracts the burst's replica from the slot so that weaker bursts
+under it can be found in the residual. Messages leave on a 32-bit
+AXI4-Stream port; configuration and status use APB3 on a clock of their
+own. It is one flat hard macro in IHP SG13G2 at 120 MHz with nine SRAMs.
+
+![Routed layout](runs/asmrx_layout.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) (with its floorplan and
+clocking), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), the review table is
+[doc/design_review.rst](doc/design_review.rst), the gain-drop change is
+[doc/eco.rst](doc/eco.rst) and the notes for chip integration are in
+[doc/integration.rst](doc/integration.rst). The runs that decided
+something are recorded in [runs/](runs/README.rst).
+
+## Status
+
+The block is **not signed off** yet. The last whole sign-off run is
+recorded in [runs/first_signoff.rst](runs/first_signoff.rst), and the open
+items stand in [signoff/pending](signoff/pending) and
+[tb/pending](tb/pending). The RTL and the outline are frozen at commit
+`50799a6` (see the specification, section RTL freeze).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C | 120 MHz | setup slack +0.633 ns (func), +2.34 ns (shift) | first whole sign-off |
+| hold, every mode and corner | met | +0.063 ns (func, fast corner) | first whole sign-off |
+| APB clock | 50 MHz, asynchronous | met, crossings bounded by 8.333 ns | first whole sign-off |
+| scan shift | 25 MHz, full scan, 8 chains | 8 chains, every flop a scan flop; shift simulation passes | `make gate-scan` |
+| setup / hold uncertainty | 250 ps / 50 ps | applied in both modes | SDC |
+| input delay | samples 3.3 ns, strobe 4.5 ns, APB 9 ns | applied from the mean clock arrival | SDC |
+| output delay | messages 4.2 ns, APB 9 ns | applied from the mean clock arrival | SDC |
+| utilization | 53% | 52.3% (cells and macros over the core less the keep-out) | `make check-floorplan` |
+| static IR drop | 3% a rail | 2.07% (24.9 mV) | first whole sign-off |
+| mean attempt | 7,200 + 28,800 / lanes = 9,600 at 12 lanes | 5,851 cycles (0.61 of the limit) | bench `workload` |
+| search lanes | 12 to 24 | 12 | ID register, bench |
+| size | about 30,000 cells (ceiling 60,000) | 55,133 cells at synthesis | first whole sign-off |
+| outline | 1.5:1, keep-out a quarter by a third at the north-east | 2,490 x 1,660 um, keep-out x >= 1,867.5 um, y >= 1,106.7 um | `make check-floorplan` |
+| power (workload, typical) | not specified | 33.7 mW | first whole sign-off |
+| DRC, LVS | clean | LVS clean; DRC main rules see two faults (fixed since) | first whole sign-off |
+
+The block is about 1.8 times the planned size: the lane count moves it by
+less than 3% over its range (see [runs/lanes.rst](runs/lanes.rst)), and the
+decoder, demodulator and canceller are larger than the plan assumed. It
+stays under the specification's ceiling of 60,000 cells.
+
+## Building
+
+The project needs the IHP SG13G2 PDK under `$PDK_ROOT`, the flow scripts'
+platform files under `$FLOW_HOME`, Python 3 with NumPy, and the tools
+named in [tools/README.rst](tools/README.rst): synthesis, the router, the
+simulator, the equivalence checker, OpenROAD and KLayout for pictures and
+the GDS merge, and the `signoff` command, which is the project's sign-off
+and is required for `make signoff` and for CI.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: model tests, the bench under sign-off with mutants, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off, and the gate-level checks |
+| `make unit` | unit tests of every unit against its model, in both simulators |
+| `make final` | synthesis to the final routed layout and GDS under `build/flow` |
+| `make views` | the hand-off views under `build/views` |
+| `make signoff` | everything from a clean checkout, both revisions, and the sign-off runs |
+
+`build/` may be a link to a cache folder; every stage reruns when the
+content of its inputs changes.
