@@ -37,6 +37,16 @@ def swap_links(text, first, second):
     return text
 
 
+def invert_link(text, flop):
+    start, end = pin_span(text, instance_span(text, flop), "SCD")
+    net = text[start:end]
+    text = text[:start] + "spoil_inverted" + text[end:]
+    declarations = text.index("\n wire ")
+    text = text[:declarations] + "\n wire spoil_inverted;" + text[declarations:]
+    last = text.rindex("endmodule")
+    return text[:last] + f" sg13g2_inv_1 spoil_inverter (.A({net}),\n    .Y(spoil_inverted));\n" + text[last:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -46,6 +56,8 @@ def main():
                         help="netlist: exchange the scan data inputs of two flops of a chain")
     parser.add_argument("--swap-listed", nargs=3, type=int, metavar=("CHAIN", "FIRST", "SECOND"),
                         help="chain description: exchange two flops of a chain")
+    parser.add_argument("--invert-link", nargs=2, type=int, metavar=("CHAIN", "POSITION"),
+                        help="netlist: put one inverter in front of the scan data input of a flop of a chain")
     parser.add_argument("--cut-reset", metavar="PORT",
                         help="netlist: tie inactive the reset pin of the flop that drives a port")
     parser.add_argument("--tie-high", nargs=2, metavar=("INSTANCE", "PIN"),
@@ -58,6 +70,10 @@ def main():
         chain, first, second = arguments.swap_links
         flops = read_chains(arguments.chains)[chain]["flops"]
         text = swap_links(text, flops[first], flops[second])
+
+    if arguments.invert_link:
+        chain, position = arguments.invert_link
+        text = invert_link(text, read_chains(arguments.chains)[chain]["flops"][position])
 
     if arguments.swap_listed:
         chain, first, second = arguments.swap_listed
