@@ -2,15 +2,31 @@ source [file join [file dirname [info script]] .. .. flow load.tcl]
 load_stage $::env(CHECK_DATABASE)
 set_propagated_clock [all_clocks]
 
-# Placement estimates stand in for extraction, so the figures guide the tree
-# and do not replace the sign-off timing.
-estimate_parasitics -placement
-
 set report [open $::env(SKEW_REPORT) w]
 proc say {text} {
   puts $text
   puts $::report $text
 }
+
+# PARASITICS
+# A routed database is extracted and an earlier one gets placement
+# estimates. Either way the figures guide the tree and do not replace the
+# sign-off timing.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  say "parasitics extracted from the routed wires"
+} else {
+  estimate_parasitics -placement
+  say "parasitics estimated from placement"
+}
+say ""
 
 set passed 0
 set failed 0
