@@ -26,7 +26,7 @@ else
 GATE_SIM = sh -c 'echo "FAIL the tools include defines no SIM_GATE_FLAGS"; exit 1'
 endif
 
-.PHONY: gate gate-scan gate-xcheck gate-bad gate-skew
+.PHONY: gate gate-scan gate-xcheck gate-eco gate-bad gate-skew
 
 gate: gate-scan gate-xcheck
 
@@ -65,6 +65,20 @@ gate-xcheck:
 	  $(call gate_xcheck,$(GATE_BUILD)/xcheck/synth_$(order).result,$(GATE_SYNTH),synthesized netlist ($(order)),$(gate_reset_$(order))) && \
 	  $(call gate_xcheck,$(GATE_BUILD)/xcheck/stitched_$(order).result,$(GATE_STITCHED),stitched netlist ($(order)),$(gate_reset_$(order))) && ) true
 	@$(GATE_RUN) total $(foreach order,$(GATE_RESET_ORDERS),$(GATE_BUILD)/xcheck/synth_$(order).result $(GATE_BUILD)/xcheck/stitched_$(order).result)
+
+# ECO NETLIST
+# The ECO makes its registers from spare flops of the base and keeps every
+# chain, so its netlist is held against the base's chain description. The
+# reset runs leave the new LOOP field at zero, which keeps base behaviour.
+GATE_ECO ?= $(ECO_LAYOUT)/eco_2_route.v
+
+gate-eco:
+	rm -rf $(GATE_BUILD)/eco && mkdir -p $(GATE_BUILD)/eco
+	-@$(call gate_scan,$(GATE_BUILD)/eco/scan,$(GATE_ECO),$(GATE_CHAINS))
+	@$(foreach order,$(GATE_RESET_ORDERS),\
+	  $(call gate_xcheck,$(GATE_BUILD)/eco/xcheck_$(order).result,$(GATE_ECO),ECO netlist ($(order)),$(gate_reset_$(order))) && ) true
+	@$(GATE_RUN) total $(GATE_BUILD)/eco/scan/chains.result $(GATE_BUILD)/eco/scan/shift.result \
+	  $(foreach order,$(GATE_RESET_ORDERS),$(GATE_BUILD)/eco/xcheck_$(order).result)
 
 # CLOCK ARRIVAL AT PORT REGISTERS
 # A report for tuning the clock tree, which fails until a tree exists. It
