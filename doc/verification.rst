@@ -17,14 +17,16 @@ shows as such at the outputs.
 =================  ==============================  ===================================
 make target        netlist                         passes when
 =================  ==============================  ===================================
-``gate-scan``      stitched netlist and its chain  every chain shifts whole, in the
+``gate-scan``      routed netlist and its chain    every chain shifts whole, in the
                    description                     described order, on its own clock
 ``gate-xcheck``    synthesized netlist and         no one-bit output is unknown after
-                   stitched netlist                both resets, every register reads
+                   routed netlist                  both resets, every register reads
                                                    back known, and one burst decodes
                                                    to the expected message
-``gate-bad``       spoiled copies of both          each check fails on its planted
-                                                   fault
+``gate-eco``       ECO netlist and the base's      both of the above
+                   chain description
+``gate-bad``       spoiled copies of the routed    each check fails on its planted
+                   and synthesized netlists        fault
 =================  ==============================  ===================================
 
 Each target prints a ``N passed, N failed`` line and exits non-zero on a
@@ -33,10 +35,14 @@ start, a run without a result line or a run past 300 s counts as a
 failure. The simulator's settings for netlists come from the tools' make
 include, and the checks fail while those settings are missing.
 
-The stitched netlist is the one that placement writes after stitching and
-repair (``build/flow/3_3_place.v``). The stitching step writes no netlist
-of its own, and the repaired one is what the later stages start from. Once
-the flow writes a routed netlist, ``GATE_STITCHED`` should point at it.
+The checks read the routed netlist (``build/flow/6_final.v``) by default.
+Continuous integration stops at placement and points ``GATE_STITCHED`` at
+the placed netlist (``build/flow/3_3_place.v``), which is the earliest one
+that holds the chains, because the stitching step writes no netlist of its
+own. The ECO turns spare flops of the base into its registers and keeps
+every chain and position, so ``gate-eco`` holds the ECO netlist
+(``build/eco/layout/eco_2_route.v``, or ``GATE_ECO``) against the base's
+chain description.
 
 Scan shift
 ----------
@@ -49,11 +55,30 @@ The chain description lists each chain's flops from ``scan_in`` to
 * every flop of the netlist is a scan flop and sits in exactly one chain,
   and the netlist holds the nine SRAMs;
 * each chain, traced in the netlist from ``scan_in`` through the scan data
-  pins (and any buffers that repair added) to ``scan_out``, passes exactly
-  the listed flops in the listed order, with the gate at each scan port.
+  pins to ``scan_out``, passes exactly the listed flops in the listed order,
+  with the gate at each scan port.
 
 The last item also catches a description left over from an earlier
 stitching run, which can happen while the flow is rewriting its outputs.
+
+The clock tree, hold repair and routing stages put buffers, delay cells and
+inverters on scan paths. The trace follows any chain of them on a link or
+between a scan port and its chain end, and counts the inversions, taking a
+flop's ``Q_N`` as one. Every link must arrive with an even count, because
+the description carries no polarity. Only the AND gate at a scan port may
+join a second signal (``scan_en``), and only where the path through it is
+not inverted. Note that the kit's delay cells (``sg13g2_dlygate4sd*``)
+begin like its latches, so latches are counted by their own names
+(``sg13g2_dlh*`` and ``sg13g2_dll*``).
+
+=====================  =====  =======  ===========  =========  ===============
+netlist                links  buffers  delay cells  inverters  most on a link
+=====================  =====  =======  ===========  =========  ===============
+placed                 42     42       0            0          1
+routed base            350    227      131          38         4
+=====================  =====  =======  ===========  =========  ===============
+
+The table counts the flop-to-flop links that pass any such cell.
 
 It then writes a map from each chain position to the flop's output, which
 the testbench reads. The testbench holds ``scan_en`` and ``test_mode`` at
@@ -136,7 +161,7 @@ leaves no slot-buffer word unknown, so the engine runs on known data.
 Planted faults
 --------------
 
-``gate-bad`` writes four spoiled inputs into the build folder and requires
+``gate-bad`` writes five spoiled inputs into the build folder and requires
 each check to fail with the expected message.
 
 ===================================================  ===========================  ===========================================
@@ -147,6 +172,9 @@ exchanged in the netlist                             shift                      
                                                                                   ``scan_out``, flops out of order
 flops 200 and 201 of chain 5 exchanged in the        chain description, scan      chain 5: 3 links differ from the netlist,
 description only                                     shift                        flops out of order
+one inverter added in front of the scan input of     chain description, scan      chain 2: 1 link differs, its source
+flop 300 of chain 2 in the netlist                   shift                        inverted, over a thousand wrong bits at
+                                                                                  ``scan_out``, flops out of order
 ``A_MEN`` of slot buffer 0 tied high                 scan shift                   a memory enable is not low on any edge
 reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset             ``m_axis_tvalid`` unknown in reset and in
                                                                                   every sample after it
@@ -154,6 +182,8 @@ reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset           
 
 ``gate-bad`` requires the simulation's message in each case, so the shift
 is seen to fail on its own and not only through the description check.
+For the added inverter it requires the description check's message as
+well, which shows that the trace counts polarity.
 Before the link trace existed, the order check compared the flops after
 the last edge only, with a plain random pattern, and passed the second
 fault because the two exchanged flops happened to hold equal bits. The
@@ -162,28 +192,44 @@ window of 12 edges closed that gap.
 Results
 -------
 
-Results on the placed database with 12 search lanes, whose 9,461 flops form
-seven chains of 1,304 or 1,305 on ``clk`` and one of 327 on ``pclk``. The
-flop count moves with each synthesis, and the checks take it from the
-chain description.
+Results with 12 search lanes, on a routed base whose 9,488 flops form
+seven chains of 1,306 or 1,307 on ``clk`` and one of 343 on ``pclk``, on
+that base's placed netlist, and on an ECO netlist made from the same routed
+database. The flop count moves with each synthesis, and the checks take it
+from the chain description.
 
-=======================================  ======  ======  =======
-check                                    passed  failed  time
-=======================================  ======  ======  =======
-chain description                        30      0       1 s
-scan shift                               18      0       6 s
-four-state reset, synthesized, 3 runs    312     0       8 s
-four-state reset, stitched, 3 runs       312     0       8 s
-planted faults                           4       0       40 s
-=======================================  ======  ======  =======
+==========================================  ===========  ======  ======  =======
+check                                       netlist      passed  failed  time
+==========================================  ===========  ======  ======  =======
+chain description and scan shift            routed base  48      0       7 s
+chain description and scan shift            placed       48      0       4 s
+four-state reset, 3 runs each               synthesized  624     0       15 s
+                                            and routed
+scan shift and four-state reset             ECO          360     0       14 s
+planted faults                              routed base  5       0       33 s
+planted faults                              placed       5       0       22 s
+planted faults                              ECO          5       0       32 s
+clock arrival at port registers             final        6       0       5 s
+==========================================  ===========  ======  ======  =======
+
+Before the trace followed inverters and delay cells, the chain description
+check failed 10 of its 30 items on the routed base. The delay cells were
+counted as latches (937 flops without scan and in no chain), and every
+chain had links it could not follow, from 2 on chains 0 and 7 to 41 on
+chain 3. These were the links through hold repair's delay cells and
+timing repair's inverter pairs, and both ends of every chain, where
+``scan_en`` reaches the port gates through an inverter pair. The shift
+passes on the same netlist, so the links themselves were sound.
 
 Clock arrival at the port registers
 -----------------------------------
 
 The sign-off command judges how far the registers on port paths lie from
 their clock's mean arrival. To steer the tree builder before that, ``make
-gate-skew`` reports the figures from the clock tree stage's database, with
-placement estimates for the wires:
+gate-skew`` reports the figures from a database with a clock tree, the
+clock tree stage's by default (``GATE_TREE_DATABASE``). A routed database
+has its wires extracted and an earlier one gets placement estimates. The
+report gives:
 
 * the buffers, inverters and clock gates between each clock port and its
   flops;
@@ -196,12 +242,25 @@ placement estimates for the wires:
   nanoseconds and in percent of the period.
 
 The report fails while a clock has no buffer or inverter in its network,
-or an interface has no register. The flow has no clock tree stage yet, so
-the target fails on a missing database and is not part of ``make gate``.
-A dry run on the placed database found the 272 sample, 1 strobe, 39
-message and 77 APB port registers, and failed as it should on both clocks
-for want of a tree. Its arrival figures (up to 55 ns on the unbuffered
-``clk`` nets) have no meaning before the tree.
+or an interface has no register. On the placed database it fails on both
+clocks, as it should. The tree has 2,641 buffers and 88 clock gates on
+``clk`` (9,145 flops) and 82 buffers and one gate on ``pclk`` (343 flops).
+The largest offsets, in nanoseconds, from the clock tree stage with
+estimates and from the final database with extraction:
+
+=========  =====  =====================  =====================  =====================  =====================
+interface  clock  slow, tree stage       slow, final            fast, tree stage       fast, final
+=========  =====  =====================  =====================  =====================  =====================
+samples    clk    0.158                  0.183                  0.109                  0.079
+strobe     clk    0.118                  0.143                  0.051                  0.069
+messages   clk    0.142                  0.147                  0.069                  0.061
+APB        pclk   0.055                  0.050                  0.026                  0.027
+=========  =====  =====================  =====================  =====================  =====================
+
+The worst is 2.2% of the ``clk`` period. The mean insertion delay of
+``clk`` at the slow corner is 2.10 ns with estimates and 1.40 ns with
+extraction, so the estimates overstate insertion but come close on the
+offsets that matter here.
 
 Targets outside the sign-off command
 ------------------------------------
@@ -214,13 +273,13 @@ covered by the project's own checks.
 =============================================  =====================================  =====================
 target                                         check                                  entry
 =============================================  =====================================  =====================
-full scan, eight chains of one domain each,    chain description and scan shift       ``make gate-scan``
-whole and in order
+full scan, eight chains of one domain each,    chain description and scan shift       ``make gate-scan``,
+whole and in order                                                                    ``make gate-eco``
 no control output unknown after reset          four-state reset simulation            ``make gate-xcheck``
 utilization, keep-out, pin sides, macro        floorplan check of the placed design   ``make check-floorplan``
 orientation, chains, routing layers
-ECO: at most 150 added cells and 400           none yet, needs the routed ECO         open
-instances moved or resized                     database
+ECO: at most 150 added cells and 400           none among these checks                open
+instances moved or resized
 flat timing across a hierarchy                 does not apply                         none
 IR drop shared between levels                  does not apply                         none
 =============================================  =====================================  =====================
@@ -244,11 +303,17 @@ Weaknesses
 * Chains 0 to 6 are not seen to hold while ``pclk`` shifts, because they
   are still unknown at that point.
 * The planted faults name fixed chain positions, so they assume chains 3
-  and 5 keep at least 701 flops.
+  and 5 keep at least 701 flops and chain 2 at least 301.
+* The trace passes any number of buffers, delay cells and inverter pairs,
+  so a link that repair slowed beyond the shift's margin still passes here.
+  Shift timing is left to static timing in scan mode.
+* The ECO's reset runs leave the new LOOP field at zero, so the gain drop
+  itself is not simulated at gate level by these checks.
+* The extraction rules of the platform hold one model, so the slow and fast
+  arrival figures of the final database differ by the cells alone.
 * The checks read the flow's outputs in place. A run made while the flow
   rewrites them can fail on a mismatched pair, which the link trace names,
   and must then be repeated.
-* The ECO's disturbance limits have no check of their own yet, because
-  the ECO has no routed database. The synthesis comparison of the two
-  revisions only reports their cell difference, since a whole resynthesis
-  moves the total by more than the patch.
+* The ECO's disturbance limits have no check among these. The synthesis
+  comparison of the two revisions only reports their cell difference,
+  since a whole resynthesis moves the total by more than the patch.
