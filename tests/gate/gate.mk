@@ -99,8 +99,9 @@ gate-skew:
 # Each check must fail, and for the planted reason, on a copy with one
 # fault: two links of chain 3 exchanged in the netlist, two neighbouring
 # flops of chain 5 exchanged in the description only, one inverter added to
-# a link of chain 2, the enable of slot buffer 0 tied high, and the reset of
-# the m_axis_tvalid flop tied off.
+# a link of chain 2, the scan enable of a flop of chain 4 tied high, the
+# enable of slot buffer 0 tied high, and the reset of the m_axis_tvalid flop
+# tied off.
 GATE_BAD := $(GATE_BUILD)/bad
 
 # $(1) output file, $(2) command, $(3) expected failure, $(4) a second
@@ -113,11 +114,13 @@ gate-bad:
 	python3 tests/gate/spoil.py $(GATE_STITCHED) $(GATE_BAD)/links.v --chains $(GATE_CHAINS) --swap-links 3 100 700
 	python3 tests/gate/spoil.py $(GATE_CHAINS) $(GATE_BAD)/listed.txt --swap-listed 5 200 201
 	python3 tests/gate/spoil.py $(GATE_STITCHED) $(GATE_BAD)/inverted.v --chains $(GATE_CHAINS) --invert-link 2 300
+	python3 tests/gate/spoil.py $(GATE_STITCHED) $(GATE_BAD)/enable.v --chains $(GATE_CHAINS) --tie-scan-enable 4 500
 	python3 tests/gate/spoil.py $(GATE_STITCHED) $(GATE_BAD)/memory.v --tie-high u_slot_buffer_0.u_macro A_MEN
 	python3 tests/gate/spoil.py $(GATE_SYNTH) $(GATE_BAD)/reset.v --cut-reset m_axis_tvalid
 	@$(call gate_must_fail,$(GATE_BAD)/links.out,$(call gate_scan,$(GATE_BAD)/links,$(GATE_BAD)/links.v,$(GATE_CHAINS)),FAIL chain 3: [0-9]+ wrong bits at scan_out)
 	@$(call gate_must_fail,$(GATE_BAD)/listed.out,$(call gate_scan,$(GATE_BAD)/listed,$(GATE_STITCHED),$(GATE_BAD)/listed.txt),FAIL chain 5: flops out of order)
 	@$(call gate_must_fail,$(GATE_BAD)/inverted.out,$(call gate_scan,$(GATE_BAD)/inverted,$(GATE_BAD)/inverted.v,$(GATE_CHAINS)),FAIL chain 2: 1 links differ.* inverted,FAIL chain 2: [0-9]+ wrong bits at scan_out)
+	@$(call gate_must_fail,$(GATE_BAD)/enable.out,$(call gate_scan,$(GATE_BAD)/enable,$(GATE_BAD)/enable.v,$(GATE_CHAINS)),FAIL 1 flops with a scan enable other than scan_en)
 	@$(call gate_must_fail,$(GATE_BAD)/memory.out,$(call gate_scan,$(GATE_BAD)/memory,$(GATE_BAD)/memory.v,$(GATE_CHAINS)),FAIL a memory enable is not low)
 	@$(call gate_must_fail,$(GATE_BAD)/reset.out,$(call gate_xcheck,$(GATE_BAD)/reset.result,$(GATE_BAD)/reset.v,netlist with a reset cut) && $(GATE_RUN) total $(GATE_BAD)/reset.result,FAIL m_axis_tvalid unknown)
 	@echo "every spoiled input failed for its planted fault"

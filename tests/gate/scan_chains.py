@@ -199,6 +199,13 @@ def main():
     unchained = sorted(set(flops) - set(listed))
     checks.check(not unchained, f"{len(unchained)} flops in no chain, first {unchained[:3]}")
 
+    # SCAN ENABLES
+    # The shift runs with scan_en high throughout, so a flop whose SCE is
+    # tied high would pass it unseen and still be stuck in scan mode.
+    enables = sorted(name for name, cell in flops.items() if SCAN_FLOP.fullmatch(cell)
+                     and netlist.sources(netlist.cells[name][1].get("SCE", "")) != {("port", "scan_en", False)})
+    checks.check(not enables, f"{len(enables)} flops with a scan enable other than scan_en, first {enables[:3]}")
+
     # LINKS
     # Each chain, traced in the netlist from its scan input through the scan
     # data pins to its scan output, must hold the listed flops in the listed

@@ -58,6 +58,8 @@ def main():
                         help="chain description: exchange two flops of a chain")
     parser.add_argument("--invert-link", nargs=2, type=int, metavar=("CHAIN", "POSITION"),
                         help="netlist: put one inverter in front of the scan data input of a flop of a chain")
+    parser.add_argument("--tie-scan-enable", nargs=2, type=int, metavar=("CHAIN", "POSITION"),
+                        help="netlist: tie the scan enable of a flop of a chain to 1")
     parser.add_argument("--cut-reset", metavar="PORT",
                         help="netlist: tie inactive the reset pin of the flop that drives a port")
     parser.add_argument("--tie-high", nargs=2, metavar=("INSTANCE", "PIN"),
@@ -74,6 +76,12 @@ def main():
     if arguments.invert_link:
         chain, position = arguments.invert_link
         text = invert_link(text, read_chains(arguments.chains)[chain]["flops"][position])
+
+    if arguments.tie_scan_enable:
+        chain, position = arguments.tie_scan_enable
+        flop = read_chains(arguments.chains)[chain]["flops"][position]
+        start, end = pin_span(text, instance_span(text, flop), "SCE")
+        text = text[:start] + "1'b1" + text[end:]
 
     if arguments.swap_listed:
         chain, first, second = arguments.swap_listed
