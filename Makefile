@@ -230,7 +230,7 @@ clean-flow:
 
 # GATE-LEVEL CHECKS
 # The stitched netlist is the final one, and the clock arrival check reads
-# the clock tree stage, which the check itself never builds.
+# the clock tree stage, which make builds ahead of it.
 GATE_STITCHED      ?= $(FLOW)/6_final.v
 GATE_TREE_DATABASE := $(FLOW)/4_cts.odb
 include tests/gate/gate.mk

@@ -1,0 +1,223 @@
+Chip integration
+================
+
+ASMRX is delivered as one hard macro, ``asmrx``, of 2,490 x 1,660 um in
+IHP SG13G2. The chip carries two copies, one per antenna. The block uses
+Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
+leaves TopMetal2 to the chip over its whole area. The north-east corner is
+a keep-out for the chip's process and temperature monitor. These notes give
+what the chip needs to place, power, clock and time the block.
+
+Views
+-----
+
+``make views`` builds every view from the final layout into
+``build/views/``. The Liberty models are written one corner a session,
+from the functional constraints with the input driving cells left out, so
+that no arc carries the slow library's port buffer.
+
+=====================  ============================  ==================================================
+view                   file                          content
+=====================  ============================  ==================================================
+layout                 ``asmrx.gds``                 final merge with the kit's cell and SRAM layouts
+abstract               ``asmrx.lef``                 pins with antenna figures, supply straps, obstructions
+netlist                ``asmrx.v``                   final netlist without fill cells
+pin order              ``asmrx.pins``                edge, order, layer and centre of every signal port
+timing, slow           ``asmrx_slow.lib``            1.08 V, 125 C
+timing, typical        ``asmrx_typ.lib``             1.20 V, 25 C
+timing, fast           ``asmrx_fast.lib``            1.32 V, -40 C (SRAMs at -55 C)
+parasitics             ``asmrx_{slow,typ,fast}.spef``  the flow's extraction, capacitance at +12%, 0, -12%
+constraints            ``asmrx_func.sdc``            functional mode, as the timer reads it on the layout
+constraints            ``asmrx_shift.sdc``           scan shift mode
+=====================  ============================  ==================================================
+
+The extraction rules of the platform are nominal. The slow and fast SPEF
+files scale every capacitance by the spread of the kit's other rule sets,
+which is also what the sign-off timing uses. The SDC files name the
+register clock pins that the port budgets count from (``-reference_pin``),
+so they hold only for this netlist.
+
+Outline and keep-out
+--------------------
+
+=====================  ==========================================
+item                   value (um)
+=====================  ==========================================
+die                    0, 0 to 2,490, 1,660
+core                   10.08, 11.34 to 2,479.92, 1,648.08
+keep-out               1,867.5, 1,106.665 to 2,490, 1,660
+=====================  ==========================================
+
+The keep-out is a quarter of the width by a third of the height, with its
+corner moved down to the 5 nm manufacturing grid. It holds no cell, pin,
+wire or strap of the block on any layer, and the abstract has no
+obstruction there, so the monitor can be placed in it and reached from the
+north and east edges on any layer. Around the keep-out the abstract blocks
+Metal1 to TopMetal1 over the whole block.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and stand on the die edge, at least two tracks
+apart. ``asmrx.pins`` lists them in order: west and east from south to
+north, north and south from west to east.
+
+=====================  =====  ========  =====  ===============================================
+ports                  edge   layer     count  place (um along the edge)
+=====================  =====  ========  =====  ===============================================
+``s_axis_*``           west   Metal3    272    117 to 1,064, each stream's valid, ready and
+                                               data together, streams 0 to 3 beside slot
+                                               buffers 0 and 1
+APB, ``pclk``,         north  Metal2    84     60 to 760
+``presetn``, ``irq``
+``clk``, ``rst_n``,    north  Metal2    21     800 to 1,560, west of the keep-out
+``slot_strobe``, scan
+``m_axis_*``           south  Metal2    35     999 to 1,032
+=====================  =====  ========  =====  ===============================================
+
+Every switching port has a ``sg13g2_buf_4`` at its pin, so the chip sees
+one buffer's input capacitance or drive. The inputs were timed with a
+``sg13g2_buf_4`` driving them and the outputs with 20 fF of load.
+
+Power
+-----
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``. There is
+no ring. The chip joins the straps from its own TopMetal2 grid with
+TopVia2 wherever the two cross.
+
+=====================  ==========================================
+item                   value
+=====================  ==========================================
+strap width            5 um on TopMetal1
+pitch                  75.6 um a pair, ``VDD`` first
+first ``VDD`` strap    x = 11.58 um, ``VSS`` 15 um east of each ``VDD``
+straps a net           33
+extent                 y = 11.12 to 1,648.71 um, and to 1,105.0 um
+                       under the keep-out
+=====================  ==========================================
+
+Below TopMetal1 the block has Metal5 straps every 52.92 um, east-west over
+the whole core and the SRAMs, and Metal1 rails along the rows.
+
+The static drop inside the block, with the straps held at the supply
+along their length and the workload power of 33.7 mW, is 0.04% on
+``VDD`` and 0.05% on ``VSS`` (0.6 mV). The specification's 3% a rail is
+shared by the block and the chip, so the chip's grid may take up to 2.9%
+down to the TopMetal1 straps.
+
+Clocks and resets
+-----------------
+
+=========  ====================  ==============  ==========================================
+clock      function              scan shift      notes
+=========  ====================  ==============  ==========================================
+``clk``    120 MHz (8.333 ns)    25 MHz (40 ns)  every unit but the APB registers
+``pclk``   50 MHz (20 ns)        25 MHz (40 ns)  APB registers and ``irq``, asynchronous
+                                                 to ``clk``
+=========  ====================  ==============  ==========================================
+
+The block has its own clock trees from the two clock pins. The Liberty
+models carry the insertion delay in their arcs, so the chip balances its
+trees against the models and not against the pins. The mean arrival at
+the registers is 1.97 ns on ``clk`` and 0.99 ns on ``pclk`` at the slow
+corner, and 0.86 ns on ``clk`` at the fast corner. Inside the block the
+SRAM clock pins lead the register tree by up to 0.3 ns. The chip must not
+time paths between ``clk`` and ``pclk``: the block bounds its crossings
+itself to one ``clk`` period.
+
+Both resets are asserted asynchronously and released through a
+synchronizer in their own domain. Both clocks must run while either reset
+is low.
+
+=============  ======================  ==============================
+reset          minimum low time        clock that must run
+=============  ======================  ==============================
+``rst_n``      24 ``clk`` periods      ``clk`` and ``pclk``
+               (200 ns)
+``presetn``    8 ``pclk`` periods      ``clk`` and ``pclk``
+               (160 ns)
+=============  ======================  ==============================
+
+At power-up both pins must be held low for their minimum.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` must be tied low in function. In shift mode
+both are high: ``test_mode`` hands each reset pin straight to the flops of
+its domain and holds every SRAM disabled, and ``scan_en`` opens every clock
+gate. There are eight chains: chains 0 to 6 shift on ``clk`` and chain 7
+on ``pclk``. Each scan input and output passes an AND gate with
+``scan_en`` at its pin, so the scan outputs are low in function.
+
+Timing
+------
+
+The port budgets of the specification, counted from the mean clock
+arrival at the block's registers:
+
+=========================  ==========  =========  ======
+ports                      input (ns)  output     clock
+=========================  ==========  =========  ======
+``s_axis_*``               3.3         3.3        clk
+``slot_strobe``            4.5                    clk
+``m_axis_*``               4.2         4.2        clk
+APB, ``irq``               9.0         9.0        pclk
+``scan_in``, ``scan_out``  10.0        10.0       both, shift
+=========================  ==========  =========  ======
+
+Sign-off status
+---------------
+
+The base layout is judged by ``signoff run signoff/asmrx.toml`` on the
+final database, with its own extraction, and the ECO layout by
+``signoff/asmrx_eco.toml``. The block is not signed off yet. The last whole
+run was on the layout before the memory clock lead and the grid's
+rail-to-strap vias. It passed every group but ``drc``, where one of the
+extra rule decks was stopped for want of memory, and ``record``, which has
+no recorded figures yet, and four groups that have been mended since
+(``structure``, ``crossings``, ``rtl`` and ``mutants``). On the present
+layout we reran those groups and the timing, clock, electrical, routing,
+antenna and IR checks.
+
+=============  ===========  =================================================
+check          present      figure
+               layout
+=============  ===========  =================================================
+structure      pass         PREADY tied high and write-data bits 16 to 31
+                            unread, both listed with their reasons
+crossings      pass         236 crossings, every one under a listed scheme
+rtl            pass         9,202 of 9,453 next states proved, the rest
+                            equal over 64 random runs of 20,000 cycles
+mutants        pass         27 of 30 caught, and 15 of 20 in control logic
+slack          pass         39 of 39 items, table below
+clocks         pass         port-register skew 0.09 ns, clock slew 59 ps
+electrical     pass         slew, capacitance and fanout in every mode and
+                            corner
+routing        pass         no open, short or rule violation
+antenna        pass         no net over the antenna ratio
+ir             pass         0.05% (0.6 mV) on the worse rail
+lvs            pass         last whole run; SRAMs compared at their pins
+drc            open         the main deck passed in the last whole run,
+                            one extra rule deck did not finish
+=============  ===========  =================================================
+
+Worst slack on the present layout (ns):
+
+======  ======  ======  ======
+mode    corner  setup   hold
+======  ======  ======  ======
+func    slow    0.814   0.193
+func    typ     2.340   0.132
+func    fast    2.881   0.063
+shift   slow    3.979   0.247
+shift   typ     5.719   0.151
+shift   fast    6.696   0.072
+======  ======  ======  ======
+
+Sign-off judges neither the Liberty models against the layout nor the
+typical corner's model, which comes from the same layout, extraction and
+constraints as the slow and fast ones. The SRAMs are the kit's and are
+checked at their pins only. Metal density is not checked, because the
+block has no fill beyond the fill cells; the chip's fill covers it.
