@@ -26,7 +26,7 @@ pin order              ``asmrx.pins``                edge, order, layer and cent
 timing, slow           ``asmrx_slow.lib``            1.08 V, 125 C
 timing, typical        ``asmrx_typ.lib``             1.20 V, 25 C
 timing, fast           ``asmrx_fast.lib``            1.32 V, -40 C (SRAMs at -55 C)
-parasitics             ``asmrx_{slow,typ,fast}.spef``  the flow's extraction, capacitance at +12%, 0, -12%
+parasitics             ``asmrx_*.spef``              slow, typical, fast: the flow's extraction, capacitance at +12%, 0, -12%
 constraints            ``asmrx_func.sdc``            functional mode, as the timer reads it on the layout
 constraints            ``asmrx_shift.sdc``           scan shift mode
 =====================  ============================  ==================================================

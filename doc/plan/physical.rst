@@ -126,13 +126,13 @@ edges, at least two tracks apart.
 Power grid
 ~~~~~~~~~~
 
-==================  ==========  ===========  =========  ==================
-layer               direction   width (um)   pitch      use
-==================  ==========  ===========  =========  ==================
-Metal1              east-west   0.44         3.78 row   cell rails
-Metal5              east-west   2.2          52.92      straps over all
-TopMetal1           north-south 5.0          75.6       straps, block pins
-==================  ==========  ===========  =========  ==================
+==================  ===========  ===========  =========  ==================
+layer               direction    width (um)   pitch      use
+==================  ===========  ===========  =========  ==================
+Metal1              east-west    0.44         3.78 row   cell rails
+Metal5              east-west    2.2          52.92      straps over all
+TopMetal1           north-south  5.0          75.6       straps, block pins
+==================  ===========  ===========  =========  ==================
 
 The rails are stacked straight up to TopMetal1, and Metal5 ties TopMetal1 to
 the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. A TopMetal1
