@@ -4,6 +4,9 @@ include flow/config.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
+# Every tool, sign-off included, runs on at most this many cores. Sign-off
+# runs as many rule decks side by side, and with more of them one deck ran
+# out of memory on the shared machine.
 export THREADS ?= 4
 
 # DESIGN
@@ -63,7 +66,7 @@ lint:
 unit: $(patsubst tests/unit/%.mk,unit-%,$(wildcard tests/unit/*.mk))
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench
 
 # SYNTHESIS
 $(eval $(call inputs_rule,synth,$(RTL_FILES) $(FUNC_SDC) constraints/asmrx_common.sdc $(SYNTH_SCRIPT) flow/views.tcl))
@@ -168,7 +171,7 @@ equivalence: $(FLOW)/3_3_place.odb $(SYNTH_OUT)/asmrx.v
 	$(EQUIVALENCE) $(FLOW)/equivalence $(SYNTH_OUT)/asmrx.v $(SYNTH_OUT)/stages $(FLOW)/3_3_place.v $(RTL_FILES)
 
 early: $(FLOW)/3_3_place.odb
-	signoff run $(SIGNOFF) --early $(FLOW)/3_3_place.def
+	signoff run -j $(THREADS) $(SIGNOFF) --early $(FLOW)/3_3_place.def
 
 picture: $(FLOW)/3_3_place.odb
 	PICTURE_DEF=$(FLOW)/3_3_place.def PICTURE_PNG=$(abspath $(FLOW))/3_3_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
@@ -201,7 +204,7 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench,mutants
 
 ci:
 	@mkdir -p build
@@ -218,7 +221,7 @@ SIGNOFF_STEPS := signoff-base check-floorplan gate-scan gate-xcheck gate-skew \
                  eco-unit eco-top eco-cones eco-layout eco-equivalence signoff-eco
 
 signoff-base:
-	signoff run $(SIGNOFF)
+	signoff run -j $(THREADS) $(SIGNOFF)
 
 signoff:
 	rm -rf $(FLOW) $(VIEWS) build/eco build/gate
@@ -248,4 +251,4 @@ include tests/model/model.mk
 # The ECO's sign-off reads the patched tree's design description and
 # synthesis, and the ECO layout.
 signoff-eco: eco-design eco-layout
-	signoff run $(SIGNOFF_ECO)
+	signoff run -j $(THREADS) $(SIGNOFF_ECO)
