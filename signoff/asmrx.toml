@@ -78,3 +78,9 @@ reason = "no writable register of the register map has a bit above 15"
 # POWER
 [power]
 workload = "test=workload,seed=1"
+
+# DECKS
+# The kit's extra rules are left out, as a release of a block over 10,000
+# cells leaves them out; on this die they run for over an hour.
+[decks]
+extra_rules = false

@@ -105,3 +105,9 @@ max = 150
 figure = "eco_cells_disturbed"
 value = "cells_moved + cells_resized"
 max = 400
+
+# DECKS
+# The kit's extra rules are left out, as a release of a block over 10,000
+# cells leaves them out; on this die they run for over an hour.
+[decks]
+extra_rules = false
