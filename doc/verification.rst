@@ -54,12 +54,15 @@ The chain description lists each chain's flops from ``scan_in`` to
 * each chain lists as many flops as it states;
 * every flop of the netlist is a scan flop and sits in exactly one chain,
   and the netlist holds the nine SRAMs;
+* every scan flop's enable (``SCE``) is ``scan_en``, through buffers only;
 * each chain, traced in the netlist from ``scan_in`` through the scan data
   pins to ``scan_out``, passes exactly the listed flops in the listed order,
   with the gate at each scan port.
 
 The last item also catches a description left over from an earlier
 stitching run, which can happen while the flow is rewriting its outputs.
+The enable rule covers what the shift cannot see, because the shift holds
+``scan_en`` high throughout and a flop whose enable is tied high passes it.
 
 The clock tree, hold repair and routing stages put buffers, delay cells and
 inverters on scan paths. The trace follows any chain of them on a link or
@@ -161,7 +164,7 @@ leaves no slot-buffer word unknown, so the engine runs on known data.
 Planted faults
 --------------
 
-``gate-bad`` writes five spoiled inputs into the build folder and requires
+``gate-bad`` writes six spoiled inputs into the build folder and requires
 each check to fail with the expected message.
 
 ===================================================  ===========================  ===========================================
@@ -175,15 +178,17 @@ description only                                     shift                      
 one inverter added in front of the scan input of     chain description, scan      chain 2: 1 link differs, its source
 flop 300 of chain 2 in the netlist                   shift                        inverted, over a thousand wrong bits at
                                                                                   ``scan_out``, flops out of order
+scan enable of flop 500 of chain 4 tied high         chain description            1 flop with a scan enable other than
+                                                                                  ``scan_en`` (the shift passes)
 ``A_MEN`` of slot buffer 0 tied high                 scan shift                   a memory enable is not low on any edge
 reset pin of the ``m_axis_tvalid`` flop tied high    four-state reset             ``m_axis_tvalid`` unknown in reset and in
                                                                                   every sample after it
 ===================================================  ===========================  ===========================================
 
-``gate-bad`` requires the simulation's message in each case, so the shift
-is seen to fail on its own and not only through the description check.
-For the added inverter it requires the description check's message as
-well, which shows that the trace counts polarity.
+``gate-bad`` requires the simulation's message wherever the shift can see
+the fault, so the shift is seen to fail on its own and not only through
+the description check. For the added inverter it requires the description
+check's message as well, which shows that the trace counts polarity.
 Before the link trace existed, the order check compared the flops after
 the last edge only, with a plain random pattern, and passed the second
 fault because the two exchanged flops happened to hold equal bits. The
@@ -201,19 +206,21 @@ from the chain description.
 ==========================================  ===========  ======  ======  =======
 check                                       netlist      passed  failed  time
 ==========================================  ===========  ======  ======  =======
-chain description and scan shift            routed base  48      0       7 s
-chain description and scan shift            placed       48      0       4 s
-four-state reset, 3 runs each               synthesized  624     0       15 s
+chain description and scan shift            routed base  49      0       6 s
+chain description and scan shift            placed       49      0       4 s
+chain description and scan shift            ECO          49      0       6 s
+four-state reset, 3 runs each               synthesized  624     0       13 s
                                             and routed
-scan shift and four-state reset             ECO          360     0       14 s
-planted faults                              routed base  5       0       33 s
-planted faults                              placed       5       0       22 s
-planted faults                              ECO          5       0       32 s
-clock arrival at port registers             final        6       0       5 s
+scan shift and four-state reset             ECO          361     0       14 s
+planted faults                              routed base  6       0       40 s
+planted faults                              placed       6       0       24 s
+planted faults                              ECO          6       0       38 s
+clock arrival at port registers             final        6       0       3 s
 ==========================================  ===========  ======  ======  =======
 
 Before the trace followed inverters and delay cells, the chain description
-check failed 10 of its 30 items on the routed base. The delay cells were
+check failed 10 of its 30 items (the enable rule came later) on the routed
+base. The delay cells were
 counted as latches (937 flops without scan and in no chain), and every
 chain had links it could not follow, from 2 on chains 0 and 7 to 41 on
 chain 3. These were the links through hold repair's delay cells and
@@ -303,7 +310,8 @@ Weaknesses
 * Chains 0 to 6 are not seen to hold while ``pclk`` shifts, because they
   are still unknown at that point.
 * The planted faults name fixed chain positions, so they assume chains 3
-  and 5 keep at least 701 flops and chain 2 at least 301.
+  and 5 keep at least 701 flops, chain 4 at least 501 and chain 2 at least
+  301.
 * The trace passes any number of buffers, delay cells and inverter pairs,
   so a link that repair slowed beyond the shift's margin still passes here.
   Shift timing is left to static timing in scan mode.
