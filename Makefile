@@ -196,15 +196,16 @@ run_steps = passed=0; failed=0; failures=""; \
 
 # CONTINUOUS INTEGRATION
 # What .ci/run runs once the packages are installed: the model tests, the
-# bench with its mutants, the flow through placement with its checks, and
-# the gate-level checks on the placed netlist and the clock tree.
+# bench with its coverage and mutants, the flow through placement with its
+# checks, and the gate-level checks on the placed netlist and the clock
+# tree.
 CI_STEPS := ci-model ci-bench place check-floorplan check-floorplan-bad equivalence early gate gate-bad
 
 ci-model:
 	python3 -m pytest -q tests/model
 
 ci-bench:
-	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 ci:
 	@mkdir -p build
