@@ -62,7 +62,7 @@ and is required for `make signoff` and for CI.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the bench under sign-off with mutants, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off, and the gate-level checks |
+| `make ci` | the test command, which `.ci/run` runs after installing its packages: model tests, the bench under sign-off with mutants and coverage, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off, and the gate-level checks |
 | `make unit` | unit tests of every unit against its model, in both simulators |
 | `make final` | synthesis to the final routed layout and GDS under `build/flow` |
 | `make views` | the hand-off views under `build/views` |
