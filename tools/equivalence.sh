@@ -3,8 +3,10 @@
 # Two proofs that chain: the RTL against the synthesized netlist, guided by
 # the synthesis stages, then the synthesized netlist against the layout's,
 # register by register, in functional mode (scan enable and test mode 0).
-# The layout's spare flops hold a tied input and drive only the next scan
-# data pin, so its copy passes the chain through in their place.
+# The layout's unused spare flops hold a tied input and drive only the next
+# scan data pin, so its copy passes the chain through in their place. Once
+# an ECO has used spare flops, they keep their spare names, so the second
+# proof then matches registers by behaviour and not by name.
 set -eu
 work=$1
 synth=$2
@@ -46,16 +48,24 @@ gatesyn ref --top asmrx --lib "$lib" $memory_libs --ignore-assertions \
   --findings "$work/in/findings.txt" --remove-port scan_out -o "$work/in/reference.v" "$@"
 drop_scan_outputs "$synth" "$work/in/synth.v"
 drop_scan_outputs "$layout" "$work/in/layout.v"
-python3 - "$work/in/layout.v" <<'PY'
+python3 - "$work/in/layout.v" "$work/in/used_spares.txt" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
+tied = set(net.strip() for net in re.findall(r"\bsg13g2_tielo\s+\S+\s*\(\s*\.L_LO\(([^()]*)\)", text))
+used = []
 def bypass(match):
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(0)))
+    if pins["D"].strip() not in tied:
+        used.append(match.group(1))
+        return match.group(0)
     name = lambda net: net.strip() + (" " if net.strip().startswith("\\") else "")
     return "\n assign %s= %s;" % (name(pins["Q"]), name(pins["SCD"]))
-text = re.sub(r"\n\s*sg13g2_sdfrbpq_1\s+spare_\w+_flop_\d+\s*\([^;]*\);", bypass, text)
+text = re.sub(r"\n\s*sg13g2_sdfrbpq_1\s+(spare_\w+_flop_\d+)\s*\([^;]*\);", bypass, text)
 open(sys.argv[1], "w").write(text)
+open(sys.argv[2], "w").write("".join(name + "\n" for name in used))
 PY
+registers="registers: paired"
+if [ -s "$work/in/used_spares.txt" ]; then registers="mode: replace"; fi
 cp -r "$stages" "$work/in/stages"
 
 golden_x=free
@@ -86,7 +96,7 @@ input_paths:
 verilog_design1_top: 'asmrx'
 verilog_design2_top: 'asmrx'
 liberty_files: [$liberty]
-registers: paired
+$registers
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
