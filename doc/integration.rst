@@ -179,7 +179,7 @@ extra rule decks was stopped for want of memory, and ``record``, which has
 no recorded figures yet, and four groups that have been mended since
 (``structure``, ``crossings``, ``rtl`` and ``mutants``). On the present
 layout we reran those groups and the timing, clock, electrical, routing,
-antenna and IR checks.
+antenna, IR, placement, grid, macro and LVS checks.
 
 =============  ===========  =================================================
 check          present      figure
@@ -198,7 +198,7 @@ electrical     pass         slew, capacitance and fanout in every mode and
 routing        pass         no open, short or rule violation
 antenna        pass         no net over the antenna ratio
 ir             pass         0.05% (0.6 mV) on the worse rail
-lvs            pass         last whole run; SRAMs compared at their pins
+lvs            pass         SRAMs compared at their pins
 drc            open         the main deck passed in the last whole run,
                             one extra rule deck did not finish
 =============  ===========  =================================================
