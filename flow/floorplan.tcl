@@ -129,7 +129,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 # clear of the memory edges. cut_rows ignores placement blockages, so rows
 # are cut out of the keep-out and the pockets here, keeping pieces of at
 # least 30 um.
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 30.0
+# The 256x32 memory has NWell up to its top edge. A flipped row 2.2 um
+# above it left 1.66 um of PWell between the two NWells (NW.b1 asks for
+# 1.8 um), so rows keep 4 um from the memories' top and bottom edges.
+cut_rows -halo_width_x 2.0 -halo_width_y 4.0 -row_min_width 30.0
 
 proc cut_rows_in {x0 y0 x1 y1} {
   set block [ord::get_db_block]

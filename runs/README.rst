@@ -35,11 +35,55 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - n/a
      - 54,443
      - 1,737,448 (with macros)
+   * - place-1
+     - placement, outline 2,160 x 1,440 um
+     - +0.62 (ideal clocks)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 55,751
+     - 1,087,419 (64.8% utilization)
+   * - route-1
+     - global routing, outline 2,490 x 1,660 um
+     - n/a
+     - n/a
+     - n/a
+     - 58,500 tracks
+     - n/a
+     - not recorded
+     - not recorded
+   * - route-2
+     - detailed routing, short rail-to-strap vias
+     - +0.64 (flow's extraction)
+     - 0
+     - +0.07
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - signoff-1
+     - whole sign-off, commit ``dbb45ab``
+     - +0.633 (sign-off)
+     - 0
+     - +0.063
+     - 0
+     - 64 + 262 markers, extra rules stopped
+     - 66,473 placed
+     - 1,141,158
+   * - signoff-2
+     - whole sign-off, commit ``14fa43f``
+     - +0.814 (sign-off)
+     - 0
+     - +0.063
+     - 0
+     - 132 (NW.b1)
+     - 65,199 placed
+     - 1,129,704
 
 Records
 -------
 
-.. toctree::
-   :glob:
-
-   *
+* `Search lane count at the first synthesis <lanes.rst>`_
+* `First whole sign-off <first_signoff.rst>`_
+* `Second whole sign-off and the NW.b1 fix <second_signoff.rst>`_

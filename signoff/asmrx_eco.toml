@@ -59,7 +59,7 @@ reason = "test_mode hands each reset pin straight to every flop of its domain wh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.u_core_side.cfg_request", "u_apb_regs.u_core_side.status_request", "u_apb_regs.u_core_side.event_toggle", "u_reset_sync_core.sync"]
+from = ["u_apb_regs.u_core_side.cfg_request", "u_apb_regs.u_core_side.status_request", "u_apb_regs.u_core_side.event_toggle", "u_apb_regs.u_core_side.core_running"]
 reason = "snapshot and status requests and the three event lines cross to pclk as toggles, the core reset state as a level"
 
 [[crossing]]
