@@ -24,7 +24,7 @@ export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
 .PHONY: lint unit bench synth floorplan place cts route final views signoff ci ci-model ci-bench \
-        check-floorplan check-floorplan-bad equivalence early picture clean-flow FORCE
+        check-floorplan check-floorplan-bad equivalence early picture layout-picture clean-flow FORCE
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes: each stage
@@ -175,6 +175,11 @@ early: $(FLOW)/3_3_place.odb
 
 picture: $(FLOW)/3_3_place.odb
 	PICTURE_DEF=$(FLOW)/3_3_place.def PICTURE_PNG=$(abspath $(FLOW))/3_3_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# The README's picture of the final layout, at 4 um a pixel.
+layout-picture: $(FLOW)/6_final.odb
+	PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$(abspath $(FLOW))/6_final.png PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	cp $(FLOW)/6_final.png runs/asmrx_layout.png
 
 # STEPS
 # Runs each target of $(1) in its own make call and goes on past a failure,
