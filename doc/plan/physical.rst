@@ -103,6 +103,13 @@ removed, and a strip under a memory less than 60 um above the south core
 edge gets no rows, because cells there could reach the rest only around
 the memory's ends.
 
+Rows stop 2 um short of a memory's east and west edges and 4 um short of
+its north and south edges. The 256x32 memory's N-well reaches its top edge,
+and with 2 um the N-well of the cells in the flipped row above LLR buffer 1
+left less P-well between the two than the 1.8 um that rule NW.b1 asks
+between N-wells of different nets. The kit's rule deck found 132 such
+markers along that edge.
+
 Pins
 ~~~~
 
