@@ -80,6 +80,15 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 132 (NW.b1)
      - 65,199 placed
      - 1,129,704
+   * - signoff-3
+     - whole sign-off, commit ``e4a92b4``: SIGNOFF PASS
+     - +1.176 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 65,339 placed
+     - 1,128,136
 
 Records
 -------
@@ -87,3 +96,4 @@ Records
 * `Search lane count at the first synthesis <lanes.rst>`_
 * `First whole sign-off <first_signoff.rst>`_
 * `Second whole sign-off and the NW.b1 fix <second_signoff.rst>`_
+* `Whole sign-off of the frozen base <final_signoff.rst>`_
