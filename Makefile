@@ -224,7 +224,7 @@ ci:
 # which is this checkout's.
 SIGNOFF_ECO   := signoff/asmrx_eco.toml
 SIGNOFF_STEPS := signoff-base check-floorplan gate-scan gate-xcheck gate-skew \
-                 eco-unit eco-top eco-cones eco-layout eco-equivalence signoff-eco
+                 eco-unit eco-top eco-cones eco-layout eco-equivalence gate-eco signoff-eco
 
 signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF)
