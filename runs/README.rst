@@ -89,6 +89,15 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 0
      - 65,339 placed
      - 1,128,136
+   * - eco-1
+     - whole ECO sign-off on the signoff-3 base: SIGNOFF PASS
+     - +0.882 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 0 added, 0 moved or resized
+     - 1,128,100
 
 Records
 -------

@@ -61,3 +61,19 @@ check                   result
 Not judged by the run: the kit's extra DRC rules (left out, as at a release
 of this size), the typical-corner Liberty view against the layout, and
 flat timing across a hierarchy, which does not apply to one flat level.
+
+The ECO revision then ran whole on the ECO layout of this base
+(``signoff/asmrx_eco.toml``, with ``--record``):
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed, 323 s
+   PASS  drc          3 of 3 items passed, 1258 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS asmrx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its setup slack was +0.882 ns and hold +0.050 ns, and no cell was added,
+moved or resized (``eco_cells_disturbed`` 0): the patch uses 16 spare flops
+and 63 spare gates placed beside the carrier loop, the core's configuration
+copy and the APB registers.

@@ -22,29 +22,37 @@ something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off** yet. The last whole sign-off run is
-recorded in [runs/first_signoff.rst](runs/first_signoff.rst), and the open
-items stand in [signoff/pending](signoff/pending) and
-[tb/pending](tb/pending). The RTL and the outline are frozen at commit
-`50799a6` (see the specification, section RTL freeze).
+The base revision is signed off: the whole sign-off run of commit
+`e4a92b4` from an empty build ended in **SIGNOFF PASS** (29 checks passed),
+and the project's own checks passed on the same build (see
+[runs/final_signoff.rst](runs/final_signoff.rst)). The RTL and the outline
+are frozen at commit `50799a6` (specification, section RTL freeze).
+The ECO revision (the gain drop, [doc/eco.rst](doc/eco.rst)) is signed off
+too: the whole run of `signoff/asmrx_eco.toml` on the ECO layout of that
+base ended in **SIGNOFF PASS** (30 checks passed), with the patched netlist
+proved equal to the patched RTL, floorplan, pins, outline, clock tree and
+placement frozen, no cell added, moved or resized (limits 150 and 400), and
+setup slack +0.882 ns, hold +0.050 ns.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 120 MHz | setup slack +0.633 ns (func), +2.34 ns (shift) | first whole sign-off |
-| hold, every mode and corner | met | +0.063 ns (func, fast corner) | first whole sign-off |
-| APB clock | 50 MHz, asynchronous | met, crossings bounded by 8.333 ns | first whole sign-off |
-| scan shift | 25 MHz, full scan, 8 chains | 8 chains, every flop a scan flop; shift simulation passes | `make gate-scan` |
-| setup / hold uncertainty | 250 ps / 50 ps | applied in both modes | SDC |
-| input delay | samples 3.3 ns, strobe 4.5 ns, APB 9 ns | applied from the mean clock arrival | SDC |
-| output delay | messages 4.2 ns, APB 9 ns | applied from the mean clock arrival | SDC |
-| utilization | 53% | 52.3% (cells and macros over the core less the keep-out) | `make check-floorplan` |
-| static IR drop | 3% a rail | 2.07% (24.9 mV) | first whole sign-off |
+| core clock, slow corner 1.08 V 125 C | 120 MHz | setup slack +1.176 ns (func), +3.382 ns (shift) | signoff-3 |
+| hold, every mode and corner | met | +0.050 ns (func, fast corner), +0.087 ns (shift) | signoff-3 |
+| APB clock | 50 MHz, asynchronous | met, every crossing bounded by 8.333 ns | signoff-3 |
+| scan shift | 25 MHz, full scan and clock gating | 9,488 scan flops in 8 chains, each unit behind a clock gate; the shift simulation passes with scan_en opening the gates | signoff-3, `gate-scan` |
+| setup / hold uncertainty | 250 ps / 50 ps | applied in both modes | signoff-3 (`sdc`) |
+| input delay | samples 3.3 ns, strobe 4.5 ns, APB 9 ns | applied from the mean clock arrival | signoff-3 (`sdc`) |
+| output delay | messages 4.2 ns, APB 9 ns | applied from the mean clock arrival | signoff-3 (`sdc`) |
+| port registers | within the clock's skew budget | at most 2.1% of the period from the mean arrival | `gate-skew` |
+| utilization | 53% | 52.0% (cells and memories over the core less the keep-out) | `check-floorplan` |
+| static IR drop | 3% a rail | 0.07% (0.9 mV) inside the block | signoff-3 |
 | mean attempt | 7,200 + 28,800 / lanes = 9,600 at 12 lanes | 5,851 cycles (0.61 of the limit) | bench `workload` |
 | search lanes | 12 to 24 | 12 | ID register, bench |
-| size | about 30,000 cells (ceiling 60,000) | 55,133 cells at synthesis | first whole sign-off |
-| outline | 1.5:1, keep-out a quarter by a third at the north-east | 2,490 x 1,660 um, keep-out x >= 1,867.5 um, y >= 1,106.7 um | `make check-floorplan` |
-| power (workload, typical) | not specified | 33.7 mW | first whole sign-off |
-| DRC, LVS | clean | LVS clean; DRC main rules see two faults (fixed since) | first whole sign-off |
+| size | about 30,000 cells (ceiling 60,000) | 54,069 cells at synthesis | signoff-3 |
+| outline | 1.5:1, keep-out a quarter by a third at the north-east | 2,490 x 1,660 um, keep-out x >= 1,867.5 um, y >= 1,106.7 um | `check-floorplan` |
+| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | `check-floorplan`, signoff-3 |
+| DRC, LVS | clean | clean (kit's main rules; extra rules left out as at a release) | signoff-3 |
+| power (workload, typical) | not specified | 33.8 mW | signoff-3 |
 
 The block is about 1.8 times the planned size: the lane count moves it by
 less than 3% over its range (see [runs/lanes.rst](runs/lanes.rst)), and the
