@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000                  # ceiling: twice the planned 30,000
+cells = 60000                  # ceiling: twice the specified size of about 30,000
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -81,3 +81,8 @@ max = 1.0
 figure = "bench_search_lanes"
 min = 12
 max = 24
+
+# OUTLINE
+[[goal]]                       # 53% utilization of the core less the keep-out, frozen RTL
+figure = "die_area_um2"
+max = 4058000
