@@ -165,7 +165,7 @@ check-floorplan: $(FLOW)/3_3_place.odb
 check-floorplan-bad: $(FLOW)/3_3_place.odb
 	CHECK_DATABASE=$(FLOW)/3_3_place.odb SPOILED_DATABASE=$(FLOW)/spoiled.odb $(PNR) $(PNR_FLAGS) flow/spoil_floorplan.tcl > $(FLOW)/spoiled.log 2>&1
 	! CHECK_DATABASE=$(FLOW)/spoiled.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_bad.log 2>&1
-	grep -E '^FAIL  (macro|keepout.cells|pins)' $(FLOW)/check_floorplan_bad.log
+	for key in macro.u_slot_buffer_1 keepout.cells pins utilization; do grep -E "^FAIL  $$key" $(FLOW)/check_floorplan_bad.log || exit 1; done
 
 equivalence: $(FLOW)/3_3_place.odb $(SYNTH_OUT)/asmrx.v
 	$(EQUIVALENCE) $(FLOW)/equivalence $(SYNTH_OUT)/asmrx.v $(SYNTH_OUT)/stages $(FLOW)/3_3_place.v $(RTL_FILES)

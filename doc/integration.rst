@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-ASMRX is delivered as one hard macro, ``asmrx``, of 2,490 x 1,660 um in
+ASMRX is delivered as one hard macro, ``asmrx``, of 2,466 x 1,644 um in
 IHP SG13G2. The chip carries two copies, one per antenna. The block uses
 Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
 leaves TopMetal2 to the chip over its whole area. The north-east corner is
@@ -43,13 +43,15 @@ Outline and keep-out
 =====================  ==========================================
 item                   value (um)
 =====================  ==========================================
-die                    0, 0 to 2,490, 1,660
-core                   10.08, 11.34 to 2,479.92, 1,648.08
-keep-out               1,867.5, 1,106.665 to 2,490, 1,660
+die                    0, 0 to 2,466, 1,644
+core                   10.08, 11.34 to 2,455.92, 1,629.18
+keep-out               1,849.5, 1,096 to 2,466, 1,644
 =====================  ==========================================
 
 The keep-out is a quarter of the width by a third of the height, with its
-corner moved down to the 5 nm manufacturing grid. It holds no cell, pin,
+corner on the 5 nm manufacturing grid. The block's Metal5 straps end
+0.74 um west of it and its TopMetal1 straps 1.64 um south of it, so the
+monitor's own shapes may run up to its edges. It holds no cell, pin,
 wire or strap of the block on any layer, and the abstract has no
 obstruction there, so the monitor can be placed in it and reached from the
 north and east edges on any layer. Around the keep-out the abstract blocks
@@ -93,7 +95,7 @@ strap width            5 um on TopMetal1
 pitch                  75.6 um a pair, ``VDD`` first
 first ``VDD`` strap    x = 11.58 um, ``VSS`` 15 um east of each ``VDD``
 straps a net           33
-extent                 y = 11.12 to 1,648.71 um, and to 1,105.0 um
+extent                 y = 11.12 to 1,629.40 um, and to 1,094.36 um
                        under the keep-out
 =====================  ==========================================
 

@@ -176,8 +176,11 @@ attempts, at most ``7200 + 28800 / SEARCH_LANES`` cycles.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``50799a6`` with 12 search lanes, and so is the
-outline: a die of 2,490 x 1,660 um (4,133,400 um2) with the keep-out at the
+The RTL is frozen at commit ``50799a6`` with 12 search lanes. The outline
+was first frozen with it at 2,490 x 1,660 um, which gave 52.3% utilization
+at placement. It is now frozen at 2,466 x 1,644 um (4,054,104 um2), derived
+again from the frozen RTL's placed cells so that the utilization meets the
+specification's 53% (section Outline below). The keep-out stays at the
 north-east corner (ASMRX specification, section Physical design). From the
 freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and the gain-drop change is made only as the ECO (ECO

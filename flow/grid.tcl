@@ -38,7 +38,27 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 
+# KEEP-OUT EDGE
+# The generator ends a Metal5 strap at the minimum spacing from the keep-out
+# blockage, but a 2.2 um strap needs the wide-metal spacing, and on a
+# 2,466 um die the ends came 0.22 um from the blockage. A 0.5 um strip of
+# Metal5 blockage west of the keep-out, there only while the grid is made,
+# moves the ends back.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set keepout_edge ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $metal5 && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout_edge [odb::dbObstruction_create $block $metal5 \
+      [expr {[$box xMin] - [$block getDbUnitsPerMicron] / 2}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+}
+if {$keepout_edge eq ""} { error "no Metal5 keep-out blockage in the north-east corner" }
+
 pdngen
+odb::dbObstruction_destroy $keepout_edge
 
 # RAIL TO STRAP VIAS
 # A rail under a Metal5 strap of its own net gets a single via stack from

@@ -48,7 +48,7 @@ set_io_pin_constraint -pin_names $message_pins -region [format "bottom:%.1f-%.1f
 # NORTH EDGE
 # APB, its clock, reset and interrupt over the register block in the
 # north-west; the core clock, reset, strobe and scan further east. All stay
-# west of the keep-out, which starts at x = 1620.
+# west of the keep-out.
 set apb_pins [concat {pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr irq} \
                      [bus_bits apb_paddr 0 11] [bus_bits apb_pwdata 0 31] [bus_bits apb_prdata 0 31]]
 set_io_pin_constraint -pin_names $apb_pins -region top:60-760

@@ -1,6 +1,7 @@
 # Writes a copy of the placed design with floorplan faults that the check
-# must catch: a memory turned MY, a cell in the keep-out and a sample pin
-# moved to the north edge.
+# must catch: a memory turned MY, a cell in the keep-out, a sample pin
+# moved to the north edge and 40,000 um2 of buffers removed, which takes
+# the utilization more than a point below its target.
 source [file join [file dirname [info script]] views.tcl]
 foreach file $lef_files { read_lef $file }
 read_db $::env(CHECK_DATABASE)
@@ -25,5 +26,15 @@ set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 500000 1439000 500200 1440000
+
+set dbu [$block getDbUnitsPerMicron]
+set removed 0.0
+foreach inst [$block getInsts] {
+  if {$removed >= 40000.0} break
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  set removed [expr {$removed + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  odb::dbInst_destroy $inst
+}
 
 write_db $::env(SPOILED_DATABASE)

@@ -18,7 +18,10 @@ proc result {key ok text} {
 }
 
 # TARGETS
+# The specification gives the utilization to the whole percent, so it is
+# met from 52.5% to below 53.5%.
 set utilization_target 0.53
+set utilization_tolerance 0.005
 set die [$block getDieArea]
 set keepout_x0 [expr {[$die xMin] + ([$die xMax] - [$die xMin]) * 3 / 4}]
 set keepout_y0 [expr {[$die yMin] + ([$die yMax] - [$die yMin]) * 2 / 3}]
@@ -52,7 +55,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} { set memory_area [expr {$memory_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
 set utilization [expr {($cell_area + $memory_area) / ($core_area - $keepout_area)}]
-result utilization [expr {$utilization <= $utilization_target}] [format "%.1f%% (cells %.0f um2, memories %.0f um2, core less keep-out %.0f um2), target %.0f%%" \
+result utilization [expr {abs($utilization - $utilization_target) < $utilization_tolerance}] [format "%.2f%% (cells %.0f um2, memories %.0f um2, core less keep-out %.0f um2), target %.0f%%" \
   [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$memory_area / $dbu / $dbu}] [expr {($core_area - $keepout_area) / $dbu / $dbu}] [expr {100 * $utilization_target}]]
 
 # KEEP-OUT

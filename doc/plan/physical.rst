@@ -1,7 +1,7 @@
 Physical design
 ---------------
 
-The block is one flat layout in IHP SG13G2: a 2,490 x 1,660 um rectangle
+The block is one flat layout in IHP SG13G2: a 2,466 x 1,644 um rectangle
 with nine SRAMs, standard cells on Metal1 to Metal5 and a power grid on
 Metal1, Metal5 and TopMetal1. The flow is our own Tcl, one script a stage
 under ``flow/``, each stage saving a database and a DEF. The stages are
@@ -27,28 +27,64 @@ estimate of the cells:
 
 The first placement of the full RTL (12 search lanes, 55,500 cells and
 9,500 registers at synthesis) measured 1.08 mm2 of cells after scan, port
-buffers and placement repair, which gave 66% on that outline. The measured
-area replaces the estimate:
+buffers and placement repair, which gave 66% on that outline. The RTL was
+frozen on a 2,490 x 1,660 um outline, which left room: the frozen RTL placed
+there at 52.3% (1,083,162 um2 of cells), below the specification's 53%.
 
-* Core less keep-out: (0.858 + 1.083) / 0.53 = 3.66 mm2.
-* Outline: 3.66 x 12 / 11 = 4.0 mm2 plus the 10 um margin and a little
-  room, so 2,490 x 1,660 um (``DIE_WIDTH`` in ``flow/config.mk``).
-* Measured at placement: 52.3%, with 3,710,650 um2 of core less keep-out.
+The outline is now derived from the frozen RTL's placed cells at 53%
+exactly, with no extra room:
+
+* Placed cells: 1.074 mm2 (1,073,727 um2 after scan, port buffers and
+  placement repair, the ``check-floorplan`` figure on the new outline),
+  plus 0.858 mm2 of macros.
+* Core less keep-out: (0.858 + 1.074) / 0.53 = 3.645 mm2.
+* The core sits 10.08 um inside the die east and west and starts 11.34 um
+  above the south edge, with whole rows of 3.78 um, and the keep-out takes
+  a quarter by a third of the die. At 1.5:1 that core less keep-out needs a
+  die of about 2,467.5 x 1,645 um (4,059,000 um2).
+* The locked limit on the die area is 4,058,000 um2, which a 1.5:1 die
+  meets up to a width of 2,467.2 um. We take 2,466 x 1,644 um
+  (4,054,104 um2), the widest whole-micron die with a whole-micron height
+  under that limit (``DIE_WIDTH`` in ``flow/config.mk``).
+* Measured at placement: 53.16%, with 3,633,386 um2 of core less keep-out.
+  The specification gives the utilization to the whole percent, so
+  ``check-floorplan`` accepts 52.5% to below 53.5%.
+
+The 24 um of width and 16 um of height came from the parts of the
+floorplan that were least crowded on the old outline. The west strip
+(100 um), the channels between the memory pairs, the message output gap
+(150 um between slot buffer 0 and window 0) and every memory's row offset
+are unchanged, because the floorplan places them from the west edge and
+the Metal5 straps, which keep their phase. The east memories stay flush
+with the east core edge, so the centre between the state-metric windows
+and the extrinsic and LLR memories narrows from 241 to 217 um. The north
+strip above slot buffer 3 loses five rows (from 580 to 561 um of core).
+The keep-out shrinks with the die, to x >= 1,849.5 um and y >= 1,096 um.
 
 The core sits 10 um inside the die on the site grid (10.08 um west and
-east, 11.34 um south). The keep-out covers x >= 1,867.5 um and
-y >= 1,106.665 um of the die. It holds the chip's process and temperature
-monitor, so it has no rows, no cells, no pins and no grid, and every layer
-from Metal1 to TopMetal2 carries a blockage over it. The outline is frozen
-with the RTL.
+east, 11.34 um south). The keep-out holds the chip's process and
+temperature monitor, so it has no rows, no cells, no pins and no grid, and
+every layer from Metal1 to TopMetal2 carries a blockage over it. The
+outline is frozen with the RTL.
 
 The keep-out's corner is rounded down to the 5 nm manufacturing grid. The
-grid generator stops each strap 1.64 um short of the blockage, so with the
-corner at a third of the height (1,106.667 um) the eight TopMetal1 pairs
-under it ended at 1,105.027 um, off the grid. The router reported them as
-32 off-grid markers on TopMetal1, which sign-off's routing check does not
-look for. They are real, because every shape must lie on the manufacturing
-grid, and the rounded corner removes them.
+grid generator stops each strap 1.64 um short of the blockage, so on the
+2,490 um outline, with the corner at a third of the height
+(1,106.667 um), the eight TopMetal1 pairs under it ended at 1,105.027 um,
+off the grid. The router reported them as 32 off-grid markers on
+TopMetal1, which sign-off's routing check does not look for. They are
+real, because every shape must lie on the manufacturing grid, and the
+rounded corner removes them. On the 2,466 um outline the corner falls on
+the grid (1,849.5 and 1,096 um).
+
+The Metal5 straps end at the keep-out's west edge. The grid generator
+leaves the minimum spacing there, but a 2.2 um strap needs the wider
+spacing of wide metal, and on the 2,466 um outline the 20 strap ends under
+the keep-out came 0.22 um from it (the router's 20 Metal5 spacing markers
+against the blockage). The monitor's own Metal5 at that edge would break
+the rule at the chip. The grid stage therefore adds a 0.5 um Metal5
+blockage along the keep-out's west edge while the grid is generated, which
+ends the straps 0.74 um short of the keep-out.
 
 Macros
 ~~~~~~
@@ -66,10 +102,10 @@ instance               orient  lower-left (um)        faces
 ``u_slot_buffer_2``    MX      99.8, 544.3            channel B
 ``u_slot_buffer_3``    R0      99.8, 877.0            channel B
 ``u_state_metric_0``   MX      1,034.4, 34.0          channel C
-``u_extrinsic``        MX      2,059.7, 15.1          channel C
+``u_extrinsic``        MX      2,035.7, 15.1          channel C
 ``u_state_metric_1``   R0      1,034.4, 294.8         channel C
-``u_llr_buffer_0``     MX      2,063.0, 404.5         LLR channel
-``u_llr_buffer_1``     R0      2,063.0, 665.3         LLR channel
+``u_llr_buffer_0``     MX      2,039.0, 404.5         LLR channel
+``u_llr_buffer_1``     R0      2,039.0, 665.3         LLR channel
 =====================  ======  =====================  ====================
 
 The floorplan script finds each SRAM by its master and the end of its
