@@ -122,40 +122,47 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb
 final: $(FLOW)/6_final.gds
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, pin order and one SPEF a corner from the final
-# database; the SDC of each mode as the timer reads it; and one Liberty
-# model a corner, each written in a session of its own.
+# GDS, LEF abstract, netlist, pin order and one SPEF a corner from a
+# revision's final database; the SDC of each mode as the timer reads it; and
+# one Liberty model a corner, each written in a session of its own. The ECO
+# revision's folder holds the same file names, so that integration swaps one
+# folder for the other.
 VIEWS        := build/views
+VIEWS_ECO    := build/views_eco
 VIEW_CORNERS := slow typ fast
-VIEW_FILES   := $(addprefix $(VIEWS)/,asmrx.gds asmrx.lef asmrx.v asmrx.pins \
+view_files    = $(addprefix $(1)/,asmrx.gds asmrx.lef asmrx.v asmrx.pins \
                   asmrx_func.sdc asmrx_shift.sdc $(foreach corner,$(VIEW_CORNERS),asmrx_$(corner).spef asmrx_$(corner).lib))
 
-$(VIEWS)/asmrx.gds: $(FLOW)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $< $@
+# $(1) views folder, $(2) final database, $(3) final GDS
+define hand_off_views
+$(1)/asmrx.gds: $(3)
+	mkdir -p $(1)
+	cp $$< $$@
 
-$(VIEWS)/asmrx.lef $(VIEWS)/asmrx.v $(VIEWS)/asmrx.pins $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/asmrx_$(corner).spef) &: \
-  $(FLOW)/6_final.odb flow/handoff.tcl flow/load.tcl flow/views.tcl
-	mkdir -p $(VIEWS)
-	VIEWS_OUT=$(VIEWS) $(PNR) $(PNR_FLAGS) flow/handoff.tcl > $(VIEWS)/handoff.log 2>&1 || { tail -20 $(VIEWS)/handoff.log; exit 1; }
+$(1)/asmrx.lef $(1)/asmrx.v $(1)/asmrx.pins $(foreach corner,$(VIEW_CORNERS),$(1)/asmrx_$(corner).spef) &: \
+  $(2) flow/handoff.tcl flow/load.tcl flow/views.tcl
+	mkdir -p $(1)
+	VIEW_DATABASE=$(2) VIEWS_OUT=$(1) $$(PNR) $$(PNR_FLAGS) flow/handoff.tcl > $(1)/handoff.log 2>&1 || { tail -20 $(1)/handoff.log; exit 1; }
 
-$(VIEWS)/asmrx_func.sdc $(VIEWS)/asmrx_shift.sdc: $(VIEWS)/asmrx_%.sdc: $(FLOW)/6_final.odb flow/mode_sdc.tcl $(SDC_FILES)
-	mkdir -p $(VIEWS)
-	FLOW_SDC=constraints/asmrx_$*.sdc VIEW_SDC=$@ $(PNR) $(PNR_FLAGS) flow/mode_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
-	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(VIEWS)/sdc_$*.log
+$(1)/asmrx_func.sdc $(1)/asmrx_shift.sdc: $(1)/asmrx_%.sdc: $(2) flow/mode_sdc.tcl $$(SDC_FILES)
+	mkdir -p $(1)
+	VIEW_DATABASE=$(2) FLOW_SDC=constraints/asmrx_$$*.sdc VIEW_SDC=$$@ $$(PNR) $$(PNR_FLAGS) flow/mode_sdc.tcl > $(1)/sdc_$$*.log 2>&1 || { tail -20 $(1)/sdc_$$*.log; exit 1; }
+	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(1)/sdc_$$*.log
 
-$(VIEWS)/asmrx_model.sdc: $(FUNC_SDC) constraints/asmrx_common.sdc flow/model_sdc.tcl
-	mkdir -p $(VIEWS)
-	tclsh flow/model_sdc.tcl $(FUNC_SDC) $@
-	! grep -q set_driving_cell $@
+$(1)/asmrx_model.sdc: $$(FUNC_SDC) constraints/asmrx_common.sdc flow/model_sdc.tcl
+	mkdir -p $(1)
+	tclsh flow/model_sdc.tcl $$(FUNC_SDC) $$@
+	! grep -q set_driving_cell $$@
 
-$(VIEWS)/asmrx_%.lib: $(VIEWS)/asmrx_%.spef $(VIEWS)/asmrx_model.sdc flow/timing_model.tcl flow/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/asmrx_model.sdc VIEW_SPEF=$< VIEW_LIBERTY=$@ \
-	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
-	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(VIEWS)/liberty_$*.log
-	grep -q 'cell *( *"\?asmrx"\? *)' $@
+$(1)/asmrx_%.lib: $(1)/asmrx_%.spef $(1)/asmrx_model.sdc $(2) flow/timing_model.tcl flow/views.tcl
+	VIEW_DATABASE=$(2) VIEW_CORNER=$$* VIEW_SDC=$(1)/asmrx_model.sdc VIEW_SPEF=$$< VIEW_LIBERTY=$$@ \
+	  $$(PNR) $$(PNR_FLAGS) flow/timing_model.tcl > $(1)/liberty_$$*.log 2>&1 || { tail -20 $(1)/liberty_$$*.log; exit 1; }
+	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(1)/liberty_$$*.log
+	grep -q 'cell *( *"\?asmrx"\? *)' $$@
+endef
 
-views: $(VIEW_FILES)
+$(eval $(call hand_off_views,$(VIEWS),$(FLOW)/6_final.odb,$(FLOW)/6_final.gds))
+views: $(call view_files,$(VIEWS))
 
 # CHECKS ON THE PLACED DESIGN
 check-floorplan: $(FLOW)/3_3_place.odb
@@ -230,12 +237,12 @@ signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF)
 
 signoff:
-	rm -rf $(FLOW) $(VIEWS) build/eco build/gate
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) build/eco build/gate
 	$(MAKE) --no-print-directory final views
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff,ECO_CONE_NETLIST=$(SYNTH_OUT)/asmrx.v)
 
 clean-flow:
-	rm -rf $(FLOW) $(VIEWS)
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO)
 
 # GATE-LEVEL CHECKS
 # The stitched netlist is the final one, and the clock arrival check reads
@@ -258,3 +265,10 @@ include tests/model/model.mk
 # synthesis, and the ECO layout.
 signoff-eco: eco-design eco-layout
 	signoff run -j $(THREADS) $(SIGNOFF_ECO)
+
+# ECO VIEWS
+# The ECO revision's views come from its routed database.
+ifdef ECO_LAYOUT
+$(eval $(call hand_off_views,$(VIEWS_ECO),$(ECO_LAYOUT)/eco_2_route.odb,$(ECO_LAYOUT)/eco_2_route.gds))
+views: $(call view_files,$(VIEWS_ECO))
+endif

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_stage $::env(FLOW_OUT)/6_final.odb
+load_stage $::env(VIEW_DATABASE)
 set views $::env(VIEWS_OUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

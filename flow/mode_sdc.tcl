@@ -2,5 +2,5 @@
 # the tree built, so that the hand-off SDC needs no file of this project.
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_stage $::env(FLOW_OUT)/6_final.odb
+load_stage $::env(VIEW_DATABASE)
 write_sdc -digits 4 $::env(VIEW_SDC)

@@ -6,7 +6,7 @@ set libraries [dict get [list slow $slow_libraries typ $typical_libraries fast $
 
 foreach file $lef_files { read_lef $file }
 foreach file $libraries { read_liberty $file }
-read_db $::env(FLOW_OUT)/6_final.odb
+read_db $::env(VIEW_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
