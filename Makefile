@@ -24,7 +24,7 @@ export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
 .PHONY: lint unit bench synth floorplan place cts route final views signoff ci ci-model ci-bench \
-        check-floorplan check-floorplan-bad equivalence early picture layout-picture clean-flow FORCE
+        check-floorplan check-floorplan-bad check-views check-views-bad equivalence early picture layout-picture clean-flow FORCE
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes: each stage
@@ -230,19 +230,19 @@ ci:
 # the ECO's synthesis then keeps. The cone check reads the base synthesis,
 # which is this checkout's.
 SIGNOFF_ECO   := signoff/asmrx_eco.toml
-SIGNOFF_STEPS := signoff-base check-floorplan gate-scan gate-xcheck gate-skew \
+SIGNOFF_STEPS := signoff-base check-floorplan check-views-bad gate-scan gate-xcheck gate-skew \
                  eco-unit eco-top eco-cones eco-layout eco-equivalence gate-eco signoff-eco
 
 signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF)
 
 signoff:
-	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) build/eco build/gate
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEW_PINS) $(VIEWS_BAD) build/eco build/gate
 	$(MAKE) --no-print-directory final views
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff,ECO_CONE_NETLIST=$(SYNTH_OUT)/asmrx.v)
 
 clean-flow:
-	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO)
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEW_PINS) $(VIEWS_BAD)
 
 # GATE-LEVEL CHECKS
 # The stitched netlist is the final one, and the clock arrival check reads
@@ -267,8 +267,34 @@ signoff-eco: eco-design eco-layout
 	signoff run -j $(THREADS) $(SIGNOFF_ECO)
 
 # ECO VIEWS
-# The ECO revision's views come from its routed database.
+# The ECO revision's views come from its routed database, and its pins must
+# stay the base revision's, so that the chip can take either one.
+VIEW_PINS := build/views_pins.txt
+VIEWS_BAD := build/views_bad
+
 ifdef ECO_LAYOUT
 $(eval $(call hand_off_views,$(VIEWS_ECO),$(ECO_LAYOUT)/eco_2_route.odb,$(ECO_LAYOUT)/eco_2_route.gds))
-views: $(call view_files,$(VIEWS_ECO))
+views: $(call view_files,$(VIEWS_ECO)) $(VIEW_PINS)
+
+$(VIEW_PINS): $(foreach folder,$(VIEWS) $(VIEWS_ECO),$(folder)/asmrx.pins $(folder)/asmrx.lef) scripts/compare_pins.py
+	python3 scripts/compare_pins.py $(VIEWS) $(VIEWS_ECO) | tee $@.new
+	mv $@.new $@
+
+check-views: $(VIEW_PINS)
+
+# The comparison must fail on a copy of the ECO views with slot_strobe
+# moved 2 um along the north edge in the abstract and m_axis_tlast on
+# another layer in the pin order, and name exactly those two pins.
+check-views-bad: $(foreach folder,$(VIEWS) $(VIEWS_ECO),$(folder)/asmrx.pins $(folder)/asmrx.lef)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	awk '/^ *PIN slot_strobe$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 2); $$4 = sprintf("%.3f", $$4 + 2); pin = 0 } { print }' \
+	  $(VIEWS_ECO)/asmrx.lef > $(VIEWS_BAD)/asmrx.lef
+	sed -E 's/^(south [0-9]+ m_axis_tlast) Metal2 /\1 Metal4 /' $(VIEWS_ECO)/asmrx.pins > $(VIEWS_BAD)/asmrx.pins
+	! cmp -s $(VIEWS_ECO)/asmrx.lef $(VIEWS_BAD)/asmrx.lef
+	! cmp -s $(VIEWS_ECO)/asmrx.pins $(VIEWS_BAD)/asmrx.pins
+	! python3 scripts/compare_pins.py $(VIEWS) $(VIEWS_BAD) > $(VIEWS_BAD)/compare.log 2>&1
+	cat $(VIEWS_BAD)/compare.log
+	grep -q -E '^FAIL asmrx\.lef slot_strobe: shapes Metal2 [0-9. ]+ only in $(VIEWS), Metal2 [0-9. ]+ only in $(VIEWS_BAD)$$' $(VIEWS_BAD)/compare.log
+	grep -q -E '^FAIL asmrx\.pins m_axis_tlast: south [0-9]+ Metal2 [0-9. ]+ in $(VIEWS), south [0-9]+ Metal4 [0-9. ]+ in $(VIEWS_BAD)$$' $(VIEWS_BAD)/compare.log
+	grep -q -E '^pins: 2 differences ' $(VIEWS_BAD)/compare.log
 endif
