@@ -4,6 +4,7 @@ SIM_FLAGS     := --threads 4
 SIM_TOP       := --top
 SIM_PARAMETER := -G
 SIM_SEED      := --seed
+SIM_DEFINE    := +define+
 VERILATOR     := verilator
 
 # The kit's cell models without their specify blocks and the SRAM models in
