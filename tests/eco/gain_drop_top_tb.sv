@@ -7,6 +7,7 @@ module gain_drop_top_tb;
   localparam real CLK_PERIOD   = 8.333;
   localparam real PCLK_PERIOD  = 20.0;
 
+  localparam logic [11:0] ID             = 12'h000;
   localparam logic [11:0] CONTROL        = 12'h004;
   localparam logic [11:0] THRESHOLD      = 12'h008;
   localparam logic [11:0] ATTEMPT_LIMIT  = 12'h00C;
@@ -47,9 +48,14 @@ module gain_drop_top_tb;
   logic         irq;
   logic [7:0]   scan_out;
 
+  // A netlist has its lane count built in.
+`ifdef GATE_NETLIST
+  asmrx dut (
+`else
   asmrx #(
     .SEARCH_LANES (SEARCH_LANES)
   ) dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -131,6 +137,47 @@ module gain_drop_top_tb;
   int          drop_count;
   int          loop_kp;
   int          loop_ki;
+  int          case_lanes;
+
+  // DEMODULATOR PROBES
+  // A netlist keeps the names of registers on their output nets only, so
+  // the update strobe is decoded from the state register (TRACK is 7). The
+  // count and the drop flag are ECO registers, which the base netlist
+  // lacks, so a netlist's drop is read from its selects instead. A netlist
+  // is sampled at the falling edge, clear of its clock tree's delta cycles.
+`ifdef GATE_NETLIST
+  logic [3:0] probe_state;
+  logic       probe_start;
+  logic       probe_update;
+  logic       probe_done;
+  logic [7:0] probe_symbol;
+  logic [3:0] probe_proportional;
+  logic [3:0] probe_integral;
+  logic       probe_drop;
+
+  assign probe_state = {dut.\u_demod.state[3] , dut.\u_demod.state[2] , dut.\u_demod.state[1] , dut.\u_demod.state[0] };
+  assign probe_start = dut.\u_engine_control.demod_start ;
+  assign probe_update = (probe_state == 4'd7) && dut.\u_demod.second ;
+  assign probe_done = dut.\u_demod.done ;
+  assign probe_symbol = {dut.\u_demod.symbol[7] , dut.\u_demod.symbol[6] , dut.\u_demod.symbol[5] ,
+                         dut.\u_demod.symbol[4] , dut.\u_demod.symbol[3] , dut.\u_demod.symbol[2] ,
+                         dut.\u_demod.symbol[1] , dut.\u_demod.symbol[0] };
+  assign probe_proportional = {dut.\u_demod.proportional_select[3] , dut.\u_demod.proportional_select[2] ,
+                               dut.\u_demod.proportional_select[1] , dut.\u_demod.proportional_select[0] };
+  assign probe_integral = {dut.\u_demod.integral_select[3] , dut.\u_demod.integral_select[2] ,
+                           dut.\u_demod.integral_select[1] , dut.\u_demod.integral_select[0] };
+  assign probe_drop = (probe_proportional == 4'(loop_kp + 2)) && (probe_integral == 4'(loop_ki + 2));
+  wire   probe_clock = ~clk;
+`else
+  wire       probe_start = dut.u_demod.start;
+  wire       probe_update = dut.u_demod.update;
+  wire       probe_done = dut.u_demod.done;
+  wire [7:0] probe_symbol = dut.u_demod.symbol;
+  wire [3:0] probe_proportional = dut.u_demod.proportional_select;
+  wire [3:0] probe_integral = dut.u_demod.integral_select;
+  wire       probe_drop = dut.u_demod.gain_drop;
+  wire       probe_clock = clk;
+`endif
 
   // GAIN-DROP MONITOR
   // At every update of the tracking pass the drop must follow the count
@@ -144,33 +191,35 @@ module gain_drop_top_tb;
   int dropped_runs = 0;
   bit expected_drop;
 
-  always @(posedge clk) begin
+  always @(posedge probe_clock) begin
     if (monitoring) begin
-      if (dut.u_demod.start) begin
+      if (probe_start) begin
         updates = 0;
         dropped = 0;
       end
-      if (dut.u_demod.update) begin
-        expected_drop = (drop_count != 0) && (int'(dut.u_demod.symbol) >= 32 + drop_count);
+      if (probe_update) begin
+        expected_drop = (drop_count != 0) && (int'(probe_symbol) >= 32 + drop_count);
         updates++;
-        dropped += int'(dut.u_demod.gain_drop);
+        dropped += int'(probe_drop);
+`ifndef GATE_NETLIST
         if (dut.u_demod.drop_count !== 5'(drop_count)) begin
           check("count at the demodulator", {27'd0, dut.u_demod.drop_count}, drop_count);
         end
         if (dut.u_demod.gain_drop !== expected_drop) begin
-          check($sformatf("gain drop at symbol %0d", dut.u_demod.symbol), {31'd0, dut.u_demod.gain_drop},
+          check($sformatf("gain drop at symbol %0d", probe_symbol), {31'd0, dut.u_demod.gain_drop},
                 {31'd0, expected_drop});
         end
-        if (dut.u_demod.proportional_select !== 4'(loop_kp + (expected_drop ? 2 : 0))) begin
-          check($sformatf("proportional select at symbol %0d", dut.u_demod.symbol),
-                {28'd0, dut.u_demod.proportional_select}, loop_kp + (expected_drop ? 2 : 0));
+`endif
+        if (probe_proportional !== 4'(loop_kp + (expected_drop ? 2 : 0))) begin
+          check($sformatf("proportional select at symbol %0d", probe_symbol),
+                {28'd0, probe_proportional}, loop_kp + (expected_drop ? 2 : 0));
         end
-        if (dut.u_demod.integral_select !== 4'(loop_ki + (expected_drop ? 2 : 0))) begin
-          check($sformatf("integral select at symbol %0d", dut.u_demod.symbol),
-                {28'd0, dut.u_demod.integral_select}, loop_ki + (expected_drop ? 2 : 0));
+        if (probe_integral !== 4'(loop_ki + (expected_drop ? 2 : 0))) begin
+          check($sformatf("integral select at symbol %0d", probe_symbol),
+                {28'd0, probe_integral}, loop_ki + (expected_drop ? 2 : 0));
         end
       end
-      if (dut.u_demod.done) begin
+      if (probe_done) begin
         finished_runs++;
         check("tracking updates of a demodulation", updates, 184);
         check("dropped updates of a demodulation", dropped, (drop_count == 0) ? 0 : 152 - drop_count);
@@ -218,6 +267,16 @@ module gain_drop_top_tb;
     apb_write(LOOP, figures[4]);
     apb_read(LOOP, value);
     check("LOOP read back", value, figures[4]);
+`ifdef GATE_NETLIST
+    // The busy cycles depend on the lane count, which the cases must share
+    // with the netlist.
+    if (!$value$plusargs("lanes=%d", case_lanes)) begin
+      $display("BENCH FAIL");
+      $fatal(1, "no +lanes given");
+    end
+    apb_read(ID, value);
+    check("lane count in ID", value[7:0], case_lanes);
+`endif
 
     for (int b = 0; b < 256; b++) begin
       @(posedge clk);
@@ -240,7 +299,9 @@ module gain_drop_top_tb;
     #1;
     slot_strobe <= 1'b0;
     repeat (50) @(posedge clk);
+`ifndef GATE_NETLIST
     check("count in the core snapshot", {27'd0, dut.u_apb_regs.cfg_drop_count}, drop_count);
+`endif
     repeat (int'(figures[12]) + 450) @(posedge clk);
     monitoring = 1'b0;
     @(posedge clk);
@@ -266,6 +327,7 @@ module gain_drop_top_tb;
 
     $display("%s: count %0d, %0d demodulations, %0d messages, %0d passed, %0d failed",
              case_name, drop_count, finished_runs, received.size() / 5, passed, failed);
+    $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $display("BENCH FAIL");
       $fatal(1, "gain-drop test failed");

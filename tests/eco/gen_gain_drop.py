@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Usage: gen_gain_drop.py COUNT...
+"""Usage: gen_gain_drop.py [--lanes N] COUNT...
 
 Run in the patched tree. Writes tests/cases/gain_drop_COUNT.{beats,figures,messages}.hex,
 one slot of the gain-drop scenario with the LOOP register's count set, and
-its messages and figures from the patched unit models.
+its messages and figures from the patched unit models with N search lanes
+(16, as the top-level test sets them in the RTL).
 """
 
+import argparse
 import os
 import sys
 
@@ -30,14 +32,16 @@ def scenario():
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit(__doc__)
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--lanes", type=int, default=16)
+    parser.add_argument("counts", type=int, nargs="+")
+    arguments = parser.parse_args()
     gen_cases.GENERATOR = "tests/eco/gen_gain_drop.py"
     source = scenario()
     slots = source.samples()
-    units = asmrx_model.TeamUnits()
+    units = asmrx_model.TeamUnits(arguments.lanes)
     folder = os.path.join(ROOT, "tests", "cases")
-    for count in (int(word) for word in sys.argv[1:]):
+    for count in arguments.counts:
         name = "gain_drop_%d" % count
         config = asmrx_model.Config(enable=1, threshold=source.threshold, attempt_limit=source.attempt_limit,
                                     drop_count=count)
