@@ -224,7 +224,8 @@ ci:
 # which is this checkout's.
 SIGNOFF_ECO   := signoff/asmrx_eco.toml
 SIGNOFF_STEPS := signoff-base check-floorplan gate-scan gate-xcheck gate-skew \
-                 eco-unit eco-top eco-cones eco-layout eco-equivalence gate-eco signoff-eco
+                 eco-unit eco-top eco-cones eco-layout eco-equivalence gate-eco gate-eco-gain \
+                 gate-eco-gain-bad signoff-eco
 
 signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF)

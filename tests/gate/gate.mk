@@ -26,7 +26,7 @@ else
 GATE_SIM = sh -c 'echo "FAIL the tools include defines no SIM_GATE_FLAGS"; exit 1'
 endif
 
-.PHONY: gate gate-scan gate-xcheck gate-eco gate-bad gate-skew
+.PHONY: gate gate-scan gate-xcheck gate-eco gate-eco-gain gate-eco-gain-bad gate-bad gate-skew
 
 gate: gate-scan gate-xcheck
 
@@ -79,6 +79,43 @@ gate-eco:
 	  $(call gate_xcheck,$(GATE_BUILD)/eco/xcheck_$(order).result,$(GATE_ECO),ECO netlist ($(order)),$(gate_reset_$(order))) && ) true
 	@$(GATE_RUN) total $(GATE_BUILD)/eco/scan/chains.result $(GATE_BUILD)/eco/scan/shift.result \
 	  $(foreach order,$(GATE_RESET_ORDERS),$(GATE_BUILD)/eco/xcheck_$(order).result)
+
+# ECO GAIN DROP
+# The ECO's top-level test on a routed netlist, with its cases from the
+# patched model in a patched tree of this run's own, which leaves the ECO's
+# tree and synthesis alone. The lane count sets the busy cycles and so the
+# length of the run, so the cases take the lane count of the RTL that the
+# netlist was built from, and the testbench checks it in the ID register.
+# Only the misses of port checks are printed, and the monitor's stay in the
+# log.
+GATE_GAIN_COUNTS := 13 0
+GATE_GAIN_SHOW   := ^MISS (LOOP read back|lane count in ID|STAT_[A-Z]+|message)
+GATE_LANES        = $(shell python3 -c 'from model import gen_cases; print(gen_cases.rtl_lanes())')
+
+# $(1) result folder, $(2) netlist, $(3) counts
+gate_eco_gain = rm -rf $(1) && mkdir -p $(1) && \
+	{ $(MAKE) --no-print-directory eco-tree ECO_TREE=$(1)/tree > $(1)/tree.log 2>&1 || { tail -5 $(1)/tree.log; false; }; } && \
+	(cd $(1)/tree && python3 tests/eco/gen_gain_drop.py --lanes $(GATE_LANES) $(3)) && \
+	$(foreach count,$(3),\
+	  $(GATE_RUN) run --name "gain drop count $(count)" --result $(1)/count_$(count).result --timeout $(GATE_TIMEOUT) \
+		--show '$(GATE_GAIN_SHOW)' --require $(2) --require $(1)/tree/tests/cases/gain_drop_$(count).messages.hex -- \
+		env --chdir=$(1)/tree $(GATE_SIM) gain_drop_top_tb $(SIM_DEFINE)GATE_NETLIST +case=gain_drop_$(count) \
+		+lanes=$(GATE_LANES) tests/eco/gain_drop_top_tb.sv $(abspath $(2)) $(GATE_MODELS) && ) \
+	$(GATE_RUN) total $(foreach count,$(3),$(1)/count_$(count).result)
+
+gate-eco-gain:
+	@$(call gate_eco_gain,$(GATE_BUILD)/eco_gain,$(GATE_ECO),$(GATE_GAIN_COUNTS))
+
+# The base netlist has no gain drop, so at count 13 it must fail on the
+# LOOP read-back and on the message headers, which carry the amplitude
+# estimates, and not on a build error.
+GATE_GAIN_BAD     := $(GATE_BUILD)/eco_gain_bad
+GATE_BASE_NETLIST ?= build/flow/6_final.v
+
+gate-eco-gain-bad:
+	@mkdir -p $(GATE_BUILD)
+	@$(call gate_must_fail,$(GATE_BUILD)/eco_gain_bad.out,$(call gate_eco_gain,$(GATE_GAIN_BAD),$(GATE_BASE_NETLIST),13),MISS LOOP read back: seen 00000063,MISS message [0-9]+ beat 0:)
+	@echo "the base netlist failed the gain-drop test on its messages and LOOP"
 
 # CLOCK ARRIVAL AT PORT REGISTERS
 # A report for tuning the clock tree, which fails until a tree exists. It

@@ -45,7 +45,7 @@ def run(arguments):
         if status not in (0, None) and failed == 0:
             problems.append(f"exit status {status}")
         for line in output.splitlines():
-            if "FAIL" in line:
+            if "FAIL" in line or (arguments.show and re.search(arguments.show, line)):
                 print(f"  {line.strip()}")
 
     if problems:
@@ -80,6 +80,7 @@ def main():
     one.add_argument("--result", required=True)
     one.add_argument("--timeout", type=float, default=300)
     one.add_argument("--require", action="append", default=[])
+    one.add_argument("--show", help="also print the output lines that match")
     one.add_argument("command", nargs=argparse.REMAINDER)
 
     several = commands.add_parser("total")
