@@ -14,20 +14,24 @@ timing, and the SRAM models in their functional view. The simulator is
 four-state, so a flop that no reset or shift reaches stays unknown and
 shows as such at the outputs.
 
-=================  ==============================  ===================================
-make target        netlist                         passes when
-=================  ==============================  ===================================
-``gate-scan``      routed netlist and its chain    every chain shifts whole, in the
-                   description                     described order, on its own clock
-``gate-xcheck``    synthesized netlist and         no one-bit output is unknown after
-                   routed netlist                  both resets, every register reads
-                                                   back known, and one burst decodes
-                                                   to the expected message
-``gate-eco``       ECO netlist and the base's      both of the above
-                   chain description
-``gate-bad``       spoiled copies of the routed    each check fails on its planted
-                   and synthesized netlists        fault
-=================  ==============================  ===================================
+=====================  ==============================  ===================================
+make target            netlist                         passes when
+=====================  ==============================  ===================================
+``gate-scan``          routed netlist and its chain    every chain shifts whole, in the
+                       description                     described order, on its own clock
+``gate-xcheck``        synthesized netlist and         no one-bit output is unknown after
+                       routed netlist                  both resets, every register reads
+                                                       back known, and one burst decodes
+                                                       to the expected message
+``gate-eco``           ECO netlist and the base's      both of the above
+                       chain description
+``gate-eco-gain``      ECO netlist                     the ECO's top-level test passes at
+                                                       counts 13 and 0
+``gate-bad``           spoiled copies of the routed    each check fails on its planted
+                       and synthesized netlists        fault
+``gate-eco-gain-bad``  routed base netlist             the ECO's top-level test fails at
+                                                       count 13 on LOOP and the messages
+=====================  ==============================  ===================================
 
 Each target prints a ``N passed, N failed`` line and exits non-zero on a
 failure. A missing netlist or chain description, a simulator that does not
@@ -161,6 +165,53 @@ the strobes of this sequence, and its amplitude, which the case takes from
 a floating-point receiver. Writing all eight streams before each search
 leaves no slot-buffer word unknown, so the engine runs on known data.
 
+Gain drop on the ECO netlist
+----------------------------
+
+``gate-eco-gain`` runs the ECO's top-level test
+(``tests/eco/gain_drop_top_tb.sv``, Gain-drop ECO, section Verification) on
+the ECO netlist (``build/eco/layout/eco_2_route.v``, or ``GATE_ECO``) with
+the same cell and SRAM models, for counts 13 and 0. Its cases come from the
+patched model through the same generator as the RTL test, in a patched tree
+of the run's own under ``build/gate/eco_gain``.
+
+The RTL test sets 16 search lanes, while the netlist is built with the
+RTL's default of 12. The messages and attempts are the same for both, but the
+slot's busy cycles are 34,024 with 12 lanes against 31,658 with 16, and the
+test waits the case's busy cycles and 450 more before its closing strobe.
+The gate-level cases are therefore generated with the RTL's lane count, and
+the testbench checks that count in ID[7:0]. With 16-lane cases the run on
+this netlist ends early and fails on ID, STAT_BUSY, STAT_MESSAGES (4 of 5)
+and the beat count.
+
+With ``GATE_NETLIST`` defined, the testbench instantiates ``asmrx`` without
+its parameter and probes the demodulator at the output nets of its
+registers on the falling edge of ``clk``. The update strobe is decoded
+from ``state`` (TRACK, 7) and ``second``. The count and ``gain_drop`` are
+not probed, because the base netlist has neither, so an update counts as
+dropped when both selects are two above LOOP's, and the check of the
+core's count is left out. Every other check of the RTL test stays: the
+LOOP read-back, both selects at every update, 184 updates and ``152 - N``
+dropped ones in every finished demodulation, the messages, STAT_ATTEMPTS,
+STAT_BUSY and STAT_MESSAGES. Only the port checks' misses are printed, and
+the monitor's stay in the log.
+
+``gate-eco-gain-bad`` runs the routed base netlist (``build/flow/6_final.v``)
+at count 13 and requires the LOOP read-back and a message header to fail.
+The base ignores the count, so it sends the count-0 amplitude estimates::
+
+   MISS LOOP read back: seen 00000063, expected 00000d63
+   MISS message 0 beat 0: seen 01004033, expected 01004032
+   MISS message 1 beat 0: seen 0100001d, expected 0100001e
+   gain drop count 13: 37 passed, 2236 failed
+
+The other misses are the monitor's, at every update from symbol 45 on. At
+count 0 the base netlist passes. Each case takes about 2.3 s to build and
+simulate (292 us, about 35,000 ``clk`` cycles), and the target about 10 s
+with the tree and the cases. With ``GATE_GAIN_COUNTS="0 1 13 31"`` the
+ECO netlist also passes the RTL test's other two counts (198 checks in
+15 s).
+
 Planted faults
 --------------
 
@@ -212,6 +263,8 @@ chain description and scan shift            ECO          49      0       6 s
 four-state reset, 3 runs each               synthesized  624     0       13 s
                                             and routed
 scan shift and four-state reset             ECO          361     0       14 s
+gain-drop test, counts 13 and 0             ECO          98      0       10 s
+gain-drop test, count 13, must fail         routed base  37      2,236   5 s
 planted faults                              routed base  6       0       40 s
 planted faults                              placed       6       0       24 s
 planted faults                              ECO          6       0       38 s
