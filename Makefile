@@ -183,9 +183,11 @@ early: $(FLOW)/3_3_place.odb
 picture: $(FLOW)/3_3_place.odb
 	PICTURE_DEF=$(FLOW)/3_3_place.def PICTURE_PNG=$(abspath $(FLOW))/3_3_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
-# The README's picture of the final layout, at 4 um a pixel.
-layout-picture: $(FLOW)/6_final.odb
-	PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$(abspath $(FLOW))/6_final.png PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+# The README's picture of the final layout: memories, logic cells, the
+# keep-out and the pins, drawn in KLayout from the final DEF.
+layout-picture: $(FLOW)/6_final.odb flow/layout_picture.py
+	lefs=$$(tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(PDK_ROOT) $(PDK_ROOT); source flow/views.tcl; puts $$lef_files'); \
+	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW)/6_final.def $(FLOW)/6_final.png $$lefs
 	cp $(FLOW)/6_final.png runs/asmrx_layout.png
 
 # STEPS
