@@ -247,6 +247,7 @@ gate: gate-skew
 gate-skew: $(GATE_TREE_DATABASE)
 
 include tests/model/model.mk
+include tests/views/views.mk
 
 # ECO
 # The patched tree holds no eco/ folder, so its copy of this file reads the

@@ -1,0 +1,66 @@
+# CHECKS OF THE TIMING MODELS
+# Each corner's Liberty model against the layout it was written from, timed
+# with that corner's libraries and SPEF and the model's own constraints. Any
+# views folder and database can be named, for example the ECO revision's:
+#   make check-liberty LIBERTY_CHECK_VIEWS=build/views_eco LIBERTY_CHECK_DATABASE=build/eco/layout/eco_2_route.odb
+LIBERTY_CHECK_VIEWS    ?= $(VIEWS)
+LIBERTY_CHECK_DATABASE ?= $(FLOW)/6_final.odb
+LIBERTY_CHECK_CORNERS  ?= slow typ fast
+LIBERTY_CHECK_OUT      ?= build/liberty_check/$(subst /,_,$(LIBERTY_CHECK_VIEWS))
+LIBERTY_CHECK_TIMEOUT  ?= 600
+LIBERTY_CHECK_INPUTS    = $(LIBERTY_CHECK_DATABASE) $(LIBERTY_CHECK_VIEWS)/asmrx_model.sdc \
+                          $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(addprefix $(LIBERTY_CHECK_VIEWS)/asmrx_$(corner),.spef .lib))
+
+.PHONY: check-liberty check-liberty-bad
+
+# $(1) corner of the layout's timing, $(2) model, $(3) output prefix. The
+# timer session fails on a constraint that matches nothing, as the flow's
+# stages do.
+liberty_check = rm -f $(3).figures $(3).ports; \
+	echo "=== $(2) at the $(1) corner"; \
+	if CHECK_CORNER=$(1) CHECK_DATABASE=$(LIBERTY_CHECK_DATABASE) CHECK_SDC=$(LIBERTY_CHECK_VIEWS)/asmrx_model.sdc \
+	     CHECK_SPEF=$(LIBERTY_CHECK_VIEWS)/asmrx_$(1).spef CHECK_FIGURES=$(3).figures \
+	     timeout $(LIBERTY_CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) tests/views/port_figures.tcl > $(3).log 2>&1 && \
+	   ! grep -q -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(3).log; then \
+	  python3 tests/views/check_liberty.py --liberty $(2) --figures $(3).figures --details $(3).ports; \
+	else \
+	  echo "FAIL $(1): the timer session failed or left a constraint unmatched (log $(3).log)"; false; \
+	fi
+
+check-liberty: $(LIBERTY_CHECK_INPUTS)
+	@mkdir -p $(LIBERTY_CHECK_OUT)
+	@failed=0; \
+	for corner in $(LIBERTY_CHECK_CORNERS); do \
+	  { $(call liberty_check,$$corner,$(LIBERTY_CHECK_VIEWS)/asmrx_$$corner.lib,$(LIBERTY_CHECK_OUT)/$$corner); } || failed=$$((failed + 1)); \
+	done; \
+	echo "check-liberty: $$(($(words $(LIBERTY_CHECK_CORNERS)) - failed)) corners passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The check must fail on three bad models of the base layout: the fast
+# model against the layout timed at the slow corner, in every interface; a
+# slow model written from the nominal SPEF, whose capacitance lacks the slow
+# corner's 12%, in most interfaces; and a model that is not there.
+LIBERTY_CHECK_BAD := build/liberty_check/bad
+
+# $(1) name, $(2) model
+liberty_must_fail = status=0; { $(call liberty_check,slow,$(2),$(LIBERTY_CHECK_BAD)/$(1)); } \
+	  > $(LIBERTY_CHECK_BAD)/$(1).out 2>&1 || status=$$?; \
+	cat $(LIBERTY_CHECK_BAD)/$(1).out; \
+	test $$status -ne 0
+
+check-liberty-bad: LIBERTY_CHECK_VIEWS = $(VIEWS)
+check-liberty-bad: LIBERTY_CHECK_DATABASE = $(FLOW)/6_final.odb
+check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asmrx_slow.spef asmrx_typ.spef asmrx_fast.lib)
+	@rm -rf $(LIBERTY_CHECK_BAD) && mkdir -p $(LIBERTY_CHECK_BAD)
+	@$(call liberty_must_fail,fast_at_slow,$(VIEWS)/asmrx_fast.lib); \
+	grep -m1 -E '^FAIL slow sample inputs: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
+	grep -m1 -E '^FAIL slow message outputs: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
+	grep -E '^slow: 0 interfaces passed, 10 failed$$' $(LIBERTY_CHECK_BAD)/fast_at_slow.out
+	VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/asmrx_model.sdc VIEW_SPEF=$(VIEWS)/asmrx_typ.spef VIEW_LIBERTY=$(LIBERTY_CHECK_BAD)/nominal_spef.lib \
+	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl > $(LIBERTY_CHECK_BAD)/nominal_spef_model.log 2>&1 || { tail -20 $(LIBERTY_CHECK_BAD)/nominal_spef_model.log; exit 1; }
+	@$(call liberty_must_fail,nominal_spef,$(LIBERTY_CHECK_BAD)/nominal_spef.lib); \
+	grep -m1 -E '^FAIL slow sample ready: s_axis_tready\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/nominal_spef.out; \
+	grep -m1 -E '^FAIL slow message outputs: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/nominal_spef.out
+	@$(call liberty_must_fail,absent,$(LIBERTY_CHECK_BAD)/absent.lib); \
+	grep -E '^FAIL cannot compare: .*absent.lib' $(LIBERTY_CHECK_BAD)/absent.out
+	@echo "check-liberty-bad: every bad model failed"
