@@ -224,3 +224,65 @@ typical corner's model, which comes from the same layout, extraction and
 constraints as the slow and fast ones. The SRAMs are the kit's and are
 checked at their pins only. Metal density is not checked, because the
 block has no fill beyond the fill cells; the chip's fill covers it.
+
+Checks of the timing models
+---------------------------
+
+``make check-liberty`` compares each corner's Liberty model with the layout
+it was written from. The timer loads the final database with that corner's
+libraries and SPEF and the model's own constraints, and every port is
+compared on both edges. The tables are read at the timer's conditions: no
+transition at the inputs and clock pins, since the model's constraints drive
+no port, and the whole capacitance of the port's net at the outputs, since
+the load axis starts at the block's own wire to the pin. The views folder
+and the database can be named (``LIBERTY_CHECK_VIEWS``,
+``LIBERTY_CHECK_DATABASE``), so the same check serves the ECO revision.
+
+The models leave two things to the chip's timer, so the check leaves them
+out of the layout's figures too:
+
+- Setup arcs include the derates but not the clock uncertainty. The
+  layout's setup is taken as the data path from the port, plus the library
+  check, less the early clock arrival at the register. For
+  ``s_axis_tdata[0]`` at the slow corner both sides give -0.804 ns, where
+  the timer's path with its 0.25 ns of uncertainty asks -0.554 ns.
+- Clock-to-output arcs carry no derate, so the outputs are timed with the
+  late derates at 1.0. With them, ``irq`` leaves at 1.542 ns on the layout
+  against 1.469 ns in the slow model. The chip's timer must apply its own
+  late derate to the block's arcs.
+
+The resets are bounded inside the block by a delay that ignores clock
+latency, but the models give them a setup arc to their clock. That arc is
+compared with the recovery path less the early clock arrival at the
+synchronizer. Hold arcs, the clock tree arcs and the scan ports are not
+compared.
+
+The first run, on the base views of commit ``bfab77c``, passed at every
+corner. The table gives the largest difference, model less layout. No
+figure of a model is earlier than the layout's by 0.1 ps or more.
+
+======  ==========  ======================  ====================
+corner  largest     at                      largest elsewhere
+======  ==========  ======================  ====================
+slow    +0.0090 ns  ``apb_paddr[8]``, rise  +0.0032 ns
+typ     +0.0076 ns  ``apb_paddr[8]``, rise  +0.0038 ns
+fast    +0.0053 ns  ``apb_paddr[8]``, rise  +0.0025 ns
+======  ==========  ======================  ====================
+
+Everything above 4 ps is on the rising edge of ``apb_paddr[6]`` to
+``[11]``, which share the address decode. The outputs differ by at most
+2.5 ps, the linear interpolation along the load axis.
+
+We set the tolerance at 15 ps, which leaves room over 9.0 ps for a change
+of the APB decode and still catches a model written from the wrong
+extraction. ``make check-liberty-bad`` requires the check to fail on these
+two bad models, and on a model file that is missing:
+
+===============================  ========================  ==================
+bad model                        largest difference in     interfaces failed
+                                 each interface
+===============================  ========================  ==================
+fast model at the slow corner    0.28 to 2.21 ns           10 of 10
+slow model from the nominal      0.009 to 0.199 ns         8 of 10
+SPEF (capacitance 12% low)
+===============================  ========================  ==================
