@@ -232,7 +232,8 @@ ci:
 # the ECO's synthesis then keeps. The cone check reads the base synthesis,
 # which is this checkout's.
 SIGNOFF_ECO   := signoff/asmrx_eco.toml
-SIGNOFF_STEPS := signoff-base check-floorplan check-views-bad gate-scan gate-xcheck gate-skew \
+SIGNOFF_STEPS := signoff-base check-floorplan check-views-bad check-liberty check-liberty-eco check-liberty-bad \
+                 gate-scan gate-xcheck gate-skew \
                  eco-unit eco-top eco-cones eco-layout eco-equivalence gate-eco gate-eco-gain \
                  gate-eco-gain-bad signoff-eco
 

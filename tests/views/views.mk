@@ -11,7 +11,7 @@ LIBERTY_CHECK_TIMEOUT  ?= 600
 LIBERTY_CHECK_INPUTS    = $(LIBERTY_CHECK_DATABASE) $(LIBERTY_CHECK_VIEWS)/asmrx_model.sdc \
                           $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(addprefix $(LIBERTY_CHECK_VIEWS)/asmrx_$(corner),.spef .lib))
 
-.PHONY: check-liberty check-liberty-bad
+.PHONY: check-liberty check-liberty-eco check-liberty-bad
 
 # $(1) corner of the layout's timing, $(2) model, $(3) output prefix. The
 # timer session fails on a constraint that matches nothing, as the flow's
@@ -36,6 +36,10 @@ check-liberty: $(LIBERTY_CHECK_INPUTS)
 	echo "check-liberty: $$(($(words $(LIBERTY_CHECK_CORNERS)) - failed)) corners passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The ECO revision's models against the ECO layout.
+check-liberty-eco:
+	$(MAKE) --no-print-directory check-liberty LIBERTY_CHECK_VIEWS=$(VIEWS_ECO) LIBERTY_CHECK_DATABASE=$(ECO_LAYOUT)/eco_2_route.odb
+
 # The check must fail on three bad models of the base layout: the fast
 # model against the layout timed at the slow corner, in every interface; a
 # slow model written from the nominal SPEF, whose capacitance lacks the slow
@@ -56,7 +60,7 @@ check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asm
 	grep -m1 -E '^FAIL slow sample inputs: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
 	grep -m1 -E '^FAIL slow message outputs: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
 	grep -E '^slow: 0 interfaces passed, 10 failed$$' $(LIBERTY_CHECK_BAD)/fast_at_slow.out
-	VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/asmrx_model.sdc VIEW_SPEF=$(VIEWS)/asmrx_typ.spef VIEW_LIBERTY=$(LIBERTY_CHECK_BAD)/nominal_spef.lib \
+	VIEW_DATABASE=$(FLOW)/6_final.odb VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/asmrx_model.sdc VIEW_SPEF=$(VIEWS)/asmrx_typ.spef VIEW_LIBERTY=$(LIBERTY_CHECK_BAD)/nominal_spef.lib \
 	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl > $(LIBERTY_CHECK_BAD)/nominal_spef_model.log 2>&1 || { tail -20 $(LIBERTY_CHECK_BAD)/nominal_spef_model.log; exit 1; }
 	@$(call liberty_must_fail,nominal_spef,$(LIBERTY_CHECK_BAD)/nominal_spef.lib); \
 	grep -m1 -E '^FAIL slow sample ready: s_axis_tready\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/nominal_spef.out; \
