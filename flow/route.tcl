@@ -16,7 +16,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Placement repair sees a net's length but not its detour round the
+# memories: a two-pin net across two slot buffers reached 2.515 ns of slew
+# at sign-off's slow extraction, which adds 12% of capacitance. Slew and
+# capacitance are repaired again on the global routes, with 15% in hand.
 estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 repair_antennas -ratio_margin 30
