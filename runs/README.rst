@@ -98,6 +98,24 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 0
      - 0 added, 0 moved or resized
      - 1,128,100
+   * - outline-1
+     - detailed routing, outline 2,466 x 1,644 um
+     - +1.068 (flow's extraction)
+     - 0
+     - +0.100 (flow, fast corner)
+     - 0 (359 edges over the adjusted capacity)
+     - 0, and 20 Metal5 markers at the keep-out set aside
+     - 64,931 placed, fill cells aside
+     - 1,073,727 at placement (53.16% utilization)
+   * - signoff-4
+     - whole sign-off, outline 2,466 x 1,644 um: SIGNOFF FAIL (slew, record)
+     - +1.070 (sign-off)
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - not recorded
+     - 1,125,300
 
 Records
 -------
@@ -106,3 +124,4 @@ Records
 * `First whole sign-off <first_signoff.rst>`_
 * `Second whole sign-off and the NW.b1 fix <second_signoff.rst>`_
 * `Whole sign-off of the frozen base <final_signoff.rst>`_
+* `Outline at 53% utilization <outline.rst>`_
