@@ -8,13 +8,36 @@ leaves TopMetal2 to the chip over its whole area. The north-east corner is
 a keep-out for the chip's process and temperature monitor. These notes give
 what the chip needs to place, power, clock and time the block.
 
+Revisions
+---------
+
+Release 1.0 holds two revisions of the block with the same outline, pins,
+grid, clock tree and placement. The chip takes either one.
+
+================  ===============================  ==========================================
+item              base                             ECO
+================  ===============================  ==========================================
+function          RTL as frozen                    gain drop after a programmable count of
+                                                   data symbols (gain-drop ECO notes)
+LOOP register     bits 12:8 read 0, writes         bits 12:8 hold the count ``N``; 0 keeps the
+                  ignored                          base loop exactly
+netlist           final netlist of the flow        the base netlist with spare cells rewired,
+                                                   no cell added, moved or resized
+views             ``build/views/``                 ``build/views_eco/``
+================  ===============================  ==========================================
+
+The ECO's layout is made on the routed base database, so everything but
+the spare cells' wiring is the base revision's. ``make views`` writes both
+folders with the same file names and fails if the two pin orders or the
+two abstracts' pins (name, direction, use, layer and shapes) differ.
+
 Views
 -----
 
-``make views`` builds every view from the final layout into
-``build/views/``. The Liberty models are written one corner a session,
-from the functional constraints with the input driving cells left out, so
-that no arc carries the slow library's port buffer.
+``make views`` builds every view from each revision's final layout. The
+Liberty models are written one corner a session, from the functional
+constraints with the input driving cells left out, so that no arc carries
+the slow library's port buffer.
 
 =====================  ============================  ==================================================
 view                   file                          content
@@ -35,7 +58,7 @@ The extraction rules of the platform are nominal. The slow and fast SPEF
 files scale every capacitance by the spread of the kit's other rule sets,
 which is also what the sign-off timing uses. The SDC files name the
 register clock pins that the port budgets count from (``-reference_pin``),
-so they hold only for this netlist.
+so they hold only for the netlist of their own folder.
 
 Outline and keep-out
 --------------------
@@ -103,10 +126,11 @@ Below TopMetal1 the block has Metal5 straps every 52.92 um, east-west over
 the whole core and the SRAMs, and Metal1 rails along the rows.
 
 The static drop inside the block, with the straps held at the supply
-along their length and the workload power of 33.7 mW, is 0.04% on
-``VDD`` and 0.05% on ``VSS`` (0.6 mV). The specification's 3% a rail is
-shared by the block and the chip, so the chip's grid may take up to 2.9%
-down to the TopMetal1 straps.
+along their length and the workload power of 34.0 mW (typical corner), is
+0.06% (0.75 mV) on the worse rail in the release run. The specification's
+3% a rail is shared by the block and the chip, so the block's share is
+under 0.1% and the chip's grid may take up to 2.9% down to the TopMetal1
+straps. Both figures are estimates (see Estimates below).
 
 Clocks and resets
 -----------------
@@ -122,8 +146,9 @@ clock      function              scan shift      notes
 The block has its own clock trees from the two clock pins. The Liberty
 models carry the insertion delay in their arcs, so the chip balances its
 trees against the models and not against the pins. The mean arrival at
-the registers is 1.97 ns on ``clk`` and 0.99 ns on ``pclk`` at the slow
-corner, and 0.86 ns on ``clk`` at the fast corner. Inside the block the
+the registers is 2.05 ns on ``clk`` and 1.00 ns on ``pclk`` at the slow
+corner, and 0.89 ns on ``clk`` and 0.43 ns on ``pclk`` at the fast corner
+(release run). Both revisions have the same tree. Inside the block the
 SRAM clock pins lead the register tree by up to 0.3 ns. The chip must not
 time paths between ``clk`` and ``pclk``: the block bounds its crossings
 itself to one ``clk`` period.
@@ -174,58 +199,40 @@ Sign-off status
 
 The base layout is judged by ``signoff run signoff/asmrx.toml`` on the
 final database, with its own extraction, and the ECO layout by
-``signoff/asmrx_eco.toml``. The block is not signed off yet. The last whole
-run was on the layout before the memory clock lead and the grid's
-rail-to-strap vias. It passed every group but ``drc``, where one of the
-extra rule decks was stopped for want of memory, and ``record``, which has
-no recorded figures yet, and four groups that have been mended since
-(``structure``, ``crossings``, ``rtl`` and ``mutants``). A later whole run
-found 132 N-well spacing markers (NW.b1) above LLR buffer 1, which the
-row halo now removes. On the present
-layout we reran those groups and the timing, clock, electrical, routing,
-antenna, IR, placement, grid, macro and LVS checks.
-
-=============  ===========  =================================================
-check          present      figure
-               layout
-=============  ===========  =================================================
-structure      pass         PREADY tied high and write-data bits 16 to 31
-                            unread, both listed with their reasons
-crossings      pass         236 crossings, every one under a listed scheme
-rtl            pass         9,202 of 9,453 next states proved, the rest
-                            equal over 64 random runs of 20,000 cycles
-mutants        pass         27 of 30 caught, and 15 of 20 in control logic
-slack          pass         39 of 39 items, table below
-clocks         pass         port-register skew 0.09 ns, clock slew 59 ps
-electrical     pass         slew, capacitance and fanout in every mode and
-                            corner
-routing        pass         no open, short or rule violation
-antenna        pass         no net over the antenna ratio
-ir             pass         0.05% (0.6 mV) on the worse rail
-lvs            pass         SRAMs compared at their pins
-drc            pass         the kit's main deck, with rows 4 um from the
-                            memories' top and bottom edges; the extra rules
-                            are left out, as at a release of this size
-=============  ===========  =================================================
-
-Worst slack on the present layout (ns):
+``signoff/asmrx_eco.toml``, which also holds the ECO to the base's frozen
+floorplan, pins, outline, clock tree and placement. The release run
+(``make signoff`` at commit ``82c00bc`` from an empty build) gave SIGNOFF
+PASS for both (runs, release record). Its worst slacks on the base layout
+(ns):
 
 ======  ======  ======  ======
 mode    corner  setup   hold
 ======  ======  ======  ======
-func    slow    0.814   0.193
-func    typ     2.340   0.132
-func    fast    2.881   0.063
-shift   slow    3.979   0.247
-shift   typ     5.719   0.151
-shift   fast    6.696   0.072
+func    slow    1.056   0.176
+func    typ     2.499   0.087
+func    fast    2.981   0.029
+shift   slow    1.832   0.283
+shift   typ     4.337   0.147
+shift   fast    5.765   0.070
 ======  ======  ======  ======
 
-Sign-off judges neither the Liberty models against the layout nor the
-typical corner's model, which comes from the same layout, extraction and
-constraints as the slow and fast ones. The SRAMs are the kit's and are
-checked at their pins only. Metal density is not checked, because the
-block has no fill beyond the fill cells; the chip's fill covers it.
+The worst functional hold paths are the sample inputs at the fast corner,
+timed with the input delay of the port budget. The chip must keep the
+samples' hold time at least at the budget's figure.
+
+Estimates
+---------
+
+The SRAMs are the kit's, and several figures rest on their abstract or on
+models that the kit gives only in part. These figures are estimates:
+
+- The power and the static drop. Both are computed at the typical corner
+  only, with the memories' power from their Liberty models, and the drop
+  inside a memory is not modelled.
+- DRC and LVS inside the memories, which both decks take as black boxes
+  and compare at their pins.
+- The fast corner's memory timing, which the kit gives at -55 C, against
+  -40 C for the cells.
 
 Checks of the timing models
 ---------------------------
@@ -274,6 +281,13 @@ fast    +0.0053 ns  ``apb_paddr[8]``, rise  +0.0025 ns
 Everything above 4 ps is on the rising edge of ``apb_paddr[6]`` to
 ``[11]``, which share the address decode. The outputs differ by at most
 2.5 ps, the linear interpolation along the load axis.
+
+In the release run, on the 2,466 um layout, both revisions' models passed
+at every corner. The largest differences were +0.007 ns at the slow and
+typical corners and +0.005 ns at the fast one, again on the APB address
+inputs. ``make signoff`` runs the check on both revisions
+(``check-liberty``, ``check-liberty-eco``) and on the bad models
+(``check-liberty-bad``).
 
 We set the tolerance at 15 ps, which leaves room over 9.0 ps for a change
 of the APB decode and still catches a model written from the wrong

@@ -116,6 +116,24 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 0
      - not recorded
      - 1,125,300
+   * - signoff-5
+     - release run, ``make signoff`` of commit ``82c00bc``: SIGNOFF PASS
+     - +1.056 (sign-off)
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 65,276 placed
+     - 1,128,025
+   * - eco-2
+     - ECO sign-off in the release run: SIGNOFF PASS
+     - +0.905 (sign-off)
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 0 added, 0 moved or resized
+     - 1,128,025
 
 Records
 -------
@@ -125,3 +143,4 @@ Records
 * `Second whole sign-off and the NW.b1 fix <second_signoff.rst>`_
 * `Whole sign-off of the frozen base <final_signoff.rst>`_
 * `Outline at 53% utilization <outline.rst>`_
+* `Release 1.0 <release.rst>`_
