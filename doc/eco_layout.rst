@@ -154,36 +154,30 @@ as for the base revision.
 Results
 -------
 
-The figures come from a copy of the flow run from this checkout through
-the finishing stage, with the spares in place, and the ECO stages on it.
-The setup and hold figures are the sign-off slack check's, in mode
-``func``.
+The figures come from the release run (``make signoff`` of commit
+``82c00bc`` from an empty build), in which the ECO layout is made from the
+flow's own final database and ``signoff/asmrx_eco.toml`` passed whole. The
+setup and hold figures are the sign-off slack check's, in mode ``func``.
 
 ==========================  ================  ================
 figure                      base              ECO
 ==========================  ================  ================
+spare cells used                              78
 cells added                                   0 (limit 150)
 cells moved or resized                        0 (limit 400)
-nets rerouted                                 169
-setup slack, slow corner                      0.638 ns
-hold slack, fast corner                       0.057 ns
-router DRC                  0                 0
+nets rewired                                  147
+setup slack, slow corner    1.056 ns          0.905 ns
+hold slack, fast corner     0.029 ns          0.029 ns
+router and DRC violations   0                 0
 ==========================  ================  ================
 
-A standalone timing session of the router reads the same worst paths on
-both databases (0.974 ns of setup slack). The patch and route stages take
-about 30 s together.
-
-Into the registers that the patch changes, the worst setup slack is
-5.59 ns (from ``demod_start`` into ``integral_select[1]``) and the worst
-hold slack 0.10 ns at the fast corner.
-
-On this copy, sign-off passes the design, structure, equivalence, frozen,
-electrical and slack checks of ``asmrx_eco``, and both disturbance goals. The ECO netlist is proved equal to the patched
-RTL in two chained proofs, the RTL against the patched tree's synthesis and
-that synthesis against the ECO netlist with free registers, because the
-unused spare flops have no partner. The patched synthesized netlist passes
-the same two proofs.
+The patch and route stages take about 30 s together. The ECO netlist and
+the patched synthesized netlist are proved equal to the patched RTL in two
+chained proofs, the RTL against the patched tree's synthesis and that
+synthesis against the netlist with free registers, because the unused
+spare flops have no partner. The scan shift, the four-state reset runs and
+the gain-drop test at counts 13 and 0 pass on the ECO's routed netlist
+(``gate-eco``, ``gate-eco-gain``).
 
 Checks seen to fail
 -------------------
@@ -204,21 +198,11 @@ Checks seen to fail
 Not run or open
 ---------------
 
-* A whole sign-off run of ``asmrx_eco``, with the bench and its throughput
-  goals, the RTL check, crossings, gate-level simulation, antennas, the
-  grid, DRC and LVS of the ECO. The GDS is written (104 MB) but no deck has
-  read it.
-* The scan shift and four-state checks on the ECO netlist. The spare flops
-  were stitched with the base, so the chain order is the base's.
+* The kit's extra DRC rules, left out as for the base.
 * Where spares run out, the new cells and the fill around them are placed
   and routed cleanly (one trial with a buffer short), but the frozen
   placement then fails on the removed fill cells until they are listed as
-  exceptions.
-* The equivalence script passes every spare flop through to the next scan
-  data pin before the register-by-register proof, the patch's own spare
-  flops too, so that proof fails on the ECO with unmatched registers until
-  the script passes through only spares whose D is still tied. With that
-  condition both netlists of the ECO are proved equal register by
-  register; the figures above used it.
-* The figures rest on a copy of the base, not on the flow's own finished
-  database.
+  exceptions. This ECO needed no new cell.
+* The equivalence script passes through to the next scan data pin only
+  the spare flops whose D is still tied, so that the patch's own spare
+  flops are paired register by register.
