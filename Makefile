@@ -14,6 +14,9 @@ export THREADS ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FUNC_SDC  := constraints/asmrx_func.sdc
 SHIFT_SDC := constraints/asmrx_shift.sdc
+# Synthesis reads its own copy of the functional constraints, with the
+# resets timed (constraints/asmrx_synth.sdc).
+SYNTH_SDC := constraints/asmrx_synth.sdc
 SDC_FILES := $(FLOW_SDC_FILES)
 SIGNOFF   := signoff/asmrx.toml
 
@@ -69,10 +72,10 @@ bench:
 	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench
 
 # SYNTHESIS
-$(eval $(call inputs_rule,synth,$(RTL_FILES) $(FUNC_SDC) constraints/asmrx_common.sdc $(SYNTH_SCRIPT) flow/views.tcl))
+$(eval $(call inputs_rule,synth,$(RTL_FILES) $(SYNTH_SDC) $(FUNC_SDC) constraints/asmrx_common.sdc $(SYNTH_SCRIPT) flow/views.tcl))
 $(SYNTH_OUT)/asmrx.v: $(FLOW)/synth.inputs
 	mkdir -p $(SYNTH_OUT)
-	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OUT) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OUT) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(SYNTH_OUT)/synth.log
 
 synth: $(SYNTH_OUT)/asmrx.v

@@ -19,9 +19,13 @@ set apb_clock [at_mean_arrival pclk]
 # Both resets are asserted asynchronously and released through a
 # synchronizer in their own domain, so the pin only needs a bound on its
 # spread to the synchronizer flops, and to every flop through the test
-# bypass.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# bypass. Synthesis times the pins as inputs instead (asmrx_synth.sdc).
+if {!([info exists ::synthesis_resets] && $::synthesis_resets)} {
+  # Bound on the reset pins' spread, in place of an input budget.
+  set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n presetn}]
+  # No hold check: the pins are asynchronous to both clocks.
+  set_false_path -hold -from [get_ports {rst_n presetn}]
+}
 
 # CLOCK CROSSINGS
 # Configuration, status and events cross between clk and pclk through
