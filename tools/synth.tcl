@@ -1,4 +1,4 @@
-# Arguments: output folder, constraints file, then the RTL sources.
+# Arguments: output folder, synthesis constraints file, then the RTL sources.
 lassign $argv out sdc
 set sources [lrange $argv 2 end]
 file mkdir $out
@@ -13,9 +13,10 @@ read_lef -tech [lindex $lef_files 0]
 foreach file [lrange $lef_files 1 end] { read_lef -library $file }
 
 # CELL CHOICE
-# Scan flops, clock gates and latches are placed by the flow or the RTL
-# alone. dfrbp_2 is barred as in the platform.
-set_dont_use {sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll*
+# Scan flops and latches are placed by the flow or the RTL alone, and
+# sg13g2_slgcp_1 is the only clock gate. dfrbp_2 is barred as in the
+# platform.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll*
               sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dfrbp_2
               sg13g2_antennanp sg13g2_dlygate*}
 set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI}
@@ -27,11 +28,31 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# CLOCK GATING
+# Each enable register bank gets an sg13g2_slgcp_1 whose GATE is the bank's
+# enable. With a weight on power, a bank is every register of one enable,
+# and the tree builder puts a buffer tree behind each gate, which keeps
+# every gate within the fanout limit. Synthesis ties SCE low,
+# and the scan stage connects it to scan_en. These stay on their unit's
+# ungated leaf: the synchronizer and reset-synchronizer flops (which have
+# no enable), the carrier loop's gain selects that the ECO steps mid-burst,
+# and the configuration registers that the ECO widens or loads together
+# with its new field, so that the ECO's flops join them on the same leaf
+# with the same enable logic.
+set ungated {
+  u_reset_sync_core.* u_reset_sync_apb.* *.u_sync_*
+  u_demod.proportional_select* u_demod.integral_select*
+  u_apb_regs.kp_select* u_apb_regs.ki_select* u_apb_regs.cfg_holding*
+  u_apb_regs.u_core_side.cfg_snapshot*
+}
+set_clock_gating -cells sg13g2_slgcp_1 -except $ungated
+
 # DESIGN
 read_rtl -top asmrx -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+# A weight on power: 1% of power is worth 5% of area.
+synthesize -power 5 -stages $out/stages
 
 # REPORTS
 report_results > $out/results.rpt
