@@ -41,4 +41,35 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped to scan flops"
 
+# CLOCK GATES
+# Synthesis ties the SCE pin of the bank gates that it infers low. Each
+# one now takes scan_en, as the units' own gates do, so that shift mode
+# opens every gate. A tie cell left without loads goes.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set sce [$inst findITerm SCE]
+  set net [$sce getNet]
+  if {$net eq $scan_enable} continue
+  if {$net ne "NULL"} { dict set ties [$net getName] $net }
+  $sce disconnect
+  $sce connect $scan_enable
+  incr opened
+}
+dict for {name net} $ties {
+  set loads {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { lappend loads $iterm }
+  }
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach driver $drivers {
+    if {![string match sg13g2_tie* [[$driver getMaster] getName]]} { error "clock gates: $name is driven by [$driver getName]" }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan: $opened clock gates take scan_en on SCE"
+
 save_stage 2_2_scan

@@ -90,6 +90,18 @@ dict for {group spec} $spare_groups {
   }
   set clock_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
   set clock_net [$spare_block findNet $clock_name]
+  # Spare flops stay on their unit's ungated leaf: behind a bank's clock
+  # gate, the clock is taken from the gate's input.
+  while {1} {
+    set gate ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"
+          && [string match clockgate* [[$iterm getInst] getName]]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq ""} break
+    set clock_net [[$gate findITerm CLK] getNet]
+    set clock_name [$clock_net getName]
+  }
   set centre_x [expr {$sum_x / [llength $anchors]}]
   set centre_y [expr {$sum_y / [llength $anchors]}]
 
