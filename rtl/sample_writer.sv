@@ -24,7 +24,9 @@ module sample_writer (
   localparam logic [7:0] SLOT_WORDS = 8'd128;
 
   // PIN REGISTERS
-  // These run on the free clock because their only enable would be the pin.
+  // The data register loads only with a beat, as nothing reads it
+  // otherwise. Its clock gate then takes the tvalid pin, which leaves the
+  // gate about 5 ns.
   logic        beat_valid;
   logic [31:0] beat_data;
 
@@ -39,7 +41,9 @@ module sample_writer (
   end
 
   always_ff @(posedge clk) begin
-    beat_data <= s_axis_tdata;
+    if (s_axis_tvalid & s_axis_tready) begin
+      beat_data <= s_axis_tdata;
+    end
   end
 
   // CLOCK GATE

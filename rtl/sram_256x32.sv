@@ -32,11 +32,20 @@ module sram_256x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // Read data register, placed at the macro pins. It loads every cycle,
-  // so no logic stands in front of it, and it still holds the last read
-  // because the macro keeps its output until the next read.
+  // Read data register, placed at the macro pins. The macro's output
+  // changes only after a read, so the register loads in the cycle after
+  // one and holds otherwise. That enable becomes a clock gate, which
+  // leaves no logic in front of the data.
+  logic read_done;
+
   always_ff @(posedge clk) begin
-    rdata <= macro_dout;
+    read_done <= select & ~write & ~test_mode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      rdata <= macro_dout;
+    end
   end
 
 endmodule
