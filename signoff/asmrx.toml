@@ -1,10 +1,16 @@
 include = "signoff/asmrx.limits.toml"
 design = "design.json"
 
+# The layout comes from the flow's folder, and the workload from the
+# bench's workload run; both can be pointed elsewhere with -D.
+[vars]
+flow = "build/flow"
+load = "test=workload,seed=1"
+
 [files]
-synth = "build/flow/synth/asmrx.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth/asmrx.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -77,7 +83,14 @@ reason = "no writable register of the register map has a bit above 15"
 
 # POWER
 [power]
-workload = "test=workload,seed=1"
+workload = "$load"
+
+# POWER GOAL
+# Release 1.1 draws at most 80% of release 1.0's 34.0 mW on the workload at
+# the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 27.2
 
 # DECKS
 # The kit's extra rules are left out, as a release of a block over 10,000

@@ -106,6 +106,13 @@ figure = "eco_cells_disturbed"
 value = "cells_moved + cells_resized"
 max = 400
 
+# POWER GOAL
+# Release 1.1 draws at most 80% of release 1.0's 34.0 mW on the workload at
+# the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 27.2
+
 # DECKS
 # The kit's extra rules are left out, as a release of a block over 10,000
 # cells leaves them out; on this die they run for over an hour.
