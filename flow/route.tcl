@@ -24,6 +24,11 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+
+# Hold repair also resizes drivers, and a nor3_1 left on a 300 um net to a
+# clock gate's enable reached 2.543 ns of slew at sign-off (limit 2.507),
+# so slew and capacitance are repaired once more.
+repair_design -slew_margin 15 -cap_margin 15
 repair_antennas -ratio_margin 30
 detailed_placement
 check_placement -verbose
