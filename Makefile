@@ -254,6 +254,7 @@ clean-flow:
 GATE_STITCHED      ?= $(FLOW)/6_final.v
 GATE_TREE_DATABASE := $(FLOW)/4_cts.odb
 include tests/gate/gate.mk
+include tests/power/power.mk
 gate: gate-skew
 gate-skew: $(GATE_TREE_DATABASE)
 
