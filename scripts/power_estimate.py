@@ -641,7 +641,7 @@ Method
 * Release 1.0 charges each flop {pin_energy_fj:.1f} fJ of internal energy per
   clock cycle at its clock pin. We took this from the {idle_flops:,} flops whose
   D and Q never toggle, so that their internal power is that charge alone. A
-  bank flop keeps (duty) of it.
+  bank flop keeps that charge on the share of unit cycles given by its duty.
 * Each 1.0 leaf buffer's power (internal, its net's switching and leakage) is
   shared equally among its sinks. A bank flop leaves the unit's tree, so its
   share goes.
