@@ -26,7 +26,7 @@ export FLOW_OUT     := $(FLOW)
 export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
-.PHONY: lint unit bench synth floorplan place cts route final views signoff ci ci-model ci-bench \
+.PHONY: lint unit bench synth floorplan place cts route final views signoff release extra-drc extra-drc-eco ci ci-model ci-bench \
         check-floorplan check-floorplan-bad check-views check-views-bad equivalence early picture layout-picture clean-flow FORCE
 
 # STAGE INPUTS
@@ -241,12 +241,23 @@ SIGNOFF_STEPS := signoff-base check-floorplan check-views-bad check-liberty chec
                  gate-eco-gain-bad signoff-eco
 
 signoff-base:
-	signoff run -j $(THREADS) $(SIGNOFF)
+	signoff run -j $(THREADS) $(SIGNOFF) $(SIGNOFF_FLAGS)
 
 signoff:
 	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEW_PINS) $(VIEWS_BAD) build/eco build/gate
 	$(MAKE) --no-print-directory final views
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff,ECO_CONE_NETLIST=$(SYNTH_OUT)/asmrx.v)
+
+# RELEASE
+# The same run with sign-off's release bars on both revisions.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# The kit's extra DRC rules, once on each revision's GDS, in folders of
+# their own.
+EXTRA_DRC := signoff/asmrx_drc.toml
+extra-drc: $(FLOW)/6_final.gds
+	signoff run -j $(THREADS) $(EXTRA_DRC) --only drc --out build/signoff/extra_drc_base
 
 clean-flow:
 	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEW_PINS) $(VIEWS_BAD)
@@ -273,7 +284,10 @@ include tests/views/views.mk
 # The ECO's sign-off reads the patched tree's design description and
 # synthesis, and the ECO layout.
 signoff-eco: eco-design eco-layout
-	signoff run -j $(THREADS) $(SIGNOFF_ECO)
+	signoff run -j $(THREADS) $(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
+
+extra-drc-eco: $(ECO_LAYOUT)/eco_2_route.gds
+	signoff run -j $(THREADS) $(EXTRA_DRC) -D layout=$(ECO_LAYOUT)/eco_2_route --only drc --out build/signoff/extra_drc_eco
 
 # ECO VIEWS
 # The ECO revision's views come from its routed database, and its pins must

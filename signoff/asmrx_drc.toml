@@ -1,0 +1,30 @@
+include = "signoff/asmrx.limits.toml"
+design = "design.json"
+
+# The kit's extra DRC rules, run once on each revision's release GDS with
+# --only drc; on this die they take over an hour.
+patience = 6
+
+[vars]
+layout = "build/flow/6_final"
+
+[files]
+def = "$layout.def"
+gds = "$layout.gds"
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# DECKS
+[decks]
+extra_rules = true
