@@ -1,11 +1,13 @@
 include = "signoff/asmrx.limits.toml"
 design = "$eco/design.json"
 
-# The base layout comes from the flow's folder and the ECO's from its own;
-# both can be pointed elsewhere with -D.
+# The base layout comes from the flow's folder and the ECO's from its own,
+# and the workload from the bench's workload run; each can be pointed
+# elsewhere with -D.
 [vars]
 flow = "build/flow"
 eco = "build/eco"
+load = "test=workload,seed=1"
 
 # The synthesized netlist is the base's with the same patch, because a
 # fresh synthesis of the patched RTL leaves the equivalence check undecided
@@ -85,7 +87,7 @@ reason = "no register has a writable field above bit 15"
 
 # POWER
 [power]
-workload = "test=workload,seed=1"
+workload = "$load"
 
 # FROZEN BASE
 # The patch rewires spare cells and nets alone: no base cell moves, the
