@@ -51,11 +51,16 @@ set_clock_gating -cells sg13g2_slgcp_1 -except $ungated
 read_rtl -top asmrx -ignore_assertions {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# A weight on power: 1% of power is worth 5% of area.
-synthesize -power 5 -stages $out/stages
+# A weight on power: 1% of power is worth 5% of area. A synthesis of
+# changed RTL (the ECO's) follows the choices of an earlier run, named in
+# SYNTH_LIKE, so that its netlist can be proved against that run's layout.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like [list -like $::env(SYNTH_LIKE)] }
+synthesize -power 5 {*}$like -stages $out/stages
 
 # REPORTS
 report_results > $out/results.rpt
+report_choices > $out/choices.txt
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 > $out/paths.rpt
