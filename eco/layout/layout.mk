@@ -62,9 +62,12 @@ eco-layout: $(ECO_LAYOUT)/eco_2_route.gds $(ECO_LAYOUT)/eco_synth.v
 ECO_REFERENCE = $(ECO_TREE)/build/flow/synth
 ECO_RTL_FILES = $$(cd $(ECO_TREE) && python3 -c 'import json; print(" ".join("$(ECO_TREE)/" + name for name in json.load(open("design.json"))["files"]))')
 
-$(ECO_REFERENCE)/asmrx.v: $(RTL_FILES) $(ECO_PATCHES)
+# The patched tree's synthesis follows the base synthesis's choices, so
+# that the demodulator's products and the bank gates are built as in the
+# base layout, which the ECO keeps.
+$(ECO_REFERENCE)/asmrx.v: $(RTL_FILES) $(ECO_PATCHES) $(SYNTH_OUT)/asmrx.v
 	$(MAKE) -f $(ECO_MAKEFILE) eco-tree
-	$(MAKE) -C $(ECO_TREE) synth FLOW=build/flow
+	SYNTH_LIKE=$(abspath $(SYNTH_OUT)/choices.txt) $(MAKE) -C $(ECO_TREE) synth FLOW=build/flow
 
 # Sign-off reads the patched tree through a design description of its own.
 ECO_DESIGN = $(dir $(ECO_TREE))design.json
