@@ -14,11 +14,11 @@ Inputs
 ------
 
 * Release 1.0 power run: sign-off's power check on the release 1.0 layout,
-  workload ``+test=workload +seed=1``, typical corner (/var/cache/asmrx-r10/power_full). We used
+  workload ``+test=workload +seed=1``, typical corner (build/release_1.0/power). We used
   its per-instance power table, its per-pin activity, its groups and its
   figures. Our grouping of the power table gives the report's groups to 0.2%.
-* Release 1.0 final netlist (/var/cache/asmrx-r10/flow/6_final.v) for the clock tree and the
-  flops' leaf nets, and the cell counts of its synthesis (/var/cache/asmrx-r10/flow/synth/cells.rpt).
+* Release 1.0 final netlist (build/release_1.0/flow/6_final.v) for the clock tree and the
+  flops' leaf nets, and the cell counts of its synthesis (build/release_1.0/flow/synth/cells.rpt).
 * Gated synthesized netlist of release 1.1 (build/synth_gated/asmrx.v): 1,032
   inferred gates for 4,867 bits, and its cell counts.
 * The workload on the gated netlist in the simulator (``make power-counts``).

@@ -1,8 +1,11 @@
+# Inputs: a build of the release 1.0 commit (59ed3e1) with its power run
+# (signoff --only power), and the first gated synthesis (bank gates by
+# drive, no power weight), linked or copied under build/.
 POWER_BUILD   := build/power
 POWER_NETLIST ?= build/synth_gated/asmrx.v
 POWER_CELLS   ?= $(dir $(POWER_NETLIST))cells.rpt
-POWER_RUN     ?= /var/cache/asmrx-r10/power_full
-POWER_BASE    ?= /var/cache/asmrx-r10/flow
+POWER_RUN     ?= build/release_1.0/power
+POWER_BASE    ?= build/release_1.0/flow
 POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_TEST    := +test=workload +seed=1 +period_ns=8.333
 POWER_NOTE    ?= runs/power_estimate.rst
