@@ -155,3 +155,83 @@ Second review
        after the 4.2 ns input delay).
      - ``backpressure`` (random ``m_axis_tready``, a stopped sink; no beat
        lost or repeated).
+
+Release 1.1 review
+------------------
+
+The plan for register clock gating (release 1.1) was reviewed before the
+layout work. Runs named below are recorded in ``runs/power.rst`` and
+``runs/release_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7
+     - The carrier loop's gain selects load at ``start`` and share that
+       enable with other bits, so an inferred gate would take ``start`` as
+       its enable. The ECO steps them mid-burst while ``start`` is 0: no
+       clock edge, the gains never drop, and the ECO's gate-level gain test
+       and equivalence fail. Spare flops clocked from a neighbour's leaf
+       would land behind bank gates.
+     - high
+     - The gain selects, and the configuration registers that the ECO widens
+       or loads with its new field, get no bank gate. Spare flops take their
+       unit's ungated clock (a bank gate's leaf is traced back to the gate's
+       input). The ECO's scripts ran on a 1.1 trial layout before the base
+       was closed.
+     - ECO applied to the 1.1 base (``eco-layout``: cells added, moved and
+       resized within 150 and 400); ``eco-equivalence``; ``gate-eco-gain``
+       at counts 13 and 0 and ``gate-eco-gain-bad``; sign-off of
+       ``signoff/asmrx_eco.toml`` (frozen, equiv, clocks).
+   * - R8
+     - 6.8 mW must come out of clock and sequential power, and no enable
+       duty supports it. Each gate costs power open and closed.
+     - high
+     - The saving of bank gating was estimated from release 1.0's activity
+       before the layout (2.9 mW, gating alone short of the target). The
+       next levers came from the 1.0 power report: one gate an enable under
+       a power weight, and enables for 704 free-running flops whose data was
+       unused (pin data and memory read data), proved by the locked bench.
+     - ``runs/power_estimate.rst`` (estimate); ``runs/power.rst``
+       (attempts, before and after breakdown of both revisions, estimate
+       against measurement); sign-off goal ``power_mw`` in both
+       configurations.
+   * - R9
+     - ``sg13g2_slgcp_1`` is the kit's only gate with SCE. A bank of nine
+       or more breaks the fanout limit of 8, and eight flops load the gate
+       to about 0.15 to 0.18 ns of rise, over the 150 ps clock-pin slew
+       limit. The tree builder may leave a small leaf without a tree.
+     - medium
+     - Every inferred gate drives its bank through a buffer tree from the
+       tree builder, so no gate drives more than the fanout limit, and every
+       gate takes ``scan_en`` on SCE in the scan stage.
+     - Sign-off's electrical and clocks checks on both revisions (fanout,
+       slew, clock-pin slew at typical); gate count, bank sizes and gate
+       fanouts in ``runs/power.rst``; ``gate-scan`` (shift through the
+       eight chains with every gate open by SCE).
+   * - R10
+     - Removing the hold cells shrinks the placed area, so at 53% the die
+       and keep-out shrink and pin coordinates, strap count and the mean
+       clock arrival change, while "pin order kept" promises none of that.
+     - medium
+     - The outline was derived again at 53% (2,418 x 1,612 um). Both
+       revisions share the new abstract, and the integration notes list
+       every chip-facing change against release 1.0.
+     - ``check-floorplan`` (utilization, keep-out, pins); ``check-views``
+       (pin order and LEF pins of both revisions equal); the change table
+       in ``doc/integration.rst``.
+   * - R11
+     - The workload keeps the engine busy about 94% of its cycles. At light
+       load the tree above the unit gates, ungated flops, memories and APB
+       dominate, and the saving is far smaller.
+     - medium
+     - 27.2 mW is the full-load target. A light-load figure is reported
+       before and after, with no target.
+     - Power of both revisions on the workload and on the ``idle_stream``
+       run, before and after, in ``runs/power.rst``.

@@ -134,6 +134,51 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 0
      - 0 added, 0 moved or resized
      - 1,128,025
+   * - gating-1
+     - final layout, outline 2,466 x 1,644 um, bank gates by drive (1,032)
+     - +0.985 (sign-off)
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - 44,694 synthesized
+     - not recorded
+   * - gating-2
+     - final layout, one bank gate an enable under a power weight (172)
+     - +0.832 (flow's extraction)
+     - 0
+     - +0.072 (flow)
+     - 0
+     - not run
+     - 43,759 synthesized
+     - not recorded
+   * - gating-3
+     - final layout, enables for 704 free-running flops (188 bank gates)
+     - +1.178 (sign-off)
+     - 0
+     - +0.045
+     - 0
+     - not run; electrical failed on one 2.543 ns slew
+     - 43,886 synthesized
+     - 993,709 at placement (50.96%)
+   * - signoff-1p1
+     - whole sign-off, outline 2,418 x 1,612 um: SIGNOFF FAIL (record only, then renewed)
+     - +1.152 (sign-off)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 56,223 placed
+     - 1,072,049 (52.97% at placement)
+   * - eco-1p1
+     - ECO sign-off on the signoff-1p1 base: SIGNOFF FAIL (record only, then renewed)
+     - +1.035 (sign-off)
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 0 added, 0 moved or resized
+     - 1,072,049
 
 Records
 -------
@@ -144,3 +189,6 @@ Records
 * `Whole sign-off of the frozen base <final_signoff.rst>`_
 * `Outline at 53% utilization <outline.rst>`_
 * `Release 1.0 <release.rst>`_
+* `Clock gating estimate <power_estimate.rst>`_
+* `Release 1.1 power recovery <power.rst>`_
+* `Release 1.1 <release_1_1.rst>`_
