@@ -140,7 +140,8 @@ output                 script                  work
 The make targets are ``eco-layout``, ``eco-design``, ``eco-equivalence``,
 which proves the ECO netlist and the patched synthesized netlist equal to
 the patched RTL through the patched tree's own synthesis, and
-``eco-equivalence-bad``. The sign-off configuration ``asmrx_eco`` adds the
+``eco-equivalence-bad``. Since release 1.1 the second of these proofs ends
+undecided (see Not run or open). The sign-off configuration ``asmrx_eco`` adds the
 frozen comparison against the base's final DEF and the disturbance goals.
 
 Sign-off's own equivalence check compares the final netlist with the
@@ -198,7 +199,23 @@ Checks seen to fail
 Not run or open
 ---------------
 
-* The kit's extra DRC rules, left out as for the base.
+* Release 1.1 synthesizes with bank clock gates under a power weight. A
+  fresh synthesis of the patched RTL, even with the base run's operator
+  choices (``SYNTH_LIKE``), splits some counter banks behind other gates
+  and builds the carrier loop's ``y_i`` and ``y_q`` products otherwise than
+  the base run that the ECO layout keeps. ``eco-equivalence`` proves the
+  patched RTL equal to that fresh synthesis, but the fresh synthesis
+  against the ECO netlist ends INCONCLUSIVE (no relation found for the
+  products, 31 gates without a partner). Two more tries also ended
+  undecided: the patched RTL against the base netlist with the same patch,
+  guided by the base run's stages (budget used up at 639 s), and the
+  second proof guided by both runs' stages. The step fails in ``make
+  release``. Sign-off's ``rtl`` check (the patched RTL against the base
+  netlist with the same patch, 117 of 30,686 compare points on random
+  cycles) and ``equiv`` check (that netlist against the ECO layout) pass.
+* For the same reason ``eco-equivalence-bad`` no longer tells a wrong patch
+  from a right one: both end undecided.
+
 * Where spares run out, the new cells and the fill around them are placed
   and routed cleanly (one trial with a buffer short), but the frozen
   placement then fails on the removed fill cells until they are listed as

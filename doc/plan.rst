@@ -186,6 +186,14 @@ freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and the gain-drop change is made only as the ECO (ECO
 specification) on a copy of the frozen tree.
 
+Release 1.1 changed the frozen RTL in four files for power, each from the
+release 1.0 power report: the sample writers' pin data register loads only
+with a beat, and the read-data registers of the single-port memory wrappers
+load only in the cycle after a read. Both registers were clocked on every
+cycle while nothing read their new data. The locked bench passes
+unchanged, the ECO's patches apply unchanged, and the outline was derived
+again at 53%, now 2,418 x 1,612 um (3,897,816 um2).
+
 .. include:: plan/engine.rst
 
 .. include:: plan/search.rst

@@ -18,6 +18,15 @@ two stages behind each of them and the core's reset-state flop are the
 exception: they stay on the free clock, because they must follow the other
 side in every cycle.
 
+Behind the unit gates, synthesis puts a bank gate (``sg13g2_slgcp_1``,
+SCE on ``scan_en``) in front of every register bank that shares an enable,
+one gate an enable (188 gates for 5,679 flops in release 1.1). These stay
+on their unit's ungated leaf: the synchronizer and reset-synchronizer
+flops, the spare flops, the carrier loop's gain selects and the
+configuration registers that the ECO widens or loads with its new field.
+The tree builder puts a buffer tree behind every bank gate and balances
+gated and ungated leaves.
+
 Modes
 ~~~~~
 

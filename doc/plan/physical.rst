@@ -1,7 +1,7 @@
 Physical design
 ---------------
 
-The block is one flat layout in IHP SG13G2: a 2,466 x 1,644 um rectangle
+The block is one flat layout in IHP SG13G2: a 2,418 x 1,612 um rectangle
 with nine SRAMs, standard cells on Metal1 to Metal5 and a power grid on
 Metal1, Metal5 and TopMetal1. The flow is our own Tcl, one script a stage
 under ``flow/``, each stage saving a database and a DEF. The stages are
@@ -50,7 +50,25 @@ exactly, with no extra room:
   The specification gives the utilization to the whole percent, so
   ``check-floorplan`` accepts 52.5% to below 53.5%.
 
-The 24 um of width and 16 um of height came from the parts of the
+Release 1.1 removed the hold multiplexers of the gated register banks
+(``runs/power.rst``), and the outline was derived again in the same way:
+
+* Placed cells: 0.994 mm2 (993,709 um2, the ``check-floorplan`` figure of
+  the release 1.1 netlist on the 2,466 um outline, where it gave 50.96%),
+  plus 0.858 mm2 of macros.
+* Core less keep-out: (0.858 + 0.994) / 0.53 = 3.494 mm2, which a 1.5:1 die
+  of about 2,417 x 1,611 um gives with the same core margins, rows and
+  keep-out proportions.
+* We take 2,418 x 1,612 um (3,897,816 um2), the nearest whole-micron die
+  with a whole-micron height. Measured at placement: 52.97%, with 3,494,917
+  um2 of core less keep-out.
+* The keep-out corner is x >= 1,813.5 um, y >= 1,074.665 um, rounded down to
+  the manufacturing grid as before.
+
+The floorplan rules are unchanged, so the memories, pins and straps follow
+the smaller die in the same order. The integration notes list what moved.
+
+On the release 1.0 outline, the 24 um of width and 16 um of height came from the parts of the
 floorplan that were least crowded on the old outline. The west strip
 (100 um), the channels between the memory pairs, the message output gap
 (150 um between slot buffer 0 and window 0) and every memory's row offset
