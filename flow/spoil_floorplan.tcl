@@ -25,14 +25,15 @@ set pin [lindex [[$block findBTerm {s_axis_tdata[0]}] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer 500000 1439000 500200 1440000
+set die_top [[$block getDieArea] yMax]
+odb::dbBox_create $pin $layer 500000 [expr {$die_top - 1000}] 500200 $die_top
 
 set dbu [$block getDbUnitsPerMicron]
 set removed 0.0
 foreach inst [$block getInsts] {
   if {$removed >= 40000.0} break
   set master [$inst getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} continue
+  if {![string match sg13g2_buf_* [$master getName]] || [$inst isDoNotTouch]} continue
   set removed [expr {$removed + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   odb::dbInst_destroy $inst
 }
