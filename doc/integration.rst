@@ -1,7 +1,7 @@
 Chip integration
 ================
 
-ASMRX is delivered as one hard macro, ``asmrx``, of 2,466 x 1,644 um in
+ASMRX is delivered as one hard macro, ``asmrx``, of 2,418 x 1,612 um in
 IHP SG13G2. The chip carries two copies, one per antenna. The block uses
 Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
 leaves TopMetal2 to the chip over its whole area. The north-east corner is
@@ -11,8 +11,10 @@ what the chip needs to place, power, clock and time the block.
 Revisions
 ---------
 
-Release 1.0 holds two revisions of the block with the same outline, pins,
-grid, clock tree and placement. The chip takes either one.
+Release 1.1 holds two revisions of the block with the same outline, pins,
+grid, clock tree and placement. The chip takes either one. Release 1.1
+replaces release 1.0, whose abstract it changes (section Changes against
+release 1.0).
 
 ================  ===============================  ==========================================
 item              base                             ECO
@@ -60,15 +62,44 @@ which is also what the sign-off timing uses. The SDC files name the
 register clock pins that the port budgets count from (``-reference_pin``),
 so they hold only for the netlist of their own folder.
 
+Changes against release 1.0
+----------------------------
+
+Release 1.1 keeps the function, the pin order, the pin sides and layers, the
+keep-out's proportions, the memories' arrangement and the grid rules. The
+outline was derived again at 53% utilization after the register banks lost
+their hold multiplexers, so everything that depends on the die moved
+(``scripts/abstract_changes.py`` on the two releases' final layouts, and
+sign-off's mean clock arrival):
+
+=======================================  ===========================  ===========================
+item                                     release 1.0                  release 1.1
+=======================================  ===========================  ===========================
+die (um)                                 2,466 x 1,644                2,418 x 1,612
+keep-out corner (um)                     x >= 1,849.5, y >= 1,096     x >= 1,813.5, y >= 1,074.665
+TopMetal1 straps a net, pitch            33, 75.6 um                  32, 75.6 um
+first ``VDD`` TopMetal1 strap            x = 11.58 um                 x = 14.08 um
+Metal5 straps, ``VDD`` / ``VSS``, pitch  31 / 30, 52.92 um            30 / 30, 52.92 um
+pins                                     414                          414, same order, sides and
+                                                                      layers; 371 moved, by up to
+                                                                      708.5 um along their edge
+mean ``clk`` arrival, slow / fast        2.05 / 0.89 ns               2.21 / 0.98 ns
+mean ``pclk`` arrival, slow / fast       1.00 / 0.43 ns               0.98 / 0.42 ns
+workload power, typical                  34.0 mW                      24.5 mW
+=======================================  ===========================  ===========================
+
+The pin coordinates are those of the new ``asmrx.lef`` and ``asmrx.pins``;
+both revisions of release 1.1 share them.
+
 Outline and keep-out
 --------------------
 
 =====================  ==========================================
 item                   value (um)
 =====================  ==========================================
-die                    0, 0 to 2,466, 1,644
-core                   10.08, 11.34 to 2,455.92, 1,629.18
-keep-out               1,849.5, 1,096 to 2,466, 1,644
+die                    0, 0 to 2,418, 1,612
+core                   10.08, 11.34 to 2,407.92, 1,598.94
+keep-out               1,813.5, 1,074.665 to 2,418, 1,612
 =====================  ==========================================
 
 The keep-out is a quarter of the width by a third of the height, with its
@@ -95,9 +126,9 @@ ports                  edge   layer     count  place (um along the edge)
                                                buffers 0 and 1
 APB, ``pclk``,         north  Metal2    84     60 to 760
 ``presetn``, ``irq``
-``clk``, ``rst_n``,    north  Metal2    21     800 to 1,560, west of the keep-out
+``clk``, ``rst_n``,    north  Metal2    21     800 to 1,462, west of the keep-out
 ``slot_strobe``, scan
-``m_axis_*``           south  Metal2    35     999 to 1,032
+``m_axis_*``           south  Metal2    35     953 to 1,032
 =====================  =====  ========  =====  ===============================================
 
 Every switching port has a ``sg13g2_buf_4`` at its pin, so the chip sees
@@ -116,9 +147,9 @@ item                   value
 =====================  ==========================================
 strap width            5 um on TopMetal1
 pitch                  75.6 um a pair, ``VDD`` first
-first ``VDD`` strap    x = 11.58 um, ``VSS`` 15 um east of each ``VDD``
-straps a net           33
-extent                 y = 11.12 to 1,629.40 um, and to 1,094.36 um
+first ``VDD`` strap    x = 14.08 um, ``VSS`` 15 um east of each ``VDD``
+straps a net           32
+extent                 y = 11.12 to 1,599.16 um, and to 1,073.025 um
                        under the keep-out
 =====================  ==========================================
 
@@ -126,8 +157,8 @@ Below TopMetal1 the block has Metal5 straps every 52.92 um, east-west over
 the whole core and the SRAMs, and Metal1 rails along the rows.
 
 The static drop inside the block, with the straps held at the supply
-along their length and the workload power of 34.0 mW (typical corner), is
-0.06% (0.75 mV) on the worse rail in the release run. The specification's
+along their length and the workload power of 24.5 mW (typical corner), is
+0.045% (0.54 mV) on the worse rail in the release 1.1 sign-off run. The specification's
 3% a rail is shared by the block and the chip, so the block's share is
 under 0.1% and the chip's grid may take up to 2.9% down to the TopMetal1
 straps. Both figures are estimates (see Estimates below).
@@ -146,9 +177,9 @@ clock      function              scan shift      notes
 The block has its own clock trees from the two clock pins. The Liberty
 models carry the insertion delay in their arcs, so the chip balances its
 trees against the models and not against the pins. The mean arrival at
-the registers is 2.05 ns on ``clk`` and 1.00 ns on ``pclk`` at the slow
-corner, and 0.89 ns on ``clk`` and 0.43 ns on ``pclk`` at the fast corner
-(release run). Both revisions have the same tree. Inside the block the
+the registers is 2.21 ns on ``clk`` and 0.98 ns on ``pclk`` at the slow
+corner, and 0.98 ns on ``clk`` and 0.42 ns on ``pclk`` at the fast corner
+(release 1.1 sign-off run). Both revisions have the same tree. Inside the block the
 SRAM clock pins lead the register tree by up to 0.3 ns. The chip must not
 time paths between ``clk`` and ``pclk``: the block bounds its crossings
 itself to one ``clk`` period.
@@ -200,25 +231,27 @@ Sign-off status
 The base layout is judged by ``signoff run signoff/asmrx.toml`` on the
 final database, with its own extraction, and the ECO layout by
 ``signoff/asmrx_eco.toml``, which also holds the ECO to the base's frozen
-floorplan, pins, outline, clock tree and placement. The release run
-(``make signoff`` at commit ``82c00bc`` from an empty build) gave SIGNOFF
-PASS for both (runs, release record). Its worst slacks on the base layout
-(ns):
+floorplan, pins, outline, clock tree and placement. The release 1.1 run
+(``make release``, both with the release bars, from an empty build; runs,
+release 1.1 record) gave SIGNOFF PASS for both. Its worst slacks on the
+base layout (ns):
 
 ======  ======  ======  ======
 mode    corner  setup   hold
 ======  ======  ======  ======
-func    slow    1.056   0.176
-func    typ     2.499   0.087
-func    fast    2.981   0.029
-shift   slow    1.832   0.283
-shift   typ     4.337   0.147
-shift   fast    5.765   0.070
+func    slow    1.152   0.217
+func    typ     2.484   0.131
+func    fast    2.972   0.074
+shift   slow    2.231   0.233
+shift   typ     4.545   0.131
+shift   fast    5.910   0.074
 ======  ======  ======  ======
 
-The worst functional hold paths are the sample inputs at the fast corner,
-timed with the input delay of the port budget. The chip must keep the
-samples' hold time at least at the budget's figure.
+The worst hold paths are scan-data pins at the fast corner, which the
+functional mode times too. The sample inputs, which bounded functional hold
+in release 1.0 at +0.029 ns, now have +0.18 ns at the fast corner with the
+input delay of the port budget. The chip must keep the samples' hold time
+at least at the budget's figure.
 
 Estimates
 ---------
@@ -282,10 +315,12 @@ Everything above 4 ps is on the rising edge of ``apb_paddr[6]`` to
 ``[11]``, which share the address decode. The outputs differ by at most
 2.5 ps, the linear interpolation along the load axis.
 
-In the release run, on the 2,466 um layout, both revisions' models passed
-at every corner. The largest differences were +0.007 ns at the slow and
-typical corners and +0.005 ns at the fast one, again on the APB address
-inputs. ``make signoff`` runs the check on both revisions
+In the release 1.0 run, on the 2,466 um layout, both revisions' models
+passed at every corner. The largest differences were +0.007 ns at the slow
+and typical corners and +0.005 ns at the fast one, again on the APB address
+inputs. On the release 1.1 layout the largest are 10 ps at the slow corner,
+8 ps at the typical and 7 ps at the fast one for the base revision, and
+7, 7 and 6 ps for the ECO revision, all on ``apb_paddr[9]`` to ``[11]``. ``make signoff`` runs the check on both revisions
 (``check-liberty``, ``check-liberty-eco``) and on the bad models
 (``check-liberty-bad``).
 
