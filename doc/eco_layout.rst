@@ -155,28 +155,35 @@ as for the base revision.
 Results
 -------
 
-The figures come from the release run (``make signoff`` of commit
-``82c00bc`` from an empty build), in which the ECO layout is made from the
-flow's own final database and ``signoff/asmrx_eco.toml`` passed whole. The
-setup and hold figures are the sign-off slack check's, in mode ``func``.
+The figures come from the release 1.1 run (``make release`` of commit
+``25f735a`` from an empty build), in which the ECO layout is made from the
+flow's own final database and ``signoff/asmrx_eco.toml`` passed whole with
+the release bars. The ECO's scripts first ran unchanged on a trial layout
+of release 1.1 with the bank gates, before the base was closed; that
+trial became the release base. The setup and hold figures are the sign-off
+slack check's, in mode ``func``.
 
 ==========================  ================  ================
 figure                      base              ECO
 ==========================  ================  ================
-spare cells used                              78
+spare cells used                              80
 cells added                                   0 (limit 150)
 cells moved or resized                        0 (limit 400)
-nets rewired                                  147
-setup slack, slow corner    1.056 ns          0.905 ns
-hold slack, fast corner     0.029 ns          0.029 ns
+nets rewired                                  150
+setup slack, slow corner    1.152 ns          1.035 ns
+hold slack, fast corner     0.074 ns          0.074 ns
 router and DRC violations   0                 0
 ==========================  ================  ================
 
-The patch and route stages take about 30 s together. The ECO netlist and
-the patched synthesized netlist are proved equal to the patched RTL in two
-chained proofs, the RTL against the patched tree's synthesis and that
-synthesis against the netlist with free registers, because the unused
-spare flops have no partner. The scan shift, the four-state reset runs and
+In release 1.0 the same patch used 78 spares and rewired 147 nets, with
+setup +0.905 ns and hold +0.029 ns.
+
+The patch and route stages take about 30 s together. In release 1.0 the
+ECO netlist and the patched synthesized netlist were proved equal to the
+patched RTL in two chained proofs, the RTL against the patched tree's
+synthesis and that synthesis against the netlist with free registers,
+because the unused spare flops have no partner; in release 1.1 the second
+proof is undecided (see Not run or open). The scan shift, the four-state reset runs and
 the gain-drop test at counts 13 and 0 pass on the ECO's routed netlist
 (``gate-eco``, ``gate-eco-gain``).
 
