@@ -20,80 +20,99 @@ clocking), the ports and registers are in
 [doc/integration.rst](doc/integration.rst). The runs that decided
 something are recorded in [runs/](runs/README.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands both revisions to chip integration: the base revision
-and the ECO revision (the gain drop, [doc/eco.rst](doc/eco.rst)), each
-with GDS, LEF abstract, netlist, pin order, SPEF and Liberty for the slow,
-typical and fast corners, and the SDC of both modes. Its figures come from
-the release run of commit `82c00bc`: `make signoff` from a clean checkout
-into an empty build, in which both sign-off runs ended in **SIGNOFF PASS**
-(30 and 31 checks) and all 18 steps with the project's own checks passed
-([runs/release.rst](runs/release.rst)). The RTL is frozen at commit
-`50799a6`, and the outline at 2,466 x 1,644 um, derived from the frozen
-RTL's placed cells at 53% utilization (specification, section Outline).
+Release 1.1 cuts the workload power of both revisions from 34.0 mW to
+24.5 mW (typical corner) by register-bank clock gates that synthesis
+infers, and by loading two kinds of registers only when their data is used
+(section Open, [runs/power.rst](runs/power.rst)). It hands both revisions
+to chip integration with the same set of views as release 1.0, from the
+new 2,418 x 1,612 um layout; the changes to the abstract are listed in
+[doc/integration.rst](doc/integration.rst). Its figures come from the
+release run of commit `25f735a`: `make release` from a clean
+checkout into an empty build, which signs both revisions off with
+sign-off's release bars (**SIGNOFF PASS** for both, 30 and 31 checks; 17 of the 18 steps passed, and the project's own `eco-equivalence` ended undecided,
+[runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is recorded in
+[runs/release.rst](runs/release.rst).
 
 ### Targets, base revision
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C | 120 MHz | setup slack +1.056 ns (func), +1.832 ns (shift) | release |
-| hold, every mode and corner | met | +0.029 ns (func, fast corner), +0.070 ns (shift) | release |
+| workload power, typical corner | at most 27.2 mW (80% of release 1.0) | 24.5 mW (1.0: 34.0); 11.2 mW on the light `idle_stream` run (1.0: 17.8) | release, [runs/power.rst](runs/power.rst) |
+| core clock, slow corner 1.08 V 125 C | 120 MHz | setup slack +1.152 ns (func), +2.231 ns (shift) | release |
+| hold, every mode and corner | met; sample-input margin not below 1.0's +0.029 ns | +0.074 ns (func and shift, fast corner); sample inputs +0.18 ns | release, [runs/power.rst](runs/power.rst) |
 | APB clock | 50 MHz, asynchronous | met, every crossing bounded by 8.333 ns | release |
-| scan shift | 25 MHz, full scan and clock gating | 9,488 scan flops in 8 chains, each unit behind a clock gate; the shift simulation passes with scan_en opening the gates | release, `gate-scan` |
+| scan shift | 25 MHz, full scan and clock gating | 9,496 scan flops in 8 chains; 89 unit gates and 188 bank gates, each opened by scan_en on SCE; the shift simulation passes | release, `gate-scan` |
 | setup / hold uncertainty | 250 ps / 50 ps | applied in both modes | release (`sdc`) |
-| input delay | samples 3.3 ns, strobe 4.5 ns, APB 9 ns | applied from the mean clock arrival | release (`sdc`) |
-| output delay | messages 4.2 ns, APB 9 ns | applied from the mean clock arrival | release (`sdc`) |
-| port registers | within the clock's skew budget | at most 2.0% of the period from the mean arrival | release, `gate-skew` |
-| utilization | 53% | 53.16% at placement (`check-floorplan`, release); 54.7% at the final layout, with the clock tree and repair buffers (sign-off's cell area of the release run over the same core less keep-out; sign-off's own figure over the whole core is 50.2%) | release |
-| outline | 1.5:1, keep-out a quarter by a third at the north-east; die at most 4,058,000 um2 | 2,466 x 1,644 um (4,054,104 um2), keep-out x >= 1,849.5 um, y >= 1,096 um | release, `check-floorplan` |
-| static IR drop | 3% a rail | 0.06% (0.75 mV) inside the block, an estimate | release |
+| input and output delays | samples 3.3 ns, strobe 4.5 ns, messages 4.2 ns, APB 9 ns | applied from the mean clock arrival | release (`sdc`) |
+| port registers | within the clock's skew budget | 0.156 ns from the mean arrival at most | release (`clocks`), `gate-skew` |
+| clock gates | no gate over the fanout or clock-pin slew limit | every bank gate drives 1 or 2 tree buffers; clock-pin slew 51 ps at typical | release (`electrical`, `clocks`) |
+| utilization | 53% | 52.97% at placement | `check-floorplan`, release |
+| outline | 1.5:1, keep-out a quarter by a third at the north-east; die at most 4,058,000 um2 | 2,418 x 1,612 um (3,897,816 um2), keep-out x >= 1,813.5 um, y >= 1,074.665 um | release, `check-floorplan` |
+| static IR drop | 3% a rail | 0.045% (0.54 mV) inside the block, an estimate | release |
 | mean attempt | 7,200 + 28,800 / lanes = 9,600 at 12 lanes | 5,851 cycles (0.61 of the limit) | bench `workload` |
-| search lanes | 12 to 24 | 12 | ID register, bench |
-| size | about 30,000 cells (ceiling 60,000) | 54,069 cells at synthesis | release |
+| size | about 30,000 cells (ceiling 60,000) | 43,877 cells at synthesis | release |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | `check-floorplan`, release |
-| DRC, LVS | clean | clean (kit's main rules; extra rules left out) | release |
-| timing models | match the layout | every interface within 7 ps of the layout at each corner (tolerance 15 ps) | `check-liberty` |
-| power (workload, typical) | not specified | 34.0 mW, an estimate | release |
+| DRC, LVS | clean | clean with the main rules; the extra rules ran for over 3 hours on each revision without finishing (unchecked) | release, `extra-drc` |
+| timing models | match the layout | every interface within 10 ps of the layout at each corner (tolerance 15 ps) | `check-liberty` |
 
 ### Targets, ECO revision
 
 | target | specification | measured | run |
 |---|---|---|---|
+| workload power, typical corner | at most 27.2 mW | 24.5 mW (1.0: 34.0); 11.2 mW on `idle_stream` (1.0: 17.8) | release, [runs/power.rst](runs/power.rst) |
 | function | gain drop after the LOOP count of data symbols; count 0 keeps the base | patched RTL for counts 0, 1, 13, 31; routed netlist for 13 and 0 | `eco-top`, `gate-eco-gain` |
-| equivalence | netlist equal to the patched RTL | proved | release (`equiv`), `eco-equivalence` |
-| frozen base | floorplan, pins, outline, clock tree, placement | all six held | release (`frozen`) |
+| equivalence | netlist equal to the patched RTL | sign-off's `rtl` and `equiv` checks pass; the project's own `eco-equivalence` is undecided (section Open) | release |
+| frozen base | floorplan, pins, outline, clock tree, placement | all held | release (`frozen`) |
 | disturbance | at most 150 cells added, 400 moved or resized | 0 added, 0 moved or resized (spare cells rewired) | release |
-| core clock and hold | as the base | setup +0.905 ns, hold +0.029 ns | release |
+| core clock and hold | as the base | setup +1.035 ns, hold +0.074 ns | release |
 | pins and abstract | the base's | identical pin order and LEF pins | `make views` |
 | timing models | match the layout | within 7 ps at each corner | `check-liberty-eco` |
 
 ### Closed and open
 
-Closed in this release: both revisions signed off on the 53% outline, the
-ECO revision's views, the check of every Liberty model against its layout
-(the typical corner included), and the gate-level run of the gain drop at
-a non-zero count.
+Closed in this release: the power goal of 27.2 mW in both revisions, the
+outline at 53% on the smaller die with its changes listed for the chip,
+the ECO applied again to the new base within its limits, and a unit test
+of the memory wrappers.
+
+The frozen RTL changed in four files, each for a reason in the release 1.0
+power report: the sample writers' pin data register loads only with a beat,
+and the read-data registers of the slot, LLR and state-metric memory
+wrappers load only in the cycle after a read. The locked bench passes
+unchanged and the ECO's patches apply unchanged.
 
 Open, with the reason:
 
-- Size: 54,069 cells at synthesis against the specification's about
-  30,000 (ceiling 60,000 holds). The lane count moves it by under 3%
-  ([runs/lanes.rst](runs/lanes.rst)); the decoder, demodulator and
-  canceller are larger than the plan assumed.
-- Collision case (4 dB): the demodulator decodes the stronger burst in
-  about 70% of noise and phase draws, and 14 of 20 seeds give both
-  messages in the whole chain. The bench case uses a seed where both
-  decode. A two-pass demodulation, about 420 cycles more, is not built.
-- The kit's extra DRC rules are left out in both configurations; in the
-  first whole run they had not finished after 54 minutes. Metal density
-  is not checked, as the chip's fill covers the block.
+- The project's own `eco-equivalence` check ends undecided (INCONCLUSIVE):
+  it proves the patched RTL against a fresh synthesis of it, but not that
+  synthesis against the ECO layout, because the power weight builds the
+  carrier loop's products and some counter banks differently in the two
+  syntheses. Sign-off's `rtl` check (patched RTL against the base netlist
+  with the same patch, 117 of 30,686 points on random cycles) and `equiv`
+  check (that netlist against the layout) pass. The step stays in `make
+  release`, which therefore reports it as failed.
+- The top-level smoke test (`unit-top_smoke`) fails on STAT_BUSY in seven of
+  its eight runs, in release 1.0 and 1.1 alike: its expected busy counts
+  were not regenerated with the present case files.
+- Mutant survivors of the locked bench include a stuck read-data bit of an
+  LLR buffer; `unit-sram` catches every stuck read-data bit, but the
+  mutant check counts only the bench.
+- Size: 43,877 cells at synthesis against the specification's about
+  30,000 (ceiling 60,000 holds).
+- Collision case (4 dB): 14 of 20 seeds give both messages; the bench
+  case uses a seed where both decode. A two-pass demodulation is not built.
+- The kit's extra DRC rules were started once on each revision's GDS
+  (`make extra-drc`, `make extra-drc-eco`) and had not finished after
+  3 h 51 min and 3 h 07 min on one core each, so they stay unchecked
+  ([runs/release_1_1.rst](runs/release_1_1.rst)). Metal density is not
+  checked, as the chip's fill covers the block.
 - Not checked: hold arcs of the Liberty models, timing inside the SRAMs
   beyond the kit's models, and gate-level runs with cell delays. Power
   and IR drop are estimates ([doc/integration.rst](doc/integration.rst),
   section Estimates).
-- The bench's loop-clamp and weak-decode cases rest on screened seeds and
-  may need new seeds after a change of the demodulator.
+- The bench's loop-clamp and weak-decode cases rest on screened seeds.
 
 ## Building
 
@@ -111,7 +130,10 @@ and is required for `make signoff` and for CI.
 | `make final` | synthesis to the final routed layout and GDS under `build/flow` |
 | `make views` | the hand-off views of the base revision under `build/views` and of the ECO revision under `build/views_eco` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib`, `asmrx_func.sdc`, `asmrx_shift.sdc`); fails if the two revisions' pins differ |
 | `make check-liberty` | each corner's Liberty model against the layout it came from (`check-liberty-eco` for the ECO revision) |
-| `make signoff` | everything from a clean checkout: layout and views of both revisions, both sign-off runs and the project's own checks (about 72 minutes at 4 threads) |
+| `make signoff` | everything from a clean checkout: layout and views of both revisions, both sign-off runs and the project's own checks |
+| `make release` | the same with sign-off's release bars on both revisions; the release run |
+| `make extra-drc`, `make extra-drc-eco` | the kit's extra DRC rules on each revision's GDS (over an hour each) |
+| `make power-estimate` | the gating estimate from a release 1.0 power run ([runs/power_estimate.rst](runs/power_estimate.rst)) |
 
 `build/` may be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
