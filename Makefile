@@ -26,7 +26,7 @@ export FLOW_OUT     := $(FLOW)
 export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
-.PHONY: lint unit bench synth floorplan place cts route final views signoff release extra-drc extra-drc-eco ci ci-model ci-bench \
+.PHONY: lint unit unit-sim bench synth floorplan place cts route final views signoff release extra-drc extra-drc-eco ci ci-model ci-bench \
         check-floorplan check-floorplan-bad check-views check-views-bad equivalence early picture layout-picture clean-flow FORCE
 
 # STAGE INPUTS
@@ -67,6 +67,15 @@ lint:
 
 # Each fragment in tests/unit defines unit-NAME for its own unit.
 unit: $(patsubst tests/unit/%.mk,unit-%,$(wildcard tests/unit/*.mk))
+
+# Every unit test in the simulator alone, going on past a failing unit.
+# Each fragment adds its simulator target to UNIT_SIM_TARGETS, and a
+# fragment that adds none fails the run, so that no unit is left out unseen.
+UNIT_NAMES := $(patsubst tests/unit/%.mk,%,$(wildcard tests/unit/*.mk))
+unit-sim:
+	@missing="$(strip $(foreach name,$(UNIT_NAMES),$(if $(filter unit-$(name) unit-$(name)-sim,$(UNIT_SIM_TARGETS)),,$(name))))"; \
+	if [ -n "$$missing" ]; then echo "unit-sim: no simulator target for $$missing"; exit 1; fi
+	@$(call run_steps,$(UNIT_SIM_TARGETS),unit-sim)
 
 bench:
 	signoff run -j $(THREADS) $(SIGNOFF) --only lock,design,bench
@@ -213,10 +222,10 @@ run_steps = passed=0; failed=0; failures=""; \
 
 # CONTINUOUS INTEGRATION
 # What .ci/run runs once the packages are installed: the model tests, the
-# bench with its coverage and mutants, the flow through placement with its
-# checks, and the gate-level checks on the placed netlist and the clock
-# tree.
-CI_STEPS := ci-model ci-bench place check-floorplan check-floorplan-bad equivalence early gate gate-bad
+# unit tests in the simulator, the bench with its coverage and mutants, the
+# flow through placement with its checks, and the gate-level checks on the
+# placed netlist and the clock tree.
+CI_STEPS := ci-model unit-sim ci-bench place check-floorplan check-floorplan-bad equivalence early gate gate-bad
 
 ci-model:
 	python3 -m pytest -q tests/model

@@ -322,6 +322,44 @@ The worst is 2.2% of the ``clk`` period. The mean insertion delay of
 extraction, so the estimates overstate insertion but come close on the
 offsets that matter here.
 
+Unit tests in continuous integration
+------------------------------------
+
+Every unit has its own RTL test under ``tests/unit``, which compares the
+unit with its model and ends the simulation with an error on a miss. Each
+make fragment there names the target that runs its unit in the simulator,
+and ``make unit-sim`` runs all of them, one after the other. It goes on past
+a failing unit, closes on a ``unit-sim: N passed, N failed`` line and exits
+non-zero if any unit failed. A fragment that names no simulator target
+fails the run as well. Continuous integration runs ``unit-sim`` as its
+second step, after the model tests. ``make unit`` also runs the Verilator
+builds of the canceller, demodulator and search, and is not part of
+continuous integration.
+
+==================  ================================================  ======
+target              runs                                              time
+==================  ================================================  ======
+unit-apb_regs       5 seeds, each with the synchronizer, its jitter   8 s
+                    model and a random start
+unit-canceller-sim  14 cases                                          1 s
+unit-decoder        30 cases                                          1 s
+unit-demod-sim      18 cases                                          1 s
+unit-engine         7 runs on stand-in units                          25 s
+unit-search-sim     12, 16 and 24 lanes                               1 s
+unit-sram           3 seeds on the three single-port wrappers         1 s
+unit-top_smoke      a counting pattern and the first slot of 7 cases  5 s
+==================  ================================================  ======
+
+The whole run took 43 s with the simulator on two threads, while two DRC
+runs shared the machine. The smoke test keeps the top's own lane count (12), because the
+busy cycles of the cases are generated for that count. With 16 lanes the
+top searches faster, and STAT_BUSY missed in every case, for example
+11,435 cycles against the expected 13,073 in the edge-offset case.
+
+We saw the step fail once, with the smoke test's STAT_BUSY expectation
+raised by one. The seven case runs missed, ``unit-sim`` ended on
+``7 passed, 1 failed``, and ``make ci`` failed.
+
 Targets outside the sign-off command
 ------------------------------------
 

@@ -9,6 +9,7 @@ APB_REGS_RTL := \
 	rtl/clock_gate.sv
 
 .PHONY: unit-apb_regs unit-apb_regs-verilator
+UNIT_SIM_TARGETS += unit-apb_regs
 
 # Every seed runs three times: with the real synchronizer from unknown
 # flops, with the model that takes a change near a clock edge one edge late,

@@ -5,6 +5,7 @@ CANCELLER_RTL   := rtl/canceller.sv rtl/turbo_encoder.sv rtl/remodulator.sv rtl/
 CANCELLER_CASES := tests/cases/unit_canceller/cases.txt
 
 .PHONY: unit-canceller unit-canceller-sim unit-canceller-verilator unit-canceller-cases
+UNIT_SIM_TARGETS += unit-canceller-sim
 
 unit-canceller: unit-canceller-sim unit-canceller-verilator
 

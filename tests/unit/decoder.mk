@@ -21,6 +21,7 @@ DECODER_MEMORIES := \
 	$(DECODER_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: unit-decoder unit-decoder-verilator unit-decoder-vectors unit-decoder-vectors-check
+UNIT_SIM_TARGETS += unit-decoder
 
 # Vectors are committed. The first target rebuilds them from the model, the
 # second fails when the committed ones no longer match it.

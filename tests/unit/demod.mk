@@ -4,6 +4,7 @@ DEMOD_RTL    := rtl/demod.sv rtl/carrier_loop.sv rtl/octant_table.sv rtl/clock_g
 DEMOD_CASES  := tests/cases/unit_demod/cases.txt
 
 .PHONY: unit-demod unit-demod-sim unit-demod-verilator unit-demod-cases
+UNIT_SIM_TARGETS += unit-demod-sim
 
 unit-demod: unit-demod-sim unit-demod-verilator
 

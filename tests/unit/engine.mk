@@ -11,6 +11,7 @@ ENGINE_MEMORIES := \
 ENGINE_RUNS    := +limit=44 +limit=5 +limit=1 +sweep "+stress +seed=1" "+stress +seed=2" "+stress +seed=3"
 
 .PHONY: unit-engine unit-engine-verilator engine-cases
+UNIT_SIM_TARGETS += unit-engine
 
 engine-cases:
 	python3 tests/unit/gen_engine.py --out tests/cases/unit_engine

@@ -9,6 +9,7 @@ SEARCH_SOURCES     := tests/unit/search_tb.sv rtl/search.sv rtl/search_lane.sv r
 SEARCH_CASES       := tests/cases/unit_search
 
 .PHONY: unit-search unit-search-sim unit-search-verilator unit-search-cases
+UNIT_SIM_TARGETS += unit-search-sim
 
 unit-search: unit-search-sim unit-search-verilator
 

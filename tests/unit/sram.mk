@@ -11,6 +11,7 @@ SRAM_MACROS := \
 SRAM_RUN = $(SIM) $(SIM_FLAGS) $(SIM_CELL_FLAGS) $(SIM_TOP) sram_tb tests/unit/sram_tb.sv $(SRAM_MACROS)
 
 .PHONY: unit-sram unit-sram-bad
+UNIT_SIM_TARGETS += unit-sram
 
 unit-sram:
 	@status=0; for seed in $(SRAM_SEEDS); do \

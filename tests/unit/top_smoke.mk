@@ -15,6 +15,7 @@ SMOKE_RUNS    := +case=none +case=edge_offset +case=repeat +case=workload +case=
                  +case=noise_only +case=cancel_sweep +case=reset
 
 .PHONY: unit-top_smoke unit-top_smoke-verilator
+UNIT_SIM_TARGETS += unit-top_smoke
 
 # The simulator takes the kit's own clock-gate cell.
 unit-top_smoke:

@@ -3,9 +3,8 @@
 
 module top_smoke_tb;
 
-  localparam int  SEARCH_LANES = 16;
-  localparam real CLK_PERIOD   = 8.333;
-  localparam real PCLK_PERIOD  = 20.0;
+  localparam real CLK_PERIOD  = 8.333;
+  localparam real PCLK_PERIOD = 20.0;
 
   localparam logic [11:0] ID             = 12'h000;
   localparam logic [11:0] CONTROL        = 12'h004;
@@ -51,9 +50,9 @@ module top_smoke_tb;
   logic         irq;
   logic [7:0]   scan_out;
 
-  asmrx #(
-    .SEARCH_LANES (SEARCH_LANES)
-  ) dut (
+  // The top keeps its own lane count, because the cases' busy cycles are
+  // generated for that count and differ for any other.
+  asmrx dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .pclk          (pclk),
@@ -218,7 +217,7 @@ module top_smoke_tb;
     repeat (10) @(posedge clk);
 
     apb_read(ID, value);
-    check("ID", value, {16'h4153, 8'h01, 8'(SEARCH_LANES)});
+    check("ID", value, {16'h4153, 8'h01, 8'(dut.SEARCH_LANES)});
 
     if (!use_case) begin
       // one slot with an overrun on stream 7

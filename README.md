@@ -125,8 +125,9 @@ and is required for `make signoff` and for CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs after installing its packages: model tests, the bench under sign-off with mutants and coverage, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off, and the gate-level checks |
-| `make unit` | unit tests of every unit against its model, in both simulators |
+| `make ci` | the test command, which `.ci/run` runs after installing its packages: model tests, unit tests in the simulator, the bench under sign-off with mutants and coverage, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off, and the gate-level checks |
+| `make unit` | unit tests of every unit against its model in the simulator, and those of the canceller, demodulator and search also in Verilator; stops at the first failing unit |
+| `make unit-sim` | every unit test in the simulator alone, going on past a failing unit and failing if any failed (a step of `make ci`) |
 | `make final` | synthesis to the final routed layout and GDS under `build/flow` |
 | `make views` | the hand-off views of the base revision under `build/views` and of the ECO revision under `build/views_eco` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib`, `asmrx_func.sdc`, `asmrx_shift.sdc`); fails if the two revisions' pins differ |
 | `make check-liberty` | each corner's Liberty model against the layout it came from (`check-liberty-eco` for the ECO revision) |
