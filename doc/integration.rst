@@ -273,10 +273,12 @@ Checks of the timing models
 ``make check-liberty`` compares each corner's Liberty model with the layout
 it was written from. The timer loads the final database with that corner's
 libraries and SPEF and the model's own constraints, and every port is
-compared on both edges. The tables are read at the timer's conditions: no
-transition at the inputs and clock pins, since the model's constraints drive
-no port, and the whole capacitance of the port's net at the outputs, since
-the load axis starts at the block's own wire to the pin. The views folder
+compared on both edges: setup and hold at the inputs, the latest and the
+earliest clock-to-output at the outputs. The tables are read at the timer's
+conditions: no transition at the inputs and clock pins, since the model's
+constraints drive no port, and the whole capacitance of the port's net at
+the outputs, since the load axis starts at the block's own wire to the
+pin. The views folder
 and the database can be named (``LIBERTY_CHECK_VIEWS``,
 ``LIBERTY_CHECK_DATABASE``), so the same check serves the ECO revision.
 
@@ -288,16 +290,28 @@ out of the layout's figures too:
   check, less the early clock arrival at the register. For
   ``s_axis_tdata[0]`` at the slow corner both sides give -0.804 ns, where
   the timer's path with its 0.25 ns of uncertainty asks -0.554 ns.
+- Hold arcs also include the derates but not the clock uncertainty. The
+  layout's hold is taken as the late clock arrival at the register, plus
+  the library check, less the early data path from the port, so that a
+  positive hold keeps the data after the edge. For ``s_axis_tvalid[6]``
+  at the fast corner both sides give 0.615 ns, to which the chip's timer
+  adds its 0.05 ns of hold uncertainty.
 - Clock-to-output arcs carry no derate, so the outputs are timed with the
-  late derates at 1.0. With them, ``irq`` leaves at 1.542 ns on the layout
-  against 1.469 ns in the slow model. The chip's timer must apply its own
-  late derate to the block's arcs.
+  early and late derates at 1.0. With them, ``irq`` leaves at 1.542 ns on
+  the layout against 1.469 ns in the slow model. The chip's timer must
+  apply its own derates to the block's arcs.
+
+Each output arc comes with two tables. The one in the group with an
+``sdf_cond`` is the early one, and it is nowhere larger than the other, so
+the check reads the smaller table for the earliest clock-to-output, as a
+timer does, and the larger for the latest.
 
 The resets are bounded inside the block by a delay that ignores clock
 latency, but the models give them a setup arc to their clock. That arc is
 compared with the recovery path less the early clock arrival at the
-synchronizer. Hold arcs, the clock tree arcs and the scan ports are not
-compared.
+synchronizer. The resets have no hold check on either side, since the
+constraints take them as asynchronous. The clock tree arcs and the scan
+ports are not compared.
 
 The first run, on the base views of commit ``bfab77c``, passed at every
 corner. The table gives the largest difference, model less layout. No
@@ -324,10 +338,40 @@ inputs. On the release 1.1 layout the largest are 10 ps at the slow corner,
 (``check-liberty``, ``check-liberty-eco``) and on the bad models
 (``check-liberty-bad``).
 
+The hold side was added on the release 1.1 views of both revisions and
+run with ``check-liberty``, ``check-liberty-eco`` and ``check-liberty-bad``.
+Every corner passed for both revisions, with 594 hold figures (297 inputs,
+both edges) and 152 earliest clock-to-output figures a corner. The hold
+arcs agree with the layout to 0.01 ps, the rounding of the figures,
+because the model and the check take the same paths and checks. The
+earliest clock-to-output differs by at most 2.6 ps, again the
+interpolation along the load axis. The table gives the largest hold of
+each input interface (ns), which the model and the layout give alike, and
+the largest difference of the earliest clock-to-output, model less layout:
+
+======  ========  =======  ======  =============  =====  =========  ==========
+corner  revision  sample   slot    ``m_axis_``    APB    hold       early
+                  inputs   strobe  ``tready``            diff (ps)  diff (ps)
+======  ========  =======  ======  =============  =====  =========  ==========
+slow    base      1.488    1.363   1.517          0.388  0.01       -2.6
+slow    ECO       1.488    1.364   1.517          0.352  0.01       -2.6
+typ     base      0.915    0.849   0.932          0.263  0.01       -1.6
+typ     ECO       0.915    0.850   0.932          0.227  0.01       -1.6
+fast    base      0.615    0.572   0.614          0.180  0.01       -0.9
+fast    ECO       0.615    0.573   0.614          0.159  0.01       -0.9
+======  ========  =======  ======  =============  =====  =========  ==========
+
+The sample inputs' largest holds are on ``s_axis_tvalid[6]`` and ``[7]``.
+The early differences are negative, so the models give the earliest
+output slightly early, which is on the safe side for the chip's hold
+checks.
+
 We set the tolerance at 15 ps, which leaves room over 9.0 ps for a change
 of the APB decode and still catches a model written from the wrong
-extraction. ``make check-liberty-bad`` requires the check to fail on these
-two bad models, and on a model file that is missing:
+extraction. The hold figures need no more room. ``make check-liberty-bad``
+requires the check to fail on these four bad models, and on a model file
+that is missing. The last two are copies of the fast model, made by the
+target itself:
 
 ===============================  ========================  ==================
 bad model                        largest difference in     interfaces failed
@@ -336,4 +380,13 @@ bad model                        largest difference in     interfaces failed
 fast model at the slow corner    0.28 to 2.21 ns           10 of 10
 slow model from the nominal      0.009 to 0.199 ns         8 of 10
 SPEF (capacitance 12% low)
+fast model without its hold      no hold arc               4 of 10
+arcs
+fast model with every hold       0.050 ns                  4 of 10
+arc 50 ps later
 ===============================  ========================  ==================
+
+The first two rows are from the first run. On the release 1.1 layout the
+first two models also fail at every hold interface, by 0.61 to 0.90 ns and
+by 0.041 to 0.064 ns. The last two fail only at the four interfaces with a
+hold check, and pass everywhere else.

@@ -7,23 +7,39 @@ from pathlib import Path
 # Chosen from the base layout's figures and two bad models (Chip
 # integration, section Checks of the timing models).
 TOLERANCE_NS = 0.015
-# Failing ports listed for each interface; the details file holds them all
+# Failing ports listed for each figure of an interface; the details file
+# holds them all
 LISTED_FAILURES = 5
 
 # INTERFACES
-# name, figure, port names or bus names
+# name, figures that must be found, port names or bus names. The resets have
+# no hold check, because the constraints take them as asynchronous.
+INPUT = ("setup", "hold")
+OUTPUT = ("delay", "early")
 INTERFACES = [
-    ("sample inputs", "setup", ["s_axis_tdata", "s_axis_tvalid"]),
-    ("sample ready", "delay", ["s_axis_tready"]),
-    ("slot strobe", "setup", ["slot_strobe"]),
-    ("message outputs", "delay", ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast"]),
-    ("message ready", "setup", ["m_axis_tready"]),
-    ("APB inputs", "setup", ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata"]),
-    ("APB reset", "setup", ["presetn"]),
-    ("APB outputs", "delay", ["apb_prdata", "apb_pready", "apb_pslverr"]),
-    ("interrupt", "delay", ["irq"]),
-    ("core reset", "setup", ["rst_n"]),
+    ("sample inputs", INPUT, ["s_axis_tdata", "s_axis_tvalid"]),
+    ("sample ready", OUTPUT, ["s_axis_tready"]),
+    ("slot strobe", INPUT, ["slot_strobe"]),
+    ("message outputs", OUTPUT, ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast"]),
+    ("message ready", INPUT, ["m_axis_tready"]),
+    ("APB inputs", INPUT, ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata"]),
+    ("APB reset", ("setup",), ["presetn"]),
+    ("APB outputs", OUTPUT, ["apb_prdata", "apb_pready", "apb_pslverr"]),
+    ("interrupt", OUTPUT, ["irq"]),
+    ("core reset", ("setup",), ["rst_n"]),
 ]
+
+# FIGURES
+# figure, model arc, the table a timer reads from several for one arc, the
+# worst of several figures. A timer takes the larger of an arc's tables for
+# late times and the smaller for early ones, so the early clock-to-output
+# is the smaller table wherever a model gives two.
+FIGURES = {
+    "setup": ("setup_rising", max, max),
+    "hold": ("hold_rising", max, max),
+    "delay": ("rising_edge", max, max),
+    "early": ("rising_edge", min, min),
+}
 
 
 class CheckError(Exception):
@@ -203,10 +219,11 @@ def read_model(path):
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type")
             related = timing.attributes.get("related_pin", "").strip('"')
-            if kind not in ("setup_rising", "rising_edge"):
+            if kind not in ("setup_rising", "hold_rising", "rising_edge"):
                 continue
-            for transition, table_kind in (("rise", "rise_constraint" if kind == "setup_rising" else "cell_rise"),
-                                           ("fall", "fall_constraint" if kind == "setup_rising" else "cell_fall")):
+            check = kind != "rising_edge"
+            for transition, table_kind in (("rise", "rise_constraint" if check else "cell_rise"),
+                                           ("fall", "fall_constraint" if check else "cell_fall")):
                 for table in timing.find(table_kind):
                     where = f"{path}: {name} {kind} {table_kind}"
                     arcs.setdefault((name, kind, related, transition), []).append(Table(table, templates, where))
@@ -226,7 +243,8 @@ def read_figures(path):
     if text[-1] != "end":
         raise CheckError(f"{path}: ends before its last line")
     figures = {"corner": text[0].split()[1], "clocks": {}, "inputs": {}, "outputs": {},
-               "setup": {}, "delay": {}, "constant": {}, "unclocked": [], "unsupported": []}
+               "constant": {}, "unclocked": [], "unsupported": []}
+    figures.update({figure: {} for figure in FIGURES})
     for number, line in enumerate(text[1:-1], 2):
         fields = line.split()
         try:
@@ -236,10 +254,11 @@ def read_figures(path):
                 figures["inputs"][fields[1]] = {"rise": float(fields[2]), "fall": float(fields[3])}
             elif fields[0] == "output" and len(fields) == 3:
                 figures["outputs"][fields[1]] = float(fields[2])
-            elif fields[0] == "setup" and len(fields) == 6:
-                figures["setup"][(fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5])
-            elif fields[0] == "delay" and len(fields) == 5:
-                figures["delay"][(fields[1], fields[2], fields[3])] = float(fields[4])
+            elif fields[0] in FIGURES and len(fields) == (6 if fields[0] in INPUT else 5):
+                key = (fields[1], fields[2], fields[3])
+                if key in figures[fields[0]]:
+                    raise ValueError
+                figures[fields[0]][key] = float(fields[4])
             elif fields[0] == "constant" and len(fields) == 3:
                 figures["constant"][fields[1]] = fields[2]
             elif fields[0] == "unclocked" and len(fields) == 4:
@@ -262,15 +281,10 @@ def compare_port(port, figure, figures, pins, arcs):
     rows, problems = [], []
     if port not in pins:
         return rows, False, False, [f"{port} is missing from the model"]
+    kind, choose, _ = FIGURES[figure]
     clocks = figures["clocks"]
-    if figure == "setup":
-        kind = "setup_rising"
-        timer = {(clock, transition): value[0] for (name, clock, transition), value in figures["setup"].items()
-                 if name == port}
-    else:
-        kind = "rising_edge"
-        timer = {(clock, transition): value for (name, clock, transition), value in figures["delay"].items()
-                 if name == port}
+    timer = {(clock, transition): value for (name, clock, transition), value in figures[figure].items()
+             if name == port}
     clock_ports = {source: clock for clock, (source, slew) in clocks.items()}
     model = {}
     for (name, arc_kind, related, transition), tables in arcs.items():
@@ -289,21 +303,21 @@ def compare_port(port, figure, figures, pins, arcs):
             problems.append(f"{port} {transition}: the model has a {kind} arc from {clock}, the layout no path")
             continue
         clock_slew = clocks[clock][1]
-        if figure == "setup":
+        if figure in INPUT:
             conditions = {"related_pin_transition": clock_slew,
                           "constrained_pin_transition": figures["inputs"][port][transition]}
         else:
             conditions = {"input_net_transition": clock_slew,
                           "total_output_net_capacitance": figures["outputs"][port]}
-        # Where a model gives early and late tables for one arc, the late one
-        # is the larger.
-        value = max(table.lookup(conditions) for table in model[key])
+        value = choose(table.lookup(conditions) for table in model[key])
         rows.append((clock, transition, value, timer[key]))
     untimed = not timer and not model and not problems
     constant = False
-    if figure == "delay" and port in figures["constant"]:
+    if figure in OUTPUT and port in figures["constant"]:
         stated = pins[port].attributes.get("same_signal", "").strip('"')
-        if model:
+        if figure != "delay":
+            constant = not model
+        elif model:
             problems.append(f"{port} is constant {figures['constant'][port]} on the layout, the model times it")
         elif stated != figures["constant"][port]:
             problems.append(f"{port} is constant {figures['constant'][port]} on the layout, "
@@ -315,6 +329,35 @@ def compare_port(port, figure, figures, pins, arcs):
         problems.append(f"{port} is neither timed nor constant")
         untimed = False
     return rows, untimed, constant, problems
+
+
+def compare_interface(ports, compared, required, figures, pins, arcs):
+    results = {}
+    for figure in compared:
+        rows, problems, untimed, constants = [], [], 0, 0
+        for port in ports:
+            port_rows, port_untimed, port_constant, port_problems = compare_port(port, figure, figures, pins, arcs)
+            problems += port_problems
+            untimed += port_untimed
+            constants += port_constant
+            rows += [(port,) + row for row in port_rows]
+        results[figure] = {"rows": rows, "problems": problems, "untimed": untimed, "constants": constants}
+
+    # A port that the layout times for setup but not for hold, or late but
+    # not early, would otherwise pass on its one figure.
+    first, second = compared
+    if first not in required or second not in required:
+        return results
+    for port in ports:
+        keys = {figure: {(clock, transition) for (name, clock, transition) in figures[figure] if name == port}
+                for figure in compared}
+        for clock, transition in sorted(keys[first] - keys[second]):
+            results[second]["problems"].append(
+                f"{port} {transition}: the layout gives a {first} figure against {clock} and no {second} figure")
+        for clock, transition in sorted(keys[second] - keys[first]):
+            results[first]["problems"].append(
+                f"{port} {transition}: the layout gives a {second} figure against {clock} and no {first} figure")
+    return results
 
 
 def check(arguments):
@@ -329,55 +372,69 @@ def check(arguments):
     header = (f"{'corner':6s} {'interface':16s} {'figure':6s} {'clock':5s} {'ports':>5s} {'model':>7s} {'timer':>7s} "
               f"{'diff':>7s} {'largest':>7s} {'at':24s} verdict")
     print(header)
-    details = [f"{'corner':6s} {'port':20s} {'clock':5s} {'edge':4s} {'model':>8s} {'timer':>8s} {'diff':>8s}"]
+    details = [f"{'corner':6s} {'port':20s} {'figure':6s} {'clock':5s} {'edge':4s} {'model':>8s} {'timer':>8s} {'diff':>8s}"]
+    unlisted = []
     failed_interfaces = 0
     layout_ports = set(figures["inputs"]) | set(figures["outputs"])
     compared_ports = set()
-    for name, figure, members in INTERFACES:
+    for name, required, members in INTERFACES:
+        compared = INPUT if required[0] in INPUT else OUTPUT
+        expected = "inputs" if compared == INPUT else "outputs"
         ports = sorted(port for port in layout_ports if in_interface(port, members))
         compared_ports.update(ports)
-        problems, rows, untimed, constants = [], [], 0, 0
-        missing = [member for member in members if not any(in_interface(port, [member]) for port in ports)]
-        problems += [f"{member} is missing from the layout" for member in missing]
-        for port in ports:
-            expected = "inputs" if figure == "setup" else "outputs"
-            if port not in figures[expected]:
-                problems.append(f"{port} is not an {expected[:-1]} on the layout")
-                continue
-            port_rows, port_untimed, port_constant, port_problems = compare_port(port, figure, figures, pins, arcs)
-            problems += port_problems
-            untimed += port_untimed
-            constants += port_constant
-            rows += [(port,) + row for row in port_rows]
-        if not rows:
-            problems.append("no figure compared")
-        clocks = ",".join(sorted({row[1] for row in rows})) or "-"
-        for port, clock, transition, model, timer in rows:
-            details.append(f"{corner:6s} {port:20s} {clock:5s} {transition:4s} {model:8.4f} {timer:8.4f} {model - timer:+8.4f}")
-        worst_model = max((row[3] for row in rows), default=float("nan"))
-        worst_timer = max((row[4] for row in rows), default=float("nan"))
-        largest = max(rows, key=lambda row: abs(row[3] - row[4]), default=None)
-        over = [row for row in rows if abs(row[3] - row[4]) > tolerance]
-        over.sort(key=lambda row: -abs(row[3] - row[4]))
-        problems += [f"{port} {transition}: model {model:.4f}, timer {timer:.4f}, difference {model - timer:+.4f} ns"
-                     for port, clock, transition, model, timer in over[:LISTED_FAILURES]]
-        if len(over) > LISTED_FAILURES:
-            problems.append(f"{len(over) - LISTED_FAILURES} more figures over the tolerance")
-        verdict = "FAIL" if problems else "PASS"
-        failed_interfaces += bool(problems)
-        at = f"{largest[0]} {largest[2]}" if largest else "-"
-        difference = largest[3] - largest[4] if largest else float("nan")
-        print(f"{corner:6s} {name:16s} {figure:6s} {clocks:5s} {len(ports):5d} {worst_model:7.3f} {worst_timer:7.3f} "
-              f"{worst_model - worst_timer:+7.3f} {difference:+7.3f} {at:24s} {verdict}")
-        notes = []
-        if untimed:
-            notes.append(f"{untimed} ports untimed in both")
-        if constants:
-            notes.append(f"{constants} ports constant in both")
-        if notes:
-            print(f"       {name}: " + ", ".join(notes))
-        for problem in problems:
+        interface_problems = [f"{member} is missing from the layout" for member in members
+                              if not any(in_interface(port, [member]) for port in ports)]
+        interface_problems += [f"{port} is not an {expected[:-1]} on the layout" for port in ports
+                               if port not in figures[expected]]
+        ports = [port for port in ports if port in figures[expected]]
+        results = compare_interface(ports, compared, required, figures, pins, arcs)
+        failed = bool(interface_problems)
+        for problem in interface_problems:
             print(f"FAIL {corner} {name}: {problem}")
+        for figure in compared:
+            rows, port_problems = results[figure]["rows"], results[figure]["problems"]
+            if not rows and not port_problems and figure not in required:
+                print(f"       {name}: no {figure} figure in the layout or the model")
+                continue
+            unlisted += [f"FAIL {corner} {name} {figure}: {problem}" for problem in port_problems[LISTED_FAILURES:]]
+            problems = port_problems[:LISTED_FAILURES]
+            if len(port_problems) > LISTED_FAILURES:
+                problems.append(f"{len(port_problems) - LISTED_FAILURES} more problems, listed in the details file")
+            if not rows:
+                problems.append("no figure compared")
+            clocks = ",".join(sorted({row[1] for row in rows})) or "-"
+            for port, clock, transition, model, timer in rows:
+                details.append(f"{corner:6s} {port:20s} {figure:6s} {clock:5s} {transition:4s} "
+                               f"{model:8.4f} {timer:8.4f} {model - timer:+8.4f}")
+            worst = FIGURES[figure][2]
+            worst_model = worst((row[3] for row in rows), default=float("nan"))
+            worst_timer = worst((row[4] for row in rows), default=float("nan"))
+            largest = max(rows, key=lambda row: abs(row[3] - row[4]), default=None)
+            over = [row for row in rows if abs(row[3] - row[4]) > tolerance]
+            over.sort(key=lambda row: -abs(row[3] - row[4]))
+            problems += [f"{port} {transition}: model {model:.4f}, timer {timer:.4f}, difference {model - timer:+.4f} ns"
+                         for port, clock, transition, model, timer in over[:LISTED_FAILURES]]
+            if len(over) > LISTED_FAILURES:
+                problems.append(f"{len(over) - LISTED_FAILURES} more figures over the tolerance")
+            verdict = "FAIL" if problems else "PASS"
+            failed = failed or bool(problems)
+            at = f"{largest[0]} {largest[2]}" if largest else "-"
+            difference = largest[3] - largest[4] if largest else float("nan")
+            print(f"{corner:6s} {name:16s} {figure:6s} {clocks:5s} {len(ports):5d} {worst_model:7.3f} {worst_timer:7.3f} "
+                  f"{worst_model - worst_timer:+7.3f} {difference:+7.3f} {at:24s} {verdict}")
+            notes = []
+            if figure == "hold" and rows:
+                port, clock, transition, model, timer = max(rows, key=lambda row: row[4])
+                notes.append(f"largest hold {timer:.3f} ns on the layout at {port} {transition}, {model:.3f} ns in the model")
+            if results[figure]["untimed"]:
+                notes.append(f"{results[figure]['untimed']} ports untimed in both")
+            if results[figure]["constants"]:
+                notes.append(f"{results[figure]['constants']} ports constant in both")
+            if notes:
+                print(f"       {name} {figure}: " + ", ".join(notes))
+            for problem in problems:
+                print(f"FAIL {corner} {name} {figure}: {problem}")
+        failed_interfaces += failed
     left_out = sorted(layout_ports - compared_ports)
     if left_out:
         print(f"not compared: {' '.join(left_out)}")
@@ -385,7 +442,7 @@ def check(arguments):
         ports = " ".join(sorted(set(figures["unclocked"])))
         print(f"not compared: {len(figures['unclocked'])} path ends with no capturing clock, from {ports}")
     if arguments.details:
-        Path(arguments.details).write_text("\n".join(details) + "\n")
+        Path(arguments.details).write_text("\n".join(details + unlisted) + "\n")
     print(f"{corner}: {len(INTERFACES) - failed_interfaces} interfaces passed, {failed_interfaces} failed")
     return failed_interfaces + len(figures["unsupported"])
 

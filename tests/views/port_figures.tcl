@@ -25,63 +25,85 @@ proc seconds_to_ns {value} { expr {$value * 1e9} }
 
 # INPUTS
 # The setup at the port is the data path from the port, plus the library's
-# check, less the early clock arrival at the capturing register. The clock
-# uncertainty is left out because the models leave it to the chip. The
-# resets are bounded by a delay that ignores clock latency, so their
-# capture latency is read at the register's clock pin and not from the path.
+# check, less the early clock arrival at the capturing register. The hold is
+# the late clock arrival, plus the library's check, less the early data
+# path, so that a positive hold keeps the data after the edge, as in the
+# models' hold arcs. The clock uncertainty is left out because the models
+# leave it to the chip. The resets are bounded by a delay that ignores clock
+# latency, so their capture latency is read at the register's clock pin and
+# not from the path.
+set input_checks {
+  setup {delay max roles {setup recovery} clock_arrival arrival_min_rise sign 1}
+  hold  {delay min roles {hold removal} clock_arrival arrival_max_rise sign -1}
+}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
   puts $figures [format "input %s %.5f %.5f" $name [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
-  foreach transition {rise fall} {
-    set worst {}
-    foreach end [find_timing_paths -${transition}_from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-      set clock [get_property $end endpoint_clock]
-      if {[$end check_role] ni {setup recovery} || $clock in {"" NULL}} {
-        puts $figures "unclocked $name $transition [get_full_name [get_property $end endpoint]]"
-        continue
+  dict for {check settings} $input_checks {
+    dict with settings {}
+    foreach transition {rise fall} {
+      set worst {}
+      foreach end [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+        set clock [get_property $end endpoint_clock]
+        if {[$end check_role] ni $roles || $clock in {"" NULL}} {
+          puts $figures "unclocked $name $transition [get_full_name [get_property $end endpoint]]"
+          continue
+        }
+        set clock [get_name $clock]
+        set clock_pin [get_property $end endpoint_clock_pin]
+        set edge [$end target_clk_edge]
+        if {$edge ne "NULL" && [$edge transition] ne "^"} {
+          puts $figures "unsupported $name $clock $transition falling-edge capture at [get_full_name $clock_pin]"
+          continue
+        }
+        set points [get_property $end points]
+        set path [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set requirement [expr {$sign * ($path - [get_property $clock_pin $clock_arrival]) + [seconds_to_ns [$end margin]]}]
+        if {![dict exists $worst $clock] || $requirement > [lindex [dict get $worst $clock] 0]} {
+          dict set worst $clock [list $requirement [get_full_name [get_property $end endpoint]]]
+        }
       }
-      set clock [get_name $clock]
-      set clock_pin [get_property $end endpoint_clock_pin]
-      set edge [$end target_clk_edge]
-      if {$edge ne "NULL" && [$edge transition] ne "^"} {
-        puts $figures "unsupported $name $clock $transition falling-edge capture at [get_full_name $clock_pin]"
-        continue
+      dict for {clock figure} $worst {
+        puts $figures [format "%s %s %s %s %.5f %s" $check $name $clock $transition {*}$figure]
       }
-      set points [get_property $end points]
-      set path [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-      set setup [expr {$path + [seconds_to_ns [$end margin]] - [get_property $clock_pin arrival_min_rise]}]
-      if {![dict exists $worst $clock] || $setup > [lindex [dict get $worst $clock] 0]} {
-        dict set worst $clock [list $setup [get_full_name [get_property $end endpoint]]]
-      }
-    }
-    dict for {clock figure} $worst {
-      puts $figures [format "setup %s %s %s %.5f %s" $name $clock $transition {*}$figure]
     }
   }
 }
 
 # OUTPUTS
 # The models' clock-to-output arcs carry no delay derate, which the chip's
-# timer applies to them, so the outputs are timed with the late derates at
-# 1.0. The arrival counts from the launching edge at time 0, and the load
-# is the port net's whole capacitance, the axis of the models' tables.
-set_timing_derate -late -cell_delay 1.0
-set_timing_derate -late -net_delay 1.0
+# timer applies to them, so the outputs are timed with the derates at 1.0.
+# The arrival counts from the launching edge at time 0, the latest for the
+# late arcs and the earliest for the early ones, and the load is the port
+# net's whole capacitance, the axis of the models' tables.
+foreach bound {-early -late} {
+  set_timing_derate $bound -cell_delay 1.0
+  set_timing_derate $bound -net_delay 1.0
+}
+set output_delays {
+  delay {delay max sign 1}
+  early {delay min sign -1}
+}
 foreach port [all_outputs] {
   set name [get_full_name $port]
   puts $figures [format "output %s %.5f" $name [get_property [get_property $port net] capacitance]]
   set timed 0
-  foreach transition {rise fall} {
-    set latest {}
-    foreach end [find_timing_paths -${transition}_to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000] {
-      set clock [get_name [get_property $end startpoint_clock]]
-      set arrival [get_property [lindex [get_property $end points] end] arrival]
-      if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} { dict set latest $clock $arrival }
-    }
-    dict for {clock arrival} $latest {
-      puts $figures [format "delay %s %s %s %.5f" $name $clock $transition $arrival]
-      incr timed
+  dict for {figure settings} $output_delays {
+    dict with settings {}
+    foreach transition {rise fall} {
+      set extreme {}
+      foreach end [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000] {
+        set clock [get_name [get_property $end startpoint_clock]]
+        set arrival [get_property [lindex [get_property $end points] end] arrival]
+        if {![dict exists $extreme $clock] || $sign * ($arrival - [dict get $extreme $clock]) > 0} {
+          dict set extreme $clock $arrival
+        }
+      }
+      dict for {clock arrival} $extreme {
+        puts $figures [format "%s %s %s %s %.5f" $figure $name $clock $transition $arrival]
+        incr timed
+      }
     }
   }
   if {!$timed} {

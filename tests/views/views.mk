@@ -1,7 +1,9 @@
 # CHECKS OF THE TIMING MODELS
 # Each corner's Liberty model against the layout it was written from, timed
-# with that corner's libraries and SPEF and the model's own constraints. Any
-# views folder and database can be named, for example the ECO revision's:
+# with that corner's libraries and SPEF and the model's own constraints:
+# setup and hold at the inputs, the late and early clock-to-output at the
+# outputs. Any views folder and database can be named, for example the ECO
+# revision's:
 #   make check-liberty LIBERTY_CHECK_VIEWS=build/views_eco LIBERTY_CHECK_DATABASE=build/eco/layout/eco_2_route.odb
 LIBERTY_CHECK_VIEWS    ?= $(VIEWS)
 LIBERTY_CHECK_DATABASE ?= $(FLOW)/6_final.odb
@@ -40,31 +42,54 @@ check-liberty: $(LIBERTY_CHECK_INPUTS)
 check-liberty-eco:
 	$(MAKE) --no-print-directory check-liberty LIBERTY_CHECK_VIEWS=$(VIEWS_ECO) LIBERTY_CHECK_DATABASE=$(ECO_LAYOUT)/eco_2_route.odb
 
-# The check must fail on three bad models of the base layout: the fast
+# The check must fail on five bad models of the base layout: the fast
 # model against the layout timed at the slow corner, in every interface; a
 # slow model written from the nominal SPEF, whose capacitance lacks the slow
-# corner's 12%, in most interfaces; and a model that is not there.
+# corner's 12%, in most interfaces; a model that is not there; and two
+# copies of the fast model, one without its hold arcs and one with every
+# hold arc 50 ps later, in the four interfaces with a hold check.
 LIBERTY_CHECK_BAD := build/liberty_check/bad
 
-# $(1) name, $(2) model
-liberty_must_fail = status=0; { $(call liberty_check,slow,$(2),$(LIBERTY_CHECK_BAD)/$(1)); } \
+# $(1) name, $(2) model, $(3) corner
+liberty_must_fail = status=0; { $(call liberty_check,$(3),$(2),$(LIBERTY_CHECK_BAD)/$(1)); } \
 	  > $(LIBERTY_CHECK_BAD)/$(1).out 2>&1 || status=$$?; \
 	cat $(LIBERTY_CHECK_BAD)/$(1).out; \
 	test $$status -ne 0
 
+# $(1) model, $(2) shift of its hold arcs in ns, or "none" to drop them, $(3)
+# the bad model. Each timing group of the model holds table groups but no
+# deeper ones, which the pattern relies on.
+spoil_hold = python3 -c 'import re, sys; \
+	source, shift, target = sys.argv[1:]; \
+	number = re.compile(r"-?[0-9]+[.]?[0-9]*(e[-+]?[0-9]+)?"); \
+	moved = lambda table: number.sub(lambda value: "%.5f" % (float(value.group()) + float(shift)), table.group()); \
+	spoiled = lambda group: group.group() if "hold_rising" not in group.group() else "" if shift == "none" else re.sub(r"values *[(][^)]*[)]", moved, group.group()); \
+	open(target, "w").write(re.sub(r"\n *timing *[(] *[)] *[{][^{}]*([{][^{}]*[}][^{}]*)*[}]", spoiled, open(source).read()))' $(1) $(2) $(3)
+
 check-liberty-bad: LIBERTY_CHECK_VIEWS = $(VIEWS)
 check-liberty-bad: LIBERTY_CHECK_DATABASE = $(FLOW)/6_final.odb
-check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asmrx_slow.spef asmrx_typ.spef asmrx_fast.lib)
+check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asmrx_slow.spef asmrx_typ.spef asmrx_fast.spef asmrx_fast.lib)
 	@rm -rf $(LIBERTY_CHECK_BAD) && mkdir -p $(LIBERTY_CHECK_BAD)
-	@$(call liberty_must_fail,fast_at_slow,$(VIEWS)/asmrx_fast.lib); \
-	grep -m1 -E '^FAIL slow sample inputs: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
-	grep -m1 -E '^FAIL slow message outputs: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
+	@$(call liberty_must_fail,fast_at_slow,$(VIEWS)/asmrx_fast.lib,slow); \
+	grep -m1 -E '^FAIL slow sample inputs setup: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
+	grep -m1 -E '^FAIL slow message outputs delay: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
 	grep -E '^slow: 0 interfaces passed, 10 failed$$' $(LIBERTY_CHECK_BAD)/fast_at_slow.out
 	VIEW_DATABASE=$(FLOW)/6_final.odb VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/asmrx_model.sdc VIEW_SPEF=$(VIEWS)/asmrx_typ.spef VIEW_LIBERTY=$(LIBERTY_CHECK_BAD)/nominal_spef.lib \
 	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl > $(LIBERTY_CHECK_BAD)/nominal_spef_model.log 2>&1 || { tail -20 $(LIBERTY_CHECK_BAD)/nominal_spef_model.log; exit 1; }
-	@$(call liberty_must_fail,nominal_spef,$(LIBERTY_CHECK_BAD)/nominal_spef.lib); \
-	grep -m1 -E '^FAIL slow sample ready: s_axis_tready\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/nominal_spef.out; \
-	grep -m1 -E '^FAIL slow message outputs: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/nominal_spef.out
-	@$(call liberty_must_fail,absent,$(LIBERTY_CHECK_BAD)/absent.lib); \
+	@$(call liberty_must_fail,nominal_spef,$(LIBERTY_CHECK_BAD)/nominal_spef.lib,slow); \
+	grep -m1 -E '^FAIL slow sample ready delay: s_axis_tready\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/nominal_spef.out; \
+	grep -m1 -E '^FAIL slow message outputs delay: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/nominal_spef.out
+	@$(call liberty_must_fail,absent,$(LIBERTY_CHECK_BAD)/absent.lib,slow); \
 	grep -E '^FAIL cannot compare: .*absent.lib' $(LIBERTY_CHECK_BAD)/absent.out
+# hold arcs dropped, then moved
+	$(call spoil_hold,$(VIEWS)/asmrx_fast.lib,none,$(LIBERTY_CHECK_BAD)/no_hold.lib)
+	! grep -q hold_rising $(LIBERTY_CHECK_BAD)/no_hold.lib
+	@$(call liberty_must_fail,no_hold,$(LIBERTY_CHECK_BAD)/no_hold.lib,fast); \
+	grep -m1 -E '^FAIL fast sample inputs hold: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): the layout times it against clk, the model has no hold_rising arc$$' $(LIBERTY_CHECK_BAD)/no_hold.out; \
+	grep -E '^fast: 6 interfaces passed, 4 failed$$' $(LIBERTY_CHECK_BAD)/no_hold.out
+	$(call spoil_hold,$(VIEWS)/asmrx_fast.lib,0.050,$(LIBERTY_CHECK_BAD)/late_hold.lib)
+	test $$(grep -c hold_rising $(LIBERTY_CHECK_BAD)/late_hold.lib) -eq $$(grep -c hold_rising $(VIEWS)/asmrx_fast.lib)
+	@$(call liberty_must_fail,late_hold,$(LIBERTY_CHECK_BAD)/late_hold.lib,fast); \
+	grep -m1 -E '^FAIL fast sample inputs hold: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model [0-9.]+, timer [0-9.]+, difference \+0[.]0[3-6][0-9]{2} ns$$' $(LIBERTY_CHECK_BAD)/late_hold.out; \
+	grep -E '^fast: 6 interfaces passed, 4 failed$$' $(LIBERTY_CHECK_BAD)/late_hold.out
 	@echo "check-liberty-bad: every bad model failed"
