@@ -1,18 +1,29 @@
 #!/bin/sh
 # Usage: tools/equivalence.sh WORK_FOLDER SYNTH_NETLIST STAGES_FOLDER LAYOUT_NETLIST SOURCES...
-# Two proofs that chain: the RTL against the synthesized netlist, guided by
-# the synthesis stages, then the synthesized netlist against the layout's,
-# register by register, in functional mode (scan enable and test mode 0).
+# Proofs that chain, in functional mode (scan enable and test mode 0): the
+# RTL against the synthesized netlist, guided by the synthesis stages, then
+# the synthesized netlist against the layout's, register by register.
+# With EQUIVALENCE_MIDDLE and EQUIVALENCE_MIDDLE_STAGES set, the layout is
+# an ECO of another synthesis, whose netlist with the same patch is the
+# middle: the synthesized netlist is proved against the middle, guided by
+# both syntheses' stages, and the middle against the layout.
 # The layout's unused spare flops hold a tied input and drive only the next
-# scan data pin, so its copy passes the chain through in their place. Once
-# an ECO has used spare flops, they keep their spare names, so the second
-# proof then matches registers by behaviour and not by name.
+# scan data pin, so its copy passes the chain through in their place. A
+# spare flop that an ECO used keeps its spare name: the layout's copy takes
+# the name of the middle's flop on the same output net, so that registers
+# still pair by name.
 set -eu
 work=$1
 synth=$2
 stages=$3
 layout=$4
 shift 4
+middle=${EQUIVALENCE_MIDDLE:-}
+middle_stages=${EQUIVALENCE_MIDDLE_STAGES:-}
+if [ -n "$middle" ] && [ ! -d "$middle_stages" ]; then
+  echo "equivalence: EQUIVALENCE_MIDDLE needs the stages of its synthesis in EQUIVALENCE_MIDDLE_STAGES"
+  exit 1
+fi
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -48,25 +59,37 @@ gatesyn ref --top asmrx --lib "$lib" $memory_libs --ignore-assertions \
   --findings "$work/in/findings.txt" --remove-port scan_out -o "$work/in/reference.v" "$@"
 drop_scan_outputs "$synth" "$work/in/synth.v"
 drop_scan_outputs "$layout" "$work/in/layout.v"
-python3 - "$work/in/layout.v" "$work/in/used_spares.txt" <<'PY'
+paired=$work/in/synth.v
+if [ -n "$middle" ]; then
+  drop_scan_outputs "$middle" "$work/in/middle.v"
+  paired=$work/in/middle.v
+fi
+python3 - "$work/in/layout.v" "$paired" "$work/in/used_spares.txt" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
+owner = {}
+for cell, pins in re.findall(r"\n\s*sg13g2_\w+\s+(\\\S+\s|\S+)\s*\(([^;]*)\);", open(sys.argv[2]).read()):
+    q = re.search(r"\.Q\(([^()]*)\)", pins)
+    if q:
+        owner[q.group(1).strip()] = cell.strip()
 tied = set(net.strip() for net in re.findall(r"\bsg13g2_tielo\s+\S+\s*\(\s*\.L_LO\(([^()]*)\)", text))
 used = []
+name = lambda net: net.strip() + (" " if net.strip().startswith("\\") else "")
 def bypass(match):
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(0)))
-    if pins["D"].strip() not in tied:
-        used.append(match.group(1))
-        return match.group(0)
-    name = lambda net: net.strip() + (" " if net.strip().startswith("\\") else "")
-    return "\n assign %s= %s;" % (name(pins["Q"]), name(pins["SCD"]))
+    if pins["D"].strip() in tied:
+        return "\n assign %s= %s;" % (name(pins["Q"]), name(pins["SCD"]))
+    register = owner.get(pins["Q"].strip())
+    if register is None:
+        sys.exit("equivalence: used spare %s drives %s, which no flop of the paired netlist drives" % (match.group(1), pins["Q"].strip()))
+    used.append("%s %s" % (match.group(1), register))
+    return match.group(0).replace(match.group(1), name(register), 1)
 text = re.sub(r"\n\s*sg13g2_sdfrbpq_1\s+(spare_\w+_flop_\d+)\s*\([^;]*\);", bypass, text)
 open(sys.argv[1], "w").write(text)
-open(sys.argv[2], "w").write("".join(name + "\n" for name in used))
+open(sys.argv[3], "w").write("".join(line + "\n" for line in used))
 PY
-registers="registers: paired"
-if [ -s "$work/in/used_spares.txt" ]; then registers="mode: replace"; fi
 cp -r "$stages" "$work/in/stages"
+if [ -n "$middle" ]; then cp -r "$middle_stages" "$work/in/middle_stages"; fi
 
 golden_x=free
 if grep -q '^x ' "$work/in/findings.txt"; then golden_x=dont_care; fi
@@ -89,14 +112,33 @@ threads: 4
 budget_wall_s: 900
 JOB
 
-cat > "$work/layout.yaml" <<JOB
+# The two syntheses may gate different banks of registers, so the middle
+# proof takes each bank gate for the enable of its flops.
+cat > "$work/middle.yaml" <<JOB
 input_paths:
   - ['in/synth.v']
+  - ['in/middle.v']
+verilog_design1_top: 'asmrx'
+verilog_design2_top: 'asmrx'
+liberty_files: [$liberty]
+mode: replace
+clock_gates: as_enables
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages', 'in/middle_stages']
+threads: 4
+budget_wall_s: 900
+JOB
+
+cat > "$work/layout.yaml" <<JOB
+input_paths:
+  - ['in/$(basename "$paired")']
   - ['in/layout.v']
 verilog_design1_top: 'asmrx'
 verilog_design2_top: 'asmrx'
 liberty_files: [$liberty]
-$registers
+registers: paired
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
@@ -107,6 +149,14 @@ JOB
 cd "$work"
 eqcheck --config rtl.yaml > rtl.log 2>&1 || { tail -12 rtl.log; echo "equivalence: RTL against synthesis FAILED"; exit 1; }
 tail -2 rtl.log
-eqcheck --config layout.yaml > layout.log 2>&1 || { tail -12 layout.log; echo "equivalence: synthesis against layout FAILED"; exit 1; }
-tail -2 layout.log
-echo "equivalence: RTL, synthesis and layout netlists proved equal"
+if [ -n "$middle" ]; then
+  eqcheck --config middle.yaml > middle.log 2>&1 || { tail -12 middle.log; echo "equivalence: synthesis against the patched synthesis FAILED"; exit 1; }
+  tail -2 middle.log
+  eqcheck --config layout.yaml > layout.log 2>&1 || { tail -12 layout.log; echo "equivalence: patched synthesis against layout FAILED"; exit 1; }
+  tail -2 layout.log
+  echo "equivalence: RTL, synthesis, patched synthesis and layout netlists proved equal"
+else
+  eqcheck --config layout.yaml > layout.log 2>&1 || { tail -12 layout.log; echo "equivalence: synthesis against layout FAILED"; exit 1; }
+  tail -2 layout.log
+  echo "equivalence: RTL, synthesis and layout netlists proved equal"
+fi
