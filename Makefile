@@ -246,7 +246,7 @@ ci:
 SIGNOFF_ECO   := signoff/asmrx_eco.toml
 SIGNOFF_STEPS := signoff-base check-floorplan check-views-bad check-liberty check-liberty-eco check-liberty-bad \
                  gate-scan gate-xcheck gate-skew \
-                 eco-unit eco-top eco-cones eco-layout eco-equivalence gate-eco gate-eco-gain \
+                 eco-unit eco-top eco-cones eco-layout eco-equivalence eco-equivalence-bad gate-eco gate-eco-gain \
                  gate-eco-gain-bad signoff-eco
 
 signoff-base:

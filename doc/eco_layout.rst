@@ -137,12 +137,32 @@ output                 script                  work
                                                with paths into the tree, for sign-off
 =====================  ======================  ==========================================
 
-The make targets are ``eco-layout``, ``eco-design``, ``eco-equivalence``,
-which proves the ECO netlist and the patched synthesized netlist equal to
-the patched RTL through the patched tree's own synthesis, and
-``eco-equivalence-bad``. Since release 1.1 the second of these proofs ends
-undecided (see Not run or open). The sign-off configuration ``asmrx_eco`` adds the
-frozen comparison against the base's final DEF and the disturbance goals.
+The make targets are ``eco-layout``, ``eco-design``, ``eco-equivalence``
+and ``eco-equivalence-bad``. The sign-off configuration ``asmrx_eco`` adds
+the frozen comparison against the base's final DEF and the disturbance
+goals.
+
+``eco-equivalence`` proves the ECO netlist equal to the patched RTL in
+three proofs that chain, each in functional mode:
+
+=====================================  ==============================  =========================
+golden and candidate                   how registers are matched       guided by
+=====================================  ==============================  =========================
+patched RTL, patched tree's synthesis  free, each power-up of the      that synthesis's stages
+                                       candidate one of the golden's
+patched tree's synthesis,              free, bank gates taken as the   both syntheses' stages
+``eco_synth.v``                        enables of their flops
+``eco_synth.v``, ECO netlist           paired by name                  none
+=====================================  ==============================  =========================
+
+The middle proof is needed because the two syntheses differ outside the
+patch. Under the power weight the patched tree's synthesis builds the
+carrier loop's ``y_i`` and ``y_q`` products otherwise and gates some
+counter banks behind other bank gates (185 inferred gates against 188).
+``eco_synth.v`` is the base netlist with the patch, so its products and
+bank gates are the layout's. In the last proof a used spare flop takes the
+name of the ``eco_synth.v`` flop that drives the same net, so that every
+register pairs by name.
 
 Sign-off's own equivalence check compares the final netlist with the
 synthesized one. Against a fresh synthesis of the patched RTL it left 26
@@ -178,23 +198,25 @@ router and DRC violations   0                 0
 In release 1.0 the same patch used 78 spares and rewired 147 nets, with
 setup +0.905 ns and hold +0.029 ns.
 
-The patch and route stages take about 30 s together. In release 1.0 the
-ECO netlist and the patched synthesized netlist were proved equal to the
-patched RTL in two chained proofs, the RTL against the patched tree's
-synthesis and that synthesis against the netlist with free registers,
-because the unused spare flops have no partner; in release 1.1 the second
-proof is undecided (see Not run or open). The scan shift, the four-state reset runs and
-the gain-drop test at counts 13 and 0 pass on the ECO's routed netlist
-(``gate-eco``, ``gate-eco-gain``).
+The patch and route stages take about 30 s together. The three proofs of
+``eco-equivalence`` take under 2 minutes together at 4 threads (run of the
+release 1.1 layouts on this machine, 1 min 49 s), and each ends EQUIVALENT.
+Release 1.1 had left the ECO proof undecided. The scan shift, the
+four-state reset runs and the gain-drop test at counts 13 and 0 pass on
+the ECO's routed netlist (``gate-eco``, ``gate-eco-gain``).
 
 Checks seen to fail
 -------------------
 
 * A found net of the wrong polarity (``select_load`` complemented, so that
-  the selects load whenever ``start`` is low) makes the second proof fail
-  (exit 2), where the right patch is proved equal. With registers paired,
-  the proof names the seven next states that differ and the inverter on
-  ``select_load`` as the suspect. ``eco-equivalence-bad`` runs this case.
+  the selects load whenever ``start`` is low) fails the chain, where the
+  right patch is proved equal. ``eco-equivalence-bad`` runs this case
+  twice. With the wrong patch in the layout, the last proof ends
+  NOT-EQUIVALENT (exit 1). It names the seven next states that differ
+  (``gain_drop`` and the six patched selects) and the inverter on
+  ``select_load`` as the suspect. With the wrong patch in ``eco_synth.v``,
+  the middle proof ends INCONCLUSIVE (exit 2) after about 2 minutes and
+  names the same inverter as the suspect, so the chain fails there.
 * An ECO layout with three ``phi`` flops of the carrier loop moved by one
   site fails the frozen placement item, with the three cells named.
 * Against the final DEF of another run of the base flow, both disturbance
@@ -205,23 +227,6 @@ Checks seen to fail
 
 Not run or open
 ---------------
-
-* Release 1.1 synthesizes with bank clock gates under a power weight. A
-  fresh synthesis of the patched RTL, even with the base run's operator
-  choices (``SYNTH_LIKE``), splits some counter banks behind other gates
-  and builds the carrier loop's ``y_i`` and ``y_q`` products otherwise than
-  the base run that the ECO layout keeps. ``eco-equivalence`` proves the
-  patched RTL equal to that fresh synthesis, but the fresh synthesis
-  against the ECO netlist ends INCONCLUSIVE (no relation found for the
-  products, 31 gates without a partner). Two more tries also ended
-  undecided: the patched RTL against the base netlist with the same patch,
-  guided by the base run's stages (budget used up at 639 s), and the
-  second proof guided by both runs' stages. The step fails in ``make
-  release``. Sign-off's ``rtl`` check (the patched RTL against the base
-  netlist with the same patch, 117 of 30,686 compare points on random
-  cycles) and ``equiv`` check (that netlist against the ECO layout) pass.
-* For the same reason ``eco-equivalence-bad`` no longer tells a wrong patch
-  from a right one: both end undecided.
 
 * Where spares run out, the new cells and the fill around them are placed
   and routed cleanly (one trial with a buffer short), but the frozen

@@ -57,8 +57,9 @@ $(ECO_LAYOUT)/eco_2_route.gds: $(ECO_LAYOUT)/eco_2_route.odb
 eco-layout: $(ECO_LAYOUT)/eco_2_route.gds $(ECO_LAYOUT)/eco_synth.v
 
 # EQUIVALENCE
-# The ECO netlist and the patched synthesized netlist against the patched
-# RTL, each through the patched tree's own synthesis.
+# The patched RTL against the ECO layout in proofs that chain: the patched
+# tree's own synthesis, then the base synthesis with the same patch, whose
+# registers and bank gates are the layout's.
 ECO_REFERENCE = $(ECO_TREE)/build/flow/synth
 ECO_RTL_FILES = $$(cd $(ECO_TREE) && python3 -c 'import json; print(" ".join("$(ECO_TREE)/" + name for name in json.load(open("design.json"))["files"]))')
 
@@ -77,19 +78,30 @@ $(ECO_DESIGN): $(ECO_REFERENCE)/asmrx.v eco/layout/tree_design.py
 
 eco-design: $(ECO_DESIGN)
 
+ECO_CHAIN = EQUIVALENCE_MIDDLE=$(ECO_LAYOUT)/eco_synth.v EQUIVALENCE_MIDDLE_STAGES=$(SYNTH_OUT)/stages
+
 eco-equivalence: $(ECO_LAYOUT)/eco_2_route.odb $(ECO_LAYOUT)/eco_synth.v $(ECO_REFERENCE)/asmrx.v
-	$(EQUIVALENCE) $(ECO_LAYOUT)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES)
-	$(EQUIVALENCE) $(ECO_LAYOUT)/equivalence_synth $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_synth.v $(ECO_RTL_FILES)
+	$(ECO_CHAIN) $(EQUIVALENCE) $(ECO_LAYOUT)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES)
 
 # The check must fail on a patch that takes the gain selects' load in the
-# wrong polarity, as a wrong find would give it.
+# wrong polarity, as a wrong find would give it: in the layout, where the
+# last proof finds the difference, and in the patched synthesis, where the
+# middle proof fails and names the inverter on the load.
 ECO_BAD := $(ECO_LAYOUT)/bad
+wrong_select_load = sed -E 's/^set eco_net\(select_load\) \{\{([^ ]+) 1\}.*$$/set eco_net(select_load) {{\1 0}}/'
 
-eco-equivalence-bad: $(ECO_LAYOUT)/found.tcl $(ECO_REFERENCE)/asmrx.v
-	mkdir -p $(ECO_BAD)
-	sed -E 's/^set eco_net\(select_load\) \{\{([^ ]+) 1\}.*$$/set eco_net(select_load) {{\1 0}}/' $< > $(ECO_BAD)/found.tcl
+eco-equivalence-bad: $(ECO_LAYOUT)/found.tcl $(ECO_LAYOUT)/found_synth.tcl $(ECO_LAYOUT)/eco_synth.v $(ECO_REFERENCE)/asmrx.v
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/middle
+	$(wrong_select_load) $< > $(ECO_BAD)/found.tcl
 	! cmp -s $< $(ECO_BAD)/found.tcl
 	$(ECO_STAGE) ECO_FOUND=$(ECO_BAD)/found.tcl FLOW_OUT=$(ECO_BAD) $(PNR) $(PNR_FLAGS) eco/layout/patch.tcl > $(ECO_BAD)/eco_1_patch.log 2>&1
 	$(ECO_STAGE) FLOW_OUT=$(ECO_BAD) ECO_BASE=$(ECO_BAD)/eco_1_patch.odb $(PNR) $(PNR_FLAGS) eco/layout/netlist.tcl > $(ECO_BAD)/netlist.log 2>&1
-	! $(EQUIVALENCE) $(ECO_BAD)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_BAD)/eco_0_base.v $(ECO_RTL_FILES) > $(ECO_BAD)/equivalence.log 2>&1
-	grep -h -E 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $(ECO_BAD)/equivalence/layout.log
+	! $(ECO_CHAIN) $(EQUIVALENCE) $(ECO_BAD)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_BAD)/eco_0_base.v $(ECO_RTL_FILES) > $(ECO_BAD)/equivalence.log 2>&1
+	grep -h -E 'Verdict: NOT-EQUIVALENT' $(ECO_BAD)/equivalence/layout.log
+	$(wrong_select_load) $(ECO_LAYOUT)/found_synth.tcl > $(ECO_BAD)/middle/found_synth.tcl
+	! cmp -s $(ECO_LAYOUT)/found_synth.tcl $(ECO_BAD)/middle/found_synth.tcl
+	ECO_SYNTH_BASE=$(SYNTH_OUT)/asmrx.v ECO_FOUND=$(ECO_BAD)/middle/found_synth.tcl FLOW_OUT=$(ECO_BAD)/middle FLOW_SDC=$(FUNC_SDC) \
+	  $(PNR) $(PNR_FLAGS) eco/layout/synth_patch.tcl > $(ECO_BAD)/middle/eco_synth.log 2>&1
+	! EQUIVALENCE_MIDDLE=$(ECO_BAD)/middle/eco_synth.v EQUIVALENCE_MIDDLE_STAGES=$(SYNTH_OUT)/stages \
+	  $(EQUIVALENCE) $(ECO_BAD)/middle/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES) > $(ECO_BAD)/middle/equivalence.log 2>&1
+	grep -h -E 'suspect: eco_cell_invert_select_load ' $(ECO_BAD)/middle/equivalence/middle.log
