@@ -27,7 +27,7 @@ export FLOW_SDC     := $(FUNC_SDC)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
 .PHONY: lint unit unit-sim bench synth floorplan place cts route final views signoff release extra-drc extra-drc-eco ci ci-model ci-bench \
-        check-floorplan check-floorplan-bad check-views check-views-bad equivalence early picture layout-picture clean-flow FORCE
+        check-floorplan check-floorplan-bad check-views check-views-bad compare-views compare-views-bad equivalence early picture layout-picture clean-flow FORCE
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes: each stage
@@ -329,4 +329,21 @@ check-views-bad: $(foreach folder,$(VIEWS) $(VIEWS_ECO),$(folder)/asmrx.pins $(f
 	grep -q -E '^FAIL asmrx\.lef slot_strobe: shapes Metal2 [0-9. ]+ only in $(VIEWS), Metal2 [0-9. ]+ only in $(VIEWS_BAD)$$' $(VIEWS_BAD)/compare.log
 	grep -q -E '^FAIL asmrx\.pins m_axis_tlast: south [0-9]+ Metal2 [0-9. ]+ in $(VIEWS), south [0-9]+ Metal4 [0-9. ]+ in $(VIEWS_BAD)$$' $(VIEWS_BAD)/compare.log
 	grep -q -E '^pins: 2 differences ' $(VIEWS_BAD)/compare.log
+
+# VIEWS AGAINST AN EARLIER BUILD
+# Both revisions' views against those in VIEWS_BEFORE, a build folder with
+# views and views_eco. GDS is compared by layout content, because every
+# stream holds the time at which it was written.
+compare-views:
+	@test -n "$(VIEWS_BEFORE)" || { echo "compare-views: name the earlier build in VIEWS_BEFORE"; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/compare_views.py $(VIEWS_BEFORE)/views $(VIEWS)
+	$${PYTHON_EXE:-python3} scripts/compare_views.py $(VIEWS_BEFORE)/views_eco $(VIEWS_ECO)
+
+# The comparison must fail on two different layouts, the base views
+# against the ECO views.
+compare-views-bad:
+	! $${PYTHON_EXE:-python3} scripts/compare_views.py $(VIEWS) $(VIEWS_ECO) > build/compare_views_bad.log
+	cat build/compare_views_bad.log
+	grep -q -E '^DIFFERS asmrx\.gds \(layout content\)$$' build/compare_views_bad.log
+	grep -q -E '^DIFFERS asmrx\.v ' build/compare_views_bad.log
 endif
