@@ -360,6 +360,145 @@ We saw the step fail once, with the smoke test's STAT_BUSY expectation
 raised by one. The seven case runs missed, ``unit-sim`` ended on
 ``7 passed, 1 failed``, and ``make ci`` failed.
 
+Bench mutants
+-------------
+
+The sign-off command's mutant check runs the bench (on the ECO revision,
+the bench with the ECO's bench patch) against 30 mutants drawn over all
+modules and 20 in control logic. The release 1.1 run left seven survivors
+on the base revision, and on the ECO revision the same seven and one in
+the gain drop. We gave each reachable survivor a check of its own in one
+of the existing runs, because the bench already has twelve runs, the most
+that sign-off takes.
+
+==================================  =============  ==============================================
+survivor                            run            check that fails on it
+==================================  =============  ==============================================
+read-data bit 18 of LLR buffer 1    edge_offset    ``llr_buffers``: a faint burst decoded from
+stuck at 1                                         the other LLR buffer gives the same message
+``cancel_abort`` stuck at 0         cancel_sweep   ``cut_cancellation``: a cut cancellation
+                                                   leaves the slot after next unchanged
+``count_step[3]`` stuck at 1 in     idle_stream    ``overrun_count``: STAT_OVERRUNS reads 65,543
+the overrun counter's high half                    after 65,543 overruns
+``presetn`` condition of the APB    reset_apb      PRDATA and PSLVERR 0 in an APB reset and
+reset of ``apb_prdata`` stuck at 1                 until the next transfer
+ECO: bit 0 of ``integral_select +   registers      ``gain_drop``: the reset case with a gain-drop
+2`` stuck at 1                      (ECO bench)    count of 13 gives the case's messages
+==================================  =============  ==============================================
+
+* LLR buffers. The engine decodes odd attempts of a stream from one LLR
+  buffer and even ones from the other, so the first attempt of every
+  stream reads buffer 0. A strong burst decodes whatever bit 18 of buffer
+  1 holds, because its LLRs are 22 to 45. The check sends the edge-offset
+  burst (offset 144) with its data symbols, noise included, at a sixteenth
+  of their amplitude. That leaves LLRs near 2, and only the rounding of the
+  samples changes the signal-to-noise ratio. The burst is decoded once as
+  the only attempt of its slot, and once behind a copy of its own training
+  at offset 0. The copy has exactly the burst's metric, so it goes first as
+  the lower offset (ASMRX specification, section Candidate list), fails its
+  CRC, and the burst follows from the other buffer. Both decodes must give
+  the burst's message bits and the same header. With the data at a quarter
+  or an eighth of their amplitude the mutant still decoded, and at a
+  sixteenth its second decode fails.
+* Cut cancellation. A strobe that cuts a cancellation must leave the
+  slots after it as their samples arrive (ASMRX interface, section Samples,
+  slots and messages). Without the abort the canceller keeps its last
+  request waiting until the next cancellation starts. The slot ports drop
+  it unless that cancellation runs in the cut slot's half, as it does two
+  slots later when the slot between has none. The check cuts the
+  cancellation of the cancel-sweep burst, sent on stream 1, 60 and then 61
+  cycles after its header, where reads and writes alternate. The next slot
+  is empty, and the slot after it holds the burst on stream 0 and zeros on
+  stream 1. With THRESHOLD 1 and ATTEMPT_LIMIT 2 that slot must make
+  exactly two attempts and one message: the burst and the strongest offset
+  of its residual on stream 0, and nothing on the zero stream, whose metric
+  is 0. The mutant's late write puts residual samples into the zero stream,
+  and the slot made 4 attempts.
+* Overrun count. Each 32-bit counter of the engine is two 16-bit halves,
+  with a flag that holds the carry while the low half is all ones. The
+  check floods the streams with 257 zero beats a slot while the engine is
+  disabled, so that each flooded stream counts one overrun a slot. Full
+  slots and one slot of fewer streams stop the count at exactly 65,535,
+  and one more full slot carries into the high half. STAT_OVERRUNS must
+  then read 65,543, and with the mutant it read 851,975. The check needs
+  8,192 slots, about 2.1 million cycles, and adds about 15 s to its run.
+* APB reset of PRDATA. Outside a transfer, PRDATA and PSLVERR are 0 from
+  the first ``pclk`` edge of an APB reset until the next setup phase (ASMRX
+  interface, section Resets). A write to ID leaves PSLVERR at 1 and PRDATA
+  at the ID value. An APB reset follows with no transfer, and both outputs
+  are sampled at every falling ``pclk`` edge from the first edge of the
+  reset to four cycles after its end. The mutant held the ID value in all
+  13 samples.
+* Gain drop, in the ECO's bench patch only. The patched model gives the
+  reset case with a count of 13 (LOOP 0x00000D63) exactly the messages,
+  attempts and busy cycles of the case without a count, and so it does for
+  a count of 1. We checked this by running the patched model on the case's
+  scenario for both counts. The ECO bench's register run therefore
+  processes the case with the count and holds it to the case's own
+  figures. The integral select keeps its reset value of 6, so the select
+  after the drop (8) is even. The mutant's select of 9 changed the
+  amplitude estimate of the third message from 0x28 to 0x27.
+
+Each check was seen to fail on its mutant, made by hand in a copy of the
+RTL outside the checkout, and to pass on the RTL. Three survivors remain,
+because no run can reach them:
+
+=======================================  ===========================================================
+survivor                                 reason
+=======================================  ===========================================================
+``statistics[59]`` stuck at 0, bit 27    shows only after 2^27 (134 million) attempts since a core
+of STAT_ATTEMPTS in the APB registers    reset, far beyond any run
+``count != 4'd0`` of the search's pop    the engine pops only in the cycle after it has seen a
+stuck at 1                               non-zero count, at the search's ``done`` or at a
+                                         demodulation's ``done`` with a spare candidate, and nothing
+                                         lowers the count in between, so the guard never acts
+the SISO's ``store_valid`` set by an     an abort stops the decoder's gated clock after that edge,
+abort                                    so the flag causes one stray write into a state-metric
+                                         window at the next decode's start, and the forward
+                                         recursion rewrites every window entry before the backward
+                                         recursion reads it
+=======================================  ===========================================================
+
+The sign-off's proof decides none of the three, so they count as
+survivors.
+
+Mutant results of ``signoff run ... --only lock,design,bench,coverage,mutants``:
+
+==========  ====================  ===========  ===========
+revision    bench                 all          control
+==========  ====================  ===========  ===========
+base        release 1.1           28 of 30     15 of 20
+base        with the new checks   29 of 30     18 of 20
+ECO         release 1.1           28 of 30     14 of 20
+ECO         with the new checks   29 of 30     18 of 20
+==========  ====================  ===========  ===========
+
+The survivors left are the three above on each revision. Coverage and the
+bench passed in both runs.
+
+The new checks lengthen four runs. We timed the twelve runs of the old and
+the new bench side by side, two at a time, on the shared machine while
+other jobs ran:
+
+==============  ========  ========
+run             before    after
+==============  ========  ========
+edge_offset     0.5 s     0.8 s
+cancel_sweep    9.7 s     12.2 s
+idle_stream     3.0 s     18.2 s
+reset_apb       1.0 s     1.2 s
+all twelve      26.4 s    43.5 s
+==============  ========  ========
+
+The whole bench is now above the 40 s that the sign-off command advises,
+and its bench check notes so (56 s in all on the base revision and 43 s
+on the ECO, each beside the coverage runs). Nearly all of the growth is the
+overrun count, which cannot be shorter than its 2.1 million cycles. Left
+out, it would bring the bench back to about 28 s and its mutant back among
+the survivors. The gate-level runs of the sign-off command repeat
+idle_stream on two netlists from four starts each, and were not run with
+the new checks.
+
 Targets outside the sign-off command
 ------------------------------------
 

@@ -174,23 +174,29 @@ module asmrx_tb;
   // gap_percent is set, and never drops while a beat waits for tready.
   logic [31:0] beat_queue [8][$];
   int          beats_accepted [8];
+  logic [7:0]  flood = '0;              // streams sending zero beats in every cycle
 
   always @(posedge clk) begin
-    for (int stream = 0; stream < 8; stream++) begin
-      logic holding;
+    if (flood != '0) begin
+      s_axis_tvalid <= flood;
+      s_axis_tdata <= '0;
+    end else begin
+      for (int stream = 0; stream < 8; stream++) begin
+        logic holding;
 
-      holding = s_axis_tvalid[stream] && !s_axis_tready[stream];
-      if (s_axis_tvalid[stream] && s_axis_tready[stream]) begin
-        void'(beat_queue[stream].pop_front());
-        beats_accepted[stream]++;
-      end
-      if (!holding) begin
-        if (beat_queue[stream].size() > 0 && $urandom_range(99, 0) >= gap_percent) begin
-          s_axis_tvalid[stream] <= 1'b1;
-          s_axis_tdata[32 * stream +: 32] <= beat_queue[stream][0];
-        end else begin
-          s_axis_tvalid[stream] <= 1'b0;
-          s_axis_tdata[32 * stream +: 32] <= $urandom;
+        holding = s_axis_tvalid[stream] && !s_axis_tready[stream];
+        if (s_axis_tvalid[stream] && s_axis_tready[stream]) begin
+          void'(beat_queue[stream].pop_front());
+          beats_accepted[stream]++;
+        end
+        if (!holding) begin
+          if (beat_queue[stream].size() > 0 && $urandom_range(99, 0) >= gap_percent) begin
+            s_axis_tvalid[stream] <= 1'b1;
+            s_axis_tdata[32 * stream +: 32] <= beat_queue[stream][0];
+          end else begin
+            s_axis_tvalid[stream] <= 1'b0;
+            s_axis_tdata[32 * stream +: 32] <= $urandom;
+          end
         end
       end
     end
@@ -1358,6 +1364,265 @@ module asmrx_tb;
     compare_messages("reset_transfer");
   endtask
 
+  // EDITED SLOTS
+  // Sample i of a stream's slot sits in bits 16(i % 2) + 15 : 16(i % 2) of
+  // beat i / 2, with I in the low byte.
+  typedef logic [31:0] beats_t [$];
+
+  function automatic logic [15:0] get_sample(input beats_t beats, input int index);
+    return beats[index / 2][16 * (index % 2) +: 16];
+  endfunction
+
+  task automatic put_sample(ref beats_t beats, input int index, input logic [15:0] sample);
+    beats[index / 2][16 * (index % 2) +: 16] = sample;
+  endtask
+
+  // A sixteenth of an 8-bit value, rounded
+  function automatic logic [7:0] sixteenth(input logic [7:0] value);
+    logic signed [9:0] rounded;
+
+    rounded = (10'(signed'(value)) + 10'sd8) >>> 4;
+    return rounded[7:0];
+  endfunction
+
+  task automatic send_beats(input int stream, input beats_t beats);
+    foreach (beats[index]) begin
+      beat_queue[stream].push_back(beats[index]);
+    end
+  endtask
+
+  function automatic message_t with_stream(input message_t message, input int stream);
+    message_t result;
+
+    result = message;
+    result[146:144] = stream[2:0];
+    return result;
+  endfunction
+
+  task automatic wait_message(input int count, input int cycles);
+    for (int index = 0; index < cycles && received.size() < count; index++) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // LLR BUFFERS
+  // The decoder reads odd attempts of a stream from one LLR buffer and even
+  // attempts from the other. The case's burst is sent with its data symbols
+  // and their noise at a sixteenth of their amplitude, which leaves its LLRs
+  // near 2 instead of 22 to 45, so that a wrong LLR bit changes the decode.
+  // Only the rounding of the samples lowers its signal-to-noise ratio. It is
+  // decoded once as the first attempt of its stream, and once behind a copy
+  // of its own training at offset 0. That decoy has the burst's metric, goes
+  // first as the lower offset and fails, so the burst is the second attempt.
+  // Both decodes must give the burst's message bits and the same header.
+  task automatic test_llr_buffers();
+    message_t burst;
+    message_t first;
+    message_t second;
+    int       stream;
+    int       offset;
+    beats_t   faint;
+    beats_t   decoy;
+    status_t  start;
+    status_t  middle;
+    status_t  status;
+
+    clear_messages();
+    burst = case_messages[0][0];
+    stream = burst[146:144];
+    offset = burst[143:136];
+    check(offset >= 64, "llr_buffers: the burst leaves room for the decoy's training",
+          $sformatf("offset %0d", offset));
+    faint = case_beats[0][stream];
+    for (int index = offset + 64; index < 512; index++) begin
+      logic [15:0] sample;
+
+      sample = get_sample(faint, index);
+      put_sample(faint, index, {sixteenth(sample[15:8]), sixteenth(sample[7:0])});
+    end
+    decoy = faint;
+    for (int index = 0; index < 64; index++) begin
+      put_sample(decoy, index, get_sample(faint, offset + index));
+    end
+
+    // First attempt, one attempt allowed
+    apb_write(THRESHOLD, {16'd0, case_threshold});
+    apb_write(ATTEMPT_LIMIT, 32'd1);
+    strobe();
+    settle();
+    read_status(start);
+    send_beats(stream, faint);
+    repeat (fill_cycles()) @(posedge clk);
+    strobe();
+
+    // Behind the decoy, two attempts allowed. The write waits for the
+    // strobe's snapshot, which it would otherwise join.
+    send_beats(stream, decoy);
+    settle();
+    apb_write(ATTEMPT_LIMIT, 32'd2);
+    wait_message(1, slot_cycles(0));
+    wait_until(strobe_cycle + slot_cycles(0));
+    strobe();
+    settle();
+    read_status(middle);
+    apb_write(ATTEMPT_LIMIT, {24'd0, case_attempt_limit});
+    wait_message(2, 2 * slot_cycles(0));
+    wait_until(strobe_cycle + 2 * slot_cycles(0));
+    strobe();
+    settle();
+    read_status(status);
+
+    first = received.size() > 0 ? received[0] : '0;
+    second = received.size() > 1 ? received[1] : '0;
+    check(received.size() == 2, "llr_buffers: one message from each slot", $sformatf("%0d messages", received.size()));
+    check(first[127:0] === burst[127:0] && first[146:136] === burst[146:136],
+          "llr_buffers: first attempt gives the burst's message bits, stream and offset",
+          $sformatf("received %h, the case's %h", first, burst));
+    check(second[127:0] === burst[127:0] && second[151:128] === first[151:128],
+          "llr_buffers: second attempt, from the other buffer, gives the same message",
+          $sformatf("received %h, first %h", second, first));
+    check(middle.attempts - start.attempts == 1 && status.attempts - middle.attempts == 2,
+          "llr_buffers: one attempt alone, two behind the decoy",
+          $sformatf("%0d and %0d attempts", middle.attempts - start.attempts, status.attempts - middle.attempts));
+  endtask
+
+  // CUT CANCELLATION
+  // A strobe that cuts a cancellation short leaves every later slot as its
+  // samples arrive. The case's burst is sent on stream 1, and a strobe 60 or
+  // 61 cycles after its header cuts its cancellation, where reads and
+  // writes alternate, so that one of the two cuts falls on a write. The
+  // slot after it is empty, so that nothing runs in it, and the next one,
+  // in the same half as the cut slot, holds the burst on stream 0 and zeros
+  // on stream 1. With a threshold of 1 and two attempts a stream, stream 0
+  // makes two attempts, the burst and the strongest offset of its residual,
+  // whose noise lies far above 1. The zero stream makes none, because zero
+  // samples give a metric of 0.
+  localparam int CUT_DELAYS [2] = '{60, 61};
+
+  task automatic test_cut_cancellation();
+    status_t earlier;
+    status_t status;
+    beats_t  zeros;
+    int      headers;
+
+    clear_messages();
+    zeros = {};
+    repeat (256) begin
+      zeros.push_back(32'd0);
+    end
+    foreach (CUT_DELAYS[index]) begin
+      configure(case_threshold, case_attempt_limit);
+      send_beats(1, case_beats[0][0]);
+      repeat (fill_cycles()) @(posedge clk);
+      strobe();
+      expected.push_back(with_slot(with_stream(case_messages[0][0], 1), slot_number()));
+      headers = headers_seen;
+      for (int count = 0; count < slot_cycles(0) && headers_seen == headers; count++) begin
+        @(posedge clk);
+      end
+      wait_until(header_cycle + CUT_DELAYS[index]);
+      strobe();
+
+      send_beats(0, case_beats[0][0]);
+      send_beats(1, zeros);
+      apb_write(THRESHOLD, 32'd1);
+      apb_write(ATTEMPT_LIMIT, 32'd2);
+      repeat (fill_cycles()) @(posedge clk);
+      strobe();
+      expected.push_back(with_slot(case_messages[0][0], slot_number()));
+      settle();
+      read_status(earlier);
+      configure(case_threshold, case_attempt_limit);
+      wait_until(strobe_cycle + slot_cycles(0) + 8000);
+      strobe();
+      settle();
+      read_status(status);
+      check(status.attempts - earlier.attempts == 2 && status.messages - earlier.messages == 1,
+            $sformatf("cut_cancellation: strobe %0d cycles after the header leaves the slot after next unchanged",
+                      CUT_DELAYS[index]),
+            $sformatf("%0d attempts and %0d messages, expected 2 and 1", status.attempts - earlier.attempts,
+                      status.messages - earlier.messages));
+    end
+    wait_messages(2000);
+    compare_messages("cut_cancellation");
+  endtask
+
+  // OVERRUN COUNT
+  // Streams that send 257 beats in a slot count one overrun each. Full slots
+  // of eight and one slot of fewer streams bring STAT_OVERRUNS to 65,535,
+  // where the low half of the core's counter is full, and one more full
+  // slot carries into the high half. The engine is disabled throughout.
+  // Flooded streams change at a falling edge, clear of the driver's edge.
+  task automatic test_overrun_count();
+    status_t earlier;
+    status_t status;
+    int      full_slots;
+    int      partial;
+
+    apb_write(CONTROL, 32'd0);
+    strobe();
+    repeat (40) @(posedge clk);
+    strobe();
+    settle();
+    read_status(earlier);
+    full_slots = (65535 - earlier.overruns) / 8;
+    partial = (65535 - earlier.overruns) % 8;
+
+    for (int slot = 0; slot < full_slots + 2; slot++) begin
+      @(negedge clk);
+      flood = (slot == full_slots) ? ~(8'hFF << partial) : 8'hFF;
+      @(posedge clk);
+      slot_strobe <= 1'b1;
+      @(posedge clk);
+      slot_strobe <= 1'b0;
+      strobes_since_core_reset++;
+      repeat (255) @(posedge clk);
+    end
+    @(negedge clk);
+    flood = '0;
+    strobe();
+    repeat (40) @(posedge clk);
+    strobe();
+    settle();
+    read_status(status);
+    check(status.overruns == 32'd65543, "overrun_count: STAT_OVERRUNS counts one overrun a stream and slot past 65,535",
+          $sformatf("%0d after %0d", status.overruns, earlier.overruns));
+  endtask
+
+  // APB RESPONSE IN RESET
+  // Outside a transfer, PRDATA and PSLVERR are 0 from the first pclk edge of
+  // an APB reset until the next setup phase. A write to ID leaves both
+  // non-zero ahead of the reset.
+  task automatic test_response_in_reset();
+    int samples;
+    int errors;
+
+    samples = 0;
+    errors = 0;
+    apb_write(ID, 32'd0);
+    check(apb_error === 1'b1 && apb_rdata[31:8] === 24'h4153_01, "reset_apb: write to ID answers PSLVERR and the ID",
+          $sformatf("pslverr %b, PRDATA 0x%08x", apb_error, apb_rdata));
+    fork
+      apb_reset(APB_RESET_CYCLES);
+      begin
+        @(negedge presetn);
+        @(posedge pclk);
+        while (!presetn) begin
+          @(negedge pclk);
+          samples++;
+          errors += (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0);
+        end
+        repeat (4) begin
+          @(negedge pclk);
+          samples++;
+          errors += (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0);
+        end
+      end
+    join
+    check(samples > APB_RESET_CYCLES && errors == 0, "reset_apb: PRDATA and PSLVERR 0 in an APB reset and until the next transfer",
+          $sformatf("%0d of %0d pclk cycles not 0", errors, samples));
+  endtask
+
   // RUNS
   task automatic test_registers();
     logic [31:0] data;
@@ -1457,6 +1722,7 @@ module asmrx_tb;
       "edge_offset": begin
         test_case(test_name);
         test_abandon();
+        test_llr_buffers();
       end
       "repeat": begin
         test_repeat();
@@ -1471,15 +1737,18 @@ module asmrx_tb;
       end
       "idle_stream": begin
         test_idle_stream();
+        test_overrun_count();
       end
       "cancel_sweep": begin
         test_cancel_sweep();
+        test_cut_cancellation();
       end
       "reset_core": begin
         test_reset_core();
       end
       "reset_apb": begin
         test_reset_apb();
+        test_response_in_reset();
       end
       "reset_transfer": begin
         test_reset_transfer();
