@@ -192,3 +192,4 @@ Records
 * `Clock gating estimate <power_estimate.rst>`_
 * `Release 1.1 power recovery <power.rst>`_
 * `Release 1.1 <release_1_1.rst>`_
+* `Extra DRC rules <extra_drc.rst>`_

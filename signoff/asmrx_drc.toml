@@ -2,7 +2,8 @@ include = "signoff/asmrx.limits.toml"
 design = "design.json"
 
 # The kit's extra DRC rules, run once on each revision's release GDS with
-# --only drc; on this die they take over an hour.
+# --only drc; on this die they take about two hours at 4 threads, most of
+# it in the latch-up tie rules LU.c and LU.c1.
 patience = 6
 
 [vars]

@@ -1,0 +1,62 @@
+Extra DRC rules
+===============
+
+The kit's extra rules ran to their end on both revisions of release 1.2,
+with no marker. Each run was ``make extra-drc`` or ``make extra-drc-eco``
+(``signoff/asmrx_drc.toml`` with ``--only drc``, patience 6, at 4 threads,
+each in its own folder), started at 04:02 and 04:03 UTC on 2026-12-24 in
+a development build of commit ``1bbd04f``. Its layouts are those of release
+1.1, and release 1.2 has the same layout (release 1.2 record). The
+machine has 15 cores. Beside the two runs went equivalence proofs at 4
+threads (04:06 to 04:45), simulations of one to three processes, and two
+partial sign-off runs of the bench and mutants at 3 threads (04:46 to
+05:10). From 05:10 to their end nothing else ran. Both ended with::
+
+   PASS  drc          3 of 3 items passed, 7512 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+         note: density was not checked
+
+(7548 s for the ECO revision.) The whole make target took 2 h 05 min on
+the base and 2 h 06 min on the ECO revision, whose GDS the target merged
+again from the ECO's DEF first.
+
+Parts
+-----
+
+Sign-off cuts the kit's extra deck into six parts that run side by side,
+four at a time at 4 threads, each on one core in flat mode, beside the
+main deck's three tiled parts. The part logs (``drc/extraN.log`` in each
+run's folder) print a line for every rule only at the end. The CPU times
+are from the process table, read once a minute, so they are about a
+minute short.
+
+====  ======================================  =====  ================  ===============  ======
+part  rules                                   count  wall, base / ECO  CPU, base / ECO  peak
+====  ======================================  =====  ================  ===============  ======
+0     front end: wells, Activ, gate poly,     194    5,595 / 5,538 s   93 / 92 min      4.7 GB
+      implants, contacts, devices
+1     LU.a (P+ Activ to an NWell tie, 20 um)  1      839 / 862 s       14 / 13 min      1.3 GB
+2     LU.d                                    1      816 / 800 s       13 / 12 min      1.5 GB
+3     LU.d1                                   1      727 / 762 s       12 / 12 min      2.4 GB
+4     LU.c, LU.c1 (abutted tie extension      2      7,227 / 7,242 s   120 / 121 min    2.4 GB
+      beyond a contact, 6 um)
+5     metal and via rules (M1 to M5 .c, .c1,  93     389 / 399 s       6 / 6 min        2.6 GB
+      .d, V1 to V4), fill, slits
+====  ======================================  =====  ================  ===============  ======
+
+Part 4 runs longest, 2 h 00 min of wall and CPU time on each revision.
+Its two rules grow each tie's contacts inside Activ by 6 um in steps of
+0.21 um over the whole die, in one thread. Part 0 follows at 1 h 33 min.
+Every rule of every part reported 0 errors, so no marker needed a fix in
+the flow.
+
+In release 1.1 the deck ran as one part and had not ended after 3 h
+51 min (base) and 3 h 07 min (ECO), on one core each, when the working
+session ended (release 1.1 record, section Extra DRC rules).
+
+Not checked
+-----------
+
+* Metal density, which sign-off leaves to the chip's fill, as the note
+  says.
+* The inside of the SRAMs, which both decks take as the kit's black boxes.
