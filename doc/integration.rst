@@ -11,10 +11,13 @@ what the chip needs to place, power, clock and time the block.
 Revisions
 ---------
 
-Release 1.1 holds two revisions of the block with the same outline, pins,
-grid, clock tree and placement. The chip takes either one. Release 1.1
-replaces release 1.0, whose abstract it changes (section Changes against
-release 1.0).
+Release 1.2 holds two revisions of the block with the same outline, pins,
+grid, clock tree and placement. The chip takes either one. Release 1.2 has
+the layout and views of release 1.1, the same in all twelve view files of
+each revision (``make compare-views``, the GDS by layout content), and
+adds checks only: the kit's extra DRC rules, the ECO's own equivalence
+proof and the hold side of the timing models. Release 1.1 replaced release
+1.0, whose abstract it changed (section Changes against release 1.0).
 
 ================  ===============================  ==========================================
 item              base                             ECO
@@ -231,10 +234,12 @@ Sign-off status
 The base layout is judged by ``signoff run signoff/asmrx.toml`` on the
 final database, with its own extraction, and the ECO layout by
 ``signoff/asmrx_eco.toml``, which also holds the ECO to the base's frozen
-floorplan, pins, outline, clock tree and placement. The release 1.1 run
+floorplan, pins, outline, clock tree and placement. The release 1.2 run
 (``make release``, both with the release bars, from an empty build; runs,
-release 1.1 record) gave SIGNOFF PASS for both. Its worst slacks on the
-base layout (ns):
+release 1.2 record) gave SIGNOFF PASS for both, with the figures of the
+release 1.1 run. The kit's extra DRC rules, which the release runs leave
+out, passed on both revisions with no marker in runs of their own (runs,
+extra DRC rules record). The worst slacks on the base layout (ns):
 
 ======  ======  ======  ======
 mode    corner  setup   hold
@@ -338,8 +343,8 @@ inputs. On the release 1.1 layout the largest are 10 ps at the slow corner,
 (``check-liberty``, ``check-liberty-eco``) and on the bad models
 (``check-liberty-bad``).
 
-The hold side was added on the release 1.1 views of both revisions and
-run with ``check-liberty``, ``check-liberty-eco`` and ``check-liberty-bad``.
+The hold side was added in release 1.2, on the views of both revisions
+(the same as release 1.1's), and run with ``check-liberty``, ``check-liberty-eco`` and ``check-liberty-bad``.
 Every corner passed for both revisions, with 594 hold figures (297 inputs,
 both edges) and 152 earliest clock-to-output figures a corner. The hold
 arcs agree with the layout to 0.01 ps, the rounding of the figures,

@@ -179,6 +179,15 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 0
      - 0 added, 0 moved or resized
      - 1,072,049
+   * - release-1p2
+     - release run of both revisions on the release 1.1 layout (same DEFs): SIGNOFF PASS, SIGNOFF PASS
+     - +1.152 / +1.035 (sign-off)
+     - 0
+     - +0.074
+     - 0
+     - 0; the kit's extra rules 0 in their own runs
+     - 56,223 placed
+     - 1,072,049 (52.97% at placement)
 
 Records
 -------
@@ -193,3 +202,4 @@ Records
 * `Release 1.1 power recovery <power.rst>`_
 * `Release 1.1 <release_1_1.rst>`_
 * `Extra DRC rules <extra_drc.rst>`_
+* `Release 1.2 <release_1_2.rst>`_

@@ -20,26 +20,29 @@ clocking), the ports and registers are in
 [doc/integration.rst](doc/integration.rst). The runs that decided
 something are recorded in [runs/](runs/README.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 cuts the workload power of both revisions from 34.0 mW to
-24.5 mW (typical corner) by register-bank clock gates that synthesis
-infers, and by loading two kinds of registers only when their data is used
-(section Open, [runs/power.rst](runs/power.rst)). It hands both revisions
-to chip integration with the same set of views as release 1.0, from the
-new 2,418 x 1,612 um layout; the changes to the abstract are listed in
-[doc/integration.rst](doc/integration.rst). Its figures come from the
-release run of commit `25f735a`: `make release` from a clean
-checkout into an empty build, which signs both revisions off with
-sign-off's release bars (**SIGNOFF PASS** for both, 30 and 31 checks; 17 of the 18 steps passed, and the project's own `eco-equivalence` ended undecided,
-[runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is recorded in
+Release 1.2 closes the sign-off items that release 1.1 left open, on the
+same RTL and the same layout. The kit's extra DRC rules ran to their end on
+both revisions with no marker, the project's own equivalence proof of the
+ECO revision decides, the smoke test and every unit test pass in CI, the
+bench catches every mutant survivor that a run can reach, and the timing
+models are checked on the hold side as well. Its figures come from the
+release run of commit `501d987`: `make release` from a clean checkout into
+an empty build, which signs both revisions off with sign-off's release bars
+(**SIGNOFF PASS** for both, 30 and 31 checks) and passed all 19 project
+steps ([runs/release_1_2.rst](runs/release_1_2.rst)). The hand-off views
+of both revisions are the same as release 1.1's in all twelve files
+(`make compare-views`, the GDS by layout content), so the chip sees no
+change. Releases 1.1 and 1.0 are recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst) and
 [runs/release.rst](runs/release.rst).
 
 ### Targets, base revision
 
 | target | specification | measured | run |
 |---|---|---|---|
-| workload power, typical corner | at most 27.2 mW (80% of release 1.0) | 24.5 mW (1.0: 34.0); 11.2 mW on the light `idle_stream` run (1.0: 17.8) | release, [runs/power.rst](runs/power.rst) |
+| workload power, typical corner | at most 27.2 mW (80% of release 1.0) | 24.5 mW (1.0: 34.0); 11.2 mW on the light `idle_stream` run of release 1.1 (1.0: 17.8) | release, [runs/power.rst](runs/power.rst) |
 | core clock, slow corner 1.08 V 125 C | 120 MHz | setup slack +1.152 ns (func), +2.231 ns (shift) | release |
 | hold, every mode and corner | met; sample-input margin not below 1.0's +0.029 ns | +0.074 ns (func and shift, fast corner); sample inputs +0.18 ns | release, [runs/power.rst](runs/power.rst) |
 | APB clock | 50 MHz, asynchronous | met, every crossing bounded by 8.333 ns | release |
@@ -54,64 +57,69 @@ sign-off's release bars (**SIGNOFF PASS** for both, 30 and 31 checks; 17 of the 
 | mean attempt | 7,200 + 28,800 / lanes = 9,600 at 12 lanes | 5,851 cycles (0.61 of the limit) | bench `workload` |
 | size | about 30,000 cells (ceiling 60,000) | 43,877 cells at synthesis | release |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | `check-floorplan`, release |
-| DRC, LVS | clean | clean with the main rules; the extra rules ran for over 3 hours on each revision without finishing (unchecked) | release, `extra-drc` |
-| timing models | match the layout | every interface within 10 ps of the layout at each corner (tolerance 15 ps) | `check-liberty` |
+| DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (2 h 05 min at 4 threads) | release, `extra-drc` ([runs/extra_drc.rst](runs/extra_drc.rst)) |
+| bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic; lines 98.8%, branches 98.1% | release (`mutants`, `coverage`) |
+| timing models | match the layout | setup, hold and minimum clock-to-output within 10 ps of the layout at each corner (tolerance 15 ps) | `check-liberty` |
 
 ### Targets, ECO revision
 
 | target | specification | measured | run |
 |---|---|---|---|
-| workload power, typical corner | at most 27.2 mW | 24.5 mW (1.0: 34.0); 11.2 mW on `idle_stream` (1.0: 17.8) | release, [runs/power.rst](runs/power.rst) |
+| workload power, typical corner | at most 27.2 mW | 24.5 mW (1.0: 34.0) | release, [runs/power.rst](runs/power.rst) |
 | function | gain drop after the LOOP count of data symbols; count 0 keeps the base | patched RTL for counts 0, 1, 13, 31; routed netlist for 13 and 0 | `eco-top`, `gate-eco-gain` |
-| equivalence | netlist equal to the patched RTL | sign-off's `rtl` and `equiv` checks pass; the project's own `eco-equivalence` is undecided (section Open) | release |
+| equivalence | netlist equal to the patched RTL | proved in three chained proofs, each EQUIVALENT (73 s); sign-off's `rtl` and `equiv` checks pass | release, `eco-equivalence` |
 | frozen base | floorplan, pins, outline, clock tree, placement | all held | release (`frozen`) |
-| disturbance | at most 150 cells added, 400 moved or resized | 0 added, 0 moved or resized (spare cells rewired) | release |
+| disturbance | at most 150 cells added, 400 moved or resized | 0 added, 0 moved or resized (80 spare cells rewired) | release |
 | core clock and hold | as the base | setup +1.035 ns, hold +0.074 ns | release |
+| DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker | release, `extra-drc-eco` |
+| bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic (1.1: 14 of 20) | release (`mutants`) |
 | pins and abstract | the base's | identical pin order and LEF pins | `make views` |
-| timing models | match the layout | within 7 ps at each corner | `check-liberty-eco` |
+| timing models | match the layout | setup, hold and minimum clock-to-output within 7 ps at each corner | `check-liberty-eco` |
 
 ### Closed and open
 
-Closed in this release: the power goal of 27.2 mW in both revisions, the
-outline at 53% on the smaller die with its changes listed for the chip,
-the ECO applied again to the new base within its limits, and a unit test
-of the memory wrappers.
+Closed in this release:
 
-The frozen RTL changed in four files, each for a reason in the release 1.0
-power report: the sample writers' pin data register loads only with a beat,
-and the read-data registers of the slot, LLR and state-metric memory
-wrappers load only in the cycle after a read. The locked bench passes
-unchanged and the ECO's patches apply unchanged.
+- The kit's extra DRC rules ran to their end on both revisions and found
+  nothing. Sign-off now cuts the deck into six parts. The longest holds
+  the latch-up rules LU.c and LU.c1 and takes 2 h 00 min on one core
+  ([runs/extra_drc.rst](runs/extra_drc.rst)).
+- `eco-equivalence` decides. It proves the patched RTL equal to the
+  patched tree's synthesis, that synthesis equal to the base synthesis
+  with the same patch (guided by both runs' stages, with bank gates taken
+  as enables), and that netlist equal to the ECO layout register by
+  register. `eco-equivalence-bad` fails a wrong patch in the layout and in
+  the patched synthesis ([doc/eco_layout.rst](doc/eco_layout.rst)).
+- The smoke test passes all eight runs. It had built the top with 16 lanes
+  against busy-cycle figures generated for 12. The unit tests run in CI
+  (`unit-sim`, about 30 s), and a failing unit fails CI.
+- The bench has a check for each reachable survivor of release 1.1 (LLR
+  buffer read data, a cut cancellation, the overrun counter's carry, PRDATA
+  during an APB reset, and the ECO's gain step), described in
+  [doc/verification.rst](doc/verification.rst), section Bench mutants.
+  The workload run is unchanged.
+- `check-liberty` compares the hold arcs of every input with a hold check
+  and the minimum clock-to-output delays too. `check-liberty-bad` fails
+  models with the hold arcs removed or moved by 50 ps.
 
 Open, with the reason:
 
-- The project's own `eco-equivalence` check ends undecided (INCONCLUSIVE):
-  it proves the patched RTL against a fresh synthesis of it, but not that
-  synthesis against the ECO layout, because the power weight builds the
-  carrier loop's products and some counter banks differently in the two
-  syntheses. Sign-off's `rtl` check (patched RTL against the base netlist
-  with the same patch, 117 of 30,686 points on random cycles) and `equiv`
-  check (that netlist against the layout) pass. The step stays in `make
-  release`, which therefore reports it as failed.
-- The top-level smoke test (`unit-top_smoke`) fails on STAT_BUSY in seven of
-  its eight runs, in release 1.0 and 1.1 alike: its expected busy counts
-  were not regenerated with the present case files.
-- Mutant survivors of the locked bench include a stuck read-data bit of an
-  LLR buffer; `unit-sram` catches every stuck read-data bit, but the
-  mutant check counts only the bench.
+- Three mutants survive on each revision, and no run can reach them: a
+  statistics bit that needs 2^27 attempts, a guard of the search's pop
+  that the engine never exercises, and an abort flag of the SISO whose
+  stray write is always overwritten before it is read.
+- The bench's twelve runs take 42 to 54 s in all, over the 40 s that
+  sign-off advises, because the overrun-counter check needs 2.1 million
+  cycles. Sign-off notes it and passes.
 - Size: 43,877 cells at synthesis against the specification's about
   30,000 (ceiling 60,000 holds).
 - Collision case (4 dB): 14 of 20 seeds give both messages; the bench
   case uses a seed where both decode. A two-pass demodulation is not built.
-- The kit's extra DRC rules were started once on each revision's GDS
-  (`make extra-drc`, `make extra-drc-eco`) and had not finished after
-  3 h 51 min and 3 h 07 min on one core each, so they stay unchecked
-  ([runs/release_1_1.rst](runs/release_1_1.rst)). Metal density is not
-  checked, as the chip's fill covers the block.
-- Not checked: hold arcs of the Liberty models, timing inside the SRAMs
-  beyond the kit's models, and gate-level runs with cell delays. Power
-  and IR drop are estimates ([doc/integration.rst](doc/integration.rst),
-  section Estimates).
+- Metal density is not checked, as the chip's fill covers the block, and
+  both DRC decks take the SRAMs as black boxes.
+- Not checked: timing inside the SRAMs beyond the kit's models, and
+  gate-level runs with cell delays. Power and IR drop are estimates
+  ([doc/integration.rst](doc/integration.rst), section Estimates).
 - The bench's loop-clamp and weak-decode cases rest on screened seeds.
 
 ## Building
@@ -133,7 +141,8 @@ and is required for `make signoff` and for CI.
 | `make check-liberty` | each corner's Liberty model against the layout it came from (`check-liberty-eco` for the ECO revision) |
 | `make signoff` | everything from a clean checkout: layout and views of both revisions, both sign-off runs and the project's own checks |
 | `make release` | the same with sign-off's release bars on both revisions; the release run |
-| `make extra-drc`, `make extra-drc-eco` | the kit's extra DRC rules on each revision's GDS (over an hour each) |
+| `make extra-drc`, `make extra-drc-eco` | the kit's extra DRC rules on each revision's GDS (about two hours each at 4 threads) |
+| `make compare-views VIEWS_BEFORE=DIR` | both revisions' views against those of an earlier build folder, the GDS by layout content |
 | `make power-estimate` | the gating estimate from a release 1.0 power run ([runs/power_estimate.rst](runs/power_estimate.rst)) |
 
 `build/` may be a link to a cache folder; every stage reruns when the
