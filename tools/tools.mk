@@ -29,3 +29,7 @@ PNR_FLAGS := -exit
 # EQUIVALENCE
 EQCHECK     := eqcheck
 EQUIVALENCE := tools/equivalence.sh
+# The verdict of a proof that found a difference, and the line that names
+# the cell a change at which would mend it (the cell's name follows).
+EQUIVALENCE_DIFFERENCE := grep -h -E 'Verdict: NOT-EQUIVALENT'
+EQUIVALENCE_SUSPECT    := grep -h -F 'suspect: '
