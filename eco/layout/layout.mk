@@ -97,11 +97,11 @@ eco-equivalence-bad: $(ECO_LAYOUT)/found.tcl $(ECO_LAYOUT)/found_synth.tcl $(ECO
 	$(ECO_STAGE) ECO_FOUND=$(ECO_BAD)/found.tcl FLOW_OUT=$(ECO_BAD) $(PNR) $(PNR_FLAGS) eco/layout/patch.tcl > $(ECO_BAD)/eco_1_patch.log 2>&1
 	$(ECO_STAGE) FLOW_OUT=$(ECO_BAD) ECO_BASE=$(ECO_BAD)/eco_1_patch.odb $(PNR) $(PNR_FLAGS) eco/layout/netlist.tcl > $(ECO_BAD)/netlist.log 2>&1
 	! $(ECO_CHAIN) $(EQUIVALENCE) $(ECO_BAD)/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_BAD)/eco_0_base.v $(ECO_RTL_FILES) > $(ECO_BAD)/equivalence.log 2>&1
-	grep -h -E 'Verdict: NOT-EQUIVALENT' $(ECO_BAD)/equivalence/layout.log
+	$(EQUIVALENCE_DIFFERENCE) $(ECO_BAD)/equivalence/layout.log
 	$(wrong_select_load) $(ECO_LAYOUT)/found_synth.tcl > $(ECO_BAD)/middle/found_synth.tcl
 	! cmp -s $(ECO_LAYOUT)/found_synth.tcl $(ECO_BAD)/middle/found_synth.tcl
 	ECO_SYNTH_BASE=$(SYNTH_OUT)/asmrx.v ECO_FOUND=$(ECO_BAD)/middle/found_synth.tcl FLOW_OUT=$(ECO_BAD)/middle FLOW_SDC=$(FUNC_SDC) \
 	  $(PNR) $(PNR_FLAGS) eco/layout/synth_patch.tcl > $(ECO_BAD)/middle/eco_synth.log 2>&1
 	! EQUIVALENCE_MIDDLE=$(ECO_BAD)/middle/eco_synth.v EQUIVALENCE_MIDDLE_STAGES=$(SYNTH_OUT)/stages \
 	  $(EQUIVALENCE) $(ECO_BAD)/middle/equivalence $(ECO_REFERENCE)/asmrx.v $(ECO_REFERENCE)/stages $(ECO_LAYOUT)/eco_2_route.v $(ECO_RTL_FILES) > $(ECO_BAD)/middle/equivalence.log 2>&1
-	grep -h -E 'suspect: eco_cell_invert_select_load ' $(ECO_BAD)/middle/equivalence/middle.log
+	$(EQUIVALENCE_SUSPECT)'eco_cell_invert_select_load ' $(ECO_BAD)/middle/equivalence/middle.log
