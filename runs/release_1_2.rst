@@ -117,3 +117,12 @@ Continuous integration
 and an empty ``HOME``, passed all 10 steps in 12 min 40 s, beside the
 release run. ``unit-sim`` passed its 8 units in 30 s, and ``ci-bench``
 caught 29 of 30 mutants and 18 of 20 in control logic.
+
+After the run
+-------------
+
+Two later commits only moved the two lines with which
+``eco-equivalence-bad`` matches the equivalence checker's verdict and
+suspect into variables of the tools include. ``make eco-equivalence
+eco-equivalence-bad`` passed again with them on the development build of
+the same layout (4 min 5 s).
