@@ -1,5 +1,13 @@
+# GRADE
+# The 120 MHz grade. The core clock's period is also the bound on every
+# crossing and on the reset pins' spread (asmrx_common.sdc). The 144 MHz
+# grade's file, asmrx_func_144.sdc, differs from this one in these two
+# lines alone.
+set core_period 8.333
+set crossing_bound $core_period
+
 # CLOCKS
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -7,6 +7,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# GRADE
+# Shift runs on the tester's clock, but every crossing keeps the bound of
+# one core period of the grade being signed off: 8.333 ns at 120 MHz, or
+# the period that the sign-off configuration gives in GRADE_PERIOD_NS.
+if {[info exists ::env(GRADE_PERIOD_NS)]} {
+  set crossing_bound $::env(GRADE_PERIOD_NS)
+} else {
+  set crossing_bound 8.333
+}
+
 # MODE
 # Shift mode holds the scan enable and test mode high, which opens every
 # clock gate, selects the scan inputs and hands the pin resets to the flops.
@@ -36,7 +46,7 @@ set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 # path from or to them is left untimed.
 set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid[*] slot_strobe m_axis_tready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set functional_outputs [get_ports {s_axis_tready[*] m_axis_tdata[*] m_axis_tvalid m_axis_tlast apb_prdata[*] apb_pready apb_pslverr irq}]
-set_max_delay -ignore_clock_latency 8.333 -from $functional_inputs
+set_max_delay -ignore_clock_latency $crossing_bound -from $functional_inputs
 set_false_path -hold -from $functional_inputs
-set_max_delay -ignore_clock_latency 8.333 -to $functional_outputs
+set_max_delay -ignore_clock_latency $crossing_bound -to $functional_outputs
 set_false_path -hold -to $functional_outputs
