@@ -14,20 +14,23 @@ export THREADS ?= 4
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FUNC_SDC  := constraints/asmrx_func.sdc
 SHIFT_SDC := constraints/asmrx_shift.sdc
+# The layout closes the faster grade, so that one layout signs off at both.
+FUNC_SDC_144 := constraints/asmrx_func_144.sdc
 # Synthesis reads its own copy of the functional constraints, with the
 # resets timed (constraints/asmrx_synth.sdc).
 SYNTH_SDC := constraints/asmrx_synth.sdc
 SDC_FILES := $(FLOW_SDC_FILES)
 SIGNOFF   := signoff/asmrx.toml
+SIGNOFF_144 := signoff/asmrx_144.toml
 
 FLOW      ?= build/flow
 SYNTH_OUT := $(FLOW)/synth
 export FLOW_OUT     := $(FLOW)
-export FLOW_SDC     := $(FUNC_SDC)
+export FLOW_SDC     := $(FUNC_SDC_144)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
 .PHONY: lint unit unit-sim bench synth floorplan place cts route final views signoff release extra-drc extra-drc-eco ci ci-model ci-bench \
-        check-floorplan check-floorplan-bad check-views check-views-bad compare-views compare-views-bad equivalence early picture layout-picture clean-flow FORCE
+        check-floorplan check-floorplan-bad check-views check-views-bad compare-views compare-views-bad grade-timing equivalence early early-144 picture layout-picture clean-flow FORCE
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes: each stage
@@ -99,11 +102,11 @@ floorplan: $(FLOW)/2_4_grid.odb
 # PLACEMENT: global placement, scan stitching by location, repair
 $(eval $(call layout_stage,3_1_global_place,gpl,$(FLOW)/2_4_grid.odb))
 $(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(FLOW)/3_1_global_place.odb flow/spares.tcl))
-$(eval $(call layout_stage,3_3_place,place,$(FLOW)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,3_3_place,place,$(FLOW)/3_2_scan_stitch.odb flow/reset_tree.tcl))
 place: $(FLOW)/3_3_place.odb
 
 # CLOCK TREE
-$(eval $(call layout_stage,4_cts,cts,$(FLOW)/3_3_place.odb))
+$(eval $(call layout_stage,4_cts,cts,$(FLOW)/3_3_place.odb flow/clock_lead.tcl flow/read_skew.tcl))
 cts: $(FLOW)/4_cts.odb
 
 # ROUTING
@@ -143,7 +146,7 @@ VIEWS        := build/views
 VIEWS_ECO    := build/views_eco
 VIEW_CORNERS := slow typ fast
 view_files    = $(addprefix $(1)/,asmrx.gds asmrx.lef asmrx.v asmrx.pins \
-                  asmrx_func.sdc asmrx_shift.sdc $(foreach corner,$(VIEW_CORNERS),asmrx_$(corner).spef asmrx_$(corner).lib))
+                  asmrx_func.sdc asmrx_func_144.sdc asmrx_shift.sdc $(foreach corner,$(VIEW_CORNERS),asmrx_$(corner).spef asmrx_$(corner).lib))
 
 # $(1) views folder, $(2) final database, $(3) final GDS
 define hand_off_views
@@ -156,7 +159,7 @@ $(1)/asmrx.lef $(1)/asmrx.v $(1)/asmrx.pins $(foreach corner,$(VIEW_CORNERS),$(1
 	mkdir -p $(1)
 	VIEW_DATABASE=$(2) VIEWS_OUT=$(1) $$(PNR) $$(PNR_FLAGS) flow/handoff.tcl > $(1)/handoff.log 2>&1 || { tail -20 $(1)/handoff.log; exit 1; }
 
-$(1)/asmrx_func.sdc $(1)/asmrx_shift.sdc: $(1)/asmrx_%.sdc: $(2) flow/mode_sdc.tcl $$(SDC_FILES)
+$(1)/asmrx_func.sdc $(1)/asmrx_func_144.sdc $(1)/asmrx_shift.sdc: $(1)/asmrx_%.sdc: $(2) flow/mode_sdc.tcl $$(SDC_FILES)
 	mkdir -p $(1)
 	VIEW_DATABASE=$(2) FLOW_SDC=constraints/asmrx_$$*.sdc VIEW_SDC=$$@ $$(PNR) $$(PNR_FLAGS) flow/mode_sdc.tcl > $(1)/sdc_$$*.log 2>&1 || { tail -20 $(1)/sdc_$$*.log; exit 1; }
 	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(1)/sdc_$$*.log
@@ -176,6 +179,24 @@ endef
 $(eval $(call hand_off_views,$(VIEWS),$(FLOW)/6_final.odb,$(FLOW)/6_final.gds))
 views: $(call view_files,$(VIEWS))
 
+# SPEED GRADE TIMING
+# Memory reads, read-data banks, their launch paths and the core reset of
+# a layout, on the parasitics that a sign-off run extracted from it, at
+# 144 MHz (setup at slow, hold at fast, both modes) and at 120 MHz.
+GRADE_OUT  ?= build/grade
+GRADE_NAME ?= base
+grade_run   = GRADE_DATABASE=$(GRADE_DATABASE) GRADE_SDC=$(1) GRADE_CORNER=$(2) GRADE_SPEF=$(GRADE_PARASITICS)/$(3).spef \
+              GRADE_VARS="$(4)" GRADE_REPORT=$(GRADE_OUT)/$(GRADE_NAME)_$(5).txt $(PNR) $(PNR_FLAGS) scripts/grade_timing.tcl \
+              > $(GRADE_OUT)/$(GRADE_NAME)_$(5).log 2>&1 || { tail -5 $(GRADE_OUT)/$(GRADE_NAME)_$(5).log; exit 1; }
+grade-timing:
+	@test -n "$(GRADE_DATABASE)" -a -d "$(GRADE_PARASITICS)" || { echo "grade-timing: give GRADE_DATABASE and GRADE_PARASITICS"; exit 1; }
+	mkdir -p $(GRADE_OUT)
+	$(call grade_run,$(FUNC_SDC_144),slow,slow_1p08V_125C,,func_144_slow)
+	$(call grade_run,$(FUNC_SDC_144),fast,fast_1p32V_m40C,,func_144_fast)
+	$(call grade_run,$(SHIFT_SDC),fast,fast_1p32V_m40C,GRADE_PERIOD_NS=6.944,shift_144_fast)
+	$(call grade_run,$(FUNC_SDC),slow,slow_1p08V_125C,,func_slow)
+	@echo "grade-timing: reports in $(GRADE_OUT)/$(GRADE_NAME)_*.txt"
+
 # CHECKS ON THE PLACED DESIGN
 check-floorplan: $(FLOW)/3_3_place.odb
 	CHECK_DATABASE=$(FLOW)/3_3_place.odb $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
@@ -191,6 +212,9 @@ equivalence: $(FLOW)/3_3_place.odb $(SYNTH_OUT)/asmrx.v
 
 early: $(FLOW)/3_3_place.odb
 	signoff run -j $(THREADS) $(SIGNOFF) --early $(FLOW)/3_3_place.def
+
+early-144: $(FLOW)/3_3_place.odb
+	signoff run -j $(THREADS) $(SIGNOFF_144) --early $(FLOW)/3_3_place.def
 
 picture: $(FLOW)/3_3_place.odb
 	PICTURE_DEF=$(FLOW)/3_3_place.def PICTURE_PNG=$(abspath $(FLOW))/3_3_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
@@ -225,7 +249,7 @@ run_steps = passed=0; failed=0; failures=""; \
 # unit tests in the simulator, the bench with its coverage and mutants, the
 # flow through placement with its checks, and the gate-level checks on the
 # placed netlist and the clock tree.
-CI_STEPS := ci-model unit-sim ci-bench place check-floorplan check-floorplan-bad equivalence early gate gate-bad
+CI_STEPS := ci-model unit-sim ci-bench place check-floorplan check-floorplan-bad equivalence early early-144 gate gate-bad
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -243,14 +267,22 @@ ci:
 # The ECO's tests come first because each rebuilds the patched tree, which
 # the ECO's synthesis then keeps. The cone check reads the base synthesis,
 # which is this checkout's.
-SIGNOFF_ECO   := signoff/asmrx_eco.toml
-SIGNOFF_STEPS := signoff-base check-floorplan check-views-bad check-liberty check-liberty-eco check-liberty-bad \
+SIGNOFF_ECO     := signoff/asmrx_eco.toml
+SIGNOFF_ECO_144 := signoff/asmrx_eco_144.toml
+SIGNOFF_STEPS := signoff-base-grades check-floorplan check-views-bad check-liberty check-liberty-eco check-liberty-bad \
                  gate-scan gate-xcheck gate-skew \
                  eco-unit eco-top eco-cones eco-layout eco-equivalence eco-equivalence-bad gate-eco gate-eco-gain \
-                 gate-eco-gain-bad signoff-eco
+                 gate-eco-gain-bad signoff-eco-grades
 
 signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF) $(SIGNOFF_FLAGS)
+
+signoff-base-144:
+	signoff run -j $(THREADS) $(SIGNOFF_144) $(SIGNOFF_FLAGS)
+
+# Both grades of a revision side by side, each at THREADS.
+signoff-base-grades:
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-base-144
 
 signoff:
 	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEW_PINS) $(VIEWS_BAD) build/eco build/gate
@@ -294,6 +326,12 @@ include tests/views/views.mk
 # synthesis, and the ECO layout.
 signoff-eco: eco-design eco-layout
 	signoff run -j $(THREADS) $(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
+
+signoff-eco-144: eco-design eco-layout
+	signoff run -j $(THREADS) $(SIGNOFF_ECO_144) $(SIGNOFF_FLAGS)
+
+signoff-eco-grades: eco-design eco-layout
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-eco signoff-eco-144
 
 extra-drc-eco: $(ECO_LAYOUT)/eco_2_route.gds
 	signoff run -j $(THREADS) $(EXTRA_DRC) -D layout=$(ECO_LAYOUT)/eco_2_route --only drc --out build/signoff/extra_drc_eco

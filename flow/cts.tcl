@@ -19,21 +19,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # net with fewer than 8 loads. The read data then leaves the macro 0.3 ns
 # sooner and reaches its register with that much more setup slack, while
 # the address and write paths, with nanoseconds to spare, give the time.
-# The plan allows a lead of up to 0.5 ns.
+# The memories whose reads need more get it in the read skew below.
+source [file join [file dirname [info script]] clock_lead.tcl]
 set memory_lead 0.3
 set block [ord::get_db_block]
 estimate_parasitics -placement
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-proc arrival {iterm} {
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
 
 set moves {}
 set moved {}
@@ -44,32 +34,10 @@ foreach inst [$block getInsts] {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     set leaf [[driver_of [$clock_pin getNet]] getInst]
     if {[dict exists $moved [$leaf getName]]} continue
-    foreach load [[$clock_pin getNet] getITerms] {
-      if {![$load isOutputSignal] && [$load getInst] ne $inst} {
-        error "[$inst getName]/$pin has no leaf buffer of its own"
-      }
-    }
-    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-      error "[$inst getName]/$pin is driven by a [[$leaf getMaster] getName]"
-    }
     dict set moved [$leaf getName] 1
-    set leaf_input [$leaf findITerm A]
-    set earliest [expr {[arrival $leaf_input] - $memory_lead}]
-    set chosen ""
-    set net [$leaf_input getNet]
-    while {1} {
-      set buffer [[driver_of $net] getInst]
-      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
-      set upstream [[$buffer findITerm A] getNet]
-      set upstream_driver [driver_of $upstream]
-      if {$upstream_driver eq "" || [arrival $upstream_driver] < $earliest} break
-      if {[llength [$upstream getITerms]] <= 8} { set chosen $upstream }
-      set net $upstream
-    }
-    if {$chosen ne ""} {
-      lappend moves [list $clock_pin [arrival $clock_pin]]
-      $leaf_input disconnect
-      $leaf_input connect $chosen
+    set before [arrival $clock_pin]
+    if {[lead_memory_clock $clock_pin $memory_lead]} {
+      lappend moves [list $clock_pin $before]
     }
   }
 }
@@ -79,6 +47,15 @@ foreach move $moves {
   lassign $move clock_pin before
   puts [format "memory clock lead: %s/%s %.3f ns, was %.3f ns" [[$clock_pin getInst] getName] [[$clock_pin getMTerm] getName] [arrival $clock_pin] $before]
 }
+
+# READ SKEW
+# The slot buffers' reads need more than the lead at 144 MHz: a designed
+# skew of an earlier memory clock and later read-data banks
+# (flow/read_skew.tcl). It is timed with the functional constraints of
+# the grade that the flow closes (FLOW_SDC).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] read_skew.tcl]
 
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again with the tree built.

@@ -10,7 +10,22 @@ file mkdir $reports
 # buffer's alone. Constant test pins and clocks are left to the tree.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# Timing repair at 144 MHz rebuffered rst_n and hung a synchronizer flop
+# on the pin itself, so every net between a port and its one buffer is
+# kept from repair.
+foreach port [concat [all_inputs] [all_outputs]] {
+  set net [[ord::get_db_block] findNet [get_name $port]]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement

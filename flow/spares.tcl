@@ -10,11 +10,19 @@ set spare_db [ord::get_db]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
 
 # group: register patterns, flops, then gates by master
+# The symbol group sits by the demodulator's symbol counter: in the trial
+# at 144 MHz, the patch's compare gates in the loop group hung 0.2 ns of
+# wire on the symbol bits, which also start the carrier loop's paths.
 set spare_groups {
   loop {
     {u_demod.proportional_select* u_demod.integral_select* u_demod.u_carrier_loop.phi* u_demod.u_carrier_loop.integrator*}
     4
     {and2 12 xor2 7 xnor2 6 or2 5 nor2 5 buf 4 mux2 1 nand2 1 inv 1 a21oi 1 o21ai 1}
+  }
+  symbol {
+    {u_demod.symbol*}
+    0
+    {xnor2 6 and2 8 or2 5 nor2 2 buf 2}
   }
   snapshot {
     {u_apb_regs.u_core_side.cfg_snapshot*}

@@ -10,7 +10,7 @@ VIEW_FILES = [
     "asmrx.gds", "asmrx.lef", "asmrx.v", "asmrx.pins",
     "asmrx_slow.spef", "asmrx_typ.spef", "asmrx_fast.spef",
     "asmrx_slow.lib", "asmrx_typ.lib", "asmrx_fast.lib",
-    "asmrx_func.sdc", "asmrx_shift.sdc",
+    "asmrx_func.sdc", "asmrx_func_144.sdc", "asmrx_shift.sdc",
 ]
 
 

@@ -16,13 +16,14 @@ source $::env(ECO_FOUND)
 
 # Spare flops by group, and the register of each group whose clock and
 # reset a new flop copies
-set spare_flops [dict create loop {} snapshot {} registers {} holding {}]
+set spare_flops [dict create loop {} symbol {} snapshot {} registers {} holding {}]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\w+)_flop_\d+$} [$inst getName] -> group]} { dict lappend spare_flops $group $inst }
 }
 set placed [expr {[llength [dict get $spare_flops loop]] > 0}]
 set flop_anchor {
   loop      u_demod.proportional_select[0]
+  symbol    u_demod.symbol[0]
   snapshot  u_apb_regs.u_core_side.cfg_snapshot[0]
   registers u_apb_regs.kp_select[0]
   holding   u_apb_regs.cfg_holding[0]
@@ -231,20 +232,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set symbol($bit) [output_of [register_cell "u_demod.symbol\[$bit\]"]]
 }
 for {set bit 0} {$bit < 5} {incr bit} {
-  set equal($bit) [gate xnor2_1 loop symbol_equal_$bit [list A $symbol($bit) B [output_of $snapshot($bit)]]]
+  set equal($bit) [gate xnor2_1 symbol symbol_equal_$bit [list A $symbol($bit) B [output_of $snapshot($bit)]]]
 }
-set upper_low [gate nor2_1 loop symbol_upper_low [list A $symbol(7) B $symbol(6)]]
-set upper [gate and2_1 loop symbol_upper [list A $upper_low B $symbol(5)]]
-set equal_low [gate and2_1 loop symbol_equal_low [list A $equal(0) B $equal(1)]]
-set equal_middle [gate and2_1 loop symbol_equal_middle [list A $equal(2) B $equal(3)]]
-set equal_high [gate and2_1 loop symbol_equal_high [list A $equal(4) B $upper]]
-set count_low [gate or2_1 loop count_low [list A [output_of $snapshot(0)] B [output_of $snapshot(1)]]]
-set count_middle [gate or2_1 loop count_middle [list A [output_of $snapshot(2)] B [output_of $snapshot(3)]]]
-set count_lower [gate or2_1 loop count_lower [list A $count_low B $count_middle]]
-set count_set [gate or2_1 loop count_set [list A $count_lower B [output_of $snapshot(4)]]]
-set match_low [gate and2_1 loop match_low [list A $equal_low B $equal_middle]]
-set match_high [gate and2_1 loop match_high [list A $equal_high B $count_set]]
-set match [gate and2_1 loop match [list A $match_low B $match_high]]
+set upper_low [gate nor2_1 symbol symbol_upper_low [list A $symbol(7) B $symbol(6)]]
+set upper [gate and2_1 symbol symbol_upper [list A $upper_low B $symbol(5)]]
+set equal_low [gate and2_1 symbol symbol_equal_low [list A $equal(0) B $equal(1)]]
+set equal_middle [gate and2_1 symbol symbol_equal_middle [list A $equal(2) B $equal(3)]]
+set equal_high [gate and2_1 symbol symbol_equal_high [list A $equal(4) B $upper]]
+set count_low [gate or2_1 symbol count_low [list A [output_of $snapshot(0)] B [output_of $snapshot(1)]]]
+set count_middle [gate or2_1 symbol count_middle [list A [output_of $snapshot(2)] B [output_of $snapshot(3)]]]
+set count_lower [gate or2_1 symbol count_lower [list A $count_low B $count_middle]]
+set count_set [gate or2_1 symbol count_set [list A $count_lower B [output_of $snapshot(4)]]]
+set match_low [gate and2_1 symbol match_low [list A $equal_low B $equal_middle]]
+set match_high [gate and2_1 symbol match_high [list A $equal_high B $count_set]]
+set match [gate and2_1 symbol match [list A $match_low B $match_high]]
 set drop_held [gate nor2_1 loop drop_held [list A $match B [output_of $drop]]]
 drive $drop D [gate nor2_1 loop drop_next [list A [found_net select_load 1 loop] B $drop_held]]
 

@@ -6,7 +6,7 @@
 ECO_BASE_DB  ?= $(FLOW)/6_final.odb
 ECO_LAYOUT   ?= build/eco/layout
 ECO_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_STAGE     = ECO_BASE=$(ECO_BASE_DB) ECO_FOUND=$(ECO_LAYOUT)/found.tcl FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC)
+ECO_STAGE     = ECO_BASE=$(ECO_BASE_DB) ECO_FOUND=$(ECO_LAYOUT)/found.tcl FLOW_OUT=$(ECO_LAYOUT) FLOW_SDC=$(FUNC_SDC_144)
 
 .PHONY: eco-layout eco-design eco-equivalence eco-equivalence-bad
 
