@@ -66,7 +66,7 @@ read_sdc $::env(FLOW_SDC)
 # Hold into the SRAMs' inputs needs 0.1 ns of margin at the fast corner.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_hold_with_sample_margin 0.1 placement
 detailed_placement
 check_placement -verbose
 

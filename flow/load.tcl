@@ -34,3 +34,17 @@ proc save_stage {name} {
   write_db $out/$name.odb
   write_def $out/$name.def
 }
+
+# SAMPLE INPUT HOLD
+# The adjacent channelizer's hold budget on the sample inputs is 0 ns, and
+# the chip keeps it only as well as the block's margin allows. Hold repair
+# therefore sees the sample inputs 0.1 ns earlier than the budget says, so
+# that they keep about 0.2 ns where the repair margin alone left 0.12. The
+# stage reads its constraints again after the repair, and estimates the
+# wires again, since the output loads are timed wrongly until then.
+proc repair_hold_with_sample_margin {margin estimate} {
+  set_input_delay {*}[at_mean_arrival clk] -min -0.1 [get_ports {s_axis_tdata[*] s_axis_tvalid[*]}]
+  repair_timing -hold -hold_margin $margin
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -$estimate
+}

@@ -23,7 +23,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_hold_with_sample_margin 0.1 global_routing
 
 # Hold repair also resizes drivers, and a nor3_1 left on a 300 um net to a
 # clock gate's enable reached 2.543 ns of slew at sign-off (limit 2.507),

@@ -17,16 +17,17 @@ if {[info exists ::env(GRADE_VARS)]} {
     set ::env($name) $value
   }
 }
+# The port budgets pick their reference pin from the arrivals as read, so
+# the extracted parasitics come before the constraints.
 set ::clock_tree_built 1
-read_sdc $::env(GRADE_SDC)
-source $::platform/setRC.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 if {[info exists ::env(GRADE_SPEF)] && $::env(GRADE_SPEF) ne ""} {
   read_spef $::env(GRADE_SPEF)
+  read_sdc $::env(GRADE_SDC)
 } else {
-  set estimate [expr {[info exists ::env(GRADE_ESTIMATE)] ? $::env(GRADE_ESTIMATE) : "placement"}]
-  if {$estimate eq "global_routing"} { global_route -start_incremental; global_route -end_incremental }
-  estimate_parasitics -$estimate
+  read_sdc $::env(GRADE_SDC)
+  source $::platform/setRC.tcl
+  estimate_parasitics -placement
 }
 
 set report [expr {[info exists ::env(GRADE_REPORT)] ? [open $::env(GRADE_REPORT) w] : "stdout"}]
