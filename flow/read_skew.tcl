@@ -135,7 +135,7 @@ foreach port [read_ports] {
     while {$read < $read_margin && $stages < $max_stages && [launch_slack $bank] > $launch_margin} {
       set stage_name "read_skew_[regsub -all {[^A-Za-z0-9]} $name _]_$stages"
       set cell [insert_buffer -buffer_cell $delay_cell -net [[$gate findITerm GCLK] getNet] \
-                  -buffer_name $stage_name -net_name $stage_name]
+                  -buffer_name $stage_name -net_name ${stage_name}_net]
       set_dont_touch [get_cells [$cell getName]]
       incr stages
       estimate_parasitics -placement

@@ -53,7 +53,7 @@ proc reset_buffer {master name items} {
   set inst [odb::dbInst_create $::reset_block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::reset_block $name]
+  set net [odb::dbNet_create $::reset_block ${name}_net]
   [$inst findITerm X] connect $net
   foreach item $items {
     set iterm [lindex $item 2]
