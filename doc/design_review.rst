@@ -235,3 +235,46 @@ layout work. Runs named below are recorded in ``runs/power.rst`` and
        before and after, with no target.
      - Power of both revisions on the workload and on the ``idle_stream``
        run, before and after, in ``runs/power.rst``.
+   * - R12
+     - A skew between the slot buffers' clocks and their read-data banks
+       breaks scan-data hold, because the chains enter the delayed banks
+       from flops outside them.
+     - high
+     - The hold repair after the skew budgets buffers on the delayed
+       banks' scan-data nets, in both modes at the fast corner.
+     - Scan-data hold into every read-data bank, +0.064 to +0.146 ns at
+       the fast corner in both modes, in ``runs/grade_144.rst``;
+       sign-off hold at both grades (partial runs there; the whole runs
+       are open); ``gate-scan`` was not run on the 1.3 layout.
+   * - R13
+     - The skew must be added to the lag that the read-data registers
+       already have.
+     - medium
+     - ``flow/read_skew.tcl`` measures each read and adds lead and delay
+       stages until the read keeps +0.25 ns at placement.
+     - Lag and read slack of every bank before and after, in
+       ``runs/grade_144.rst`` (slot reads -0.237 to +0.282 ns at least).
+   * - R14
+     - The read-data banks' launch paths may take the failure over.
+     - medium
+     - The launch paths were timed at 144 MHz first (+1.37 ns at least
+       from the slot buffers' banks). The stage stops adding delay when a
+       bank's launch slack would fall below +0.4 ns.
+     - Launch slack of every bank and of ``u_demod.entry``,
+       ``u_search.fifo_data`` and ``u_canceller.read_data`` in
+       ``runs/grade_144.rst`` (+1.003 ns at least).
+   * - R15
+     - The ECO revision's worst path misses 144 MHz on the frozen tree.
+     - high
+     - The ECO was tried on each trial base. Its compare gates now come
+       from a spare group by the symbol counter, and it passes at
+       144 MHz with 0 cells added, moved or resized.
+     - ECO trial in ``runs/grade_144.rst`` (-0.354 to +0.077 ns); the
+       ECO's whole sign-off at 144 MHz is open.
+   * - R16
+     - The attempt limit's reset value gives no extra attempts at
+       144 MHz.
+     - low
+     - The integration notes give 53 a stream for this grade.
+     - Engine model figure in ``runs/attempts_144.rst`` (limit 53 takes
+       at most 58% of a 144 MHz slot).

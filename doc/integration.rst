@@ -166,6 +166,34 @@ along their length and the workload power of 24.5 mW (typical corner), is
 under 0.1% and the chip's grid may take up to 2.9% down to the TopMetal1
 straps. Both figures are estimates (see Estimates below).
 
+Speed grades
+------------
+
+Release 1.3 adds a 144 MHz grade of the same layout. The chip picks the
+grade by its ``clk`` frequency alone, and times the block with the grade's
+functional constraints (``asmrx_func_144.sdc`` in each views folder, equal
+to ``asmrx_func.sdc`` but for the 6.944 ns period, which also bounds every
+crossing). Port budgets in ns, uncertainty, derates, APB at 50 MHz and
+scan shift at 25 MHz are the same in both grades.
+
+The slot buffers' reads need a designed skew at 144 MHz. Their macro clocks
+lead the tree by up to 0.5 ns, and their read-data banks trail the tree by
+two or three delay stages behind the banks' clock gates, so that each bank
+clocks 0.77 to 0.94 ns after its macro at the slow corner. The skew is part
+of the layout, so the chip's tree sees the same single ``clk`` pin and the
+same mean arrival as before, and the views carry it.
+
+At 144 MHz a slot holds 3,840,000 cycles. The attempt limit's reset value
+stays at 44 a stream, so the faster grade gives more attempts only if the
+chip raises ``ATTEMPT_LIMIT`` to 53 a stream for this grade (the 8-bit field
+holds it). In the engine model a saturated slot then takes 424 attempts and
+at most 58% of the slot (``runs/attempts_144.rst``). The same limit also
+fits a 120 MHz slot in the model, at 70%. The specification's ceiling of
+9,600 cycles an attempt at 12 lanes would allow 49 a stream at 144 MHz.
+
+Release 1.3 is not yet signed off: its whole sign-off runs and release run
+are open (README, release 1.3).
+
 Clocks and resets
 -----------------
 

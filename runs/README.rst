@@ -189,6 +189,25 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 56,223 placed
      - 1,072,049 (52.97% at placement)
 
+   * - measure-1p2-144
+     - release 1.2 layouts timed at 144 MHz (partial sign-off)
+     - -0.237 / -0.354 (sign-off, base / ECO)
+     - 302 / 315 endpoints
+     - +0.074
+     - 0
+     - not run
+     - 56,223 placed
+     - 1,072,049
+   * - grade-5
+     - final layout of release 1.3 at 144 MHz (partial sign-off)
+     - +0.112 / +0.077 (sign-off, base / ECO)
+     - 0
+     - +0.064
+     - 0
+     - extra rules 0 on both (before the net renaming)
+     - 0 added, 0 moved or resized (ECO)
+     - 53.18% at placement
+
 Records
 -------
 
@@ -203,3 +222,5 @@ Records
 * `Release 1.1 <release_1_1.rst>`_
 * `Extra DRC rules <extra_drc.rst>`_
 * `Release 1.2 <release_1_2.rst>`_
+* `The 144 MHz grade <grade_144.rst>`_
+* `Engine attempts a slot at the 144 MHz grade <attempts_144.rst>`_

@@ -20,6 +20,43 @@ clocking), the ports and registers are in
 [doc/integration.rst](doc/integration.rst). The runs that decided
 something are recorded in [runs/](runs/README.rst).
 
+## Release 1.3 (144 MHz grade, not yet released)
+
+Release 1.3 adds a 144 MHz speed grade on the same silicon: each
+revision's one layout is to sign off at 120 MHz and at 144 MHz. The grade
+has its own functional constraints (`constraints/asmrx_func_144.sdc`) and
+sign-off configurations (`signoff/asmrx_144.toml`,
+`signoff/asmrx_eco_144.toml`), and each revision's views gain
+`asmrx_func_144.sdc`. The RTL and the outline are release 1.2's. The layout
+now closes at 144 MHz: a read skew for the slot buffers, a placed core
+reset tree, repair aimed at the faster grade, a spare group for the ECO by
+the symbol counter and a wider hold margin on the sample inputs
+([runs/grade_144.rst](runs/grade_144.rst)).
+
+| item | 120 MHz | 144 MHz | from |
+|---|---|---|---|
+| base setup, slow corner | met | +0.112 ns (1.2 layout: -0.237 ns) | partial sign-off, grade-5 |
+| ECO setup, slow corner | met | +0.077 ns (1.2 layout: -0.354 ns) | partial sign-off, grade-5 |
+| hold, fast corner, both modes | +0.064 ns | +0.064 ns | partial sign-off, grade-5 |
+| sample-input hold, fast corner | +0.291 ns | +0.291 ns | `make grade-timing`, grade-5 |
+| core reset recovery, slow corner | +3.75 ns | +2.36 ns (1.2: +0.66 ns) | `make grade-timing`, grade-5 |
+| ECO disturbance | 0 added, 0 moved or resized | same layout | ECO report, grade-5 |
+| utilization at placement | 53.18% (die, pins and grid of 1.2 kept) | same layout | `check-floorplan` |
+| attempts a slot at limit 53 | 70% of a slot | 58% of a slot | engine model, [runs/attempts_144.rst](runs/attempts_144.rst) |
+
+Open at the time of writing:
+
+- The whole sign-off runs of the four configurations on the final layout
+  (with the reset tree's nets renamed) were started but had not ended,
+  so no configuration of release 1.3 is signed off yet, and
+  `runs/signoff.csv` holds release 1.2's figures. Power and IR drop at
+  144 MHz are therefore not yet reported.
+- `make release` of release 1.3 was not run.
+- The kit's extra DRC rules passed on both revisions' grade-5 GDS, but the
+  final GDS differs from it in layout content and was not run again.
+- The project steps (`gate-scan`, `check-liberty`, `eco-equivalence` and
+  the rest) were not run on the 1.3 layout.
+
 ## Release 1.2
 
 Release 1.2 closes the sign-off items that release 1.1 left open, on the
