@@ -54,8 +54,9 @@ Open at the time of writing:
 - `make release` of release 1.3 was not run.
 - The kit's extra DRC rules passed on both revisions' grade-5 GDS, but the
   final GDS differs from it in layout content and was not run again.
-- The project steps (`gate-scan`, `check-liberty`, `eco-equivalence` and
-  the rest) were not run on the 1.3 layout.
+- Of the project steps, only `check-floorplan` and `gate-scan` (shift
+  through all eight chains, 49 checks) were run on the 1.3 layout; the
+  rest, `eco-equivalence` among them, were not.
 
 ## Release 1.2
 
