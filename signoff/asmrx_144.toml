@@ -5,7 +5,7 @@ design = "design.json"
 # bench's workload run; both can be pointed elsewhere with -D.
 [vars]
 flow = "build/flow"
-load = "test=workload,seed=1,period_ns=6.944"   # the bench runs clk at the grade's period
+load = "+test=workload +seed=1 +period_ns=6.944"   # plusargs: the bench runs clk at the grade's period
 
 [files]
 synth = "$flow/synth/asmrx.v"

@@ -7,7 +7,7 @@ design = "$eco/design.json"
 [vars]
 flow = "build/flow"
 eco = "build/eco"
-load = "test=workload,seed=1,period_ns=6.944"   # the bench runs clk at the grade's period
+load = "+test=workload +seed=1 +period_ns=6.944"   # plusargs: the bench runs clk at the grade's period
 
 # The synthesized netlist is the base's with the same patch, because a
 # fresh synthesis of the patched RTL leaves the equivalence check undecided
