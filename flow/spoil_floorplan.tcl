@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
   if {$removed >= 40000.0} break
   set master [$inst getMaster]
   if {![string match sg13g2_buf_* [$master getName]] || [$inst isDoNotTouch]} continue
+  set held 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} { set held 1 }
+  }
+  if {$held} continue
   set removed [expr {$removed + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   odb::dbInst_destroy $inst
 }
