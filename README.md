@@ -51,7 +51,15 @@ Open at the time of writing:
   so no configuration of release 1.3 is signed off yet, and
   `runs/signoff.csv` holds release 1.2's figures. Power and IR drop at
   144 MHz are therefore not yet reported.
+- In the first whole run at 144 MHz, power and IR drop could not run
+  because the workload ran the bench at 8.333 ns. The 144 MHz
+  configurations now give the workload as plusargs with the grade's
+  period. Their power runs had not ended at the time of writing.
 - `make release` of release 1.3 was not run.
+- CI in a fresh clone passed 10 of 11 steps. `check-floorplan-bad` failed,
+  because its spoiling script removed a port buffer, which is now kept
+  from repair. The script was mended and the step passes alone. A second
+  CI run had not ended at the time of writing.
 - The kit's extra DRC rules passed on both revisions' grade-5 GDS, but the
   final GDS differs from it in layout content and was not run again.
 - Of the project steps, only `check-floorplan` and `gate-scan` (shift
