@@ -15,6 +15,7 @@ asmrx,setup_slack_ns,1.15168
 asmrx,synth_cells,43877
 asmrx,timed_endpoints,41321
 asmrx,wire_length_um,3.31565e+06
+asmrx_144,power_mw,29.7736
 asmrx_eco,attempt_cycles_to_limit,0.609479
 asmrx_eco,bench_attempt_cycles,5851
 asmrx_eco,bench_search_lanes,12
@@ -32,3 +33,4 @@ asmrx_eco,setup_slack_ns,1.03458
 asmrx_eco,synth_cells,43953
 asmrx_eco,timed_endpoints,41363
 asmrx_eco,wire_length_um,3.33577e+06
+asmrx_eco_144,power_mw,29.7765

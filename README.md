@@ -62,9 +62,10 @@ Open at the time of writing:
   CI run had not ended at the time of writing.
 - The kit's extra DRC rules passed on both revisions' grade-5 GDS, but the
   final GDS differs from it in layout content and was not run again.
-- Of the project steps, only `check-floorplan` and `gate-scan` (shift
-  through all eight chains, 49 checks) were run on the 1.3 layout; the
-  rest, `eco-equivalence` among them, were not.
+- Of the project steps, only `check-floorplan`, `gate-scan` (shift
+  through all eight chains, 49 checks) and `check-liberty` (three corners)
+  were run on the 1.3 layout, from the working tree. The rest were not
+  run on it, `eco-equivalence` among them.
 
 ## Release 1.2
 
