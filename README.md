@@ -42,6 +42,8 @@ the symbol counter and a wider hold margin on the sample inputs
 | core reset recovery, slow corner | +3.75 ns | +2.36 ns (1.2: +0.66 ns) | `make grade-timing`, grade-5 |
 | ECO disturbance | 0 added, 0 moved or resized | same layout | ECO report, grade-5 |
 | utilization at placement | 53.18% (die, pins and grid of 1.2 kept) | same layout | `check-floorplan` |
+| workload power, typical corner | release 1.2: 24.5 mW (at most 27.2) | 29.77 mW base, 29.78 mW ECO (at most 32.6) | sign-off `--only power,ir`, final layout |
+| static IR drop | release 1.2: 0.045% | 0.050% (at most 3%) | sign-off `--only power,ir`, final layout |
 | attempts a slot at limit 53 | 70% of a slot | 58% of a slot | engine model, [runs/attempts_144.rst](runs/attempts_144.rst) |
 
 Open at the time of writing:
@@ -49,12 +51,12 @@ Open at the time of writing:
 - The whole sign-off runs of the four configurations on the final layout
   (with the reset tree's nets renamed) were started but had not ended,
   so no configuration of release 1.3 is signed off yet, and
-  `runs/signoff.csv` holds release 1.2's figures. Power and IR drop at
-  144 MHz are therefore not yet reported.
+  `runs/signoff.csv` holds release 1.2's figures.
 - In the first whole run at 144 MHz, power and IR drop could not run
   because the workload ran the bench at 8.333 ns. The 144 MHz
   configurations now give the workload as plusargs with the grade's
-  period. Their power runs had not ended at the time of writing.
+  period, and their own power and IR runs on the final layout passed
+  (table above). The light-load figure at 144 MHz was not run.
 - `make release` of release 1.3 was not run.
 - CI in a fresh clone passed 10 of 11 steps. `check-floorplan-bad` failed,
   because its spoiling script removed a port buffer, which is now kept
