@@ -58,10 +58,11 @@ Open at the time of writing:
   period, and their own power and IR runs on the final layout passed
   (table above). The light-load figure at 144 MHz was not run.
 - `make release` of release 1.3 was not run.
-- CI in a fresh clone passed 10 of 11 steps. `check-floorplan-bad` failed,
-  because its spoiling script removed a port buffer, which is now kept
-  from repair. The script was mended and the step passes alone. A second
-  CI run had not ended at the time of writing.
+- CI in a fresh clone passed 10 of 11 steps at first. `check-floorplan-bad`
+  failed, because its spoiling script removed a port buffer, which is now
+  kept from repair. With the script mended, `.ci/run` in a fresh clone of
+  `7362f2d` with an empty environment passed all 11 steps, `early-144`
+  among them.
 - The kit's extra DRC rules passed on both revisions' grade-5 GDS, but the
   final GDS differs from it in layout content and was not run again.
 - Of the project steps, only `check-floorplan`, `gate-scan` (shift
