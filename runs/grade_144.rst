@@ -146,8 +146,11 @@ Utilization at placement is 53.18% (``check-floorplan``, 52.5% to under
 Not done in this record
 -----------------------
 
-The whole sign-off runs of the four configurations and the release run
-are recorded in the README's release section when made. The first whole
+The whole sign-off runs on the final layout are in the README's release
+1.3 section. Both 120 MHz configurations passed. At 144 MHz the base run
+failed only the power, IR and goal checks, because its workload still ran
+at 8.333 ns, and those passed in a run of their own at 6.944 ns
+(29.77 mW, 0.050%). The release run was not made. The first whole
 runs of the base at both grades failed in nine checks on one cause: the
 reset tree gave a buffer and its output net the same name, which the
 netlist reader refused, and the nets showed as unextracted. The names now
