@@ -50,9 +50,9 @@ Open at the time of writing:
 
 - Whole sign-off runs on the final layout, outside a release run:
   - `signoff/asmrx.toml` and `signoff/asmrx_eco.toml` at 120 MHz: **SIGNOFF PASS** for both (29 and 30 checks). Setup is +1.501 ns (base) and +1.466 ns (ECO), hold +0.064 ns. Power is 24.84 mW in both, against at most 27.2, and IR drop is 0.042%.
-  - `signoff/asmrx_144.toml`: SIGNOFF FAIL on power, IR and goals alone, because the run still had the 8.333 ns workload. Those checks passed in a run of their own with the grade's period (table above), and the other 26 checks passed.
+  - `signoff/asmrx_144.toml`: **SIGNOFF PASS** (30 checks, the record compared) in a second whole run. The first run failed on power, IR and goals alone, because it still had the 8.333 ns workload. Setup is +0.112 ns, hold +0.064 ns and power 29.77 mW.
   - `signoff/asmrx_eco_144.toml`: **SIGNOFF PASS** (30 checks) in a second whole run, after the first was killed for lack of memory while five runs shared the machine. Setup is +0.077 ns, hold +0.064 ns, 29.78 mW, and 0 cells were added, moved or resized.
-  - The base has no whole SIGNOFF PASS at 144 MHz yet.
+  - All four configurations therefore pass on the final layout, but not yet in a release run from a clean checkout.
   - `runs/signoff.csv` holds these runs' figures (`--record`), and the base's power figure at 144 MHz comes from its run of power and IR alone.
 - In the first whole run at 144 MHz, power and IR drop could not run
   because the workload ran the bench at 8.333 ns. The 144 MHz
