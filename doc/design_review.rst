@@ -234,7 +234,11 @@ layout work. Runs named below are recorded in ``runs/power.rst`` and
      - 27.2 mW is the full-load target. A light-load figure is reported
        before and after, with no target.
      - Power of both revisions on the workload and on the ``idle_stream``
-       run, before and after, in ``runs/power.rst``.
+       run, before and after, in ``runs/power.rst``. Since the bench's
+       ``idle_stream`` run gained the overrun-counter flood, the light-load
+       figure of release 1.3 is the base bench's ``registers`` run at
+       120 and 144 MHz, with release 1.2 on the same run (``runs/power.rst``,
+       section Release 1.3).
    * - R12
      - A skew between the slot buffers' clocks and their read-data banks
        breaks scan-data hold, because the chains enter the delayed banks
@@ -244,9 +248,10 @@ layout work. Runs named below are recorded in ``runs/power.rst`` and
        banks' scan-data nets, in both modes at the fast corner.
      - Scan-data hold into every read-data bank, +0.064 to +0.146 ns at
        the fast corner in both modes, in ``runs/grade_144.rst``;
-       sign-off hold at both grades (partial runs there; the whole runs
-       are open); ``gate-scan`` on the 1.3 layout (49 checks passed, the
-       shift through all eight chains).
+       sign-off hold in both modes at all three corners at both grades,
+       in the release 1.3 run (``runs/release_1_3.rst``: +0.064 ns func,
+       +0.0885 ns shift); ``gate-scan`` in the same run (the shift
+       through all eight chains).
    * - R13
      - The skew must be added to the lag that the read-data registers
        already have.
@@ -271,7 +276,10 @@ layout work. Runs named below are recorded in ``runs/power.rst`` and
        from a spare group by the symbol counter, and it passes at
        144 MHz with 0 cells added, moved or resized.
      - ECO trial in ``runs/grade_144.rst`` (-0.354 to +0.077 ns); the
-       ECO's whole sign-off at 144 MHz is open.
+       ECO's whole sign-off at 144 MHz with the release bars in the
+       release 1.3 run (SIGNOFF PASS, setup +0.077 ns, 78 spares, 0
+       added, moved or resized), with ``eco-equivalence`` and
+       ``eco-equivalence-bad`` passing (``runs/release_1_3.rst``).
    * - R16
      - The attempt limit's reset value gives no extra attempts at
        144 MHz.

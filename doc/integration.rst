@@ -11,13 +11,13 @@ what the chip needs to place, power, clock and time the block.
 Revisions
 ---------
 
-Release 1.2 holds two revisions of the block with the same outline, pins,
-grid, clock tree and placement. The chip takes either one. Release 1.2 has
-the layout and views of release 1.1, the same in all twelve view files of
-each revision (``make compare-views``, the GDS by layout content), and
-adds checks only: the kit's extra DRC rules, the ECO's own equivalence
-proof and the hold side of the timing models. Release 1.1 replaced release
-1.0, whose abstract it changed (section Changes against release 1.0).
+Release 1.3 holds two revisions of the block with the same outline, pins,
+grid, clock tree and placement. The chip takes either one, at 120 MHz or at
+144 MHz (section Speed grades). Release 1.3 keeps the RTL, the outline, the
+pins and the grid of release 1.2 and has a new layout, which closes at the
+faster grade as well (section Changes against release 1.2). Releases 1.1
+and 1.2 share one layout; release 1.1 replaced release 1.0, whose abstract
+it changed (section Changes against release 1.0).
 
 ================  ===============================  ==========================================
 item              base                             ECO
@@ -55,7 +55,8 @@ timing, slow           ``asmrx_slow.lib``            1.08 V, 125 C
 timing, typical        ``asmrx_typ.lib``             1.20 V, 25 C
 timing, fast           ``asmrx_fast.lib``            1.32 V, -40 C (SRAMs at -55 C)
 parasitics             ``asmrx_*.spef``              slow, typical, fast: the flow's extraction, capacitance at +12%, 0, -12%
-constraints            ``asmrx_func.sdc``            functional mode, as the timer reads it on the layout
+constraints            ``asmrx_func.sdc``            functional mode at 120 MHz, as the timer reads it on the layout
+constraints            ``asmrx_func_144.sdc``        functional mode at 144 MHz, the same but for the period
 constraints            ``asmrx_shift.sdc``           scan shift mode
 =====================  ============================  ==================================================
 
@@ -64,6 +65,36 @@ files scale every capacitance by the spread of the kit's other rule sets,
 which is also what the sign-off timing uses. The SDC files name the
 register clock pins that the port budgets count from (``-reference_pin``),
 so they hold only for the netlist of their own folder.
+
+Changes against release 1.2
+---------------------------
+
+Release 1.3 keeps the RTL, the outline, the pins and the grid.
+``scripts/abstract_changes.py`` on the two releases' final DEFs finds the
+same die, keep-out and straps, and all 414 pins in place on their layers.
+The layout inside is new, so every view file but the pin order is new, and
+``asmrx_func_144.sdc`` is added. What the chip sees otherwise (release 1.2
+and 1.3 sign-off runs):
+
+=======================================  ===============  ===============================
+item                                     release 1.2      release 1.3
+=======================================  ===============  ===============================
+die, keep-out, straps, pins              as 1.1           the same
+grades                                   120 MHz          120 and 144 MHz
+mean ``clk`` arrival, slow / fast        2.21 / 0.98 ns   2.15 / 0.94 ns
+mean ``pclk`` arrival, slow / fast       0.98 / 0.42 ns   0.94 / 0.41 ns
+port registers from the mean, largest    0.156 ns         0.203 ns (func), 0.255 ns (shift)
+workload power, typical, 120 MHz         24.5 mW          24.8 mW
+workload power, typical, 144 MHz         n/a              29.8 mW
+light load (``registers``), 120 MHz      4.2 mW           4.6 mW (5.3 mW at 144 MHz)
+=======================================  ===============  ===============================
+
+In function the farthest port register from the mean arrival is a sample
+writer's beat register (0.203 ns late at the slow corner, against the 0.5 ns
+that sign-off's clock check allows). In shift it is a scan output's last
+flop, in a slot buffer's read-data bank that now clocks later on purpose
+(0.255 ns, against 1.2 ns). The port budgets still count from the mean
+arrival (section Timing).
 
 Changes against release 1.0
 ----------------------------
@@ -160,8 +191,9 @@ Below TopMetal1 the block has Metal5 straps every 52.92 um, east-west over
 the whole core and the SRAMs, and Metal1 rails along the rows.
 
 The static drop inside the block, with the straps held at the supply
-along their length and the workload power of 24.5 mW (typical corner), is
-0.045% (0.54 mV) on the worse rail in the release 1.1 sign-off run. The specification's
+along their length, is 0.042% (0.50 mV) on the worse rail at the workload
+power of 24.8 mW (typical corner, 120 MHz) and 0.050% (0.60 mV) at
+29.8 mW (144 MHz), in the release 1.3 sign-off runs. The specification's
 3% a rail is shared by the block and the chip, so the block's share is
 under 0.1% and the chip's grid may take up to 2.9% down to the TopMetal1
 straps. Both figures are estimates (see Estimates below).
@@ -180,8 +212,9 @@ The slot buffers' reads need a designed skew at 144 MHz. Their macro clocks
 lead the tree by up to 0.5 ns, and their read-data banks trail the tree by
 two or three delay stages behind the banks' clock gates, so that each bank
 clocks 0.77 to 0.94 ns after its macro at the slow corner. The skew is part
-of the layout, so the chip's tree sees the same single ``clk`` pin and the
-same mean arrival as before, and the views carry it.
+of the layout, so the chip's tree sees the same single ``clk`` pin, and
+the views carry it. The mean arrival at the registers moved by 0.06 ns
+(section Changes against release 1.2).
 
 At 144 MHz a slot holds 3,840,000 cycles. The attempt limit's reset value
 stays at 44 a stream, so the faster grade gives more attempts only if the
@@ -191,27 +224,29 @@ at most 58% of the slot (``runs/attempts_144.rst``). The same limit also
 fits a 120 MHz slot in the model, at 70%. The specification's ceiling of
 9,600 cycles an attempt at 12 lanes would allow 49 a stream at 144 MHz.
 
-Release 1.3 is not yet signed off: its whole sign-off runs and release run
-are open (README, release 1.3).
+Both grades are signed off on each revision's one layout in the release
+1.3 run (section Sign-off status).
 
 Clocks and resets
 -----------------
 
-=========  ====================  ==============  ==========================================
-clock      function              scan shift      notes
-=========  ====================  ==============  ==========================================
-``clk``    120 MHz (8.333 ns)    25 MHz (40 ns)  every unit but the APB registers
-``pclk``   50 MHz (20 ns)        25 MHz (40 ns)  APB registers and ``irq``, asynchronous
-                                                 to ``clk``
-=========  ====================  ==============  ==========================================
+=========  =====================  ==============  ==========================================
+clock      function               scan shift      notes
+=========  =====================  ==============  ==========================================
+``clk``    120 MHz (8.333 ns),    25 MHz (40 ns)  every unit but the APB registers
+           or 144 MHz (6.944 ns)
+``pclk``   50 MHz (20 ns)         25 MHz (40 ns)  APB registers and ``irq``, asynchronous
+                                                  to ``clk``
+=========  =====================  ==============  ==========================================
 
 The block has its own clock trees from the two clock pins. The Liberty
 models carry the insertion delay in their arcs, so the chip balances its
 trees against the models and not against the pins. The mean arrival at
-the registers is 2.21 ns on ``clk`` and 0.98 ns on ``pclk`` at the slow
-corner, and 0.98 ns on ``clk`` and 0.42 ns on ``pclk`` at the fast corner
-(release 1.1 sign-off run). Both revisions have the same tree. Inside the block the
-SRAM clock pins lead the register tree by up to 0.3 ns. The chip must not
+the registers is 2.15 ns on ``clk`` and 0.94 ns on ``pclk`` at the slow
+corner, and 0.94 ns on ``clk`` and 0.41 ns on ``pclk`` at the fast corner
+(release 1.3 sign-off run). Both revisions have the same tree. Inside the
+block the SRAM clock pins lead the register tree by up to 0.5 ns, and the
+slot buffers' read-data banks trail it (section Speed grades). The chip must not
 time paths between ``clk`` and ``pclk``: the block bounds its crossings
 itself to one ``clk`` period.
 
@@ -259,32 +294,35 @@ APB, ``irq``               9.0         9.0        pclk
 Sign-off status
 ---------------
 
-The base layout is judged by ``signoff run signoff/asmrx.toml`` on the
-final database, with its own extraction, and the ECO layout by
-``signoff/asmrx_eco.toml``, which also holds the ECO to the base's frozen
-floorplan, pins, outline, clock tree and placement. The release 1.2 run
-(``make release``, both with the release bars, from an empty build; runs,
-release 1.2 record) gave SIGNOFF PASS for both, with the figures of the
-release 1.1 run. The kit's extra DRC rules, which the release runs leave
-out, passed on both revisions with no marker in runs of their own (runs,
-extra DRC rules record). The worst slacks on the base layout (ns):
+The base layout is judged by ``signoff run signoff/asmrx.toml`` at
+120 MHz and ``signoff/asmrx_144.toml`` at 144 MHz on the final database,
+with its own extraction, and the ECO layout by ``signoff/asmrx_eco.toml``
+and ``signoff/asmrx_eco_144.toml``, which also hold the ECO to the base's
+frozen floorplan, pins, outline, clock tree and placement. The release 1.3
+run (``make release``, all four with the release bars, from an empty
+build; runs, release 1.3 record) gave SIGNOFF PASS for all four. The
+release runs leave out the kit's extra DRC rules, which run on their own
+(runs, extra DRC rules record). The worst slacks on the base layout (ns):
 
-======  ======  ======  ======
-mode    corner  setup   hold
-======  ======  ======  ======
-func    slow    1.152   0.217
-func    typ     2.484   0.131
-func    fast    2.972   0.074
-shift   slow    2.231   0.233
-shift   typ     4.545   0.131
-shift   fast    5.910   0.074
-======  ======  ======  ======
+======  ======  =============  =============  ======
+mode    corner  setup 120 MHz  setup 144 MHz  hold
+======  ======  =============  =============  ======
+func    slow    1.501          0.112          0.225
+func    typ     2.580          1.191          0.125
+func    fast    3.063          1.674          0.064
+shift   slow    3.645          2.256          0.284
+shift   typ     5.540          4.151          0.165
+shift   fast    6.604          5.215          0.0885
+======  ======  =============  =============  ======
 
-The worst hold paths are scan-data pins at the fast corner, which the
-functional mode times too. The sample inputs, which bounded functional hold
-in release 1.0 at +0.029 ns, now have +0.18 ns at the fast corner with the
-input delay of the port budget. The chip must keep the samples' hold time
-at least at the budget's figure.
+On the ECO layout functional setup is 1.466 ns at 120 MHz and 0.077 ns at
+144 MHz, and hold is the base's within 2 ps. Hold does not depend on the
+grade. The worst hold paths are scan-data pins at the fast corner, which
+the functional mode times too. The sample inputs, which bounded
+functional hold in release 1.0 at +0.029 ns, have +0.291 ns at the fast
+corner with the input delay of the port budget (release 1.2: +0.18 ns).
+The chip must keep the samples' hold time at least at the budget's
+figure.
 
 Estimates
 ---------
@@ -398,6 +436,13 @@ The sample inputs' largest holds are on ``s_axis_tvalid[6]`` and ``[7]``.
 The early differences are negative, so the models give the earliest
 output slightly early, which is on the safe side for the chip's hold
 checks.
+
+On the release 1.3 layout (release 1.3 run) both revisions' models passed
+at every corner. The largest difference is +0.008 ns at the slow and
+typical corners and +0.006 ns at the fast one, on the rising edge of
+``apb_paddr[10]``, and the sample inputs' largest hold is 1.122, 0.703 and
+0.471 ns at the slow, typical and fast corners, alike in model and layout.
+The same models serve both grades, since no arc depends on the period.
 
 We set the tolerance at 15 ps, which leaves room over 9.0 ps for a change
 of the APB decode and still catches a model written from the wrong

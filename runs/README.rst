@@ -207,6 +207,15 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - extra rules 0 on both (before the net renaming)
      - 0 added, 0 moved or resized (ECO)
      - 53.18% at placement
+   * - release-1p3
+     - release run of both revisions at 120 and 144 MHz (final DEFs equal to the development build's): SIGNOFF PASS for all four
+     - +1.501 / +1.466 at 120 MHz, +0.112 / +0.077 at 144 MHz (sign-off, base / ECO)
+     - 0
+     - +0.064
+     - 0
+     - 0; the kit's extra rules in their own runs (extra DRC rules record)
+     - 57,455 placed; ECO 0 added, 0 moved or resized
+     - 53.18% at placement
 
 Records
 -------
@@ -224,3 +233,4 @@ Records
 * `Release 1.2 <release_1_2.rst>`_
 * `The 144 MHz grade <grade_144.rst>`_
 * `Engine attempts a slot at the 144 MHz grade <attempts_144.rst>`_
+* `Release 1.3 <release_1_3.rst>`_

@@ -146,15 +146,18 @@ Utilization at placement is 53.18% (``check-floorplan``, 52.5% to under
 Not done in this record
 -----------------------
 
-The whole sign-off runs on the final layout are in the README's release
-1.3 section. Both 120 MHz configurations passed. At 144 MHz the base run
-failed only the power, IR and goal checks, because its workload still ran
-at 8.333 ns, and those passed in a run of their own at 6.944 ns
-(29.77 mW, 0.050%). The release run was not made. The first whole
+The whole sign-off runs on the final layout were first made on the
+development build. Both 120 MHz configurations passed. At 144 MHz the base
+run failed only the power, IR and goal checks, because its workload still
+ran at 8.333 ns, and those passed in a run of their own at 6.944 ns
+(29.77 mW, 0.050%); a second whole run passed. The release run, later,
+passed all four configurations with the release bars on the same DEFs
+(``runs/release_1_3.rst``). The first whole
 runs of the base at both grades failed in nine checks on one cause: the
 reset tree gave a buffer and its output net the same name, which the
 netlist reader refused, and the nets showed as unextracted. The names now
 differ. The kit's extra DRC rules passed on the grade-5 GDS of both
 revisions with no marker (``drc 3 of 3``, 6,310 s base and 5,842 s ECO at 3
 threads), but the GDS after the renaming differs from it in layout content,
-so the extra rules are unchecked on the final GDS.
+so they ran again on the final GDS (``runs/extra_drc.rst``, section
+Release 1.3).

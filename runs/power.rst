@@ -13,15 +13,15 @@ outline and measured with sign-off's power check alone (``--only power``).
 Attempts
 --------
 
-=======================  =====  =======  =====  =====  =====  =====  =====
-run                      bank   cells    total  clock  seq.   comb.  mem.
-                         gates  (synth)  (mW)   (mW)   (mW)   (mW)   (mW)
-=======================  =====  =======  =====  =====  =====  =====  =====
-release 1.0              0      54,069   34.01  8.50   15.71  3.95   5.85
-1: gates by drive        1,032  44,694   32.80  8.49   14.55  3.90   5.85
-2: one gate an enable    172    43,759   29.78  6.46   13.76  3.71   5.85
-3: enables for 704 flops 188    43,886   24.40  5.54   9.47   3.53   5.85
-=======================  =====  =======  =====  =====  =====  =====  =====
+========================  =====  =======  =====  =====  =====  =====  =====
+run                       bank   cells    total  clock  seq.   comb.  mem.
+                          gates  (synth)  (mW)   (mW)   (mW)   (mW)   (mW)
+========================  =====  =======  =====  =====  =====  =====  =====
+release 1.0               0      54,069   34.01  8.50   15.71  3.95   5.85
+1: gates by drive         1,032  44,694   32.80  8.49   14.55  3.90   5.85
+2: one gate an enable     172    43,759   29.78  6.46   13.76  3.71   5.85
+3: enables for 704 flops  188    43,886   24.40  5.54   9.47   3.53   5.85
+========================  =====  =======  =====  =====  =====  =====  =====
 
 Every run has the 89 unit gates of the RTL besides the bank gates.
 Leakage is 0.016 mW in each and is counted in the groups.
@@ -150,6 +150,57 @@ times as well. The sample inputs, which bound it in release 1.0 at
 -from`` the ``s_axis`` ports on sign-off's layout, parasitics and functional
 constraints): the bank gate of the pin data registers delays their clock,
 and the hold repair keeps its delay cells on those inputs.
+
+Release 1.3
+-----------
+
+Release 1.3 has a new layout that closes at 144 MHz as well
+(``runs/grade_144.rst``). Its workload figures are from the whole sign-off
+runs of the release run (``runs/release_1_3.rst``). The light-load figures
+are from runs of sign-off's power check alone (``--only power``, each with
+its own ``--out``) on the final layouts of the development build, whose
+DEFs are the release run's byte for byte, with the workload named by
+``-D load=``; the release 1.2 column is the same check on the release 1.2
+layout, rebuilt from its commit (``-D flow=``).
+
+Since release 1.2, the bench's ``idle_stream`` run goes on after its idle
+slots into the overrun-counter check: about 2.1 million of its 2.4 million
+cycles, in 8,193 short slots in which all eight streams deliver a beat on
+every cycle. The memories then take 30.3 of its 43.8 mW, so the run is no
+longer a light load, and its figure cannot be compared with release 1.1's
+11.18 mW. The light load is now the ``registers`` run of the base
+bench: APB accesses only, with the engine idle and no sample delivered, 587
+``clk`` cycles. The ECO's bench patch adds its gain-drop cases to the
+``registers`` run (40,933 ``clk`` cycles, with demodulation runs), so that
+run is no light load on the ECO revision; its figures are given for completeness.
+
+==========================  ===========  ===========  ===========
+group (mW)                  1.2, 120     1.3, 120     1.3, 144
+==========================  ===========  ===========  ===========
+workload, base              24.50        24.84        29.77
+workload, ECO               24.50        24.84        29.78
+``registers``, base         4.22         4.61         5.34
+  clock                     2.03         2.17         2.52
+  sequential                1.37         1.37         1.54
+  combinational             0.57         0.82         0.98
+  memories                  0.24         0.24         0.29
+``registers``, ECO          n/a          21.84        26.11
+``idle_stream``, base       43.90        43.77        52.51
+``idle_stream``, ECO        n/a          43.77        52.51
+==========================  ===========  ===========  ===========
+
+Of ``idle_stream``'s 43.77 mW at 120 MHz, the memories take 30.32 mW, the
+clock 6.39, the flops 5.84 and the logic 1.22. At 144 MHz every figure
+scales with the clock within 1% (energy per run 886.8 and 886.5 uJ), as a
+run of fixed cycles should.
+
+The 1.3 layout draws 0.34 mW more than 1.2 on the workload and 0.39 mW
+more at idle, at 120 MHz. The idle difference is in the clock tree (+0.13 mW),
+which now holds the slot buffers' delay stages, and in the logic
+(+0.25 mW), which holds the placed reset tree and the repair aimed at
+144 MHz; how it splits among these was not measured.
+The limits hold: at most 27.2 mW at 120 MHz and 32.6 mW at 144 MHz on the
+workload. There is no limit at light load.
 
 Not checked
 -----------

@@ -8,7 +8,8 @@ decodes them with a max-log-MAP turbo decoder (eight iterations), and on a
 CRC pass subtracts the burst's replica from the slot so that weaker bursts
 under it can be found in the residual. Messages leave on a 32-bit
 AXI4-Stream port; configuration and status use APB3 on a clock of their
-own. It is one flat hard macro in IHP SG13G2 at 120 MHz with nine SRAMs.
+own. It is one flat hard macro in IHP SG13G2 at 120 MHz, with a 144 MHz grade
+of the same layout, and nine SRAMs.
 
 ![Routed layout](runs/asmrx_layout.png)
 
@@ -20,149 +21,110 @@ clocking), the ports and registers are in
 [doc/integration.rst](doc/integration.rst). The runs that decided
 something are recorded in [runs/](runs/README.rst).
 
-## Release 1.3 (144 MHz grade, not yet released)
+## Release 1.3
 
 Release 1.3 adds a 144 MHz speed grade on the same silicon: each
-revision's one layout is to sign off at 120 MHz and at 144 MHz. The grade
-has its own functional constraints (`constraints/asmrx_func_144.sdc`) and
-sign-off configurations (`signoff/asmrx_144.toml`,
-`signoff/asmrx_eco_144.toml`), and each revision's views gain
-`asmrx_func_144.sdc`. The RTL and the outline are release 1.2's. The layout
-now closes at 144 MHz: a read skew for the slot buffers, a placed core
-reset tree, repair aimed at the faster grade, a spare group for the ECO by
-the symbol counter and a wider hold margin on the sample inputs
-([runs/grade_144.rst](runs/grade_144.rst)).
+revision's one layout signs off at 120 MHz and at 144 MHz (6.944 ns) at
+the slow corner. The grade has its own functional constraints
+(`constraints/asmrx_func_144.sdc`, the 120 MHz file with the period and
+the crossing bound at 6.944 ns) and sign-off configurations
+(`signoff/asmrx_144.toml`, `signoff/asmrx_eco_144.toml`), and each
+revision's views gain `asmrx_func_144.sdc`. The RTL, the outline, the pins
+and the grid are release 1.2's; the layout is new. It closes at 144 MHz
+with a designed read skew for the slot buffers, a placed core reset tree,
+repair aimed at the faster grade, a spare group for the ECO by the symbol
+counter and a wider hold margin on the sample inputs
+([runs/grade_144.rst](runs/grade_144.rst), which also holds the
+measurement of release 1.2 at 144 MHz and each closure attempt).
 
-| item | 120 MHz | 144 MHz | from |
-|---|---|---|---|
-| base setup, slow corner | met | +0.112 ns (1.2 layout: -0.237 ns) | partial sign-off, grade-5 |
-| ECO setup, slow corner | met | +0.077 ns (1.2 layout: -0.354 ns) | partial sign-off, grade-5 |
-| hold, fast corner, both modes | +0.064 ns | +0.064 ns | partial sign-off, grade-5 |
-| sample-input hold, fast corner | +0.291 ns | +0.291 ns | `make grade-timing`, grade-5 |
-| core reset recovery, slow corner | +3.75 ns | +2.36 ns (1.2: +0.66 ns) | `make grade-timing`, grade-5 |
-| ECO disturbance | 0 added, 0 moved or resized | same layout | ECO report, grade-5 |
-| utilization at placement | 53.18% (die, pins and grid of 1.2 kept) | same layout | `check-floorplan` |
-| workload power, typical corner | release 1.2: 24.5 mW (at most 27.2) | 29.77 mW base, 29.78 mW ECO (at most 32.6) | sign-off `--only power,ir`, final layout |
-| static IR drop | release 1.2: 0.045% | 0.050% (at most 3%) | sign-off `--only power,ir`, final layout |
-| attempts a slot at limit 53 | 70% of a slot | 58% of a slot | engine model, [runs/attempts_144.rst](runs/attempts_144.rst) |
-
-Open at the time of writing:
-
-- Whole sign-off runs on the final layout, outside a release run:
-  - `signoff/asmrx.toml` and `signoff/asmrx_eco.toml` at 120 MHz: **SIGNOFF PASS** for both (29 and 30 checks). Setup is +1.501 ns (base) and +1.466 ns (ECO), hold +0.064 ns. Power is 24.84 mW in both, against at most 27.2, and IR drop is 0.042%.
-  - `signoff/asmrx_144.toml`: **SIGNOFF PASS** (30 checks, the record compared) in a second whole run. The first run failed on power, IR and goals alone, because it still had the 8.333 ns workload. Setup is +0.112 ns, hold +0.064 ns and power 29.77 mW.
-  - `signoff/asmrx_eco_144.toml`: **SIGNOFF PASS** (30 checks) in a second whole run, after the first was killed for lack of memory while five runs shared the machine. Setup is +0.077 ns, hold +0.064 ns, 29.78 mW, and 0 cells were added, moved or resized.
-  - All four configurations therefore pass on the final layout, but not yet in a release run from a clean checkout.
-  - `runs/signoff.csv` holds these runs' figures (`--record`), and the base's power figure at 144 MHz comes from its run of power and IR alone.
-- In the first whole run at 144 MHz, power and IR drop could not run
-  because the workload ran the bench at 8.333 ns. The 144 MHz
-  configurations now give the workload as plusargs with the grade's
-  period, and their own power and IR runs on the final layout passed
-  (table above). The light-load figure at 144 MHz was not run.
-- `make release` of release 1.3 was not run.
-- CI in a fresh clone passed 10 of 11 steps at first. `check-floorplan-bad`
-  failed, because its spoiling script removed a port buffer, which is now
-  kept from repair. With the script mended, `.ci/run` in a fresh clone of
-  `7362f2d` with an empty environment passed all 11 steps, `early-144`
-  among them.
-- The kit's extra DRC rules passed on both revisions' grade-5 GDS, but the
-  final GDS differs from it in layout content and was not run again.
-- Of the project steps, only `check-floorplan`, `gate-scan` (shift
-  through all eight chains, 49 checks) and `check-liberty` (three corners)
-  were run on the 1.3 layout, from the working tree. The rest were not
-  run on it, `eco-equivalence` among them.
-
-## Release 1.2
-
-Release 1.2 closes the sign-off items that release 1.1 left open, on the
-same RTL and the same layout. The kit's extra DRC rules ran to their end on
-both revisions with no marker, the project's own equivalence proof of the
-ECO revision decides, the smoke test and every unit test pass in CI, the
-bench catches every mutant survivor that a run can reach, and the timing
-models are checked on the hold side as well. Its figures come from the
-release run of commit `501d987`: `make release` from a clean checkout into
-an empty build, which signs both revisions off with sign-off's release bars
-(**SIGNOFF PASS** for both, 30 and 31 checks) and passed all 19 project
-steps ([runs/release_1_2.rst](runs/release_1_2.rst)). The hand-off views
-of both revisions are the same as release 1.1's in all twelve files
-(`make compare-views`, the GDS by layout content), so the chip sees no
-change. Releases 1.1 and 1.0 are recorded in
+Its figures come from the release run of commit `08bd7ca`: `make release`
+from a clean checkout into an empty build, which signs both revisions off
+at both grades with sign-off's release bars (**SIGNOFF PASS** for all
+four configurations: 30, 30, 31 and 31 checks) and passed all 19 project
+steps, in 87 min ([runs/release_1_3.rst](runs/release_1_3.rst)). What
+changed for the chip is listed in
+[doc/integration.rst](doc/integration.rst), section Changes against
+release 1.2: no pin, strap or outline moved. Releases 1.2, 1.1 and 1.0 are
+recorded in [runs/release_1_2.rst](runs/release_1_2.rst),
 [runs/release_1_1.rst](runs/release_1_1.rst) and
 [runs/release.rst](runs/release.rst).
 
 ### Targets, base revision
 
-| target | specification | measured | run |
-|---|---|---|---|
-| workload power, typical corner | at most 27.2 mW (80% of release 1.0) | 24.5 mW (1.0: 34.0); 11.2 mW on the light `idle_stream` run of release 1.1 (1.0: 17.8) | release, [runs/power.rst](runs/power.rst) |
-| core clock, slow corner 1.08 V 125 C | 120 MHz | setup slack +1.152 ns (func), +2.231 ns (shift) | release |
-| hold, every mode and corner | met; sample-input margin not below 1.0's +0.029 ns | +0.074 ns (func and shift, fast corner); sample inputs +0.18 ns | release, [runs/power.rst](runs/power.rst) |
-| APB clock | 50 MHz, asynchronous | met, every crossing bounded by 8.333 ns | release |
-| scan shift | 25 MHz, full scan and clock gating | 9,496 scan flops in 8 chains; 89 unit gates and 188 bank gates, each opened by scan_en on SCE; the shift simulation passes | release, `gate-scan` |
-| setup / hold uncertainty | 250 ps / 50 ps | applied in both modes | release (`sdc`) |
-| input and output delays | samples 3.3 ns, strobe 4.5 ns, messages 4.2 ns, APB 9 ns | applied from the mean clock arrival | release (`sdc`) |
-| port registers | within the clock's skew budget | 0.156 ns from the mean arrival at most | release (`clocks`), `gate-skew` |
-| clock gates | no gate over the fanout or clock-pin slew limit | every bank gate drives 1 or 2 tree buffers; clock-pin slew 51 ps at typical | release (`electrical`, `clocks`) |
-| utilization | 53% | 52.97% at placement | `check-floorplan`, release |
-| outline | 1.5:1, keep-out a quarter by a third at the north-east; die at most 4,058,000 um2 | 2,418 x 1,612 um (3,897,816 um2), keep-out x >= 1,813.5 um, y >= 1,074.665 um | release, `check-floorplan` |
-| static IR drop | 3% a rail | 0.045% (0.54 mV) inside the block, an estimate | release |
-| mean attempt | 7,200 + 28,800 / lanes = 9,600 at 12 lanes | 5,851 cycles (0.61 of the limit) | bench `workload` |
-| size | about 30,000 cells (ceiling 60,000) | 43,877 cells at synthesis | release |
-| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, nothing on TopMetal2 | `check-floorplan`, release |
-| DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (2 h 05 min at 4 threads) | release, `extra-drc` ([runs/extra_drc.rst](runs/extra_drc.rst)) |
-| bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic; lines 98.8%, branches 98.1% | release (`mutants`, `coverage`) |
-| timing models | match the layout | setup, hold and minimum clock-to-output within 10 ps of the layout at each corner (tolerance 15 ps) | `check-liberty` |
+| target | specification | 120 MHz | 144 MHz | run |
+|---|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C | 120 MHz; 144 MHz grade | setup +1.501 ns (func), +3.645 ns (shift) | setup +0.112 ns (func), +2.256 ns (shift) | release |
+| hold, every mode and corner | met; sample-input margin at least +0.18 ns where it can, never below +0.029 ns | +0.064 ns (func), +0.0885 ns (shift), fast corner; sample inputs +0.291 ns | the same (hold does not depend on the period) | release, `make grade-timing` |
+| workload power, typical corner | at most 27.2 mW at 120 MHz, 32.6 mW at 144 MHz | 24.84 mW (1.2: 24.50) | 29.77 mW | release, [runs/power.rst](runs/power.rst) |
+| light-load power (`registers` run, engine idle) | reported, no limit | 4.61 mW (1.2: 4.22) | 5.34 mW | power check alone, [runs/power.rst](runs/power.rst) |
+| static IR drop | 3% a rail | 0.042% (0.50 mV), an estimate | 0.050% (0.60 mV) | release |
+| APB clock | 50 MHz, asynchronous | met, every crossing bounded by 8.333 ns | met, bounded by 6.944 ns | release |
+| scan shift | 25 MHz, full scan and clock gating | 9,496 scan flops in 8 chains; the shift simulation passes | the same | release, `gate-scan` |
+| setup / hold uncertainty | 250 ps / 50 ps | applied in both modes | applied in both modes | release (`sdc`) |
+| input and output delays | samples 3.3 ns, strobe 4.5 ns, messages 4.2 ns, APB 9 ns | applied from the mean clock arrival | the same figures in ns | release (`sdc`) |
+| port registers | within the clock's skew budget (0.5 ns func, 1.2 ns shift) | 0.203 ns (func), 0.255 ns (shift) from the mean arrival | the same | release (`clocks`), `gate-skew` |
+| core reset recovery, slow corner | met | +3.748 ns (1.2: +2.05) | +2.359 ns (1.2 layout: about +0.66) | `make grade-timing` on the release run |
+| utilization | 53% | 53.18% at placement; die, pins and grid of 1.2 kept | same layout | `check-floorplan`, release |
+| outline | 1.5:1, keep-out a quarter by a third at the north-east; die at most 4,058,000 um2 | 2,418 x 1,612 um (3,897,816 um2) | same layout | release, `check-floorplan` |
+| mean attempt | 9,600 cycles at 12 lanes | 5,851 cycles (0.61 of the limit) | same in cycles | bench `workload` |
+| attempts a slot at the grade's limit (53 a stream) | fits the slot | 70% of a slot | 58% of a slot | engine model, [runs/attempts_144.rst](runs/attempts_144.rst) |
+| size | about 30,000 cells (ceiling 60,000) | 43,877 cells at synthesis | same netlist | release |
+| DRC, LVS | clean | clean with the main rules | same GDS | release; extra rules: [runs/extra_drc.rst](runs/extra_drc.rst) |
+| bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic; lines 98.8%, branches 98.1% | the same | release (`mutants`, `coverage`) |
+| timing models | match the layout | within 8 ps of the layout at each corner, setup, hold and minimum clock-to-output (tolerance 15 ps) | the same models | `check-liberty` |
 
 ### Targets, ECO revision
 
-| target | specification | measured | run |
-|---|---|---|---|
-| workload power, typical corner | at most 27.2 mW | 24.5 mW (1.0: 34.0) | release, [runs/power.rst](runs/power.rst) |
-| function | gain drop after the LOOP count of data symbols; count 0 keeps the base | patched RTL for counts 0, 1, 13, 31; routed netlist for 13 and 0 | `eco-top`, `gate-eco-gain` |
-| equivalence | netlist equal to the patched RTL | proved in three chained proofs, each EQUIVALENT (73 s); sign-off's `rtl` and `equiv` checks pass | release, `eco-equivalence` |
-| frozen base | floorplan, pins, outline, clock tree, placement | all held | release (`frozen`) |
-| disturbance | at most 150 cells added, 400 moved or resized | 0 added, 0 moved or resized (80 spare cells rewired) | release |
-| core clock and hold | as the base | setup +1.035 ns, hold +0.074 ns | release |
-| DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker | release, `extra-drc-eco` |
-| bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic (1.1: 14 of 20) | release (`mutants`) |
-| pins and abstract | the base's | identical pin order and LEF pins | `make views` |
-| timing models | match the layout | setup, hold and minimum clock-to-output within 7 ps at each corner | `check-liberty-eco` |
+| target | specification | 120 MHz | 144 MHz | run |
+|---|---|---|---|---|
+| core clock and hold | as the base | setup +1.466 ns (func), +2.639 ns (shift); hold +0.064 ns | setup +0.077 ns (func), +1.250 ns (shift); hold +0.064 ns | release |
+| workload power, typical corner | at most 27.2 / 32.6 mW | 24.84 mW | 29.78 mW | release |
+| function | gain drop after the LOOP count of data symbols; count 0 keeps the base | patched RTL for counts 0, 1, 13, 31; routed netlist for 13 and 0 | same netlist | `eco-top`, `gate-eco-gain` |
+| equivalence | netlist equal to the patched RTL | three chained proofs, each EQUIVALENT (117 s); the wrong patch fails; sign-off's `rtl` and `equiv` checks pass | same netlist | release, `eco-equivalence`, `eco-equivalence-bad` |
+| frozen base | floorplan, pins, outline, clock tree, placement | all held | all held | release (`frozen`) |
+| disturbance | at most 150 cells added, 400 moved or resized | 0 added, 0 moved or resized (78 spare cells, 148 nets rewired); all 400 kept in reserve | same layout | release |
+| DRC, LVS | clean | clean with the main rules | same GDS | release; extra rules: [runs/extra_drc.rst](runs/extra_drc.rst) |
+| bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic | the same | release (`mutants`) |
+| pins and abstract | the base's | identical pin order and LEF pins | same views | `make views` |
+| timing models | match the layout | within 8 ps at each corner | the same models | `check-liberty-eco` |
 
 ### Closed and open
 
 Closed in this release:
 
-- The kit's extra DRC rules ran to their end on both revisions and found
-  nothing. Sign-off now cuts the deck into six parts. The longest holds
-  the latch-up rules LU.c and LU.c1 and takes 2 h 00 min on one core
-  ([runs/extra_drc.rst](runs/extra_drc.rst)).
-- `eco-equivalence` decides. It proves the patched RTL equal to the
-  patched tree's synthesis, that synthesis equal to the base synthesis
-  with the same patch (guided by both runs' stages, with bank gates taken
-  as enables), and that netlist equal to the ECO layout register by
-  register. `eco-equivalence-bad` fails a wrong patch in the layout and in
-  the patched synthesis ([doc/eco_layout.rst](doc/eco_layout.rst)).
-- The smoke test passes all eight runs. It had built the top with 16 lanes
-  against busy-cycle figures generated for 12. The unit tests run in CI
-  (`unit-sim`, about 30 s), and a failing unit fails CI.
-- The bench has a check for each reachable survivor of release 1.1 (LLR
-  buffer read data, a cut cancellation, the overrun counter's carry, PRDATA
-  during an APB reset, and the ECO's gain step), described in
-  [doc/verification.rst](doc/verification.rst), section Bench mutants.
-  The workload run is unchanged.
-- `check-liberty` compares the hold arcs of every input with a hold check
-  and the minimum clock-to-output delays too. `check-liberty-bad` fails
-  models with the hold arcs removed or moved by 50 ps.
+- Both revisions sign off at 144 MHz on the layouts that sign off at
+  120 MHz, with the release bars. The release 1.2 layout missed 144 MHz by
+  0.237 ns (base, 302 endpoints) and 0.354 ns (ECO).
+- Scan-data hold into the delayed read-data banks is met in both modes at
+  both corners, and the sample inputs keep +0.291 ns of hold (1.2:
+  +0.18 ns).
+- The core reset is a placed tree; recovery at 144 MHz is +2.36 ns.
+- The ECO was tried at 144 MHz on trial layouts first, and its symbol
+  compare now has a spare group of its own. On the final base it used 78
+  spares with nothing added, moved or resized.
+- Workload power at 144 MHz is 29.77 mW (ECO 29.78), against at most
+  32.6 mW, and IR drop 0.050%. The light-load figure is given at both
+  grades.
+- CI runs the early sign-off at 144 MHz as well (`early-144`).
 
 Open, with the reason:
 
+- The kit's extra DRC rules: see [runs/extra_drc.rst](runs/extra_drc.rst),
+  section Release 1.3, for their runs on the 1.3 GDS of both revisions.
+- The bench's `idle_stream` run, release 1.1's light-load figure, now ends
+  in the overrun-counter check, in which all eight streams deliver on
+  every cycle: 43.77 mW at 120 MHz. It is no longer a light load, so the
+  light-load figure is now taken from the `registers` run, which is short
+  (587 cycles). On the ECO revision that run holds the ECO's gain-drop
+  cases, so the ECO has no light-load figure of its own; its netlist
+  differs from the base only in 78 rewired spare cells.
 - Three mutants survive on each revision, and no run can reach them: a
   statistics bit that needs 2^27 attempts, a guard of the search's pop
   that the engine never exercises, and an abort flag of the SISO whose
   stray write is always overwritten before it is read.
-- The bench's twelve runs take 42 to 54 s in all, over the 40 s that
-  sign-off advises, because the overrun-counter check needs 2.1 million
-  cycles. Sign-off notes it and passes.
+- The bench's twelve runs take 50 to 59 s in all, over the 40 s that
+  sign-off advises, because of the overrun-counter check. Sign-off notes
+  it and passes.
 - Size: 43,877 cells at synthesis against the specification's about
   30,000 (ceiling 60,000 holds).
 - Collision case (4 dB): 14 of 20 seeds give both messages; the bench
@@ -173,6 +135,18 @@ Open, with the reason:
   gate-level runs with cell delays. Power and IR drop are estimates
   ([doc/integration.rst](doc/integration.rst), section Estimates).
 - The bench's loop-clamp and weak-decode cases rest on screened seeds.
+
+## Release 1.2
+
+Release 1.2 closed the sign-off items that release 1.1 left open, on the
+layout of release 1.1: the kit's extra DRC rules ran to their end on both
+revisions with no marker, the project's own equivalence proof of the ECO
+revision decides, the smoke test and every unit test pass in CI, the bench
+catches every mutant survivor that a run can reach, and the timing models
+are checked on the hold side as well. Its release run of commit `501d987`
+signed both revisions off at 120 MHz (30 and 31 checks; setup +1.152 /
++1.035 ns, hold +0.074 ns, 24.50 mW) and passed all 19 project steps
+([runs/release_1_2.rst](runs/release_1_2.rst)).
 
 ## Building
 
@@ -185,14 +159,15 @@ and is required for `make signoff` and for CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs after installing its packages: model tests, unit tests in the simulator, the bench under sign-off with mutants and coverage, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off, and the gate-level checks |
+| `make ci` | the test command, which `.ci/run` runs after installing its packages: model tests, unit tests in the simulator, the bench under sign-off with mutants and coverage, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off at 120 and at 144 MHz, and the gate-level checks |
 | `make unit` | unit tests of every unit against its model in the simulator, and those of the canceller, demodulator and search also in Verilator; stops at the first failing unit |
 | `make unit-sim` | every unit test in the simulator alone, going on past a failing unit and failing if any failed (a step of `make ci`) |
 | `make final` | synthesis to the final routed layout and GDS under `build/flow` |
-| `make views` | the hand-off views of the base revision under `build/views` and of the ECO revision under `build/views_eco` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib`, `asmrx_func.sdc`, `asmrx_shift.sdc`); fails if the two revisions' pins differ |
+| `make views` | the hand-off views of the base revision under `build/views` and of the ECO revision under `build/views_eco` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib`, `asmrx_func.sdc`, `asmrx_func_144.sdc`, `asmrx_shift.sdc`); fails if the two revisions' pins differ |
 | `make check-liberty` | each corner's Liberty model against the layout it came from (`check-liberty-eco` for the ECO revision) |
-| `make signoff` | everything from a clean checkout: layout and views of both revisions, both sign-off runs and the project's own checks |
-| `make release` | the same with sign-off's release bars on both revisions; the release run |
+| `make signoff` | everything from a clean checkout: layout and views of both revisions, four sign-off runs (each revision at 120 and 144 MHz, two side by side) and the project's own checks |
+| `make release` | the same with sign-off's release bars on all four runs; the release run |
+| `make grade-timing GRADE_DATABASE=... GRADE_PARASITICS=...` | the 144 MHz grade's timing by class (read paths, launch paths, ports, reset, sample-input hold) from a sign-off run's parasitics, into `build/grade/` |
 | `make extra-drc`, `make extra-drc-eco` | the kit's extra DRC rules on each revision's GDS (about two hours each at 4 threads) |
 | `make compare-views VIEWS_BEFORE=DIR` | both revisions' views against those of an earlier build folder, the GDS by layout content |
 | `make power-estimate` | the gating estimate from a release 1.0 power run ([runs/power_estimate.rst](runs/power_estimate.rst)) |
