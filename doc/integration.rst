@@ -301,8 +301,9 @@ and ``signoff/asmrx_eco_144.toml``, which also hold the ECO to the base's
 frozen floorplan, pins, outline, clock tree and placement. The release 1.3
 run (``make release``, all four with the release bars, from an empty
 build; runs, release 1.3 record) gave SIGNOFF PASS for all four. The
-release runs leave out the kit's extra DRC rules, which run on their own
-(runs, extra DRC rules record). The worst slacks on the base layout (ns):
+release runs leave out the kit's extra DRC rules, which passed on both
+revisions' 1.3 GDS with no marker in runs of their own (runs, extra DRC
+rules record). The worst slacks on the base layout (ns):
 
 ======  ======  =============  =============  ======
 mode    corner  setup 120 MHz  setup 144 MHz  hold

@@ -54,6 +54,42 @@ In release 1.1 the deck ran as one part and had not ended after 3 h
 51 min (base) and 3 h 07 min (ECO), on one core each, when the working
 session ended (release 1.1 record, section Extra DRC rules).
 
+Release 1.3
+-----------
+
+Release 1.3 has a new layout, so the extra rules ran again on the final
+GDS of both revisions, with no marker. Each run was ``signoff run -j 3
+signoff/asmrx_drc.toml --only drc`` (the ECO with ``-D
+layout=build/eco/layout/eco_2_route``), each with its own ``--out``, in the
+development build of commit ``08bd7ca``. Both final DEFs are the release
+run's byte for byte, and KLayout's layout comparison finds each GDS equal
+in content to the release run's (release 1.3 record). The base run started
+at 17:08 UTC on 2026-12-24 and the ECO run at 18:37; a first ECO run, also
+started at 17:08, was stopped at 18:24 to free memory for the release
+run's sign-off, which shared the machine until 18:46, as did a CI run from
+19:07 to 19:23. Both ended with::
+
+   PASS  drc          3 of 3 items passed, 8114 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+         note: density was not checked
+
+(8648 s for the ECO revision.) Every rule of every part reported 0
+errors. The parts' own times, from their logs (s, base / ECO):
+
+====  ======================================  ===============
+part  rules                                   time (s)
+====  ======================================  ===============
+0     front end                               6,427 / 6,040
+1     LU.a                                    923 / 746
+2     LU.d                                    962 / 810
+3     LU.d1                                   919 / 868
+4     LU.c, LU.c1                             7,818 / 8,344
+5     metal and via rules, fill, slits        522 / 424
+====  ======================================  ===============
+
+Part 4 again sets the run's length. It took 8% (base) and 15% (ECO)
+longer than in release 1.2, with more runs beside it.
+
 Not checked
 -----------
 

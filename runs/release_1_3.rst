@@ -142,7 +142,8 @@ The kit's extra rules ran outside the release run, at 3 threads each, on
 the development build's GDS. Both final DEFs are the release run's byte
 for byte, and KLayout's layout comparison (``LayoutDiff``) finds each
 development GDS equal in content to the release run's. The results are in
-``runs/extra_drc.rst``, section Release 1.3.
+``runs/extra_drc.rst``, section Release 1.3: both passed with no marker,
+in 8,114 s (base) and 8,648 s (ECO).
 
 Light load
 ----------
@@ -150,3 +151,11 @@ Light load
 Power on the base bench's ``registers`` run, with the engine idle, and on
 the ``idle_stream`` run is in ``runs/power.rst``, section Release 1.3,
 from runs of sign-off's power check alone on the same layouts.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of ``348cc68`` (the release commit with this
+record's first version), with an empty build folder and an empty
+``HOME``, passed all 11 steps in 15 min 49 s, ``early`` and ``early-144``
+among them, beside the two extra DRC runs.

@@ -69,7 +69,7 @@ recorded in [runs/release_1_2.rst](runs/release_1_2.rst),
 | mean attempt | 9,600 cycles at 12 lanes | 5,851 cycles (0.61 of the limit) | same in cycles | bench `workload` |
 | attempts a slot at the grade's limit (53 a stream) | fits the slot | 70% of a slot | 58% of a slot | engine model, [runs/attempts_144.rst](runs/attempts_144.rst) |
 | size | about 30,000 cells (ceiling 60,000) | 43,877 cells at synthesis | same netlist | release |
-| DRC, LVS | clean | clean with the main rules | same GDS | release; extra rules: [runs/extra_drc.rst](runs/extra_drc.rst) |
+| DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (2 h 15 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
 | bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic; lines 98.8%, branches 98.1% | the same | release (`mutants`, `coverage`) |
 | timing models | match the layout | within 8 ps of the layout at each corner, setup, hold and minimum clock-to-output (tolerance 15 ps) | the same models | `check-liberty` |
 
@@ -83,7 +83,7 @@ recorded in [runs/release_1_2.rst](runs/release_1_2.rst),
 | equivalence | netlist equal to the patched RTL | three chained proofs, each EQUIVALENT (117 s); the wrong patch fails; sign-off's `rtl` and `equiv` checks pass | same netlist | release, `eco-equivalence`, `eco-equivalence-bad` |
 | frozen base | floorplan, pins, outline, clock tree, placement | all held | all held | release (`frozen`) |
 | disturbance | at most 150 cells added, 400 moved or resized | 0 added, 0 moved or resized (78 spare cells, 148 nets rewired); all 400 kept in reserve | same layout | release |
-| DRC, LVS | clean | clean with the main rules | same GDS | release; extra rules: [runs/extra_drc.rst](runs/extra_drc.rst) |
+| DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (2 h 24 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
 | bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic | the same | release (`mutants`) |
 | pins and abstract | the base's | identical pin order and LEF pins | same views | `make views` |
 | timing models | match the layout | within 8 ps at each corner | the same models | `check-liberty-eco` |
@@ -106,11 +106,12 @@ Closed in this release:
   32.6 mW, and IR drop 0.050%. The light-load figure is given at both
   grades.
 - CI runs the early sign-off at 144 MHz as well (`early-144`).
+- The kit's extra DRC rules ran to their end on the 1.3 GDS of both
+  revisions with no marker (2 h 15 min and 2 h 24 min at 3 threads,
+  [runs/extra_drc.rst](runs/extra_drc.rst), section Release 1.3).
 
 Open, with the reason:
 
-- The kit's extra DRC rules: see [runs/extra_drc.rst](runs/extra_drc.rst),
-  section Release 1.3, for their runs on the 1.3 GDS of both revisions.
 - The bench's `idle_stream` run, release 1.1's light-load figure, now ends
   in the overrun-counter check, in which all eight streams deliver on
   every cycle: 43.77 mW at 120 MHz. It is no longer a light load, so the
@@ -168,7 +169,7 @@ and is required for `make signoff` and for CI.
 | `make signoff` | everything from a clean checkout: layout and views of both revisions, four sign-off runs (each revision at 120 and 144 MHz, two side by side) and the project's own checks |
 | `make release` | the same with sign-off's release bars on all four runs; the release run |
 | `make grade-timing GRADE_DATABASE=... GRADE_PARASITICS=...` | the 144 MHz grade's timing by class (read paths, launch paths, ports, reset, sample-input hold) from a sign-off run's parasitics, into `build/grade/` |
-| `make extra-drc`, `make extra-drc-eco` | the kit's extra DRC rules on each revision's GDS (about two hours each at 4 threads) |
+| `make extra-drc`, `make extra-drc-eco` | the kit's extra DRC rules on each revision's GDS (two to two and a half hours each) |
 | `make compare-views VIEWS_BEFORE=DIR` | both revisions' views against those of an earlier build folder, the GDS by layout content |
 | `make power-estimate` | the gating estimate from a release 1.0 power run ([runs/power_estimate.rst](runs/power_estimate.rst)) |
 
