@@ -155,7 +155,7 @@ from runs of sign-off's power check alone on the same layouts.
 Continuous integration
 ----------------------
 
-``.ci/run`` in a fresh clone of ``348cc68`` (the release commit with this
-record's first version), with an empty build folder and an empty
+``.ci/run`` in a fresh clone of ``348cc68``, the commit that added this
+record, with an empty build folder and an empty
 ``HOME``, passed all 11 steps in 15 min 49 s, ``early`` and ``early-144``
 among them, beside the two extra DRC runs.
