@@ -33,3 +33,5 @@ EQUIVALENCE := tools/equivalence.sh
 # the cell a change at which would mend it (the cell's name follows).
 EQUIVALENCE_DIFFERENCE := grep -h -E 'Verdict: NOT-EQUIVALENT'
 EQUIVALENCE_SUSPECT    := grep -h -F 'suspect: '
+# The points that a failed or undecided proof found to differ.
+EQUIVALENCE_POINTS     := grep -h -E 'diagnosis: points that differ'
