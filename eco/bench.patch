@@ -1,7 +1,7 @@
 diff --git a/tb/asmrx_tb.sv b/tb/asmrx_tb.sv
 --- a/tb/asmrx_tb.sv
 +++ b/tb/asmrx_tb.sv
-@@ -1650,9 +1650,9 @@ module asmrx_tb;
+@@ -1655,9 +1655,9 @@ module asmrx_tb;
      apb_write(ATTEMPT_LIMIT, 32'hFFFF_FF5A);
      apb_expect(ATTEMPT_LIMIT, 32'h0000_005A, "ATTEMPT_LIMIT keeps bits 7:0");
      apb_write(LOOP, 32'hFFFF_FFFF);
@@ -13,7 +13,7 @@ diff --git a/tb/asmrx_tb.sv b/tb/asmrx_tb.sv
      apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
      apb_expect(IRQ_ENABLE, 32'h0000_0007, "IRQ_ENABLE keeps bits 2:0");
      apb_write(IRQ_ENABLE, 32'h0000_0002);
-@@ -1685,11 +1685,27 @@ module asmrx_tb;
+@@ -1690,11 +1690,27 @@ module asmrx_tb;
      apb_expect(CONTROL, 32'd0, "CONTROL unchanged by unmapped writes");
      apb_expect(THRESHOLD, 32'h0000_EDCB, "THRESHOLD unchanged by unmapped writes");
      apb_expect(ATTEMPT_LIMIT, 32'h0000_005A, "ATTEMPT_LIMIT unchanged by unmapped writes");
@@ -42,7 +42,7 @@ diff --git a/tb/asmrx_tb.sv b/tb/asmrx_tb.sv
    // MAIN
    initial begin
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-@@ -1710,6 +1726,7 @@ module asmrx_tb;
+@@ -1715,6 +1731,7 @@ module asmrx_tb;
      case (test_name)
        "registers": begin
          test_registers();

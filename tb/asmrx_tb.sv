@@ -113,6 +113,9 @@ module asmrx_tb;
   localparam logic [11:0] UNMAPPED [9] = '{12'h01C, 12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC,
                                            12'h005, 12'h00A, 12'h037};
 
+  // ID word of the top's 12 search lanes, version 0x01
+  localparam logic [31:0] ID_VALUE = 32'h4153_010C;
+
   localparam int IRQ_MESSAGE   = 0;
   localparam int IRQ_OVERRUN   = 1;
   localparam int IRQ_ABANDONED = 2;
@@ -1600,7 +1603,7 @@ module asmrx_tb;
     samples = 0;
     errors = 0;
     apb_write(ID, 32'd0);
-    check(apb_error === 1'b1 && apb_rdata[31:8] === 24'h4153_01, "reset_apb: write to ID answers PSLVERR and the ID",
+    check(apb_error === 1'b1 && apb_rdata === ID_VALUE, "reset_apb: write to ID answers PSLVERR and the ID",
           $sformatf("pslverr %b, PRDATA 0x%08x", apb_error, apb_rdata));
     fork
       apb_reset(APB_RESET_CYCLES);
@@ -1629,8 +1632,10 @@ module asmrx_tb;
 
     apb_read(ID, data);
     search_lanes = data[7:0];
-    check(data[31:8] === 24'h4153_01 && apb_error === 1'b0, "ID reads 0x4153 and version 0x01", $sformatf("0x%08x", data));
+    check(data[31:8] === ID_VALUE[31:8] && apb_error === 1'b0,
+          $sformatf("ID reads 0x4153 and version 0x%02x", ID_VALUE[15:8]), $sformatf("0x%08x", data));
     check(search_lanes >= 12 && search_lanes <= 24, "ID lane count within 12 to 24", $sformatf("%0d", search_lanes));
+    check(data === ID_VALUE, $sformatf("ID reads 0x%08x", ID_VALUE), $sformatf("0x%08x", data));
     apb_expect(CONTROL, 32'd0, "CONTROL resets to 0");
     apb_expect(THRESHOLD, 32'h0000_0800, "THRESHOLD resets to 0x0800");
     apb_expect(ATTEMPT_LIMIT, 32'd44, "ATTEMPT_LIMIT resets to 44");

@@ -36,8 +36,8 @@ Register map
 =======  ==================  ======  ===========  ============================================
 offset   name                access  reset        content
 =======  ==================  ======  ===========  ============================================
-0x000    ID                  RO      0x41530110   [31:16] 0x4153, [15:8] version 0x01,
-                                                  [7:0] SEARCH_LANES (16 as planned)
+0x000    ID                  RO      0x4153010C   [31:16] 0x4153, [15:8] version 0x01,
+                                                  [7:0] SEARCH_LANES (12)
 0x004    CONTROL             RW      0x00000000   [0] enable
 0x008    THRESHOLD           RW      0x00000800   [15:0] detection threshold on the 16-bit
                                                   search metric
@@ -60,6 +60,10 @@ offset   name                access  reset        content
 The engine processes slots only while CONTROL bit 0 is 1. The statistics
 counters are 32 bits and wrap. LOOP bits 12:8 are kept for a later count of
 data symbols.
+
+The ID value is that of the base and ECO revisions. The ECO2 revision reads
+version 0x03 (ID 0x4153030C) and counts groups of four data symbols in LOOP
+bits 12:8, as the Gain-drop ECO notes describe in their section on ECO2.
 
 Configuration snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
