@@ -282,7 +282,8 @@ top-level test              one slot with a collision, a burst at offset 144 and
                             every update, 152 - N dropped updates in every
                             finished demodulation, and messages, attempts and busy
                             cycles equal to the patched model
-top-level bench             the register run expects the count in LOOP
+top-level bench             the register run expects the count in LOOP and
+                            the whole ID word, 0x4153010C
 ==========================  =========================================================
 
 Results (unit and top-level tests in both simulators):
@@ -341,3 +342,234 @@ target              work
 ``eco-cones``       requires the fan-in cones of the demodulator's select
                     registers in the base netlist to stay within 40 cells
 ==================  ============================================================
+
+ECO2: grouped count
+-------------------
+
+The ECO2 revision goes on top of the ECO revision and changes only what the
+LOOP count counts. ``N`` now gives groups of four data symbols, so the same
+5-bit field can hold the normal gains for up to 124 data symbols. The change
+is made in metal only, on the ECO revision's layout. Its RTL, model and
+tests are kept as patches in ``eco2/``, which make applies after those of
+``eco/``.
+
+Rule
+~~~~
+
+With ``N`` from LOOP bits 12:8, the drop term of the rule above becomes
+
+.. math::
+
+   d_n = \begin{cases} 1 & N \ne 0 \text{ and } n \ge 32 + 4N \\ 0 & \text{otherwise} \end{cases}
+
+and everything else in the loop stays as in the ECO revision. The first
+``4N`` data symbols use the normal gains (``N = 1`` drops from symbol 36
+on, ``N = 31`` from symbol 156 on), and ``N = 0`` keeps the base loop
+exactly. The drop is still taken once a burst, in the first cycle in which
+the symbol counter holds ``32 + 4N``.
+
+The patched ``model/demod.py`` gives the drop symbol of a count and the
+cycle in which the counter first holds it, and the tests take both from
+there.
+
+Register field and ID
+~~~~~~~~~~~~~~~~~~~~~
+
+LOOP keeps its layout, access and reset value (0x00000063). The count's
+meaning and the ID version change:
+
+=======  ========  ==========  ======  =====  ==============================================
+offset   register  bits        access  reset  content
+=======  ========  ==========  ======  =====  ==============================================
+0x010    LOOP      [12:8]      RW      0      gain-drop count ``N``, groups of four data
+                                              symbols before the drop; 0 keeps both gains
+0x000    ID        [15:8]      RO      0x03   version: bit 8 marks the gain-drop count,
+                                              bit 9 its count in groups of four
+=======  ========  ==========  ======  =====  ==============================================
+
+With the top's 12 search lanes, ID reads 0x4153030C in the ECO2 revision.
+The base and ECO revisions keep version 0x01 (0x4153010C).
+
+Software tells the three revisions apart by the ID version first and by
+LOOP only where the version leaves a doubt:
+
+==========  ==========  ===============================  ====================
+revision    ID          LOOP[12:8] after a write of N    first dropped symbol
+==========  ==========  ===============================  ====================
+base        0x4153010C  0                                none
+ECO         0x4153010C  ``N``                            ``32 + N``
+ECO2        0x4153030C  ``N``                            ``32 + 4N``
+==========  ==========  ===============================  ====================
+
+Version 0x03 is ECO2. With version 0x01, a non-zero count written to LOOP
+reads back as written in the ECO revision and as 0 in the base.
+
+Reset behaviour
+~~~~~~~~~~~~~~~
+
+Reset is as in the ECO revision:
+
+* An APB reset returns the count to 0, and the core keeps its copy until
+  the next strobe.
+* A core reset sets the core's copy to 0, and the core reloads the APB
+  value when it leaves reset.
+* The demodulator reloads both selects and clears ``gain_drop`` at every
+  ``start``.
+
+The ID word is a constant of the read multiplexer and has no reset.
+
+Effect on the carrier loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule is unchanged and the latency stays 442 cycles. Only the drop's
+entries move, from ``134 + 2N`` on to ``134 + 8N`` on (cycle 0 is the
+``start`` cycle, with ``req_ready`` always high):
+
+==================  ====================================================
+cycle               event with count ``N`` from 1 to 31
+==================  ====================================================
+``0``               ``start``: both selects loaded from LOOP,
+                    ``gain_drop`` cleared at the end of the cycle
+``134 + 8N``        symbol counter first holds ``32 + 4N``: both selects
+                    grow by 2 and ``gain_drop`` is set at the end of the
+                    cycle
+``135 + 8N``        update of symbol ``32 + 4N``: first dropped ``P`` and
+                    ``G`` into ``phi``, the integrator and the correction
+``136 + 8N``        symbol ``33 + 4N`` enters the derotator with the first
+                    changed phase
+``138 + 8N``        first LLR write that can differ (data symbol
+                    ``4N + 1``), and symbol ``34 + 4N`` enters the
+                    derotator with the first phase that holds a dropped
+                    integrator step
+``442``             ``done``
+==================  ====================================================
+
+The latest drop (``N = 31``) comes at cycle 382.
+
+RTL change
+~~~~~~~~~~
+
+==============  ==========================================================  ==============
+module          change                                                      registers
+==============  ==========================================================  ==============
+``demod``       ``drop_now`` compares ``symbol[7:2]`` with ``drop_group``,  none added or
+                which is ``8 + drop_count``                                 changed
+``apb_regs``    ID version 0x03                                             none
+==============  ==========================================================  ==============
+
+The 8 is added on the count's side, never on the symbol's, so the compare
+takes ``symbol[7:2]`` from the counter as it is:
+
+* ``drop_group[2:0]`` is ``N[2:0]``
+* ``drop_group[3]`` is ``~N[3]``
+* ``drop_group[4]`` is ``N[4] ^ N[3]``
+* ``drop_group[5]`` is ``N[4] & N[3]``
+
+``symbol[1:0]`` stays out of the compare. The compare holds for the whole
+group, and ``gain_drop`` keeps its three later symbols from dropping again,
+so a term on those bits would be redundant and could not be tested. The
+ECO revision's ``gain_drop``, select increments and LOOP field are kept as
+they are.
+
+Verification
+~~~~~~~~~~~~
+
+The ECO2 tree's tests are those of the ECO revision, moved to the new rule
+and the new ID, with these additions:
+
+==========================  =========================================================
+test                        what it checks
+==========================  =========================================================
+demodulator unit test       30 cases: the 18 base cases with count 0 and 12 with
+                            counts 1, 8, 12, 13, 16, 22, 30 and 31. Besides every
+                            LLR write, the estimates and the latency, each run
+                            checks that the selects change once, by 2, at the
+                            model's drop symbol, and without stalls at its cycle
+                            ``134 + 8N``.
+base case comparison        the count-0 cases equal the base revision's
+register unit test          ID reads version 0x03; the LOOP count runs through
+                            the snapshot at 31, 1, 16, 0, 13 and 21
+kept bench case             the bench's case, kept in ``tests/eco2/cases``,
+                            equals the one the patched model writes
+top-level test              the slot of the ECO revision's test at counts 0, 1,
+                            13, 16, 24 and 31, so every value of ``N[4:3]`` is
+                            drawn: selects at every update, the first dropped
+                            symbol and ``184 - (32 + 4N)`` dropped updates in
+                            every finished demodulation, messages and figures,
+                            and the whole ID word, all against the patched
+                            model's figures
+top-level bench             the register run expects ID 0x4153030C and runs the
+                            gain-drop slot at count 22 (drop from symbol 120)
+                            with the top's 12 lanes, whose messages differ from
+                            those of a drop at symbol 54 or 124 and from those
+                            with no drop
+==========================  =========================================================
+
+The top-level test reads the drop symbol and the ID word from the case
+files, so at gate level, where only register outputs keep their names, it
+checks the drop from the symbol counter and the selects and the ID from
+the port, against figures written for the netlist's lane count.
+
+Results, from ``eco2-unit``, ``eco2-top`` and sign-off's lock, design and
+bench checks on each revision's tree:
+
+==========================  ===============================================
+test                        result
+==========================  ===============================================
+demodulator unit test       30 cases, 60,423 checks passed, 0 failed, in
+                            both simulators
+base case comparison        18 cases compared, 0 differ
+register unit test          5 seeds x 3 runs, about 197,000 checks each,
+                            0 errors, and one run in Verilator
+kept bench case             equal
+top-level test              counts 0, 1, 13, 16, 24 and 31 pass in both
+                            simulators: 8 demodulations, 5 messages and 58
+                            checks each
+top-level bench             16 of 16 items pass on the ECO2 tree, and on
+                            the base and ECO revisions with their ID words
+==========================  ===============================================
+
+Each check was seen to fail on a wrong input. The wrong RTL patches are in
+``tests/eco2``:
+
+=========================================  ===================  =========================================
+wrong input                                test                 result
+=========================================  ===================  =========================================
+drop at ``32 + N`` (the ECO's rule)        demodulator          2,732 of 60,423 checks fail, 24 on the
+                                                                drop symbol and 12 on its cycle
+drop at group ``9 + N``                    demodulator          1,292 of 60,423 checks fail, 24 on the
+                                                                drop symbol and 12 on its cycle
+bit 5 of the group from ``N[4]`` alone     top-level, count 16  no drop: selects at every update, first
+                                                                dropped symbol and dropped updates fail
+ID version 0x02                            register             ID read 0x41530210 reported
+ID version 0x01                            top-level, count 16  ID word 0x41530110 reported
+kept bench case of count 21                kept bench case      differs from the model's
+=========================================  ===================  =========================================
+
+We also ran the top-level bench on trees with the wrong patches. The
+three wrong drop rules fail it on a message header, and version 0x01 fails
+its two ID checks in the register run and the ID check of the APB reset
+run. The wrong bit 5 also fails the demodulator unit test on its count-16
+and count-22 cases (210 checks).
+
+Not run yet through make: the top-level test on the routed ECO2 netlist,
+equivalence of that netlist to the patched RTL, the bench's coverage and
+mutants on the ECO2 tree, and the ECO2 tree's whole sign-off.
+
+Build
+~~~~~
+
+=====================  ============================================================
+target                 work
+=====================  ============================================================
+``eco2-tree``          copies the checkout to ``build/eco2/tree``, applies the ECO
+                       and ECO2 patches exactly, and writes the demodulator cases
+                       and the bench's gain-drop case from the patched model
+``eco2-unit``          base case comparison, kept bench case, demodulator and
+                       register unit tests in the tree
+``eco2-top``           top-level test for counts 0, 1, 13, 16, 24 and 31 in both
+                       simulators
+``eco2-unit-bad``      applies each wrong patch of ``tests/eco2`` on top and
+                       requires its test to fail on a check
+``eco2-bench-case``    renews the kept bench case from the patched model
+=====================  ============================================================
