@@ -29,7 +29,7 @@ export FLOW_OUT     := $(FLOW)
 export FLOW_SDC     := $(FUNC_SDC_144)
 export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 
-.PHONY: lint unit unit-sim bench synth floorplan place cts route final views signoff release extra-drc extra-drc-eco ci ci-model ci-bench \
+.PHONY: lint unit unit-sim bench synth floorplan place cts route final views signoff release extra-drc extra-drc-eco extra-drc-eco2 ci ci-model ci-bench \
         check-floorplan check-floorplan-bad check-views check-views-bad compare-views compare-views-bad grade-timing equivalence early early-144 picture layout-picture clean-flow FORCE
 
 # STAGE INPUTS
@@ -144,6 +144,7 @@ final: $(FLOW)/6_final.gds
 # folder for the other.
 VIEWS        := build/views
 VIEWS_ECO    := build/views_eco
+VIEWS_ECO2   := build/views_eco2
 VIEW_CORNERS := slow typ fast
 view_files    = $(addprefix $(1)/,asmrx.gds asmrx.lef asmrx.v asmrx.pins \
                   asmrx_func.sdc asmrx_func_144.sdc asmrx_shift.sdc $(foreach corner,$(VIEW_CORNERS),asmrx_$(corner).spef asmrx_$(corner).lib))
@@ -219,13 +220,6 @@ early-144: $(FLOW)/3_3_place.odb
 picture: $(FLOW)/3_3_place.odb
 	PICTURE_DEF=$(FLOW)/3_3_place.def PICTURE_PNG=$(abspath $(FLOW))/3_3_place.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
-# The README's picture of the final layout: memories, logic cells, the
-# keep-out and the pins, drawn in KLayout from the final DEF.
-layout-picture: $(FLOW)/6_final.odb flow/layout_picture.py
-	lefs=$$(tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(PDK_ROOT) $(PDK_ROOT); source flow/views.tcl; puts $$lef_files'); \
-	$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW)/6_final.def $(FLOW)/6_final.png $$lefs
-	cp $(FLOW)/6_final.png runs/asmrx_layout.png
-
 # STEPS
 # Runs each target of $(1) in its own make call and goes on past a failure,
 # so that one run reports every step. It prints the failed steps, closes on
@@ -267,12 +261,16 @@ ci:
 # The ECO's tests come first because each rebuilds the patched tree, which
 # the ECO's synthesis then keeps. The cone check reads the base synthesis,
 # which is this checkout's.
-SIGNOFF_ECO     := signoff/asmrx_eco.toml
-SIGNOFF_ECO_144 := signoff/asmrx_eco_144.toml
-SIGNOFF_STEPS := signoff-base-grades check-floorplan check-views-bad check-liberty check-liberty-eco check-liberty-bad \
+SIGNOFF_ECO      := signoff/asmrx_eco.toml
+SIGNOFF_ECO_144  := signoff/asmrx_eco_144.toml
+SIGNOFF_ECO2     := signoff/asmrx_eco2.toml
+SIGNOFF_ECO2_144 := signoff/asmrx_eco2_144.toml
+SIGNOFF_STEPS := signoff-base-grades check-floorplan check-views-bad check-liberty check-liberty-eco check-liberty-eco2 check-liberty-bad \
                  gate-scan gate-xcheck gate-skew \
                  eco-unit eco-top eco-cones eco-layout eco-equivalence eco-equivalence-bad gate-eco gate-eco-gain \
-                 gate-eco-gain-bad signoff-eco-grades
+                 gate-eco-gain-bad signoff-eco-grades \
+                 eco2-unit eco2-top eco2-unit-bad eco2-layout eco2-layout-bad eco2-equivalence eco2-equivalence-bad gate-eco2 gate-eco2-gain \
+                 gate-eco2-gain-bad signoff-eco2-grades
 
 signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF) $(SIGNOFF_FLAGS)
@@ -285,7 +283,7 @@ signoff-base-grades:
 	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-base-144
 
 signoff:
-	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEW_PINS) $(VIEWS_BAD) build/eco build/gate
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2) $(VIEW_PINS) $(VIEWS_BAD) build/eco build/eco2 build/gate
 	$(MAKE) --no-print-directory final views
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff,ECO_CONE_NETLIST=$(SYNTH_OUT)/asmrx.v)
 
@@ -301,7 +299,7 @@ extra-drc: $(FLOW)/6_final.gds
 	signoff run -j $(THREADS) $(EXTRA_DRC) --only drc --out build/signoff/extra_drc_base
 
 clean-flow:
-	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEW_PINS) $(VIEWS_BAD)
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2) $(VIEW_PINS) $(VIEWS_BAD)
 
 # GATE-LEVEL CHECKS
 # The stitched netlist is the final one, and the clock arrival check reads
@@ -321,6 +319,16 @@ include tests/views/views.mk
 # ECO's make files only where they exist.
 -include eco/eco.mk
 -include eco/layout/layout.mk
+-include eco2/eco2.mk
+-include eco2/layout/layout.mk
+
+# The README's picture of the final layout: memories, logic cells, the
+# keep-out, the pins and the spare groups, drawn in KLayout from ECO2's
+# DEF, whose spares are marked as used or left.
+layout-picture: $(ECO2_LAYOUT)/spares_eco2.txt flow/layout_picture.py
+	lefs=$$(tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(PDK_ROOT) $(PDK_ROOT); source flow/views.tcl; puts $$lef_files'); \
+	$${PYTHON_EXE:-python3} flow/layout_picture.py --spares $(ECO2_LAYOUT)/spares_eco2.states $(ECO2_LAYOUT)/eco2_2_route.def $(ECO2_LAYOUT)/eco2_2_route.png $$lefs
+	cp $(ECO2_LAYOUT)/eco2_2_route.png runs/asmrx_layout.png
 
 # The ECO's sign-off reads the patched tree's design description and
 # synthesis, and the ECO layout.
@@ -336,6 +344,20 @@ signoff-eco-grades: eco-design eco-layout
 extra-drc-eco: $(ECO_LAYOUT)/eco_2_route.gds
 	signoff run -j $(THREADS) $(EXTRA_DRC) -D layout=$(ECO_LAYOUT)/eco_2_route --only drc --out build/signoff/extra_drc_eco
 
+# ECO2's sign-off reads its patched tree, the base synthesis with both
+# patches, and the ECO2 layout.
+signoff-eco2: eco2-design eco2-layout
+	signoff run -j $(THREADS) $(SIGNOFF_ECO2) $(SIGNOFF_FLAGS)
+
+signoff-eco2-144: eco2-design eco2-layout
+	signoff run -j $(THREADS) $(SIGNOFF_ECO2_144) $(SIGNOFF_FLAGS)
+
+signoff-eco2-grades: eco2-design eco2-layout
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-eco2 signoff-eco2-144
+
+extra-drc-eco2: $(ECO2_LAYOUT)/eco2_2_route.gds
+	signoff run -j $(THREADS) $(EXTRA_DRC) -D layout=$(ECO2_LAYOUT)/eco2_2_route --only drc --out build/signoff/extra_drc_eco2
+
 # ECO VIEWS
 # The ECO revision's views come from its routed database, and its pins must
 # stay the base revision's, so that the chip can take either one.
@@ -344,10 +366,13 @@ VIEWS_BAD := build/views_bad
 
 ifdef ECO_LAYOUT
 $(eval $(call hand_off_views,$(VIEWS_ECO),$(ECO_LAYOUT)/eco_2_route.odb,$(ECO_LAYOUT)/eco_2_route.gds))
-views: $(call view_files,$(VIEWS_ECO)) $(VIEW_PINS)
+$(eval $(call hand_off_views,$(VIEWS_ECO2),$(ECO2_LAYOUT)/eco2_2_route.odb,$(ECO2_LAYOUT)/eco2_2_route.gds))
+views: $(call view_files,$(VIEWS_ECO)) $(call view_files,$(VIEWS_ECO2)) $(VIEW_PINS)
 
-$(VIEW_PINS): $(foreach folder,$(VIEWS) $(VIEWS_ECO),$(folder)/asmrx.pins $(folder)/asmrx.lef) scripts/compare_pins.py
+# Each revision's pins and abstract against the base's.
+$(VIEW_PINS): $(foreach folder,$(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2),$(folder)/asmrx.pins $(folder)/asmrx.lef) scripts/compare_pins.py
 	python3 scripts/compare_pins.py $(VIEWS) $(VIEWS_ECO) | tee $@.new
+	python3 scripts/compare_pins.py $(VIEWS) $(VIEWS_ECO2) | tee -a $@.new
 	mv $@.new $@
 
 check-views: $(VIEW_PINS)

@@ -235,3 +235,170 @@ Not run or open
 * The equivalence script passes through to the next scan data pin only
   the spare flops whose D is still tied, so that the patch's own spare
   flops are paired register by register.
+
+ECO2: grouped count in metal alone
+==================================
+
+ECO2 (Gain-drop ECO, section ECO2) changes the flight revision a second
+time, on the ECO revision's routed database, by rewiring alone. It takes
+spare gates that the first change left and rewires some of the first
+change's gates. No cell is added, removed, moved or resized, the tie cells
+and the fill stay, and every layer below Metal1 stays the ECO revision's,
+which shares them with the base.
+
+Spares left after the first change
+----------------------------------
+
+Before the patch we count the spares on the ECO revision's routed database
+(``make eco2-spares``, from ``eco2/layout/count_spares.tcl``). A spare
+counts as used when an input is on a net other than a spare tie net, or
+when its output drives anything but a scan data pin. The table gives the
+count before and after ECO2. The loop and holding groups are left as they
+were and are not listed.
+
+=========  =====  ======  ============  ==============  ====
+group      kind   placed  first change  ECO2            left
+=========  =====  ======  ============  ==============  ====
+symbol     xnor2  6       5             1               0
+symbol     or2    5       4             1               0
+symbol     and2   8       7             0 (1 released)  2
+symbol     nor2   2       1             0               1
+symbol     buf    2       0             0               2
+snapshot   inv    1       0             1               0
+snapshot   mux2   6       5             1               0
+snapshot   nor2   1       0             1               0
+snapshot   buf    2       1             0               1
+snapshot   flop   8       5             0               3
+registers  a21o   6       5             1               0
+registers  nand2  2       1             1               0
+registers  and2   7       6             0               1
+registers  mux2   6       5             0               1
+registers  nor2   3       2             0               1
+registers  buf    2       1             0               1
+registers  flop   8       5             0               3
+=========  =====  ======  ============  ==============  ====
+
+Of the 140 spares, the first change uses 78 and ECO2 takes 7 more and
+gives one back, which leaves 56. The loop group keeps its 34 unused
+spares (among them 6 ``xnor2``, 7 ``and2`` and 3 flops) and the holding
+group 7.
+
+The net finder (``eco2/layout/find_nets.py``) runs on the ECO revision's
+netlist and returns each net with its polarity:
+
+===============  =================================================  ===========  ========
+name             function                                           net          polarity
+===============  =================================================  ===========  ========
+``id_read``      aligned ID read in the setup phase, out of reset   ``_24937_``  0 only
+``id_word``      ``paddr[11:2]`` is the ID word                     ``_24787_``  1
+``setup_phase``  ``psel`` and not ``penable``                       ``_24756_``  0 only
+``apb_reset_n``  APB reset inside ``apb_regs``                      four nets    1
+===============  =================================================  ===========  ========
+
+The base already decodes the whole ID read, but only in complement, and
+the registers group has no inverter left. The patch therefore makes the
+true read with the group's last ``nand2``, both inputs on the complement.
+The other found nets are listed for the record and are not read.
+
+Patch
+-----
+
+The compare becomes ``symbol[7:2] == 8 + N`` with ``N`` not 0 and
+``gain_drop`` clear. The ``+8`` is built from the count's snapshot bits
+in the snapshot group, beside the count registers: bit 3 is ``~N[3]`` (the
+spare inverter), bit 5 is ``N[4] & N[3]`` (the spare ``mux2`` with its low
+input tied), and bit 4 is ``N[4] ^ N[3]``, a ``nor2`` of bit 5 and
+``nor2(N[4], N[3])``. The symbol group then takes three nets from there in
+place of ``N[3]`` and ``N[4]``.
+
+=============================  ===================================  ===========================
+gate                           was (first change)                   is (ECO2)
+=============================  ===================================  ===========================
+``xnor2`` on ``symbol[2]``     ``symbol[2]`` with ``N[2]``          ``symbol[2]`` with ``N[0]``
+``xnor2`` on ``symbol[3]``     ``symbol[3]`` with ``N[3]``          ``symbol[3]`` with ``N[1]``
+``xnor2`` on ``symbol[4]``     ``symbol[4]`` with ``N[4]``          ``symbol[4]`` with ``N[2]``
+``xnor2`` (was ``symbol[0]``)  ``symbol[0]`` with ``N[0]``          ``symbol[7]`` (passed) with
+                                                                    bit 5
+``xnor2`` (was ``symbol[1]``)  ``symbol[1]`` with ``N[1]``          ``symbol[5]`` with bit 3
+spare ``xnor2``                unused                               ``symbol[6]`` with bit 4
+spare ``or2``                  unused                               passes ``symbol[7]`` on,
+                                                                    other input tied low
+``nor2`` (``upper_low``)       ``nor2(symbol[7], symbol[6])``       bit 4 of the target
+``and2`` (``upper``)           ``upper_low & symbol[5]``            released, inputs tied low
+``and2`` (``equal_high``)      ``symbol[4]`` term and ``upper``     ``symbol[4]`` term and the
+                                                                    ``symbol[6]`` term
+=============================  ===================================  ===========================
+
+The rest of the and-tree, the count-not-zero terms and the loop group's
+gates stay as the first change left them. ``symbol[1:0]`` lose their
+gates, since the counter steps by one and ``gain_drop`` masks the rest of
+the group. A released gate goes back to being a spare: its inputs go to
+the group's low tie net and its output is left open.
+
+Each symbol bit carries at most one gate of the change, in the symbol
+group, with no more wire than the first change hung on it. ``symbol[7:5]``
+have their registers east of the group. The spare ``xnor2`` and ``or2``
+are the two spares nearest to them, so ``symbol[6]`` takes the ``xnor2``
+and ``symbol[7]`` the ``or2``, which passes it on to a released ``xnor2``
+and so keeps that ``xnor2``'s wire off the symbol net. The nearer of the
+two released ``xnor2`` gates takes ``symbol[5]``. The script fails if a
+symbol bit's new gate lies farther from its register than the first
+change's gate did. No spare buffer is used.
+
+The ID read adds one ``a21o`` in front of ``apb_prdata[9]``: both ``A``
+inputs take the true ID read and ``B1`` the first change's LOOP term, so
+the version reads 0x03 on an ID read and every other read is unchanged.
+
+The script (``eco2/layout/group_count.tcl``) knows the first change's
+gates by the nets that they drive (``eco_symbol_equal_2`` and so on),
+which both the routed database and the patched synthesis carry. On the
+routed database it takes a spare only while every input of the spare is
+on a spare tie net, and it stops with an error rather than add a cell. On
+the patched synthesis, which has neither spares nor placement, it creates
+the same gates as new cells.
+
+Stages
+------
+
+=========================  ======================  ==========================================
+output                     script                  work
+=========================  ======================  ==========================================
+``found.tcl``              ``find_nets.py``        the ID read decode and the other nets,
+                                                   found on the ECO revision's netlist
+``spares_eco.txt``         ``count_spares.tcl``    the spare count before the patch, with
+                                                   each found net's polarity and loads
+``eco2_1_patch``           ``patch.tcl``,          rewiring, removal of the wires of every
+                           ``group_count.tcl``     changed net, incremental global route;
+                                                   fails if a cell would be added
+``eco2_2_route``           ``route.tcl``           detailed route of the rewired nets,
+                                                   antenna check, extraction, reports, DEF
+                                                   and netlist
+``eco2_2_route.gds``       KLayout merge           GDS, as for the other revisions
+``eco2_synth.v``           ``synth_patch.tcl``     the same change on ``eco_synth.v``
+``spares_eco2.txt``        ``count_spares.tcl``    the spare count after the patch
+``symbol_paths_*.txt``     ``symbol_paths.tcl``    the worst setup path from each symbol
+                                                   bit at 144 MHz, before and after
+=========================  ======================  ==========================================
+
+The make targets are ``eco2-layout``, ``eco2-spares``,
+``eco2-symbol-paths``, ``eco2-equivalence``, ``eco2-equivalence-bad`` and
+``eco2-layout-bad``. ``eco2-equivalence`` is the first change's chain with
+both patches: the patched RTL against its own synthesis, that synthesis
+against ``eco2_synth.v``, and ``eco2_synth.v`` against the ECO2 netlist.
+The sign-off configurations ``asmrx_eco2`` and ``asmrx_eco2_144`` keep
+``base_layers``, ports, pins, pin order, outline, clock tree and
+placement against the ECO revision's final DEF, with goals of 0 cells
+added and 0 moved or resized.
+
+Checks seen to fail
+-------------------
+
+* ``eco2-equivalence-bad`` builds three wrong patches on the middle
+  netlist: the compare at 32 + N (the first change's), at 9 + N, and bit 5
+  of the ``+8`` taken as ``N[4]``. The bench sees the same three as RTL
+  patches. Each middle proof fails and names the gain selects and
+  ``gain_drop`` as the points that differ. The last one is also built in
+  the layout, where the last proof ends NOT-EQUIVALENT.
+* ``eco2-layout-bad`` runs the patch on its own result. It finds the
+  snapshot group's inverter taken, stops with "no free inv_1 spare left in
+  the snapshot group", and writes no database.

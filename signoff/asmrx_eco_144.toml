@@ -96,10 +96,11 @@ workload = "$load"
 # FROZEN BASE
 # The patch rewires spare cells and nets alone: no base cell moves, the
 # clock tree and its sinks stay, and the fill is the base's where no new
-# cell was needed.
+# cell was needed. With no cell added, every layer below Metal1 is the
+# base's.
 [frozen]
 start = "$flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the ECO runs on the routed base database with floorplan, macros, pins, grid and clock tree frozen"
 
 # DISTURBANCE

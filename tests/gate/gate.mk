@@ -26,7 +26,7 @@ else
 GATE_SIM = sh -c 'echo "FAIL the tools include defines no SIM_GATE_FLAGS"; exit 1'
 endif
 
-.PHONY: gate gate-scan gate-xcheck gate-eco gate-eco-gain gate-eco-gain-bad gate-bad gate-skew
+.PHONY: gate gate-scan gate-xcheck gate-eco gate-eco-gain gate-eco-gain-bad gate-eco2 gate-eco2-gain gate-eco2-gain-bad gate-bad gate-skew
 
 gate: gate-scan gate-xcheck
 
@@ -89,12 +89,13 @@ gate-eco:
 # Only the misses of port checks are printed, and the monitor's stay in the
 # log.
 GATE_GAIN_COUNTS := 13 0
-GATE_GAIN_SHOW   := ^MISS (LOOP read back|lane count in ID|STAT_[A-Z]+|message)
+GATE_GAIN_SHOW   := ^MISS (LOOP read back|lane count in ID|ID word|STAT_[A-Z]+|message)
 GATE_LANES        = $(shell python3 -c 'from model import gen_cases; print(gen_cases.rtl_lanes())')
 
-# $(1) result folder, $(2) netlist, $(3) counts
+# $(1) result folder, $(2) netlist, $(3) counts, $(4) patched tree's
+# target, eco or eco2
 gate_eco_gain = rm -rf $(1) && mkdir -p $(1) && \
-	{ $(MAKE) --no-print-directory eco-tree ECO_TREE=$(1)/tree > $(1)/tree.log 2>&1 || { tail -5 $(1)/tree.log; false; }; } && \
+	{ $(MAKE) --no-print-directory $(or $(4),eco)-tree $(if $(filter eco2,$(4)),ECO2_TREE,ECO_TREE)=$(1)/tree > $(1)/tree.log 2>&1 || { tail -5 $(1)/tree.log; false; }; } && \
 	(cd $(1)/tree && python3 tests/eco/gen_gain_drop.py --lanes $(GATE_LANES) $(3)) && \
 	$(foreach count,$(3),\
 	  $(GATE_RUN) run --name "gain drop count $(count)" --result $(1)/count_$(count).result --timeout $(GATE_TIMEOUT) \
@@ -116,6 +117,34 @@ gate-eco-gain-bad:
 	@mkdir -p $(GATE_BUILD)
 	@$(call gate_must_fail,$(GATE_BUILD)/eco_gain_bad.out,$(call gate_eco_gain,$(GATE_GAIN_BAD),$(GATE_BASE_NETLIST),13),MISS LOOP read back: seen 00000063,MISS message [0-9]+ beat 0:)
 	@echo "the base netlist failed the gain-drop test on its messages and LOOP"
+
+# ECO2 NETLIST
+# ECO2 rewires gates alone, so its netlist keeps the base's chains and
+# reset behaviour, and reads ID version 0x03. Its gain test runs the grouped count at 13 and 31,
+# which draw N[4:3] as 01 and 11, and count 0 against the base loop.
+GATE_ECO2        ?= $(ECO2_LAYOUT)/eco2_2_route.v
+GATE_GAIN2_COUNTS := 13 31 0
+
+gate-eco2:
+	rm -rf $(GATE_BUILD)/eco2 && mkdir -p $(GATE_BUILD)/eco2
+	-@$(call gate_scan,$(GATE_BUILD)/eco2/scan,$(GATE_ECO2),$(GATE_CHAINS))
+	@$(foreach order,$(GATE_RESET_ORDERS),\
+	  $(call gate_xcheck,$(GATE_BUILD)/eco2/xcheck_$(order).result,$(GATE_ECO2),ECO2 netlist ($(order)),$(gate_reset_$(order)) +id_version=03) && ) true
+	@$(GATE_RUN) total $(GATE_BUILD)/eco2/scan/chains.result $(GATE_BUILD)/eco2/scan/shift.result \
+	  $(foreach order,$(GATE_RESET_ORDERS),$(GATE_BUILD)/eco2/xcheck_$(order).result)
+
+gate-eco2-gain:
+	@$(call gate_eco_gain,$(GATE_BUILD)/eco2_gain,$(GATE_ECO2),$(GATE_GAIN2_COUNTS),eco2)
+
+# The ECO revision's netlist drops at symbol 32 + N and reads version 1,
+# so at count 13 it must fail the ECO2 test on the ID word and on the
+# message headers, and not on a build error.
+GATE_GAIN2_BAD := $(GATE_BUILD)/eco2_gain_bad
+
+gate-eco2-gain-bad:
+	@mkdir -p $(GATE_BUILD)
+	@$(call gate_must_fail,$(GATE_BUILD)/eco2_gain_bad.out,$(call gate_eco_gain,$(GATE_GAIN2_BAD),$(GATE_ECO),13,eco2),MISS ID word: seen 4153010c,MISS message [0-9]+ beat 0:)
+	@echo "the ECO revision's netlist failed the ECO2 gain test on its messages and ID word"
 
 # CLOCK ARRIVAL AT PORT REGISTERS
 # A report for tuning the clock tree, which fails until a tree exists. It

@@ -265,6 +265,7 @@ module xcheck_tb;
 
   logic [31:0] data;
   logic        error;
+  logic [7:0]  id_version = 8'h01;  // ECO2 reads 0x03
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -273,6 +274,7 @@ module xcheck_tb;
     // exactly its minimum length.
     void'($value$plusargs("core_reset_delay_ns=%d", core_reset_delay_ns));
     void'($value$plusargs("apb_reset_delay_ns=%d", apb_reset_delay_ns));
+    void'($value$plusargs("id_version=%h", id_version));
     $display("core reset from %0d ns, APB reset from %0d ns", core_reset_delay_ns, apb_reset_delay_ns);
     fork
       begin
@@ -298,7 +300,7 @@ module xcheck_tb;
       check(!$isunknown(data) && error === 1'b0, $sformatf("read of 0x%03h gives data %h, error %b", MAPPED[i], data, error));
     end
     apb_read(12'h000, data, error);
-    check(data[31:8] === 24'h415301, $sformatf("ID reads %h", data));
+    check(data[31:8] === {16'h4153, id_version}, $sformatf("ID reads %h", data));
     $display("%t: ID reads %h", $realtime, data);
 
     // A slot strobe with the engine disabled starts both transfers between

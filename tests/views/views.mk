@@ -13,7 +13,7 @@ LIBERTY_CHECK_TIMEOUT  ?= 600
 LIBERTY_CHECK_INPUTS    = $(LIBERTY_CHECK_DATABASE) $(LIBERTY_CHECK_VIEWS)/asmrx_model.sdc \
                           $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(addprefix $(LIBERTY_CHECK_VIEWS)/asmrx_$(corner),.spef .lib))
 
-.PHONY: check-liberty check-liberty-eco check-liberty-bad
+.PHONY: check-liberty check-liberty-eco check-liberty-eco2 check-liberty-bad
 
 # $(1) corner of the layout's timing, $(2) model, $(3) output prefix. The
 # timer session fails on a constraint that matches nothing, as the flow's
@@ -41,6 +41,9 @@ check-liberty: $(LIBERTY_CHECK_INPUTS)
 # The ECO revision's models against the ECO layout.
 check-liberty-eco:
 	$(MAKE) --no-print-directory check-liberty LIBERTY_CHECK_VIEWS=$(VIEWS_ECO) LIBERTY_CHECK_DATABASE=$(ECO_LAYOUT)/eco_2_route.odb
+
+check-liberty-eco2:
+	$(MAKE) --no-print-directory check-liberty LIBERTY_CHECK_VIEWS=$(VIEWS_ECO2) LIBERTY_CHECK_DATABASE=$(ECO2_LAYOUT)/eco2_2_route.odb
 
 # The check must fail on five bad models of the base layout: the fast
 # model against the layout timed at the slow corner, in every interface; a

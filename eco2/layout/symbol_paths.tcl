@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] .. .. flow load.tcl]
+set ::scan_free 1
+set ::clock_tree_built 1
+load_stage $::env(SYMBOL_DATABASE)
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# SYMBOL TO LOOP PATHS
+# The worst setup path from each symbol bit at the slow corner, with the
+# bit's loads, the gates of either change among them, and its wire.
+set report [open $::env(SYMBOL_REPORT) w]
+puts $report [format "%-10s %5s %11s %8s %8s  %s" bit loads change_gates wire_um slack_ns endpoint]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set net [$block findNet "u_demod.symbol\\\[$bit\\\]"]
+  set change 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]]} { incr change }
+  }
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
+  set register [get_cells "u_demod.symbol\\\[$bit\\\]\$*"]
+  set path [find_timing_paths -from $register -path_delay max -corner slow -group_path_count 1]
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  puts $report [format "symbol\[%d\] %5d %11d %8.1f %8.3f  %s" $bit [expr {[llength [$net getITerms]] - 1}] $change $length $slack $endpoint]
+}
+close $report

@@ -1,0 +1,121 @@
+include = "signoff/asmrx.limits.toml"
+design = "$eco2/design.json"
+
+# The ECO revision's layout comes from its folder and ECO2's from its own,
+# and the workload from the bench's workload run; each can be pointed
+# elsewhere with -D.
+[vars]
+eco = "build/eco"
+eco2 = "build/eco2"
+load = "test=workload,seed=1"
+
+# The synthesized netlist is the base's with both patches, as for the ECO
+# revision, whose patched synthesis it extends.
+[files]
+synth = "$eco2/layout/eco2_synth.v"
+def = "$eco2/layout/eco2_2_route.def"
+gds = "$eco2/layout/eco2_2_route.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/asmrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asmrx_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into eight chains after global placement, with each scan output gated by scan_en; the first change's registers are spare flops already in those chains, and ECO2 adds none"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode hands each reset pin straight to every flop of its domain while the tester holds the pin inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core_side.cfg_request", "u_apb_regs.u_core_side.status_request", "u_apb_regs.u_core_side.event_toggle", "u_apb_regs.u_core_side.core_running"]
+reason = "snapshot and status requests and the three event lines cross to pclk as toggles, the core reset state as a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_acknowledge", "u_apb_regs.status_acknowledge", "u_reset_sync_apb.sync"]
+reason = "snapshot and status acknowledges cross to clk as toggles, the APB reset state as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cfg_holding", "u_apb_regs.u_core_side.status_holding"]
+reason = "held while the request is outstanding and captured at the synchronized acknowledge or request edge; the gain-drop count travels in cfg_holding[35:31]"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the APB registers never insert wait states, so PREADY is tied to 1 (ASMRX interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 15"
+
+# POWER
+[power]
+workload = "$load"
+
+# FROZEN ECO REVISION
+# ECO2 rewires spare cells and the first change's gates on the ECO
+# revision's routed database: every cell, fill included, stays as it was,
+# so only Metal1 to Metal5 and their vias may differ.
+[frozen]
+start = "$eco/layout/eco_2_route.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a metal-only change of the flight revision: the layers below Metal1 are the ECO revision's, which shares them with the base"
+
+# DISTURBANCE
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "eco_cells_disturbed"
+value = "cells_moved + cells_resized"
+max = 0
+
+# POWER GOAL
+# Release 1.1 draws at most 80% of release 1.0's 34.0 mW on the workload at
+# the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 27.2
+
+# DECKS
+# The kit's extra rules are left out, as a release of a block over 10,000
+# cells leaves them out; on this die they run for over an hour.
+[decks]
+extra_rules = false
