@@ -4,7 +4,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-USAGE = "usage: layout_picture.py DEF OUT.png LEF..."
+USAGE = "usage: layout_picture.py [--spares STATES] DEF OUT.png LEF..."
 
 # LAYERS
 # One drawing layer a kind of object, each with its own colour.
@@ -14,6 +14,9 @@ KINDS = {
     "cell": (3, 0x2f5fd0, 0x2f5fd0, 0),
     "memory": (4, 0xc8dc6e, 0x5a6a20, 0),
     "pin": (5, 0xe03020, 0xe03020, 0),
+    "spare_used": (7, 0xff8c00, 0x000000, 0),
+    "spare_left": (8, 0x20b040, 0x000000, 0),
+    "label_box": (9, 0xffffff, 0x000000, 0),
     "label": (6, 0x000000, 0x000000, 0),
 }
 
@@ -101,6 +104,13 @@ def read_def(path):
 
 
 def main(argv):
+    spare_states = {}
+    if argv[1:2] == ["--spares"]:
+        with open(argv[2]) as handle:
+            for line in handle:
+                name, group, _kind, state = line.split()
+                spare_states[name] = (group, state)
+        argv = argv[:1] + argv[3:]
     if len(argv) < 4:
         raise SystemExit(USAGE)
     def_path, png_path, lef_files = argv[1], argv[2], argv[3:]
@@ -145,6 +155,29 @@ def main(argv):
     if memories != 9:
         raise SystemExit(f"layout_picture: {memories} memories drawn, 9 expected")
 
+    # Spare cells are drawn 12 um square, orange where a change uses them
+    # and green where they are left, with each group named in a box beside
+    # its cells.
+    groups = {}
+    spares = 0
+    for name, master, x, y, orient in components:
+        if name not in spare_states:
+            continue
+        group, state = spare_states[name]
+        top.shapes(layers["spare_" + state]).insert(box(x - 6, y - 6, x + 6, y + 6))
+        groups.setdefault(group, []).append((x, y))
+        spares += 1
+    if len(spare_states) != spares:
+        raise SystemExit(f"layout_picture: {len(spare_states) - spares} spares of the list are not in {def_path}")
+    for group, places in groups.items():
+        x = max(place[0] for place in places) + 20
+        y = sum(place[1] for place in places) / len(places)
+        label = f"{group} spares"
+        top.shapes(layers["label_box"]).insert(box(x - 8, y - 24, x + 32 * len(label) + 8, y + 24))
+        text = db.DText(label, db.DTrans(x, y))
+        text.valign = db.VAlign.VAlignCenter
+        top.shapes(layers["label"]).insert(text)
+
     # Pins are drawn 8 um square so that they show at the picture's scale.
     for x, y in pins:
         top.shapes(layers["pin"]).insert(box(x - 4, y - 4, x + 4, y + 4))
@@ -169,7 +202,7 @@ def main(argv):
     width = 1600
     height = int(width * (die[3] - die[1] + 40) / (die[2] - die[0] + 40))
     view.save_image(png_path, width, height)
-    print(f"layout_picture: {cells} cells, {memories} memories and {len(pins)} pins drawn to {png_path}")
+    print(f"layout_picture: {cells} cells, {memories} memories, {spares} spares and {len(pins)} pins drawn to {png_path}")
 
 
 if __name__ == "__main__":
