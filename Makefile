@@ -270,7 +270,7 @@ SIGNOFF_STEPS := signoff-base-grades check-floorplan check-views-bad check-liber
                  eco-unit eco-top eco-cones eco-layout eco-equivalence eco-equivalence-bad gate-eco gate-eco-gain \
                  gate-eco-gain-bad signoff-eco-grades \
                  eco2-unit eco2-top eco2-unit-bad eco2-layout eco2-layout-bad eco2-equivalence eco2-equivalence-bad gate-eco2 gate-eco2-gain \
-                 gate-eco2-gain-bad signoff-eco2-grades
+                 gate-eco2-gain-bad signoff-eco2-grades eco2-symbol-paths-signoff
 
 signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF) $(SIGNOFF_FLAGS)

@@ -256,32 +256,32 @@ when its output drives anything but a scan data pin. The table gives the
 count before and after ECO2. The loop and holding groups are left as they
 were and are not listed.
 
-=========  =====  ======  ============  ==============  ====
-group      kind   placed  first change  ECO2            left
-=========  =====  ======  ============  ==============  ====
-symbol     xnor2  6       5             1               0
-symbol     or2    5       4             1               0
-symbol     and2   8       7             0 (1 released)  2
-symbol     nor2   2       1             0               1
-symbol     buf    2       0             0               2
-snapshot   inv    1       0             1               0
-snapshot   mux2   6       5             1               0
-snapshot   nor2   1       0             1               0
-snapshot   buf    2       1             0               1
-snapshot   flop   8       5             0               3
-registers  a21o   6       5             1               0
-registers  nand2  2       1             1               0
-registers  and2   7       6             0               1
-registers  mux2   6       5             0               1
-registers  nor2   3       2             0               1
-registers  buf    2       1             0               1
-registers  flop   8       5             0               3
-=========  =====  ======  ============  ==============  ====
+=========  =====  ======  ============  ====  ====
+group      kind   placed  first change  ECO2  left
+=========  =====  ======  ============  ====  ====
+symbol     xnor2  6       5             1     0
+symbol     or2    5       4             1     0
+symbol     nor2   2       1             1     0
+symbol     and2   8       7             0     1
+symbol     buf    2       0             0     2
+snapshot   inv    1       0             1     0
+snapshot   mux2   6       5             0     1
+snapshot   nor2   1       0             0     1
+snapshot   buf    2       1             0     1
+snapshot   flop   8       5             0     3
+registers  a21o   6       5             1     0
+registers  nand2  2       1             1     0
+registers  and2   7       6             0     1
+registers  mux2   6       5             0     1
+registers  nor2   3       2             0     1
+registers  buf    2       1             0     1
+registers  flop   8       5             0     3
+=========  =====  ======  ============  ====  ====
 
-Of the 140 spares, the first change uses 78 and ECO2 takes 7 more and
-gives one back, which leaves 56. The loop group keeps its 34 unused
-spares (among them 6 ``xnor2``, 7 ``and2`` and 3 flops) and the holding
-group 7.
+Of the 140 spares, the first change uses 78 and ECO2 takes 6 more, which
+leaves 56. ECO2 also rewires 7 of the first change's gates. The loop
+group keeps its 34 unused spares (among them 6 ``xnor2``, 7 ``and2`` and
+3 flops) and the holding group 7.
 
 The net finder (``eco2/layout/find_nets.py``) runs on the ECO revision's
 netlist and returns each net with its polarity:
@@ -304,12 +304,13 @@ Patch
 -----
 
 The compare becomes ``symbol[7:2] == 8 + N`` with ``N`` not 0 and
-``gain_drop`` clear. The ``+8`` is built from the count's snapshot bits
-in the snapshot group, beside the count registers: bit 3 is ``~N[3]`` (the
-spare inverter), bit 5 is ``N[4] & N[3]`` (the spare ``mux2`` with its low
-input tied), and bit 4 is ``N[4] ^ N[3]``, a ``nor2`` of bit 5 and
-``nor2(N[4], N[3])``. The symbol group then takes three nets from there in
-place of ``N[3]`` and ``N[4]``.
+``gain_drop`` clear. The ``+8`` is built from the count's snapshot bits:
+bit 3 is ``~N[3]``, from the snapshot group's spare inverter beside the
+count registers, bit 5 is ``N[4] & N[3]`` and bit 4 is ``N[4] ^ N[3]``, a
+``nor2`` of bit 5 and ``nor2(N[4], N[3])``. Bits 4 and 5 are made in the
+symbol group, from the first change's gates on ``symbol[7:5]``, so that
+each count bit crosses the 1.4 mm between the groups on one wire driven
+by its own register, as in the first change.
 
 =============================  ===================================  ===========================
 gate                           was (first change)                   is (ECO2)
@@ -323,25 +324,26 @@ gate                           was (first change)                   is (ECO2)
 spare ``xnor2``                unused                               ``symbol[6]`` with bit 4
 spare ``or2``                  unused                               passes ``symbol[7]`` on,
                                                                     other input tied low
+``and2`` (``upper``)           ``upper_low & symbol[5]``            bit 5, ``N[4] & N[3]``
+spare ``nor2``                 unused                               ``nor2(N[4], N[3])``
 ``nor2`` (``upper_low``)       ``nor2(symbol[7], symbol[6])``       bit 4 of the target
-``and2`` (``upper``)           ``upper_low & symbol[5]``            released, inputs tied low
 ``and2`` (``equal_high``)      ``symbol[4]`` term and ``upper``     ``symbol[4]`` term and the
                                                                     ``symbol[6]`` term
+snapshot spare ``inv``         unused                               bit 3, ``~N[3]``
 =============================  ===================================  ===========================
 
 The rest of the and-tree, the count-not-zero terms and the loop group's
 gates stay as the first change left them. ``symbol[1:0]`` lose their
 gates, since the counter steps by one and ``gain_drop`` masks the rest of
-the group. A released gate goes back to being a spare: its inputs go to
-the group's low tie net and its output is left open.
+the group.
 
 Each symbol bit carries at most one gate of the change, in the symbol
 group, with no more wire than the first change hung on it. ``symbol[7:5]``
 have their registers east of the group. The spare ``xnor2`` and ``or2``
 are the two spares nearest to them, so ``symbol[6]`` takes the ``xnor2``
-and ``symbol[7]`` the ``or2``, which passes it on to a released ``xnor2``
+and ``symbol[7]`` the ``or2``, which passes it on to a freed ``xnor2``
 and so keeps that ``xnor2``'s wire off the symbol net. The nearer of the
-two released ``xnor2`` gates takes ``symbol[5]``. The script fails if a
+two freed ``xnor2`` gates takes ``symbol[5]``. The script fails if a
 symbol bit's new gate lies farther from its register than the first
 change's gate did. No spare buffer is used.
 

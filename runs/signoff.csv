@@ -48,6 +48,40 @@ asmrx_eco,setup_slack_ns,1.46565
 asmrx_eco,synth_cells,43953
 asmrx_eco,timed_endpoints,41360
 asmrx_eco,wire_length_um,3.35013e+06
+asmrx_eco2,attempt_cycles_to_limit,0.609479
+asmrx_eco2,bench_attempt_cycles,5851
+asmrx_eco2,bench_search_lanes,12
+asmrx_eco2,cell_area_um2,1.08851e+06
+asmrx_eco2,core_area_um2,3.80643e+06
+asmrx_eco2,die_area_um2,3.89782e+06
+asmrx_eco2,eco_cells_disturbed,0
+asmrx_eco2,excepted_endpoints,4652
+asmrx_eco2,exceptions,14
+asmrx_eco2,hold_slack_ns,0.063899
+asmrx_eco2,max_delays_ns,8.333
+asmrx_eco2,period_ns,8.333
+asmrx_eco2,power_mw,24.8414
+asmrx_eco2,setup_slack_ns,1.46647
+asmrx_eco2,synth_cells,43961
+asmrx_eco2,timed_endpoints,41360
+asmrx_eco2,wire_length_um,3.35166e+06
+asmrx_eco2_144,attempt_cycles_to_limit,0.609479
+asmrx_eco2_144,bench_attempt_cycles,5851
+asmrx_eco2_144,bench_search_lanes,12
+asmrx_eco2_144,cell_area_um2,1.08851e+06
+asmrx_eco2_144,core_area_um2,3.80643e+06
+asmrx_eco2_144,die_area_um2,3.89782e+06
+asmrx_eco2_144,eco_cells_disturbed,0
+asmrx_eco2_144,excepted_endpoints,4652
+asmrx_eco2_144,exceptions,14
+asmrx_eco2_144,hold_slack_ns,0.063899
+asmrx_eco2_144,max_delays_ns,6.944
+asmrx_eco2_144,period_ns,6.944
+asmrx_eco2_144,power_mw,29.7767
+asmrx_eco2_144,setup_slack_ns,0.077465
+asmrx_eco2_144,synth_cells,43961
+asmrx_eco2_144,timed_endpoints,41360
+asmrx_eco2_144,wire_length_um,3.35166e+06
 asmrx_eco_144,attempt_cycles_to_limit,0.609479
 asmrx_eco_144,bench_attempt_cycles,5851
 asmrx_eco_144,bench_search_lanes,12

@@ -14,7 +14,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set eco2_touched [dict create]
 set eco2_used {}
-set eco2_released {}
 set eco2_new_cells {}
 set wrong [expr {[info exists ::env(ECO2_WRONG)] ? $::env(ECO2_WRONG) : ""}]
 if {$wrong ni {"" group_32 group_9 bit5_n4}} { error "patch: unknown wrong patch $wrong" }
@@ -145,33 +144,6 @@ proc tie_net {group level} {
   return [touch $net]
 }
 
-# A gate that the change no longer needs becomes a spare again: its inputs
-# go to the group's low tie net and its output is left open. On the
-# synthesized netlist it is removed.
-proc release {inst group} {
-  set output [output_net $inst]
-  if {!$::placed} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} { touch [$iterm getNet]; $iterm disconnect }
-    }
-    odb::dbInst_destroy $inst
-  } else {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { drive $inst [[$iterm getMTerm] getName] [tie_net $group 0] }
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { $iterm disconnect }
-    }
-    lappend ::eco2_released $inst
-  }
-  if {$output ne "" && $output ne "NULL"} {
-    if {[llength [$output getITerms]] == 0} {
-      dict unset ::eco2_touched [$output getName]
-      odb::dbNet_destroy $output
-    }
-  }
-}
-
 proc location {inst} {
   if {!$::placed} { return {0 0} }
   return [$inst getLocation]
@@ -193,15 +165,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
 
 if {$wrong ne "group_32"} {
   # TARGET HIGH BITS
-  # The +8 is built on the count's side, in the snapshot group by the count
-  # registers: bit 3 is ~N[3], bit 4 N[4] ^ N[3], bit 5 N[4] & N[3]. The
-  # symbol group then takes three nets from there in place of N[3] and
-  # N[4], and each gate that reads a symbol bit stays an xnor.
+  # The +8 is built on the count's side: bit 3 is ~N[3], bit 4
+  # N[4] ^ N[3], bit 5 N[4] & N[3]. Each count bit crosses to the symbol
+  # group on one wire driven by its register, as in the first change,
+  # because a drive-1 gate on that 1.4 mm wire took 2.3 ns. Bit 3's
+  # inverter alone stays beside the count registers, since the symbol
+  # group has none. The first change's gates on symbol[7:5] make bits 4
+  # and 5, with the group's last nor2.
+  set first_load(5) [first_change_gate symbol_upper]
+  set first_load(6) [first_change_gate symbol_upper_low]
+  set first_load(7) $first_load(6)
   set target3 [wire_gate [spare_gate inv_1 snapshot target_3] target_3 [list A $count(3)]]
-  set target5 [wire_gate [spare_gate mux2_1 snapshot target_5] target_5 \
-    [list A0 [tie_net snapshot 0] A1 $count(4) S $count(3)]]
-  set neither [wire_gate [spare_gate nor2_1 snapshot count_high_clear] count_high_clear [list A $count(4) B $count(3)]]
-  set target4 [wire_gate [first_change_gate symbol_upper_low] target_4 [list A $target5 B $neither]]
+  set target5 [wire_gate $first_load(5) target_5 [list A $count(4) B $count(3)]]
+  set neither [wire_gate [spare_gate nor2_1 symbol count_high_clear] count_high_clear [list A $count(4) B $count(3)]]
+  set target4 [wire_gate $first_load(6) target_4 [list A $target5 B $neither]]
   set target(0) $count(0)
   set target(1) $count(1)
   set target(2) $count(2)
@@ -228,19 +205,16 @@ if {$wrong ne "group_32"} {
   # of symbol[4:2] keep their symbol pins and take the count's low bits.
   # symbol[7:5] each get one gate beside their registers, which sit east of
   # the group: the spare xnor takes symbol[6], the spare or2 with its low
-  # tie passes symbol[7] on to a released xnor, and the nearer of the two
-  # released xnors takes symbol[5]. The first change's gate on each bit
+  # tie passes symbol[7] on to a freed xnor, and the nearer of the two
+  # freed xnors takes symbol[5]. The first change's gate on each bit
   # was farther away, which the script checks.
-  set released_xnors [list [first_change_gate symbol_equal_0] [first_change_gate symbol_equal_1]]
-  set first_load(5) [first_change_gate symbol_upper]
-  set first_load(6) [first_change_gate symbol_upper_low]
-  set first_load(7) $first_load(6)
+  set freed_xnors [list [first_change_gate symbol_equal_0] [first_change_gate symbol_equal_1]]
   for {set bit 2} {$bit < 5} {incr bit} {
     wire_gate [first_change_gate symbol_equal_$bit] symbol_equal_$bit [list B $target([expr {$bit - 2}])]
   }
-  lassign $released_xnors xnor_a xnor_b
+  lassign $freed_xnors xnor_a xnor_b
   set register(5) [driver_of $symbol(5)]
-  if {[distance $register(5) $xnor_b] < [distance $register(5) $xnor_a]} { lassign $released_xnors xnor_b xnor_a }
+  if {[distance $register(5) $xnor_b] < [distance $register(5) $xnor_a]} { lassign $freed_xnors xnor_b xnor_a }
   set load(5) $xnor_a
   set load(6) [spare_gate xnor2_1 symbol symbol_equal_6]
   set load(7) [spare_gate or2_1 symbol symbol_7_pass]
@@ -257,11 +231,9 @@ if {$wrong ne "group_32"} {
   set equal(7) [wire_gate $xnor_b symbol_equal_7 [list A $symbol_7_pass B $target(5)]]
 
   # The first change's and-tree keeps its shape: its low gate keeps the two
-  # released xnors, and the gate that took the symbol's upper bits is
-  # released, its place taken by the spare xnor.
-  set upper [first_change_gate symbol_upper]
+  # freed xnors, and the spare xnor takes the place of the gate that
+  # took the symbol's upper bits.
   wire_gate [first_change_gate symbol_equal_high] symbol_equal_high [list B $equal(6)]
-  release $upper symbol
 }
 
 # ID VERSION
@@ -281,4 +253,4 @@ if {!$id_level} {
 set read_data [wire_gate [spare_gate a21o_1 registers id_version] id_version [list A1 $id_read A2 $id_read B1 $base_data]]
 drive $id_register D $read_data
 
-puts "patch: [llength $eco2_used] spares used, [llength $eco2_released] released, [llength $eco2_new_cells] cells new, [dict size $eco2_touched] nets touched"
+puts "patch: [llength $eco2_used] spares used, [llength $eco2_new_cells] cells new, [dict size $eco2_touched] nets touched"

@@ -8,7 +8,7 @@ ECO2_BASE_DB := $(ECO_LAYOUT)/eco_2_route.odb
 ECO2_LAYOUT  ?= build/eco2/layout
 ECO2_STAGE    = ECO2_BASE=$(ECO2_BASE_DB) ECO2_FOUND=$(ECO2_LAYOUT)/found.tcl FLOW_OUT=$(ECO2_LAYOUT) FLOW_SDC=$(FUNC_SDC_144)
 
-.PHONY: eco2-layout eco2-layout-bad eco2-design eco2-spares eco2-symbol-paths eco2-equivalence eco2-equivalence-bad
+.PHONY: eco2-layout eco2-layout-bad eco2-design eco2-spares eco2-symbol-paths eco2-symbol-paths-signoff eco2-equivalence eco2-equivalence-bad
 
 # FOUND NETS AND SPARE COUNT
 # The ID read decode is found on the ECO revision's netlist, and the
@@ -32,7 +32,7 @@ eco2-spares: $(ECO2_LAYOUT)/spares_eco.txt $(ECO2_LAYOUT)/spares_eco2.txt
 $(ECO2_LAYOUT)/eco2_1_patch.odb: $(ECO2_LAYOUT)/found.tcl eco2/layout/patch.tcl eco2/layout/group_count.tcl | $(ECO2_LAYOUT)/spares_eco.txt
 	$(ECO2_STAGE) $(PNR) $(PNR_FLAGS) eco2/layout/patch.tcl > $(ECO2_LAYOUT)/eco2_1_patch.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/eco2_1_patch.log; exit 1; }
 	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(ECO2_LAYOUT)/eco2_1_patch.log
-	grep -v -E '^(used|released|net) ' $(ECO2_LAYOUT)/reports/eco2_patch.txt
+	grep -v -E '^(used|net) ' $(ECO2_LAYOUT)/reports/eco2_patch.txt
 
 # DETAILED ROUTE, NETLIST
 $(ECO2_LAYOUT)/eco2_2_route.odb: $(ECO2_LAYOUT)/eco2_1_patch.odb eco2/layout/route.tcl
@@ -40,7 +40,8 @@ $(ECO2_LAYOUT)/eco2_2_route.odb: $(ECO2_LAYOUT)/eco2_1_patch.odb eco2/layout/rou
 	grep -q 'Found 0 net violations' $(ECO2_LAYOUT)/eco2_2_route.log
 
 # SYMBOL TO LOOP PATHS
-# Bit by bit at 144 MHz, on the ECO revision and on ECO2.
+# Bit by bit at 144 MHz, on the ECO revision and on ECO2, each extracted
+# here.
 $(ECO2_LAYOUT)/symbol_paths_%.txt: eco2/layout/symbol_paths.tcl
 	SYMBOL_DATABASE=$(if $(filter eco,$*),$(ECO2_BASE_DB),$(ECO2_LAYOUT)/eco2_2_route.odb) SYMBOL_REPORT=$@ FLOW_SDC=$(FUNC_SDC_144) \
 	  $(PNR) $(PNR_FLAGS) eco2/layout/symbol_paths.tcl > $(ECO2_LAYOUT)/symbol_paths_$*.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/symbol_paths_$*.log; exit 1; }
@@ -49,6 +50,21 @@ $(ECO2_LAYOUT)/symbol_paths_eco2.txt: $(ECO2_LAYOUT)/eco2_2_route.odb
 
 eco2-symbol-paths: $(ECO2_LAYOUT)/symbol_paths_eco.txt $(ECO2_LAYOUT)/symbol_paths_eco2.txt
 	paste -d'|' $^
+
+# The same table on the slow parasitics of both revisions' 144 MHz
+# sign-off runs, which make signoff has left in build/signoff.
+SYMBOL_SIGNOFF_SPEF = build/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+
+eco2-symbol-paths-signoff:
+	for revision in eco eco2; do \
+	  database=$$([ $$revision = eco ] && echo $(ECO2_BASE_DB) || echo $(ECO2_LAYOUT)/eco2_2_route.odb); \
+	  test -s build/signoff/asmrx_$${revision}_144/parasitics/slow_1p08V_125C.spef || { echo "FAIL no sign-off parasitics of asmrx_$${revision}_144"; exit 1; }; \
+	  SYMBOL_SPEF=build/signoff/asmrx_$${revision}_144/parasitics/slow_1p08V_125C.spef SYMBOL_DATABASE=$$database \
+	    SYMBOL_REPORT=$(ECO2_LAYOUT)/symbol_paths_signoff_$$revision.txt FLOW_SDC=$(FUNC_SDC_144) \
+	    $(PNR) $(PNR_FLAGS) eco2/layout/symbol_paths.tcl > $(ECO2_LAYOUT)/symbol_paths_signoff_$$revision.log 2>&1 \
+	    || { tail -20 $(ECO2_LAYOUT)/symbol_paths_signoff_$$revision.log; exit 1; }; \
+	done
+	paste -d'|' $(ECO2_LAYOUT)/symbol_paths_signoff_eco.txt $(ECO2_LAYOUT)/symbol_paths_signoff_eco2.txt
 
 # PATCHED SYNTHESIS
 # The same change on the first change's patched synthesis: the middle of

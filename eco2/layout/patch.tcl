@@ -21,11 +21,9 @@ global_route -end_incremental
 
 set report [open $reports/eco2_patch.txt w]
 puts $report "spares used [llength $eco2_used]"
-puts $report "gates released [llength $eco2_released]"
 puts $report "cells added [llength $eco2_new_cells]"
 puts $report "nets rewired [dict size $eco2_touched]"
 foreach inst $eco2_used { puts $report "used [$inst getName] [[$inst getMaster] getName]" }
-foreach inst $eco2_released { puts $report "released [$inst getName] [[$inst getMaster] getName]" }
 foreach name [lsort [dict keys $eco2_touched]] { puts $report "net $name" }
 close $report
 
