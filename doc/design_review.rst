@@ -246,8 +246,9 @@ layout work. Runs named below are recorded in ``runs/power.rst`` and
      - high
      - The hold repair after the skew budgets buffers on the delayed
        banks' scan-data nets, in both modes at the fast corner.
-     - Scan-data hold into every read-data bank, +0.064 to +0.146 ns at
-       the fast corner in both modes, in ``runs/grade_144.rst``;
+     - Scan-data hold into every read-data bank, +0.064 to +0.132 ns at
+       the fast corner in both modes, in ``runs/grade_144.rst`` (grade-5
+       base, section Memory reads after closure);
        sign-off hold in both modes at all three corners at both grades,
        in the release 1.3 run (``runs/release_1_3.rst``: +0.064 ns func,
        +0.0885 ns shift); ``gate-scan`` in the same run (the shift
@@ -287,3 +288,65 @@ layout work. Runs named below are recorded in ``runs/power.rst`` and
      - The integration notes give 53 a stream for this grade.
      - Engine model figure in ``runs/attempts_144.rst`` (limit 53 takes
        at most 58% of a 144 MHz slot).
+
+Release 1.4 review
+------------------
+
+The plan for ECO2, a metal-only change of the flight revision (release
+1.4), was reviewed before the patch was written. Runs named below are
+recorded in ``runs/eco2.rst`` and ``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - Timing aimed at the wrong path. The compare from ``u_demod.symbol``
+       has several ns of room at 144 MHz, but the symbol bits also start
+       the carrier loop's binding paths, which the first change slowed by
+       the wire it hung on them (about 0.7 ps per um).
+     - high
+     - Each symbol bit carries at most one ECO2 gate, in the symbol group,
+       with no more wire than the first change; ``symbol[1:0]`` carry
+       none; the ``+8`` is built on the count's side; no spare buffer
+       takes a base load.
+     - The symbol-to-loop table in ``runs/eco2.rst`` (wire and worst path
+       of each bit, before and after); the patch script's distance check;
+       ECO2 sign-off setup at 144 MHz in the release 1.4 run.
+   * - R18
+     - With the counter stepping by one and the drop flag masking later
+       cycles, a term on ``symbol[1:0]`` is redundant, and a wrong patch
+       without it passes every test.
+     - medium
+     - The RTL and the patch compare ``symbol[7:2]`` alone. The wrong
+       patches are ones the bench sees: the compare at 32 + N, at 9 + N,
+       and bit 5 of the ``+8`` as ``N[4]``.
+     - ``eco2-unit-bad`` (the three as RTL patches fail the unit and
+       top-level tests); ``eco2-equivalence-bad`` (the three fail the
+       chain); sign-off's mutants on both ECO2 configurations.
+   * - R19
+     - Version 0x02 would need bit 8 cleared and a multiplexer, and the
+       registers group has no inverter left, so a net found only in
+       complement would make the script add a cell.
+     - medium
+     - ECO2 reads version 0x03 (one OR term on bit 9). The spares and the
+       found nets' polarity are counted before the patch, and the script
+       fails rather than add a cell.
+     - The bench's whole ID word on all three revisions and the gate-level
+       ID check on the ECO2 netlist; the spare table in
+       ``doc/eco_layout.rst``; ``eco2-layout-bad``; ECO2's frozen
+       ``base_layers`` (0 changes).
+   * - R20
+     - Counts 1, 13 and 31 never draw ``N[4:3] = 10``, so a ``+8`` with
+       bit 5 taken as ``N[4]`` passes them while counts 16 to 23 never
+       drop.
+     - low
+     - The tests take counts 0, 1, 13, 16, 24 and 31.
+     - ``eco2-top`` at those counts; ``gate-eco2-gain`` at 13, 31 and 0 on
+       the routed ECO2 netlist; ``eco2-unit-bad`` with bit 5 as ``N[4]``
+       at count 16.

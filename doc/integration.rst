@@ -11,30 +11,48 @@ what the chip needs to place, power, clock and time the block.
 Revisions
 ---------
 
-Release 1.3 holds two revisions of the block with the same outline, pins,
-grid, clock tree and placement. The chip takes either one, at 120 MHz or at
-144 MHz (section Speed grades). Release 1.3 keeps the RTL, the outline, the
-pins and the grid of release 1.2 and has a new layout, which closes at the
-faster grade as well (section Changes against release 1.2). Releases 1.1
-and 1.2 share one layout; release 1.1 replaced release 1.0, whose abstract
-it changed (section Changes against release 1.0).
+Release 1.4 holds three revisions of the block with the same outline,
+pins, grid, clock tree, placement and fill. The chip takes any one of them,
+at 120 MHz or at 144 MHz (section Speed grades). The base and ECO
+revisions are those of release 1.3, built again unchanged. ECO2 is a
+second change of the flight units, made in metal alone on the ECO
+revision's routed database (section Changes against release 1.3).
 
-================  ===============================  ==========================================
-item              base                             ECO
-================  ===============================  ==========================================
-function          RTL as frozen                    gain drop after a programmable count of
-                                                   data symbols (gain-drop ECO notes)
-LOOP register     bits 12:8 read 0, writes         bits 12:8 hold the count ``N``; 0 keeps the
-                  ignored                          base loop exactly
-netlist           final netlist of the flow        the base netlist with spare cells rewired,
-                                                   no cell added, moved or resized
-views             ``build/views/``                 ``build/views_eco/``
-================  ===============================  ==========================================
+==================  ==========================  ==========================  ==========================
+item                base                        ECO                         ECO2
+==================  ==========================  ==========================  ==========================
+for                 engineering model           flight units of release     flight units from
+                                                1.3                         release 1.4
+ID (version)        0x4153010C (0x01)           0x4153010C (0x01)           0x4153030C (0x03)
+LOOP bits 12:8      read 0, writes ignored      count ``N`` of data         count ``N`` of groups of
+                                                symbols: both gains drop    four data symbols: both
+                                                from symbol ``32 + N``      gains drop from symbol
+                                                                            ``32 + 4N``
+``N = 0``           n/a                         base loop exactly           base loop exactly
+netlist             final netlist of the flow   base netlist with spare     ECO netlist with spare
+                                                cells rewired               cells and the ECO's gates
+                                                                            rewired
+views               ``build/views/``            ``build/views_eco/``        ``build/views_eco2/``
+sign-off            ``asmrx``, ``asmrx_144``    ``asmrx_eco``,              ``asmrx_eco2``,
+                                                ``asmrx_eco_144``           ``asmrx_eco2_144``
+==================  ==========================  ==========================  ==========================
 
-The ECO's layout is made on the routed base database, so everything but
-the spare cells' wiring is the base revision's. ``make views`` writes both
-folders with the same file names and fails if the two pin orders or the
-two abstracts' pins (name, direction, use, layer and shapes) differ.
+Software tells the revisions apart by the ID version, and the base from
+the ECO revision by writing a count to LOOP, which only the ECO reads back
+(Gain-drop ECO notes, section ECO2).
+
+The revisions differ in their wiring alone. Sign-off's frozen check
+compares the ECO layout with the base's final DEF and the ECO2 layout with
+the ECO's, in both grades, with ``base_layers`` among the kept items: the
+same cells in the same places, fill included. Both comparisons find 0
+changes, so every layer below Metal1 (wells, diffusion, implants, poly and
+contacts) is the same in all three GDS files, and a later change of the
+flight units can again be a metal-only one. The ECO differs from the base
+in Metal1 to Metal5 and their vias on the nets that it rewired, and ECO2
+differs from the ECO on 31 such nets. ``make views`` writes the three
+folders with the same file names and fails if a pin order or an
+abstract's pins (name, direction, use, layer and shapes) differ from the
+base's.
 
 Views
 -----
