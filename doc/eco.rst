@@ -318,9 +318,9 @@ count left out of the snapshot      register          torn configuration reporte
 count not wired to the demodulator  top-level         count and drop checks fail
 ==================================  ================  ==============================
 
-Not run yet: equivalence of the ECO netlist to the patched RTL, the layout
-ECO and its sign-off, gate-level simulation of the ECO netlist, mutants
-and coverage of the patched RTL.
+The layout ECO, the equivalence of its netlist to the patched RTL, its
+gate-level runs and its sign-off with mutants and coverage are in the
+Layout ECO notes and the release records under ``runs/``.
 
 Build
 -----
@@ -489,8 +489,8 @@ demodulator unit test       30 cases: the 18 base cases with count 0 and 12 with
 base case comparison        the count-0 cases equal the base revision's
 register unit test          ID reads version 0x03; the LOOP count runs through
                             the snapshot at 31, 1, 16, 0, 13 and 21
-kept bench case             the bench's case, kept in ``tests/eco2/cases``,
-                            equals the one the patched model writes
+kept bench cases            the bench's cases, kept in ``tests/eco2/cases``,
+                            equal the ones the patched model writes
 top-level test              the slot of the ECO revision's test at counts 0, 1,
                             13, 16, 24 and 31, so every value of ``N[4:3]`` is
                             drawn: selects at every update, the first dropped
@@ -499,10 +499,12 @@ top-level test              the slot of the ECO revision's test at counts 0, 1,
                             and the whole ID word, all against the patched
                             model's figures
 top-level bench             the register run expects ID 0x4153030C and runs the
-                            gain-drop slot at count 22 (drop from symbol 120)
-                            with the top's 12 lanes, whose messages differ from
+                            gain-drop slot with the top's 12 lanes at count 22
+                            (drop from symbol 120), whose messages differ from
                             those of a drop at symbol 54 or 124 and from those
-                            with no drop
+                            with no drop, and at count 1 (drop from symbol 36),
+                            whose messages show the integral gain after the
+                            drop
 ==========================  =========================================================
 
 The top-level test reads the drop symbol and the ID word from the case
@@ -521,7 +523,7 @@ demodulator unit test       30 cases, 60,423 checks passed, 0 failed, in
 base case comparison        18 cases compared, 0 differ
 register unit test          5 seeds x 3 runs, about 197,000 checks each,
                             0 errors, and one run in Verilator
-kept bench case             equal
+kept bench cases            equal
 top-level test              counts 0, 1, 13, 16, 24 and 31 pass in both
                             simulators: 8 demodulations, 5 messages and 58
                             checks each
@@ -544,6 +546,8 @@ bit 5 of the group from ``N[4]`` alone     top-level, count 16  no drop: selects
 ID version 0x02                            register             ID read 0x41530210 reported
 ID version 0x01                            top-level, count 16  ID word 0x41530110 reported
 kept bench case of count 21                kept bench case      differs from the model's
+integral select stepped to an odd value    top-level bench      message 1 of the count-1 case differs
+(bit 0 of ``integral_select + 2`` at 1)                         in its header
 =========================================  ===================  =========================================
 
 We also ran the top-level bench on trees with the wrong patches. The
@@ -552,9 +556,16 @@ its two ID checks in the register run and the ID check of the APB reset
 run. The wrong bit 5 also fails the demodulator unit test on its count-16
 and count-22 cases (210 checks).
 
-Not run yet through make: the top-level test on the routed ECO2 netlist,
-equivalence of that netlist to the patched RTL, the bench's coverage and
-mutants on the ECO2 tree, and the ECO2 tree's whole sign-off.
+The odd integral step is a mutant that survived sign-off's bench on the
+first ECO2 bench, whose only gain-drop case (count 22) drops too late for
+the integral gain to reach a message. The count-1 case was added for it,
+and ``eco2-unit-bad`` runs sign-off's bench on a tree with that mutant as a
+patch, which must fail a run.
+
+The routed ECO2 netlist, its equivalence to the patched RTL, its
+gate-level runs and its sign-off with the bench's coverage and mutants are
+in the Layout ECO notes (section ECO2), ``runs/eco2.rst`` and
+``runs/release_1_4.rst``.
 
 Build
 ~~~~~
@@ -565,11 +576,11 @@ target                 work
 ``eco2-tree``          copies the checkout to ``build/eco2/tree``, applies the ECO
                        and ECO2 patches exactly, and writes the demodulator cases
                        and the bench's gain-drop case from the patched model
-``eco2-unit``          base case comparison, kept bench case, demodulator and
+``eco2-unit``          base case comparison, kept bench cases, demodulator and
                        register unit tests in the tree
 ``eco2-top``           top-level test for counts 0, 1, 13, 16, 24 and 31 in both
                        simulators
 ``eco2-unit-bad``      applies each wrong patch of ``tests/eco2`` on top and
                        requires its test to fail on a check
-``eco2-bench-case``    renews the kept bench case from the patched model
+``eco2-bench-case``    renews the kept bench cases from the patched model
 =====================  ============================================================

@@ -27,10 +27,17 @@ make target            netlist                         passes when
                        chain description
 ``gate-eco-gain``      ECO netlist                     the ECO's top-level test passes at
                                                        counts 13 and 0
+``gate-eco2``          ECO2 netlist and the base's     as ``gate-eco``, with ID version
+                       chain description               0x03
+``gate-eco2-gain``     ECO2 netlist                    ECO2's top-level test passes at
+                                                       counts 13, 31 and 0
 ``gate-bad``           spoiled copies of the routed    each check fails on its planted
                        and synthesized netlists        fault
 ``gate-eco-gain-bad``  routed base netlist             the ECO's top-level test fails at
                                                        count 13 on LOOP and the messages
+``gate-eco2-gain-bad`` ECO netlist                     ECO2's top-level test fails at
+                                                       count 13 on the ID word and the
+                                                       messages
 =====================  ==============================  ===================================
 
 Each target prints a ``N passed, N failed`` line and exits non-zero on a
@@ -211,6 +218,29 @@ simulate (292 us, about 35,000 ``clk`` cycles), and the target about 10 s
 with the tree and the cases. With ``GATE_GAIN_COUNTS="0 1 13 31"`` the
 ECO netlist also passes the RTL test's other two counts (198 checks in
 15 s).
+
+Gain drop on the ECO2 netlist
+-----------------------------
+
+``gate-eco2`` holds the ECO2 netlist (``build/eco2/layout/eco2_2_route.v``,
+or ``GATE_ECO2``) against the base's chain description and runs the three
+reset orders on it. ECO2 rewires gates alone, so the chains and their
+order are the base's. The reset runs read ID version 0x03 there, given to
+the testbench as ``+id_version=03``. With the default of 0x01 the three
+reset runs failed on the ECO2 netlist with ``FAIL ID reads 4153030c``.
+
+``gate-eco2-gain`` runs ECO2's top-level test (Gain-drop ECO, section
+ECO2) on the ECO2 netlist at counts 13, 31 and 0, which draw ``N[4:3]``
+as 01 and 11 and keep the base loop. The test takes the ID word and the
+drop symbol from its case files, so at gate level it checks the drop from
+the symbol counter and the selects, and the ID at the port. Each count
+passes its 58 checks. ``gate-eco2-gain-bad`` runs the ECO netlist, which
+drops at symbol 45 for count 13 and reads version 0x01, and requires the
+ID word and a message header to fail::
+
+   MISS ID word: seen 4153010c, expected 4153030c
+   MISS message 0 beat 0: seen 01004032, expected 01004033
+   gain drop count 13: 40 passed, 642 failed
 
 Planted faults
 --------------

@@ -13,7 +13,7 @@ ECO2_PATCHES  := $(ECO_PATCHES) eco2/rtl.patch eco2/model.patch eco2/test.patch 
 # The bench runs from the checkout's root, so its gain-drop case is kept in
 # tests/eco2/cases. The tree writes it afresh from the patched model, with
 # the top's lane count, and the unit tests require the two to be equal.
-ECO2_BENCH_COUNT  := 22
+ECO2_BENCH_COUNTS := 22 1
 ECO2_BENCH_CASES  := tests/eco2/cases
 ECO2_BENCH_OUTPUT := build/bench_case
 
@@ -30,9 +30,9 @@ eco2-tree:
 	done
 	cd $(ECO2_TREE) && python3 tests/unit/gen_demod.py
 	cd $(ECO2_TREE) && python3 tests/eco/gen_gain_drop.py --folder $(ECO2_BENCH_OUTPUT) --prefix bench_gain_drop \
-		--lanes $$(python3 -c 'from model import gen_cases; print(gen_cases.rtl_lanes())') $(ECO2_BENCH_COUNT)
+		--lanes $$(python3 -c 'from model import gen_cases; print(gen_cases.rtl_lanes())') $(ECO2_BENCH_COUNTS)
 
-# Renews the kept bench case from the patched model.
+# Renews the kept bench cases from the patched model.
 eco2-bench-case: eco2-tree
 	rm -rf $(ECO2_BENCH_CASES)
 	cp -r $(ECO2_TREE)/$(ECO2_BENCH_OUTPUT) $(ECO2_BENCH_CASES)
@@ -67,13 +67,15 @@ eco2-top: eco2-tree
 # Each wrong patch in tests/eco2 must make its test fail on a check, not on
 # a build error. The top-level runs take count 16, the first count whose
 # drop needs bit 5 of the group. The simulator stops at the first failed
-# check of the register test.
-ECO2_BAD_LOGS := build/eco2/bad_logs
+# check of the register test. A bench patch runs sign-off's bench on its
+# tree, which must fail a run.
+ECO2_BAD_LOGS  := build/eco2/bad_logs
+ECO2_BAD_BENCH := build/eco2/bad_bench
 
 eco2-unit-bad:
 	rm -rf $(ECO2_BAD_LOGS) && mkdir -p $(ECO2_BAD_LOGS)
 	for wrong in tests/eco2/bad_*.patch; do \
-		unit=$$(basename $$wrong .patch | sed -E 's/^bad_(demod|apb_regs|top)_.*/\1/'); \
+		unit=$$(basename $$wrong .patch | sed -E 's/^bad_(demod|apb_regs|top|bench)_.*/\1/'); \
 		log=$(ECO2_BAD_LOGS)/$$(basename $$wrong .patch).log; \
 		echo "$$wrong against the $$unit test"; \
 		if [ $$unit = top ]; then \
@@ -82,6 +84,15 @@ eco2-unit-bad:
 				echo "FAIL $$wrong passes"; exit 1; \
 			fi; \
 			grep -m 3 '^MISS' $$log || { echo "FAIL $$wrong stopped without a failed check"; tail -5 $$log; exit 1; }; \
+		elif [ $$unit = bench ]; then \
+			$(MAKE) -f $(ECO2_MAKEFILE) eco2-tree ECO2_TREE=$(ECO2_BAD_TREE) ECO2_PATCHES="$(ECO2_PATCHES) $$wrong" > /dev/null || exit 1; \
+			rm -rf $(ECO2_BAD_BENCH) && mkdir -p $(ECO2_BAD_BENCH); \
+			python3 eco/layout/tree_design.py $(ECO2_BAD_TREE) $(ECO2_BAD_BENCH)/design.json || exit 1; \
+			if signoff run -j $(THREADS) signoff/asmrx_eco2.toml -D eco2=$(ECO2_BAD_BENCH) --only lock,design,bench \
+				--out $(ECO2_BAD_BENCH)/signoff > $$log 2>&1; then \
+				echo "FAIL $$wrong passes"; exit 1; \
+			fi; \
+			grep -E '^FAIL +bench ' $$log || { echo "FAIL $$wrong stopped without a failed bench run"; tail -5 $$log; exit 1; }; \
 		else \
 			$(MAKE) -f $(ECO2_MAKEFILE) eco2-tree ECO2_TREE=$(ECO2_BAD_TREE) ECO2_PATCHES="$(ECO2_PATCHES) $$wrong" > /dev/null || exit 1; \
 			if $(MAKE) -C $(ECO2_BAD_TREE) unit-$$unit-verilator > $$log 2>&1; then \
