@@ -48,11 +48,11 @@ same cells in the same places, fill included. Both comparisons find 0
 changes, so every layer below Metal1 (wells, diffusion, implants, poly and
 contacts) is the same in all three GDS files, and a later change of the
 flight units can again be a metal-only one. The ECO differs from the base
-in Metal1 to Metal5 and their vias on the nets that it rewired, and ECO2
-differs from the ECO on 31 such nets. ``make views`` writes the three
-folders with the same file names and fails if a pin order or an
-abstract's pins (name, direction, use, layer and shapes) differ from the
-base's.
+in Metal1 to Metal5 and their vias on the 167 nets that sign-off counts
+as rerouted, and ECO2 differs from the ECO on 28 such nets (release 1.4
+run). ``make views`` writes the three folders with the same file names
+and fails if a pin order or an abstract's pins (name, direction, use,
+layer and shapes) differ from the base's.
 
 Views
 -----
@@ -83,6 +83,29 @@ files scale every capacitance by the spread of the kit's other rule sets,
 which is also what the sign-off timing uses. The SDC files name the
 register clock pins that the port budgets count from (``-reference_pin``),
 so they hold only for the netlist of their own folder.
+
+Changes against release 1.3
+---------------------------
+
+Release 1.4 adds the ECO2 folder and changes nothing in the other two:
+``make compare-views`` of the release 1.4 run against the release 1.3 run
+finds all 13 files of ``views`` and of ``views_eco`` the same, the GDS by
+layout content. ECO2's views differ from the ECO revision's where the
+rewired nets show: the GDS, the netlist, the SPEF files and the Liberty
+models. Its abstract, pin order and SDC files are the ECO revision's. What
+the chip sees of ECO2 (release 1.4 run):
+
+=======================================  ======================  ======================
+item                                     ECO (release 1.3)       ECO2 (release 1.4)
+=======================================  ======================  ======================
+die, keep-out, straps, pins, abstract    as 1.3                  the same
+ID register                              0x4153010C              0x4153030C
+LOOP bits 12:8                           data symbols            groups of four data
+                                                                 symbols
+setup, func, slow, 120 / 144 MHz         +1.466 / +0.077 ns      +1.466 / +0.077 ns
+hold, fast                               +0.064 ns               +0.064 ns
+workload power, typical, 120 / 144 MHz   24.84 / 29.78 mW        24.84 / 29.78 mW
+=======================================  ======================  ======================
 
 Changes against release 1.2
 ---------------------------
@@ -211,7 +234,8 @@ the whole core and the SRAMs, and Metal1 rails along the rows.
 The static drop inside the block, with the straps held at the supply
 along their length, is 0.042% (0.50 mV) on the worse rail at the workload
 power of 24.8 mW (typical corner, 120 MHz) and 0.050% (0.60 mV) at
-29.8 mW (144 MHz), in the release 1.3 sign-off runs. The specification's
+29.8 mW (144 MHz), for each of the three revisions in the release 1.4
+sign-off runs. The specification's
 3% a rail is shared by the block and the chip, so the block's share is
 under 0.1% and the chip's grid may take up to 2.9% down to the TopMetal1
 straps. Both figures are estimates (see Estimates below).
@@ -243,7 +267,7 @@ fits a 120 MHz slot in the model, at 70%. The specification's ceiling of
 9,600 cycles an attempt at 12 lanes would allow 49 a stream at 144 MHz.
 
 Both grades are signed off on each revision's one layout in the release
-1.3 run (section Sign-off status).
+1.4 run (section Sign-off status).
 
 Clocks and resets
 -----------------
@@ -262,7 +286,8 @@ models carry the insertion delay in their arcs, so the chip balances its
 trees against the models and not against the pins. The mean arrival at
 the registers is 2.15 ns on ``clk`` and 0.94 ns on ``pclk`` at the slow
 corner, and 0.94 ns on ``clk`` and 0.41 ns on ``pclk`` at the fast corner
-(release 1.3 sign-off run). Both revisions have the same tree. Inside the
+(release 1.3 sign-off run, on the layout that release 1.4 keeps). All
+three revisions have the same tree. Inside the
 block the SRAM clock pins lead the register tree by up to 0.5 ns, and the
 slot buffers' read-data banks trail it (section Speed grades). The chip must not
 time paths between ``clk`` and ``pclk``: the block bounds its crossings
@@ -314,14 +339,17 @@ Sign-off status
 
 The base layout is judged by ``signoff run signoff/asmrx.toml`` at
 120 MHz and ``signoff/asmrx_144.toml`` at 144 MHz on the final database,
-with its own extraction, and the ECO layout by ``signoff/asmrx_eco.toml``
-and ``signoff/asmrx_eco_144.toml``, which also hold the ECO to the base's
-frozen floorplan, pins, outline, clock tree and placement. The release 1.3
-run (``make release``, all four with the release bars, from an empty
-build; runs, release 1.3 record) gave SIGNOFF PASS for all four. The
-release runs leave out the kit's extra DRC rules, which passed on both
-revisions' 1.3 GDS with no marker in runs of their own (runs, extra DRC
-rules record). The worst slacks on the base layout (ns):
+with its own extraction, the ECO layout by ``signoff/asmrx_eco.toml`` and
+``signoff/asmrx_eco_144.toml``, which also hold the ECO to the base's
+frozen layers below Metal1, floorplan, pins, outline, clock tree and
+placement, and the ECO2 layout by ``signoff/asmrx_eco2.toml`` and
+``signoff/asmrx_eco2_144.toml``, which hold it to the ECO revision's in the
+same way. The release 1.4 run (``make release``, all six with the release
+bars, from an empty build; runs, release 1.4 record) gave SIGNOFF PASS for
+all six. The release runs leave out the kit's extra DRC rules, which
+passed with no marker in runs of their own on the 1.3 GDS of the base and
+ECO revisions and on ECO2's GDS (runs, extra DRC rules record). The worst
+slacks on the base layout (ns):
 
 ======  ======  =============  =============  ======
 mode    corner  setup 120 MHz  setup 144 MHz  hold
@@ -334,8 +362,8 @@ shift   typ     5.540          4.151          0.165
 shift   fast    6.604          5.215          0.0885
 ======  ======  =============  =============  ======
 
-On the ECO layout functional setup is 1.466 ns at 120 MHz and 0.077 ns at
-144 MHz, and hold is the base's within 2 ps. Hold does not depend on the
+On the ECO and ECO2 layouts functional setup is 1.466 ns at 120 MHz and
+0.077 ns at 144 MHz, and hold is the base's within 2 ps. Hold does not depend on the
 grade. The worst hold paths are scan-data pins at the fast corner, which
 the functional mode times too. The sample inputs, which bounded
 functional hold in release 1.0 at +0.029 ns, have +0.291 ns at the fast
@@ -457,7 +485,8 @@ output slightly early, which is on the safe side for the chip's hold
 checks.
 
 On the release 1.3 layout (release 1.3 run) both revisions' models passed
-at every corner. The largest difference is +0.008 ns at the slow and
+at every corner, and in the release 1.4 run the models of all three
+revisions did, ECO2's with the same largest differences. The largest difference is +0.008 ns at the slow and
 typical corners and +0.006 ns at the fast one, on the rising edge of
 ``apb_paddr[10]``, and the sample inputs' largest hold is 1.122, 0.703 and
 0.471 ns at the slow, typical and fast corners, alike in model and layout.

@@ -217,6 +217,25 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 57,455 placed; ECO 0 added, 0 moved or resized
      - 53.18% at placement
 
+   * - eco2-1
+     - ECO2 on the ECO revision's routed database, the count's ``+8`` beside the count registers (sign-off at both grades)
+     - +1.466 at 120 MHz (SIGNOFF PASS), -0.109 at 144 MHz on three gain selects (sign-off)
+     - 3 endpoints, -0.266
+     - +0.064
+     - 0
+     - 0
+     - 0 added, 0 moved or resized
+     - 53.18% at placement
+   * - release-1p4
+     - release run of the base, ECO and ECO2 revisions at 120 and 144 MHz (ECO2 in metal alone, base and ECO DEFs equal to release 1.3's): SIGNOFF PASS for all six
+     - +1.501 / +1.466 / +1.466 at 120 MHz, +0.112 / +0.077 / +0.077 at 144 MHz (sign-off, base / ECO / ECO2)
+     - 0
+     - +0.064
+     - 0
+     - 0; the kit's extra rules on ECO2's GDS in their own run (extra DRC rules record)
+     - 57,455 placed; ECO and ECO2 0 added, 0 moved or resized
+     - 53.18% at placement
+
 Records
 -------
 
@@ -234,3 +253,5 @@ Records
 * `The 144 MHz grade <grade_144.rst>`_
 * `Engine attempts a slot at the 144 MHz grade <attempts_144.rst>`_
 * `Release 1.3 <release_1_3.rst>`_
+* `ECO2 in metal alone <eco2.rst>`_
+* `Release 1.4 <release_1_4.rst>`_

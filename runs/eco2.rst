@@ -83,9 +83,9 @@ Symbol and count paths
 
 ``make eco2-symbol-paths-signoff`` times each symbol bit's and count
 bit's worst setup path at 144 MHz, slow corner, on the slow parasitics of
-the ECO revision's and ECO2's 144 MHz sign-off runs (the ECO revision's
-from the development build of release 1.3, ECO2's from the slack check of
-attempt 2). Wire is the routed length of the bit's net, and gates counts
+the ECO revision's and ECO2's 144 MHz sign-off runs. The release 1.4 run
+gives exactly this table; it was first made from the development build
+(the ECO revision's release 1.3 run and ECO2's slack check of attempt 2). Wire is the routed length of the bit's net, and gates counts
 its loads that are spare cells of either change.
 
 ==========  =====  =====  =========  =========  =========  =========
@@ -130,8 +130,10 @@ hold, shift, fast           +0.0876 ns          +0.0876 ns
 ==========================  ==================  ==================
 
 The ECO2 figures come from ``signoff run --only slack,electrical`` on the
-final layout at both grades (both passed). The whole sign-off of the final
-layout is the release 1.4 run (``runs/release_1_4.rst``).
+final layout at both grades, and the release 1.4 run gave the same
+figures in its whole sign-off of both grades (SIGNOFF PASS, 31 checks
+each, ``runs/release_1_4.rst``). Sign-off counts 28 nets rerouted against
+the ECO revision.
 
 Checks that failed and were kept
 --------------------------------

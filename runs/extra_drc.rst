@@ -90,6 +90,32 @@ part  rules                                   time (s)
 Part 4 again sets the run's length. It took 8% (base) and 15% (ECO)
 longer than in release 1.2, with more runs beside it.
 
+Release 1.4, ECO2
+-----------------
+
+Release 1.4 keeps the base and ECO layouts of release 1.3, whose GDS the
+release run rebuilt equal in content, so their runs above stand. The
+extra rules ran once on ECO2's final GDS: ``signoff run -j 3
+signoff/asmrx_drc.toml -D layout=build/eco2/layout/eco2_2_route --only
+drc`` with its own ``--out``, in the development build. Its DEF is the
+release 1.4 run's byte for byte (the same SHA-256). The run started at
+00:27 UTC on 2026-12-25, beside sign-off and equivalence runs of the
+development build and the release run, and ended with::
+
+   PASS  drc          3 of 3 items passed, 8040 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+         note: density was not checked
+
+All 292 rule lines of the six parts report 0 errors, each part closes
+with "Number of DRC errors for maximum rule set: 0", and no marker
+database holds an item. Parts 0 and 4 ran from 00:33 to 02:16 and to
+02:42, and the other four parts one after another beside them, ending at
+01:25, by the times of their marker files.
+
+A first ECO2 run, started at 23:19 on 2026-12-24 on the first ECO2
+layout, was stopped at 00:21 (its last two deck processes at 00:47),
+because that layout missed 144 MHz and was replaced (runs, ECO2 record).
+
 Not checked
 -----------
 
