@@ -127,7 +127,7 @@ Closed in this release:
   alone, a mutant that steps the integral select to an odd value survived;
   the count-1 case catches it.
 - CI runs in a fresh clone with an empty environment stay within 20
-  minutes (CI_TIME).
+  minutes: 11 of 11 steps at `ba3dbec` in 13 min 28 s.
 
 Open, with the reason:
 
