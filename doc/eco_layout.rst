@@ -279,7 +279,8 @@ registers  flop   8       5             0     3
 =========  =====  ======  ============  ====  ====
 
 Of the 140 spares, the first change uses 78 and ECO2 takes 6 more, which
-leaves 56. ECO2 also rewires 7 of the first change's gates. The loop
+leaves 56. ECO2 also rewires 8 of the first change's gates (the five
+xnors, ``upper``, ``upper_low`` and ``equal_high``). The loop
 group keeps its 34 unused spares (among them 6 ``xnor2``, 7 ``and2`` and
 3 flops) and the holding group 7.
 

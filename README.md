@@ -27,7 +27,7 @@ Release 1.4 adds ECO2, a second change of the flight units made in metal
 alone on the ECO revision's routed database: the LOOP count now counts
 groups of four data symbols, so both gains drop from symbol `32 + 4N`, and
 the ID register reads version 0x03 (0x4153030C). ECO2 rewires 6 unused
-spare cells and 7 gates of the first change, with no cell added, removed,
+spare cells and 8 gates of the first change, with no cell added, removed,
 moved or resized, and shares every layer below Metal1 with the ECO and
 base revisions. The base and ECO revisions are release 1.3's, built again
 unchanged. The change is described in [doc/eco.rst](doc/eco.rst) (section
@@ -58,7 +58,7 @@ the GDS by layout content. Releases 1.3 to 1.0 are recorded in
 | function | gains drop from symbol 32 + 4N; count 0 keeps the base; ID 0x4153030C | patched RTL for counts 0, 1, 13, 16, 24, 31; bench at 22 and 1; routed netlist for 13, 31 and 0 | same netlist | `eco2-top`, bench, `gate-eco2-gain` |
 | equivalence | netlist equal to the patched RTL | three chained proofs, each EQUIVALENT (163 s); the compare at 32 + N, at 9 + N and with bit 5 as `N[4]` each fail the chain; sign-off's `rtl` and `equiv` checks pass | same netlist | release, `eco2-equivalence`, `eco2-equivalence-bad` |
 | metal only | layers below Metal1, ports, pins, pin order, outline, clock tree and placement of the ECO revision | all held (`base_layers` 0 changes); the ECO revision holds the base's the same way | all held | release (`frozen`) |
-| disturbance | 0 cells added, 0 moved or resized | 0 added, 0 moved or resized; 6 spares taken, 7 gates of the first change rewired, 27 nets rewired (28 rerouted) | same layout | release |
+| disturbance | 0 cells added, 0 moved or resized | 0 added, 0 moved or resized; 6 spares taken, 8 gates of the first change rewired, 27 nets rewired (28 rerouted) | same layout | release |
 | spares | counted before the patch | 62 of 140 left after the first change, 56 after ECO2; the patch fails rather than add a cell | same layout | `eco2-spares`, `eco2-layout-bad` |
 | DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (2 h 14 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
 | bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic; lines 98.8%, branches 98.1% | the same | release (`mutants`) |
