@@ -66,7 +66,7 @@ class Stimulus:
     def run(self, targets):
         order, leaves = design.cone(targets)
         values = {}
-        for net in leaves:
+        for net in sorted(leaves):
             if net in self.leaves:
                 values[net] = self.leaves[net]
             elif net in FUNCTIONAL:

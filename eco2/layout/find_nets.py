@@ -62,7 +62,7 @@ def set_register(name, values):
 def run(targets):
     order, leaves = design.cone(targets)
     values = {}
-    for net in leaves:
+    for net in sorted(leaves):
         if net in leaves_set:
             values[net] = leaves_set[net]
         elif net in FUNCTIONAL:
@@ -72,6 +72,15 @@ def run(targets):
     return design.simulate(order, values, WORDS), order
 
 
+# A net that also depends on a leaf the query leaves random can match on
+# every pattern and still differ: an ID read gated by a compare of a random
+# register with a constant matched in one run of five. Such nets are
+# dropped.
+def queried_only(net):
+    order, leaves = design.cone([net])
+    return all(leaf in leaves_set or leaf in FUNCTIONAL for leaf in leaves)
+
+
 def matches(values, order, target):
     """Nets of the cone equal to the target (polarity 1) or to its complement (0)."""
     found = []
@@ -79,7 +88,7 @@ def matches(values, order, target):
         master, connections = design.instances[instance]
         for pin in sorted(design.output_pins(master)):
             net = connections.get(pin)
-            if net is None:
+            if net is None or not queried_only(net):
                 continue
             if np.array_equal(values[net], target):
                 found.append((net, 1))
