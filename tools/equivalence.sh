@@ -1,5 +1,6 @@
 #!/bin/sh
 # Usage: tools/equivalence.sh WORK_FOLDER SYNTH_NETLIST STAGES_FOLDER LAYOUT_NETLIST SOURCES...
+#        tools/equivalence.sh --netlists WORK_FOLDER SYNTH_NETLIST LAYOUT_NETLIST
 # Proofs that chain, in functional mode (scan enable and test mode 0): the
 # RTL against the synthesized netlist, guided by the synthesis stages, then
 # the synthesized netlist against the layout's, register by register.
@@ -12,7 +13,15 @@
 # spare flop that an ECO used keeps its spare name: the layout's copy takes
 # the name of the middle's flop on the same output net, so that registers
 # still pair by name.
+# With --netlists, only the last proof runs, for a netlist that another
+# chain has already proved against its RTL.
 set -eu
+netlists=
+if [ "$1" = --netlists ]; then
+  netlists=yes
+  shift
+  set -- "$1" "$2" "" "$3"
+fi
 work=$1
 synth=$2
 stages=$3
@@ -20,6 +29,10 @@ layout=$4
 shift 4
 middle=${EQUIVALENCE_MIDDLE:-}
 middle_stages=${EQUIVALENCE_MIDDLE_STAGES:-}
+if [ -n "$netlists" ] && [ -n "$middle" ]; then
+  echo "equivalence: --netlists takes no EQUIVALENCE_MIDDLE"
+  exit 1
+fi
 if [ -n "$middle" ] && [ ! -d "$middle_stages" ]; then
   echo "equivalence: EQUIVALENCE_MIDDLE needs the stages of its synthesis in EQUIVALENCE_MIDDLE_STAGES"
   exit 1
@@ -55,8 +68,10 @@ open(sys.argv[2], "w").write(text)
 PY
 }
 
-gatesyn ref --top asmrx --lib "$lib" $memory_libs --ignore-assertions \
-  --findings "$work/in/findings.txt" --remove-port scan_out -o "$work/in/reference.v" "$@"
+if [ -z "$netlists" ]; then
+  gatesyn ref --top asmrx --lib "$lib" $memory_libs --ignore-assertions \
+    --findings "$work/in/findings.txt" --remove-port scan_out -o "$work/in/reference.v" "$@"
+fi
 drop_scan_outputs "$synth" "$work/in/synth.v"
 drop_scan_outputs "$layout" "$work/in/layout.v"
 paired=$work/in/synth.v
@@ -88,11 +103,11 @@ text = re.sub(r"\n\s*sg13g2_sdfrbpq_1\s+(spare_\w+_flop_\d+)\s*\([^;]*\);", bypa
 open(sys.argv[1], "w").write(text)
 open(sys.argv[3], "w").write("".join(line + "\n" for line in used))
 PY
-cp -r "$stages" "$work/in/stages"
+if [ -z "$netlists" ]; then cp -r "$stages" "$work/in/stages"; fi
 if [ -n "$middle" ]; then cp -r "$middle_stages" "$work/in/middle_stages"; fi
 
 golden_x=free
-if grep -q '^x ' "$work/in/findings.txt"; then golden_x=dont_care; fi
+if [ -z "$netlists" ] && grep -q '^x ' "$work/in/findings.txt"; then golden_x=dont_care; fi
 
 cat > "$work/rtl.yaml" <<JOB
 input_paths:
@@ -147,6 +162,12 @@ budget_wall_s: 900
 JOB
 
 cd "$work"
+if [ -n "$netlists" ]; then
+  eqcheck --config layout.yaml > layout.log 2>&1 || { tail -12 layout.log; echo "equivalence: netlist against layout FAILED"; exit 1; }
+  tail -2 layout.log
+  echo "equivalence: netlist and layout netlist proved equal"
+  exit 0
+fi
 eqcheck --config rtl.yaml > rtl.log 2>&1 || { tail -12 rtl.log; echo "equivalence: RTL against synthesis FAILED"; exit 1; }
 tail -2 rtl.log
 if [ -n "$middle" ]; then

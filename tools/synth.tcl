@@ -1,4 +1,3 @@
-# Arguments: output folder, synthesis constraints file, then the RTL sources.
 lassign $argv out sdc
 set sources [lrange $argv 2 end]
 file mkdir $out
