@@ -489,7 +489,8 @@ demodulator unit test       30 cases: the 18 base cases with count 0 and 12 with
 base case comparison        the count-0 cases equal the base revision's
 register unit test          ID reads version 0x03; the LOOP count runs through
                             the snapshot at 31, 1, 16, 0, 13 and 21
-kept bench cases            the bench's cases, kept in ``tests/eco2/cases``,
+kept bench cases            the bench's cases, kept in ``tests/cases`` as
+                            ``eco2_gain_drop_22`` and ``eco2_gain_drop_1``,
                             equal the ones the patched model writes
 top-level test              the slot of the ECO revision's test at counts 0, 1,
                             13, 16, 24 and 31, so every value of ``N[4:3]`` is

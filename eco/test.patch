@@ -188,7 +188,7 @@ diff --git a/tests/unit/demod_tb.sv b/tests/unit/demod_tb.sv
 diff --git a/tests/unit/gen_demod.py b/tests/unit/gen_demod.py
 --- a/tests/unit/gen_demod.py
 +++ b/tests/unit/gen_demod.py
-@@ -63,7 +63,7 @@ def main():
+@@ -56,7 +56,7 @@ def main():
          words = burst_words(rng, offset, amplitude, frequency, noise)
          freq = code.radians_to_frequency(frequency + error)
          abort_at = 30 + 37 * index if index % 4 == 1 else 0
@@ -197,7 +197,7 @@ diff --git a/tests/unit/gen_demod.py b/tests/unit/gen_demod.py
  
      # Full-scale random samples, including -128
      for index in range(3):
-@@ -72,16 +72,42 @@ def main():
+@@ -65,16 +65,42 @@ def main():
          offset = int(rng.integers(0, 145))
          freq = int(rng.integers(0, 1 << 16))
          cases.append((words, offset, freq, int(rng.integers(0, 8)), int(rng.integers(0, 8)), 7 - index, 1, 0,

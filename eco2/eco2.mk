@@ -10,11 +10,13 @@ ECO2_TREE     := build/eco2/tree
 ECO2_BAD_TREE := build/eco2/bad
 ECO2_PATCHES  := $(ECO_PATCHES) eco2/rtl.patch eco2/model.patch eco2/test.patch eco2/bench.patch
 
-# The bench runs from the checkout's root, so its gain-drop case is kept in
-# tests/eco2/cases. The tree writes it afresh from the patched model, with
-# the top's lane count, and the unit tests require the two to be equal.
+# The bench runs from the checkout's root, so its gain-drop cases are kept
+# in tests/cases under a prefix of their own. The tree writes them afresh
+# from the patched model, with the top's lane count, and the unit tests
+# require the two to be equal.
 ECO2_BENCH_COUNTS := 22 1
-ECO2_BENCH_CASES  := tests/eco2/cases
+ECO2_BENCH_PREFIX := eco2_gain_drop
+ECO2_BENCH_CASES  := tests/cases
 ECO2_BENCH_OUTPUT := build/bench_case
 
 .PHONY: eco2-tree eco2-unit eco2-top eco2-unit-bad eco2-bench-case
@@ -29,20 +31,25 @@ eco2-tree:
 		patch -d $(ECO2_TREE) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	cd $(ECO2_TREE) && python3 tests/unit/gen_demod.py
-	cd $(ECO2_TREE) && python3 tests/eco/gen_gain_drop.py --folder $(ECO2_BENCH_OUTPUT) --prefix bench_gain_drop \
+	cd $(ECO2_TREE) && python3 tests/eco/gen_gain_drop.py --folder $(ECO2_BENCH_OUTPUT) --prefix $(ECO2_BENCH_PREFIX) \
 		--lanes $$(python3 -c 'from model import gen_cases; print(gen_cases.rtl_lanes())') $(ECO2_BENCH_COUNTS)
 
-# Renews the kept bench cases from the patched model.
+# Renews the kept bench cases from the patched model. Only files of the
+# bench's prefix are removed, because tests/cases also holds the locked cases.
 eco2-bench-case: eco2-tree
-	rm -rf $(ECO2_BENCH_CASES)
-	cp -r $(ECO2_TREE)/$(ECO2_BENCH_OUTPUT) $(ECO2_BENCH_CASES)
+	rm -f $(ECO2_BENCH_CASES)/$(ECO2_BENCH_PREFIX)_*.hex
+	cp $(ECO2_TREE)/$(ECO2_BENCH_OUTPUT)/$(ECO2_BENCH_PREFIX)_*.hex $(ECO2_BENCH_CASES)/
 
 # UNIT TESTS
 eco2-unit: eco2-tree
 	python3 tests/eco/check_base_cases.py $(ECO_CASES) $(ECO2_TREE)/$(ECO_CASES)
-	diff -r $(ECO2_BENCH_CASES) $(ECO2_TREE)/$(ECO2_BENCH_OUTPUT) > /dev/null \
-		|| { echo "FAIL $(ECO2_BENCH_CASES) differs from the patched model's case, renew it with eco2-bench-case"; exit 1; }
-	@echo "$(ECO2_BENCH_CASES) equals the patched model's case"
+	status=0; \
+	kept=$$(cd $(ECO2_BENCH_CASES) && ls $(ECO2_BENCH_PREFIX)_*.hex 2> /dev/null); \
+	written=$$(cd $(ECO2_TREE)/$(ECO2_BENCH_OUTPUT) && ls); \
+	[ -n "$$written" ] && [ "$$kept" = "$$written" ] || status=1; \
+	for file in $$written; do cmp -s $(ECO2_BENCH_CASES)/$$file $(ECO2_TREE)/$(ECO2_BENCH_OUTPUT)/$$file || status=1; done; \
+	[ $$status = 0 ] || { echo "FAIL $(ECO2_BENCH_CASES)/$(ECO2_BENCH_PREFIX)_* differ from the patched model's cases, renew them with eco2-bench-case"; exit 1; }
+	@echo "$(ECO2_BENCH_CASES)/$(ECO2_BENCH_PREFIX)_* equal the patched model's cases"
 	$(MAKE) -C $(ECO2_TREE) unit-demod unit-apb_regs unit-apb_regs-verilator
 
 # TOP-LEVEL TEST

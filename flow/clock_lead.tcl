@@ -1,6 +1,3 @@
-# Procedures shared by the memory clock lead and the read skew of the
-# clock tree stage.
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }

@@ -1,10 +1,8 @@
-# Run with tclsh: model_sdc.tcl SOURCE.sdc OUTPUT.sdc
-# The timing views are written from the mode's constraints with every
-# sourced constraints file inlined and the set_driving_cell lines left out,
-# because the model would otherwise count the slow library's port buffer
-# into every arc at every corner.
 lassign $argv source_file output_file
 
+# Sourced constraints files are inlined. The set_driving_cell lines are
+# left out, because the model would otherwise count the slow library's port
+# buffer into every arc at every corner.
 proc inline {file} {
   set lines {}
   set handle [open $file]

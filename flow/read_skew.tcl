@@ -1,14 +1,3 @@
-# READ SKEW
-# At 144 MHz a slot buffer's access time (6.4 to 6.8 ns at the slow
-# corner) leaves its read-data register short whatever the data path, so
-# each read that misses read_margin gets a designed skew. The memory's
-# clock leads further where its input paths have room above input_margin,
-# and delay cells then go between the read-data bank's clock gate and the
-# gate's subtree until the read meets the margin. A delay cell keeps about
-# 0.44 of its slow delay at the fast corner, so the delayed banks' scan
-# data pins lose hold there, and the hold repair that follows buffers
-# those nets.
-
 set read_margin 0.25    ;# ns, placement estimate at the slow corner
 set input_margin 0.4
 set lead_limit 0.3      ;# beyond the common lead
@@ -106,6 +95,10 @@ proc port_figures {memory side bank} {
     [read_slack $memory $side $bank] [launch_slack $bank] [input_slack $memory $side]
 }
 
+# READ SKEW
+# At 144 MHz a slot buffer's access time (6.4 to 6.8 ns at the slow
+# corner) leaves its read-data register short whatever the data path, so
+# each read that misses read_margin gets a designed skew.
 estimate_parasitics -placement
 set skewed {}
 foreach port [read_ports] {
@@ -128,6 +121,9 @@ foreach port [read_ports] {
   }
 
   # Later read-data bank
+  # A delay cell keeps about 0.44 of its slow delay at the fast corner, so
+  # the delayed banks' scan data pins lose hold there. The hold repair that
+  # follows buffers those nets.
   set stages 0
   if {$read < $read_margin} {
     set gate [bank_gate $bank]

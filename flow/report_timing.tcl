@@ -1,5 +1,3 @@
-# Times a saved stage in one mode: TIMING_STAGE names the checkpoint,
-# FLOW_SDC the mode's constraints.
 source [file join [file dirname [info script]] load.tcl]
 # Stages from the clock tree on (4_ and up) are timed with propagated
 # clocks, earlier ones with ideal clocks.

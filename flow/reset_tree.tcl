@@ -1,12 +1,3 @@
-# CORE RESET TREE
-# Repair left the core reset as a chain of about 20 buffers from the
-# synchronizer to its far flops. The chain is replaced by a placed tree:
-# the reset pins are split by location into groups of at most 8, each
-# group gets a buffer at its centre, and the buffers are grouped again
-# the same way up to one root buffer behind the test bypass multiplexer.
-# The tree's buffers keep their size, because repair took the upper ones
-# down to buf_1 and then strung fanout buffers behind them.
-
 set reset_block [ord::get_db_block]
 set reset_fanout 8
 set reset_spans {100 300 700 1500 3000}   ;# widest group a level, um
@@ -95,6 +86,8 @@ while {[llength $nets]} {
 }
 puts "reset tree: [llength $sinks] reset pins behind [llength $old_buffers] buffers"
 
+# Repair left the core reset as a chain of about 20 buffers from the
+# synchronizer to its far flops, so the chain is removed for a placed tree.
 if {[llength $old_buffers]} { remove_buffers $old_buffers }
 set root [[$bypass findITerm X] getNet]
 set loads {}
@@ -122,6 +115,8 @@ while {[llength $items] > 1} {
 }
 [lindex $items 0 2] disconnect
 [lindex $items 0 2] connect $root
+# The tree's buffers keep their size, because repair took the upper ones
+# down to buf_1 and then strung fanout buffers behind them.
 foreach inst [$reset_block getInsts] {
   if {[string match reset_tree_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }

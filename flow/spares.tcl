@@ -1,10 +1,3 @@
-# SPARE CELLS
-# Sourced by the scan stitch stage after the first global placement, so
-# that the spare flops join the chains and the clock tree builder puts them
-# on the local leaves of their registers. Each group is placed at the centre
-# of the registers that the gain-drop change touches and is clocked from the
-# net that clocks those registers.
-
 set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
@@ -78,6 +71,8 @@ dict for {group spec} $spare_groups {
   set ::spare_cells {}
 
   # Anchor registers and their clock
+  # The group takes the clock of most of its anchors, so that the clock
+  # tree builder puts the spare flops on their registers' local leaves.
   set anchors {}
   foreach inst [$spare_block getInsts] {
     if {![[$inst getMaster] isSequential]} continue

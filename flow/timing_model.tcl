@@ -1,6 +1,6 @@
-# One corner a session: with several corners loaded, every view would take
-# the slow corner's clock-to-output.
 source [file join [file dirname [info script]] views.tcl]
+# Only the view's corner is loaded, because with several corners every view
+# would take the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 set libraries [dict get [list slow $slow_libraries typ $typical_libraries fast $fast_libraries] $corner]
 

@@ -1,13 +1,13 @@
-# LEF and Liberty views
-# The platform's LEF copies come first, because sign-off reads those; the two
-# memories that the platform lacks come from the PDK. Every memory's Liberty
-# comes from the PDK, because the platform's copies give the read data's
-# capacitance limit in farads against a unit of pF, which no net meets.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
                     RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
+# The platform's LEF copies come first, because sign-off reads those, and
+# the two memories that the platform lacks come from the PDK. Every
+# memory's Liberty comes from the PDK, because the platform's copies give
+# the read data's capacitance limit in farads against a unit of pF, which
+# no net meets.
 proc view_file {kind name} {
   set memory [string match RM_* $name]
   set local $::platform/$kind/$name

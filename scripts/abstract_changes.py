@@ -1,4 +1,3 @@
-"""Compares the chip-facing abstract of two final DEFs: die, keep-out, pins and straps."""
 import re
 import sys
 from collections import defaultdict

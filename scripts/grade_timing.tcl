@@ -1,7 +1,7 @@
-# One corner a session, so that no corner's clock arrivals mix with
-# another's. Without GRADE_SPEF the parasitics are estimated.
 source [file join [file dirname [info script]] .. flow views.tcl]
 foreach file $lef_files { read_lef $file }
+# One corner's libraries are read, so that no corner's clock arrivals mix
+# with another's.
 set corner $::env(GRADE_CORNER)
 switch $corner {
   slow { set libraries $slow_libraries }

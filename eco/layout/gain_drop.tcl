@@ -1,17 +1,12 @@
-# GAIN-DROP PATCH
-# The logic of the gain-drop change, built by hand from spare cells, with
-# new cells only where a group runs out. Synthesis names no net between
-# registers, so the nets that the patch reads come from eco_net, which the
-# net finder writes from the base netlist by function. On the synthesized
-# netlist, which has no spares and no placement, every cell is new; that
-# copy is the reference of the sign-off equivalence check.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set eco_touched [dict create]
 set eco_used [dict create]
 set eco_new_cells {}
 
+# Synthesis names no net between registers, so the nets that the patch
+# reads come from eco_net, which the net finder writes from the base
+# netlist by function.
 source $::env(ECO_FOUND)
 
 # Spare flops by group, and the register of each group whose clock and
@@ -20,6 +15,8 @@ set spare_flops [dict create loop {} symbol {} snapshot {} registers {} holding 
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\w+)_flop_\d+$} [$inst getName] -> group]} { dict lappend spare_flops $group $inst }
 }
+# The synthesized netlist has no spares and no placement, so every cell is
+# new there. That copy is the reference of the sign-off equivalence check.
 set placed [expr {[llength [dict get $spare_flops loop]] > 0}]
 set flop_anchor {
   loop      u_demod.proportional_select[0]

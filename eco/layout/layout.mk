@@ -1,8 +1,3 @@
-# LAYOUT ECO
-# The gain-drop change on the routed base database. Included by the main
-# Makefile after eco/eco.mk, whose patched tree gives the reference for the
-# equivalence check.
-
 ECO_BASE_DB  ?= $(FLOW)/6_final.odb
 ECO_LAYOUT   ?= build/eco/layout
 ECO_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -59,7 +54,9 @@ eco-layout: $(ECO_LAYOUT)/eco_2_route.gds $(ECO_LAYOUT)/eco_synth.v
 # EQUIVALENCE
 # The patched RTL against the ECO layout in proofs that chain: the patched
 # tree's own synthesis, then the base synthesis with the same patch, whose
-# registers and bank gates are the layout's.
+# registers and bank gates are the layout's. The main Makefile must include
+# this file after eco/eco.mk, because the prerequisites below name its patch
+# list, which make expands as it reads the rule.
 ECO_REFERENCE = $(ECO_TREE)/build/flow/synth
 ECO_RTL_FILES = $$(cd $(ECO_TREE) && python3 -c 'import json; print(" ".join("$(ECO_TREE)/" + name for name in json.load(open("design.json"))["files"]))')
 

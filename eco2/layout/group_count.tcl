@@ -1,25 +1,20 @@
-# GROUPED GAIN-DROP COUNT
-# Rewires the first change's compare so that the count N selects the drop
-# symbol 32 + 4N, and adds bit 9 to the ID read data. On the routed ECO
-# database only spare cells and the first change's gates are taken, and a
-# missing spare stops the script. On the synthesized netlist, which has
-# neither spares nor placement, every new cell is created.
-#
-# ECO2_WRONG builds a wrong patch for the equivalence check's bad cases:
-# group_32 keeps the first change's compare at 32 + N, group_9 compares
-# symbol[7:2] with 9 + N (synthesized netlist only), and bit5_n4 takes N[4]
-# for bit 5 of 8 + N.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set eco2_touched [dict create]
 set eco2_used {}
 set eco2_new_cells {}
+# ECO2_WRONG builds a wrong patch for the equivalence check's bad cases:
+# group_32 keeps the first change's compare at 32 + N, group_9 compares
+# symbol[7:2] with 9 + N (synthesized netlist only), and bit5_n4 takes N[4]
+# for bit 5 of 8 + N.
 set wrong [expr {[info exists ::env(ECO2_WRONG)] ? $::env(ECO2_WRONG) : ""}]
 if {$wrong ni {"" group_32 group_9 bit5_n4}} { error "patch: unknown wrong patch $wrong" }
 
 source $::env(ECO2_FOUND)
 
+# The synthesized netlist has neither spares nor placement, so every cell
+# of the change is created there. On the routed database a missing spare
+# stops the script.
 set placed 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { set placed 1; break }

@@ -1,9 +1,5 @@
-# LAYOUT ECO2
-# The grouped-count change on the ECO revision's routed database, in metal
-# alone. Included by the main Makefile after the ECO's make files and
-# eco2/eco2.mk, whose patched tree gives the reference for the
-# equivalence check.
-
+# The main Makefile must include this file after the ECO's make files and
+# eco2/eco2.mk, because their variables are expanded here as it is read.
 ECO2_BASE_DB := $(ECO_LAYOUT)/eco_2_route.odb
 ECO2_LAYOUT  ?= build/eco2/layout
 ECO2_STAGE    = ECO2_BASE=$(ECO2_BASE_DB) ECO2_FOUND=$(ECO2_LAYOUT)/found.tcl FLOW_OUT=$(ECO2_LAYOUT) FLOW_SDC=$(FUNC_SDC_144)

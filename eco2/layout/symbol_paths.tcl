@@ -1,5 +1,6 @@
-# With SYMBOL_SPEF, a sign-off run's slow parasitics are read in a session
-# of the slow corner alone. Without it, the layout is extracted here.
+# LAYOUT AND PARASITICS
+# A sign-off run's slow parasitics (SYMBOL_SPEF) are read in a session of
+# the slow corner alone. Without them the layout is extracted here.
 if {[info exists ::env(SYMBOL_SPEF)]} {
   source [file join [file dirname [info script]] .. .. flow views.tcl]
   foreach file $lef_files { read_lef $file }

@@ -1,9 +1,3 @@
-"""Floating-point receiver used to check the code definition and the scenarios.
-
-It is not bit-exact with the hardware units: it only shows that a burst
-built from model.code can be found, demodulated, decoded and cancelled.
-"""
-
 import os
 import sys
 
@@ -149,6 +143,10 @@ def cancel(samples, offset, amplitude, phase, frequency, info):
     return result
 
 
+# RECEIVER
+# Floating point and not bit-exact with the hardware units. It only shows
+# that a burst built from model.code can be found, demodulated, decoded and
+# cancelled.
 def receive(samples, attempt_limit=44, threshold=0x0800):
     """Sequential attempts on one stream; returns the decoded messages in order and the attempt count."""
     samples = samples.astype(complex).copy()

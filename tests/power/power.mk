@@ -1,6 +1,7 @@
-# Inputs: a build of the release 1.0 commit (59ed3e1) with its power run
-# (signoff --only power), and the first gated synthesis (bank gates by
-# drive, no power weight), linked or copied under build/.
+# INPUTS
+# A build of the release 1.0 commit (59ed3e1) with its power run (signoff
+# --only power) and the first gated synthesis (bank gates by drive, no
+# power weight) must be linked or copied under build/ beforehand.
 POWER_BUILD   := build/power
 POWER_NETLIST ?= build/synth_gated/asmrx.v
 POWER_CELLS   ?= $(dir $(POWER_NETLIST))cells.rpt

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the canceller unit test cases to tests/cases/unit_canceller/cases.txt.
-
-Run from the repository root: python3 tests/unit/gen_canceller.py
-"""
-
 import os
 import sys
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the decoder unit-test vectors to tests/cases/unit_decoder/ from model.decoder."""
-
 import os
 import sys
 

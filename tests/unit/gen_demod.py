@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the demodulator unit test cases to tests/cases/unit_demod/cases.txt.
-
-Run from the repository root: python3 tests/unit/gen_demod.py
-It also checks the octant table in the RTL against the model and exits
-non-zero on a difference.
-"""
-
 import os
 import re
 import sys

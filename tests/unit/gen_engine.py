@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Expected results of the engine bench, from model/engine.py with stand-in units.
-
-The stand-in units (tests/unit/engine_units.sv in the bench) have fixed
-latencies and outcomes that depend only on the stream and the candidate
-offset, so the engine schedule is all that the bench measures. Writes
-tests/cases/unit_engine/limit_<N>.hex for each attempt limit.
-"""
-
 import argparse
 import os
 import sys
@@ -18,6 +10,9 @@ from model import engine                    # noqa: E402
 from model.asmrx_model import Config        # noqa: E402
 
 # STAND-IN UNITS
+# The stand-in units of the bench have fixed latencies and outcomes that
+# depend only on the stream and the candidate offset, so the engine
+# schedule is all that the bench measures.
 SEARCH_CYCLES = 150
 DEMOD_CYCLES = 60
 DECODE_CYCLES = 200

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the search unit test scripts to tests/cases/unit_search/, one a lane count.
-
-Run from the repository root: python3 tests/unit/gen_search.py
-"""
-
 import copy
 import os
 import sys
