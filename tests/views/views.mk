@@ -96,3 +96,69 @@ check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asm
 	grep -m1 -E '^FAIL fast sample inputs hold: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model [0-9.]+, timer [0-9.]+, difference \+0[.]0[3-6][0-9]{2} ns$$' $(LIBERTY_CHECK_BAD)/late_hold.out; \
 	grep -E '^fast: 6 interfaces passed, 4 failed$$' $(LIBERTY_CHECK_BAD)/late_hold.out
 	@echo "check-liberty-bad: every bad model failed"
+
+# VIEWS AGAINST RELEASE 1.4
+# The base, ECO and ECO2 views against the digests of release 1.4's build,
+# so that no earlier build is needed. COMPARE_1_4_VIEWS names the three
+# folders in that order, for example release 1.4's own:
+#   make compare-views-1-4 COMPARE_1_4_VIEWS="$(addprefix /var/cache/asmrx-release14/,views views_eco views_eco2)"
+# The manifest is written again from a release build with
+#   $PYTHON_EXE scripts/compare_views.py --write-manifest tests/views/release_1_4.manifest base=DIR eco=DIR eco2=DIR
+COMPARE_1_4_MANIFEST  := tests/views/release_1_4.manifest
+COMPARE_1_4_VIEWS     ?= $(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2)
+COMPARE_1_4_REVISIONS := base eco eco2
+COMPARE_1_4_BAD       := build/views_bad_1_4
+compare_1_4 = $${PYTHON_EXE:-python3} scripts/compare_views.py --jobs $(THREADS) --manifest
+
+.PHONY: compare-views-1-4 compare-views-1-4-bad
+
+# The folders are no prerequisites, so that the comparison never builds views.
+# A missing file fails the comparison instead.
+compare-views-1-4: $(COMPARE_1_4_MANIFEST) scripts/compare_views.py
+	@test $(words $(COMPARE_1_4_VIEWS)) -eq 3 || { echo "compare-views-1-4: COMPARE_1_4_VIEWS must name the base, ECO and ECO2 folders"; exit 1; }
+	$(compare_1_4) $(COMPARE_1_4_MANIFEST) $(join $(addsuffix =,$(COMPARE_1_4_REVISIONS)),$(COMPARE_1_4_VIEWS))
+
+# The comparison must fail on four wrong inputs: the ECO views against the
+# base's entries, a copy of the base views with one pin moved to another
+# layer, a copy without its typical model, and a manifest with a line that
+# does not parse. The copies link the base's other files.
+compare_1_4_base = $(abspath $(word 1,$(COMPARE_1_4_VIEWS)))
+compare_1_4_eco  = $(word 2,$(COMPARE_1_4_VIEWS))
+compare_1_4_section = sed -n '\|^=== $(1) against base |,/^compare-views:/p' $(COMPARE_1_4_BAD)/compare.log
+
+compare-views-1-4-bad: $(COMPARE_1_4_MANIFEST) scripts/compare_views.py
+	@test $(words $(COMPARE_1_4_VIEWS)) -eq 3 || { echo "compare-views-1-4-bad: COMPARE_1_4_VIEWS must name the base, ECO and ECO2 folders"; exit 1; }
+	rm -rf $(COMPARE_1_4_BAD) && mkdir -p $(COMPARE_1_4_BAD)/altered $(COMPARE_1_4_BAD)/missing
+	for name in $(notdir $(call view_files,.)); do \
+	  ln -s $(compare_1_4_base)/$$name $(COMPARE_1_4_BAD)/altered/$$name; \
+	  ln -s $(compare_1_4_base)/$$name $(COMPARE_1_4_BAD)/missing/$$name; \
+	done
+	rm $(COMPARE_1_4_BAD)/altered/asmrx.pins $(COMPARE_1_4_BAD)/missing/asmrx_typ.lib
+	sed -E '0,/ Metal3 /s// Metal4 /' $(compare_1_4_base)/asmrx.pins > $(COMPARE_1_4_BAD)/altered/asmrx.pins
+	! cmp -s $(compare_1_4_base)/asmrx.pins $(COMPARE_1_4_BAD)/altered/asmrx.pins
+
+# wrong folders
+	! $(compare_1_4) $(COMPARE_1_4_MANIFEST) base=$(compare_1_4_eco) base=$(COMPARE_1_4_BAD)/altered base=$(COMPARE_1_4_BAD)/missing \
+	  > $(COMPARE_1_4_BAD)/compare.log 2>&1
+	cat $(COMPARE_1_4_BAD)/compare.log
+	$(call compare_1_4_section,$(compare_1_4_eco)) > $(COMPARE_1_4_BAD)/eco.log
+	grep -q -E '^DIFFERS asmrx\.gds \(layout sha256 [0-9a-f]{12}, manifest [0-9a-f]{12}\)$$' $(COMPARE_1_4_BAD)/eco.log
+	grep -q -E '^DIFFERS asmrx\.v \(sha256 ' $(COMPARE_1_4_BAD)/eco.log
+	grep -q -E '^DIFFERS asmrx_slow\.spef \(sha256 ' $(COMPARE_1_4_BAD)/eco.log
+	grep -q -E '^same asmrx\.lef \(sha256 ' $(COMPARE_1_4_BAD)/eco.log
+	grep -q -E '^compare-views: 5 of 13 files of $(compare_1_4_eco) the same as base$$' $(COMPARE_1_4_BAD)/eco.log
+	$(call compare_1_4_section,$(COMPARE_1_4_BAD)/altered) > $(COMPARE_1_4_BAD)/altered.log
+	grep -q -E '^DIFFERS asmrx\.pins \(sha256 [0-9a-f]{12}, manifest [0-9a-f]{12}\)$$' $(COMPARE_1_4_BAD)/altered.log
+	grep -q -E '^same asmrx\.gds \(layout sha256 ' $(COMPARE_1_4_BAD)/altered.log
+	grep -q -E '^compare-views: 12 of 13 files of $(COMPARE_1_4_BAD)/altered the same as base$$' $(COMPARE_1_4_BAD)/altered.log
+	$(call compare_1_4_section,$(COMPARE_1_4_BAD)/missing) > $(COMPARE_1_4_BAD)/missing.log
+	grep -q -E '^MISSING asmrx_typ\.lib: $(COMPARE_1_4_BAD)/missing/asmrx_typ\.lib$$' $(COMPARE_1_4_BAD)/missing.log
+	grep -q -E '^compare-views: 12 of 13 files of $(COMPARE_1_4_BAD)/missing the same as base$$' $(COMPARE_1_4_BAD)/missing.log
+
+# wrong manifest
+	sed -E 's/^(base asmrx\.lef sha256 )[0-9a-f]+$$/\1not-a-digest/' $(COMPARE_1_4_MANIFEST) > $(COMPARE_1_4_BAD)/unparsed.manifest
+	! cmp -s $(COMPARE_1_4_MANIFEST) $(COMPARE_1_4_BAD)/unparsed.manifest
+	! $(compare_1_4) $(COMPARE_1_4_BAD)/unparsed.manifest base=$(compare_1_4_base) > $(COMPARE_1_4_BAD)/unparsed.log 2>&1
+	cat $(COMPARE_1_4_BAD)/unparsed.log
+	grep -q -E '^UNPARSED $(COMPARE_1_4_BAD)/unparsed\.manifest:[0-9]+: base asmrx\.lef sha256 not-a-digest$$' $(COMPARE_1_4_BAD)/unparsed.log
+	@echo "compare-views-1-4-bad: every wrong input failed"
