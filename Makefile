@@ -35,27 +35,29 @@ export FLOW_NETLIST := $(SYNTH_OUT)/asmrx.v
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes: each stage
 # hashes its inputs into a file that is rewritten only on a difference.
-define inputs_rule
-$(FLOW)/$(1).inputs: $(2) FORCE
-	@mkdir -p $(FLOW)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+# $(1) folder, $(2) stage, $(3) inputs
+define folder_inputs_rule
+$(1)/$(2).inputs: $(3) FORCE
+	@mkdir -p $(1)
+	@new=$$@.new.$$$$$$$$; sha256sum $(3) > $$$$new; cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 endef
+inputs_rule = $(call folder_inputs_rule,$(FLOW),$(1),$(2))
 
 # Settings that reach the scripts through the environment count as inputs.
 $(FLOW)/settings.txt: FORCE
 	@mkdir -p $(FLOW)
-	@echo "DIE_WIDTH=$(DIE_WIDTH)" > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; echo "DIE_WIDTH=$(DIE_WIDTH)" > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
-# Each layout stage runs one script of flow/ on the checkpoint before it.
+# Each layout stage runs one script on the checkpoint before it.
 # A stage fails on an SDC object that matches nothing.
-define layout_stage
-$(eval $(call inputs_rule,$(1),flow/load.tcl flow/views.tcl flow/$(2).tcl $(SDC_FILES) $(3)))
-$(FLOW)/$(1).odb: $(FLOW)/$(1).inputs
-	$(PNR) $(PNR_FLAGS) flow/$(2).tcl > $(FLOW)/$(1).log 2>&1 || { tail -20 $(FLOW)/$(1).log; exit 1; }
-	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(FLOW)/$(1).log
+# $(1) folder, $(2) stage, $(3) script, $(4) other inputs, $(5) settings
+define folder_stage
+$(eval $(call folder_inputs_rule,$(1),$(2),flow/load.tcl flow/views.tcl $(3) $(SDC_FILES) $(4)))
+$(1)/$(2).odb: $(1)/$(2).inputs
+	$(5)$(PNR) $(PNR_FLAGS) $(3) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }
+	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(1)/$(2).log
 endef
+layout_stage = $(call folder_stage,$(FLOW),$(1),flow/$(2).tcl,$(3),)
 
 # LINT, UNIT TESTS, BENCH
 # Warnings are printed and counted; errors fail the target.
@@ -93,9 +95,9 @@ $(SYNTH_OUT)/asmrx.v: $(FLOW)/synth.inputs
 synth: $(SYNTH_OUT)/asmrx.v
 
 # FLOORPLAN: outline and macros, scan flops, pins, power grid
-$(eval $(call layout_stage,2_1_floorplan,floorplan,$(SYNTH_OUT)/asmrx.v $(FLOW)/settings.txt))
+$(eval $(call layout_stage,2_1_floorplan,floorplan,flow/floorplan_common.tcl $(SYNTH_OUT)/asmrx.v $(FLOW)/settings.txt))
 $(eval $(call layout_stage,2_2_scan,scan,$(FLOW)/2_1_floorplan.odb))
-$(eval $(call layout_stage,2_3_pins,pins,$(FLOW)/2_2_scan.odb))
+$(eval $(call layout_stage,2_3_pins,pins,flow/floorplan_common.tcl $(FLOW)/2_2_scan.odb))
 $(eval $(call layout_stage,2_4_grid,grid,$(FLOW)/2_3_pins.odb))
 floorplan: $(FLOW)/2_4_grid.odb
 
@@ -126,14 +128,18 @@ KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
            $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
-$(FLOW)/6_final.gds: $(FLOW)/6_final.odb
-	lefs=$$(tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(PDK_ROOT) $(PDK_ROOT); source flow/views.tcl; foreach f $$lef_files { puts -nonewline "<lef-files>$$f</lef-files>" }'); \
-	sed -e "s#<lef-files></lef-files>#$$lefs#" \
+# $(1) folder
+define final_gds
+$(1)/6_final.gds: $(1)/6_final.odb
+	lefs=$$$$(tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(PDK_ROOT) $(PDK_ROOT); source flow/views.tcl; foreach f $$$$lef_files { puts -nonewline "<lef-files>$$$$f</lef-files>" }'); \
+	sed -e "s#<lef-files></lef-files>#$$$$lefs#" \
 	    -e "s#<map-file>sg13g2.map</map-file>#<map-file>$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map</map-file>#" \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(FLOW)/klayout.lyt
-	klayout -zz -rd design_name=asmrx -rd in_def=$(FLOW)/6_final.def -rd "in_files=$(KIT_GDS)" \
-	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/6_final_gds.log 2>&1 || { tail -20 $(FLOW)/6_final_gds.log; exit 1; }
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(1)/klayout.lyt
+	klayout -zz -rd design_name=asmrx -rd in_def=$(1)/6_final.def -rd "in_files=$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(1)/klayout.lyt -rd out_file=$$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_final_gds.log 2>&1 || { tail -20 $(1)/6_final_gds.log; exit 1; }
+endef
+$(eval $(call final_gds,$(FLOW)))
 final: $(FLOW)/6_final.gds
 
 # HAND-OFF VIEWS
@@ -241,9 +247,11 @@ run_steps = passed=0; failed=0; failures=""; \
 # CONTINUOUS INTEGRATION
 # What .ci/run runs once the packages are installed: the model tests, the
 # unit tests in the simulator, the bench with its coverage and mutants, the
-# flow through placement with its checks, and the gate-level checks on the
-# placed netlist and the clock tree.
-CI_STEPS := ci-model unit-sim ci-bench place check-floorplan check-floorplan-bad equivalence early early-144 gate gate-bad
+# flow through placement with its checks, the gate-level checks on the
+# placed netlist and the clock tree, and the portrait derivative's placement
+# with its floorplan check and early run at 120 MHz.
+CI_STEPS := ci-model unit-sim ci-bench place check-floorplan check-floorplan-bad equivalence early early-144 gate gate-bad \
+            portrait-place portrait-check-floorplan portrait-check-floorplan-bad portrait-early
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -270,7 +278,10 @@ SIGNOFF_STEPS := signoff-base-grades check-floorplan check-views-bad check-liber
                  eco-unit eco-top eco-cones eco-layout eco-equivalence eco-equivalence-bad gate-eco gate-eco-gain \
                  gate-eco-gain-bad signoff-eco-grades \
                  eco2-unit eco2-top eco2-unit-bad eco2-layout eco2-layout-bad eco2-equivalence eco2-equivalence-bad gate-eco2 gate-eco2-gain \
-                 gate-eco2-gain-bad signoff-eco2-grades eco2-symbol-paths-signoff
+                 gate-eco2-gain-bad signoff-eco2-grades eco2-symbol-paths-signoff \
+                 portrait-check-floorplan portrait-check-floorplan-bad check-liberty-portrait portrait-equivalence portrait-equivalence-bad \
+                 gate-portrait gate-portrait-gain gate-portrait-gain-bad signoff-portrait-grades portrait-grade-timing \
+                 compare-views-1-4 compare-views-1-4-bad
 
 signoff-base:
 	signoff run -j $(THREADS) $(SIGNOFF) $(SIGNOFF_FLAGS)
@@ -283,7 +294,7 @@ signoff-base-grades:
 	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-base-144
 
 signoff:
-	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2) $(VIEW_PINS) $(VIEWS_BAD) build/eco build/eco2 build/gate
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2) $(VIEW_PINS) $(VIEWS_BAD) build/eco build/eco2 build/gate $(PORTRAIT_FLOW) $(VIEWS_PORTRAIT)
 	$(MAKE) --no-print-directory final views
 	@$(call run_steps,$(SIGNOFF_STEPS),signoff,ECO_CONE_NETLIST=$(SYNTH_OUT)/asmrx.v)
 
@@ -299,7 +310,7 @@ extra-drc: $(FLOW)/6_final.gds
 	signoff run -j $(THREADS) $(EXTRA_DRC) --only drc --out build/signoff/extra_drc_base
 
 clean-flow:
-	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2) $(VIEW_PINS) $(VIEWS_BAD)
+	rm -rf $(FLOW) $(VIEWS) $(VIEWS_ECO) $(VIEWS_ECO2) $(VIEW_PINS) $(VIEWS_BAD) $(PORTRAIT_FLOW) $(VIEWS_PORTRAIT)
 
 # GATE-LEVEL CHECKS
 # The stitched netlist is the final one, and the clock arrival check reads
@@ -321,6 +332,9 @@ include tests/views/views.mk
 -include eco/layout/layout.mk
 -include eco2/eco2.mk
 -include eco2/layout/layout.mk
+-include portrait/portrait.mk
+-include portrait/checks.mk
+-include portrait/gate.mk
 
 # The README's picture of the final layout: memories, logic cells, the
 # keep-out, the pins and the spare groups, drawn in KLayout from ECO2's

@@ -1,41 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] floorplan_common.tcl]
 load_stage $::env(FLOW_OUT)/2_2_scan.odb
 
-proc bus_bits {name first last} {
-  set bits {}
-  for {set bit $first} {$bit <= $last} {incr bit} { lappend bits "$name\[$bit\]" }
-  return $bits
-}
-
-# The memories' edges, in microns, found by instance name.
-proc memory_edges {pattern} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      set box [$inst getBBox]
-      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-    }
-  }
-  error "no memory matches $pattern"
-}
-
-# SAMPLE STREAMS
-# West edge, each stream beside the slot buffer that stores it: streams 0
-# to 3 along buffers 0 and 1, streams 4 to 7 along buffers 2 and 3. Each
-# stream gets an equal stretch of its pair, data bits in order.
-set stream_spans [list \
-  [list [expr {[lindex [memory_edges *u_slot_buffer_0.*] 1] + 2}] [expr {[lindex [memory_edges *u_slot_buffer_1.*] 3] - 2}]] \
-  [list [expr {[lindex [memory_edges *u_slot_buffer_2.*] 1] + 2}] [expr {[lindex [memory_edges *u_slot_buffer_3.*] 3] - 2}]]]
-for {set stream 0} {$stream < 8} {incr stream} {
-  lassign [lindex $stream_spans [expr {$stream / 4}]] span_low span_high
-  set step [expr {($span_high - $span_low) / 4.0}]
-  set low [expr {$span_low + ($stream % 4) * $step}]
-  set high [expr {$low + $step - 2.0}]
-  set pins [concat [list "s_axis_tvalid\[$stream\]" "s_axis_tready\[$stream\]"] \
-                   [bus_bits s_axis_tdata [expr {32 * $stream}] [expr {32 * $stream + 31}]]]
-  set_io_pin_constraint -pin_names $pins -region [format "left:%.1f-%.1f" $low $high]
-}
+sample_pins
 
 # MESSAGES
 # South edge in the gap between slot buffer 0 and state-metric window 0,

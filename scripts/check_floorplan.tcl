@@ -17,14 +17,47 @@ proc result {key ok text} {
   lappend ::results [list $key $ok $text]
 }
 
+# RULE SETS
+# CHECK_RULES picks the layout's rules. The landscape keep-out is the die's
+# north-east quarter of its width and third of its height. The portrait
+# derivative keeps the monitor's released footprint in microns instead. Its
+# corner is moved down onto the manufacturing grid, so that the box checked
+# is never smaller than the footprint. The derivative must also leave no
+# rows or cells in a strip under 60 um that only the memories' ends open.
+set rule_sets {
+  landscape {
+    long_side east-west
+    message_span {u_slot_buffer_0 u_state_metric_0}
+    scripts {flow/*.tcl}
+  }
+  portrait {
+    long_side north-south
+    keepout_footprint {604.5 537.335}
+    message_span {u_state_metric_0 u_extrinsic}
+    trapped_strip 60
+    scripts {flow/*.tcl portrait/*.tcl}
+  }
+}
+set rule_set [expr {[info exists ::env(CHECK_RULES)] ? $::env(CHECK_RULES) : "landscape"}]
+if {![dict exists $rule_sets $rule_set]} { error "CHECK_RULES=$rule_set: no such rule set, expected one of [dict keys $rule_sets]" }
+set rules [dict get $rule_sets $rule_set]
+
 # TARGETS
 # The specification gives the utilization to the whole percent, so it is
 # met from 52.5% to below 53.5%.
 set utilization_target 0.53
 set utilization_tolerance 0.005
 set die [$block getDieArea]
-set keepout_x0 [expr {[$die xMin] + ([$die xMax] - [$die xMin]) * 3 / 4}]
-set keepout_y0 [expr {[$die yMin] + ([$die yMax] - [$die yMin]) * 2 / 3}]
+if {[dict exists $rules keepout_footprint]} {
+  lassign [dict get $rules keepout_footprint] keepout_width keepout_height
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  if {$grid <= 0} { error "the technology has no manufacturing grid for the keep-out corner" }
+  set keepout_x0 [expr {$grid * int(floor(([$die xMax] - $keepout_width * $dbu) / $grid + 1e-6))}]
+  set keepout_y0 [expr {$grid * int(floor(([$die yMax] - $keepout_height * $dbu) / $grid + 1e-6))}]
+} else {
+  set keepout_x0 [expr {[$die xMin] + ([$die xMax] - [$die xMin]) * 3 / 4}]
+  set keepout_y0 [expr {[$die yMin] + ([$die yMax] - [$die yMin]) * 2 / 3}]
+}
 proc in_keepout {box} {
   expr {[$box xMax] > $::keepout_x0 && [$box yMax] > $::keepout_y0}
 }
@@ -35,9 +68,14 @@ set memory_orientation {
 }
 
 # OUTLINE
+# The long side over the short one, which fails a die turned the wrong way.
 set width [um [expr {[$die xMax] - [$die xMin]}]]
 set height [um [expr {[$die yMax] - [$die yMin]}]]
-result outline.aspect [expr {abs($width / $height - 1.5) < 0.01}] [format "die %.1f x %.1f um, ratio %.3f" $width $height [expr {$width / $height}]]
+set long_side [dict get $rules long_side]
+set ratio [expr {$long_side eq "north-south" ? $height / $width : $width / $height}]
+set text [format "die %.1f x %.1f um, ratio %.3f" $width $height $ratio]
+if {$long_side ne "east-west"} { append text ", long side $long_side" }
+result outline.aspect [expr {abs($ratio - 1.5) < 0.01}] $text
 
 # UTILIZATION
 # Standard cells and memories over the core less the keep-out.
@@ -59,6 +97,24 @@ result utilization [expr {abs($utilization - $utilization_target) < $utilization
   [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$memory_area / $dbu / $dbu}] [expr {($core_area - $keepout_area) / $dbu / $dbu}] [expr {100 * $utilization_target}]]
 
 # KEEP-OUT
+# A footprint needs a hard placement blockage that reaches the north-east
+# die corner and covers the footprint's box.
+if {[dict exists $rules keepout_footprint]} {
+  set covering {}
+  set corner {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] < [$die xMax] || [$box yMax] < [$die yMax]} continue
+    set size [format "%.3f x %.3f um" [um [expr {[$box xMax] - [$box xMin]}]] [um [expr {[$box yMax] - [$box yMin]}]]]
+    if {[$blockage isSoft]} { append size " soft" }
+    lappend corner $size
+    if {![$blockage isSoft] && [$box xMin] <= $keepout_x0 && [$box yMin] <= $keepout_y0} { lappend covering $size }
+  }
+  set corner_text [expr {[llength $corner] ? "blockages at the corner: [join $corner {, }]" : "no blockage at the north-east corner"}]
+  result keepout.footprint [expr {[llength $covering] > 0}] [format "%s x %s um from (%.3f, %.3f) um, %s" \
+    $keepout_width $keepout_height [um $keepout_x0] [um $keepout_y0] $corner_text]
+}
+
 set intruders {}
 foreach inst [$block getInsts] {
   if {[in_keepout [$inst getBBox]]} { lappend intruders [$inst getName] }
@@ -101,8 +157,9 @@ result macro.count [expr {[dict size $found] == 9}] "[dict size $found] of 9 mem
 # PINS
 # Samples on the west edge, streams 0 to 3 beside slot buffers 0 and 1 and
 # streams 4 to 7 beside buffers 2 and 3; messages on the south edge between
-# slot buffer 0 and window 0; everything else on the north edge, west of
-# the keep-out.
+# the rule set's two memories (slot buffer 0 and window 0 in the landscape
+# layout, window 0 and the extrinsic memory in the portrait one);
+# everything else on the north edge, west of the keep-out.
 proc memory_box {path} {
   if {![dict exists $::found $path]} { return "" }
   return [[dict get $::found $path] getBBox]
@@ -126,8 +183,9 @@ foreach bterm [$block getBTerms] {
     set upper [memory_box [expr {$stream < 4 ? "u_slot_buffer_1" : "u_slot_buffer_3"}]]
     set ok [expr {[$box xMin] == [$die xMin] && $lower ne "" && $y >= [$lower yMin] && $y <= [$upper yMax]}]
   } elseif {[string match m_axis_* $name]} {
-    set west [memory_box u_slot_buffer_0]
-    set east [memory_box u_state_metric_0]
+    lassign [dict get $rules message_span] west_memory east_memory
+    set west [memory_box $west_memory]
+    set east [memory_box $east_memory]
     set ok [expr {[$box yMin] == [$die yMin] && $west ne "" && $x >= [$west xMax] && $x <= [$east xMin]}]
   } else {
     set ok [expr {[$box yMax] == [$die yMax] && [$box xMax] <= $keepout_x0}]
@@ -135,6 +193,50 @@ foreach bterm [$block getBTerms] {
   if {!$ok} { lappend misplaced "$name at ([um $x], [um $y])" }
 }
 result pins [expr {![llength $misplaced]}] "[llength $misplaced] pins off their side [lrange $misplaced 0 4]"
+
+# TRAPPED STRIPS
+# Strips under the limit between a memory and the south core edge, and
+# between two memories that overlap in x, one stacked on the other.
+if {[dict exists $rules trapped_strip]} {
+  set limit [expr {[dict get $rules trapped_strip] * $dbu}]
+  set strips {}
+  dict for {path inst} $found {
+    set box [$inst getBBox]
+    set gap [expr {[$box yMin] - [$core yMin]}]
+    if {$gap > 0 && $gap < $limit} {
+      lappend strips [list "under $path" [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+    }
+    dict for {above_path above} $found {
+      set above_box [$above getBBox]
+      set gap [expr {[$above_box yMin] - [$box yMax]}]
+      set x0 [expr {max([$box xMin], [$above_box xMin])}]
+      set x1 [expr {min([$box xMax], [$above_box xMax])}]
+      if {$gap > 0 && $gap < $limit && $x1 > $x0} {
+        lappend strips [list "$path to $above_path" $x0 [$box yMax] $x1 [$above_box yMin]]
+      }
+    }
+  }
+  proc in_strip {box strip} {
+    lassign $strip - x0 y0 x1 y1
+    expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
+  }
+  set trapped_rows {}
+  foreach row [$block getRows] {
+    foreach strip $strips {
+      if {[in_strip [$row getBBox] $strip]} { lappend trapped_rows "[$row getName] [lindex $strip 0]" }
+    }
+  }
+  set trapped_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    foreach strip $strips {
+      if {[in_strip [$inst getBBox] $strip]} { lappend trapped_cells "[$inst getName] [lindex $strip 0]" }
+    }
+  }
+  set strip_names [lmap strip $strips { lindex $strip 0 }]
+  result trapped.rows [expr {![llength $trapped_rows]}] "[llength $trapped_rows] rows in the [llength $strips] strips under [dict get $rules trapped_strip] um ([join $strip_names {, }]) [lrange $trapped_rows 0 4]"
+  result trapped.cells [expr {![llength $trapped_cells]}] "[llength $trapped_cells] cells in the same strips [lrange $trapped_cells 0 4]"
+}
 
 # LAYERS
 # Signals route on Metal2 to Metal5, the grid uses Metal1, Metal5 and
@@ -170,7 +272,7 @@ result layers [expr {![llength $wrong]}] "[llength $wrong] shapes on the wrong l
 
 # The flow's own settings must keep signals within Metal2 to Metal5.
 set settings {}
-foreach script [glob -nocomplain flow/*.tcl] {
+foreach script [glob -nocomplain {*}[dict get $rules scripts]] {
   set text [read [set channel [open $script]]]
   close $channel
   foreach {- layers} [regexp -all -inline -- {set_routing_layers[^\n]*-signal\s+(\S+)} $text] { lappend settings "$script $layers" }
