@@ -1,21 +1,12 @@
 #!/bin/sh
-# Usage: tools/equivalence.sh WORK_FOLDER SYNTH_NETLIST STAGES_FOLDER LAYOUT_NETLIST SOURCES...
-#        tools/equivalence.sh --netlists WORK_FOLDER SYNTH_NETLIST LAYOUT_NETLIST
-# Proofs that chain, in functional mode (scan enable and test mode 0): the
-# RTL against the synthesized netlist, guided by the synthesis stages, then
-# the synthesized netlist against the layout's, register by register.
-# With EQUIVALENCE_MIDDLE and EQUIVALENCE_MIDDLE_STAGES set, the layout is
-# an ECO of another synthesis, whose netlist with the same patch is the
-# middle: the synthesized netlist is proved against the middle, guided by
-# both syntheses' stages, and the middle against the layout.
-# The layout's unused spare flops hold a tied input and drive only the next
-# scan data pin, so its copy passes the chain through in their place. A
-# spare flop that an ECO used keeps its spare name: the layout's copy takes
-# the name of the middle's flop on the same output net, so that registers
-# still pair by name.
-# With --netlists, only the last proof runs, for a netlist that another
-# chain has already proved against its RTL.
 set -eu
+usage="usage: tools/equivalence.sh WORK SYNTH_NETLIST STAGES LAYOUT_NETLIST SOURCES...
+       tools/equivalence.sh --netlists WORK SYNTH_NETLIST LAYOUT_NETLIST"
+[ $# -ge 4 ] || { echo "$usage"; exit 1; }
+
+# ARGUMENTS
+# With --netlists only the last proof runs, for a netlist that another
+# chain has already proved against its RTL.
 netlists=
 if [ "$1" = --netlists ]; then
   netlists=yes
@@ -27,6 +18,9 @@ synth=$2
 stages=$3
 layout=$4
 shift 4
+# An ECO layout is proved through a middle netlist, the other synthesis
+# with the same patch: the synthesized netlist against the middle, guided
+# by both syntheses' stages, then the middle against the layout.
 middle=${EQUIVALENCE_MIDDLE:-}
 middle_stages=${EQUIVALENCE_MIDDLE_STAGES:-}
 if [ -n "$netlists" ] && [ -n "$middle" ]; then
@@ -79,6 +73,11 @@ if [ -n "$middle" ]; then
   drop_scan_outputs "$middle" "$work/in/middle.v"
   paired=$work/in/middle.v
 fi
+# An unused spare flop holds a tied input and drives only the next scan
+# data pin, so the layout's copy passes the chain through in its place. A
+# used spare flop keeps its spare name, so its copy takes the name of the
+# paired netlist's flop on the same output net and registers still pair by
+# name.
 python3 - "$work/in/layout.v" "$paired" "$work/in/used_spares.txt" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -109,6 +108,8 @@ if [ -n "$middle" ]; then cp -r "$middle_stages" "$work/in/middle_stages"; fi
 golden_x=free
 if [ -z "$netlists" ] && grep -q '^x ' "$work/in/findings.txt"; then golden_x=dont_care; fi
 
+# PROOFS
+# All in functional mode, with scan enable and test mode at 0.
 cat > "$work/rtl.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
