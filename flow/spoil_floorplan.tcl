@@ -93,6 +93,14 @@ if {$rule_set eq "portrait"} {
   lassign [$model getOrigin] row_x row_y
   set start [expr {$row_x + (($x0 - $row_x + $step - 1) / $step) * $step}]
   odb::dbRow_create $block [$model getName]_spoiled $site $start $row_y [$model getOrient] HORIZONTAL [expr {($x1 - $start) / $step}] $step
+
+  # CELL IN A TRAPPED STRIP
+  set moved ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_1" && ![$inst isDoNotTouch]} { set moved $inst; break }
+  }
+  if {$moved eq ""} { error "no buffer to move into the strip between window 1 and slot buffer 0" }
+  $moved setLocation [expr {$start + 100 * $step}] $row_y
 }
 
 write_db $::env(SPOILED_DATABASE)

@@ -25,4 +25,20 @@ set_io_pin_constraint -pin_names $control_pins -region [format "top:720-%.1f" [e
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 
+# MESSAGE OUTPUT REGION
+# Left free, the placer drew the message output 850 um north of its pins,
+# towards the engine, so its cells are held in the gap above them. The
+# scan swap recreates every flop, so the region is made here, after it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block message_output]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($message_west + 2) * $dbu)}] [[$block getCoreArea] yMin] \
+  [expr {round(($message_east - 2) * $dbu)}] [expr {round(250 * $dbu)}]
+set group [odb::dbGroup_create $region message_output]
+foreach inst [$block getInsts] {
+  if {[string match u_message_out.* [$inst getName]]} { $group addInst $inst }
+}
+puts "message output region: [llength [$group getInsts]] cells"
+
 save_stage 2_3_pins
