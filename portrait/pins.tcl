@@ -27,14 +27,17 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_dista
 
 # MESSAGE OUTPUT REGION
 # Left free, the placer drew the message output 850 um north of its pins,
-# towards the engine, so its cells are held in the gap above them. The
-# scan swap recreates every flop, so the region is made here, after it.
+# towards the engine, so its cells are held in the gap above them, no
+# higher than the extrinsic memory: up to 250 um the region took the
+# recursions' place and cost 0.12 ns of setup at 144 MHz. The scan swap
+# recreates every flop, so the region is made here, after it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set message_top [lindex [memory_edges *u_extrinsic.*] 3]
 set region [odb::dbRegion_create $block message_output]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($message_west + 2) * $dbu)}] [[$block getCoreArea] yMin] \
-  [expr {round(($message_east - 2) * $dbu)}] [expr {round(250 * $dbu)}]
+  [expr {round(($message_east - 2) * $dbu)}] [expr {round($message_top * $dbu)}]
 set group [odb::dbGroup_create $region message_output]
 foreach inst [$block getInsts] {
   if {[string match u_message_out.* [$inst getName]]} { $group addInst $inst }

@@ -102,32 +102,32 @@ asmrx_eco_144,wire_length_um,3.35013e+06
 asmrx_portrait,attempt_cycles_to_limit,0.609479
 asmrx_portrait,bench_attempt_cycles,5851
 asmrx_portrait,bench_search_lanes,12
-asmrx_portrait,cell_area_um2,1.0888e+06
+asmrx_portrait,cell_area_um2,1.0847e+06
 asmrx_portrait,core_area_um2,3.82973e+06
 asmrx_portrait,die_area_um2,3.91718e+06
 asmrx_portrait,excepted_endpoints,4652
 asmrx_portrait,exceptions,14
-asmrx_portrait,hold_slack_ns,0.071551
+asmrx_portrait,hold_slack_ns,0.055488
 asmrx_portrait,max_delays_ns,8.333
 asmrx_portrait,period_ns,8.333
-asmrx_portrait,power_mw,24.8424
-asmrx_portrait,setup_slack_ns,1.56713
+asmrx_portrait,power_mw,24.4737
+asmrx_portrait,setup_slack_ns,1.60061
 asmrx_portrait,synth_cells,43960
 asmrx_portrait,timed_endpoints,41392
-asmrx_portrait,wire_length_um,3.34653e+06
+asmrx_portrait,wire_length_um,3.39458e+06
 asmrx_portrait_144,attempt_cycles_to_limit,0.609479
 asmrx_portrait_144,bench_attempt_cycles,5851
 asmrx_portrait_144,bench_search_lanes,12
-asmrx_portrait_144,cell_area_um2,1.0888e+06
+asmrx_portrait_144,cell_area_um2,1.0847e+06
 asmrx_portrait_144,core_area_um2,3.82973e+06
 asmrx_portrait_144,die_area_um2,3.91718e+06
 asmrx_portrait_144,excepted_endpoints,4652
 asmrx_portrait_144,exceptions,14
-asmrx_portrait_144,hold_slack_ns,0.071551
+asmrx_portrait_144,hold_slack_ns,0.055488
 asmrx_portrait_144,max_delays_ns,6.944
 asmrx_portrait_144,period_ns,6.944
-asmrx_portrait_144,power_mw,29.7829
-asmrx_portrait_144,setup_slack_ns,0.178125
+asmrx_portrait_144,power_mw,29.3365
+asmrx_portrait_144,setup_slack_ns,0.211609
 asmrx_portrait_144,synth_cells,43960
 asmrx_portrait_144,timed_endpoints,41392
-asmrx_portrait_144,wire_length_um,3.34653e+06
+asmrx_portrait_144,wire_length_um,3.39458e+06
