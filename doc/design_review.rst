@@ -350,3 +350,82 @@ recorded in ``runs/eco2.rst`` and ``runs/release_1_4.rst``.
      - ``eco2-top`` at those counts; ``gate-eco2-gain`` at 13, 31 and 0 on
        the routed ECO2 netlist; ``eco2-unit-bad`` with bit 5 as ``N[4]``
        at count 16.
+
+Release 1.5 review
+------------------
+
+These are the findings on the plan for the portrait derivative of the
+flight revision (release 1.5). Runs named below are recorded in
+``runs/portrait.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - A keep-out of a quarter of the width by a third of the height is
+       404 x 808 um on the portrait die, narrower than the monitor's
+       604.5 um, and the monitor cannot turn with the block.
+     - high
+     - The keep-out keeps the released footprint of 604.5 x 537.335 um in
+       the north-east corner of the 1,616 x 2,424 um die, at
+       x >= 1,011.5 um and y >= 1,886.665 um.
+     - ``portrait-check-floorplan``, key ``keepout.footprint``, and its
+       failure in ``portrait-check-floorplan-bad`` on a 403 x 806 um
+       blockage; sign-off's routing and DRC on the portrait layout (runs
+       ``asmrx_portrait`` and ``asmrx_portrait_144``, portrait-5).
+   * - R22
+     - The derivative's layout, proof, gate-level runs and two sign-off
+       grades, added to continuous integration, would take it past its
+       time budget in a fresh clone.
+     - medium
+     - Continuous integration takes the derivative's steps only as far as
+       their times fit: its placement with the floorplan check and the
+       spoiled copy, and its early sign-off at 120 MHz. The proof, the
+       gate-level runs and the whole sign-off at both grades run in
+       ``make signoff``.
+     - The time of continuous integration in a fresh clone. CI at
+       ``cf66c34`` in a fresh clone: 15 of 15 steps in 15 min 17 s. The
+       README gives the final run.
+   * - R23
+     - The landscape floorplan and pin scripts place the keep-out, the
+       memories and the pins for the landscape die alone. Changing them
+       for the derivative would put the released landscape layouts at
+       risk.
+     - medium
+     - The derivative has its own floorplan and pin scripts
+       (``portrait/floorplan.tcl``, ``portrait/pins.tcl``), and the procs
+       that both layouts use stand in ``flow/floorplan_common.tcl``.
+     - The release 1.5 run's comparison of the base, ECO and ECO2 views
+       with release 1.4's (``compare-views-1-4`` against
+       ``tests/views/release_1_4.manifest``, and
+       ``compare-views-1-4-bad``).
+   * - R24
+     - Stacking window 1 under slot buffer 0 leaves a 22.6 um strip
+       between the two memories, whose cells could leave it only at the
+       memories' ends.
+     - low
+     - A strip under 60 um between two stacked memories gets a placement
+       blockage and no rows, as under a memory near the south core edge.
+     - ``portrait-check-floorplan``, keys ``trapped.rows`` and
+       ``trapped.cells`` (4 strips, 0 rows, 0 cells on portrait-5), and
+       the spoiled copy's failure of ``trapped.rows`` on a row put back
+       between window 1 and slot buffer 0 and of ``trapped.cells`` on a
+       buffer moved into that strip.
+   * - R25
+     - The derivative's clock tree skews the slot buffers' read-data banks
+       again, and the scan chains enter the delayed banks from flops
+       outside them, so scan-data hold can break in both modes.
+     - low
+     - The hold repair after the skew budgets buffers on the delayed
+       banks' scan-data nets.
+     - Sign-off hold in both modes at both grades (``asmrx_portrait`` and
+       ``asmrx_portrait_144``, +0.0555 ns in func and +0.0736 ns in
+       shift at the fast corner); the scan-data hold table in
+       ``runs/portrait.rst`` (+0.111 to +0.156 ns over all banks in func
+       and shift); the scan shift of ``gate-portrait``.

@@ -2,11 +2,12 @@ Chip integration
 ================
 
 ASMRX is delivered as one hard macro, ``asmrx``, of 2,418 x 1,612 um in
-IHP SG13G2. The chip carries two copies, one per antenna. The block uses
-Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
-leaves TopMetal2 to the chip over its whole area. The north-east corner is
-a keep-out for the chip's process and temperature monitor. These notes give
-what the chip needs to place, power, clock and time the block.
+IHP SG13G2, or of 1,616 x 2,424 um in the portrait derivative. The chip
+carries two copies, one per antenna. The block uses Metal1 to Metal5 for
+signals and Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the
+chip over its whole area. The north-east corner is a keep-out for the
+chip's process and temperature monitor. These notes give what the chip
+needs to place, power, clock and time the block.
 
 Revisions
 ---------
@@ -17,31 +18,34 @@ at 120 MHz or at 144 MHz (section Speed grades). The base and ECO
 revisions are those of release 1.3, built again unchanged. ECO2 is a
 second change of the flight units, made in metal alone on the ECO
 revision's routed database (section Changes against release 1.3).
+Release 1.5 adds a portrait derivative with ECO2's function on a layout and
+outline of its own (section Portrait derivative).
 
-==================  ==========================  ==========================  ==========================
-item                base                        ECO                         ECO2
-==================  ==========================  ==========================  ==========================
-for                 engineering model           flight units of release     flight units from
-                                                1.3                         release 1.4
-ID (version)        0x4153010C (0x01)           0x4153010C (0x01)           0x4153030C (0x03)
-LOOP bits 12:8      read 0, writes ignored      count ``N`` of data         count ``N`` of groups of
+==================  ==========================  ==========================  ==========================  ==========================
+item                base                        ECO                         ECO2                        portrait
+==================  ==========================  ==========================  ==========================  ==========================
+for                 engineering model           flight units of release     flight units from           flight units on a portrait
+                                                1.3                         release 1.4                 outline, from release 1.5
+ID (version)        0x4153010C (0x01)           0x4153010C (0x01)           0x4153030C (0x03)           0x4153030C (0x03)
+LOOP bits 12:8      read 0, writes ignored      count ``N`` of data         count ``N`` of groups of    as ECO2
                                                 symbols: both gains drop    four data symbols: both
                                                 from symbol ``32 + N``      gains drop from symbol
                                                                             ``32 + 4N``
-``N = 0``           n/a                         base loop exactly           base loop exactly
-netlist             final netlist of the flow   base netlist with spare     ECO netlist with spare
-                                                cells rewired               cells and the ECO's gates
-                                                                            rewired
-views               ``build/views/``            ``build/views_eco/``        ``build/views_eco2/``
-sign-off            ``asmrx``, ``asmrx_144``    ``asmrx_eco``,              ``asmrx_eco2``,
-                                                ``asmrx_eco_144``           ``asmrx_eco2_144``
-==================  ==========================  ==========================  ==========================
+``N = 0``           n/a                         base loop exactly           base loop exactly           base loop exactly
+netlist             final netlist of the flow   base netlist with spare     ECO netlist with spare      base synthesis with both
+                                                cells rewired               cells and the ECO's gates   netlist patches, placed
+                                                                            rewired                     and routed anew
+views               ``build/views/``            ``build/views_eco/``        ``build/views_eco2/``       ``build/views_portrait/``
+sign-off            ``asmrx``, ``asmrx_144``    ``asmrx_eco``,              ``asmrx_eco2``,             ``asmrx_portrait``,
+                                                ``asmrx_eco_144``           ``asmrx_eco2_144``          ``asmrx_portrait_144``
+==================  ==========================  ==========================  ==========================  ==========================
 
 Software tells the revisions apart by the ID version, and the base from
 the ECO revision by writing a count to LOOP, which only the ECO reads back
-(Gain-drop ECO notes, section ECO2).
+(Gain-drop ECO notes, section ECO2). It cannot tell the portrait
+derivative from ECO2, because both read the same ID.
 
-The revisions differ in their wiring alone. Sign-off's frozen check
+The three landscape revisions differ in their wiring alone. Sign-off's frozen check
 compares the ECO layout with the base's final DEF and the ECO2 layout with
 the ECO's, in both grades, with ``base_layers`` among the kept items: the
 same cells in the same places, fill included. Both comparisons find 0
@@ -370,6 +374,240 @@ functional hold in release 1.0 at +0.029 ns, have +0.291 ns at the fast
 corner with the input delay of the port budget (release 1.2: +0.18 ns).
 The chip must keep the samples' hold time at least at the budget's
 figure.
+
+Portrait derivative
+-------------------
+
+Release 1.5 adds a portrait derivative of the flight revision. It has
+ECO2's function on a layout of its own, 1,616 x 2,424 um with the long
+side north-south, placed and routed from the flight netlist by the same
+flow steps as the landscape layout, with its own floorplan and pins
+(Physical design, section Portrait derivative). It uses the same layers:
+Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its grid, and
+nothing on TopMetal2.
+
+The pins keep their names, sides and layers, but none keeps its
+coordinates, and the supply straps, clock tree and timing are the
+derivative's own. Its views therefore cannot stand in for a landscape
+revision's, nor the other way round. A chip that carries the derivative
+takes every view from its folder and none from the landscape folders.
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+=====================  ==========================================
+item                   value (um)
+=====================  ==========================================
+die                    0, 0 to 1,616, 2,424
+core                   10.08, 11.34 to 1,605.60, 2,411.64
+keep-out               1,011.5, 1,886.665 to 1,616, 2,424
+message output region  888.32, 11.34 to 1,181.60, 152.09
+=====================  ==========================================
+
+The message output region is a placement region inside the core. It
+holds the message output's cells in the gap between state-metric window 0
+and the extrinsic memory, over the ``m_axis_*`` pins on the south edge,
+and ends at the extrinsic memory's top edge. Left free, the placer drew
+those cells about 850 um north of their pins, towards the engine that
+loads the message register. In the region the output registers stand 42
+to 129 um from the south edge.
+
+The keep-out has the released footprint, 604.5 x 537.335 um, in the
+north-east corner, so the monitor fits it as on the landscape die. It is
+no longer a quarter of the width by a third of the height. The rules of
+the landscape keep-out hold unchanged: its corner is on the 5 nm
+manufacturing grid, the block's Metal5 straps end 0.74 um west of it and
+its TopMetal1 straps 1.64 um south of it, it holds nothing of the block on
+any layer, and the abstract blocks Metal1 to TopMetal1 over the rest of
+the block.
+
+Derivative pins
+~~~~~~~~~~~~~~~
+
+Signal pins are 0.2 um wide and stand on the die edge, at least two
+tracks apart, as on the landscape revisions. Their centres lie at
+x = 0.36 um on the west edge, y = 2,423.64 um on the north edge and
+y = 0.36 um on the south edge. ``asmrx.pins`` in the derivative's folder
+gives every pin's exact centre, in the same order as the landscape files
+(west from south to north, north and south from west to east).
+
+=====================  =====  ========  =====  ===============================
+ports                  edge   layer     count  place (um along the edge)
+=====================  =====  ========  =====  ===============================
+``s_axis_*`` stream 0  west   Metal3    34     484.26 to 511.98
+``s_axis_*`` stream 1  west   Metal3    34     532.98 to 636.30
+``s_axis_*`` stream 2  west   Metal3    34     646.38 to 774.06
+``s_axis_*`` stream 3  west   Metal3    34     777.42 to 900.90
+``s_axis_*`` stream 4  west   Metal3    34     943.74 to 1,044.54
+``s_axis_*`` stream 5  west   Metal3    34     1,081.50 to 1,174.74
+``s_axis_*`` stream 6  west   Metal3    34     1,215.06 to 1,304.10
+``s_axis_*`` stream 7  west   Metal3    34     1,307.46 to 1,434.30
+APB, ``pclk``,         north  Metal2    84     60.48 to 699.84
+``presetn``, ``irq``
+``clk``, ``rst_n``,    north  Metal2    21     720.96 to 990.72, west of the
+``slot_strobe``, scan                          keep-out
+``m_axis_*``           south  Metal2    35     1,037.76 to 1,182.72
+=====================  =====  ========  =====  ===============================
+
+Each stream's range holds its valid, ready and 32 data pins. The port
+buffers, the inputs' driving cell and the outputs' load are those of the
+landscape revisions (section Pins).
+
+Supply straps
+~~~~~~~~~~~~~
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``, with no
+ring, and the chip joins them from its own TopMetal2 grid with TopVia2
+wherever the two cross, as on the landscape revisions.
+
+=====================  ==================================================
+item                   value
+=====================  ==================================================
+strap width            5 um on TopMetal1
+pitch                  75.6 um a pair, ``VDD`` first
+first straps           x = 14.08 um (``VDD``) and 29.08 um (``VSS``),
+                       ``VSS`` 15 um east of each ``VDD``
+straps                 22 ``VDD`` and 21 ``VSS``, the last ``VDD`` at
+                       x = 1,601.68 um without a ``VSS`` strap
+extent                 y = 11.12 to 2,412.27 um (``VDD``, 2,401.15 um
+                       long) and to 2,411.86 um (``VSS``, 2,400.74 um),
+                       five ``VSS`` straps from 10.71 um
+under the keep-out     the 8 straps of each net east of x = 1,010 um,
+                       ending at y = 1,885.025 um (1,873.9 um long)
+=====================  ==================================================
+
+Below TopMetal1 the block has 45 Metal5 straps a net every 52.92 um,
+east-west over the whole core and the SRAMs, and Metal1 rails along the
+rows.
+
+The static drop inside the block, with the straps held at the supply
+along their length, is 0.044% (0.53 mV) on the worse rail (``VSS``) at
+the workload power of 24.47 mW (typical corner, 120 MHz) and 0.053%
+(0.63 mV) at 29.34 mW (144 MHz), in the derivative's sign-off runs. The
+straps are 2,401 um long, so a strap fed from one end alone would lose
+far more (about 6 mV at 144 MHz). The chip's TopMetal2 grid must
+therefore cross every strap along its length, and it may then take up to
+2.9% of the 3% a rail, as for the landscape revisions.
+
+Clocks
+~~~~~~
+
+The derivative has its own clock trees from the two clock pins, built by
+the landscape flow's clock tree stage with the same memory clock lead and
+read-data skew. Its Liberty models carry its own insertion delay in their
+arcs, so the chip balances its trees against the derivative's models and
+not against the pins, as it does for the landscape revisions with theirs.
+The mean arrival at the registers, the same in both grades and both
+modes (the derivative's sign-off runs):
+
+=========  ========  ========  ========
+clock      slow      typical   fast
+=========  ========  ========  ========
+``clk``    2.491 ns  1.597 ns  1.084 ns
+``pclk``   0.911 ns  0.583 ns  0.397 ns
+=========  ========  ========  ========
+
+Against the landscape layout (2.15 and 0.94 ns on ``clk``, 0.94 and
+0.41 ns on ``pclk`` at the slow and fast corners) ``clk`` arrives 0.34 ns
+later at the slow corner and 0.14 ns later at the fast one, so a
+landscape model must not stand in for the derivative's when the chip
+balances its trees. The farthest port register from the mean is 0.249 ns
+late in function (a sample writer's data register, slow corner) and
+0.159 ns early in shift. The port budgets count
+from the mean arrival, as for the landscape revisions (section Timing),
+and the clocks, resets and test modes are used in the same way (sections
+Clocks and resets, Test).
+
+Function and ID
+~~~~~~~~~~~~~~~
+
+The derivative has the flight function of ECO2: the same register map,
+ID 0x4153030C (version 0x03) and the LOOP count in groups of four data
+symbols (Gain-drop ECO notes, section ECO2: grouped count). Software
+cannot tell it from the ECO2 landscape revision. Both read the same ID
+and behave alike at every register, so if the chip's software must know
+which layout it runs on, that has to come from outside the block.
+
+The derivative's final netlist is proven equal to the synthesized flight
+netlist, register by register, in both sign-off runs, and
+``make portrait-equivalence`` proves it against the flight netlist. Its
+gate-level tests check the ID version 0x03 after every reset and the
+gains dropping at the grouped count (``make gate-portrait``,
+``make gate-portrait-gain``).
+
+Views and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make views`` also writes the derivative's views, into
+``build/views_portrait/`` from ``build/portrait/6_final.odb`` and its GDS,
+with the same file names and kinds of content as the other folders
+(section Views): ``asmrx.gds``, ``asmrx.lef``, ``asmrx.v``,
+``asmrx.pins``, ``asmrx_slow.lib``, ``asmrx_typ.lib``, ``asmrx_fast.lib``,
+the three ``asmrx_*.spef`` files, ``asmrx_func.sdc``,
+``asmrx_func_144.sdc`` and ``asmrx_shift.sdc``. Every file is the
+derivative's own. The SDC files differ from ECO2's too, because they name
+the derivative's register clock pins. The pin and abstract comparison of
+``make views`` covers the three landscape folders only.
+``make check-liberty-portrait`` compares the derivative's models with its
+layout at all three corners.
+
+The derivative is judged by ``signoff run signoff/asmrx_portrait.toml`` at
+120 MHz and ``signoff/asmrx_portrait_144.toml`` at 144 MHz on its final
+DEF and GDS, with the flight function's design description and synthesized
+netlist from ECO2's folder. They hold it to no other layout, because it is
+not derived from one. Whole runs of both configurations on the final
+layout passed every group (runs, portrait derivative record). The worst
+slacks (ns):
+
+======  ======  =============  =============  ======
+mode    corner  setup 120 MHz  setup 144 MHz  hold
+======  ======  =============  =============  ======
+func    slow    1.601          0.212          0.195
+func    typ     2.603          1.214          0.115
+func    fast    3.061          1.672          0.0555
+shift   slow    3.042          1.653          0.235
+shift   typ     5.164          3.775          0.132
+shift   fast    6.339          4.950          0.0736
+======  ======  =============  =============  ======
+
+The worst functional setup path is a read of slot buffer 1 into its
+read-data bank. The worst hold at the fast corner is a slot port's write
+data into slot buffer 3's data input in function and, as on the landscape
+revisions, a scan-data pin in shift. Hold does not depend on the grade.
+The DRC deck of the runs found no marker, and LVS passed. Both
+configurations leave out the kit's extra DRC rules, as the landscape ones
+do, and ``make extra-drc-portrait`` runs those rules on the derivative's
+GDS.
+
+Against the landscape revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has ECO2's function and none of its layout. The
+landscape figures are those of the release 1.4 run, the clock arrival
+that of the release 1.3 run on the same layout:
+
+=======================================  ==============================  ==============================
+item                                     ECO2 (release 1.4)              portrait (release 1.5)
+=======================================  ==============================  ==============================
+die (um)                                 2,418 x 1,612                   1,616 x 2,424
+keep-out corner (um)                     x >= 1,813.5, y >= 1,074.665    x >= 1,011.5, y >= 1,886.665
+function, ID                             flight, 0x4153030C              the same
+pins                                     412 signal pins                 the same names, sides and
+                                                                         layers, all 412 at other
+                                                                         coordinates
+TopMetal1 straps, ``VDD`` / ``VSS``      32 / 32, 75.6 um                22 / 21, 75.6 um
+Metal5 straps a net                      30                              45
+mean ``clk`` arrival, slow / fast        2.15 / 0.94 ns                  2.49 / 1.08 ns
+mean ``pclk`` arrival, slow / fast       0.94 / 0.41 ns                  0.91 / 0.40 ns
+setup, func, slow, 120 / 144 MHz         +1.466 / +0.077 ns              +1.601 / +0.212 ns
+hold, fast                               +0.064 ns                       +0.055 ns
+workload power, typical, 120 / 144 MHz   24.84 / 29.78 mW                24.47 / 29.34 mW
+static drop, worse rail, 120 / 144 MHz   0.042% / 0.050%                 0.044% / 0.053%
+=======================================  ==============================  ==============================
+
+A chip floorplan made for the landscape block cannot take the derivative
+in its place, since the outline, the keep-out's place, the pin
+coordinates and the straps all differ.
 
 Estimates
 ---------

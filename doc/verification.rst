@@ -14,31 +14,35 @@ timing, and the SRAM models in their functional view. The simulator is
 four-state, so a flop that no reset or shift reaches stays unknown and
 shows as such at the outputs.
 
-=====================  ==============================  ===================================
-make target            netlist                         passes when
-=====================  ==============================  ===================================
-``gate-scan``          routed netlist and its chain    every chain shifts whole, in the
-                       description                     described order, on its own clock
-``gate-xcheck``        synthesized netlist and         no one-bit output is unknown after
-                       routed netlist                  both resets, every register reads
-                                                       back known, and one burst decodes
-                                                       to the expected message
-``gate-eco``           ECO netlist and the base's      both of the above
-                       chain description
-``gate-eco-gain``      ECO netlist                     the ECO's top-level test passes at
-                                                       counts 13 and 0
-``gate-eco2``          ECO2 netlist and the base's     as ``gate-eco``, with ID version
-                       chain description               0x03
-``gate-eco2-gain``     ECO2 netlist                    ECO2's top-level test passes at
-                                                       counts 13, 31 and 0
-``gate-bad``           spoiled copies of the routed    each check fails on its planted
-                       and synthesized netlists        fault
-``gate-eco-gain-bad``  routed base netlist             the ECO's top-level test fails at
-                                                       count 13 on LOOP and the messages
-``gate-eco2-gain-bad`` ECO netlist                     ECO2's top-level test fails at
-                                                       count 13 on the ID word and the
-                                                       messages
-=====================  ==============================  ===================================
+==========================  ==============================  ===================================
+make target                 netlist                         passes when
+==========================  ==============================  ===================================
+``gate-scan``               routed netlist and its chain    every chain shifts whole, in the
+                            description                     described order, on its own clock
+``gate-xcheck``             synthesized netlist and         no one-bit output is unknown after
+                            routed netlist                  both resets, every register reads
+                                                            back known, and one burst decodes
+                                                            to the expected message
+``gate-eco``                ECO netlist and the base's      both of the above
+                            chain description
+``gate-eco-gain``           ECO netlist                     the ECO's top-level test passes at
+                                                            counts 13 and 0
+``gate-eco2``               ECO2 netlist and the base's     as ``gate-eco``, with ID version
+                            chain description               0x03
+``gate-eco2-gain``          ECO2 netlist                    ECO2's top-level test passes at
+                                                            counts 13, 31 and 0
+``gate-portrait``           portrait netlist and its own    as ``gate-eco2``
+                            chain description
+``gate-portrait-gain``      portrait netlist                as ``gate-eco2-gain``
+``gate-bad``                spoiled copies of the routed    each check fails on its planted
+                            and synthesized netlists        fault
+``gate-eco-gain-bad``       routed base netlist             the ECO's top-level test fails at
+                                                            count 13 on LOOP and the messages
+``gate-eco2-gain-bad``      ECO netlist                     ECO2's top-level test fails at
+                                                            count 13 on the ID word and the
+                                                            messages
+``gate-portrait-gain-bad``  ECO netlist                     as ``gate-eco2-gain-bad``
+==========================  ==============================  ===================================
 
 Each target prints a ``N passed, N failed`` line and exits non-zero on a
 failure. A missing netlist or chain description, a simulator that does not
@@ -242,6 +246,118 @@ ID word and a message header to fail::
    MISS message 0 beat 0: seen 01004032, expected 01004033
    gain drop count 13: 40 passed, 642 failed
 
+Portrait derivative
+-------------------
+
+The portrait derivative (release 1.5) lays the flight netlist out again in
+``build/portrait``, so its chains are stitched afresh and its checks read
+its own outputs. Only the floorplan check and the gate-level runs have
+rules of their own. The proof and the timing models reuse the checks of
+the other revisions on the derivative's files.
+
+================================  ================================  ==========================================
+make target                       reads                             passes when
+================================  ================================  ==========================================
+``portrait-check-floorplan``      placed database, portrait rules   every key passes
+``portrait-check-floorplan-bad``  spoiled copy of it                the check fails, among others on
+                                                                    ``keepout.footprint``, ``trapped.rows``,
+                                                                    ``trapped.cells``,
+                                                                    ``macro.u_slot_buffer_1``, ``pins``,
+                                                                    ``utilization`` and ``keepout.cells``
+``portrait-equivalence``          final and flight netlists         EQUIVALENT
+``portrait-equivalence-bad``      two wrong derivatives             each NOT-EQUIVALENT, naming a gain
+                                                                    register
+``gate-portrait``                 final netlist and its own chain   the chains trace and shift, and the
+                                  description                       three reset orders pass with ID 0x03
+``gate-portrait-gain``            final netlist                     ECO2's top-level test passes at counts
+                                                                    13, 31 and 0
+``gate-portrait-gain-bad``        ECO netlist                       that test fails at count 13 on the ID
+                                                                    word and a message header
+``check-liberty-portrait``        the derivative's views and final  every interface of each corner's model
+                                  database                          matches the layout
+================================  ================================  ==========================================
+
+The floorplan check takes the rule set ``portrait`` (``CHECK_RULES``).
+Where it differs from the landscape rules, it asks for:
+
+* the long side north-south, at 1:1.5;
+* a keep-out blockage that covers the monitor's released footprint of
+  604.5 x 537.335 um from the die's north-east corner, the corner rounded
+  down to the manufacturing grid;
+* the message pins on the south edge between window 0 and the extrinsic
+  memory;
+* no rows and no cells in a strip under 60 um between a memory and the
+  south core edge, or between two memories stacked one on the other;
+* routing layer settings read from ``portrait/*.tcl`` as well.
+
+Utilization (52.5% to below 53.5%), the memories' orientation, the other
+pin sides, the keep-out's cells, pins and grid, and the chains are checked
+as on the landscape layout. The spoiled copy has the landscape faults (a
+memory turned MY, a cell in the keep-out, a sample pin on the north edge
+and 40,000 um2 of buffers removed) and three of its own: the keep-out
+blockage made 403 x 806 um, about a quarter of this die's width by a
+third of its height, a row put back between window 1 and slot buffer 0,
+and a buffer moved onto that row.
+
+ECO2's proof chain ties the flight netlist to the patched RTL, so
+``portrait-equivalence`` proves the derivative's final netlist
+(``build/portrait/6_final.v``) against the flight netlist alone, register
+by register. Its bad case changes the XNOR of the gain-drop compare on
+symbol bit 2 into an XOR in a copy of the final netlist, and takes the ECO
+revision's netlist, which lacks ECO2's change, as the second wrong
+derivative. The proof must end NOT-EQUIVALENT on each, never undecided,
+and name a gain register among the points that differ.
+
+``gate-portrait`` holds the final netlist against the derivative's own
+chain description (``build/portrait/scan_chains.txt``): 9,512 scan flops
+in seven chains of 1,308 or 1,309 on ``clk`` and one of 353 on ``pclk``.
+The reset runs read ID version 0x03, as on ECO2. ``gate-portrait-gain``
+runs ECO2's top-level test on the final netlist at counts 13, 31 and 0,
+which drop the gains at symbols 84 and 156 and not at all.
+``gate-portrait-gain-bad`` runs the same test on the ECO netlist at count
+13. ``check-liberty-portrait`` is ``check-liberty`` on the derivative's
+views (``build/views_portrait``) and final database, and its bad case is
+the base's ``check-liberty-bad``, since the check is shared.
+
+The derivative is signed off by ``signoff/asmrx_portrait.toml`` and
+``signoff/asmrx_portrait_144.toml``. They take the flight revision's
+design description and synthesized netlist from ECO2's folder and the DEF
+and GDS from ``build/portrait``, with the base's limits at each grade. The
+derivative is a new layout, so they have no frozen section.
+
+Continuous integration runs the derivative's placement, its floorplan
+check and bad case and its early sign-off at 120 MHz. The proof, the
+gate-level runs, the Liberty check and the whole sign-off at both grades
+run in ``make signoff``.
+
+Results in release 1.5, by layout (portrait-5 is the final one, and
+portrait-3 the first on the final outline, in the portrait derivative
+record):
+
+======================================  ============  ==========================================================
+check                                   layout        result
+======================================  ============  ==========================================================
+floorplan check                         portrait-5    31 passed, 0 failed; 52.89% utilization, 4 trapped strips
+                                                      with 0 rows and 0 cells
+floorplan check on the spoiled copy     portrait-5    16 keys failed, the seven required among them
+proof against the flight netlist        portrait-5    EQUIVALENT     
+proof, two wrong derivatives            portrait-5    both NOT-EQUIVALENT, naming gain registers
+scan shift and four-state reset         portrait-5    361 passed: chain description 31, shift 18, three reset
+                                                      orders of 104 with ID 0x03
+gain test, counts 13, 31 and 0          portrait-5    174 passed
+gain test on the ECO netlist, count 13  ECO           failed on the ID word (seen ``4153010c``) and the message
+                                                      beats, as required
+timing models                           portrait-5    3 corners passed, 10 interfaces each
+sign-off at 120 and 144 MHz             portrait-5    SIGNOFF PASS at both grades, 29 groups passed; setup
+                                                      +1.601 and +0.212 ns, hold +0.0555 ns
+======================================  ============  ==========================================================
+
+The proof, the gate-level runs and the timing models ran on portrait-5's
+netlist and views in the development build (51 s for all of them), and the release 1.5 run repeats them from
+a clean checkout. Portrait-5's sign-off runs also proved its final netlist
+equal to the synthesized one, register by register, and passed their
+gate-level simulations of the final netlist.
+
 Planted faults
 --------------
 
@@ -412,8 +528,8 @@ stuck at 1                                         the other LLR buffer gives th
 the overrun counter's high half                    after 65,543 overruns
 ``presetn`` condition of the APB    reset_apb      PRDATA and PSLVERR 0 in an APB reset and
 reset of ``apb_prdata`` stuck at 1                 until the next transfer
-ECO: bit 0 of ``integral_select +   registers      ``gain_drop``: the reset case with a gain-drop
-2`` stuck at 1                      (ECO bench)    count of 13 gives the case's messages
+ECO: bit 0 of ``integral_select``   registers      ``gain_drop``: the reset case with a gain-drop
+plus 2 stuck at 1                   (ECO bench)    count of 13 gives the case's messages
 ==================================  =============  ==============================================
 
 * LLR buffers. The engine decodes odd attempts of a stream from one LLR
@@ -545,6 +661,8 @@ whole and in order                                                              
 no control output unknown after reset          four-state reset simulation            ``make gate-xcheck``
 utilization, keep-out, pin sides, macro        floorplan check of the placed design   ``make check-floorplan``
 orientation, chains, routing layers
+portrait derivative: the monitor's footprint,  floorplan check with the portrait      ``make portrait-check-floorplan``
+no trapped rows or cells                       rules
 ECO: at most 150 added cells and 400           none among these checks                open
 instances moved or resized
 flat timing across a hierarchy                 does not apply                         none
@@ -582,6 +700,9 @@ Weaknesses
 * The checks read the flow's outputs in place. A run made while the flow
   rewrites them can fail on a mismatched pair, which the link trace names,
   and must then be repeated.
+* The portrait check does not look at the message output's placement
+  region or at how far its cells stand from their pins. The pins key
+  checks the pins' edge and span alone.
 * The ECO's disturbance limits have no check among these. The synthesis
   comparison of the two revisions only reports their cell difference,
   since a whole resynthesis moves the total by more than the patch.

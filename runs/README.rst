@@ -236,6 +236,52 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 57,455 placed; ECO and ECO2 0 added, 0 moved or resized
      - 53.18% at placement
 
+   * - portrait-1
+     - detailed routing of the portrait derivative, trial outline 1,612 x 2,418 um
+     - +0.276 (flow's extraction)
+     - 0
+     - +0.068 (flow, fast corner)
+     - 0 (1,319 edges over the adjusted capacity)
+     - 0, and 8 TopMetal1 markers at the keep-out set aside
+     - 57,573 placed
+     - 1,003,556 at placement (53.22% utilization)
+   * - portrait-2
+     - portrait layout, 1,616 x 2,424 um, of a flight netlist with a false ID read: proof NOT-EQUIVALENT, not signed off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - portrait-3
+     - whole sign-off of the portrait derivative at 120 and 144 MHz, 1,616 x 2,424 um: failed ``design`` alone on a stale design description, which passed in a rerun
+     - +1.567 / +0.178 at 120 / 144 MHz (sign-off)
+     - 0
+     - +0.072
+     - 0 (1,178 edges over the adjusted capacity)
+     - 0; the kit's extra rules not recorded for this layout
+     - 57,613 placed
+     - 1,003,236 at placement (52.91%)
+   * - portrait-4
+     - whole sign-off at 120 and 144 MHz with the message output in a placement region up to y 250 um: SIGNOFF PASS, SIGNOFF PASS; DEF not kept
+     - +1.450 / +0.061 at 120 / 144 MHz (sign-off)
+     - 0
+     - +0.021
+     - 0 (949 congestion report entries)
+     - 0
+     - 57,495 placed
+     - not kept
+   * - portrait-5
+     - final portrait layout, commit ``221f922``, message output region in the gap alone: whole sign-off at 120 and 144 MHz, SIGNOFF PASS, SIGNOFF PASS
+     - +1.601 / +0.212 at 120 / 144 MHz (sign-off)
+     - 0
+     - +0.055
+     - 0 (1,209 edges over the adjusted capacity)
+     - 0; the kit's extra rules running
+     - 57,027 placed
+     - 1,002,732 at placement (52.89%)
+
 Records
 -------
 
@@ -255,3 +301,4 @@ Records
 * `Release 1.3 <release_1_3.rst>`_
 * `ECO2 in metal alone <eco2.rst>`_
 * `Release 1.4 <release_1_4.rst>`_
+* `Portrait derivative <portrait.rst>`_

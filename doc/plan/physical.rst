@@ -340,3 +340,262 @@ bands, and a chain that would end on a synchronizer's first stage has that
 flop moved one place earlier. Each scan input and output passes an AND gate
 with ``scan_en`` at its pin, so functional mode sees constants at both ends
 of every chain, and a buffer drives each scan output pin.
+
+Portrait derivative
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds a second layout of the flight function, ECO2's (ID
+0x4153030C), on a die of 1,616 x 2,424 um with the long side north-south.
+It starts from ``eco2_synth.v``, the base's synthesized netlist with both
+netlist patches, which the ECO2 proof chain ties to the ECO2 netlist.
+Only the floorplan and the pins have scripts of their own
+(``portrait/floorplan.tcl`` and ``portrait/pins.tcl``). Every other stage
+runs the landscape layout's script from ``flow/`` on the derivative's
+folder, so the scan flop swap, the power grid, global placement, spare
+cells and stitching, placement repair, the clock tree with its memory
+clock lead and read-data skew, routing and finishing are the same steps
+with the same settings. ``make portrait-final`` builds it in
+``build/portrait`` (``portrait/portrait.mk``), in about 2 minutes on 4
+threads from floorplan to GDS.
+
+The grid stage is unchanged, so the straps keep the landscape phase. In
+the final DEFs of the base and of the derivative the first Metal5 straps
+lie at y = 36.70 um (VDD) and 63.16 um (VSS), and the first TopMetal1
+straps at x = 14.08 um and 29.08 um. The floorplan places the memories
+with the landscape procedure, which moves each one by whole rows until a
+VDD strap crosses the master near its pin edge, and so every memory meets
+the straps as it does on the landscape die.
+
+Outline
+^^^^^^^
+
+We derived the outline from a trial placement of the flight netlist on
+the landscape die turned upright, 1,612 x 2,418 um:
+
+* Placed cells: 1,003,553 um2 after scan, port buffers and placement
+  repair (1,861,441 um2 of design area less 857,888 um2 of memories),
+  53.22% on the trial outline.
+* Core less keep-out: (1,003,553 + 857,888) / 0.53 = 3,512,153 um2.
+* With the landscape core margins (10.08 um east and west, 11.34 um south,
+  whole rows of 3.78 um and whole sites) and the released keep-out
+  footprint, a 1:1.5 die needs a width of about 1,615 um for that.
+* A 1:1.5 die has a whole-micron height only at an even width. We take
+  1,616 x 2,424 um (3,917,184 um2, under the locked 4,058,000 um2), the
+  nearest such die. On the trial's cells it gives 52.91%, where 1,614 um
+  would give 53.07%.
+* Measured at placement (``portrait-check-floorplan``): 52.89%, with
+  1,002,732 um2 of cells, 857,885 um2 of memories and 3,517,839 um2 of
+  core less keep-out.
+
+The core is 10.08, 11.34 to 1,605.60, 2,411.64 um, 635 rows.
+
+The keep-out holds the chip's process and temperature monitor, which
+cannot turn with the block. A quarter of the width by a third of the
+height would be 404 x 808 um on this die, narrower than the monitor, so
+the keep-out keeps the released footprint of 604.5 x 537.335 um in the
+north-east corner. The corner is x >= 1,011.5 um, y >= 1,886.665 um, on
+the 5 nm manufacturing grid. The TopMetal1 straps under it end at
+1,885.025 um and the Metal5 straps west of it at 1,010.76 um, 1.64 um and
+0.74 um short of it as on the landscape die.
+
+On the trial outline, with the corner at 1,007.5 and 1,880.665 um, the
+router set aside 8 violations that it does not count (the first a metal
+spacing on TopMetal1), which came from the grid at the keep-out. The
+final outline has none.
+
+Macros
+^^^^^^
+
+The two state-metric windows move under the slot column, which holds all
+six memories of 784.48 um width. The extrinsic memory and the LLR
+buffers stay flush with the east core edge at their landscape heights.
+
+=====================  ======  =====================  ====================
+instance               orient  lower-left (um)        faces
+=====================  ======  =====================  ====================
+``u_state_metric_0``   MX      99.84, 34.02           channel C
+``u_state_metric_1``   R0      99.84, 294.84          channel C
+``u_slot_buffer_0``    MX      99.84, 381.78          channel A
+``u_slot_buffer_1``    R0      99.84, 718.20          channel A
+``u_slot_buffer_2``    MX      99.84, 914.76          channel B
+``u_slot_buffer_3``    R0      99.84, 1,247.40        channel B
+``u_extrinsic``        MX      1,185.60, 15.12        channel C
+``u_llr_buffer_0``     MX      1,188.96, 404.46       LLR channel
+``u_llr_buffer_1``     R0      1,188.96, 665.28       LLR channel
+=====================  ======  =====================  ====================
+
+The channels, between pin edges:
+
+===============  ==========================================  ==========
+channel          between (y, um)                             width (um)
+===============  ==========================================  ==========
+C                window 0 (98.38) and window 1 (294.84)      196.5
+C, east end      extrinsic memory (152.09) and window 1      142.8
+A                slot buffers 0 (573.12) and 1 (718.20)      145.1
+B                slot buffers 2 (1,106.10) and 3 (1,247.40)  141.3
+LLR              LLR buffers 0 (523.24) and 1 (665.28)       142.0
+===============  ==========================================  ==========
+
+Channel A is one row wider than on the landscape die (141.3 um), because
+slot buffer 1 moved up a row to meet a strap. The others are the
+landscape widths.
+
+* The west strip, x 10.08 to 99.84 um with 87.4 um of rows, lies beside
+  the whole column, and the sample pins run along it beside the four slot
+  buffers as on the landscape die.
+* The 301 um gap between window 0 and the extrinsic memory holds the
+  message output under its pins on the south edge. Left free, the placer
+  drew its cells about 850 um north, towards the engine that loads its
+  155-bit message register, so an inclusive placement region
+  (``message_output``) holds every ``u_message_out.*`` cell in the gap:
+  x 888.32 to 1,181.60 um, 4 um clear of both memories, and y 11.34 um
+  (the core edge) to 152.09 um (the extrinsic memory's top edge). A
+  region up to 250 um reached into channel C's east end, where the
+  backward recursion stands, and left +0.061 ns of setup at 144 MHz. The
+  pin script makes the region after the scan swap, because the swap
+  recreates every flop. The 195 cells stand at x 901 to 1,164 um and y 38
+  to 147 um.
+* Between the column and the east memories (x 884.32 to 1,185.60 um),
+  above LLR buffer 1 (y 784.06 um) and above slot buffer 3 (y 1,438.74 um)
+  the core up to 2,411.64 um holds standard cells only, less the keep-out.
+
+Stacking puts two memories back to back in two places: window 1 under
+slot buffer 0 (a 22.58 um strip, y 359.20 to 381.78 um) and slot buffer 1
+under slot buffer 2 (5.22 um, 909.54 to 914.76 um). Cells in such a strip
+could leave it only at the memories' ends, as under a memory near the
+south core edge, so the derivative's floorplan extends that rule. A strip
+under 60 um between two memories that overlap east-west gets a placement
+blockage and no rows. With the south-edge rule the final floorplan has
+four such blockages, x 99.84 to 884.32 um in the two strips of the
+column, under window 0 (22.68 um) and under the extrinsic memory (one
+row).
+
+The global router's congestion report lists 886 cells over their
+adjusted capacity, against 1,136 on the trial outline and 628 on the
+landscape base layout. 791 of them lie in the west strip (x under 100 um),
+where the stream routes run beside the column, and 69 along the top of
+the message region, where the message register's nets leave it.
+Detailed routing ends with 0 violations.
+
+Pins
+^^^^
+
+The pin rules are the landscape ones: Metal3 on the west edge, Metal2 on
+the north and south edges, at least two tracks apart and 10 um from the
+corners. Measured in ``build/views_portrait/asmrx.pins``:
+
+===========================  ======  ===========================================
+ports                        edge    place (um along the edge)
+===========================  ======  ===========================================
+``s_axis_*`` streams 0 to 3  west    484.26 to 900.90, beside slot buffers 0
+                                     and 1
+``s_axis_*`` streams 4 to 7  west    943.74 to 1,434.30, beside slot buffers 2
+                                     and 3
+``m_axis_*``                 south   1,037.76 to 1,182.72, in the gap from
+                                     886.3 to 1,183.6 between window 0 and
+                                     the extrinsic memory
+APB, ``pclk``, ``presetn``,  north   60.48 to 699.84, in a region of 60 to
+``irq``                              700
+``clk``, ``rst_n``,          north   720.96 to 990.72, in a region of 720 to
+``slot_strobe``, scan                991.5, 20 um west of the keep-out
+===========================  ======  ===========================================
+
+Each stream takes a quarter of the span beside its pair of slot buffers
+(130.9 um for streams 0 to 3, 130.0 um for streams 4 to 7), with its
+valid, ready and 32 data pins together. The north edge has 1,011.5 um
+west of the keep-out, against 1,813.5 um on the landscape die, so both
+north groups are shorter.
+
+Power grid
+^^^^^^^^^^
+
+Measured in the SPECIALNETS of ``build/portrait/6_final.def``:
+
+==========  ===========  ==========  =========  =============  ===========================
+layer       direction    width (um)  pitch      straps a net   length (um)
+==========  ===========  ==========  =========  =============  ===========================
+Metal1      east-west    0.44        3.78 row   rails          along the rows
+Metal5      east-west    2.2         52.92      45             up to 1,595.5, 10 a net
+                                                               1,000.7 to the keep-out
+TopMetal1   north-south  5.0         75.6       22 VDD,        2,401.2 (VDD) and 2,400.7
+                                                21 VSS         (VSS), 8 a net 1,873.9
+                                                               under the keep-out
+==========  ===========  ==========  =========  =============  ===========================
+
+TopMetal1 has 21 pairs and a last VDD strap at x = 1,601.68 um, whose
+VSS strap would lie beyond the die. The Metal5 straps take 8% of their
+layer and TopMetal1 13%, as on the landscape die.
+
+The landscape estimate above holds for the rails, their via stacks and
+the SRAMs, because the rows and both strap pitches are the same.
+TopMetal1 changes with the longer straps and fewer pairs:
+
+* TopMetal1: 0.0042 ohm/um, 21 straps on VSS (22 on VDD) carrying
+  83 mA / 21 = 4.0 mA each over up to 2,401 um. Fed from one end only,
+  I R L / 2 = 20 mV (1.7%) on a full-length strap and 16 mV (1.3%) on the
+  1,874 um straps under the keep-out, against 9 mV on the landscape plan.
+  At the 29.3 mW that sign-off measures at 144 MHz (24.4 mA) it is 6 mV
+  (0.5%). Fed by the chip's straps along their length it is well under
+  1 mV.
+
+Sign-off's static drop, with the straps held at the supply along their
+length (the derivative's sign-off runs of ``asmrx_portrait`` and
+``asmrx_portrait_144``, runs, portrait derivative record, workload power
+at the typical corner):
+
+======================  ========  =================  =================
+run                     power     VDD                VSS
+======================  ========  =================  =================
+120 MHz                 24.47 mW  0.037% (0.45 mV)   0.044% (0.53 mV)
+144 MHz                 29.34 mW  0.045% (0.54 mV)   0.053% (0.63 mV)
+======================  ========  =================  =================
+
+The worst VDD point is in the centre at (1,009.1, 1,149.5) um and the
+worst VSS point just east of window 1's east end at (893.2, 328.6) um, in
+both runs. The landscape revisions have 0.042% and 0.050% on the worse
+rail at 24.84 and 29.78 mW, so the derivative's block share is still well
+under 0.1% of the 3% a rail.
+
+Timing margins
+^^^^^^^^^^^^^^
+
+The constraints, budgets and corners are the landscape ones. Measured by
+the flow's own timing at 144 MHz:
+
+====================  ======================  ==========
+stage                 setup                   hold
+====================  ======================  ==========
+placement, estimate   -0.395 ns (TNS -99.9)   n/a
+clock tree            +0.257 ns               +0.100 ns
+routed, extracted     +0.238 ns               +0.067 ns
+====================  ======================  ==========
+
+At placement the worst paths are the slot buffers' read-data registers,
+as in the base (-0.395 ns). The clock tree stage skewed the read-data
+banks of all four slot buffers, by 3, 3, 3 and 1 delay stages on slot
+buffers 0 to 3, and moved the memory clock lead of slot buffers 0 and 3
+one net further up the tree. Its estimate left slot buffer 1 short by
+0.013 ns, and the routed layout meets it.
+
+Sign-off's worst slacks (the derivative's sign-off runs of
+``asmrx_portrait`` and ``asmrx_portrait_144``, setup at the slow corner,
+hold at the fast corner):
+
+==========  ===========  ==========  ===========  ==========
+grade       func setup   func hold   shift setup  shift hold
+==========  ===========  ==========  ===========  ==========
+120 MHz     +1.601 ns    +0.055 ns   +3.042 ns    +0.074 ns
+144 MHz     +0.212 ns    +0.055 ns   +1.653 ns    +0.074 ns
+==========  ===========  ==========  ===========  ==========
+
+The worst functional setup path is a read of slot buffer 1 into its
+read-data bank in both grades (``A_DOUT[12]`` to ``rdata[12]``). The
+worst functional hold is a slot port's write data into slot buffer 3's
+data input (``A_DIN[37]``), and the worst shift hold a scan-data pin of
+an extrinsic read-data flop. The landscape ECO2 layout has +1.466 and
++0.077 ns of setup and +0.064 ns of hold. The scan-data hold into the
+read-data banks at 144 MHz is +0.111 to +0.156 ns over all banks. The
+slot buffers span that range, the LLR buffers have +0.152 and +0.122 ns,
+the windows +0.121 and +0.120 ns and the extrinsic memory's one-flop bank
++0.111 ns (``portrait-grade-timing`` on the 144 MHz sign-off
+parasitics).
