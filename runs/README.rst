@@ -278,9 +278,18 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 0
      - +0.055
      - 0 (1,209 edges over the adjusted capacity)
-     - 0; the kit's extra rules running
+     - 0; the kit's extra rules pass with no marker (extra DRC rules record)
      - 57,027 placed
      - 1,002,732 at placement (52.89%)
+   * - release-1p5
+     - release run of the base, ECO, ECO2 and portrait layouts at 120 and 144 MHz (base, ECO and ECO2 DEFs and views equal to release 1.4's): SIGNOFF PASS for all eight
+     - +1.601 at 120 MHz, +0.212 at 144 MHz (sign-off, portrait; the others as release 1.4)
+     - 0
+     - +0.0555 (portrait)
+     - 0
+     - 0; the kit's extra rules on the derivative's GDS in their own run (extra DRC rules record)
+     - 57,027 placed (portrait)
+     - 52.89% at placement (portrait)
 
 Records
 -------
@@ -302,3 +311,4 @@ Records
 * `ECO2 in metal alone <eco2.rst>`_
 * `Release 1.4 <release_1_4.rst>`_
 * `Portrait derivative <portrait.rst>`_
+* `Release 1.5 <release_1_5.rst>`_

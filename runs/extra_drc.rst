@@ -116,6 +116,32 @@ A first ECO2 run, started at 23:19 on 2026-12-24 on the first ECO2
 layout, was stopped at 00:21 (its last two deck processes at 00:47),
 because that layout missed 144 MHz and was replaced (runs, ECO2 record).
 
+Release 1.5, portrait derivative
+--------------------------------
+
+Release 1.5 keeps the base, ECO and ECO2 layouts of release 1.4, so their
+runs above stand. The extra rules ran once on the portrait derivative's
+final GDS (portrait-5 in the derivative's record): ``signoff run -j 3
+signoff/asmrx_drc.toml -D layout=build/extra_drc_portrait_input/6_final
+--only drc`` with its own ``--out``, on a copy of the development build's
+final DEF and GDS, so that no later stage could rewrite them during the
+run. The DEF's SHA-256 is ``720f7d61...``, the one that both sign-off runs
+of portrait-5 read. The run started at 07:50 UTC on 2026-12-25, beside
+those sign-off runs and the release run, and ended with::
+
+   PASS  drc          3 of 3 items passed, 4734 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist (the kit's)
+         note: density was not checked
+
+Each of the six parts closes with "Number of DRC errors for maximum rule
+set: 0", and none of the nine marker databases (the six parts and the
+main decks' front, back and wells) holds an item. Part 4 wrote its markers
+last, at 09:09, 79 min after the start. We did not look into why the run
+took about half as long as those of the landscape revisions.
+
+Two earlier runs on portrait-3 and portrait-4 were stopped before their
+end, at 07:13 and 07:50, because those layouts were replaced.
+
 Not checked
 -----------
 

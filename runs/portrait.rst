@@ -546,6 +546,14 @@ On portrait-5 the backward recursion lies in channel C (x 566 to 969 um,
 y 169 to 386 um) and the forward one east of the slot column beside the
 LLR buffers (x 894 to 1,125 um, y 514 to 727 um).
 
+Release
+-------
+
+The kit's extra DRC rules passed on portrait-5's GDS with no marker in 4,734 s at 3 threads (extra DRC rules
+record, section Release 1.5), and the release 1.5 run of ``221f922`` in a
+clean clone gave SIGNOFF PASS for both of the derivative's configurations
+with the release bars, on the same DEF (release 1.5 record).
+
 Failed or not checked
 ---------------------
 
@@ -560,19 +568,13 @@ Failed or not checked
   Portrait-4's and portrait-5's whole runs passed every group.
 * Portrait-4's DEF and picture were not kept. Its figures here are those
   noted from its run and its sign-off reports.
-* The kit's extra DRC rules on portrait-5's GDS are still running. They
-  started at 07:50 UTC at 3 threads on a copy of the final DEF and GDS
-  (``build/extra_drc_portrait_input``, DEF sha256 ``720f7d61...``, the
-  same files as the sign-off inputs), and write to
-  ``build/signoff/extra_drc_portrait``.
-* The release 1.5 run, ``make release`` of commit ``221f922`` in a clean
-  clone, started at 08:23 UTC and is still running.
 * The proof against the flight netlist, the gate-level runs and the
   Liberty check first ran on portrait-3's netlist and views. They were
   run again on portrait-5's (views rebuilt, Liberty check 3 corners of 10
   interfaces, proof EQUIVALENT, both wrong derivatives NOT-EQUIVALENT,
   scan and reset 361 passed, gain 174 passed, the ECO netlist failing the
-  gain test), and the release run repeats them from a clean checkout.
+  gain test), and the release run repeated them from a clean checkout,
+  where all passed.
 * Both DRC decks take the SRAMs as black boxes, and metal density is not
   checked, as for the other revisions.
 * ``trapped.cells`` is now seen to fail. The spoiled copy of

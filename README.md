@@ -9,7 +9,8 @@ CRC pass subtracts the burst's replica from the slot so that weaker bursts
 under it can be found in the residual. Messages leave on a 32-bit
 AXI4-Stream port; configuration and status use APB3 on a clock of their
 own. It is one flat hard macro in IHP SG13G2 at 120 MHz, with a 144 MHz grade
-of the same layout, and nine SRAMs.
+of the same layout, and nine SRAMs. A portrait derivative carries the
+flight function on a layout of its own, with the long side north-south.
 
 ![Routed layout](runs/asmrx_layout.png)
 
@@ -20,6 +21,85 @@ clocking), the ports and registers are in
 (ECO and ECO2) are in [doc/eco.rst](doc/eco.rst) and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst). The runs that decided
 something are recorded in [runs/](runs/README.rst).
+
+## Release 1.5
+
+Release 1.5 adds the portrait derivative: the flight revision's function
+(ECO2, ID 0x4153030C) laid out again on a 1,616 x 2,424 um outline for a
+chip floorplan that needs the block with its long side north-south. A hard
+macro cannot be turned, because its Metal5 straps, TopMetal1 supply pins
+and pin layers would then run against the kit's preferred directions. The
+derivative starts from the flight netlist that ECO2's equivalence chain
+proves, and has its own scan chains, pins, grid, placement, spare groups,
+clock tree and routing. Only its floorplan and pin scripts are its own
+(`portrait/`); every other stage runs the landscape layout's scripts. The
+keep-out keeps the monitor's released footprint of 604.5 x 537.335 um in
+the north-east corner. The base, ECO and ECO2 revisions are release 1.4's,
+built again unchanged and compared with release 1.4's views file by file
+(their targets follow under Release 1.4). The derivative's layout is
+described in [doc/plan/physical.rst](doc/plan/physical.rst) (section
+Portrait derivative), its integration in
+[doc/integration.rst](doc/integration.rst) (section Portrait derivative)
+and its record, with the five layouts that led to it, in
+[runs/portrait.rst](runs/portrait.rst).
+
+Its figures come from the release run of commit `221f922`: `make
+release` from a clean checkout into an empty build, which signs the four
+layouts off at both grades with sign-off's release bars (**SIGNOFF PASS**
+for all eight configurations: 30, 30, 31, 31, 31, 31, 30 and 30 checks)
+and passed all 44 project steps, in 165 min
+([runs/release_1_5.rst](runs/release_1_5.rst)). The base, ECO and ECO2
+DEFs of that run are release 1.4's byte for byte, and their views equal
+release 1.4's in all 13 files each (the GDS by layout content).
+
+### Targets, portrait derivative
+
+| target | specification | 120 MHz | 144 MHz | run |
+|---|---|---|---|---|
+| outline | 1:1.5, long side north-south, derived at 53%; die at most 4,058,000 um2 | 1,616 x 2,424 um (3,917,184 um2), from the trial placement's cells on 1,612 x 2,418 um | same layout | `portrait-check-floorplan`, [runs/portrait.rst](runs/portrait.rst) |
+| keep-out | the released footprint, 604.5 x 537.335 um at the north-east corner | x >= 1,011.5 um, y >= 1,886.665 um; no cells, pins or grid in it | same layout | `portrait-check-floorplan` (and its spoiled copy) |
+| utilization | 53% | 52.89% at placement | same layout | `portrait-check-floorplan` |
+| floorplan rules | pins on their sides, R0 or MX memories, no rows trapped between memories | all pass (31 of 31); the spoiled copy fails 16 keys | same layout | `portrait-check-floorplan-bad` |
+| core clock, slow corner | 120 MHz; 144 MHz grade | setup +1.601 ns (func), +3.042 ns (shift) | setup +0.212 ns (func), +1.653 ns (shift) | release |
+| hold, every mode and corner | met | +0.0555 ns (func), +0.0736 ns (shift), fast corner | the same | release |
+| scan-data hold into the skewed read banks | met in both modes | +0.111 to +0.156 ns at the fast corner | the same | `portrait-grade-timing` |
+| workload power, typical corner | at most 27.2 / 32.6 mW | 24.47 mW | 29.34 mW | release |
+| static IR drop | 3% a rail | 0.044% (0.53 mV), an estimate | 0.053% (0.63 mV) | release |
+| port registers | within the skew budget | 0.249 ns from the mean arrival | the same | release (`clocks`) |
+| function | the flight revision's | scan shift through 8 chains, reset in three orders with ID 0x4153030C, gain runs at counts 13, 31 and 0 on the routed netlist | same netlist | `gate-portrait`, `gate-portrait-gain` (the ECO netlist fails it) |
+| equivalence | routed netlist equal to the flight netlist | EQUIVALENT; a changed compare gate and the ECO netlist both end NOT-EQUIVALENT; sign-off's `rtl` and `equiv` checks pass | same netlist | `portrait-equivalence`, `portrait-equivalence-bad`, release |
+| DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (79 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
+| bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic (the flight tree's bench) | the same | release (`mutants`) |
+| timing models | match the layout | all 10 interfaces at each corner | the same models | `check-liberty-portrait` |
+
+### Closed and open
+
+Closed in this release:
+
+- The portrait derivative signs off at 120 and 144 MHz with the release
+  bars. Its first layout on the final outline left the message output
+  850 um north of its pins; a placement region in the gap above the pins
+  holds it there, at no cost in timing once the region stays out of the
+  decoder's channel ([runs/portrait.rst](runs/portrait.rst)).
+- ECO2's net search gave a false ID read in one run of five, which made
+  a rebuilt flight netlist differ from release 1.4's. Both change
+  searches now give the same nets on every run.
+- Every release run compares the base, ECO and ECO2 views with release
+  1.4's from a committed manifest (`tests/views/release_1_4.manifest`),
+  so no earlier build is needed.
+- ECO2's bench cases live in `tests/cases` (`eco2_gain_drop_22`,
+  `eco2_gain_drop_1`), and files no longer open with a summary.
+- CI runs in a fresh clone with an empty environment stay within 20
+  minutes with the derivative's placement, floorplan check and early
+  sign-off at 120 MHz added: 15 of 15 steps at `221f922` in 15 min 2 s
+  (section Where each step runs).
+
+Open, with the reason:
+
+- The derivative reads the same ID as ECO2, so software cannot tell the
+  two apart. The chip knows which macro it placed.
+- The open items of release 1.4 below are unchanged and hold for the
+  derivative too.
 
 ## Release 1.4
 
@@ -190,19 +270,45 @@ and is required for `make signoff` and for CI.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` runs after installing its packages: model tests, unit tests in the simulator, the bench under sign-off with mutants and coverage, the flow through placement, the floorplan check (also on a spoiled layout), equivalence of the placed netlist, the early sign-off at 120 and at 144 MHz, and the gate-level checks |
+| `make ci` | the test command, which `.ci/run` runs after installing its packages (its steps are listed below) |
 | `make unit` | unit tests of every unit against its model in the simulator, and those of the canceller, demodulator and search also in Verilator; stops at the first failing unit |
 | `make unit-sim` | every unit test in the simulator alone, going on past a failing unit and failing if any failed (a step of `make ci`) |
 | `make final` | synthesis to the final routed layout and GDS under `build/flow` |
-| `make views` | the hand-off views of the base revision under `build/views`, of the ECO revision under `build/views_eco` and of ECO2 under `build/views_eco2` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib`, `asmrx_func.sdc`, `asmrx_func_144.sdc`, `asmrx_shift.sdc`); fails if a revision's pins or abstract differ from the base's |
-| `make check-liberty` | each corner's Liberty model against the layout it came from (`check-liberty-eco` and `check-liberty-eco2` for the other revisions) |
-| `make signoff` | everything from a clean checkout: layout and views of the three revisions, six sign-off runs (each revision at 120 and 144 MHz, two side by side) and the project's own checks |
-| `make release` | the same with sign-off's release bars on all six runs; the release run |
+| `make portrait-final` | the portrait derivative from the flight netlist to its routed layout and GDS under `build/portrait` (`portrait-place` stops after placement) |
+| `make views` | the hand-off views of the base revision under `build/views`, of the ECO revision under `build/views_eco` of ECO2 under `build/views_eco2` and of the portrait derivative under `build/views_portrait` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib`, `asmrx_func.sdc`, `asmrx_func_144.sdc`, `asmrx_shift.sdc`); fails if a revision's pins or abstract differ from the base's |
+| `make check-liberty` | each corner's Liberty model against the layout it came from (`check-liberty-eco`, `check-liberty-eco2` and `check-liberty-portrait` for the others) |
+| `make portrait-check-floorplan` | the floorplan check with the derivative's rules (`portrait-check-floorplan-bad` sees it fail on a spoiled copy) |
+| `make compare-views-1-4` | the base, ECO and ECO2 views against release 1.4's manifest, the GDS by layout content |
+| `make signoff` | everything from a clean checkout: layout and views of the three revisions and the derivative, eight sign-off runs (each at 120 and 144 MHz, two side by side) and the project's own checks |
+| `make release` | the same with sign-off's release bars on all eight runs; the release run |
 | `make grade-timing GRADE_DATABASE=... GRADE_PARASITICS=...` | the 144 MHz grade's timing by class (read paths, launch paths, ports, reset, sample-input hold) from a sign-off run's parasitics, into `build/grade/` |
-| `make extra-drc`, `make extra-drc-eco`, `make extra-drc-eco2` | the kit's extra DRC rules on each revision's GDS (two to two and a half hours each) |
+| `make extra-drc`, `make extra-drc-eco`, `make extra-drc-eco2`, `make extra-drc-portrait` | the kit's extra DRC rules on each revision's GDS (two to two and a half hours each) |
 | `make eco2-layout`, `make eco2-spares`, `make eco2-symbol-paths` | ECO2's layout on the ECO revision's routed database, its spare count before and after, and its symbol and count paths |
 | `make compare-views VIEWS_BEFORE=DIR` | the base and ECO views against those of an earlier build folder, the GDS by layout content |
 | `make power-estimate` | the gating estimate from a release 1.0 power run ([runs/power_estimate.rst](runs/power_estimate.rst)) |
 
 `build/` may be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
+
+### Where each step runs
+
+CI (`make ci`) takes what fits in its 20 minutes, and `make signoff` runs
+the rest. The times are those of the CI run of `221f922` in a fresh clone with an empty environment, beside the release run, which passed 15 of 15 steps in 15 min 2 s.
+
+| step | what it checks | where | time |
+|---|---|---|---|
+| model tests | `ci-model`: Python model and engine model tests | CI | 16 s |
+| unit tests | `unit-sim`: every unit test in the simulator | CI | 29 s |
+| bench | `ci-bench`: sign-off's lock, design, bench, coverage and mutants on the base | CI | 511 s |
+| base placement | `place`: synthesis and the base flow through placement | CI and `make signoff` | 20 s |
+| base floorplan check | `check-floorplan`, `check-floorplan-bad` | CI and `make signoff` | 1 s each |
+| base equivalence | `equivalence`: RTL to synthesis to the placed netlist | CI | 14 s |
+| base early sign-off | `early` (120 MHz), `early-144` | CI | 69 s, 67 s |
+| gate-level checks | `gate`, `gate-bad`: scan shift, reset runs and clock arrival on the placed netlist | CI | 39 s, 27 s |
+| derivative placement | `portrait-place`: the ECO patches of the synthesis and the derivative's flow through placement | CI and `make signoff` | 15 s |
+| derivative floorplan check | `portrait-check-floorplan`, `portrait-check-floorplan-bad` | CI and `make signoff` | 1 s each |
+| derivative early sign-off | `portrait-early` (120 MHz) | CI | 90 s |
+| derivative's proof, gate-level runs, Liberty check, grade timing | `portrait-equivalence` (and `-bad`), `gate-portrait`, `gate-portrait-gain` (and `-bad`), `check-liberty-portrait`, `portrait-grade-timing` | `make signoff` | see [runs/release_1_5.rst](runs/release_1_5.rst) |
+| early sign-off of the derivative at 144 MHz | `make portrait-early-144` | by hand (4 of 4 groups passed at `221f922`); the whole runs at both grades are in `make signoff` | 97 s |
+| eight whole sign-off runs | every revision at both grades | `make signoff`, `make release` | about 35 min a pair |
+
