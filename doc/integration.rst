@@ -305,7 +305,8 @@ is low.
 reset          minimum low time        clock that must run
 =============  ======================  ==============================
 ``rst_n``      24 ``clk`` periods      ``clk`` and ``pclk``
-               (200 ns)
+               (200 ns at 120 MHz,
+               167 ns at 144 MHz)
 ``presetn``    8 ``pclk`` periods      ``clk`` and ``pclk``
                (160 ns)
 =============  ======================  ==============================

@@ -70,8 +70,9 @@ symbol. Sample ``i`` of a burst (``i = 0`` to ``367``) is
    p_{2n} = s_n, \qquad p_{2n+1} = (s_n + s_{n+1}) / 2
 
 with ``s_184 = 0``. ``A`` is the amplitude in sample LSBs, ``phi_0`` the
-phase at the first sample and ``f`` the phase step a symbol. The on-time
-samples are the even ones. Samples of several bursts and noise add and
+phase at the first sample and ``f`` the phase step a symbol. A burst may
+have any frequency step ``f``; the search estimates it over the whole
+circle. The on-time samples are the even ones. Samples of several bursts and noise add and
 saturate to 8 bits. The canceller builds the same ``x_i`` from its
 estimates.
 

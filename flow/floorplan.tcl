@@ -42,7 +42,7 @@ set east_edge [expr {double([$core xMax]) / $dbu}]
 
 # South-east SISO cluster: window 0 and the extrinsic memory face channel C
 # from below, window 1 from above.
-# The windows start 70 um east of the slot column, which leaves the gap for
+# The windows start 150 um east of the slot column, which leaves the gap for
 # the message output and its pins.
 set channel_c 150.0
 set siso_x [expr {$west_x + 784.48 + 150.0}]

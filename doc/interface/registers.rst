@@ -71,7 +71,8 @@ Configuration snapshot
 CONTROL, THRESHOLD, ATTEMPT_LIMIT and LOOP reach the core only as a
 snapshot. At each slot strobe the core requests one, the APB side copies the
 four registers at one ``pclk`` edge, and the core loads the copy 15 to 24
-``clk`` cycles after the strobe cycle. A write therefore has no effect on the
+``clk`` cycles after the strobe cycle at 120 MHz, or 17 to 27 at 144 MHz
+(ASMRX specification, section Snapshot transfer). A write therefore has no effect on the
 core until the next strobe, and the four registers always arrive together as
 they stood at one edge.
 
@@ -85,8 +86,9 @@ Status
 At each slot strobe the core takes its six counters as they stand in the
 strobe cycle (so STAT_SLOTS does not yet count that strobe) and sends them
 to the six status registers, which are loaded together at one ``pclk`` edge
-4 to 7 ``pclk`` cycles after the strobe. They lag the core by up to one slot. A read of
-one register returns one consistent 32-bit value, but a slot can end between
+4 to 7 ``pclk`` cycles after the strobe. They lag the core by up to one
+slot. The cycle in which a strobe stops the engine counts toward the next
+slot's STAT_BUSY. A read of one register returns one consistent 32-bit value, but a slot can end between
 two reads, so software that needs a matching set should read STAT_SLOTS
 before and after the others and retry if it changed.
 

@@ -11,12 +11,12 @@ which covers every handshake between the clocks that it has to clear. The
 derivation is in the specification (ASMRX specification, section Clocks and
 resets).
 
-===========  ===================================
+===========  ===========================================================
 reset        minimum low time at the pin
-===========  ===================================
-``rst_n``    24 ``clk`` periods (200 ns)
+===========  ===========================================================
+``rst_n``    24 ``clk`` periods (200 ns at 120 MHz, 167 ns at 144 MHz)
 ``presetn``  8 ``pclk`` periods (160 ns)
-===========  ===================================
+===========  ===========================================================
 
 The two may be asserted and released in any order and at any time relative
 to each other. At power-up both must be held low for their minimum.
@@ -39,7 +39,9 @@ message output, engine   reset                           unaffected             
 =======================  ==============================  ==============================  ===========================
 
 After a core reset the configuration is reloaded within 24 ``clk`` cycles
-after the reset ends, or after the APB reset ends if that is later. Until
+at 120 MHz, or 27 at 144 MHz, after the reset ends, or after the APB reset
+ends if that is later (the snapshot's timing, ASMRX specification, section
+Snapshot transfer). Until
 then the core holds the reset values, so the engine stays disabled.
 
 No reset ever sets an IRQ_STATUS bit or changes the core's configuration

@@ -40,8 +40,9 @@ a slot gives the slot its number, the count of strobes since the core reset
 including this one, modulo 256.
 
 After the strobe the block requests a copy of the configuration registers.
-Processing of the slot that ended starts when the copy arrives, about 10 to
-14 ``clk`` cycles later, and only when ``CONTROL.enable`` is 1 in it. It
+Processing of the slot that ended starts when the copy arrives (section
+Configuration snapshot gives when), and only when ``CONTROL.enable`` is 1
+in it. It
 goes through streams 0 to 7 in turn and makes at most ``ATTEMPT_LIMIT``
 attempts a stream.
 
@@ -65,7 +66,8 @@ beat   bits      content
 0      23:19     0
 0      18:16     stream
 0      15:8      sample offset of symbol 0 of the burst
-0      7:0       amplitude estimate, in sample LSBs
+0      7:0       ``est_amplitude`` of the burst, in sample LSBs (ASMRX
+                 specification, section Estimates for the canceller)
 1      31:0      message bits u[0] (bit 31) to u[31] (bit 0)
 2      31:0      u[32] to u[63]
 3      31:0      u[64] to u[95]

@@ -108,9 +108,16 @@ outstanding sets ``cfg_wanted`` again and gets its own snapshot after the
 first one. Toggling at every strobe would be unsafe, because two toggles
 within one ``pclk`` period cancel.
 
-The snapshot comes 15 to 24 ``clk`` cycles after the strobe cycle: two
-cycles to issue, up to 6 ``pclk`` periods on the APB side with the
-synchronizer, and up to 5 ``clk`` cycles back.
+The snapshot comes 15 to 24 ``clk`` cycles after the strobe cycle at
+120 MHz and 17 to 27 at 144 MHz. The latest is two cycles to issue, up to
+6 ``pclk`` periods on the APB side with the synchronizer, up to 5 ``clk``
+cycles back, and the crossing bound (one ``clk`` period) each way: 23.4
+cycles at 120 MHz and 26.3 at 144 MHz. The earliest is two cycles to issue,
+4 ``pclk`` periods (the toggle acted on 3 periods after its first stage
+takes it, and the acknowledge one edge later) and 3 ``clk`` cycles back:
+14.6 cycles at 120 MHz and 16.5 at 144 MHz. The reload after a core reset
+comes within the same latest figures, 24 and 27 cycles, counted from the end
+of the reset.
 
 Status transfer
 ^^^^^^^^^^^^^^^
@@ -159,11 +166,13 @@ Minimum reset lengths
 
 We count from the source register's change. A change is taken by the first
 stage of a synchronizer at the latest ``d + 2T`` later, with ``d`` the
-crossing bound (8.333 ns) and ``T`` the receiving period (one period to the
-next edge, one more if that edge goes metastable). A level is seen one
-period after that, and a toggle is acted on three periods after it. So a
-level is seen by ``d + 3T`` and a toggle acted on by ``d + 5T``, with
-``T_c`` = 8.333 ns and ``T_p`` = 20 ns.
+crossing bound and ``T`` the receiving period (one period to the next edge,
+one more if that edge goes metastable). A level is seen one period after
+that, and a toggle is acted on three periods after it. So a level is seen
+by ``d + 3T`` and a toggle acted on by ``d + 5T``, with ``T_p`` = 20 ns and
+``d`` = ``T_c``, one ``clk`` period of the grade: 8.333 ns at 120 MHz and
+6.944 ns at 144 MHz. The figures below are at 120 MHz, with those at
+144 MHz in brackets.
 
 Core reset, from its synchronized assertion at ``A`` to its release at
 ``R``:
@@ -171,33 +180,37 @@ Core reset, from its synchronized assertion at ``A`` to its release at
 * A request sent just before ``A`` may still be served. The APB side acts
   on it by ``A + d + 5 T_p`` and acknowledges one period later. The
   acknowledge is acted on in the core by ``A + 2d + 6 T_p + 5 T_c``, which
-  is 178 ns. It must arrive before the reloading request is outstanding,
-  one cycle after ``R``, or the core would take the old copy for the new
-  request.
+  is 178 ns (168.6 ns). It must arrive before the reloading request is
+  outstanding, one cycle after ``R``, or the core would take the old copy
+  for the new request.
 * The APB side must still see the core reset when the toggles cleared at
   ``A`` are acted on, by ``A + d + 5 T_p`` against ``R + T_p``, which needs
-  88 ns and is covered by the first condition.
+  88 ns (86.9 ns) and is covered by the first condition.
 
 APB reset, from ``A`` to ``R``:
 
 * The core can send a request until it sees the APB reset, which happens
   by ``A + d + 3 T_c``, so the last toggle leaves by ``A + d + 4 T_c``. The
-  APB side acts on it by ``A + 2d + 4 T_c + 5 T_p``, 150 ns, and must then
-  still be in reset, so that the withdrawn request is dropped and cannot
-  meet the new one.
+  APB side acts on it by ``A + 2d + 4 T_c + 5 T_p``, 150 ns (141.7 ns), and
+  must then still be in reset, so that the withdrawn request is dropped and
+  cannot meet the new one.
 * The acknowledges cleared by the reset are acted on in the core by
-  ``A + T_p + d + 5 T_c``, 70 ns, and must arrive while the core still sees
-  the reset. This is covered by the first condition.
+  ``A + T_p + d + 5 T_c``, 70 ns (61.7 ns), and must arrive while the core
+  still sees the reset. This is covered by the first condition.
 
 The synchronized reset lasts at least one period longer than the pin's. We
-round up and keep about 30 ns of margin:
+round up and keep about 30 ns of margin at 120 MHz. At 144 MHz the same 24
+``clk`` periods are 166.7 ns at the pin and more than 173.6 ns
+synchronized, 5 ns over the 168.6 ns needed:
 
-===========  ==============  ======================  =================
-reset        needed          pin minimum             synchronized
-===========  ==============  ======================  =================
-``rst_n``    178 ns          24 ``clk`` (200 ns)     more than 208 ns
-``presetn``  150 ns          8 ``pclk`` (160 ns)     more than 180 ns
-===========  ==============  ======================  =================
+===========  ==========  ==========  ===============================  ===============================
+reset        needed,     needed,     pin minimum                      synchronized
+             120 MHz     144 MHz
+===========  ==========  ==========  ===============================  ===============================
+``rst_n``    178 ns      168.6 ns    24 ``clk`` (200 ns at 120 MHz,   more than 208 ns at 120 MHz,
+                                     166.7 ns at 144 MHz)             more than 173.6 ns at 144 MHz
+``presetn``  150 ns      141.7 ns    8 ``pclk`` (160 ns)              more than 180 ns
+===========  ==========  ==========  ===============================  ===============================
 
 Both resets together need each one's own minimum and no more: while both
 are in reset nothing crosses, and after they end, in either order, the core
