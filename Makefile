@@ -176,6 +176,11 @@ $(1)/asmrx_model.sdc: $$(FUNC_SDC) constraints/asmrx_common.sdc flow/model_sdc.t
 	tclsh flow/model_sdc.tcl $$(FUNC_SDC) $$@
 	! grep -q set_driving_cell $$@
 
+$(1)/asmrx_shift_model.sdc: constraints/asmrx_shift.sdc constraints/asmrx_common.sdc flow/model_sdc.tcl
+	mkdir -p $(1)
+	tclsh flow/model_sdc.tcl constraints/asmrx_shift.sdc $$@
+	! grep -q set_driving_cell $$@
+
 $(1)/asmrx_%.lib: $(1)/asmrx_%.spef $(1)/asmrx_model.sdc $(2) flow/timing_model.tcl flow/views.tcl
 	VIEW_DATABASE=$(2) VIEW_CORNER=$$* VIEW_SDC=$(1)/asmrx_model.sdc VIEW_SPEF=$$< VIEW_LIBERTY=$$@ \
 	  $$(PNR) $$(PNR_FLAGS) flow/timing_model.tcl > $(1)/liberty_$$*.log 2>&1 || { tail -20 $(1)/liberty_$$*.log; exit 1; }

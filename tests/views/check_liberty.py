@@ -12,22 +12,44 @@ TOLERANCE_NS = 0.015
 LISTED_FAILURES = 5
 
 # INTERFACES
-# name, figures that must be found, port names or bus names. The resets have
-# no hold check, because the constraints take them as asynchronous.
+# For each mode of the models: name, figures compared, figures that must be
+# found, port names or bus names. The resets have no hold check, because the
+# constraints take them as asynchronous.
 INPUT = ("setup", "hold")
 OUTPUT = ("delay", "early")
-INTERFACES = [
-    ("sample inputs", INPUT, ["s_axis_tdata", "s_axis_tvalid"]),
-    ("sample ready", OUTPUT, ["s_axis_tready"]),
-    ("slot strobe", INPUT, ["slot_strobe"]),
-    ("message outputs", OUTPUT, ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast"]),
-    ("message ready", INPUT, ["m_axis_tready"]),
-    ("APB inputs", INPUT, ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata"]),
-    ("APB reset", ("setup",), ["presetn"]),
-    ("APB outputs", OUTPUT, ["apb_prdata", "apb_pready", "apb_pslverr"]),
-    ("interrupt", OUTPUT, ["irq"]),
-    ("core reset", ("setup",), ["rst_n"]),
-]
+FUNCTIONAL_INPUTS = ["s_axis_tdata", "s_axis_tvalid", "slot_strobe", "m_axis_tready",
+                     "apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata"]
+FUNCTIONAL_OUTPUTS = ["s_axis_tready", "m_axis_tdata", "m_axis_tvalid", "m_axis_tlast",
+                      "apb_prdata", "apb_pready", "apb_pslverr", "irq"]
+INTERFACES = {
+    # In function the scan inputs reach no register and the scan outputs
+    # are constant 0, so neither may have an arc.
+    "func": [
+        ("sample inputs", INPUT, INPUT, ["s_axis_tdata", "s_axis_tvalid"]),
+        ("sample ready", OUTPUT, OUTPUT, ["s_axis_tready"]),
+        ("slot strobe", INPUT, INPUT, ["slot_strobe"]),
+        ("message outputs", OUTPUT, OUTPUT, ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast"]),
+        ("message ready", INPUT, INPUT, ["m_axis_tready"]),
+        ("APB inputs", INPUT, INPUT, ["apb_paddr", "apb_psel", "apb_penable", "apb_pwrite", "apb_pwdata"]),
+        ("APB reset", INPUT, ("setup",), ["presetn"]),
+        ("APB outputs", OUTPUT, OUTPUT, ["apb_prdata", "apb_pready", "apb_pslverr"]),
+        ("interrupt", OUTPUT, OUTPUT, ["irq"]),
+        ("core reset", INPUT, ("setup",), ["rst_n"]),
+        ("scan inputs", INPUT, (), ["scan_in"]),
+        ("scan outputs", OUTPUT, (), ["scan_out"]),
+    ],
+    # In shift the resets reach every register of their domain through the
+    # test bypass. The functional ports keep only the crossing bound: their
+    # inputs have no hold check and their outputs no early figure.
+    "shift": [
+        ("scan inputs", INPUT, INPUT, ["scan_in"]),
+        ("scan outputs", OUTPUT, OUTPUT, ["scan_out"]),
+        ("core reset", INPUT, ("setup",), ["rst_n"]),
+        ("APB reset", INPUT, ("setup",), ["presetn"]),
+        ("functional inputs", INPUT, ("setup",), FUNCTIONAL_INPUTS),
+        ("functional outputs", ("delay",), ("delay",), FUNCTIONAL_OUTPUTS),
+    ],
+}
 
 # FIGURES
 # figure, model arc, the table a timer reads from several for one arc, the
@@ -345,9 +367,9 @@ def compare_interface(ports, compared, required, figures, pins, arcs):
 
     # A port that the layout times for setup but not for hold, or late but
     # not early, would otherwise pass on its one figure.
-    first, second = compared
-    if first not in required or second not in required:
+    if len(compared) != 2 or any(figure not in required for figure in compared):
         return results
+    first, second = compared
     for port in ports:
         keys = {figure: {(clock, transition) for (name, clock, transition) in figures[figure] if name == port}
                 for figure in compared}
@@ -377,9 +399,10 @@ def check(arguments):
     failed_interfaces = 0
     layout_ports = set(figures["inputs"]) | set(figures["outputs"])
     compared_ports = set()
-    for name, required, members in INTERFACES:
-        compared = INPUT if required[0] in INPUT else OUTPUT
-        expected = "inputs" if compared == INPUT else "outputs"
+    interfaces = INTERFACES[arguments.mode]
+    print(f"mode {arguments.mode}: {len(interfaces)} interfaces")
+    for name, compared, required, members in interfaces:
+        expected = "inputs" if compared[0] in INPUT else "outputs"
         ports = sorted(port for port in layout_ports if in_interface(port, members))
         compared_ports.update(ports)
         interface_problems = [f"{member} is missing from the layout" for member in members
@@ -394,7 +417,9 @@ def check(arguments):
         for figure in compared:
             rows, port_problems = results[figure]["rows"], results[figure]["problems"]
             if not rows and not port_problems and figure not in required:
-                print(f"       {name}: no {figure} figure in the layout or the model")
+                constants = results[figure]["constants"]
+                state = f", {constants} ports constant in both" if constants else ""
+                print(f"       {name}: no {figure} figure in the layout or the model{state}")
                 continue
             unlisted += [f"FAIL {corner} {name} {figure}: {problem}" for problem in port_problems[LISTED_FAILURES:]]
             problems = port_problems[:LISTED_FAILURES]
@@ -443,7 +468,7 @@ def check(arguments):
         print(f"not compared: {len(figures['unclocked'])} path ends with no capturing clock, from {ports}")
     if arguments.details:
         Path(arguments.details).write_text("\n".join(details + unlisted) + "\n")
-    print(f"{corner}: {len(INTERFACES) - failed_interfaces} interfaces passed, {failed_interfaces} failed")
+    print(f"{corner}: {len(interfaces) - failed_interfaces} interfaces passed, {failed_interfaces} failed")
     return failed_interfaces + len(figures["unsupported"])
 
 
@@ -452,6 +477,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--figures", required=True)
     parser.add_argument("--details")
+    parser.add_argument("--mode", choices=sorted(INTERFACES), default="func",
+                        help="the mode whose constraints the model and the figures were written from")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_NS)
     arguments = parser.parse_args()
     try:

@@ -74,16 +74,44 @@ foreach port [all_inputs] {
 # OUTPUTS
 # The models' clock-to-output arcs carry no delay derate, which the chip's
 # timer applies to them, so the outputs are timed with the derates at 1.0.
-# The arrival counts from the launching edge at time 0, the latest for the
-# late arcs and the earliest for the early ones, and the load is the port
-# net's whole capacitance, the axis of the models' tables.
+# The arrival counts from the launching edge at the clock port at time 0,
+# the latest for the late arcs and the earliest for the early ones, and the
+# load is the port net's whole capacitance, the axis of the models' tables.
+# A path under a delay bound that ignores clock latency leaves the
+# register's clock pin at time 0. Its launch latency is then read at that
+# pin and added, once the path's first arrival plus that latency is found
+# to be the register output's own arrival. A path that matches neither way
+# is written as unsupported, which fails the check.
 foreach bound {-early -late} {
   set_timing_derate $bound -cell_delay 1.0
   set_timing_derate $bound -net_delay 1.0
 }
 set output_delays {
-  delay {delay max sign 1}
-  early {delay min sign -1}
+  delay {delay max sign 1 bound max}
+  early {delay min sign -1 bound min}
+}
+proc register_clock_pin {pin} {
+  set cells [get_cells -quiet -of_objects $pin]
+  if {[llength $cells] != 1} { return {} }
+  foreach candidate [get_pins -of_objects $cells] {
+    if {[get_property $candidate is_register_clock]} { return $candidate }
+  }
+  return {}
+}
+proc launch_latency {end bound} {
+  set start [get_property $end startpoint]
+  set first [get_property [lindex [get_property $end points] 0] arrival]
+  set own [list [get_property $start arrival_${bound}_rise] [get_property $start arrival_${bound}_fall]]
+  foreach value $own {
+    if {abs($value - $first) < 1e-4} { return 0.0 }
+  }
+  set clock_pin [register_clock_pin $start]
+  if {$clock_pin eq ""} { return {} }
+  set latency [get_property $clock_pin arrival_${bound}_rise]
+  foreach value $own {
+    if {abs($value - $first - $latency) < 1e-4} { return $latency }
+  }
+  return {}
 }
 foreach port [all_outputs] {
   set name [get_full_name $port]
@@ -95,7 +123,12 @@ foreach port [all_outputs] {
       set extreme {}
       foreach end [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1000] {
         set clock [get_name [get_property $end startpoint_clock]]
-        set arrival [get_property [lindex [get_property $end points] end] arrival]
+        set latency [launch_latency $end $bound]
+        if {$latency eq ""} {
+          puts $figures "unsupported $name $clock $transition launch from [get_full_name [get_property $end startpoint]] matches no clock arrival"
+          continue
+        }
+        set arrival [expr {[get_property [lindex [get_property $end points] end] arrival] + $latency}]
         if {![dict exists $extreme $clock] || $sign * ($arrival - [dict get $extreme $clock]) > 0} {
           dict set extreme $clock $arrival
         }

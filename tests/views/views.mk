@@ -1,30 +1,37 @@
 # CHECKS OF THE TIMING MODELS
-# Each corner's Liberty model against the layout it was written from, timed
-# with that corner's libraries and SPEF and the model's own constraints:
-# setup and hold at the inputs, the late and early clock-to-output at the
-# outputs. Any views folder and database can be named, for example the ECO
-# revision's:
+# Each corner's Liberty model of each mode against the layout it was written
+# from, timed with that corner's libraries and SPEF and the mode's model
+# constraints: setup and hold at the inputs, the late and early
+# clock-to-output at the outputs. The functional models are asmrx_CORNER.lib
+# and the shift models asmrx_shift_CORNER.lib. Any views folder and database
+# can be named, for example the ECO revision's:
 #   make check-liberty LIBERTY_CHECK_VIEWS=build/views_eco LIBERTY_CHECK_DATABASE=build/eco/layout/eco_2_route.odb
 LIBERTY_CHECK_VIEWS    ?= $(VIEWS)
 LIBERTY_CHECK_DATABASE ?= $(FLOW)/6_final.odb
 LIBERTY_CHECK_CORNERS  ?= slow typ fast
+LIBERTY_CHECK_MODES    ?= func shift
 LIBERTY_CHECK_OUT      ?= build/liberty_check/$(subst /,_,$(LIBERTY_CHECK_VIEWS))
 LIBERTY_CHECK_TIMEOUT  ?= 600
-LIBERTY_CHECK_INPUTS    = $(LIBERTY_CHECK_DATABASE) $(LIBERTY_CHECK_VIEWS)/asmrx_model.sdc \
-                          $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(addprefix $(LIBERTY_CHECK_VIEWS)/asmrx_$(corner),.spef .lib))
+# $(1) mode: the model's file name prefix and its constraints
+liberty_prefix          = asmrx_$(if $(filter shift,$(1)),shift_)
+LIBERTY_CHECK_INPUTS    = $(LIBERTY_CHECK_DATABASE) \
+                          $(foreach mode,$(LIBERTY_CHECK_MODES),$(LIBERTY_CHECK_VIEWS)/$(call liberty_prefix,$(mode))model.sdc \
+                            $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(LIBERTY_CHECK_VIEWS)/$(call liberty_prefix,$(mode))$(corner).lib)) \
+                          $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(LIBERTY_CHECK_VIEWS)/asmrx_$(corner).spef)
 
 .PHONY: check-liberty check-liberty-eco check-liberty-eco2 check-liberty-bad
 
-# $(1) corner of the layout's timing, $(2) model, $(3) output prefix. The
-# timer session fails on a constraint that matches nothing, as the flow's
-# stages do.
+# $(1) corner of the layout's timing, $(2) model, $(3) output prefix, $(4)
+# mode, whose model constraints time the layout. The timer session fails on
+# a constraint that matches nothing, as the flow's stages do.
 liberty_check = rm -f $(3).figures $(3).ports; \
-	echo "=== $(2) at the $(1) corner"; \
-	if CHECK_CORNER=$(1) CHECK_DATABASE=$(LIBERTY_CHECK_DATABASE) CHECK_SDC=$(LIBERTY_CHECK_VIEWS)/asmrx_model.sdc \
+	echo "=== $(2) in $(4) mode at the $(1) corner"; \
+	sdc=asmrx_model.sdc; [ "$(4)" = func ] || sdc="asmrx_"$(4)"_model.sdc"; \
+	if CHECK_CORNER=$(1) CHECK_DATABASE=$(LIBERTY_CHECK_DATABASE) CHECK_SDC=$(LIBERTY_CHECK_VIEWS)/$$sdc \
 	     CHECK_SPEF=$(LIBERTY_CHECK_VIEWS)/asmrx_$(1).spef CHECK_FIGURES=$(3).figures \
 	     timeout $(LIBERTY_CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) tests/views/port_figures.tcl > $(3).log 2>&1 && \
 	   ! grep -q -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(3).log; then \
-	  python3 tests/views/check_liberty.py --liberty $(2) --figures $(3).figures --details $(3).ports; \
+	  python3 tests/views/check_liberty.py --mode $(4) --liberty $(2) --figures $(3).figures --details $(3).ports; \
 	else \
 	  echo "FAIL $(1): the timer session failed or left a constraint unmatched (log $(3).log)"; false; \
 	fi
@@ -32,10 +39,13 @@ liberty_check = rm -f $(3).figures $(3).ports; \
 check-liberty: $(LIBERTY_CHECK_INPUTS)
 	@mkdir -p $(LIBERTY_CHECK_OUT)
 	@failed=0; \
-	for corner in $(LIBERTY_CHECK_CORNERS); do \
-	  { $(call liberty_check,$$corner,$(LIBERTY_CHECK_VIEWS)/asmrx_$$corner.lib,$(LIBERTY_CHECK_OUT)/$$corner); } || failed=$$((failed + 1)); \
+	for mode in $(LIBERTY_CHECK_MODES); do \
+	  prefix=asmrx_; [ $$mode = func ] || prefix=asmrx_$${mode}_; \
+	  for corner in $(LIBERTY_CHECK_CORNERS); do \
+	    { $(call liberty_check,$$corner,$(LIBERTY_CHECK_VIEWS)/$$prefix$$corner.lib,$(LIBERTY_CHECK_OUT)/$${mode}_$$corner,$$mode); } || failed=$$((failed + 1)); \
+	  done; \
 	done; \
-	echo "check-liberty: $$(($(words $(LIBERTY_CHECK_CORNERS)) - failed)) corners passed, $$failed failed"; \
+	echo "check-liberty: $$(($(words $(LIBERTY_CHECK_MODES)) * $(words $(LIBERTY_CHECK_CORNERS)) - failed)) models passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # The ECO revision's models against the ECO layout.
@@ -45,16 +55,18 @@ check-liberty-eco:
 check-liberty-eco2:
 	$(MAKE) --no-print-directory check-liberty LIBERTY_CHECK_VIEWS=$(VIEWS_ECO2) LIBERTY_CHECK_DATABASE=$(ECO2_LAYOUT)/eco2_2_route.odb
 
-# The check must fail on five bad models of the base layout: the fast
+# The check must fail on six bad models of the base layout: the fast
 # model against the layout timed at the slow corner, in every interface; a
 # slow model written from the nominal SPEF, whose capacitance lacks the slow
-# corner's 12%, in most interfaces; a model that is not there; and two
-# copies of the fast model, one without its hold arcs and one with every
-# hold arc 50 ps later, in the four interfaces with a hold check.
+# corner's 12%, in most interfaces; a model that is not there; two copies of
+# the fast model, one without its hold arcs and one with every hold arc
+# 50 ps later, in the four interfaces with a hold check; and the fast
+# functional model taken for the shift model, which has no arc at the scan
+# ports.
 LIBERTY_CHECK_BAD := build/liberty_check/bad
 
-# $(1) name, $(2) model, $(3) corner
-liberty_must_fail = status=0; { $(call liberty_check,$(3),$(2),$(LIBERTY_CHECK_BAD)/$(1)); } \
+# $(1) name, $(2) model, $(3) corner, $(4) mode, functional if not given
+liberty_must_fail = status=0; { $(call liberty_check,$(3),$(2),$(LIBERTY_CHECK_BAD)/$(1),$(or $(4),func)); } \
 	  > $(LIBERTY_CHECK_BAD)/$(1).out 2>&1 || status=$$?; \
 	cat $(LIBERTY_CHECK_BAD)/$(1).out; \
 	test $$status -ne 0
@@ -71,12 +83,12 @@ spoil_hold = python3 -c 'import re, sys; \
 
 check-liberty-bad: LIBERTY_CHECK_VIEWS = $(VIEWS)
 check-liberty-bad: LIBERTY_CHECK_DATABASE = $(FLOW)/6_final.odb
-check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asmrx_slow.spef asmrx_typ.spef asmrx_fast.spef asmrx_fast.lib)
+check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asmrx_shift_model.sdc asmrx_slow.spef asmrx_typ.spef asmrx_fast.spef asmrx_fast.lib)
 	@rm -rf $(LIBERTY_CHECK_BAD) && mkdir -p $(LIBERTY_CHECK_BAD)
 	@$(call liberty_must_fail,fast_at_slow,$(VIEWS)/asmrx_fast.lib,slow); \
 	grep -m1 -E '^FAIL slow sample inputs setup: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
 	grep -m1 -E '^FAIL slow message outputs delay: m_axis_t[a-z]+(\[[0-9]+\])? (rise|fall): model' $(LIBERTY_CHECK_BAD)/fast_at_slow.out; \
-	grep -E '^slow: 0 interfaces passed, 10 failed$$' $(LIBERTY_CHECK_BAD)/fast_at_slow.out
+	grep -E '^slow: 2 interfaces passed, 10 failed$$' $(LIBERTY_CHECK_BAD)/fast_at_slow.out
 	VIEW_DATABASE=$(FLOW)/6_final.odb VIEW_CORNER=slow VIEW_SDC=$(VIEWS)/asmrx_model.sdc VIEW_SPEF=$(VIEWS)/asmrx_typ.spef VIEW_LIBERTY=$(LIBERTY_CHECK_BAD)/nominal_spef.lib \
 	  $(PNR) $(PNR_FLAGS) flow/timing_model.tcl > $(LIBERTY_CHECK_BAD)/nominal_spef_model.log 2>&1 || { tail -20 $(LIBERTY_CHECK_BAD)/nominal_spef_model.log; exit 1; }
 	@$(call liberty_must_fail,nominal_spef,$(LIBERTY_CHECK_BAD)/nominal_spef.lib,slow); \
@@ -89,12 +101,18 @@ check-liberty-bad: $(FLOW)/6_final.odb $(addprefix $(VIEWS)/,asmrx_model.sdc asm
 	! grep -q hold_rising $(LIBERTY_CHECK_BAD)/no_hold.lib
 	@$(call liberty_must_fail,no_hold,$(LIBERTY_CHECK_BAD)/no_hold.lib,fast); \
 	grep -m1 -E '^FAIL fast sample inputs hold: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): the layout times it against clk, the model has no hold_rising arc$$' $(LIBERTY_CHECK_BAD)/no_hold.out; \
-	grep -E '^fast: 6 interfaces passed, 4 failed$$' $(LIBERTY_CHECK_BAD)/no_hold.out
+	grep -E '^fast: 8 interfaces passed, 4 failed$$' $(LIBERTY_CHECK_BAD)/no_hold.out
 	$(call spoil_hold,$(VIEWS)/asmrx_fast.lib,0.050,$(LIBERTY_CHECK_BAD)/late_hold.lib)
 	test $$(grep -c hold_rising $(LIBERTY_CHECK_BAD)/late_hold.lib) -eq $$(grep -c hold_rising $(VIEWS)/asmrx_fast.lib)
 	@$(call liberty_must_fail,late_hold,$(LIBERTY_CHECK_BAD)/late_hold.lib,fast); \
 	grep -m1 -E '^FAIL fast sample inputs hold: s_axis_t(data|valid)\[[0-9]+\] (rise|fall): model [0-9.]+, timer [0-9.]+, difference \+0[.]0[3-6][0-9]{2} ns$$' $(LIBERTY_CHECK_BAD)/late_hold.out; \
-	grep -E '^fast: 6 interfaces passed, 4 failed$$' $(LIBERTY_CHECK_BAD)/late_hold.out
+	grep -E '^fast: 8 interfaces passed, 4 failed$$' $(LIBERTY_CHECK_BAD)/late_hold.out
+# the functional model in shift mode
+	@$(call liberty_must_fail,functional_in_shift,$(VIEWS)/asmrx_fast.lib,fast,shift); \
+	grep -m1 -E '^FAIL fast scan inputs setup: scan_in\[[0-7]\] (rise|fall): the layout times it against p?clk, the model has no setup_rising arc$$' $(LIBERTY_CHECK_BAD)/functional_in_shift.out; \
+	grep -m1 -E '^FAIL fast scan inputs hold: scan_in\[[0-7]\] (rise|fall): the layout times it against p?clk, the model has no hold_rising arc$$' $(LIBERTY_CHECK_BAD)/functional_in_shift.out; \
+	grep -m1 -E '^FAIL fast scan outputs delay: scan_out\[[0-7]\] (rise|fall): the layout times it against p?clk, the model has no rising_edge arc$$' $(LIBERTY_CHECK_BAD)/functional_in_shift.out; \
+	grep -m1 -E '^FAIL fast scan outputs early: scan_out\[[0-7]\] (rise|fall): the layout times it against p?clk, the model has no rising_edge arc$$' $(LIBERTY_CHECK_BAD)/functional_in_shift.out
 	@echo "check-liberty-bad: every bad model failed"
 
 # VIEWS AGAINST RELEASE 1.4
