@@ -145,15 +145,17 @@ final: $(FLOW)/6_final.gds
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, pin order and one SPEF a corner from a
 # revision's final database; the SDC of each mode as the timer reads it; and
-# one Liberty model a corner, each written in a session of its own. The ECO
-# revision's folder holds the same file names, so that integration swaps one
-# folder for the other.
+# one Liberty model a corner for each mode, functional (asmrx_CORNER.lib)
+# and shift (asmrx_shift_CORNER.lib), each written in a session of its own
+# from that mode's constraints. Every revision's folder holds the same file
+# names, so that integration swaps one folder for another.
 VIEWS        := build/views
 VIEWS_ECO    := build/views_eco
 VIEWS_ECO2   := build/views_eco2
 VIEW_CORNERS := slow typ fast
 view_files    = $(addprefix $(1)/,asmrx.gds asmrx.lef asmrx.v asmrx.pins \
-                  asmrx_func.sdc asmrx_func_144.sdc asmrx_shift.sdc $(foreach corner,$(VIEW_CORNERS),asmrx_$(corner).spef asmrx_$(corner).lib))
+                  asmrx_func.sdc asmrx_func_144.sdc asmrx_shift.sdc \
+                  $(foreach corner,$(VIEW_CORNERS),asmrx_$(corner).spef asmrx_$(corner).lib asmrx_shift_$(corner).lib))
 
 # $(1) views folder, $(2) final database, $(3) final GDS
 define hand_off_views
@@ -181,11 +183,18 @@ $(1)/asmrx_shift_model.sdc: constraints/asmrx_shift.sdc constraints/asmrx_common
 	tclsh flow/model_sdc.tcl constraints/asmrx_shift.sdc $$@
 	! grep -q set_driving_cell $$@
 
-$(1)/asmrx_%.lib: $(1)/asmrx_%.spef $(1)/asmrx_model.sdc $(2) flow/timing_model.tcl flow/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(1)/asmrx_$(corner).lib): $(1)/asmrx_%.lib: $(1)/asmrx_%.spef $(1)/asmrx_model.sdc $(2) flow/timing_model.tcl flow/views.tcl
 	VIEW_DATABASE=$(2) VIEW_CORNER=$$* VIEW_SDC=$(1)/asmrx_model.sdc VIEW_SPEF=$$< VIEW_LIBERTY=$$@ \
 	  $$(PNR) $$(PNR_FLAGS) flow/timing_model.tcl > $(1)/liberty_$$*.log 2>&1 || { tail -20 $(1)/liberty_$$*.log; exit 1; }
 	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(1)/liberty_$$*.log
 	grep -q 'cell *( *"\?asmrx"\? *)' $$@
+
+$(foreach corner,$(VIEW_CORNERS),$(1)/asmrx_shift_$(corner).lib): $(1)/asmrx_shift_%.lib: $(1)/asmrx_%.spef $(1)/asmrx_shift_model.sdc $(2) flow/timing_model.tcl flow/views.tcl
+	VIEW_DATABASE=$(2) VIEW_CORNER=$$* VIEW_MODE=shift VIEW_SDC=$(1)/asmrx_shift_model.sdc VIEW_SPEF=$$< VIEW_LIBERTY=$$@ \
+	  $$(PNR) $$(PNR_FLAGS) flow/timing_model.tcl > $(1)/liberty_shift_$$*.log 2>&1 || { tail -20 $(1)/liberty_shift_$$*.log; exit 1; }
+	@! grep -E 'STA-03(6[0-9]|7[0-9])|STA-0471|not found' $(1)/liberty_shift_$$*.log
+	grep -q 'cell *( *"\?asmrx"\? *)' $$@
+	grep -q 'library *( *"\?asmrx_shift_$$*"\? *)' $$@
 endef
 
 $(eval $(call hand_off_views,$(VIEWS),$(FLOW)/6_final.odb,$(FLOW)/6_final.gds))

@@ -13,4 +13,10 @@ read_spef $::env(VIEW_SPEF)
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name asmrx_$corner -cell_name asmrx $::env(VIEW_LIBERTY)
+# The functional models keep the library name asmrx_CORNER, the other
+# modes' models name their mode as well.
+set library asmrx_$corner
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
+  set library asmrx_$::env(VIEW_MODE)_$corner
+}
+write_timing_model -library_name $library -cell_name asmrx $::env(VIEW_LIBERTY)

@@ -12,8 +12,12 @@ VIEW_FILES = [
     "asmrx.gds", "asmrx.lef", "asmrx.v", "asmrx.pins",
     "asmrx_slow.spef", "asmrx_typ.spef", "asmrx_fast.spef",
     "asmrx_slow.lib", "asmrx_typ.lib", "asmrx_fast.lib",
+    "asmrx_shift_slow.lib", "asmrx_shift_typ.lib", "asmrx_shift_fast.lib",
     "asmrx_func.sdc", "asmrx_func_144.sdc", "asmrx_shift.sdc",
 ]
+# The shift models joined the views after release 1.4, so a manifest may
+# lack them; every other file must have an entry.
+LATER_FILES = {"asmrx_shift_slow.lib", "asmrx_shift_typ.lib", "asmrx_shift_fast.lib"}
 
 TEXT_METHOD = "sha256"
 LAYOUT_METHOD = "layout-sha256"
@@ -194,7 +198,11 @@ def check_manifest(path, pairs, jobs):
     for (revision, folder), digests in zip(pairs, digests_of(pairs, jobs)):
         print(f"=== {folder} against {revision} in {path}")
         differing = 0
+        compared = [name for name in VIEW_FILES if name in entries[revision] or name not in LATER_FILES]
         for name in VIEW_FILES:
+            if name not in compared:
+                print(f"NOT IN MANIFEST {name}: not compared")
+                continue
             expected = entries[revision].get(name)
             found = digests[name]
             how = "layout sha256" if method_of(name) == LAYOUT_METHOD else "sha256"
@@ -206,7 +214,7 @@ def check_manifest(path, pairs, jobs):
             else:
                 print(f"DIFFERS {name} ({how} {found[:12]}, manifest {expected[:12]})")
                 differing += 1
-        print(f"compare-views: {len(VIEW_FILES) - differing} of {len(VIEW_FILES)} files "
+        print(f"compare-views: {len(compared) - differing} of {len(compared)} files "
               f"of {folder} the same as {revision}")
         failed += differing > 0
     return 1 if failed else 0

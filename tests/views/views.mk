@@ -136,10 +136,10 @@ compare-views-1-4: $(COMPARE_1_4_MANIFEST) scripts/compare_views.py
 	@test $(words $(COMPARE_1_4_VIEWS)) -eq 3 || { echo "compare-views-1-4: COMPARE_1_4_VIEWS must name the base, ECO and ECO2 folders"; exit 1; }
 	$(compare_1_4) $(COMPARE_1_4_MANIFEST) $(join $(addsuffix =,$(COMPARE_1_4_REVISIONS)),$(COMPARE_1_4_VIEWS))
 
-# The comparison must fail on four wrong inputs: the ECO views against the
+# The comparison must fail on five wrong inputs: the ECO views against the
 # base's entries, a copy of the base views with one pin moved to another
-# layer, a copy without its typical model, and a manifest with a line that
-# does not parse. The copies link the base's other files.
+# layer, a copy without its typical model, a manifest with a line that does
+# not parse, and one without the base's abstract. The copies link the base's other files.
 compare_1_4_base = $(abspath $(word 1,$(COMPARE_1_4_VIEWS)))
 compare_1_4_eco  = $(word 2,$(COMPARE_1_4_VIEWS))
 compare_1_4_section = sed -n '\|^=== $(1) against base |,/^compare-views:/p' $(COMPARE_1_4_BAD)/compare.log
@@ -179,4 +179,12 @@ compare-views-1-4-bad: $(COMPARE_1_4_MANIFEST) scripts/compare_views.py
 	! $(compare_1_4) $(COMPARE_1_4_BAD)/unparsed.manifest base=$(compare_1_4_base) > $(COMPARE_1_4_BAD)/unparsed.log 2>&1
 	cat $(COMPARE_1_4_BAD)/unparsed.log
 	grep -q -E '^UNPARSED $(COMPARE_1_4_BAD)/unparsed\.manifest:[0-9]+: base asmrx\.lef sha256 not-a-digest$$' $(COMPARE_1_4_BAD)/unparsed.log
+# a manifest without the base's abstract, which only the shift models may lack
+	grep -v '^base asmrx\.lef ' $(COMPARE_1_4_MANIFEST) > $(COMPARE_1_4_BAD)/short.manifest
+	test $$(grep -c . $(COMPARE_1_4_BAD)/short.manifest) -eq $$(($$(grep -c . $(COMPARE_1_4_MANIFEST)) - 1))
+	! $(compare_1_4) $(COMPARE_1_4_BAD)/short.manifest base=$(compare_1_4_base) > $(COMPARE_1_4_BAD)/short.log 2>&1
+	cat $(COMPARE_1_4_BAD)/short.log
+	grep -q -E '^MISSING asmrx\.lef: $(COMPARE_1_4_BAD)/short\.manifest$$' $(COMPARE_1_4_BAD)/short.log
+	grep -q -E '^NOT IN MANIFEST asmrx_shift_slow\.lib: not compared$$' $(COMPARE_1_4_BAD)/short.log
+	grep -q -E '^compare-views: 12 of 13 files of $(compare_1_4_base) the same as base$$' $(COMPARE_1_4_BAD)/short.log
 	@echo "compare-views-1-4-bad: every wrong input failed"
