@@ -19,7 +19,9 @@ revisions are those of release 1.3, built again unchanged. ECO2 is a
 second change of the flight units, made in metal alone on the ECO
 revision's routed database (section Changes against release 1.3).
 Release 1.5 adds a portrait derivative with ECO2's function on a layout and
-outline of its own (section Portrait derivative).
+outline of its own (section Portrait derivative). Release 1.6 adds timing
+models for scan shift to every views folder (section Changes against
+release 1.5).
 
 ==================  ==========================  ==========================  ==========================  ==========================
 item                base                        ECO                         ECO2                        portrait
@@ -62,9 +64,11 @@ Views
 -----
 
 ``make views`` builds every view from each revision's final layout. The
-Liberty models are written one corner a session, from the functional
-constraints with the input driving cells left out, so that no arc carries
-the slow library's port buffer.
+Liberty models are written one corner and mode a session: the functional
+models from the functional constraints, and the shift models from the
+shift constraints, both with the input driving cells left out, so that no
+arc carries the slow library's port buffer. A chip times function with the
+functional models and scan shift with the shift models (section Test).
 
 =====================  ============================  ==================================================
 view                   file                          content
@@ -76,6 +80,9 @@ pin order              ``asmrx.pins``                edge, order, layer and cent
 timing, slow           ``asmrx_slow.lib``            1.08 V, 125 C
 timing, typical        ``asmrx_typ.lib``             1.20 V, 25 C
 timing, fast           ``asmrx_fast.lib``            1.32 V, -40 C (SRAMs at -55 C)
+shift timing           ``asmrx_shift_slow.lib``,     the same three corners in scan shift mode
+                       ``asmrx_shift_typ.lib``,
+                       ``asmrx_shift_fast.lib``
 parasitics             ``asmrx_*.spef``              slow, typical, fast: the flow's extraction, capacitance at +12%, 0, -12%
 constraints            ``asmrx_func.sdc``            functional mode at 120 MHz, as the timer reads it on the layout
 constraints            ``asmrx_func_144.sdc``        functional mode at 144 MHz, the same but for the period
@@ -87,6 +94,17 @@ files scale every capacitance by the spread of the kit's other rule sets,
 which is also what the sign-off timing uses. The SDC files name the
 register clock pins that the port budgets count from (``-reference_pin``),
 so they hold only for the netlist of their own folder.
+
+Changes against release 1.5
+---------------------------
+
+Release 1.6 adds three files to each of the four views folders, the shift
+models ``asmrx_shift_slow.lib``, ``asmrx_shift_typ.lib`` and
+``asmrx_shift_fast.lib`` (section Test). No layout changed, and every
+other file is release 1.5's: ``make compare-views-1-4`` of the release 1.6
+run finds the 13 other files of the base, ECO and ECO2 folders equal to
+release 1.4's, which release 1.5 kept, and the derivative's DEF is release
+1.5's byte for byte.
 
 Changes against release 1.3
 ---------------------------
@@ -323,6 +341,39 @@ gate. There are eight chains: chains 0 to 6 shift on ``clk`` and chain 7
 on ``pclk``. Each scan input and output passes an AND gate with
 ``scan_en`` at its pin, so the scan outputs are low in function.
 
+The functional models say so: their scan inputs reach no register and
+their scan outputs are constant 0. Shift mode is timed with the shift
+models, which hold ``scan_en`` and ``test_mode`` at 1. They give
+``scan_in[6:0]`` setup and hold arcs and ``scan_out[6:0]`` clock-to-output
+arcs against ``clk``, and ``scan_in[7]`` and ``scan_out[7]`` against
+``pclk``, so that the chip holds its paths to and from these ports to the
+budget of 10 ns (section Timing). The reset pins have setup arcs through
+the test bypass: ``rst_n`` to ``clk``, and ``presetn`` to ``pclk`` and to
+``clk``, whose synchronizer of the APB reset state it also reaches. The functional ports keep only the
+crossing bound in shift: their inputs have setup arcs and no hold arcs,
+and their outputs carry clock-to-output arcs whose bound is left to the
+chip. The worst figures of the scan ports in the base revision's
+shift models (ns, over all eight ports and both edges the largest setup,
+hold and latest clock-to-output and the smallest earliest one; release 1.6
+run):
+
+======  ==============  =============  ===================  ====================
+corner  ``scan_in``     ``scan_in``    ``scan_out`` latest  ``scan_out``
+        setup           hold                                earliest
+======  ==============  =============  ===================  ====================
+slow    -0.115          1.279          4.090                1.849
+typ     -0.112          0.856          2.489                1.135
+fast    -0.083          0.595          1.583                0.752
+======  ==============  =============  ===================  ====================
+
+The hold arcs are positive: the chip must keep ``scan_in`` stable up to
+0.6 ns (fast) to 1.3 ns (slow) after the clock edge at the block's clock
+pin, because the edge reaches the chain's first register through the
+block's tree. The ECO and ECO2 models give the same figures within 2 ps.
+The derivative's tree is its own: its largest ``scan_in`` hold is
+1.819 ns at the slow corner and 0.780 ns at the fast one, and its latest
+``scan_out`` 4.947 and 1.874 ns.
+
 Timing
 ------
 
@@ -349,9 +400,10 @@ with its own extraction, the ECO layout by ``signoff/asmrx_eco.toml`` and
 frozen layers below Metal1, floorplan, pins, outline, clock tree and
 placement, and the ECO2 layout by ``signoff/asmrx_eco2.toml`` and
 ``signoff/asmrx_eco2_144.toml``, which hold it to the ECO revision's in the
-same way. The release 1.4 run (``make release``, all six with the release
-bars, from an empty build; runs, release 1.4 record) gave SIGNOFF PASS for
-all six. The release runs leave out the kit's extra DRC rules, which
+same way. The release 1.6 run (``make release``, these six and the
+derivative's two with the release bars, from an empty build; runs,
+release 1.6 record) gave SIGNOFF PASS for all eight, with the figures of
+releases 1.4 and 1.5. The release runs leave out the kit's extra DRC rules, which
 passed with no marker in runs of their own on the 1.3 GDS of the base and
 ECO revisions and on ECO2's GDS (runs, extra DRC rules record). The worst
 slacks on the base layout (ns):
@@ -544,13 +596,14 @@ Views and sign-off
 with the same file names and kinds of content as the other folders
 (section Views): ``asmrx.gds``, ``asmrx.lef``, ``asmrx.v``,
 ``asmrx.pins``, ``asmrx_slow.lib``, ``asmrx_typ.lib``, ``asmrx_fast.lib``,
-the three ``asmrx_*.spef`` files, ``asmrx_func.sdc``,
-``asmrx_func_144.sdc`` and ``asmrx_shift.sdc``. Every file is the
+the three shift models ``asmrx_shift_*.lib``, the three ``asmrx_*.spef``
+files, ``asmrx_func.sdc``, ``asmrx_func_144.sdc`` and ``asmrx_shift.sdc``.
+Every file is the
 derivative's own. The SDC files differ from ECO2's too, because they name
 the derivative's register clock pins. The pin and abstract comparison of
 ``make views`` covers the three landscape folders only.
-``make check-liberty-portrait`` compares the derivative's models with its
-layout at all three corners.
+``make check-liberty-portrait`` compares the derivative's models of both
+modes with its layout at all three corners.
 
 The derivative is judged by ``signoff run signoff/asmrx_portrait.toml`` at
 120 MHz and ``signoff/asmrx_portrait_144.toml`` at 144 MHz on its final
@@ -627,131 +680,122 @@ models that the kit gives only in part. These figures are estimates:
 Checks of the timing models
 ---------------------------
 
-``make check-liberty`` compares each corner's Liberty model with the layout
-it was written from. The timer loads the final database with that corner's
-libraries and SPEF and the model's own constraints, and every port is
-compared on both edges: setup and hold at the inputs, the latest and the
-earliest clock-to-output at the outputs. The tables are read at the timer's
-conditions: no transition at the inputs and clock pins, since the model's
-constraints drive no port, and the whole capacitance of the port's net at
-the outputs, since the load axis starts at the block's own wire to the
-pin. The views folder
-and the database can be named (``LIBERTY_CHECK_VIEWS``,
-``LIBERTY_CHECK_DATABASE``), so the same check serves the ECO revision.
+``make check-liberty`` compares each corner's Liberty model of each mode
+with the layout it was written from. The timer loads the final database
+with that corner's libraries and SPEF and the mode's model constraints
+(the functional or the shift constraints, without driving cells), and
+every port is compared on both edges: setup and hold at the inputs, the
+latest and the earliest clock-to-output at the outputs. The tables are read
+at the timer's conditions: no transition at the inputs and clock pins,
+since the model's constraints drive no port, and the whole capacitance of
+the port's net at the outputs, since the load axis starts at the block's
+own wire to the pin. The views folder and the database can be named
+(``LIBERTY_CHECK_VIEWS``, ``LIBERTY_CHECK_DATABASE``);
+``check-liberty-eco``, ``check-liberty-eco2`` and
+``check-liberty-portrait`` run it on the other three folders. The ports
+are compared in these interfaces, each of which must pass:
 
-The models leave two things to the chip's timer, so the check leaves them
+=====  ==================  ================================  ===============================
+mode   interface           ports                             figures
+=====  ==================  ================================  ===============================
+func   sample inputs       ``s_axis_tdata``,                 setup, hold
+                           ``s_axis_tvalid``
+func   sample ready        ``s_axis_tready``                 latest, earliest
+func   slot strobe         ``slot_strobe``                   setup, hold
+func   message outputs     ``m_axis_tdata``, ``_tvalid``,    latest, earliest
+                           ``_tlast``
+func   message ready       ``m_axis_tready``                 setup, hold
+func   APB inputs          ``apb_paddr`` to ``apb_pwdata``   setup, hold
+func   APB outputs         ``apb_prdata``, ``apb_pready``,   latest, earliest
+                           ``apb_pslverr``
+func   interrupt           ``irq``                           latest, earliest
+func   core and APB reset  ``rst_n``, ``presetn``            setup
+func   scan inputs         ``scan_in``                       none on either side
+func   scan outputs        ``scan_out``                      constant 0 on both sides
+shift  scan inputs         ``scan_in``                       setup, hold
+shift  scan outputs        ``scan_out``                      latest, earliest
+shift  core and APB reset  ``rst_n``, ``presetn``            setup
+shift  functional inputs   every functional input            setup
+shift  functional outputs  every functional output           latest
+=====  ==================  ================================  ===============================
+
+The two resets count as one interface each. ``scan_en`` and ``test_mode``
+are held by the constraints and not compared, and neither are the clock
+tree arcs.
+
+The models leave some things to the chip's timer, so the check leaves them
 out of the layout's figures too:
 
 - Setup arcs include the derates but not the clock uncertainty. The
   layout's setup is taken as the data path from the port, plus the library
-  check, less the early clock arrival at the register. For
-  ``s_axis_tdata[0]`` at the slow corner both sides give -0.804 ns, where
-  the timer's path with its 0.25 ns of uncertainty asks -0.554 ns.
+  check, less the early clock arrival at the register. For the falling
+  edge of ``s_axis_tdata[0]`` at the slow corner both sides give
+  -0.412 ns, where the timer's path with its 0.25 ns of uncertainty asks
+  -0.162 ns.
 - Hold arcs also include the derates but not the clock uncertainty. The
   layout's hold is taken as the late clock arrival at the register, plus
   the library check, less the early data path from the port, so that a
-  positive hold keeps the data after the edge. For ``s_axis_tvalid[6]``
-  at the fast corner both sides give 0.615 ns, to which the chip's timer
+  positive hold keeps the data after the edge. For ``s_axis_tdata[201]``
+  at the fast corner both sides give 0.471 ns, to which the chip's timer
   adds its 0.05 ns of hold uncertainty.
 - Clock-to-output arcs carry no derate, so the outputs are timed with the
-  early and late derates at 1.0. With them, ``irq`` leaves at 1.542 ns on
-  the layout against 1.469 ns in the slow model. The chip's timer must
-  apply its own derates to the block's arcs.
+  early and late derates at 1.0. The chip's timer must apply its own
+  derates to the block's arcs.
+- The functional outputs in shift and the resets in both modes are bounded
+  inside the block by a delay that ignores clock latency. The models give
+  the resets setup arcs to their clocks, which are compared with the
+  recovery path less the early clock arrival at the register, and the
+  functional outputs clock-to-output arcs from the clock pin, which are
+  compared with the path plus the launch latency at the register's clock
+  pin. The resets and these outputs have no hold check on either side.
 
 Each output arc comes with two tables. The one in the group with an
 ``sdf_cond`` is the early one, and it is nowhere larger than the other, so
 the check reads the smaller table for the earliest clock-to-output, as a
 timer does, and the larger for the latest.
 
-The resets are bounded inside the block by a delay that ignores clock
-latency, but the models give them a setup arc to their clock. That arc is
-compared with the recovery path less the early clock arrival at the
-synchronizer. The resets have no hold check on either side, since the
-constraints take them as asynchronous. The clock tree arcs and the scan
-ports are not compared.
+In the release 1.6 run every model of the four folders passed, 12
+functional and 6 shift interfaces at each corner. The largest difference,
+model less layout, is on the rising edge of ``apb_paddr[10]`` in every
+folder, mode and corner, where the address decode's setup differs by a few
+picoseconds (ps):
 
-The first run, on the base views of commit ``bfab77c``, passed at every
-corner. The table gives the largest difference, model less layout. No
-figure of a model is earlier than the layout's by 0.1 ps or more.
+==========  ======  ======  ======
+folder      slow    typ     fast
+==========  ======  ======  ======
+base        +7.7    +7.6    +5.8
+ECO         +7.6    +7.6    +5.8
+ECO2        +7.6    +7.6    +5.8
+portrait    +6.1    +6.2    +4.8
+==========  ======  ======  ======
 
-======  ==========  ======================  ====================
-corner  largest     at                      largest elsewhere
-======  ==========  ======================  ====================
-slow    +0.0090 ns  ``apb_paddr[8]``, rise  +0.0032 ns
-typ     +0.0076 ns  ``apb_paddr[8]``, rise  +0.0038 ns
-fast    +0.0053 ns  ``apb_paddr[8]``, rise  +0.0025 ns
-======  ==========  ======================  ====================
+The shift models give these figures as the functional ones do, since the
+APB inputs' paths are the same in both modes. Hold arcs agree with the
+layout to the 0.1 ps of the figures, because the model and the check take
+the same paths and checks. The earliest clock-to-output is at most 4.3 ps
+early and the latest at most 5.0 ps late, the linear interpolation along
+the load axis, which is on the safe side for the chip's checks. The same models serve both grades, since no arc
+depends on the period.
 
-Everything above 4 ps is on the rising edge of ``apb_paddr[6]`` to
-``[11]``, which share the address decode. The outputs differ by at most
-2.5 ps, the linear interpolation along the load axis.
+The tolerance is 15 ps, which leaves room over 7.7 ps for a change of the
+APB decode and still catches a model written from the wrong extraction.
+``make check-liberty-bad`` requires the check to fail on five bad models of
+the base layout and on a model file that is missing. The last three are
+the fast functional model or copies of it made by the target itself
+(release 1.6 run):
 
-In the release 1.0 run, on the 2,466 um layout, both revisions' models
-passed at every corner. The largest differences were +0.007 ns at the slow
-and typical corners and +0.005 ns at the fast one, again on the APB address
-inputs. On the release 1.1 layout the largest are 10 ps at the slow corner,
-8 ps at the typical and 7 ps at the fast one for the base revision, and
-7, 7 and 6 ps for the ECO revision, all on ``apb_paddr[9]`` to ``[11]``. ``make signoff`` runs the check on both revisions
-(``check-liberty``, ``check-liberty-eco``) and on the bad models
-(``check-liberty-bad``).
-
-The hold side was added in release 1.2, on the views of both revisions
-(the same as release 1.1's), and run with ``check-liberty``, ``check-liberty-eco`` and ``check-liberty-bad``.
-Every corner passed for both revisions, with 594 hold figures (297 inputs,
-both edges) and 152 earliest clock-to-output figures a corner. The hold
-arcs agree with the layout to 0.01 ps, the rounding of the figures,
-because the model and the check take the same paths and checks. The
-earliest clock-to-output differs by at most 2.6 ps, again the
-interpolation along the load axis. The table gives the largest hold of
-each input interface (ns), which the model and the layout give alike, and
-the largest difference of the earliest clock-to-output, model less layout:
-
-======  ========  =======  ======  =============  =====  =========  ==========
-corner  revision  sample   slot    ``m_axis_``    APB    hold       early
-                  inputs   strobe  ``tready``            diff (ps)  diff (ps)
-======  ========  =======  ======  =============  =====  =========  ==========
-slow    base      1.488    1.363   1.517          0.388  0.01       -2.6
-slow    ECO       1.488    1.364   1.517          0.352  0.01       -2.6
-typ     base      0.915    0.849   0.932          0.263  0.01       -1.6
-typ     ECO       0.915    0.850   0.932          0.227  0.01       -1.6
-fast    base      0.615    0.572   0.614          0.180  0.01       -0.9
-fast    ECO       0.615    0.573   0.614          0.159  0.01       -0.9
-======  ========  =======  ======  =============  =====  =========  ==========
-
-The sample inputs' largest holds are on ``s_axis_tvalid[6]`` and ``[7]``.
-The early differences are negative, so the models give the earliest
-output slightly early, which is on the safe side for the chip's hold
-checks.
-
-On the release 1.3 layout (release 1.3 run) both revisions' models passed
-at every corner, and in the release 1.4 run the models of all three
-revisions did, ECO2's with the same largest differences. The largest difference is +0.008 ns at the slow and
-typical corners and +0.006 ns at the fast one, on the rising edge of
-``apb_paddr[10]``, and the sample inputs' largest hold is 1.122, 0.703 and
-0.471 ns at the slow, typical and fast corners, alike in model and layout.
-The same models serve both grades, since no arc depends on the period.
-
-We set the tolerance at 15 ps, which leaves room over 9.0 ps for a change
-of the APB decode and still catches a model written from the wrong
-extraction. The hold figures need no more room. ``make check-liberty-bad``
-requires the check to fail on these four bad models, and on a model file
-that is missing. The last two are copies of the fast model, made by the
-target itself:
-
-===============================  ========================  ==================
-bad model                        largest difference in     interfaces failed
-                                 each interface
-===============================  ========================  ==================
-fast model at the slow corner    0.28 to 2.21 ns           10 of 10
-slow model from the nominal      0.009 to 0.199 ns         8 of 10
+===============================  ==============================  ==================
+bad model                        largest difference in           interfaces failed
+                                 each failing interface
+===============================  ==============================  ==================
+fast model at the slow corner    0.08 to 2.54 ns                 10 of 12
+slow model from the nominal      0.03 to 0.21 ns                 8 of 12
 SPEF (capacitance 12% low)
-fast model without its hold      no hold arc               4 of 10
+fast model without its hold      no hold arc                     4 of 12
 arcs
-fast model with every hold       0.050 ns                  4 of 10
+fast model with every hold       0.050 ns                        4 of 12
 arc 50 ps later
-===============================  ========================  ==================
-
-The first two rows are from the first run. On the release 1.1 layout the
-first two models also fail at every hold interface, by 0.61 to 0.90 ns and
-by 0.041 to 0.064 ns. The last two fail only at the four interfaces with a
-hold check, and pass everywhere else.
+fast functional model taken      no arc at the scan ports;       5 of 6
+for the shift model              resets 1.2 to 1.4 ns early;
+                                 hold arcs at functional inputs
+===============================  ==============================  ==================

@@ -274,7 +274,7 @@ make target                       reads                             passes when
 ``gate-portrait-gain-bad``        ECO netlist                       that test fails at count 13 on the ID
                                                                     word and a message header
 ``check-liberty-portrait``        the derivative's views and final  every interface of each corner's model
-                                  database                          matches the layout
+                                  database                          matches the layout, functional and shift
 ================================  ================================  ==========================================
 
 The floorplan check takes the rule set ``portrait`` (``CHECK_RULES``).

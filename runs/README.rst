@@ -291,6 +291,16 @@ unless the row says sign-off. Area is standard-cell area as placed.
      - 57,027 placed (portrait)
      - 52.89% at placement (portrait)
 
+   * - release-1p6
+     - release run of the base, ECO, ECO2 and portrait layouts at 120 and 144 MHz with shift-mode timing models in every views folder (layouts, DEFs and functional views equal to release 1.5's): SIGNOFF PASS for all eight
+     - as release 1.5 (sign-off)
+     - 0
+     - as release 1.5
+     - 0
+     - 0
+     - as release 1.5
+     - as release 1.5
+
 Records
 -------
 
@@ -312,3 +322,4 @@ Records
 * `Release 1.4 <release_1_4.rst>`_
 * `Portrait derivative <portrait.rst>`_
 * `Release 1.5 <release_1_5.rst>`_
+* `Release 1.6 <release_1_6.rst>`_

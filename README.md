@@ -22,6 +22,60 @@ clocking), the ports and registers are in
 [doc/integration.rst](doc/integration.rst). The runs that decided
 something are recorded in [runs/](runs/README.rst).
 
+## Release 1.6
+
+Release 1.6 gives the chip timing models for scan shift. Every views
+folder (base, ECO, ECO2 and the portrait derivative) holds, beside the
+functional models, a shift model at each corner (`asmrx_shift_slow.lib`,
+`asmrx_shift_typ.lib`, `asmrx_shift_fast.lib`), written from the shift
+constraints. It gives `scan_in[7:0]` setup and hold arcs and
+`scan_out[7:0]` clock-to-output arcs, so that the chip can hold its scan
+paths to the budget of 10 ns at 25 MHz, and the resets' arcs through the
+test bypass. The functional models, in which the scan inputs reach nothing
+and the scan outputs are constant 0, are unchanged. The Liberty check
+compares both modes' models with the layout at every corner; how to use
+the models is in [doc/integration.rst](doc/integration.rst) (sections
+Test and Checks of the timing models). No layout changed: the views are
+rebuilt from the same routed databases.
+
+Its figures come from the release run of commit `531d165`: `make release`
+from a clean checkout into an empty build, which signs the four layouts
+off at both grades with sign-off's release bars (**SIGNOFF PASS** for all
+eight configurations: 30, 30, 31, 31, 31, 31, 30 and 30 checks) and passed all 44
+project steps, in 300 min ([runs/release_1_6.rst](runs/release_1_6.rst)).
+The base, ECO and ECO2 views of that run equal release 1.4's in all 13
+files that release 1.4 had (the GDS by layout content), and the
+derivative's DEF is release 1.5's byte for byte, so every target of the
+tables below holds unchanged except the timing models:
+
+| target | specification | base | ECO | ECO2 | portrait | run |
+|---|---|---|---|---|---|---|
+| timing models, functional | Liberty at each corner, matching the layout | 12 of 12 interfaces at each corner; largest difference +7.7 ps (slow) | the same, +7.6 ps | the same, +7.6 ps | the same, +6.2 ps | `check-liberty`, `-eco`, `-eco2`, `-portrait` |
+| timing models, scan shift | Liberty for the shift mode at each corner, with the scan ports' arcs | 6 of 6 interfaces at each corner; `scan_in` hold 1.279 ns slow, 0.595 ns fast | the same within 2 ps | the same within 2 ps | 6 of 6; `scan_in` hold 1.819 ns slow, 0.780 ns fast | the same |
+| bad models | the check fails | five bad models and a missing one fail, among them the functional model taken for the shift model (5 of 6 interfaces) | shared check | shared check | shared check | `check-liberty-bad` |
+
+The functional model fails the shift check in all four folders at every
+corner, at the scan inputs and outputs and the resets, which is what the
+chip had before this release ([runs/release_1_6.rst](runs/release_1_6.rst)).
+No script or patch of an ECO or a metal change was made unneeded by this
+release; every one still runs in `make signoff`.
+
+### Closed and open
+
+Closed in this release:
+
+- Shift-mode timing models in every views folder, checked against the
+  layout like the functional ones.
+- The interface notes and the specification give the snapshot and reload
+  times and the core reset's minimum at both grades, derived from the
+  crossing bound of each grade, and no longer state the snapshot's timing
+  twice; they also state which frequency steps a burst may have, which
+  slot's `STAT_BUSY` counts a cut slot's last cycle, and which estimate
+  the message header's amplitude is.
+
+Open, with the reason: the open items of releases 1.5 and 1.4 below are
+unchanged.
+
 ## Release 1.5
 
 Release 1.5 adds the portrait derivative: the flight revision's function
@@ -70,7 +124,7 @@ release 1.4's in all 13 files each (the GDS by layout content).
 | equivalence | routed netlist equal to the flight netlist | EQUIVALENT; a changed compare gate and the ECO netlist both end NOT-EQUIVALENT; sign-off's `rtl` and `equiv` checks pass | same netlist | `portrait-equivalence`, `portrait-equivalence-bad`, release |
 | DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (79 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
 | bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic (the flight tree's bench) | the same | release (`mutants`) |
-| timing models | match the layout | all 10 interfaces at each corner | the same models | `check-liberty-portrait` |
+| timing models | match the layout | functional and shift models: see Release 1.6 | the same models | `check-liberty-portrait` |
 
 ### Closed and open
 
@@ -91,8 +145,7 @@ Closed in this release:
   `eco2_gain_drop_1`), and files no longer open with a summary.
 - CI runs in a fresh clone with an empty environment stay within 20
   minutes with the derivative's placement, floorplan check and early
-  sign-off at 120 MHz added: 15 of 15 steps at `221f922` in 15 min 2 s
-  (section Where each step runs).
+  sign-off at 120 MHz added: 15 of 15 steps at `221f922` in 15 min 2 s.
 
 Open, with the reason:
 
@@ -143,7 +196,7 @@ the GDS by layout content. Releases 1.3 to 1.0 are recorded in
 | DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker (2 h 14 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
 | bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic; lines 98.8%, branches 98.1% | the same | release (`mutants`) |
 | pins and abstract | the base's | identical pin order and LEF pins | same views | `make views` |
-| timing models | match the layout | within 8 ps of the layout at each corner (6 ps fast) | the same models | `check-liberty-eco2` |
+| timing models | match the layout | functional and shift models: see Release 1.6 | the same models | `check-liberty-eco2` |
 
 ### Targets, base revision
 
@@ -170,7 +223,7 @@ both layouts are unchanged.
 | size | about 30,000 cells (ceiling 60,000) | 43,877 cells at synthesis | same netlist | release |
 | DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker on the 1.3 GDS, which this run rebuilt equal (2 h 15 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
 | bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic; lines 98.8%, branches 98.1% | the same | release (`mutants`, `coverage`) |
-| timing models | match the layout | within 8 ps of the layout at each corner, setup, hold and minimum clock-to-output (tolerance 15 ps) | the same models | `check-liberty` |
+| timing models | match the layout | functional and shift models: see Release 1.6 | the same models | `check-liberty` |
 
 ### Targets, ECO revision
 
@@ -185,7 +238,7 @@ both layouts are unchanged.
 | DRC, LVS | clean | clean with the main rules; the kit's extra rules pass with no marker on the 1.3 GDS, which this run rebuilt equal (2 h 24 min at 3 threads) | same GDS | release, [runs/extra_drc.rst](runs/extra_drc.rst) |
 | bench | every reachable mutant caught | 29 of 30 mutants, 18 of 20 in control logic | the same | release (`mutants`) |
 | pins and abstract | the base's | identical pin order and LEF pins | same views | `make views` |
-| timing models | match the layout | within 8 ps at each corner | the same models | `check-liberty-eco` |
+| timing models | match the layout | functional and shift models: see Release 1.6 | the same models | `check-liberty-eco` |
 
 ### Closed and open
 
@@ -275,10 +328,10 @@ and is required for `make signoff` and for CI.
 | `make unit-sim` | every unit test in the simulator alone, going on past a failing unit and failing if any failed (a step of `make ci`) |
 | `make final` | synthesis to the final routed layout and GDS under `build/flow` |
 | `make portrait-final` | the portrait derivative from the flight netlist to its routed layout and GDS under `build/portrait` (`portrait-place` stops after placement) |
-| `make views` | the hand-off views of the base revision under `build/views`, of the ECO revision under `build/views_eco` of ECO2 under `build/views_eco2` and of the portrait derivative under `build/views_portrait` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib`, `asmrx_func.sdc`, `asmrx_func_144.sdc`, `asmrx_shift.sdc`); fails if a revision's pins or abstract differ from the base's |
-| `make check-liberty` | each corner's Liberty model against the layout it came from (`check-liberty-eco`, `check-liberty-eco2` and `check-liberty-portrait` for the others) |
+| `make views` | the hand-off views of the base revision under `build/views`, of the ECO revision under `build/views_eco` of ECO2 under `build/views_eco2` and of the portrait derivative under `build/views_portrait` (the same file names: `asmrx.gds`, `asmrx.lef`, `asmrx.v`, `asmrx.pins`, `asmrx_{slow,typ,fast}.spef`, `asmrx_{slow,typ,fast}.lib` for function, `asmrx_shift_{slow,typ,fast}.lib` for scan shift, `asmrx_func.sdc`, `asmrx_func_144.sdc`, `asmrx_shift.sdc`); fails if a revision's pins or abstract differ from the base's |
+| `make check-liberty` | each corner's functional and shift Liberty models against the layout they came from (`check-liberty-eco`, `check-liberty-eco2` and `check-liberty-portrait` for the others; `check-liberty-bad` sees it fail on bad models) |
 | `make portrait-check-floorplan` | the floorplan check with the derivative's rules (`portrait-check-floorplan-bad` sees it fail on a spoiled copy) |
-| `make compare-views-1-4` | the base, ECO and ECO2 views against release 1.4's manifest, the GDS by layout content |
+| `make compare-views-1-4` | the base, ECO and ECO2 views against release 1.4's manifest, the GDS by layout content; the shift models, which the manifest predates, are listed and not compared |
 | `make signoff` | everything from a clean checkout: layout and views of the three revisions and the derivative, eight sign-off runs (each at 120 and 144 MHz, two side by side) and the project's own checks |
 | `make release` | the same with sign-off's release bars on all eight runs; the release run |
 | `make grade-timing GRADE_DATABASE=... GRADE_PARASITICS=...` | the 144 MHz grade's timing by class (read paths, launch paths, ports, reset, sample-input hold) from a sign-off run's parasitics, into `build/grade/` |
@@ -293,22 +346,28 @@ content of its inputs changes.
 ### Where each step runs
 
 CI (`make ci`) takes what fits in its 20 minutes, and `make signoff` runs
-the rest. The times are those of the CI run of `221f922` in a fresh clone with an empty environment, beside the release run, which passed 15 of 15 steps in 15 min 2 s.
+the rest. The times are those of the CI run of `dc793a4` in a fresh clone
+with an empty HOME, which passed 15 of 15 steps in 27 min 35 s. It ran
+beside the release 1.6 run's first pair of sign-off runs (8 threads), and
+every step took about twice its time of the release 1.5 CI run (15 min
+2 s at `221f922`, also beside a release run), so that this run missed the
+20 minutes.
 
 | step | what it checks | where | time |
 |---|---|---|---|
-| model tests | `ci-model`: Python model and engine model tests | CI | 16 s |
-| unit tests | `unit-sim`: every unit test in the simulator | CI | 29 s |
-| bench | `ci-bench`: sign-off's lock, design, bench, coverage and mutants on the base | CI | 511 s |
-| base placement | `place`: synthesis and the base flow through placement | CI and `make signoff` | 20 s |
-| base floorplan check | `check-floorplan`, `check-floorplan-bad` | CI and `make signoff` | 1 s each |
-| base equivalence | `equivalence`: RTL to synthesis to the placed netlist | CI | 14 s |
-| base early sign-off | `early` (120 MHz), `early-144` | CI | 69 s, 67 s |
-| gate-level checks | `gate`, `gate-bad`: scan shift, reset runs and clock arrival on the placed netlist | CI | 39 s, 27 s |
-| derivative placement | `portrait-place`: the ECO patches of the synthesis and the derivative's flow through placement | CI and `make signoff` | 15 s |
-| derivative floorplan check | `portrait-check-floorplan`, `portrait-check-floorplan-bad` | CI and `make signoff` | 1 s each |
-| derivative early sign-off | `portrait-early` (120 MHz) | CI | 90 s |
-| derivative's proof, gate-level runs, Liberty check, grade timing | `portrait-equivalence` (and `-bad`), `gate-portrait`, `gate-portrait-gain` (and `-bad`), `check-liberty-portrait`, `portrait-grade-timing` | `make signoff` | see [runs/release_1_5.rst](runs/release_1_5.rst) |
+| model tests | `ci-model`: Python model and engine model tests | CI | 49 s |
+| unit tests | `unit-sim`: every unit test in the simulator | CI | 56 s |
+| bench | `ci-bench`: sign-off's lock, design, bench, coverage and mutants on the base | CI | 796 s |
+| base placement | `place`: synthesis and the base flow through placement | CI and `make signoff` | 45 s |
+| base floorplan check | `check-floorplan`, `check-floorplan-bad` | CI and `make signoff` | 2 s each |
+| base equivalence | `equivalence`: RTL to synthesis to the placed netlist | CI | 34 s |
+| base early sign-off | `early` (120 MHz), `early-144` | CI | 160 s, 153 s |
+| gate-level checks | `gate`, `gate-bad`: scan shift, reset runs and clock arrival on the placed netlist | CI | 71 s, 54 s |
+| derivative placement | `portrait-place`: the ECO patches of the synthesis and the derivative's flow through placement | CI and `make signoff` | 38 s |
+| derivative floorplan check | `portrait-check-floorplan`, `portrait-check-floorplan-bad` | CI and `make signoff` | 2 s, 3 s |
+| derivative early sign-off | `portrait-early` (120 MHz) | CI | 184 s |
+| derivative's proof, gate-level runs, Liberty check, grade timing | `portrait-equivalence` (and `-bad`), `gate-portrait`, `gate-portrait-gain` (and `-bad`), `check-liberty-portrait`, `portrait-grade-timing` | `make signoff` | see [runs/release_1_6.rst](runs/release_1_6.rst) |
+| Liberty checks | `check-liberty`, `check-liberty-eco`, `check-liberty-eco2`, `check-liberty-bad`: both modes' models of each folder at each corner | `make signoff` | 43 to 63 s each in the release 1.6 run |
 | early sign-off of the derivative at 144 MHz | `make portrait-early-144` | by hand (4 of 4 groups passed at `221f922`); the whole runs at both grades are in `make signoff` | 97 s |
-| eight whole sign-off runs | every revision at both grades | `make signoff`, `make release` | about 35 min a pair |
+| eight whole sign-off runs | every revision at both grades | `make signoff`, `make release` | 56 to 62 min a pair in the release 1.6 run (29 to 37 min in release 1.5's) |
 
