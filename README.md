@@ -73,8 +73,16 @@ Closed in this release:
   slot's `STAT_BUSY` counts a cut slot's last cycle, and which estimate
   the message header's amplitude is.
 
-Open, with the reason: the open items of releases 1.5 and 1.4 below are
-unchanged.
+Open, with the reason:
+
+- CI misses its 20 minutes on this machine, where every step takes about
+  twice its release 1.5 time, alone as well as beside a release run
+  (section Where each step runs). The bench's mutants are most of it.
+- The shift models are written with the 120 MHz grade's crossing bound
+  alone; no arc depends on it, but no 144 MHz shift model was written to
+  compare. The functional outputs' earliest clock-to-output in shift is
+  not compared, since the shift constraints time no hold there.
+- The open items of releases 1.5 and 1.4 below are unchanged.
 
 ## Release 1.5
 
@@ -346,26 +354,25 @@ content of its inputs changes.
 ### Where each step runs
 
 CI (`make ci`) takes what fits in its 20 minutes, and `make signoff` runs
-the rest. The times are those of the CI run of `dc793a4` in a fresh clone
-with an empty HOME, which passed 15 of 15 steps in 27 min 35 s. It ran
-beside the release 1.6 run's first pair of sign-off runs (8 threads), and
-every step took about twice its time of the release 1.5 CI run (15 min
-2 s at `221f922`, also beside a release run), so that this run missed the
-20 minutes.
+the rest. The times are those of the CI run of `dbf92a9` in a fresh clone
+with an empty HOME, alone on the machine, which passed 15 of 15 steps in
+27 min 2 s. On this machine every step takes about twice its time of the
+release 1.5 CI run (15 min 2 s at `221f922`), alone as well as beside a
+release run (27 min 35 s at `dc793a4`), so CI misses its 20 minutes here.
 
 | step | what it checks | where | time |
 |---|---|---|---|
-| model tests | `ci-model`: Python model and engine model tests | CI | 49 s |
-| unit tests | `unit-sim`: every unit test in the simulator | CI | 56 s |
-| bench | `ci-bench`: sign-off's lock, design, bench, coverage and mutants on the base | CI | 796 s |
+| model tests | `ci-model`: Python model and engine model tests | CI | 47 s |
+| unit tests | `unit-sim`: every unit test in the simulator | CI | 62 s |
+| bench | `ci-bench`: sign-off's lock, design, bench, coverage and mutants on the base | CI | 832 s |
 | base placement | `place`: synthesis and the base flow through placement | CI and `make signoff` | 45 s |
-| base floorplan check | `check-floorplan`, `check-floorplan-bad` | CI and `make signoff` | 2 s each |
-| base equivalence | `equivalence`: RTL to synthesis to the placed netlist | CI | 34 s |
-| base early sign-off | `early` (120 MHz), `early-144` | CI | 160 s, 153 s |
-| gate-level checks | `gate`, `gate-bad`: scan shift, reset runs and clock arrival on the placed netlist | CI | 71 s, 54 s |
-| derivative placement | `portrait-place`: the ECO patches of the synthesis and the derivative's flow through placement | CI and `make signoff` | 38 s |
-| derivative floorplan check | `portrait-check-floorplan`, `portrait-check-floorplan-bad` | CI and `make signoff` | 2 s, 3 s |
-| derivative early sign-off | `portrait-early` (120 MHz) | CI | 184 s |
+| base floorplan check | `check-floorplan`, `check-floorplan-bad` | CI and `make signoff` | 3 s, 2 s |
+| base equivalence | `equivalence`: RTL to synthesis to the placed netlist | CI | 31 s |
+| base early sign-off | `early` (120 MHz), `early-144` | CI | 131 s, 138 s |
+| gate-level checks | `gate`, `gate-bad`: scan shift, reset runs and clock arrival on the placed netlist | CI | 68 s, 52 s |
+| derivative placement | `portrait-place`: the ECO patches of the synthesis and the derivative's flow through placement | CI and `make signoff` | 32 s |
+| derivative floorplan check | `portrait-check-floorplan`, `portrait-check-floorplan-bad` | CI and `make signoff` | 3 s, 2 s |
+| derivative early sign-off | `portrait-early` (120 MHz) | CI | 173 s |
 | derivative's proof, gate-level runs, Liberty check, grade timing | `portrait-equivalence` (and `-bad`), `gate-portrait`, `gate-portrait-gain` (and `-bad`), `check-liberty-portrait`, `portrait-grade-timing` | `make signoff` | see [runs/release_1_6.rst](runs/release_1_6.rst) |
 | Liberty checks | `check-liberty`, `check-liberty-eco`, `check-liberty-eco2`, `check-liberty-bad`: both modes' models of each folder at each corner | `make signoff` | 43 to 63 s each in the release 1.6 run |
 | early sign-off of the derivative at 144 MHz | `make portrait-early-144` | by hand (4 of 4 groups passed at `221f922`); the whole runs at both grades are in `make signoff` | 97 s |
